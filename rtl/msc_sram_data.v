@@ -1,0 +1,20 @@
+// Data SRAM of one sub-array: 64 rows of one 32 B sector.
+module msc_sram_data (
+  input          clk,
+  input          enable,
+  input          write,
+  input  [5:0]   row,
+  input  [255:0] write_data,
+  output [255:0] read_data
+);
+
+  fakeram7_64x256 u_ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (row),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
