@@ -1,0 +1,166 @@
+===========================
+Riverbank-MSC design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it. They worked concrete cases through it and reported only faults that they
+could show (R1 to R10). A second reading of the miss-handling rules found four
+more (S1 to S4). Every fix below is part of the specification, and no
+requirement was eased.
+
+Bench runs are named by their ``+test=`` name in the testbench. The two models
+of the ordering rules are the message model and the pipeline model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - A hit is in its SRAM read cycle when R gives its slot to a miss entry or
+       ``noc_rsp_ready`` is low, and T stalls. The macro output lasts one cycle
+       and the sub-array may serve a fill meanwhile, so the hit compares
+       another row's tag. A victim read stalled by ``dram_wb_ready`` fails in
+       the same way.
+     - high
+     - An SRAM read cycle never stalls. T's result goes every cycle into a
+       two-entry buffer and D issues only with a credit for it. Victim and
+       group tag reads work alike.
+     - ``mixed`` with random ``noc_rsp_ready`` and ``dram_wb_ready``
+       back-pressure, checked against the reference model. Pipeline model.
+   * - R2
+     - A fill beat for sub-array 5 waits behind a rotating stream of write
+       hits to sub-arrays 0 to 2, since every W write takes the one write bus.
+       ``dram_fill_ready`` stays low, and with the in-order channel every miss
+       of the slice stalls.
+     - medium
+     - No write lookup is issued while a fill beat, an entry's sector write or
+       a group tag read waits, so W drains within two cycles (rule 5).
+     - ``fillstarve``, asserting that every fill beat is taken within 16
+       cycles.
+   * - R3
+     - Port 0 polls ``PARITY_ERRORS`` with ``noc0_rsp_ready`` low. ``cfg_*``
+       has no ready, so slice 0 must drop or overwrite a config response.
+     - high
+     - One config access per port is outstanding. The top holds the port's
+       next request until the response has left its response port register.
+       Each slice has one config response register, and only the slice named
+       by ``cfg_src`` answers.
+     - ``config``, back-to-back config reads and writes on all four ports
+       with response back-pressure, one response per request.
+   * - R4
+     - At 256 B a sequential read of sectors 0 to 7 of one row holds sector 1
+       until the fill ends, and every younger request waits behind it. One
+       entry works at a time, whatever ``MISS_ENTRIES`` is.
+     - medium
+     - A read of an entry's block inside its owned group waits in the entry's
+       list and is replayed once its sector is written. D holds only requests
+       that still conflict, and ownership lasts until the list is answered.
+     - ``missbw``, sequential reads at every line size and two
+       ``MISS_ENTRIES`` values. Message and pipeline models.
+   * - R5
+     - Entries E1 and E2 both have dirty victims. A fill beat delays E1's
+       victim read, E2's victim reaches the writeback register first, and the
+       controller pairs E2's data with E1's write command.
+     - medium
+     - A victim's write command enters the queue in the cycle that its beat
+       enters the writeback buffer, so commands and beats keep one order
+       (rule 6).
+     - ``mixed``, whose DRAM model checks every write beat against the
+       expected victim. Message model.
+   * - R6
+     - A one-entry stage that runs every cycle passes ready through
+       combinationally. The codec ready then runs from ``codec_rd_out_ready``
+       through two slices to ``codec_rd_in_ready``, about 500 um, with 62 ps
+       left between the two 410 ps budgets.
+     - medium
+     - Every port stage at the slice and top boundaries is a two-entry skid
+       register, so every ready leaves a flop.
+     - ``streams``, random stalls on every link at full rate. Flat timing
+       across both levels for the ready paths.
+   * - R7
+     - The kit's tag model ORs each write into the old word. The reset sweep
+       leaves X tags, and a refill of tag 0x00001 with 0x00002 stores
+       0x00003. The data macro has no model.
+     - medium
+     - Project models for both macros behind the wrappers, for RTL and
+       netlists. A write overwrites, and the output is X after a cycle with
+       chip enable low.
+     - Four-state simulation in which no control output is unknown after
+       reset. ``reset`` and the other bench runs on RTL and netlists.
+   * - R8
+     - A 70 um spine has about 2,250 pin slots at two-track spacing on M3, M5
+       and M7, but its north end needs 2,286 and its south end 2,224. The DRAM
+       pins cannot leave the spine end where the controller abuts.
+     - high
+     - The spine is 125 um (about 4,000 slots), the top 450 x 500 um, and the
+       scan pins sit on the north edge beside the spine.
+     - Top floorplan check that every pin is on a track in its edge segment.
+       Top global route without overflow.
+   * - R9
+     - 290 stream pins in a 20 um lane need 76% of every free M5 track, or
+       190 slots at the placer's two-track spacing.
+     - medium
+     - The stream pins alternate between M3 and M5 at the same x on north and
+       south, stay on the track grid after MY, and the M5 straps keep clear of
+       their columns. The lane is 24 um.
+     - Floorplan check of stream pin alignment in R0 and MY. Top global and
+       detailed route of the channel between stacked slices.
+   * - R10
+     - The estimates leave out about 1,700 port buffers, scan hold buffers and
+       hold buffers on 2,352 SRAM inputs. A slice places at least about 31,800
+       cells, so ``MISS_ENTRIES`` set from the synthesis count cannot reach
+       26,000.
+     - medium
+     - Cells are counted at synthesis and at first placement with scan and
+       repair in. ``MISS_ENTRIES`` follows the placed count, and the planned
+       size is corrected if the slice stays far off. The write bus is
+       hold-buffered at its trunk.
+     - Slice synthesis and first placement, with the counts and the chosen
+       ``MISS_ENTRIES`` recorded in the run table.
+   * - S1
+     - A fill writes its tag with parity inverted by ``PARITY_INJECT``. The
+       read replayed from the entry's list finds bad parity, misses, finds its
+       block owned, joins the same list and is replayed again, without end.
+     - high
+     - A replayed read that finds bad parity is answered at once with the data
+       read in T and ``err`` set. It is counted once and leaves the list.
+     - ``errors``, injected parity on a sector with reads waiting in its
+       list. Pipeline model.
+   * - S2
+     - At line sizes above 32 B every write after the first to an owned group
+       counted as an overlapping request and waited for the whole fill.
+       Sequential writes used one miss entry at a time.
+     - medium
+     - Once the entry's victims are read, a write of its block inside the
+       owned group writes its sector and drops that fill beat. It is held
+       behind an earlier read of that sector waiting in the list.
+     - ``missbw``, sequential writes at every line size. ``mixed`` for the
+       data.
+   * - S3
+     - One full waiting list held every request that might miss, so misses to
+       every other block stopped until a read in that list was replayed.
+     - medium
+     - Only a read that must join that same list is held. Each list holds at
+       least 7 reads.
+     - ``misstable``, a full list with misses to other blocks behind it.
+   * - S4
+     - Two lookups in flight both miss while one entry is free. The second
+       has no entry, and can only stall T (against R1) or be lost.
+     - high
+     - D reserves a free entry for each lookup that it issues and releases it
+       on a hit or a cancel. It issues a lookup only when an unreserved entry
+       is free.
+     - ``misstable``, back-to-back misses to distinct groups beyond the number
+       of entries. Pipeline model.
+
+Cases that the first review worked without finding a fault include a
+line-size change with misses outstanding, 4-bit entry ids for 16 entries, the
+reset shared with the NoC and the DRAM controller, the ready held low during
+the tag sweep, the slice outline at 46%, the slice's spine-edge pin density,
+the three buses over macro column A, the T and D stage budgets, the longest
+spine path, the 6-cycle hit and 2-cycle stream latency, and the IR-drop share.
