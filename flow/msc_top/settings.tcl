@@ -1,0 +1,27 @@
+# FLOORPLAN
+set spine_width     125.0   ;# from the pins at its two ends
+set margin_x          6.0   ;# outside the columns, east and west
+set margin_y         10.0   ;# north and south, for the stream port buffers
+set channel_target    8.0   ;# between the two slices of a column
+set channel_max      12.0
+set core_inset        1.08  ;# four rows
+set slice_halo        2.0
+
+# PINS
+set pin_layers        {M3 M5 M7}
+set pin_pitch_tracks  2
+set pin_length        0.24  ;# meets the M7 minimum area at its width
+set scan_segment     12.0   ;# north edge, west of the spine
+
+# POWER
+set mesh_width        1.6
+set mesh_pitch       25.0   ;# per net, on M8 and M9
+set via_strap_width   0.544 ;# M7 straps that carry the stacks
+set bump_pitch       50.0
+set bump_pad         16.0
+
+# PLACEMENT
+set place_density     0.55
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set top_chains        4

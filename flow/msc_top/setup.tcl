@@ -1,0 +1,59 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set_thread_count 4
+
+# LIBRARIES
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $::env(SLICE_LEF)
+
+foreach vt {RVT LVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+read_liberty $::env(SLICE_LIB)
+
+# DESIGN
+if {[info exists ::env(STAGE_IN)]} {
+  read_db $::env(STAGE_IN)
+} else {
+  read_verilog $::env(TOP_NETLIST)
+  link_design msc_top
+}
+read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* *_SL}
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc write_stage {name} {
+  write_db $::env(OUT)/$name.odb
+  write_def $::env(OUT)/$name.def
+}
+
+proc pin_shapes {inst pattern} {
+  set transform [$inst getTransform]
+  set shapes {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {![string match $pattern [$mterm getName]]} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set rect [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        $transform apply $rect
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  return $shapes
+}
