@@ -1,0 +1,47 @@
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+file mkdir $out
+
+# LIBRARIES
+# The slow corner's LVT and RVT cells, then the macros, since the first file sets the units.
+read_liberty {*}$::env(SYNTH_LIBERTY)
+
+# DFFHQx4 and the other flops without a scan twin are barred so that every
+# register can be swapped for SDFH after the floorplan. Scan flops and clock
+# gates are left to the flow.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*}
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# DESIGN
+set blackboxes {}
+foreach module $::env(SYNTH_BLACKBOX) {
+  lappend blackboxes -blackbox $module
+}
+read_rtl -top $top {*}$blackboxes {*}$::env(SYNTH_FILES)
+
+# REGISTERS
+# Registers keep their names and polarity and are never joined, so that the
+# sign-off check of the RTL against the netlist can pair them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_reset_inputs rst_n
+
+# CONSTRAINTS
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# BUILD
+synthesize -stages $out/stages
+
+# REPORTS
+report_results > $out/results.rpt
+report_cell_usage > $out/cells.rpt
+report_estimate -path_count 4 > $out/estimate.rpt
+report_checks -path_count 20 -format end > $out/endpoints.rpt
+report_checks -path_count 5 > $out/paths.rpt
+report_check_types > $out/electrical.rpt
+write_register_record $out/registers.tsv
+
+# NETLIST
+write_netlist $out/$top.v
