@@ -1,0 +1,36 @@
+include = "signoff/msc_top.limits.toml"
+design = "designs/msc_top.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/msc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/msc_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["models/fakeram7_64x21.v"]
+
+# The slice is hardened once and placed four times.
+[[macro]]
+name = "msc_slice"
+lef = "build/msc_slice/final.lef"
+gds = "build/msc_slice/final.gds"
+lib = { slow = "build/msc_slice/final.slow.lib", typical = "build/msc_slice/final.typical.lib", fast = "build/msc_slice/final.fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the top's four chains after placement"
+
+[files]
+synth = "build/synth/msc_top/msc_top.v"
+def = "build/msc_top/final.def"
+gds = "build/msc_top/final.gds"
