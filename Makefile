@@ -1,0 +1,135 @@
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Slow corner, LVT and RVT, with the SRAM macros last.
+SLOW_LIBS := $(foreach vt,LVT RVT,\
+               $(foreach group,AO INVBUF OA SIMPLE,$(firstword $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))) \
+               $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+             $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeram7_64x21.lib
+
+include tools/tools.mk
+
+# MODELS
+ifneq ($(wildcard proto/model.mk),)
+include proto/model.mk
+else
+model:
+	@echo "model: proto/model.mk is missing"; exit 1
+endif
+
+.PHONY: all synth synth-slice synth-top lec-slice model signoff test FORCE
+all: synth
+
+# CONTENT STAMPS
+# A stamp holds the sha256 of every input and the settings, and is rewritten
+# only when that text changes. Stages depend on stamps, so touching a file
+# redoes nothing while editing it redoes everything downstream.
+# $(call stamp,input files,settings)
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+# SOURCES
+SYNTH_DIR := build/synth
+TOP_ONLY_RTL := rtl/msc_top.v rtl/msc_spine_cfg.v
+SLICE_RTL = $(filter-out $(TOP_ONLY_RTL),$(sort $(wildcard rtl/*.v)))
+TOP_RTL := $(TOP_ONLY_RTL) rtl/msc_skid.v rtl/msc_slice.v
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+
+# SYNTHESIS
+# The slice is hardened once, so the top is built with it as a black box.
+synth: synth-slice synth-top
+synth-slice: $(SYNTH_DIR)/msc_slice/msc_slice.v
+synth-top: $(SYNTH_DIR)/msc_top/msc_top.v
+
+$(SYNTH_DIR)/msc_slice.hash: FORCE
+	$(call stamp,$(SLICE_RTL) constraints/msc_common.sdc constraints/msc_slice.func.sdc $(SIGNOFF_SDC) $(TOOL_SCRIPTS),$(SLOW_LIBS))
+
+$(SYNTH_DIR)/msc_slice/msc_slice.v: $(SYNTH_DIR)/msc_slice.hash
+	$(call run_synth,msc_slice,$(SLICE_RTL),,constraints/msc_slice.func.sdc,$(@D))
+
+$(SYNTH_DIR)/msc_top.hash: FORCE
+	$(call stamp,$(TOP_RTL) constraints/msc_common.sdc constraints/msc_top.func.sdc $(SIGNOFF_SDC) $(TOOL_SCRIPTS),$(SLOW_LIBS))
+
+$(SYNTH_DIR)/msc_top/msc_top.v: $(SYNTH_DIR)/msc_top.hash
+	$(call run_synth,msc_top,$(TOP_RTL),msc_slice,constraints/msc_top.func.sdc,$(@D))
+
+# EQUIVALENCE
+lec-slice: $(SYNTH_DIR)/msc_slice/msc_slice.v
+	$(call run_lec,msc_slice,$(SLICE_RTL),,$<,$(SYNTH_DIR)/lec-slice)
+
+# LAYOUT
+# Each level runs flow/LEVEL/STAGE.tcl for the stages listed below, in order,
+# with its results in build/LEVEL/. A stage script finds its level, folder,
+# netlist and previous stage in FLOW_LEVEL, FLOW_DIR, FLOW_NETLIST and
+# FLOW_PREVIOUS. It is redone when its script, FLOW_<level>_INPUTS (settings
+# that the level's scripts read) or the results of the stage before change.
+msc_slice_STAGES ?=
+msc_top_STAGES ?=
+FLOW_msc_slice_INPUTS ?= constraints/msc_common.sdc constraints/msc_slice.func.sdc constraints/msc_slice.shift.sdc
+FLOW_msc_top_INPUTS ?= constraints/msc_common.sdc constraints/msc_top.func.sdc constraints/msc_top.shift.sdc
+
+# A stage's results are the files STAGE.* and the folder STAGE/ in its level's
+# folder. Their sums go into STAGE.done, rewritten only when they change.
+# $(call seal_stage,folder,stage)
+define seal_stage
+	cd $(1) && { find $(2) -type f 2>/dev/null; ls $(2).* 2>/dev/null | grep -v -e '\.log$$' -e '\.hash' -e '\.done'; } \
+	  | sort | xargs -r sha256sum > $(2).done.new
+	cd $(1) && test -s $(2).done.new || { echo "$(2) left no results in $(1)"; rm -f $(2).done.new; exit 1; }
+	cd $(1) && if cmp -s $(2).done.new $(2).done; then rm $(2).done.new; else mv $(2).done.new $(2).done; fi
+endef
+
+# $(call flow_stage,level,stage,previous stage)
+define flow_stage
+build/$(1)/$(2).hash: FORCE $(if $(3),build/$(1)/$(3).done,$(SYNTH_DIR)/$(1)/$(1).v)
+	$$(call stamp,flow/$(1)/$(2).tcl $$(FLOW_$(1)_INPUTS) $(if $(3),build/$(1)/$(3).done,$(SYNTH_DIR)/$(1)/$(1).v),$(1) $(2))
+
+build/$(1)/$(2).done: build/$(1)/$(2).hash
+	FLOW_LEVEL=$(1) FLOW_DIR=build/$(1) FLOW_NETLIST=$(SYNTH_DIR)/$(1)/$(1).v FLOW_PREVIOUS=$(3) \
+	  $$(call run_pnr,flow/$(1)/$(2).tcl,build/$(1)/$(2).log)
+	$$(call seal_stage,build/$(1),$(2))
+
+.PHONY: flow-$(1)-$(2)
+flow-$(1)-$(2): build/$(1)/$(2).done
+endef
+
+# $(call previous_word,word,list)
+previous_word = $(if $(filter $(1),$(word 2,$(2))),$(firstword $(2)),$(if $(word 2,$(2)),$(call previous_word,$(1),$(wordlist 2,$(words $(2)),$(2)))))
+
+# $(call flow_level,level)
+define flow_level
+$(foreach stage,$($(1)_STAGES),$(eval $(call flow_stage,$(1),$(stage),$(call previous_word,$(stage),$($(1)_STAGES)))))
+
+.PHONY: flow-$(1)
+flow-$(1): $(if $($(1)_STAGES),build/$(1)/$(lastword $($(1)_STAGES)).done)
+endef
+
+$(eval $(call flow_level,msc_slice))
+$(eval $(call flow_level,msc_top))
+
+# SIGN-OFF
+# signoff rebuilds both levels to GDS, then judges the slice before the top.
+SIGNOFF_SCRIPTS ?=
+
+signoff: flow-msc_slice flow-msc_top
+	signoff run signoff/msc_slice.toml
+	signoff run signoff/msc_top.toml
+	$(foreach script,$(SIGNOFF_SCRIPTS),$(script) &&) true
+
+# CI
+# CI_SLICE_STAGE names the slice stage up to which CI runs the layout.
+CI_SLICE_STAGE ?=
+CI_EARLY_SLICE = $(if $(CI_SLICE_STAGE),$(CI_EARLY_SLICE_DEF),$(SYNTH_DIR)/msc_slice/msc_slice.v)
+CI_EARLY_SLICE_DEF ?=
+
+test: synth lec-slice $(if $(CI_SLICE_STAGE),flow-msc_slice-$(CI_SLICE_STAGE))
+	signoff validate signoff/msc_slice.toml
+	signoff validate signoff/msc_top.toml
+	signoff run signoff/msc_slice.toml --only lock,design,bench
+	signoff run signoff/msc_top.toml --only lock,design,bench
+	signoff run signoff/msc_slice.toml --early $(CI_EARLY_SLICE)
+	signoff run signoff/msc_top.toml --early $(SYNTH_DIR)/msc_top/msc_top.v
+
+FORCE:
