@@ -5,7 +5,7 @@ Riverbank-MSC design review
 The plan was reviewed before any design work by reviewers who had no part in
 it. They worked concrete cases through it and reported only faults that they
 could show (R1 to R10). A second reading of the miss-handling rules found four
-more (S1 to S4). Every fix below is part of the specification, and no
+more (S1 to S4). The fixes below are part of the specification, and no
 requirement was eased.
 
 Bench runs are named by their ``+test=`` name in the testbench. The two models
@@ -27,20 +27,20 @@ of the ordering rules are the message model and the pipeline model.
        another row's tag. A victim read stalled by ``dram_wb_ready`` fails in
        the same way.
      - high
-     - An SRAM read cycle never stalls. T's result goes every cycle into a
+     - An SRAM read cycle never stalls. T's result goes into a
        two-entry buffer and D issues only with a credit for it. Victim and
        group tag reads work alike.
      - ``mixed`` with random ``noc_rsp_ready`` and ``dram_wb_ready``
        back-pressure, checked against the reference model. Pipeline model.
    * - R2
      - A fill beat for sub-array 5 waits behind a rotating stream of write
-       hits to sub-arrays 0 to 2, since every W write takes the one write bus.
-       ``dram_fill_ready`` stays low, and with the in-order channel every miss
+       hits to sub-arrays 0 to 2, since each W write takes the one write bus.
+       ``dram_fill_ready`` stays low, and with the in-order channel all misses
        of the slice stalls.
      - medium
      - No write lookup is issued while a fill beat, an entry's sector write or
        a group tag read waits, so W drains within two cycles (rule 5).
-     - ``fillstarve``, asserting that every fill beat is taken within 16
+     - ``fillstarve``, asserting that each fill beat is taken within 16
        cycles.
    * - R3
      - Port 0 polls ``PARITY_ERRORS`` with ``noc0_rsp_ready`` low. ``cfg_*``
@@ -54,13 +54,13 @@ of the ordering rules are the message model and the pipeline model.
        with response back-pressure, one response per request.
    * - R4
      - At 256 B a sequential read of sectors 0 to 7 of one row holds sector 1
-       until the fill ends, and every younger request waits behind it. One
+       until the fill ends, and all younger requests wait behind it. One
        entry works at a time, whatever ``MISS_ENTRIES`` is.
      - medium
      - A read of an entry's block inside its owned group waits in the entry's
        list and is replayed once its sector is written. D holds only requests
        that still conflict, and ownership lasts until the list is answered.
-     - ``missbw``, sequential reads at every line size and two
+     - ``missbw``, sequential reads at each line size and two
        ``MISS_ENTRIES`` values. Message and pipeline models.
    * - R5
      - Entries E1 and E2 both have dirty victims. A fill beat delays E1's
@@ -70,7 +70,7 @@ of the ordering rules are the message model and the pipeline model.
      - A victim's write command enters the queue in the cycle that its beat
        enters the writeback buffer, so commands and beats keep one order
        (rule 6).
-     - ``mixed``, whose DRAM model checks every write beat against the
+     - ``mixed``, whose DRAM model checks each write beat against the
        expected victim. Message model.
    * - R6
      - A one-entry stage that runs every cycle passes ready through
@@ -79,8 +79,8 @@ of the ordering rules are the message model and the pipeline model.
        left between the two 410 ps budgets.
      - medium
      - Every port stage at the slice and top boundaries is a two-entry skid
-       register, so every ready leaves a flop.
-     - ``streams``, random stalls on every link at full rate. Flat timing
+       register, so each ready leaves a flop.
+     - ``streams``, random stalls on all links at full rate. Flat timing
        across both levels for the ready paths.
    * - R7
      - The kit's tag model ORs each write into the old word. The reset sweep
@@ -102,7 +102,7 @@ of the ordering rules are the message model and the pipeline model.
      - Top floorplan check that every pin is on a track in its edge segment.
        Top global route without overflow.
    * - R9
-     - 290 stream pins in a 20 um lane need 76% of every free M5 track, or
+     - 290 stream pins in a 20 um lane need 76% of the free M5 tracks, or
        190 slots at the placer's two-track spacing.
      - medium
      - The stream pins alternate between M3 and M5 at the same x on north and
@@ -132,18 +132,18 @@ of the ordering rules are the message model and the pipeline model.
      - ``errors``, injected parity on a sector with reads waiting in its
        list. Pipeline model.
    * - S2
-     - At line sizes above 32 B every write after the first to an owned group
+     - At line sizes above 32 B each write after the first to an owned group
        counted as an overlapping request and waited for the whole fill.
        Sequential writes used one miss entry at a time.
      - medium
      - Once the entry's victims are read, a write of its block inside the
        owned group writes its sector and drops that fill beat. It is held
        behind an earlier read of that sector waiting in the list.
-     - ``missbw``, sequential writes at every line size. ``mixed`` for the
-       data.
+     - ``missbw``, sequential writes at each line size. ``linesize`` and
+       ``mixed`` for the data.
    * - S3
-     - One full waiting list held every request that might miss, so misses to
-       every other block stopped until a read in that list was replayed.
+     - One full waiting list held all requests that might miss, so misses to
+       all other blocks stopped until a read in that list was replayed.
      - medium
      - Only a read that must join that same list is held. Each list holds at
        least 7 reads.

@@ -49,7 +49,7 @@ u_slice3  3             R0           287.5, 10              east, south
 The origins are the plan's and move to the track grid in the floorplan
 script. In R0 the slice's spine edge is west, so the MY instances face the
 spine with their east edge. The ``slice_id`` straps are tied in the top's
-netlist, so the slice's netlist stays the same for every instance.
+netlist, so the slice's netlist is the same for all four.
 
 Timing
 ======
@@ -66,7 +66,7 @@ codec stream in                      north        410
 codec stream out                     south        410
 ===================================  ===========  ======================
 
-The minimum external delay is 0 ps on every port. Inside the block each slice
+The minimum external delay is 0 ps on all ports. Inside the block each slice
 port is budgeted as the specification's section Port budgets describes, and
 the budgets are checked by flat timing across both levels in all four
 contexts. The mirrored instances sit at different distances from the DRAM
@@ -83,7 +83,7 @@ Clock
 ``clk`` enters at the north end of the spine. The top's tree drives the four
 slice clock pins, at the middle of each slice's spine edge, and the top's own
 registers. It is balanced against the insertion delay in the slice's timing
-view, so the registers at both ends of every slice link see nearly the same
+view, so the registers at both ends of a slice link see nearly the same
 arrival. The chip balances its own tree against the insertion delay in the
 top's timing view. There are no clock gates, generated clocks or other clock
 domains. Shift mode uses the same pin at 5 ns.
@@ -163,5 +163,5 @@ Known limits
 - Responses return in any order. The NoC matches them by id and must keep
   taking responses for requests to progress.
 - The SRAM timing and power figures rest on the kit's abstract SRAM models,
-  which have one typical corner, so every figure derived from them is an
-  estimate.
+  which have one typical corner, so the figures derived from them are
+  estimates.

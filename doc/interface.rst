@@ -83,7 +83,7 @@ Slice ports
 ===========
 
 The slice's link ports carry the top's names without the index. Every slice
-port is registered inside the slice, by a two-entry skid register on every
+port is registered inside the slice, by a two-entry skid register on each
 valid/ready link and by a plain register on ``cfg_*`` and ``slice_id``.
 
 =========================  ====  ====  ==============================================
@@ -130,7 +130,7 @@ op  name          use of address and data
 
 Every accepted request gets exactly one response, which echoes its op and id.
 Responses may return in any order. Requests of one port execute in the order
-in which they were accepted, so a read returns the data of every earlier write
+in which they were accepted, so a read returns the data of all earlier writes
 to its sector on that port. The design does not interpret the id, so a source
 that matches responses by id must not reuse an id that is still outstanding.
 
@@ -174,14 +174,14 @@ reaches slice i's local registers.
 =====  =================  ======  ======  =====  ================================================
 idx    name               scope   access  reset  meaning
 =====  =================  ======  ======  =====  ================================================
-0      ``LINE_SIZE``      global  rw      0      [1:0] fill size: 0 for 32 B, 1 for 64 B, 2 for
-                                                 128 B, 3 for 256 B. [7:2] read 0, written bits
-                                                 ignored.
+0      ``LINE_SIZE``      global  rw      0      [1:0] is the fill size (0 for 32 B, 1 for 64 B,
+                                                 2 for 128 B, 3 for 256 B). [7:2] read 0, and
+                                                 written bits there are ignored.
 1      ``PARITY_ERRORS``  local   rw      0      8-bit count of tag parity errors, saturating
                                                  at 255. A write loads the written value.
-2      ``PARITY_INJECT``  local   rw      0      bit s set: the next tag word written into
-                                                 sub-array s stores its parity inverted, and
-                                                 bit s then clears itself
+2      ``PARITY_INJECT``  local   rw      0      while bit s is set, the next tag word written
+                                                 into sub-array s stores its parity inverted,
+                                                 and bit s then clears itself
 3      ``SLICE_ID``       local   ro      strap  [1:0] ``slice_id``, [7:2] 0
 4..15  (unmapped)                                every access answers with an error
 =====  =================  ======  ======  =====  ================================================
@@ -192,8 +192,8 @@ idx    name               scope   access  reset  meaning
   group sort discards, and once for each replayed read that finds bad parity.
   An error found in T by a lookup is counted when the entry's group sort
   discards the word, not before.
-- ``PARITY_INJECT`` acts on every tag write (write hit, fill, an entry's
-  sector write, an S2 write) except the reset sweep.
+- ``PARITY_INJECT`` acts on all tag writes (write hit, fill, an entry's
+  sector write, a write into an owned group) except the reset sweep.
 
 Configuration path
 ==================
@@ -256,7 +256,7 @@ Ordering on the channel:
   sector order, tagged with the entry id, and the beats of one read before
   those of the next.
 
-The slice accepts every beat of a read, including those that it drops for
+The slice accepts all beats of a read, including those that it drops for
 kept and written sectors. A fill beat waits at most 16 cycles at
 ``dram_fill`` for ready, whatever the NoC and writeback ports do.
 
@@ -294,8 +294,8 @@ After ``rst_n`` rises:
 - Each slice sweeps its 64 tag rows, and ``noc{i}_req_ready`` rises only after
   slice i has finished. It rises no earlier than 64 cycles and no later than
   80 cycles after ``rst_n`` rises.
-- ``LINE_SIZE`` is 32 B, ``PARITY_ERRORS`` and ``PARITY_INJECT`` are 0, and
-  every sector is invalid, so the first read or write to any sector misses.
+- The registers hold their reset values and every sector is invalid, so the
+  first read or write to any sector misses.
 
 A request or codec word presented in the first cycle after reset is not taken
 in that cycle. It is taken once the ready rises and then completes normally.
@@ -399,7 +399,7 @@ Reset in mid-traffic
 Everything in flight is dropped, as described under Reset and initialisation.
 A request whose response had not been transferred before ``rst_n`` fell gets
 no response. A write that was accepted but not acknowledged may or may not
-have reached its sector, which no longer matters since the reset loses every
+have reached its sector, which no longer matters since the reset loses all
 sector. A config write that was not acknowledged may or may not have been
 applied, and ``LINE_SIZE`` returns to 32 B in either case. A word inside the
 codec stream is lost.

@@ -64,7 +64,7 @@ Function
 
 Sub-array s of a slice is one 64x256 data SRAM and one 64x21 tag SRAM, each
 behind a wrapper. The tag word is {parity, dirty, valid, tag[17:0]} with even
-parity over the lower 20 bits. Every 32 B sector therefore carries its own tag.
+parity over the lower 20 bits. Each 32 B sector therefore carries its own tag.
 
 Lookup
 ------
@@ -83,7 +83,7 @@ sub-arrays that contains the sector, at the line size that D sampled when it
 decoded the request. The group starts at the sub-array index [7:5] with its low
 LS bits cleared, where LS is the line-size code 0 to 3. The entry reads the
 tags of its whole group in one cycle, since each sub-array has its own tag
-SRAM, and sorts every sector of the group:
+SRAM, and sorts the sectors of the group:
 
 - valid and holding the requested block: kept as it is
 - valid, dirty and holding another block: its victim is written back, then
@@ -96,7 +96,7 @@ whole group unless no sector of the group needs a fill, and the fill crossbar
 drops the beats for kept sectors and for written sectors. A write miss at 32 B
 therefore reads nothing from DRAM.
 
-Every victim is read from its data SRAM into the writeback buffer before any
+A victim is always read from its data SRAM into the writeback buffer before any
 fill beat can reach its sector, because the entry's read command is issued only
 after its last victim's write command.
 
@@ -120,8 +120,8 @@ Units
 =================  ===================  ===================================================
 unit               module               contents
 =================  ===================  ===================================================
-request decode     ``msc_lookup``       request skid register, address checks, ownership
-and tag compare                         hold, sub-array arbitration, tag compare, parity
+decode, compare    ``msc_lookup``       request skid register, address checks, ownership
+                                        hold, sub-array arbitration, tag compare, parity
                                         check, hit decision
 miss handling      ``msc_miss``         ``MISS_ENTRIES`` entries, each with a 256-bit data
                                         buffer and a list of waiting reads, group tag sort,
@@ -265,7 +265,7 @@ These rules govern the miss path. The following terms are used:
    entries, the config response register and error responses. A turn given
    away stops only D's credits, never an SRAM read.
 
-Rule 2 lets miss bandwidth grow with the number of entries at every line size.
+Rule 2 lets miss bandwidth grow with the number of entries at all line sizes.
 The rules are model-checked in two models, one of the messages between lookup,
 entries and DRAM, and one of the lookup pipeline with the miss table, cycle by
 cycle (``make model``).
@@ -306,17 +306,17 @@ A reset does the following:
 - It loses the cache contents, dirty data included.
 - It returns ``LINE_SIZE`` to 32 B and clears ``PARITY_ERRORS`` and
   ``PARITY_INJECT``.
-- It holds every port ready low, and every skid register keeps its ready low
+- It holds the port readys low, and each skid register keeps its ready low
   in the first cycle after reset as well.
 
-After reset each slice sweeps its tags. It writes every tag word to 0 (invalid,
+After reset each slice sweeps its tags. It writes each tag word to 0 (invalid,
 good parity) in all eight tag SRAMs together, one row per cycle for 64 cycles,
 and keeps ``noc_req_ready`` low until the sweep is done. The top keeps
 ``noc{i}_req_ready`` low until slice i has shown ``noc_req_ready`` high once
 after reset, which it latches per slice. The sweep is not subject to
 ``PARITY_INJECT``.
 
-Scan shift corrupts every flop, so a reset is required after shift before
+Scan shift corrupts the flops' contents, so a reset is required after shift before
 functional operation.
 
 Modes and scan
@@ -354,7 +354,8 @@ and are replaced by the counts at scan insertion.
 Clocking
 ========
 
-There is one clock, ``clk``, at 909 ps in func and 5 ns in shift. Timing is
+There is one clock, ``clk``, with the periods given under Modes and scan.
+Timing is
 closed at SS, 0.63 V, 100 C with 27 ps setup and 8 ps hold uncertainty, and
 setup and hold are checked at the slow and the fast corner.
 
@@ -418,9 +419,9 @@ macro field.
 Slice pins
 ----------
 
-The spine edge carries about 1,160 pins: the NoC links (571) in its north half,
-the DRAM links (556) in its south half, and ``cfg_*``, ``slice_id``, clock,
-reset and scan (37). At two-track spacing on M4 (0.096 um) the 234 um edge has
+The spine edge carries about 1,160 pins. The NoC links (571) take its north
+half, the DRAM links (556) its south half, and ``cfg_*``, ``slice_id``, clock,
+reset and scan add 37. At two-track spacing on M4 (0.096 um) the 234 um edge has
 about 2,440 slots, so the pins take about half of them.
 
 The north and south edges carry the stream, 290 pins each (``ft_in_*`` north,
@@ -436,7 +437,7 @@ no x position puts both the M3 and the M5 pins of a mirrored slice on the top's
 tracks, because the two conditions differ by 6 nm modulo the 12 nm common
 step. The floorplan scripts of both levels therefore set the M3 and M5 track
 offsets so that mirrored pins land on tracks, and place the west column at an
-x that satisfies both layers. The floorplan check tests every stream pin in R0
+x that satisfies both layers. The floorplan check tests each stream pin in R0
 and MY.
 
 Top
@@ -524,7 +525,7 @@ Port budgets
 Every slice port is registered inside the slice near its pin, so one set of
 slice budgets fits all four contexts. As a first cut the slice takes at most
 30% of the period between pin and register, which is 273 ps, and the top's
-wire gets the other 636 ps. The slice's constraints give every input and
+wire gets the other 636 ps. The slice's constraints give each input and
 output an external delay of 636 ps in func. In shift the same split of the
 5 ns period applies to the scan ports, and ``scan_en`` is a constant in each
 mode. ``rst_n`` is an ordinary input with the same budget, so its fan-out tree
@@ -547,7 +548,7 @@ The budgets are rebudgeted once:
    abstract, and route both.
 2. Run flat timing across both levels with extracted parasitics, in every mode
    and at both corners.
-3. For every slice port, record its budget against its flat slack in each of
+3. For each slice port, record its budget against its flat slack in each of
    the four contexts, split into the part inside the slice and the part in the
    top.
 4. For each interface group, set the new slice budget to the slice part's
