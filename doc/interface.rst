@@ -400,7 +400,7 @@ Everything in flight is dropped, as described under Reset and initialisation.
 A request whose response had not been transferred before ``rst_n`` fell gets
 no response. A write that was accepted but not acknowledged may or may not
 have reached its sector, which no longer matters since the reset loses all
-sector. A config write that was not acknowledged may or may not have been
+sectors. A config write that was not acknowledged may or may not have been
 applied, and ``LINE_SIZE`` returns to 32 B in either case. A word inside the
 codec stream is lost.
 
