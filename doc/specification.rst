@@ -10,9 +10,9 @@ the four 256-bit channels of the wide-I/O DRAM die on the silicon interposer.
 There is one slice per DRAM channel. Each slice is a direct-mapped cache of
 eight 32 B sub-arrays whose fill size software can change at run time.
 
-The scheme follows the software-controllable variable line-size cache of
-"Reducing On-Chip DRAM Energy via Data Transfer Size Optimization". We use
-three of its points. Lookups are always made at the smallest line (32 B). A
+The scheme follows the software-controllable variable line-size (SC-VLS) cache
+described in IEICE Transactions on Electronics, vol. E92-C, p. 433 (DOI
+10.1587/transele.E92.C.433), section 3. We use three of its points. Lookups are always made at the smallest line (32 B). A
 miss replaces the aligned group of sub-arrays that a line-size register
 selects, and software writes that register with an ordinary store. A larger
 fill activates more DRAM banks, so the fill size sets much of the DRAM energy.
