@@ -148,4 +148,4 @@ if {$misses} {
 
 puts [format "die %.3f x %.3f um, spine %.3f um, channel %.3f um" $die_w_um $die_h_um \
   [expr {($spine_x1 - $spine_x0) / double($dbu)}] $channel]
-write_stage 1_floorplan
+write_stage floorplan

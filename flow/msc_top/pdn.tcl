@@ -58,4 +58,4 @@ foreach obstruction $lane_blockages {
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
-write_stage 3_pdn
+write_stage pdn

@@ -138,4 +138,4 @@ if {$faults} {
   error "$faults pins are off their track, edge or segment"
 }
 
-write_stage 2_pins
+write_stage pins

@@ -25,3 +25,4 @@ set place_density     0.55
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 set top_chains        4
+set port_stage_depth 60.0   ;# spine end bands for the port registers

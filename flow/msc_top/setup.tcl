@@ -3,25 +3,26 @@ source $flow_dir/settings.tcl
 set_thread_count 4
 
 # LIBRARIES
-set platform $::env(FLOW_HOME)/platforms/asap7
+set platform $::env(PLATFORM_DIR)
+set out $::env(FLOW_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $::env(SLICE_LEF)
+read_lef $::env(TOP_SLICE_LEF)
 
 foreach vt {RVT LVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
 }
-read_liberty $::env(SLICE_LIB)
+read_liberty $::env(TOP_SLICE_LIB)
 
 # DESIGN
-if {[info exists ::env(STAGE_IN)]} {
-  read_db $::env(STAGE_IN)
+if {$::env(FLOW_PREVIOUS) ne ""} {
+  read_db $out/$::env(FLOW_PREVIOUS).odb
 } else {
-  read_verilog $::env(TOP_NETLIST)
+  read_verilog $::env(FLOW_NETLIST)
   link_design msc_top
 }
 read_sdc $::env(TOP_SDC)
@@ -37,8 +38,8 @@ proc um {value} {
 }
 
 proc write_stage {name} {
-  write_db $::env(OUT)/$name.odb
-  write_def $::env(OUT)/$name.def
+  write_db $::out/$name.odb
+  write_def $::out/$name.def
 }
 
 proc pin_shapes {inst pattern} {

@@ -1,0 +1,64 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir .. lib scan.tcl]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $out/place
+file mkdir $reports
+
+# SCAN FLOPS
+scan_swap_flops scan_en
+
+# PORT STAGE REGIONS
+# Only the registers keep their module path after synthesis. Their logic follows them by wire length.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set slice([$inst getName]) $inst
+  }
+}
+set spine_x0 [expr {[[$slice(u_slice0) getBBox] xMax] + [um $slice_halo]}]
+set spine_x1 [expr {[[$slice(u_slice1) getBBox] xMin] - [um $slice_halo]}]
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+
+proc fence {name patterns y0 y1} {
+  set region [odb::dbRegion_create $::block $name]
+  odb::dbBox_create $region $::spine_x0 $y0 $::spine_x1 $y1
+  $region setRegionType INCLUSIVE
+  set count 0
+  foreach inst [$::block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $region addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "region $name: $count registers"
+}
+
+fence noc_end {u_req* u_rsp*} [expr {[$core yMax] - [um $port_stage_depth]}] [$core yMax]
+fence dram_end {u_cmd* u_wb* u_fill*} [$core yMin] [expr {[$core yMin] + [um $port_stage_depth]}]
+fence config {u_cfg*} [expr {$middle - [um 15]}] [expr {$middle + [um 15]}]
+
+# GLOBAL PLACEMENT AND STITCHING
+# The top's own chains take scan_in[3:0] and scan_out[3:0]; the other bits pass to the slices.
+global_placement -density $place_density
+scan_stitch_by_location $top_chains scan_in scan_out $reports/scan_chains.txt
+global_placement -incremental -timing_driven -density $place_density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/setup.rpt
+report_worst_slack -max > $reports/summary.rpt
+report_tns >> $reports/summary.rpt
+report_design_area >> $reports/summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/summary.rpt
+write_stage place
