@@ -1,0 +1,1 @@
+/^ *- u_slice1 msc_slice /s/ N ;$/ FN ;/
