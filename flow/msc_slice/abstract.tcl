@@ -1,0 +1,16 @@
+source [file join [file dirname [info script]] setup.tcl]
+set views $::env(FLOW_DIR)/abstract
+file mkdir $views
+
+# TIMING VIEW
+# This session holds one corner only, so the view cannot take another
+# corner's delays.
+set corner [lindex $corners 0]
+estimate_parasitics -placement
+write_timing_model -corner $corner -library_name msc_slice_$corner $views/msc_slice.$corner.lib
+
+# LEF
+# Every layer of the slice, M1 to M6, is closed to the top but for the pins.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/msc_slice.lef
+}

@@ -1,0 +1,50 @@
+set_thread_count 8
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corners {slow fast}
+if {[info exists ::env(SLICE_CORNERS)]} {
+  set corners $::env(SLICE_CORNERS)
+}
+
+# LIBRARIES
+# The SRAM views are typical only, so every corner reads the same file and the
+# constraints derate those instances.
+set corner_tag {slow SS typical TT fast FF}
+define_corners {*}$corners
+foreach corner $corners {
+  set tag [dict get $corner_tag $corner]
+  foreach vt {LVT RVT SLVT} {
+    foreach family {AO OA SIMPLE} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x21.lib
+}
+
+# DESIGN
+if {[info exists ::env(FLOW_PREVIOUS)] && $::env(FLOW_PREVIOUS) ne ""} {
+  read_db $::env(FLOW_DIR)/$::env(FLOW_PREVIOUS).odb
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram7_64x256.lef
+  read_lef $platform/lef/fakeram7_64x21.lef
+  read_verilog $::env(FLOW_NETLIST)
+  link_design msc_slice
+}
+
+set sdc constraints/msc_slice.func.sdc
+if {[info exists ::env(SLICE_SDC)]} {
+  set sdc $::env(SLICE_SDC)
+}
+read_sdc $sdc
+source $platform/setRC.tcl
+
+# CELL CHOICE
+# SLVT cells are left to synthesis, which keeps their share under the limit.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}

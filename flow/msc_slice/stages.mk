@@ -1,0 +1,47 @@
+# SLICE LAYOUT STAGES
+# Each stage runs flow/msc_slice/STAGE.tcl on the database of the stage before
+# and leaves STAGE.odb and STAGE.def (and the folder STAGE/ for reports) in
+# build/msc_slice/. The first stage reads the synthesized netlist.
+#
+#   stage      reads                          writes
+#   floorplan  netlist, func constraints      outline, rows, tracks, macros, taps, pins
+#   pdn        floorplan.odb                  M1/M2 rails, M5/M6 straps, SRAM grids
+#   place      pdn.odb                        scan swap and stitch, placement, repair,
+#                                             place.v, place/scan_chains.txt
+msc_slice_STAGES := floorplan pdn place
+FLOW_msc_slice_INPUTS := constraints/msc_common.sdc constraints/msc_slice.func.sdc \
+  constraints/msc_slice.shift.sdc flow/msc_slice/setup.tcl flow/lib/scan.tcl
+
+build/msc_slice/%.done build/msc_slice/abstract/%: PNR_THREADS := 8
+
+# ABSTRACT
+# The top reads the placed slice as a LEF and one Liberty view per corner. Each
+# corner has a session of its own, and the views are written from constraints
+# without set_driving_cell, whose input cell would add its delay to every arc.
+SLICE_VIEWS := build/msc_slice/abstract
+SLICE_VIEW_CORNERS := slow typical fast
+
+$(SLICE_VIEWS)/msc_common.sdc: constraints/msc_common.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(SLICE_VIEWS)/msc_slice.func.sdc: constraints/msc_slice.func.sdc $(SLICE_VIEWS)/msc_common.sdc
+	cp $< $@
+
+$(SLICE_VIEWS)/msc_slice.%.lib: build/msc_slice/place.done flow/msc_slice/abstract.tcl \
+  flow/msc_slice/setup.tcl $(SLICE_VIEWS)/msc_slice.func.sdc
+	FLOW_DIR=build/msc_slice FLOW_PREVIOUS=place SLICE_CORNERS=$* SLICE_SDC=$(SLICE_VIEWS)/msc_slice.func.sdc \
+	  $(call run_pnr,flow/msc_slice/abstract.tcl,$(SLICE_VIEWS)/$*.log)
+
+# The LEF comes out of the slow corner's session.
+$(SLICE_VIEWS)/msc_slice.lef: $(SLICE_VIEWS)/msc_slice.slow.lib
+
+.PHONY: abstract-msc_slice
+abstract-msc_slice: $(SLICE_VIEWS)/msc_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/msc_slice.$(corner).lib)
+
+# PICTURE
+# The placed slice as drawn by OpenROAD; the committed copy is doc/images/slice_placed.png.
+build/msc_slice/picture/slice_placed.png: build/msc_slice/place.done flow/lib/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/msc_slice/place.def PICTURE_PNG=$@ \
+	  PICTURE_MACROS="fakeram7_64x256 fakeram7_64x21" openroad -exit flow/lib/picture.tcl > $@.log 2>&1
