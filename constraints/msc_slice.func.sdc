@@ -9,9 +9,9 @@ set_case_analysis 0 [get_ports scan_en]
 # PORT BUDGETS
 # Every slice port is registered near its pin. The slice keeps at most 30% of
 # the period between pin and register and the top's wire gets the rest, so
-# 0.7 * 909 ps = 636 ps lies outside the slice on every port.
+# 0.7 * 909 ps = 636.3 ps, rounded up to 637 ps, lies outside the slice on every port.
 set slice_share 0.3
-set outside_budget [expr {round((1.0 - $slice_share) * $clock_period)}]
+set outside_budget [expr {int(ceil((1.0 - $slice_share) * $clock_period))}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -11,7 +11,7 @@ set_case_analysis 1 [get_ports scan_en]
 # the period between pin and register and the top's wire gets the rest, so
 # 0.7 * 5000 ps = 3500 ps lies outside the slice on every port.
 set slice_share 0.3
-set outside_budget [expr {round((1.0 - $slice_share) * $clock_period)}]
+set outside_budget [expr {int(ceil((1.0 - $slice_share) * $clock_period))}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
