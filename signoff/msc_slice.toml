@@ -9,6 +9,15 @@ sdc = ["constraints/msc_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/msc_slice.shift.sdc"]
 
+# First-cut slice budgets: the top's wire takes 70% of the period on every
+# port, as the SDC derives it.
+[[timing.port]]
+name = "*"
+input_pct = [0, 70]
+output_pct = [0, 70]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]

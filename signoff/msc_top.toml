@@ -9,6 +9,41 @@ sdc = ["constraints/msc_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/msc_top.shift.sdc"]
 
+# Port drivers and loads as the SDC sets them. The budgets of the locked
+# prefixes hold in shift mode too, and the reset and scan pins at the north
+# edge take the NoC budget in both modes.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "noc*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "dram*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "codec*"
+modes = ["shift"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
