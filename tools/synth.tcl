@@ -31,6 +31,11 @@ set_reset_inputs rst_n
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Port budgets count from the mean clock arrival at the registers, so the
+# clock tree must not be added at the ports. A zero latency makes them count
+# from the register edge, as they do at sign-off.
+set_clock_latency 0 [all_clocks]
+
 # BUILD
 synthesize -stages $out/stages
 
