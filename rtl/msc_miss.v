@@ -108,7 +108,6 @@ module msc_miss #(
 );
 
   localparam LIST      = 7;   // waiting reads per entry
-  localparam CMD_DEPTH = 4;
 
   // ALLOCATION CHOICE
   wire [ENTRIES-1:0] valid_v;
@@ -121,8 +120,11 @@ module msc_miss #(
   wire [255:0] buffer_in = bus_done & bus_catch ? bus_data : t_write_data;
 
   // ARBITRATION RESULTS
-  wire [ENTRIES-1:0] read_request;
-  wire [ENTRIES-1:0] read_pick;
+  wire [ENTRIES-1:0] victim_request;
+  wire [ENTRIES-1:0] victim_pick;
+  wire [ENTRIES-1:0] tag_pick;
+  wire               tag_grant;
+  wire               victim_grant;
   wire [ENTRIES-1:0] cmd_request;
   wire [ENTRIES-1:0] cmd_pick;
   wire [ENTRIES-1:0] sector_request;
@@ -183,10 +185,9 @@ module msc_miss #(
   reg [2:0]         replay_sub_q;
   reg [5:0]         replay_row_q;
 
-  // COMMAND QUEUE STATE
-  reg [2:0] cmd_count;
-  wire      cmd_room = (cmd_count + {2'd0, victim_valid_q}) <= (CMD_DEPTH - 2);
-  wire      read_room = victim_room & cmd_room;
+  // COMMAND QUEUE LEVEL
+  reg [1:0] cmd_level;
+  wire      read_room = victim_room & ((cmd_level + {1'b0, victim_valid_q}) <= 2'd1);
 
   // PER-ENTRY STATE
   wire [ENTRIES-1:0]     tag_pending_v;
@@ -243,7 +244,6 @@ module msc_miss #(
 
       // EVENTS
       wire allocate    = alloc_valid & alloc_pick[g];
-      wire read_grant  = entry_read_grant & read_pick[g];
       wire sort_here   = sort_valid & sort_entry[g];
       wire beat_here   = beat_take & (beat_id == index);
       wire bus_here    = bus_done & (bus_entry == index);
@@ -313,7 +313,7 @@ module msc_miss #(
           if (done & ~join_here)
             valid <= 1'b0;
 
-          if (read_grant & tag_pending)
+          if (tag_grant & tag_pick[g])
             tag_pending <= 1'b0;
 
           if (sort_here) begin
@@ -325,7 +325,7 @@ module msc_miss #(
             beats_left  <= sort_beats;
             next_sector <= group_base(sub, size);
           end else begin
-            if (read_grant & ~tag_pending)
+            if (victim_grant & victim_pick[g])
               victim <= victim & ~victim_low;
             if (case2_here)
               drop <= drop | case2_oh;
@@ -411,7 +411,7 @@ module msc_miss #(
       assign replay_id_v[g*8 +: 8]      = pick_id;
       assign replay_sub_v[g*3 +: 3]     = pick_sub;
 
-      assign read_request[g]   = valid & (tag_pending | (sorted & (victim != 8'd0) & read_room));
+      assign victim_request[g] = valid & sorted & (victim != 8'd0);
       assign cmd_request[g]    = valid & victims_done & cmd_pending;
       assign sector_request[g] = valid & victims_done & sector_pending;
       assign replay_request[g] = valid & (slot_ready != {LIST{1'b0}});
@@ -464,72 +464,100 @@ module msc_miss #(
   endfunction
 
   // TAG AND VICTIM READ ARBITRATION
+  // Group tag reads go ahead of victim reads. The two are picked apart so
+  // that the writeback room only gates the final choice.
   msc_rr_arbiter #(
     .WIDTH (ENTRIES)
-  ) u_read_arbiter (
+  ) u_tag_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (read_request),
-    .advance (entry_read_grant),
-    .grant   (read_pick)
+    .request (tag_pending_v),
+    .advance (tag_grant),
+    .grant   (tag_pick)
   );
 
-  reg        pick_tag;
-  reg [7:0]  pick_mask;
-  reg [5:0]  pick_row;
-  reg [17:0] pick_tag_value;
-  reg [7:0]  pick_own;
-  reg        pick_write;
-  reg [1:0]  pick_size;
+  msc_rr_arbiter #(
+    .WIDTH (ENTRIES)
+  ) u_victim_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (victim_request),
+    .advance (victim_grant),
+    .grant   (victim_pick)
+  );
+
+  reg [7:0]  tag_mask_sel;
+  reg [5:0]  tag_row_sel;
+  reg [17:0] tag_value_sel;
+  reg [7:0]  tag_own_sel;
+  reg        tag_write_sel;
+  reg [1:0]  tag_size_sel;
+  reg [7:0]  victim_mask_sel;
+  reg [5:0]  victim_row_sel;
   integer e;
 
   always @(*) begin
-    pick_tag       = 1'b0;
-    pick_mask      = 8'd0;
-    pick_row       = 6'd0;
-    pick_tag_value = 18'd0;
-    pick_own       = 8'd0;
-    pick_write     = 1'b0;
-    pick_size      = 2'd0;
+    tag_mask_sel    = 8'd0;
+    tag_row_sel     = 6'd0;
+    tag_value_sel   = 18'd0;
+    tag_own_sel     = 8'd0;
+    tag_write_sel   = 1'b0;
+    tag_size_sel    = 2'd0;
+    victim_mask_sel = 8'd0;
+    victim_row_sel  = 6'd0;
     for (e = 0; e < ENTRIES; e = e + 1) begin
-      if (read_pick[e]) begin
-        pick_tag       = pick_tag | tag_pending_v[e];
-        pick_mask      = pick_mask | (tag_pending_v[e] ? mask_v[e*8 +: 8] : victim_low_v[e*8 +: 8]);
-        pick_row       = pick_row | row_v[e*6 +: 6];
-        pick_tag_value = pick_tag_value | tag_v[e*18 +: 18];
-        pick_own       = pick_own | (8'b0000_0001 << sub_v[e*3 +: 3]);
-        pick_write     = pick_write | write_v[e];
-        pick_size      = pick_size | size_v[e*2 +: 2];
+      if (tag_pick[e]) begin
+        tag_mask_sel  = tag_mask_sel | mask_v[e*8 +: 8];
+        tag_row_sel   = tag_row_sel | row_v[e*6 +: 6];
+        tag_value_sel = tag_value_sel | tag_v[e*18 +: 18];
+        tag_own_sel   = tag_own_sel | (8'b0000_0001 << sub_v[e*3 +: 3]);
+        tag_write_sel = tag_write_sel | write_v[e];
+        tag_size_sel  = tag_size_sel | size_v[e*2 +: 2];
+      end
+      if (victim_pick[e]) begin
+        victim_mask_sel = victim_mask_sel | victim_low_v[e*8 +: 8];
+        victim_row_sel  = victim_row_sel | row_v[e*6 +: 6];
       end
     end
   end
 
-  assign entry_read_valid = |read_request;
-  assign entry_read_mask  = pick_mask;
-  assign entry_read_row   = pick_row;
-  assign entry_read_data  = ~pick_tag;
+  wire any_tag   = |tag_pending_v;
+  wire victim_go = ~any_tag & (|victim_request) & read_room;
+
+  assign tag_grant    = entry_read_grant & any_tag;
+  assign victim_grant = entry_read_grant & ~any_tag;
+
+  assign entry_read_valid = any_tag | victim_go;
+  assign entry_read_mask  = any_tag ? tag_mask_sel : victim_mask_sel;
+  assign entry_read_row   = any_tag ? tag_row_sel : victim_row_sel;
+  assign entry_read_data  = ~any_tag;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       sort_valid     <= 1'b0;
       victim_valid_q <= 1'b0;
     end else begin
-      sort_valid     <= entry_read_grant & pick_tag;
-      victim_valid_q <= entry_read_grant & ~pick_tag;
+      sort_valid     <= tag_grant;
+      victim_valid_q <= victim_grant;
     end
   end
 
   always @(posedge clk) begin
-    if (entry_read_grant) begin
-      sort_entry     <= read_pick;
-      sort_tag       <= pick_tag_value;
-      sort_mask      <= pick_mask;
-      sort_own       <= pick_own;
-      sort_write     <= pick_write;
-      sort_size      <= pick_size;
-      victim_entry_q <= read_pick;
-      victim_mask_q  <= pick_mask;
-      victim_row_q   <= pick_row;
+    if (tag_grant) begin
+      sort_entry <= tag_pick;
+      sort_tag   <= tag_value_sel;
+      sort_mask  <= tag_mask_sel;
+      sort_own   <= tag_own_sel;
+      sort_write <= tag_write_sel;
+      sort_size  <= tag_size_sel;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (victim_grant) begin
+      victim_entry_q <= victim_pick;
+      victim_mask_q  <= victim_mask_sel;
+      victim_row_q   <= victim_row_sel;
     end
   end
 
@@ -661,8 +689,10 @@ module msc_miss #(
   assign replay_row   = replay_row_q;
 
   // DRAM COMMAND QUEUE
-  // A victim write command is queued in the cycle that its beat enters the
-  // writeback buffer. Fill reads wait for a cycle without one.
+  // The output skid is the queue. A victim write command enters it in the
+  // cycle that its beat enters the writeback skid, and fill reads take the
+  // cycles left over. A read also waits while a victim read may be issued,
+  // so that the victim's command finds room one cycle later.
   msc_rr_arbiter #(
     .WIDTH (ENTRIES)
   ) u_cmd_arbiter (
@@ -673,7 +703,9 @@ module msc_miss #(
     .grant   (cmd_pick)
   );
 
-  assign cmd_take = (|cmd_request) & ~victim_cmd_valid & (cmd_count < CMD_DEPTH);
+  wire skid_ready;
+
+  assign cmd_take = (|cmd_request) & skid_ready & ~victim_cmd_valid & ~victim_go;
 
   reg [17:0] cmd_tag_sel;
   reg [5:0]  cmd_row_sel;
@@ -696,35 +728,16 @@ module msc_miss #(
   end
 
   wire        cmd_push = victim_cmd_valid | cmd_take;
+  wire        cmd_pop  = dram_cmd_valid & dram_cmd_ready;
   wire [33:0] cmd_word = victim_cmd_valid
                        ? {1'b1, victim_cmd_addr, 2'd0, victim_cmd_id}
-                       : {1'b0, cmd_tag_sel, cmd_row_sel, cmd_base_sel, cmd_size_sel,
-                          onehot_index(cmd_pick)};
-
-  reg [33:0] cmd_fifo [0:CMD_DEPTH-1];
-  reg [1:0]  cmd_head;
-  reg [1:0]  cmd_tail;
-
-  wire        skid_ready;
-  wire        cmd_pop = (cmd_count != 3'd0) & skid_ready;
+                       : {1'b0, cmd_tag_sel, cmd_row_sel, cmd_base_sel, cmd_size_sel, onehot_index(cmd_pick)};
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      cmd_count <= 3'd0;
-      cmd_head  <= 2'd0;
-      cmd_tail  <= 2'd0;
-    end else begin
-      cmd_count <= cmd_count + {2'd0, cmd_push} - {2'd0, cmd_pop};
-      if (cmd_push)
-        cmd_tail <= cmd_tail + 2'd1;
-      if (cmd_pop)
-        cmd_head <= cmd_head + 2'd1;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (cmd_push)
-      cmd_fifo[cmd_tail] <= cmd_word;
+    if (!rst_n)
+      cmd_level <= 2'd0;
+    else
+      cmd_level <= cmd_level + {1'b0, cmd_push} - {1'b0, cmd_pop};
   end
 
   wire [33:0] skid_out;
@@ -735,9 +748,9 @@ module msc_miss #(
     .clk       (clk),
     .rst_n     (rst_n),
     .hold      (1'b0),
-    .in_valid  (cmd_count != 3'd0),
+    .in_valid  (cmd_push),
     .in_ready  (skid_ready),
-    .in_data   (cmd_fifo[cmd_head]),
+    .in_data   (cmd_word),
     .out_valid (dram_cmd_valid),
     .out_ready (dram_cmd_ready),
     .out_data  (skid_out)

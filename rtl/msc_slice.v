@@ -66,6 +66,14 @@ module msc_slice #(
   // Scan chains are stitched by the flow.
   assign scan_out = 4'd0;
 
+  // RESET REGISTER
+  // rst_n is registered here like every other slice port, so the slice
+  // enters and leaves reset one cycle after its pin.
+  reg reset_n;
+
+  always @(posedge clk)
+    reset_n <= rst_n;
+
   // CONFIG
   wire [1:0] slice_id_q;
   wire [1:0] line_size;
@@ -83,7 +91,7 @@ module msc_slice #(
 
   msc_cfg u_cfg (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .cfg_valid      (cfg_valid),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),
@@ -201,7 +209,7 @@ module msc_slice #(
     .ENTRIES (N)
   ) u_lookup (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .req_valid           (noc_req_valid),
     .req_ready           (noc_req_ready),
     .req_op              (noc_req_op),
@@ -311,7 +319,7 @@ module msc_slice #(
     .ENTRIES (N)
   ) u_miss (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .alloc_valid       (alloc_valid),
     .alloc_write       (alloc_write),
     .alloc_id          (alloc_id),
@@ -398,7 +406,7 @@ module msc_slice #(
   // FILL CROSSBAR
   msc_fill u_fill (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .dram_fill_valid (dram_fill_valid),
     .dram_fill_ready (dram_fill_ready),
     .dram_fill_id    (dram_fill_id),
@@ -441,7 +449,7 @@ module msc_slice #(
   // WRITEBACK GATHER
   msc_wbgather u_wbgather (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .victim_valid     (victim_valid),
     .victim_mask      (victim_mask),
     .victim_row       (victim_row),
@@ -462,7 +470,7 @@ module msc_slice #(
     .ENTRIES (N)
   ) u_rdsel (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .data_read_word (data_read_word),
     .t_busy         (t_busy),
     .t_sub_onehot   (t_sub_onehot),
@@ -495,7 +503,7 @@ module msc_slice #(
   // CODEC FEEDTHROUGH
   msc_feedthrough u_feedthrough (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .in_valid  (ft_in_valid),
     .in_ready  (ft_in_ready),
     .in_data   (ft_in_data),

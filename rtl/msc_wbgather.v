@@ -23,8 +23,6 @@ module msc_wbgather (
   output [255:0]     dram_wb_data
 );
 
-  localparam DEPTH = 2;
-
   // 8:1 VICTIM SELECT
   reg [255:0] victim_data;
   reg [17:0]  victim_tag;
@@ -49,45 +47,33 @@ module msc_wbgather (
   assign victim_cmd_id    = victim_entry;
 
   // WRITEBACK BUFFER
-  reg [255:0] buffer [0:DEPTH-1];
-  reg         head;
-  reg         tail;
-  reg [1:0]   count;
+  // The output skid is the writeback buffer. Its fill level is counted here
+  // because a victim read is issued only when its beat is sure to be taken
+  // in the next cycle.
+  reg [1:0] level;
+
+  wire pop = dram_wb_valid & dram_wb_ready;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      level <= 2'd0;
+    else
+      level <= level + {1'b0, victim_valid} - {1'b0, pop};
+  end
 
   wire skid_ready;
-  wire pop = (count != 2'd0) & skid_ready;
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      count <= 2'd0;
-      head  <= 1'b0;
-      tail  <= 1'b0;
-    end else begin
-      count <= count + {1'b0, victim_valid} - {1'b0, pop};
-      if (victim_valid)
-        tail <= ~tail;
-      if (pop)
-        head <= ~head;
-    end
-  end
+  assign victim_room = skid_ready & ((level + {1'b0, victim_valid}) <= 2'd1);
 
-  always @(posedge clk) begin
-    if (victim_valid)
-      buffer[tail] <= victim_data;
-  end
-
-  assign victim_room = (count + {1'b0, victim_valid}) < DEPTH;
-
-  // OUTPUT SKID
   msc_skid #(
     .WIDTH (256)
   ) u_wb (
     .clk       (clk),
     .rst_n     (rst_n),
     .hold      (1'b0),
-    .in_valid  (count != 2'd0),
+    .in_valid  (victim_valid),
     .in_ready  (skid_ready),
-    .in_data   (buffer[head]),
+    .in_data   (victim_data),
     .out_valid (dram_wb_valid),
     .out_ready (dram_wb_ready),
     .out_data  (dram_wb_data)
