@@ -36,14 +36,14 @@ endef
 # The checker refuses paths through the build link and inputs in its own
 # folder, so it runs in the real folder with its inputs one level down. The
 # scan outputs come off both sides because stitched chains change them.
-# $(call run_lec,top,files,black boxes,netlist,folder)
+# $(call run_lec,top,files,black boxes,netlist,folder,synthesis stages)
 define run_lec
 	rm -rf $(5) && mkdir -p $(5)/in
 	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --blackbox ,$(3)) \
 	  --remove-port scan_out --findings $(5)/in/ref.found -o $(5)/in/ref.v $(2) > $(5)/ref.log 2>&1 \
 	  || { tail -20 $(5)/ref.log; exit 1; }
 	python3 tools/drop_ports.py scan_out < $(4) > $(5)/in/net.v
-	cp -r $(dir $(4))stages $(5)/in/stages
+	cp -r $(6) $(5)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
