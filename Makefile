@@ -17,7 +17,7 @@ model:
 	@echo "model: proto/model.mk is missing"; exit 1
 endif
 
-.PHONY: all synth synth-slice synth-top lec-slice model signoff test FORCE
+.PHONY: all synth synth-slice synth-top lec-slice lec-slice-place model signoff test FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -58,7 +58,11 @@ $(SYNTH_DIR)/msc_top/msc_top.v: $(SYNTH_DIR)/msc_top.hash
 
 # EQUIVALENCE
 lec-slice: $(SYNTH_DIR)/msc_slice/msc_slice.v
-	$(call run_lec,msc_slice,$(SLICE_RTL),,$<,$(SYNTH_DIR)/lec-slice)
+	$(call run_lec,msc_slice,$(SLICE_RTL),,$<,$(SYNTH_DIR)/lec-slice,$(SYNTH_DIR)/msc_slice/stages)
+
+# The placed slice has its scan flops swapped in and its chains stitched.
+lec-slice-place: build/msc_slice/place.done $(SYNTH_DIR)/msc_slice/msc_slice.v
+	$(call run_lec,msc_slice,$(SLICE_RTL),,build/msc_slice/place.v,$(SYNTH_DIR)/lec-slice-place,$(SYNTH_DIR)/msc_slice/stages)
 
 # LAYOUT
 # Each level runs flow/LEVEL/STAGE.tcl for the stages listed below, in order,
@@ -66,10 +70,13 @@ lec-slice: $(SYNTH_DIR)/msc_slice/msc_slice.v
 # netlist and previous stage in FLOW_LEVEL, FLOW_DIR, FLOW_NETLIST and
 # FLOW_PREVIOUS. It is redone when its script, FLOW_<level>_INPUTS (settings
 # that the level's scripts read) or the results of the stage before change.
-msc_slice_STAGES ?=
-msc_top_STAGES ?=
-FLOW_msc_slice_INPUTS ?= constraints/msc_common.sdc constraints/msc_slice.func.sdc constraints/msc_slice.shift.sdc
-FLOW_msc_top_INPUTS ?= constraints/msc_common.sdc constraints/msc_top.func.sdc constraints/msc_top.shift.sdc
+# The level's stages.mk lists them in LEVEL_STAGES and may add its own rules.
+TOP_SLICE_LEF := build/msc_slice/abstract/msc_slice.lef
+TOP_SLICE_LIB := build/msc_slice/abstract/msc_slice.slow.lib
+TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
+
+include flow/msc_slice/stages.mk
+include flow/msc_top/stages.mk
 
 # A stage's results are the files STAGE.* and the folder STAGE/ in its level's
 # folder. Their sums go into STAGE.done, rewritten only when they change.
@@ -119,17 +126,14 @@ signoff: flow-msc_slice flow-msc_top
 	$(foreach script,$(SIGNOFF_SCRIPTS),$(script) &&) true
 
 # CI
-# CI_SLICE_STAGE names the slice stage up to which CI runs the layout.
-CI_SLICE_STAGE ?=
-CI_EARLY_SLICE = $(if $(CI_SLICE_STAGE),$(CI_EARLY_SLICE_DEF),$(SYNTH_DIR)/msc_slice/msc_slice.v)
-CI_EARLY_SLICE_DEF ?=
-
-test: synth lec-slice $(if $(CI_SLICE_STAGE),flow-msc_slice-$(CI_SLICE_STAGE))
+# CI takes the slice through global placement and proves that netlist equal
+# to the RTL. The top is judged early on its synthesized netlist.
+test: synth lec-slice lec-slice-place
 	signoff validate signoff/msc_slice.toml
 	signoff validate signoff/msc_top.toml
 	signoff run signoff/msc_slice.toml --only lock,design,bench
 	signoff run signoff/msc_top.toml --only lock,design,bench
-	signoff run signoff/msc_slice.toml --early $(CI_EARLY_SLICE)
+	signoff run signoff/msc_slice.toml --early build/msc_slice/place.def
 	signoff run signoff/msc_top.toml --early $(SYNTH_DIR)/msc_top/msc_top.v
 
 FORCE:
