@@ -55,9 +55,9 @@ model = ["models/fakeram7_64x21.v"]
 # The slice is hardened once and placed four times.
 [[macro]]
 name = "msc_slice"
-lef = "build/msc_slice/final.lef"
+lef = "build/msc_slice/abstract/msc_slice.lef"
 gds = "build/msc_slice/final.gds"
-lib = { slow = "build/msc_slice/final.slow.lib", typical = "build/msc_slice/final.typical.lib", fast = "build/msc_slice/final.fast.lib" }
+lib = { slow = "build/msc_slice/abstract/msc_slice.slow.lib", typical = "build/msc_slice/abstract/msc_slice.typical.lib", fast = "build/msc_slice/abstract/msc_slice.fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
