@@ -8,7 +8,9 @@ file mkdir $reports
 scan_swap_flops scan_en
 
 # PORT STAGE REGIONS
-# Only the registers keep their module path after synthesis. Their logic follows them by wire length.
+# Registers keep their module path after synthesis and are fenced by name. The
+# gates between them have lost it, so each joins the region of the registers
+# that it touches, or the gates pile up in a band along the region's edge.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set slice([$inst getName]) $inst
@@ -40,11 +42,38 @@ fence noc_end {u_req* u_rsp*} [expr {[$core yMax] - [um $port_stage_depth]}] [$c
 fence dram_end {u_cmd* u_wb* u_fill*} [$core yMin] [expr {[$core yMin] + [um $port_stage_depth]}]
 fence config {u_cfg*} [expr {$middle - [um 15]}] [expr {$middle + [um 15]}]
 
+# Two rounds reach the gates one step away from a register.
+for {set round 0} {$round < 2} {incr round} {
+  set joined {}
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+    set votes {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $region_vote_fanout} continue
+      foreach other [$net getITerms] {
+        set region [[$other getInst] getRegion]
+        if {$region ne "NULL"} {
+          dict incr votes $region
+        }
+      }
+    }
+    if {[dict size $votes]} {
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      lappend joined $inst $best
+    }
+  }
+  foreach {inst region} $joined {
+    $region addInst $inst
+  }
+  puts "regions: [expr {[llength $joined] / 2}] gates joined in round $round"
+}
+
 # GLOBAL PLACEMENT AND STITCHING
 # The top's own chains take scan_in[3:0] and scan_out[3:0]; the other bits pass to the slices.
 global_placement -density $place_density
 scan_stitch_by_location $top_chains scan_in scan_out $reports/scan_chains.txt
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # REPAIR
 estimate_parasitics -placement
@@ -61,4 +90,10 @@ report_worst_slack -max > $reports/summary.rpt
 report_tns >> $reports/summary.rpt
 report_design_area >> $reports/summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/summary.rpt
+report_failing_paths -format tsv -max_count 50 -file $reports/failing_paths.tsv
+
+# ROUTABILITY
+# A trial global route of a copy, so the spine ends are known to fit before routing.
+set routable [check_routability -report_file $reports/congestion.rpt]
+puts "routable: $routable"
 write_stage place

@@ -21,8 +21,9 @@ set bump_pitch       50.0
 set bump_pad         16.0
 
 # PLACEMENT
-set place_density     0.55
+set place_density     0.5 
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 set top_chains        4
 set port_stage_depth 60.0   ;# spine end bands for the port registers
+set region_vote_fanout 16   ;# wider nets (clock, reset, enables) cast no vote
