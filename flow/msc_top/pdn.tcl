@@ -58,4 +58,41 @@ foreach obstruction $lane_blockages {
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
+
+# BUMPS
+# Each rail has a bump every bump_pitch in x and y, the two rails offset by half
+# a pitch both ways. A bump sits on every other M9 strap of its net, and the
+# sign-off drop analysis is fed at three points along the strap under its pad.
+set die_box [$block getDieArea]
+set sources {}
+foreach net {VDD VSS} shift {0 0.5} {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} continue
+      lappend straps [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+    }
+  }
+  set straps [lsort -integer -unique $straps]
+  set points {}
+  set column [expr {$shift > 0 ? 1 : 0}]
+  for {} {$column < [llength $straps]} {incr column 2} {
+    set x [lindex $straps $column]
+    for {set y [expr {($shift + 0.5) * $bump_pitch}]} {$y < [$die_box yMax] / double($dbu)} {set y [expr {$y + $bump_pitch}]} {
+      foreach offset [list [expr {-$bump_pad / 2 + 2}] 0 [expr {$bump_pad / 2 - 2}]] {
+        lappend points [format {["M9", %.3f, %.3f]} [expr {$x / double($dbu)}] [expr {$y + $offset}]]
+      }
+    }
+  }
+  dict set sources $net $points
+  puts "bumps: $net [expr {[llength $points] / 3}] bumps on [llength $straps] straps"
+}
+file mkdir $out/pdn
+set channel [open $out/pdn/power_sources.toml w]
+puts $channel "\[power\]"
+dict for {net points} $sources {
+  puts $channel "sources.$net = \[\n  [join $points ",\n  "]\n\]"
+}
+close $channel
+
 write_stage pdn
