@@ -37,7 +37,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_clock_latency 0 [all_clocks]
 
 # BUILD
-synthesize -stages $out/stages
+# At the default effort the slice missed the clock by 3 ps by the estimate;
+# the high effort met it for 0.7% more cells and 30 s.
+synthesize -effort high -stages $out/stages
 
 # REPORTS
 report_results > $out/results.rpt
