@@ -2,6 +2,7 @@
 module msc_fill (
   input            clk,
   input            rst_n,
+  input            port_rst_n,
 
   // DRAM FILL PORT
   input            dram_fill_valid,
@@ -61,7 +62,7 @@ module msc_fill (
     .WIDTH (260)
   ) u_fill (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (port_rst_n),
     .hold      (1'b0),
     .in_valid  (dram_fill_valid),
     .in_ready  (dram_fill_ready),

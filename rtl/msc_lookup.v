@@ -4,6 +4,7 @@ module msc_lookup #(
 ) (
   input                    clk,
   input                    rst_n,
+  input                    port_rst_n,
 
   // REQUEST PORT
   input                    req_valid,
@@ -134,8 +135,8 @@ module msc_lookup #(
     .WIDTH (300)
   ) u_request (
     .clk       (clk),
-    .rst_n     (rst_n),
-    .hold      (sweep_active),
+    .rst_n     (port_rst_n),
+    .hold      (sweep_active | ~rst_n),
     .in_valid  (req_valid),
     .in_ready  (req_ready),
     .in_data   ({req_op, req_id, req_addr, req_data}),

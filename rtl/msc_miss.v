@@ -4,6 +4,7 @@ module msc_miss #(
 ) (
   input                     clk,
   input                     rst_n,
+  input                     port_rst_n,
 
   // ALLOCATION FROM T
   input                     alloc_valid,
@@ -746,9 +747,9 @@ module msc_miss #(
     .WIDTH (34)
   ) u_cmd_skid (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (port_rst_n),
     .hold      (1'b0),
-    .in_valid  (cmd_push),
+    .in_valid  (cmd_push & rst_n),
     .in_ready  (skid_ready),
     .in_data   (cmd_word),
     .out_valid (dram_cmd_valid),

@@ -4,6 +4,7 @@ module msc_rdsel #(
 ) (
   input                    clk,
   input                    rst_n,
+  input                    port_rst_n,
 
   // T RESULT
   input  [8*256-1:0]       data_read_word,
@@ -69,7 +70,8 @@ module msc_rdsel #(
 
   wire skid_ready;
   wire [2:0] class_grant;
-  wire fire   = skid_ready & (|class_grant);
+  wire skid_valid = rst_n & (|class_grant);
+  wire fire       = skid_ready & skid_valid;
   wire t_pop  = fire & class_grant[0];
 
   always @(posedge clk) begin
@@ -138,9 +140,9 @@ module msc_rdsel #(
     .WIDTH (267)
   ) u_response (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (port_rst_n),
     .hold      (1'b0),
-    .in_valid  (|class_grant),
+    .in_valid  (skid_valid),
     .in_ready  (skid_ready),
     .in_data   (response),
     .out_valid (noc_rsp_valid),

@@ -67,8 +67,11 @@ module msc_slice #(
   assign scan_out = 4'd0;
 
   // RESET REGISTER
-  // rst_n is registered here like every other slice port, so the slice
-  // enters and leaves reset one cycle after its pin.
+  // The logic behind the port registers takes rst_n through this register,
+  // since the pin leaves no time for its fanout. The port registers take
+  // rst_n itself, so their readys and valids are low exactly while it is
+  // low. The inner logic then leaves reset one cycle later, before the first
+  // transfer can reach it.
   reg reset_n;
 
   always @(posedge clk)
@@ -210,6 +213,7 @@ module msc_slice #(
   ) u_lookup (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .port_rst_n          (rst_n),
     .req_valid           (noc_req_valid),
     .req_ready           (noc_req_ready),
     .req_op              (noc_req_op),
@@ -320,6 +324,7 @@ module msc_slice #(
   ) u_miss (
     .clk               (clk),
     .rst_n             (reset_n),
+    .port_rst_n        (rst_n),
     .alloc_valid       (alloc_valid),
     .alloc_write       (alloc_write),
     .alloc_id          (alloc_id),
@@ -407,6 +412,7 @@ module msc_slice #(
   msc_fill u_fill (
     .clk             (clk),
     .rst_n           (reset_n),
+    .port_rst_n      (rst_n),
     .dram_fill_valid (dram_fill_valid),
     .dram_fill_ready (dram_fill_ready),
     .dram_fill_id    (dram_fill_id),
@@ -450,6 +456,7 @@ module msc_slice #(
   msc_wbgather u_wbgather (
     .clk              (clk),
     .rst_n            (reset_n),
+    .port_rst_n       (rst_n),
     .victim_valid     (victim_valid),
     .victim_mask      (victim_mask),
     .victim_row       (victim_row),
@@ -471,6 +478,7 @@ module msc_slice #(
   ) u_rdsel (
     .clk            (clk),
     .rst_n          (reset_n),
+    .port_rst_n     (rst_n),
     .data_read_word (data_read_word),
     .t_busy         (t_busy),
     .t_sub_onehot   (t_sub_onehot),
@@ -503,7 +511,7 @@ module msc_slice #(
   // CODEC FEEDTHROUGH
   msc_feedthrough u_feedthrough (
     .clk       (clk),
-    .rst_n     (reset_n),
+    .rst_n     (rst_n),
     .in_valid  (ft_in_valid),
     .in_ready  (ft_in_ready),
     .in_data   (ft_in_data),

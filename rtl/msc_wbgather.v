@@ -2,6 +2,7 @@
 module msc_wbgather (
   input              clk,
   input              rst_n,
+  input              port_rst_n,
 
   // VICTIM READ IN FLIGHT
   input              victim_valid,
@@ -69,9 +70,9 @@ module msc_wbgather (
     .WIDTH (256)
   ) u_wb (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (port_rst_n),
     .hold      (1'b0),
-    .in_valid  (victim_valid),
+    .in_valid  (victim_valid & rst_n),
     .in_ready  (skid_ready),
     .in_data   (victim_data),
     .out_valid (dram_wb_valid),
