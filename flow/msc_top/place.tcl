@@ -1,6 +1,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir .. lib scan.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_effort $place_effort
+
+# Repair keeps the gates in front of reset inputs, so the equivalence check can pair the resets.
+set_opt_config -keep_reset_gates 1
 set reports $out/place
 file mkdir $reports
 

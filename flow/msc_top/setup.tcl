@@ -27,7 +27,11 @@ if {$::env(FLOW_PREVIOUS) ne ""} {
 }
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* *_SL}
+
+# The platform leaves M8 and M9 without resistance, which stops the drop analysis of the mesh.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
