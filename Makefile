@@ -57,11 +57,15 @@ $(SYNTH_DIR)/msc_top/msc_top.v: $(SYNTH_DIR)/msc_top.hash
 	$(call run_synth,msc_top,$(TOP_RTL),msc_slice,constraints/msc_top.func.sdc,$(@D))
 
 # EQUIVALENCE
+# A source edited after synthesis would make the reference differ from the
+# netlist, so the check first holds the sources to the synthesis stamp.
 lec-slice: $(SYNTH_DIR)/msc_slice/msc_slice.v
+	tail -n +2 $(SYNTH_DIR)/msc_slice.hash | sha256sum --quiet -c || { echo "lec-slice: sources changed after synthesis"; exit 1; }
 	$(call run_lec,msc_slice,$(SLICE_RTL),,$<,$(SYNTH_DIR)/lec-slice,$(SYNTH_DIR)/msc_slice/stages)
 
 # The placed slice has its scan flops swapped in and its chains stitched.
 lec-slice-place: build/msc_slice/place.done $(SYNTH_DIR)/msc_slice/msc_slice.v
+	tail -n +2 $(SYNTH_DIR)/msc_slice.hash | sha256sum --quiet -c || { echo "lec-slice-place: sources changed after synthesis"; exit 1; }
 	$(call run_lec,msc_slice,$(SLICE_RTL),,build/msc_slice/place.v,$(SYNTH_DIR)/lec-slice-place,$(SYNTH_DIR)/msc_slice/stages)
 
 # LAYOUT
