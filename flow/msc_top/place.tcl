@@ -85,10 +85,17 @@ repair_design
 detailed_placement
 repair_timing -setup
 detailed_placement
+
+# The spine's long links run on M5 and M7, far below the average wire of the
+# placement estimate, so the last repair and the reports use global routes.
+global_route -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup
+detailed_placement
 check_placement
 
 # REPORTS
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/setup.rpt
 report_worst_slack -max > $reports/summary.rpt
 report_tns >> $reports/summary.rpt
