@@ -17,7 +17,7 @@ model:
 	@echo "model: proto/model.mk is missing"; exit 1
 endif
 
-.PHONY: all synth synth-slice synth-top lec-slice lec-slice-place model signoff test FORCE
+.PHONY: all synth synth-slice synth-top lec-slice lec-slice-place lec-top model signoff test FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -62,6 +62,10 @@ $(SYNTH_DIR)/msc_top/msc_top.v: $(SYNTH_DIR)/msc_top.hash
 lec-slice: $(SYNTH_DIR)/msc_slice/msc_slice.v
 	tail -n +2 $(SYNTH_DIR)/msc_slice.hash | sha256sum --quiet -c || { echo "lec-slice: sources changed after synthesis"; exit 1; }
 	$(call run_lec,msc_slice,$(SLICE_RTL),,$<,$(SYNTH_DIR)/lec-slice,$(SYNTH_DIR)/msc_slice/stages)
+
+lec-top: $(SYNTH_DIR)/msc_top/msc_top.v
+	tail -n +2 $(SYNTH_DIR)/msc_top.hash | sha256sum --quiet -c || { echo "lec-top: sources changed after synthesis"; exit 1; }
+	$(call run_lec,msc_top,$(TOP_RTL),msc_slice,$<,$(SYNTH_DIR)/lec-top,$(SYNTH_DIR)/msc_top/stages)
 
 # The placed slice has its scan flops swapped in and its chains stitched.
 lec-slice-place: build/msc_slice/place.done $(SYNTH_DIR)/msc_slice/msc_slice.v
@@ -132,7 +136,7 @@ signoff: flow-msc_slice flow-msc_top
 # CI
 # CI takes the slice through global placement and proves that netlist equal
 # to the RTL. The top is judged early on its synthesized netlist.
-test: synth lec-slice lec-slice-place
+test: synth lec-slice lec-top lec-slice-place
 	signoff validate signoff/msc_slice.toml
 	signoff validate signoff/msc_top.toml
 	signoff run signoff/msc_slice.toml --only lock,design,bench
