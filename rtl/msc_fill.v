@@ -74,25 +74,25 @@ module msc_fill (
 
   assign beat_id = beat_word[259:256];
 
-  // WRITE STAGE
-  reg         st_valid;
-  reg         st_sector;   // write miss sector from an entry buffer
-  reg [3:0]   st_entry;
-  reg [2:0]   st_sub;
-  reg [5:0]   st_row;
-  reg [17:0]  st_tag;
-  reg         st_catch;
-  reg [255:0] st_data;
+  // PENDING WRITE
+  reg         pending_valid;
+  reg         pending_sector;  // write miss sector from an entry buffer
+  reg [3:0]   pending_entry;
+  reg [2:0]   pending_sub;
+  reg [5:0]   pending_row;
+  reg [17:0]  pending_tag;
+  reg         pending_catch;
+  reg [255:0] pending_data;
   reg         favor_sector;
 
-  wire [7:0] st_mask = 8'b0000_0001 << st_sub;
+  wire [7:0] pending_mask = 8'b0000_0001 << pending_sub;
 
   // A beat is checked against its entry again here, because a write into
   // the owned group may have marked the sector after the beat was staged.
-  wire drop_now    = st_valid & ~st_sector & stage_drop;
-  wire catch_block = st_catch & t_write_lookup;
-  wire write_now   = st_valid & ~drop_now & ~w_valid & ~catch_block;
-  wire stage_free  = ~st_valid | write_now | drop_now;
+  wire drop_now    = pending_valid & ~pending_sector & stage_drop;
+  wire catch_block = pending_catch & t_write_lookup;
+  wire write_now   = pending_valid & ~drop_now & ~w_valid & ~catch_block;
+  wire stage_free  = ~pending_valid | write_now | drop_now;
 
   wire load_beat   = stage_free & beat_valid & (~sector_valid | ~favor_sector);
   wire load_sector = stage_free & sector_valid & ~load_beat;
@@ -102,10 +102,10 @@ module msc_fill (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      st_valid     <= 1'b0;
-      favor_sector <= 1'b0;
+      pending_valid <= 1'b0;
+      favor_sector  <= 1'b0;
     end else begin
-      st_valid <= (st_valid & ~stage_free) | load_beat | load_sector;
+      pending_valid <= (pending_valid & ~stage_free) | load_beat | load_sector;
       if (load_beat)
         favor_sector <= 1'b1;
       else if (load_sector)
@@ -115,39 +115,39 @@ module msc_fill (
 
   always @(posedge clk) begin
     if (load_beat) begin
-      st_sector <= 1'b0;
-      st_entry  <= beat_id;
-      st_sub    <= beat_sub;
-      st_row    <= beat_row;
-      st_tag    <= beat_tag;
-      st_catch  <= beat_catch;
-      st_data   <= beat_word[255:0];
+      pending_sector <= 1'b0;
+      pending_entry  <= beat_id;
+      pending_sub    <= beat_sub;
+      pending_row    <= beat_row;
+      pending_tag    <= beat_tag;
+      pending_catch  <= beat_catch;
+      pending_data   <= beat_word[255:0];
     end else if (load_sector) begin
-      st_sector <= 1'b1;
-      st_entry  <= sector_entry;
-      st_sub    <= sector_sub;
-      st_row    <= sector_row;
-      st_tag    <= sector_tag;
-      st_catch  <= 1'b0;
-      st_data   <= sector_data;
+      pending_sector <= 1'b1;
+      pending_entry  <= sector_entry;
+      pending_sub    <= sector_sub;
+      pending_row    <= sector_row;
+      pending_tag    <= sector_tag;
+      pending_catch  <= 1'b0;
+      pending_data   <= sector_data;
     end
   end
 
-  assign stage_entry = st_entry;
-  assign stage_sub   = st_sub;
-  assign stage_valid = st_valid;
-  assign stage_mask  = st_mask;
+  assign stage_entry = pending_entry;
+  assign stage_sub   = pending_sub;
+  assign stage_valid = pending_valid;
+  assign stage_mask  = pending_mask;
   assign bus_write   = write_now;
-  assign bus_row     = st_row;
-  assign bus_sector  = st_sector;
-  assign bus_catch   = st_catch;
-  assign bus_data    = st_data;
+  assign bus_row     = pending_row;
+  assign bus_sector  = pending_sector;
+  assign bus_catch   = pending_catch;
+  assign bus_data    = pending_data;
 
   // WRITE BUS
-  wire [19:0] tag_body = w_valid ? {2'b11, w_tag} : {st_sector, 1'b1, st_tag};
+  wire [19:0] tag_body = w_valid ? {2'b11, w_tag} : {pending_sector, 1'b1, pending_tag};
   wire        parity   = ^tag_body;
 
-  assign sram_write_data = w_valid ? w_data : st_data;
+  assign sram_write_data = w_valid ? w_data : pending_data;
 
   genvar g;
   generate
@@ -158,7 +158,7 @@ module msc_fill (
 
   assign tag_write_mask = sweep     ? 8'd0
                         : w_valid   ? w_mask
-                        : write_now ? st_mask
+                        : write_now ? pending_mask
                         : 8'd0;
 
 endmodule

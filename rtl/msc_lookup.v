@@ -18,13 +18,13 @@ module msc_lookup #(
   input  [1:0]             line_size,
 
   // MISS ENTRY TABLE
-  input  [ENTRIES-1:0]     ent_valid,
-  input  [ENTRIES*6-1:0]   ent_row,
-  input  [ENTRIES*18-1:0]  ent_tag,
-  input  [ENTRIES*8-1:0]   ent_mask,        // owned group
-  input  [ENTRIES-1:0]     ent_case2_ok,    // victims read, own sector written
-  input  [ENTRIES-1:0]     ent_list_full,
-  input  [ENTRIES*8-1:0]   ent_write_block, // sectors with a read still owed
+  input  [ENTRIES-1:0]     entry_valid,
+  input  [ENTRIES*6-1:0]   entry_row,
+  input  [ENTRIES*18-1:0]  entry_tag,
+  input  [ENTRIES*8-1:0]   entry_mask,        // owned group
+  input  [ENTRIES-1:0]     entry_case2_ok,    // victims read, own sector written
+  input  [ENTRIES-1:0]     entry_list_full,
+  input  [ENTRIES*8-1:0]   entry_write_block, // sectors with a read still owed
   input                    tag_read_wait,
   input                    sector_write_wait,
 
@@ -159,12 +159,12 @@ module msc_lookup #(
   reg [7:0]   t_id;
   reg [17:0]  t_tag;
   reg [5:0]   t_row;
-  reg [7:0]   t_sub_oh;
+  reg [7:0]   t_sub_mask;
   reg [7:0]   t_group;
   reg [1:0]   t_size;
   reg         t_overlap;   // group meets the group of the lookup ahead
   reg         t_data_read;
-  reg [255:0] t_wdata;
+  reg [255:0] t_write_data_q;
   reg         alloc_q;     // lookup in T allocated last cycle
 
   wire t_valid = t_lookup | t_case2 | t_replay | t_error;
@@ -198,7 +198,7 @@ module msc_lookup #(
   wire head_bad  = ~redo_valid & q_bad;
   wire head_read = (head_op == 2'd0);
 
-  wire [7:0] head_sub_oh = 8'b0000_0001 << head_sub;
+  wire [7:0] head_sub_mask = 8'b0000_0001 << head_sub;
   wire [7:0] head_group  = group_mask(head_sub, line_size);
 
   // D: OWNERSHIP CHECK
@@ -208,9 +208,9 @@ module msc_lookup #(
 
   always @(*) begin
     for (e = 0; e < ENTRIES; e = e + 1) begin
-      overlap[e] = ent_valid[e] & (ent_row[e*6 +: 6] == head_row) & (|(ent_mask[e*8 +: 8] & head_group));
-      own[e]     = ent_valid[e] & (ent_row[e*6 +: 6] == head_row) & (ent_tag[e*18 +: 18] == head_tag)
-                 & (|(ent_mask[e*8 +: 8] & head_sub_oh));
+      overlap[e] = entry_valid[e] & (entry_row[e*6 +: 6] == head_row) & (|(entry_mask[e*8 +: 8] & head_group));
+      own[e]     = entry_valid[e] & (entry_row[e*6 +: 6] == head_row) & (entry_tag[e*18 +: 18] == head_tag)
+                 & (|(entry_mask[e*8 +: 8] & head_sub_mask));
     end
   end
 
@@ -218,23 +218,23 @@ module msc_lookup #(
 
   always @(*) begin
     for (e = 0; e < ENTRIES; e = e + 1)
-      own_write_free[e] = ent_case2_ok[e] & ~(|(ent_write_block[e*8 +: 8] & head_sub_oh));
+      own_write_free[e] = entry_case2_ok[e] & ~(|(entry_write_block[e*8 +: 8] & head_sub_mask));
   end
 
   wire any_overlap  = |overlap;
   wire any_own      = |own;
-  wire own_full     = |(own & ent_list_full);
+  wire own_full     = |(own & entry_list_full);
   wire own_writable = |(own & own_write_free);
 
   // D: FREE ENTRIES NOT RESERVED
-  wire [ENTRIES-1:0] free_entries = ~ent_valid;
+  wire [ENTRIES-1:0] free_entries = ~entry_valid;
   wire [ENTRIES-1:0] free_rest    = free_entries & (free_entries - {{(ENTRIES-1){1'b0}}, 1'b1});
   wire free_one = |free_entries;
   wire free_two = |free_rest;
   wire reserve_ok = t_lookup ? free_two : free_one;
 
   // D: SUB-ARRAY AVAILABILITY
-  wire [7:0] t_write_mask = ((t_lookup & t_write) | t_case2) ? t_sub_oh : 8'd0;
+  wire [7:0] t_write_mask = ((t_lookup & t_write) | t_case2) ? t_sub_mask : 8'd0;
   wire [7:0] busy = (w_valid_q ? w_mask_q : 8'd0)
                   | (stage_valid ? stage_mask : 8'd0)
                   | (entry_read_valid ? entry_read_mask : 8'd0)
@@ -243,11 +243,11 @@ module msc_lookup #(
   wire stall    = sweep_active | cancel;
 
   // D: DECISION
-  wire [7:0] replay_sub_oh = 8'b0000_0001 << replay_sub;
-  wire replay_go = replay_valid & ~stall & result_credit & ~(|(replay_sub_oh & busy));
+  wire [7:0] replay_sub_mask = 8'b0000_0001 << replay_sub;
+  wire replay_go = replay_valid & ~stall & result_credit & ~(|(replay_sub_mask & busy));
 
   wire head_ok     = head_valid & ~head_bad;
-  wire head_free   = ~(|(head_sub_oh & busy));
+  wire head_free   = ~(|(head_sub_mask & busy));
   wire head_join   = head_ok & head_read & any_own & ~own_full;
   wire head_case2  = head_ok & ~head_read & any_own & own_writable & write_ok & result_credit;
   wire head_lookup = head_ok & ~any_overlap & head_free & result_credit & reserve_ok & (head_read | write_ok);
@@ -271,7 +271,7 @@ module msc_lookup #(
   assign case2_sub   = head_sub;
 
   wire       d_sram      = replay_go | go_lookup;
-  wire [7:0] d_sub_oh    = replay_valid ? replay_sub_oh : head_sub_oh;
+  wire [7:0] d_sub_mask    = replay_valid ? replay_sub_mask : head_sub_mask;
   wire [5:0] d_row       = replay_valid ? replay_row : head_row;
   wire       d_data_read = replay_valid | head_read;
 
@@ -295,13 +295,13 @@ module msc_lookup #(
       t_op        <= 2'd0;
       t_id        <= replay_id;
       t_row       <= replay_row;
-      t_sub_oh    <= replay_sub_oh;
+      t_sub_mask    <= replay_sub_mask;
       t_data_read <= 1'b1;
     end else begin
       t_op        <= head_op;
       t_id        <= head_id;
       t_row       <= head_row;
-      t_sub_oh    <= head_sub_oh;
+      t_sub_mask    <= head_sub_mask;
       t_data_read <= head_read & ~head_bad;
     end
     t_tag   <= head_tag;
@@ -320,7 +320,7 @@ module msc_lookup #(
   // while it waits in the redo register, because nothing else loads it.
   always @(posedge clk) begin
     if ((go_lookup | go_case2) & ~redo_valid)
-      t_wdata <= q_data;
+      t_write_data_q <= q_data;
   end
 
   // T: TAG COMPARE AND HIT
@@ -330,7 +330,7 @@ module msc_lookup #(
   always @(*) begin
     tag_word = 21'd0;
     for (s = 0; s < 8; s = s + 1)
-      tag_word = tag_word | (t_sub_oh[s] ? tag_read_word[s*21 +: 21] : 21'd0);
+      tag_word = tag_word | (t_sub_mask[s] ? tag_read_word[s*21 +: 21] : 21'd0);
   end
 
   wire parity_bad = ^tag_word;
@@ -352,7 +352,7 @@ module msc_lookup #(
   assign result_err  = t_error | (t_replay & parity_bad);
 
   assign t_busy       = t_valid;
-  assign t_sub_onehot = t_sub_oh;
+  assign t_sub_onehot = t_sub_mask;
   assign t_read_data  = t_data_read;
 
   reg [2:0] t_sub;
@@ -360,7 +360,7 @@ module msc_lookup #(
   always @(*) begin
     t_sub = 3'd0;
     for (s = 0; s < 8; s = s + 1)
-      if (t_sub_oh[s])
+      if (t_sub_mask[s])
         t_sub = s[2:0];
   end
 
@@ -374,7 +374,7 @@ module msc_lookup #(
   assign alloc_size     = t_size;
   assign alloc_err      = parity_bad;
   assign t_write_lookup = t_lookup & t_write;
-  assign t_write_data   = t_wdata;
+  assign t_write_data   = t_write_data_q;
 
   assign replay_parity_error = t_replay & parity_bad;
 
@@ -408,10 +408,10 @@ module msc_lookup #(
 
   always @(posedge clk) begin
     if (w_load) begin
-      w_mask_q <= t_sub_oh;
+      w_mask_q <= t_sub_mask;
       w_row_q  <= t_row;
       w_tag_q  <= t_tag;
-      w_data_q <= t_wdata;
+      w_data_q <= t_write_data_q;
     end
   end
 
@@ -428,7 +428,7 @@ module msc_lookup #(
   assign entry_read_grant = entry_read_valid & ~sweep_active & read_free;
 
   wire [7:0] entry_use = entry_read_grant ? entry_read_mask : 8'd0;
-  wire [7:0] d_use     = d_sram ? d_sub_oh : 8'd0;
+  wire [7:0] d_use     = d_sram ? d_sub_mask : 8'd0;
 
   assign tag_enable  = {8{sweep_active}} | w_use | bus_use | entry_use | d_use;
   assign data_enable = w_use | bus_use | (entry_read_data ? entry_use : 8'd0) | (d_data_read ? d_use : 8'd0);

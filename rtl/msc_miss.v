@@ -29,13 +29,13 @@ module msc_miss #(
   input  [2:0]              case2_sub,
 
   // ENTRY TABLE FOR D
-  output [ENTRIES-1:0]      ent_valid,
-  output [ENTRIES*6-1:0]    ent_row,
-  output [ENTRIES*18-1:0]   ent_tag,
-  output [ENTRIES*8-1:0]    ent_mask,
-  output [ENTRIES-1:0]      ent_case2_ok,
-  output [ENTRIES-1:0]      ent_list_full,
-  output [ENTRIES*8-1:0]    ent_write_block,
+  output [ENTRIES-1:0]      entry_valid,
+  output [ENTRIES*6-1:0]    entry_row,
+  output [ENTRIES*18-1:0]   entry_tag,
+  output [ENTRIES*8-1:0]    entry_mask,
+  output [ENTRIES-1:0]      entry_case2_ok,
+  output [ENTRIES-1:0]      entry_list_full,
+  output [ENTRIES*8-1:0]    entry_write_block,
   output                    tag_read_wait,
   output                    sector_write_wait,
 
@@ -108,12 +108,11 @@ module msc_miss #(
   output [3:0]              dram_cmd_id
 );
 
-  localparam LIST      = 7;   // waiting reads per entry
+  localparam LIST = 7;   // waiting reads per entry
 
   // ALLOCATION CHOICE
-  wire [ENTRIES-1:0] valid_v;
-  wire [ENTRIES-1:0] free_v     = ~valid_v;
-  wire [ENTRIES-1:0] alloc_pick = free_v & (~free_v + {{(ENTRIES-1){1'b0}}, 1'b1});
+  wire [ENTRIES-1:0] free_entries = ~entry_valid;
+  wire [ENTRIES-1:0] alloc_pick   = free_entries & (~free_entries + {{(ENTRIES-1){1'b0}}, 1'b1});
 
   // SHARED BUFFER INPUT
   // The fill path never catches a beat while T holds a write lookup, so the
@@ -191,21 +190,18 @@ module msc_miss #(
   wire      read_room = victim_room & ((cmd_level + {1'b0, victim_valid_q}) <= 2'd1);
 
   // PER-ENTRY STATE
-  wire [ENTRIES-1:0]     tag_pending_v;
-  wire [ENTRIES-1:0]     sector_ready_v;
-  wire [ENTRIES*8-1:0]   victim_low_v;
-  wire [ENTRIES*6-1:0]   row_v;
-  wire [ENTRIES*18-1:0]  tag_v;
-  wire [ENTRIES*8-1:0]   mask_v;
-  wire [ENTRIES*3-1:0]   sub_v;
-  wire [ENTRIES*2-1:0]   size_v;
-  wire [ENTRIES-1:0]     write_v;
-  wire [ENTRIES*256-1:0] buffer_v;
-  wire [ENTRIES*3-1:0]   next_sector_v;
-  wire [ENTRIES-1:0]     catch_open_v;
-  wire [ENTRIES*8-1:0]   drop_v;
-  wire [ENTRIES*8-1:0]   replay_id_v;
-  wire [ENTRIES*3-1:0]   replay_sub_v;
+  wire [ENTRIES-1:0]     entry_tag_pending;
+  wire [ENTRIES-1:0]     entry_sector_wait;
+  wire [ENTRIES*8-1:0]   entry_victim_low;
+  wire [ENTRIES*3-1:0]   entry_sub;
+  wire [ENTRIES*2-1:0]   entry_size;
+  wire [ENTRIES-1:0]     entry_write;
+  wire [ENTRIES*256-1:0] entry_buffer;
+  wire [ENTRIES*3-1:0]   entry_next_sector;
+  wire [ENTRIES-1:0]     entry_catch_open;
+  wire [ENTRIES*8-1:0]   entry_drop;
+  wire [ENTRIES*8-1:0]   entry_replay_id;
+  wire [ENTRIES*3-1:0]   entry_replay_sub;
 
   genvar g;
   genvar j;
@@ -241,7 +237,7 @@ module msc_miss #(
       reg [LIST*3-1:0] slot_sub;
 
       wire [3:0] index = g;
-      wire [7:0] own_oh = 8'b0000_0001 << sub;
+      wire [7:0] own_bit = 8'b0000_0001 << sub;
 
       // EVENTS
       wire allocate    = alloc_valid & alloc_pick[g];
@@ -252,8 +248,8 @@ module msc_miss #(
       wire join_here   = join_valid & join_entry[g];
       wire replay_here = replay_load & replay_pick[g];
       wire staged_here = replay_valid_q & replay_entry_q[g];
-      wire [7:0] bus_oh   = 8'b0000_0001 << bus_sub;
-      wire [7:0] case2_oh = 8'b0000_0001 << case2_sub;
+      wire [7:0] bus_bit   = 8'b0000_0001 << bus_sub;
+      wire [7:0] case2_bit = 8'b0000_0001 << case2_sub;
 
       // DERIVED STATE
       wire victims_done = sorted & (victim == 8'd0) & ~(victim_valid_q & victim_entry_q[g]);
@@ -271,9 +267,9 @@ module msc_miss #(
         end
       end
 
-      wire [LIST-1:0] slot_free  = ~slot_valid;
-      wire [LIST-1:0] push_slot  = slot_free & (~slot_free + {{(LIST-1){1'b0}}, 1'b1});
-      wire [LIST-1:0] pop_slot   = slot_ready & (~slot_ready + {{(LIST-1){1'b0}}, 1'b1});
+      wire [LIST-1:0] slot_free = ~slot_valid;
+      wire [LIST-1:0] push_slot = slot_free & (~slot_free + {{(LIST-1){1'b0}}, 1'b1});
+      wire [LIST-1:0] pop_slot  = slot_ready & (~slot_ready + {{(LIST-1){1'b0}}, 1'b1});
 
       wire done = valid & victims_done & ~sector_pending & ~cmd_pending & (beats_left == 4'd0)
                 & ((ready & mask) == mask) & ~rsp_pending & (slot_valid == {LIST{1'b0}}) & ~staged_here;
@@ -329,12 +325,12 @@ module msc_miss #(
             if (victim_grant & victim_pick[g])
               victim <= victim & ~victim_low;
             if (case2_here)
-              drop <= drop | case2_oh;
+              drop <= drop | case2_bit;
             if (beat_here) begin
               beats_left  <= beats_left - 4'd1;
               next_sector <= next_sector + 3'd1;
             end
-            ready <= ready | (bus_here ? bus_oh : 8'd0) | (case2_here ? case2_oh : 8'd0);
+            ready <= ready | (bus_here ? bus_bit : 8'd0) | (case2_here ? case2_bit : 8'd0);
             if (cmd_take & cmd_pick[g])
               cmd_pending <= 1'b0;
           end
@@ -395,38 +391,37 @@ module msc_miss #(
       end
 
       // OUTPUTS
-      assign valid_v[g]                 = valid;
-      assign write_v[g]                 = write;
-      assign row_v[g*6 +: 6]            = row;
-      assign tag_v[g*18 +: 18]          = tag;
-      assign mask_v[g*8 +: 8]           = mask;
-      assign sub_v[g*3 +: 3]            = sub;
-      assign size_v[g*2 +: 2]           = size;
-      assign buffer_v[g*256 +: 256]     = buffer;
-      assign next_sector_v[g*3 +: 3]    = next_sector;
-      assign catch_open_v[g]            = ~write & ~caught;
-      assign drop_v[g*8 +: 8]           = drop;
-      assign victim_low_v[g*8 +: 8]     = victim_low;
-      assign tag_pending_v[g]           = valid & tag_pending;
-      assign sector_ready_v[g]          = valid & victims_done & sector_pending;
-      assign replay_id_v[g*8 +: 8]      = pick_id;
-      assign replay_sub_v[g*3 +: 3]     = pick_sub;
+      assign entry_valid[g]               = valid;
+      assign entry_write[g]               = write;
+      assign entry_row[g*6 +: 6]          = row;
+      assign entry_tag[g*18 +: 18]        = tag;
+      assign entry_mask[g*8 +: 8]         = mask;
+      assign entry_sub[g*3 +: 3]          = sub;
+      assign entry_size[g*2 +: 2]         = size;
+      assign entry_buffer[g*256 +: 256]   = buffer;
+      assign entry_next_sector[g*3 +: 3]  = next_sector;
+      assign entry_catch_open[g]          = ~write & ~caught;
+      assign entry_drop[g*8 +: 8]         = drop;
+      assign entry_victim_low[g*8 +: 8]   = victim_low;
+      assign entry_tag_pending[g]         = valid & tag_pending;
+      assign entry_sector_wait[g]         = valid & victims_done & sector_pending;
+      assign entry_replay_id[g*8 +: 8]    = pick_id;
+      assign entry_replay_sub[g*3 +: 3]   = pick_sub;
+      assign entry_case2_ok[g]            = valid & victims_done & (~write | sector_done);
+      assign entry_list_full[g]           = &slot_valid;
+      assign entry_write_block[g*8 +: 8]  = list_sectors
+                                          | (staged_here ? (8'b0000_0001 << replay_sub_q) : 8'd0)
+                                          | ((~write & ~caught) ? own_bit : 8'd0);
 
       assign victim_request[g] = valid & sorted & (victim != 8'd0);
       assign cmd_request[g]    = valid & victims_done & cmd_pending;
       assign sector_request[g] = valid & victims_done & sector_pending;
       assign replay_request[g] = valid & (slot_ready != {LIST{1'b0}});
 
-      assign ent_case2_ok[g]           = valid & victims_done & (~write | sector_done);
-      assign ent_list_full[g]          = &slot_valid;
-      assign ent_write_block[g*8 +: 8] = list_sectors
-                                       | (staged_here ? (8'b0000_0001 << replay_sub_q) : 8'd0)
-                                       | ((~write & ~caught) ? own_oh : 8'd0);
-
-      assign rsp_valid[g]         = valid & rsp_pending & (write ? sector_done : caught);
-      assign rsp_write[g]         = write;
-      assign rsp_err[g]           = err;
-      assign rsp_id[g*8 +: 8]     = id;
+      assign rsp_valid[g]           = valid & rsp_pending & (write ? sector_done : caught);
+      assign rsp_write[g]           = write;
+      assign rsp_err[g]             = err;
+      assign rsp_id[g*8 +: 8]       = id;
       assign rsp_data[g*256 +: 256] = buffer;
     end
   endgenerate
@@ -444,13 +439,8 @@ module msc_miss #(
     end
   endfunction
 
-  assign ent_valid = valid_v;
-  assign ent_row   = row_v;
-  assign ent_tag   = tag_v;
-  assign ent_mask  = mask_v;
-
-  assign tag_read_wait     = |tag_pending_v;
-  assign sector_write_wait = |sector_ready_v;
+  assign tag_read_wait     = |entry_tag_pending;
+  assign sector_write_wait = |entry_sector_wait;
 
   // ONE-HOT SELECT HELPERS
   function [3:0] onehot_index;
@@ -472,7 +462,7 @@ module msc_miss #(
   ) u_tag_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (tag_pending_v),
+    .request (entry_tag_pending),
     .advance (tag_grant),
     .grant   (tag_pick)
   );
@@ -508,21 +498,21 @@ module msc_miss #(
     victim_row_sel  = 6'd0;
     for (e = 0; e < ENTRIES; e = e + 1) begin
       if (tag_pick[e]) begin
-        tag_mask_sel  = tag_mask_sel | mask_v[e*8 +: 8];
-        tag_row_sel   = tag_row_sel | row_v[e*6 +: 6];
-        tag_value_sel = tag_value_sel | tag_v[e*18 +: 18];
-        tag_own_sel   = tag_own_sel | (8'b0000_0001 << sub_v[e*3 +: 3]);
-        tag_write_sel = tag_write_sel | write_v[e];
-        tag_size_sel  = tag_size_sel | size_v[e*2 +: 2];
+        tag_mask_sel  = tag_mask_sel | entry_mask[e*8 +: 8];
+        tag_row_sel   = tag_row_sel | entry_row[e*6 +: 6];
+        tag_value_sel = tag_value_sel | entry_tag[e*18 +: 18];
+        tag_own_sel   = tag_own_sel | (8'b0000_0001 << entry_sub[e*3 +: 3]);
+        tag_write_sel = tag_write_sel | entry_write[e];
+        tag_size_sel  = tag_size_sel | entry_size[e*2 +: 2];
       end
       if (victim_pick[e]) begin
-        victim_mask_sel = victim_mask_sel | victim_low_v[e*8 +: 8];
-        victim_row_sel  = victim_row_sel | row_v[e*6 +: 6];
+        victim_mask_sel = victim_mask_sel | entry_victim_low[e*8 +: 8];
+        victim_row_sel  = victim_row_sel | entry_row[e*6 +: 6];
       end
     end
   end
 
-  wire any_tag   = |tag_pending_v;
+  wire any_tag   = |entry_tag_pending;
   wire victim_go = ~any_tag & (|victim_request) & read_room;
 
   assign tag_grant    = entry_read_grant & any_tag;
@@ -590,10 +580,10 @@ module msc_miss #(
     sector_data_sel = 256'd0;
     for (e = 0; e < ENTRIES; e = e + 1) begin
       if (sector_pick[e]) begin
-        sector_sub_sel  = sector_sub_sel | sub_v[e*3 +: 3];
-        sector_row_sel  = sector_row_sel | row_v[e*6 +: 6];
-        sector_tag_sel  = sector_tag_sel | tag_v[e*18 +: 18];
-        sector_data_sel = sector_data_sel | buffer_v[e*256 +: 256];
+        sector_sub_sel  = sector_sub_sel | entry_sub[e*3 +: 3];
+        sector_row_sel  = sector_row_sel | entry_row[e*6 +: 6];
+        sector_tag_sel  = sector_tag_sel | entry_tag[e*18 +: 18];
+        sector_data_sel = sector_data_sel | entry_buffer[e*256 +: 256];
       end
     end
   end
@@ -620,13 +610,13 @@ module msc_miss #(
     stage_drop_sel = 1'b0;
     for (e = 0; e < ENTRIES; e = e + 1) begin
       if (beat_id == e[3:0]) begin
-        beat_sub_sel   = next_sector_v[e*3 +: 3];
-        beat_row_sel   = row_v[e*6 +: 6];
-        beat_tag_sel   = tag_v[e*18 +: 18];
-        beat_catch_sel = catch_open_v[e] & (next_sector_v[e*3 +: 3] == sub_v[e*3 +: 3]);
+        beat_sub_sel   = entry_next_sector[e*3 +: 3];
+        beat_row_sel   = entry_row[e*6 +: 6];
+        beat_tag_sel   = entry_tag[e*18 +: 18];
+        beat_catch_sel = entry_catch_open[e] & (entry_next_sector[e*3 +: 3] == entry_sub[e*3 +: 3]);
       end
       if (stage_entry == e[3:0])
-        stage_drop_sel = drop_v[e*8 + {29'd0, stage_sub}];
+        stage_drop_sel = entry_drop[e*8 + {29'd0, stage_sub}];
     end
   end
 
@@ -659,9 +649,9 @@ module msc_miss #(
     replay_row_sel = 6'd0;
     for (e = 0; e < ENTRIES; e = e + 1) begin
       if (replay_pick[e]) begin
-        replay_id_sel  = replay_id_sel | replay_id_v[e*8 +: 8];
-        replay_sub_sel = replay_sub_sel | replay_sub_v[e*3 +: 3];
-        replay_row_sel = replay_row_sel | row_v[e*6 +: 6];
+        replay_id_sel  = replay_id_sel | entry_replay_id[e*8 +: 8];
+        replay_sub_sel = replay_sub_sel | entry_replay_sub[e*3 +: 3];
+        replay_row_sel = replay_row_sel | entry_row[e*6 +: 6];
       end
     end
   end
@@ -720,10 +710,10 @@ module msc_miss #(
     cmd_size_sel = 2'd0;
     for (e = 0; e < ENTRIES; e = e + 1) begin
       if (cmd_pick[e]) begin
-        cmd_tag_sel  = cmd_tag_sel | tag_v[e*18 +: 18];
-        cmd_row_sel  = cmd_row_sel | row_v[e*6 +: 6];
-        cmd_base_sel = cmd_base_sel | group_base(sub_v[e*3 +: 3], size_v[e*2 +: 2]);
-        cmd_size_sel = cmd_size_sel | size_v[e*2 +: 2];
+        cmd_tag_sel  = cmd_tag_sel | entry_tag[e*18 +: 18];
+        cmd_row_sel  = cmd_row_sel | entry_row[e*6 +: 6];
+        cmd_base_sel = cmd_base_sel | group_base(entry_sub[e*3 +: 3], entry_size[e*2 +: 2]);
+        cmd_size_sel = cmd_size_sel | entry_size[e*2 +: 2];
       end
     end
   end

@@ -68,11 +68,11 @@ module msc_rdsel #(
       slot[tail] <= result_word;
   end
 
-  wire skid_ready;
+  wire       skid_ready;
   wire [2:0] class_grant;
-  wire skid_valid = rst_n & (|class_grant);
-  wire fire       = skid_ready & skid_valid;
-  wire t_pop  = fire & class_grant[0];
+  wire       skid_valid = rst_n & (|class_grant);
+  wire       fire       = skid_ready & skid_valid;
+  wire       t_pop      = fire & class_grant[0];
 
   always @(posedge clk) begin
     if (!rst_n) begin

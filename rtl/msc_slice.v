@@ -149,13 +149,13 @@ module msc_slice #(
   endgenerate
 
   // LOOKUP TO MISS HANDLING
-  wire [N-1:0]    ent_valid;
-  wire [N*6-1:0]  ent_row;
-  wire [N*18-1:0] ent_tag;
-  wire [N*8-1:0]  ent_mask;
-  wire [N-1:0]    ent_case2_ok;
-  wire [N-1:0]    ent_list_full;
-  wire [N*8-1:0]  ent_write_block;
+  wire [N-1:0]    entry_valid;
+  wire [N*6-1:0]  entry_row;
+  wire [N*18-1:0] entry_tag;
+  wire [N*8-1:0]  entry_mask;
+  wire [N-1:0]    entry_case2_ok;
+  wire [N-1:0]    entry_list_full;
+  wire [N*8-1:0]  entry_write_block;
   wire            tag_read_wait;
   wire            sector_write_wait;
   wire            replay_valid;
@@ -222,13 +222,13 @@ module msc_slice #(
     .req_data            (noc_req_data),
     .slice_id            (slice_id_q),
     .line_size           (line_size),
-    .ent_valid           (ent_valid),
-    .ent_row             (ent_row),
-    .ent_tag             (ent_tag),
-    .ent_mask            (ent_mask),
-    .ent_case2_ok        (ent_case2_ok),
-    .ent_list_full       (ent_list_full),
-    .ent_write_block     (ent_write_block),
+    .entry_valid           (entry_valid),
+    .entry_row             (entry_row),
+    .entry_tag             (entry_tag),
+    .entry_mask            (entry_mask),
+    .entry_case2_ok        (entry_case2_ok),
+    .entry_list_full       (entry_list_full),
+    .entry_write_block     (entry_write_block),
     .tag_read_wait       (tag_read_wait),
     .sector_write_wait   (sector_write_wait),
     .replay_valid        (replay_valid),
@@ -343,13 +343,13 @@ module msc_slice #(
     .case2_valid       (case2_valid),
     .case2_entry       (case2_entry),
     .case2_sub         (case2_sub),
-    .ent_valid         (ent_valid),
-    .ent_row           (ent_row),
-    .ent_tag           (ent_tag),
-    .ent_mask          (ent_mask),
-    .ent_case2_ok      (ent_case2_ok),
-    .ent_list_full     (ent_list_full),
-    .ent_write_block   (ent_write_block),
+    .entry_valid         (entry_valid),
+    .entry_row           (entry_row),
+    .entry_tag           (entry_tag),
+    .entry_mask          (entry_mask),
+    .entry_case2_ok      (entry_case2_ok),
+    .entry_list_full     (entry_list_full),
+    .entry_write_block   (entry_write_block),
     .tag_read_wait     (tag_read_wait),
     .sector_write_wait (sector_write_wait),
     .replay_valid      (replay_valid),
