@@ -128,7 +128,7 @@ $(eval $(call flow_level,msc_top))
 # signoff rebuilds both levels to GDS, then judges the slice before the top.
 SIGNOFF_SCRIPTS ?=
 
-signoff: flow-msc_slice flow-msc_top
+signoff: flow-msc_slice abstract-msc_slice flow-msc_top
 	signoff run signoff/msc_slice.toml
 	signoff run signoff/msc_top.toml
 	$(foreach script,$(SIGNOFF_SCRIPTS),$(script) &&) true
