@@ -8,6 +8,52 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # SCAN FLOPS
 scan_swap_flops scan_en
 
+# PORT REGISTER REGIONS
+# The registers of each spine link are held in a region against the west edge
+# beside their own pins. A link's valid or ready switches the enables of the
+# whole bank within the slice's 30% of the period, which leaves no time for
+# wire to a bank that the placer pulls towards the macro channel.
+proc link_region {name ports} {
+  set block [ord::get_db_block]
+  set members {}
+  foreach pin [concat [get_fanin -to $ports -startpoints_only -flat] [get_fanout -from $ports -endpoints_only -flat]] {
+    set pin_name [get_full_name $pin]
+    set slash [string last / $pin_name]
+    if {$slash > 0} {
+      dict set members [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] 1
+    }
+  }
+
+  set low [[$block getDieArea] yMax]
+  set high 0
+  foreach port $ports {
+    set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+    set low [expr {min($low, [$box yMin])}]
+    set high [expr {max($high, [$box yMax])}]
+  }
+  set area 0
+  foreach inst [dict keys $members] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+  }
+  set core [$block getCoreArea]
+  set depth [expr {min(max($area / (0.4 * ($high - $low)), [ord::microns_to_dbu 5]), [ord::microns_to_dbu 25])}]
+
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$core xMin] [expr {max($low, [$core yMin])}] \
+    [expr {round([$core xMin] + $depth)}] [expr {min($high, [$core yMax])}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [dict keys $members] {
+    $group addInst $inst
+  }
+  puts [format "region %s: %d registers, %.1f um deep" $name [dict size $members] [ord::dbu_to_microns [expr {round($depth)}]]]
+}
+
+foreach link {noc_rsp noc_req dram_cmd dram_fill dram_wb} {
+  link_region $link [get_ports ${link}_*]
+}
+
 # FIRST PLACEMENT
 # A quick placement by wire length gives the flops the places that the chains
 # are ordered by.
