@@ -88,6 +88,8 @@ detailed_placement
 
 # The spine's long links run on M5 and M7, far below the average wire of the
 # placement estimate, so the last repair and the reports use global routes.
+# No second repair_design here: on routed estimates it buffers some 15,000
+# nets against coupling near the slices, which no limit asks for.
 global_route -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup
@@ -100,6 +102,7 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >
 report_worst_slack -max > $reports/summary.rpt
 report_tns >> $reports/summary.rpt
 report_design_area >> $reports/summary.rpt
+report_cell_usage >> $reports/summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/summary.rpt
 report_failing_paths -format tsv -max_count 50 -file $reports/failing_paths.tsv
 
