@@ -40,8 +40,10 @@ $(SLICE_VIEWS)/msc_slice.lef: $(SLICE_VIEWS)/msc_slice.slow.lib
 abstract-msc_slice: $(SLICE_VIEWS)/msc_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/msc_slice.$(corner).lib)
 
 # PICTURE
-# The placed slice as drawn by OpenROAD; the committed copy is doc/images/slice_placed.png.
-build/msc_slice/picture/slice_placed.png: build/msc_slice/place.done flow/lib/picture.tcl
-	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/msc_slice/place.def PICTURE_PNG=$@ \
-	  PICTURE_MACROS="fakeram7_64x256 fakeram7_64x21" openroad -exit flow/lib/picture.tcl > $@.log 2>&1
+# doc/images/slice_placed.png is generated here from the placed slice.
+.PHONY: slice-picture
+slice-picture: build/msc_slice/place.done
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/msc_slice/place.def PICTURE_PNG=doc/images/slice_placed.png \
+	  PICTURE_MACROS="fakeram7_64x256 fakeram7_64x21" openroad -exit -no_init flow/lib/picture.tcl \
+	  > build/msc_slice/picture.log 2>&1 || { tail -5 build/msc_slice/picture.log; exit 1; }
