@@ -67,6 +67,7 @@ module msc_lookup #(
   output [7:0]             alloc_mask,
   output [1:0]             alloc_size,
   output                   alloc_err,
+  output                   t_lookup_busy,   // entry fields may load
   output                   t_write_lookup,
   output [255:0]           t_write_data,
   output                   replay_parity_error,
@@ -373,6 +374,7 @@ module msc_lookup #(
   assign alloc_mask     = t_group;
   assign alloc_size     = t_size;
   assign alloc_err      = parity_bad;
+  assign t_lookup_busy  = t_lookup;
   assign t_write_lookup = t_lookup & t_write;
   assign t_write_data   = t_write_data_q;
 

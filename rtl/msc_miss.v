@@ -16,6 +16,7 @@ module msc_miss #(
   input  [7:0]              alloc_mask,
   input  [1:0]              alloc_size,
   input                     alloc_err,
+  input                     t_lookup_busy,
   input                     t_write_lookup,
   input  [255:0]            t_write_data,
 
@@ -350,8 +351,10 @@ module msc_miss #(
       end
 
       // DATAPATH REGISTERS
+      // The fields of the next free entry load whenever T holds a lookup, so
+      // that only the valid bits wait for the hit.
       always @(posedge clk) begin
-        if (allocate) begin
+        if (t_lookup_busy & alloc_pick[g]) begin
           write <= alloc_write;
           err   <= alloc_err;
           id    <= alloc_id;

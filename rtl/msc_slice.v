@@ -184,6 +184,7 @@ module msc_slice #(
   wire [7:0]      alloc_mask;
   wire [1:0]      alloc_size;
   wire            alloc_err;
+  wire            t_lookup_busy;
   wire            t_write_lookup;
   wire [255:0]    t_write_data;
 
@@ -261,6 +262,7 @@ module msc_slice #(
     .alloc_mask          (alloc_mask),
     .alloc_size          (alloc_size),
     .alloc_err           (alloc_err),
+    .t_lookup_busy       (t_lookup_busy),
     .t_write_lookup      (t_write_lookup),
     .t_write_data        (t_write_data),
     .replay_parity_error (replay_parity_error),
@@ -334,6 +336,7 @@ module msc_slice #(
     .alloc_mask        (alloc_mask),
     .alloc_size        (alloc_size),
     .alloc_err         (alloc_err),
+    .t_lookup_busy     (t_lookup_busy),
     .t_write_lookup    (t_write_lookup),
     .t_write_data      (t_write_data),
     .join_valid        (join_valid),
