@@ -1,0 +1,3 @@
+-f tb/msc_tb.f
++test=reset
++seed=1
