@@ -1,0 +1,84 @@
+Slice placement at the real clock
+=================================
+
+These are the first full-size placements of ``msc_slice``: the synthesized
+netlist with every flop swapped to a scan flop and stitched into four chains,
+port buffers in, repaired at the slow corner against
+``constraints/msc_slice.func.sdc`` (909 ps, 27 ps setup uncertainty, 5% OCV,
+10% on the SRAMs). The clock is still ideal, so hold is not looked at here.
+
+Outline
+-------
+
+The synthesized cells take 5,083 um2 (34,524 cells, 7,933 registers) beside
+12,942 um2 of SRAM. At 46% that asks for 39,190 um2, which at 1:1.5 is
+161.6 x 242.5 um. We rounded the width to 162.0 um (375 x 0.432 um, so that
+the M3 and M5 tracks stay on the grid after MY) and the height to 243.0 um
+(900 rows). Utilization after placement is 50%.
+
+Cause
+-----
+
+The first placement of the current netlist missed by 64 ps, with 1,711
+failing ends. Almost all of them belong to the port register banks:
+
+::
+
+   Startpoint: dram_fill_valid (input port clocked by clk)
+   Endpoint: u_fill.u_fill.main_data[29]$_DFFE_PP_
+                                   906.20   data arrival time
+                                   842.08   data required time
+                                   -64.11   slack (VIOLATED)
+
+``msc_skid`` loads its data registers under an enable that an input port
+drives: ``in_valid`` gates both the main and the spare register, and on an
+output link ``out_ready`` gates the main register. The slice keeps 273 ps of
+the period on a port path, and the valid or ready must reach 256 to 288
+enables through a buffer tree of about 100 ps. The placer pulled these banks
+up to 100 um from their pins towards the channel, which added about 80 ps of
+wire.
+
+Fix
+---
+
+The placement script now puts the registers that each spine link's ports
+reach (found from the ports by timing fan-in and fan-out) into a region along
+the west edge, beside that link's pins. That leaves the feedthrough stage,
+whose main register waits for ``ft_in_valid`` at the north edge and
+``ft_out_ready`` at the south edge, so it sits in the middle of the lane.
+
+We also tried ``msc_skid`` with the data registers loading on ``ready_q`` and
+``main_load`` alone (their valid flags already say whether the data is new).
+That change is in the RTL's hands and is not committed.
+
+=========================================  ========  =========  ===========
+run                                        WNS (ps)  TNS (ns)   failing ends
+=========================================  ========  =========  ===========
+netlist as synthesized                       -64.1     -35.8       1,711
+with link regions                            -22.2      -7.4         603
+skid enables without ``in_valid``             -6.1      -0.01          1
+both                                          +25.9       0.0           0
+=========================================  ========  =========  ===========
+
+The remaining ends after the regions are the feedthrough stage (-22 ps) and
+tag reads into the miss entries and the error counter (-17 ps, 460 ps of
+logic after 240 ps of SRAM clock-to-output).
+
+Cells
+-----
+
+With scan and repair in, the slice has 41,312 placed cells besides the 6,080
+taps and end caps and the 16 SRAMs: 7,933 flops, 18,999 gates, 7,430
+inverters and 6,950 repair buffers and inverters (1,742 of them at the
+ports). A netlist with ``MISS_ENTRIES`` at 4, synthesized from the RTL of an
+hour earlier, placed at 33,614 cells against 43,155 at 8.
+
+Not checked
+-----------
+
+- Global routing ends without overflow, but reports 11.4% of the die above
+  what detailed routing can fill, worst at the pin edge of column B
+  (122% at 99.2, 70.7 um). Detailed routing has not been run.
+- No clock tree, no hold repair, no IR-drop analysis.
+- The timing views are of the placed slice with an ideal clock, so they carry
+  no insertion delay yet.
