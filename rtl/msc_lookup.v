@@ -22,9 +22,9 @@ module msc_lookup #(
   input  [ENTRIES*6-1:0]   entry_row,
   input  [ENTRIES*18-1:0]  entry_tag,
   input  [ENTRIES*8-1:0]   entry_mask,        // owned group
-  input  [ENTRIES-1:0]     entry_case2_ok,    // victims read, own sector written
+  input  [ENTRIES-1:0]     entry_case2_ok,    // group victims all read
   input  [ENTRIES-1:0]     entry_list_full,
-  input  [ENTRIES*8-1:0]   entry_write_block, // sectors with a read still owed
+  input  [ENTRIES*8-1:0]   entry_write_block, // sectors a write must not pass yet
   input                    tag_read_wait,
   input                    sector_write_wait,
 

@@ -410,11 +410,11 @@ module msc_miss #(
       assign entry_sector_wait[g]         = valid & victims_done & sector_pending;
       assign entry_replay_id[g*8 +: 8]    = pick_id;
       assign entry_replay_sub[g*3 +: 3]   = pick_sub;
-      assign entry_case2_ok[g]            = valid & victims_done & (~write | sector_done);
+      assign entry_case2_ok[g]            = valid & victims_done;
       assign entry_list_full[g]           = &slot_valid;
       assign entry_write_block[g*8 +: 8]  = list_sectors
                                           | (staged_here ? (8'b0000_0001 << replay_sub_q) : 8'd0)
-                                          | ((~write & ~caught) ? own_bit : 8'd0);
+                                          | ((write ? ~sector_done : ~caught) ? own_bit : 8'd0);
 
       assign victim_request[g] = valid & sorted & (victim != 8'd0);
       assign cmd_request[g]    = valid & victims_done & cmd_pending;
