@@ -28,6 +28,12 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs rst_n
 
+# With SYNTH_RESET_GATES empty the reset enters each register through its own
+# last gate, which the top needs because rst_n crosses the whole spine from
+# its pin. The slice's inner logic runs on a registered copy of the reset and
+# takes gates only where a four-state simulation would keep an unknown value.
+set_reset_gates {*}$::env(SYNTH_RESET_GATES)
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
