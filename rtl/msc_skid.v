@@ -33,8 +33,10 @@ module msc_skid #(
       main_valid <= spare_valid | in_fire;
   end
 
+  // The data registers load without in_valid, which reaches them from a pin
+  // with little of the period left. The valid flags say whether it is new.
   always @(posedge clk) begin
-    if (main_load & (spare_valid | in_valid))
+    if (main_load)
       main_data <= spare_valid ? spare_data : in_data;
   end
 
@@ -47,7 +49,7 @@ module msc_skid #(
   end
 
   always @(posedge clk) begin
-    if (ready_q & in_valid)
+    if (ready_q)
       spare_data <= in_data;
   end
 
