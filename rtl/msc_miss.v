@@ -1,4 +1,4 @@
-// Miss entries, their group sort, victim sequencing, read lists and the DRAM command queue.
+// Miss entries and the DRAM command queue of one slice.
 module msc_miss #(
   parameter ENTRIES = 8
 ) (
@@ -110,6 +110,30 @@ module msc_miss #(
 );
 
   localparam LIST = 7;   // waiting reads per entry
+
+  function [2:0] group_base;
+    input [2:0] sub;
+    input [1:0] size;
+    begin
+      case (size)
+        2'd0:    group_base = sub;
+        2'd1:    group_base = {sub[2:1], 1'b0};
+        2'd2:    group_base = {sub[2], 2'b00};
+        default: group_base = 3'd0;
+      endcase
+    end
+  endfunction
+
+  function [3:0] onehot_index;
+    input [ENTRIES-1:0] onehot;
+    integer i;
+    begin
+      onehot_index = 4'd0;
+      for (i = 0; i < ENTRIES; i = i + 1)
+        if (onehot[i])
+          onehot_index = onehot_index | i[3:0];
+    end
+  endfunction
 
   // ALLOCATION CHOICE
   wire [ENTRIES-1:0] free_entries = ~entry_valid;
@@ -429,33 +453,8 @@ module msc_miss #(
     end
   endgenerate
 
-  function [2:0] group_base;
-    input [2:0] sub;
-    input [1:0] size;
-    begin
-      case (size)
-        2'd0:    group_base = sub;
-        2'd1:    group_base = {sub[2:1], 1'b0};
-        2'd2:    group_base = {sub[2], 2'b00};
-        default: group_base = 3'd0;
-      endcase
-    end
-  endfunction
-
   assign tag_read_wait     = |entry_tag_pending;
   assign sector_write_wait = |entry_sector_wait;
-
-  // ONE-HOT SELECT HELPERS
-  function [3:0] onehot_index;
-    input [ENTRIES-1:0] onehot;
-    integer i;
-    begin
-      onehot_index = 4'd0;
-      for (i = 0; i < ENTRIES; i = i + 1)
-        if (onehot[i])
-          onehot_index = onehot_index | i[3:0];
-    end
-  endfunction
 
   // TAG AND VICTIM READ ARBITRATION
   // Group tag reads go ahead of victim reads. The two are picked apart so

@@ -1,4 +1,4 @@
-// One cache slice: decode, miss handling, fill, writeback and response paths around eight sub-arrays.
+// One cache slice with its eight sub-arrays.
 module msc_slice #(
   parameter MISS_ENTRIES = 8
 ) (
@@ -67,11 +67,10 @@ module msc_slice #(
   assign scan_out = 4'd0;
 
   // RESET REGISTER
-  // The logic behind the port registers takes rst_n through this register,
-  // since the pin leaves no time for its fanout. The port registers take
-  // rst_n itself, so their readys and valids are low exactly while it is
-  // low. The inner logic then leaves reset one cycle later, before the first
-  // transfer can reach it.
+  // The inner logic takes rst_n through this register because the pin
+  // leaves no time for its fanout. The port registers take rst_n itself, so
+  // their readys and valids drop with the pin, and the inner logic leaves
+  // reset one cycle later, before a transfer can reach it.
   reg reset_n;
 
   always @(posedge clk)
