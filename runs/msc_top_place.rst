@@ -1,0 +1,110 @@
+Top placement at the real clock
+===============================
+
+These are the first placements of ``msc_top``: the synthesized top netlist
+(31,888 cells, 9,030 registers) with the four slices as hardened blocks, every
+flop swapped to a scan flop and stitched into the top's four chains, repaired
+at the slow corner against ``constraints/msc_top.func.sdc`` (909 ps, 27 ps setup
+uncertainty, 5% OCV). The clock is still ideal, so hold is not looked at here.
+The slice enters as the LEF and slow Liberty view that the slice flow wrote from
+its own placement. Before those existed we used a stand-in abstract of the
+planned outline with fixed pin timing.
+
+Floorplan
+---------
+
+The slice abstract is 162 x 243 um. With 6 um outside the columns, a 125 um
+spine and 10 um margins at north and south, the die is 461.376 x 514.350 um.
+The slices sit where their stream pins land on the top's M3 and M5 tracks, and
+their interface pins on the M4 and M6 tracks:
+
+==========  ===========  ======================  ==========
+instance    orientation  lower left (um)         column
+==========  ===========  ======================  ==========
+u_slice0    MY           6.048, 261.312          west
+u_slice1    R0           293.328, 261.312        east
+u_slice2    MY           6.048, 10.176           west
+u_slice3    R0           293.328, 10.176         east
+==========  ===========  ======================  ==========
+
+The spine is 125.280 um and the channel between a column's slices 8.136 um.
+The north end holds 2,286 pins in 3,959 two-track slots on M3, M5 and M7, the
+south end 2,224, and the 41 scan pins take 12 um of the north edge west of the
+spine.
+
+Cause
+-----
+
+The first placement with the port registers fenced at the spine ends did not
+route:
+
+::
+
+   [WARNING GRT-9012] 4% of the die asks for more than detailed routing can
+   fill, up to 1870% near (159.6, 483.4) um. With 146835 tracks over 115% and
+   39228 gcell edges short of free tracks ...
+
+Every vertical layer ran at 90 to 135% of its tracks in two bands across the
+spine, just inside the north region's lower edge and the south region's upper
+edge. Only the registers keep their module path after synthesis, so only they
+were fenced. The muxes and inverters of the skid stages followed them to the
+region edge and piled up there in a band of their own, with all the stages'
+local wiring in it.
+
+Fix
+---
+
+Each gate now joins the region of the registers on its nets (nets of 16 pins
+or fewer vote, so clock, reset and enables do not). Two rounds reach the gates
+one step from a register: 19,863 gates joined in the first and 2,921 in the
+second. The trial route then reads 83% at its tightest gcell and no area over
+100%.
+
+The placement estimate times every wire at the platform's average of
+32 ohm/um, while the spine's long links run on M5 and M7. On the slice's first
+abstract that read -190.6 ps, of which the top's own registers took -117.6 ps.
+The last setup repair and the reports now run on global-route parasitics. A
+``repair_design`` on those parasitics added 15,320 buffers against coupling
+near the slices, which no limit asks for, so it was left out.
+
+==========================================  ========  =========  ==========  ========
+run                                         WNS (ps)  TNS (ns)   routable    buffers
+==========================================  ========  =========  ==========  ========
+stand-in abstract, gates outside regions      -35.8     -0.14    no (4%)
+stand-in abstract, gates in regions           -57.1     -0.68    yes
+first slice abstract, placement estimate     -190.6    -12.89    yes
+same, global-route estimate                  -127.1     -0.59    yes          12,356
+same, plus ``repair_design`` on routes        -85.6     -0.49    yes          24,896
+second slice abstract, global-route estimate  -30.0     -0.06    yes          13,249
+==========================================  ========  =========  ==========  ========
+
+On the second slice abstract the only failing ends are the reset pins of the
+south slices (-30.0 and -29.2 ps). The slice's view asks for 228 ps of setup at
+``rst_n``, so 204 ps are left for about 370 um of spine from the north end.
+Every register of the top meets.
+
+Figures
+-------
+
+========================================  ==========
+figure                                    value
+========================================  ==========
+standard cells (without taps)             45,274
+repair buffers and inverters              13,264
+scan flops                                9,030
+tap cells                                 15,425
+cell area, without taps                   6,545 um2
+utilization of the core outside slices    9.0%
+chains (scan_in[3:0] to scan_out[3:0])    2,257 to 2,258 flops
+run time, floorplan to placement          59 s on 4 threads
+========================================  ==========
+
+Not checked
+-----------
+
+- Hold, the clock tree and routing: these stages follow.
+- Static IR drop: the mesh and the bump sources are written, but no drop was
+  analysed.
+- The vias of the M6 to M9 stacks against the sign-off deck.
+- The make flow ran with the slice views of the slice flow's own run, not with
+  ``build/msc_slice/abstract``.
