@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 # 12,942 um2 of SRAM and 5,083 um2 of synthesized cells at 46% give 39,190 um2,
 # or 161.6 x 242.5 um at 1:1.5. The width is rounded to a multiple of 0.432 um,
 # where the site (0.054) and the M3 and M5 pitches (0.036, 0.048) meet, so a
-# copy placed MY keeps its vertical tracks on the grid. The core stays 0.54 um
-# inside the die to keep the straps off the pins.
+# copy placed MY keeps its vertical tracks on the grid, and the height to 900
+# rows. The core stays 0.54 um inside the die to keep the straps off the pins.
 set die_width 162.0
 set die_height 243.0
 set margin 0.54
@@ -42,18 +42,21 @@ proc macros_by_index {master_name count} {
     }
   }
   set found [lsort -integer -index 0 $found]
-  if {[llength $found] != $count || [lindex $found end 0] != $count - 1} {
-    error "expected $master_name 0 to [expr {$count - 1}], found [llength $found]"
+  for {set index 0} {$index < $count} {incr index} {
+    if {[lindex $found $index 0] ne $index} {
+      error "expected $master_name instances 0 to [expr {$count - 1}], found [lmap pair $found {lindex $pair 0}]"
+    }
   }
   return [lmap pair $found {lindex $pair 1}]
 }
 
+# Bands from the spine: interface to 30.5 um, tag stack and column A from
+# 32.5 um, channel from 71.3 um, column B from 99.3 um, lane from 132.5 um.
 # Macro y values sit on the 2.16 um grid where rows (0.27) and the M4 pin
 # tracks (0.048) meet, so every SRAM pin lies on a track.
 set column_a_x 38.016
 set column_b_x 99.252
 set data_row_y {194.40 129.60 64.80 2.16}
-set data_width 33.25
 
 # data SRAMs: 0 to 3 in column A, pins east; 4 to 7 in column B, pins west
 foreach inst [macros_by_index fakeram7_64x256 8] index {0 1 2 3 4 5 6 7} {
