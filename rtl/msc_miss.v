@@ -726,11 +726,16 @@ module msc_miss #(
                        ? {1'b1, victim_cmd_addr, 2'd0, victim_cmd_id}
                        : {1'b0, cmd_tag_sel, cmd_row_sel, cmd_base_sel, cmd_size_sel, onehot_index(cmd_pick)};
 
+  wire [1:0] cmd_level_kept    = cmd_level + {1'b0, cmd_push};
+  wire [1:0] cmd_level_drained = cmd_level_kept - 2'd1;
+
   always @(posedge clk) begin
     if (!rst_n)
       cmd_level <= 2'd0;
+    else if (cmd_pop)
+      cmd_level <= cmd_level_drained;
     else
-      cmd_level <= cmd_level + {1'b0, cmd_push} - {1'b0, cmd_pop};
+      cmd_level <= cmd_level_kept;
   end
 
   wire [33:0] skid_out;

@@ -51,15 +51,20 @@ module msc_wbgather (
   // The output skid is the writeback buffer. Its fill level is counted here
   // because a victim read is issued only when its beat is sure to be taken
   // in the next cycle.
+  // Both next levels are formed ahead of dram_wb_ready, which only picks
+  // one, to keep the pin's path short.
   reg [1:0] level;
 
-  wire pop = dram_wb_valid & dram_wb_ready;
+  wire [1:0] level_kept    = level + {1'b0, victim_valid};
+  wire [1:0] level_drained = level_kept - 2'd1;
 
   always @(posedge clk) begin
     if (!rst_n)
       level <= 2'd0;
+    else if (dram_wb_valid & dram_wb_ready)
+      level <= level_drained;
     else
-      level <= level + {1'b0, victim_valid} - {1'b0, pop};
+      level <= level_kept;
   end
 
   wire skid_ready;
