@@ -11,10 +11,14 @@ LEC_THREADS ?= 4
 TOOL_SCRIPTS := tools/tools.mk tools/synth.tcl tools/drop_ports.py
 
 # SYNTHESIS
-# $(call run_synth,top,files,black boxes,sdc,folder,reset gate option)
+# Reset gates at every top register, and in the slice only where needed.
+RESET_GATES_msc_top :=
+RESET_GATES_msc_slice := -where_needed
+
+# $(call run_synth,top,files,black boxes,sdc,folder)
 define run_synth
 	rm -rf $(5) && mkdir -p $(5)
-	SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_BLACKBOX="$(3)" SYNTH_SDC=$(4) SYNTH_OUT=$(5) SYNTH_RESET_GATES="$(6)" \
+	SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_BLACKBOX="$(3)" SYNTH_SDC=$(4) SYNTH_OUT=$(5) SYNTH_RESET_GATES="$(RESET_GATES_$(1))" \
 	  SYNTH_LIBERTY="$(SLOW_LIBS)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	  $(SYNTH) tools/synth.tcl > $(5)/synth.log 2>&1 || { tail -20 $(5)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(5)/synth.log
