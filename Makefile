@@ -45,10 +45,10 @@ synth-slice: $(SYNTH_DIR)/msc_slice/msc_slice.v
 synth-top: $(SYNTH_DIR)/msc_top/msc_top.v
 
 $(SYNTH_DIR)/msc_slice.hash: FORCE
-	$(call stamp,$(SLICE_RTL) constraints/msc_common.sdc constraints/msc_slice.func.sdc $(SIGNOFF_SDC) $(TOOL_SCRIPTS),$(SLOW_LIBS) -where_needed)
+	$(call stamp,$(SLICE_RTL) constraints/msc_common.sdc constraints/msc_slice.func.sdc $(SIGNOFF_SDC) $(TOOL_SCRIPTS),$(SLOW_LIBS))
 
 $(SYNTH_DIR)/msc_slice/msc_slice.v: $(SYNTH_DIR)/msc_slice.hash
-	$(call run_synth,msc_slice,$(SLICE_RTL),,constraints/msc_slice.func.sdc,$(@D),-where_needed)
+	$(call run_synth,msc_slice,$(SLICE_RTL),,constraints/msc_slice.func.sdc,$(@D))
 
 $(SYNTH_DIR)/msc_top.hash: FORCE
 	$(call stamp,$(TOP_RTL) constraints/msc_common.sdc constraints/msc_top.func.sdc $(SIGNOFF_SDC) $(TOOL_SCRIPTS),$(SLOW_LIBS))
