@@ -78,6 +78,10 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 
 # DETAILED PLACEMENT
+# Legal places lengthen some wires, so setup is repaired once more on them.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement
