@@ -64,12 +64,18 @@ The remaining ends after the regions are the feedthrough stage (-22 ps) and
 tag reads into the miss entries and the error counter (-17 ps, 460 ps of
 logic after 240 ps of SRAM clock-to-output).
 
+A later netlist (33,580 cells) placed at -46.3 ps, now led by the miss
+entries' replay pick (``u_miss.gen_entry[2].slot_sub`` to
+``u_miss.replay_sub_q``: 556 ps of logic and 222 ps of wire over 84 um). A
+second setup repair on the legal placement took it to -26.5 ps and -10.2 ns
+(593 ends), and the placement script keeps that step.
+
 Cells
 -----
 
-With scan and repair in, the slice has 41,312 placed cells besides the 6,080
-taps and end caps and the 16 SRAMs: 7,933 flops, 18,999 gates, 7,430
-inverters and 6,950 repair buffers and inverters (1,742 of them at the
+With scan and repair in, the latest netlist places at 41,568 cells besides
+the 6,080 taps and end caps and the 16 SRAMs: 7,933 flops, 19,071 gates,
+7,403 inverters and 7,161 repair buffers and inverters (1,742 of them at the
 ports). A netlist with ``MISS_ENTRIES`` at 4, synthesized from the RTL of an
 hour earlier, placed at 33,614 cells against 43,155 at 8.
 
