@@ -133,7 +133,9 @@ Reset and initialisation
 ========================
 
 ``rst_n`` is synchronous and active low, and the NoC and the DRAM controller
-must take the same reset. The sequence is:
+must take the same reset. It must arrive at the top's pin within 250 ps of
+the clock edge, which suits a reset register in the SoC beside the north
+edge. The sequence is:
 
 1. Run ``clk`` and hold ``rst_n`` low for at least one rising edge. Every
    control flop is reset at that edge.

@@ -528,8 +528,15 @@ slice budgets fits all four contexts. As a first cut the slice takes at most
 wire gets the other 636 ps. The slice's constraints give each input and
 output an external delay of 636 ps in func. In shift the same split of the
 5 ns period applies to the scan ports, and ``scan_en`` is a constant in each
-mode. ``rst_n`` is an ordinary input with the same budget, so its fan-out tree
-must fit within the 273 ps.
+mode. ``rst_n`` is an ordinary slice input with the same budget, so its
+fan-out tree must fit within the 273 ps.
+
+At the top, ``rst_n`` has no budget in the requirements. It must reach the
+port registers of the spine and of all four slices in the cycle that it is
+sampled, and with the NoC's 450 ps it missed by 127 ps in the first top
+placement (about 275 ps of spine wire and the slice's 273 ps on top). We
+therefore require ``rst_n`` to arrive 250 ps after the clock edge, from the
+SoC's reset register beside the north edge.
 
 The four contexts differ in their wires:
 
