@@ -1,6 +1,6 @@
 // One cache slice with its eight sub-arrays.
 module msc_slice #(
-  parameter MISS_ENTRIES = 8
+  parameter MISS_ENTRIES = 4
 ) (
   input          clk,
   input          rst_n,
