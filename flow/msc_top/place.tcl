@@ -9,7 +9,9 @@ set reports $out/place
 file mkdir $reports
 
 # SCAN FLOPS
+# The swapped flops are new instances, so their supply pins are joined again.
 scan_swap_flops scan_en
+global_connect
 
 # PORT STAGE REGIONS
 # Registers keep their module path after synthesis and are fenced by name. The
@@ -95,6 +97,7 @@ estimate_parasitics -global_routing
 repair_timing -setup
 detailed_placement
 check_placement
+global_connect
 
 # REPORTS
 estimate_parasitics -global_routing
