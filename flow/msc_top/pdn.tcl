@@ -34,9 +34,9 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
 # MESH
+add_pdn_stripe -grid top -layer M7 -width $via_strap_width -pitch $via_strap_pitch \
+  -spacing [expr {$via_strap_pitch / 2 - $via_strap_width}] -offset [expr {$via_strap_pitch / 4}] -extend_to_boundary
 set half_pitch [expr {$mesh_pitch / 2}]
-add_pdn_stripe -grid top -layer M7 -width $via_strap_width -pitch $mesh_pitch \
-  -spacing [expr {$half_pitch - $via_strap_width}] -offset [expr {$half_pitch / 2}] -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch \
   -spacing [expr {$half_pitch - $mesh_width}] -offset [expr {$half_pitch / 2}] -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch \
@@ -61,8 +61,8 @@ foreach net {VDD VSS} {
 
 # BUMPS
 # Each rail has a bump every bump_pitch in x and y, the two rails offset by half
-# a pitch both ways. A bump sits on every other M9 strap of its net, and the
-# sign-off drop analysis is fed at three points along the strap under its pad.
+# a pitch both ways. A bump sits on an M9 strap of its net, and the sign-off
+# drop analysis is fed at three points along the strap under its pad.
 set die_box [$block getDieArea]
 set sources {}
 foreach net {VDD VSS} shift {0 0.5} {
@@ -75,8 +75,9 @@ foreach net {VDD VSS} shift {0 0.5} {
   }
   set straps [lsort -integer -unique $straps]
   set points {}
-  set column [expr {$shift > 0 ? 1 : 0}]
-  for {} {$column < [llength $straps]} {incr column 2} {
+  set step [expr {round($bump_pitch / $mesh_pitch)}]
+  set column [expr {round($shift * $step)}]
+  for {} {$column < [llength $straps]} {incr column $step} {
     set x [lindex $straps $column]
     for {set y [expr {($shift + 0.5) * $bump_pitch}]} {$y < [$die_box yMax] / double($dbu)} {set y [expr {$y + $bump_pitch}]} {
       foreach offset [list [expr {-$bump_pad / 2 + 2}] 0 [expr {$bump_pad / 2 - 2}]] {

@@ -15,8 +15,9 @@ set scan_segment     12.0   ;# north edge, west of the spine
 
 # POWER
 set mesh_width        1.6
-set mesh_pitch       25.0   ;# per net, on M8 and M9
+set mesh_pitch       12.5   ;# per net, on M8 and M9
 set via_strap_width   0.544 ;# M7 straps that carry the stacks
+set via_strap_pitch   6.25
 set bump_pitch       50.0
 set bump_pad         16.0
 
