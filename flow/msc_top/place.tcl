@@ -75,6 +75,25 @@ for {set round 0} {$round < 2} {incr round} {
   puts "regions: [expr {[llength $joined] / 2}] gates joined in round $round"
 }
 
+# SLICE RESETS
+# Synthesis hangs the slices' rst_n pins behind two inverters that also feed
+# the top's reset gates. A slice spends most of its 273 ps on rst_n, so the
+# pins move to the port's own net, where repair gives them a branch of their own.
+set reset_net [[$block findBTerm rst_n] getNet]
+foreach name [lsort [array names slice]] {
+  set iterm [$slice($name) findITerm rst_n]
+  set net [$iterm getNet]
+  if {$net eq $reset_net} continue
+  set first [[$net getFirstOutput] getInst]
+  set second [[[[$first findITerm A] getNet] getFirstOutput] getInst]
+  if {![string match INV* [[$first getMaster] getName]] || ![string match INV* [[$second getMaster] getName]] ||
+      [[$second findITerm A] getNet] ne $reset_net} {
+    error "$name/rst_n is not rst_n behind two inverters"
+  }
+  $iterm disconnect
+  $iterm connect $reset_net
+}
+
 # GLOBAL PLACEMENT AND STITCHING
 # The top's own chains take scan_in[3:0] and scan_out[3:0]; the other bits pass to the slices.
 global_placement -density $place_density
