@@ -78,33 +78,85 @@ same, plus ``repair_design`` on routes        -85.6     -0.49    yes          24
 second slice abstract, global-route estimate  -30.0     -0.06    yes          13,249
 ==========================================  ========  =========  ==========  ========
 
-On the second slice abstract the only failing ends are the reset pins of the
-south slices (-30.0 and -29.2 ps). The slice's view asks for 228 ps of setup at
-``rst_n``, so 204 ps are left for about 370 um of spine from the north end.
-Every register of the top meets.
+On the second slice abstract the only failing ends were the reset pins of the
+slices. The slice's view asks for 228 ps of setup at ``rst_n``, and synthesis
+had hung the four pins behind an inverter pair that also feeds the top's 34
+reset gates, so repair built one tree for both. Across runs that differed only
+in the grid the four pins missed by 30 to 83 ps:
 
-Figures
--------
+::
+
+   450.00  450.00 v input external delay
+    15.25  465.25 v rst_n (in)
+    ...
+    17.23  579.35 ^ _35403_/Y (INVx3_ASAP7_75t_L)
+    ...
+     9.34  610.73 v _35404_/Y (INVx5_ASAP7_75t_L)
+    ...
+     5.84  719.08 v u_slice0/rst_n (msc_slice)
+  -244.60  637.40   library setup time
+           -81.68   slack (VIOLATED)
+
+The placement script now moves the slices' pins onto the port's own net,
+after checking that the inverter pair is all that lies between. The branch to
+the slices then meets.
+
+Supply mesh
+-----------
+
+We estimated the static drop of the placed top with the bump sources, each
+slice drawing 60 mW at its M6 pins and the top's cells at the default
+activity (299 mW in all). With the first mesh (M8 and M9 at 25 um per rail, M7
+straps at 25 um) the worst drop was 26.1 mV on VDD (4.1%), in the port
+register bands, where about 30 mW is drawn in 125 x 60 um. Most of it was in
+the M7 straps, which carried each band's current for up to 12.5 um between
+M8 crossings at 0.74 ohm/um.
+
+==============================================  ==========  ==========
+mesh                                            VDD drop    VSS drop
+==============================================  ==========  ==========
+M8, M9 25 um; M7 25 um                          26.1 mV     21.4 mV
+M8, M9 25 um; M7 12.5 um                        17.9 mV     17.5 mV
+M8, M9 12.5 um; M7 12.5 um                      13.9 mV     11.9 mV
+same, spine M6 straps 0.544 um wide             12.7 mV     10.1 mV
+M8, M9 12.5 um; M7 6.25 um                      12.1 mV     10.5 mV
+==============================================  ==========  ==========
+
+We kept M8 and M9 at 12.5 um per rail and M7 at 6.25 um, with the spine's M6
+straps at 0.288 um. The wider M6 bought little and cost setup slack at the
+slices' pins. The top's share of the drop is 12.6 mV (2.0% of 0.63 V), and on
+the current slice abstract the estimate reads 12.3 mV (1.95%) on VDD and
+11.4 mV (1.81%) on VSS. The slices' 60 mW is our assumption, and sign-off takes
+their power from their own workload run.
+
+Current placement
+-----------------
+
+On the slice's current abstract (MISS_ENTRIES = 4, setup at ``rst_n`` 224 ps)
+and the current top netlist (31,919 cells) every end meets, with 13.0 ps on
+the worst, from ``u_slice3`` to ``scan_out[18]``. The next are the config unit's
+inputs from the request port stages at the north end (22.2 ps).
 
 ========================================  ==========
 figure                                    value
 ========================================  ==========
-standard cells (without taps)             45,274
-repair buffers and inverters              13,264
+WNS, TNS (slow corner, global routes)     +13.0 ps, 0
+standard cells (without taps)             45,426
+repair buffers and inverters              13,427
 scan flops                                9,030
 tap cells                                 15,425
-cell area, without taps                   6,545 um2
+cell area, without taps                   6,530 um2
 utilization of the core outside slices    9.0%
+trial route, tightest gcell               104%, no area over 100%
 chains (scan_in[3:0] to scan_out[3:0])    2,257 to 2,258 flops
-run time, floorplan to placement          59 s on 4 threads
+run time, floorplan to placement          about 60 s on 4 threads
 ========================================  ==========
 
 Not checked
 -----------
 
 - Hold, the clock tree and routing: these stages follow.
-- Static IR drop: the mesh and the bump sources are written, but no drop was
-  analysed.
+- The drop at sign-off: the estimate above rests on assumed slice power.
 - The vias of the M6 to M9 stacks against the sign-off deck.
 - The make flow ran with the slice views of the slice flow's own run, not with
   ``build/msc_slice/abstract``.
