@@ -1,4 +1,7 @@
 # TOP LAYOUT
+# Each stage leaves STAGE.odb and STAGE.def in build/msc_top/. The pdn stage adds
+# pdn/power_sources.toml, and place adds place/ with its timing, congestion and
+# scan chain reports.
 msc_top_STAGES := floorplan pins pdn place
 
 # The slice enters the top as its abstract: the LEF and the slow timing view.
