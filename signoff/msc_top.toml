@@ -17,9 +17,10 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# rst_n arrives from the SoC's reset register beside the north edge.
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = "scan_*"
