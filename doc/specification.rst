@@ -139,8 +139,8 @@ configuration      ``msc_cfg``          line size and the slice's own registers,
 codec feedthrough  ``msc_feedthrough``  one ``msc_skid`` of 288 bits
 =================  ===================  ===================================================
 
-``MISS_ENTRIES`` is a parameter of ``msc_slice``, 8 by default and legal from
-4 to 16. Entry ids are 4 bits.
+``MISS_ENTRIES`` is a parameter of ``msc_slice``, legal from 4 to 16, and is
+set to 4 from the placed cell count (see Size targets). Entry ids are 4 bits.
 
 Slice pipeline
 ==============
@@ -574,7 +574,7 @@ Size targets
 =========  ==============  ======================================================
 level      placed cells    main contents
 =========  ==============  ======================================================
-msc_slice  26,000          miss handling about 9,000, read-data select about
+msc_slice  31,400          miss handling about 9,000, read-data select about
                            4,500, writeback gather about 3,500, fill crossbar
                            about 3,500, decode and compare about 4,000,
                            feedthrough about 1,500
@@ -582,8 +582,9 @@ msc_top    16,000          four request and four response port stages, four DRAM
                            channel stages, config unit
 =========  ==============  ======================================================
 
-The subsystem comes to about 120,000 placed cells (four slices and the top)
-and 64 SRAM macros.
+The slice's planned 26,000 cells were corrected to 31,400 from the first
+placement, as described below. The subsystem then comes to about 142,000
+placed cells (four slices and the top) and 64 SRAM macros.
 
 These are placed cells, so they include what the flow adds: a buffer at each
 of about 1,700 slice ports, scan hold buffers, and hold buffers on the SRAM
@@ -599,6 +600,23 @@ by the plan's own figure for miss handling, 256 of them flops of its data
 buffer. If even 4 entries leave the placed slice more than 10% above 26,000,
 the planned size is corrected here. The design is neither padded nor cut to
 meet the estimate.
+
+The counts, without the 6,080 tap and end cells and the 16 SRAMs:
+
+=============  =================  ==================================
+MISS_ENTRIES   synthesized cells  placed cells, scan and repair in
+=============  =================  ==================================
+8              34,537             41,312
+4              25,354             31,408
+=============  =================  ==================================
+
+Each entry costs about 2,300 synthesized cells, not the 1,000 that the plan
+assumed, because the only scan flop has an inverted output and every enabled
+register bit takes a flop, an inverter and a load multiplexer. With 4 entries
+the placed slice is still 21% above 26,000, so we set ``MISS_ENTRIES`` to 4
+and corrected the slice's planned size to 31,400 placed cells. The top's
+synthesis gives about 32,000 cells against its planned 16,000 for the same
+reason; its placed count is recorded in the run table.
 
 Verification figures
 ====================
