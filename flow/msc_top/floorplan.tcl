@@ -49,7 +49,6 @@ set m6_phase [pin_phase $master M6 y $m6_pitch]
 
 # DIE
 set slice_w_um [expr {$slice_w / double($dbu)}]
-set slice_h_um [expr {$slice_h / double($dbu)}]
 set die_w [expr {int(ceil((2 * $margin_x + 2 * $slice_w_um + $spine_width) / 0.432)) * [um 0.432]}]
 
 # East column in R0, at a multiple of 0.144 um so one track phase serves M3 and M5.

@@ -27,5 +27,5 @@ set place_effort      normal
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 set top_chains        4
-set port_stage_depth 60.0   ;# spine end bands for the port registers
+set port_stage_depth  60.0  ;# spine end bands for the port registers
 set region_vote_fanout 16   ;# wider nets (clock, reset, enables) cast no vote

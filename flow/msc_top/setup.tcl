@@ -1,10 +1,10 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 set_thread_count 4
-
-# LIBRARIES
 set platform $::env(PLATFORM_DIR)
 set out $::env(FLOW_DIR)
+
+# LIBRARIES
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -26,17 +26,21 @@ if {$::env(FLOW_PREVIOUS) ne ""} {
   link_design msc_top
 }
 read_sdc $::env(TOP_SDC)
-source $platform/setRC.tcl
 
+# PARASITICS
 # The platform leaves M8 and M9 without resistance, which stops the drop analysis of the mesh.
+source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# CELLS
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
+# HELPERS
 proc um {value} {
   return [expr {round($value * $::dbu)}]
 }
