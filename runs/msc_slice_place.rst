@@ -79,12 +79,45 @@ the 6,080 taps and end caps and the 16 SRAMs: 7,933 flops, 19,071 gates,
 ports). A netlist with ``MISS_ENTRIES`` at 4, synthesized from the RTL of an
 hour earlier, placed at 33,614 cells against 43,155 at 8.
 
+Outline for four miss entries
+-----------------------------
+
+With ``MISS_ENTRIES`` at 4 the synthesized slice has 25,354 cells and
+16,490 um2 of library area, of which 12,591 um2 is the SRAMs' Liberty area,
+so the cells take 3,899 um2. The same rule as above, (12,942 + 3,899) / 0.46,
+asks for 36,611 um2, or 156.2 x 234.3 um at 1:1.5. We took 155.952 um
+(361 x 0.432 um) by 233.82 um (866 rows).
+
+The bands keep their x positions. The four data SRAM rows moved to y = 2.16,
+62.64, 123.12 and 183.60 um, and the tag stack is centred on the clock pin
+with its lowest macro at 72.0 um. The lane is now 23.4 um wide, so the 145
+stream pin pairs start at 134.496 um and end at the east edge of the core.
+That left no room for the lane's M5 strap pair between column B's row
+keep-out (2 um) and the first pin column. We cut the keep-out in x to 1.5 um,
+which starts the lane's rows at 134.03 um, and put the strap pair at 134.12 um.
+
+The placement meets timing with a little more slack, at 4 points more
+utilization. Global routing again ends without overflow. Its tightest place
+is now beside the tag stack at the middle of the spine edge, where the
+clock, reset and config pins enter.
+
+===========================================  ===============  ===============
+figure                                       162.0 x 243.0    155.952 x 233.82
+===========================================  ===============  ===============
+cells, taps included                           37,504           37,022
+utilization after legalization                 46.4%            50.1%
+slow-corner WNS after the second repair        +22.4 ps         +27.0 ps
+global route usage, M2 to M6                   23.1%            25.6%
+die above detailed routing's capacity          12.1%            13.4%
+tightest global route cell                     121%             123%
+===========================================  ===============  ===============
+
 Not checked
 -----------
 
-- Global routing ends without overflow, but reports 11.4% of the die above
-  what detailed routing can fill, worst at the pin edge of column B
-  (122% at 99.2, 70.7 um). Detailed routing has not been run.
+- Global routing ends without overflow, but reports 13.4% of the die above
+  what detailed routing can fill. Detailed routing is not part of this
+  stage.
 - No clock tree, no hold repair, no IR-drop analysis.
 - The timing views are of the placed slice with an ideal clock, so they carry
   no insertion delay yet.

@@ -8,13 +8,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The M6 straps are the slice's supply pins. The regular M5 straps end over
-# column B, and one more pair at 134.9 um feeds the lane, whose rails then run
-# east under the stream pin columns (137.52 to 158.40 um) with no M5 above.
+# column B, and one more pair at 134.12 um feeds the lane, whose rails then run
+# east under the stream pin columns (134.50 to 155.39 um) with no M5 above.
+# Offsets count from the core edge at 0.54 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -number_of_straps 25
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 134.36 -number_of_straps 1
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 133.58 -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -22,7 +23,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRIDS
 # The core M5 straps run over the SRAMs and drop onto their M4 supply pins.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_64x21} -halo 2
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_64x21} -halo {1.5 2}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
