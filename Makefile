@@ -134,14 +134,49 @@ signoff: flow-msc_slice abstract-msc_slice flow-msc_top
 	$(foreach script,$(SIGNOFF_SCRIPTS),$(script) &&) true
 
 # CI
-# CI takes the slice through global placement and proves that netlist equal
-# to the RTL. The top is judged early on its synthesized netlist.
-test: synth lec-slice lec-top lec-slice-place
+# Each check is a target of its own. test runs them all, goes on past a
+# failure and ends with the count of passed and failed checks.
+CI_CHECKS := ci-synth ci-lec-synth ci-validate ci-bench-slice ci-bench-top ci-place ci-lec-place \
+  ci-early-slice ci-early-top ci-floorplan ci-floorplan-bad
+CI_OUT := build/ci
+
+test:
+	@passed=0; failed=0; failures=""; \
+	for check in $(CI_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "failed checks:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: test $(CI_CHECKS)
+ci-synth: synth
+ci-lec-synth: lec-slice lec-top
+
+ci-validate:
 	signoff validate signoff/msc_slice.toml
 	signoff validate signoff/msc_top.toml
-	signoff run signoff/msc_slice.toml --only lock,design,bench
-	signoff run signoff/msc_top.toml --only lock,design,bench
-	signoff run signoff/msc_slice.toml --early build/msc_slice/place.def
-	signoff run signoff/msc_top.toml --early $(SYNTH_DIR)/msc_top/msc_top.v
+	signoff lock
+
+# Mutants are drawn over every module from the top's bench, so the slice's
+# own configuration runs the bench alone.
+ci-bench-slice:
+	signoff run signoff/msc_slice.toml --only lock,design,bench --out $(CI_OUT)/bench-slice
+ci-bench-top:
+	signoff run signoff/msc_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/bench-top
+
+# Both levels are placed, the slice first, since the top reads its abstract.
+ci-place: flow-msc_slice abstract-msc_slice flow-msc_top
+ci-lec-place: lec-slice-place
+
+ci-early-slice: flow-msc_slice
+	signoff run signoff/msc_slice.toml --early build/msc_slice/place.def --out $(CI_OUT)/early-slice
+ci-early-top: flow-msc_top
+	signoff run signoff/msc_top.toml --early build/msc_top/place.def --out $(CI_OUT)/early-top
+
+ci-floorplan: check-floorplan
+ci-floorplan-bad: check-floorplan-fails
 
 FORCE:
