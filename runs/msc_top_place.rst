@@ -152,10 +152,25 @@ chains (scan_in[3:0] to scan_out[3:0])    2,257 to 2,258 flops
 run time, floorplan to placement          about 60 s on 4 threads
 ========================================  ==========
 
+Trial route
+-----------
+
+To see that the spine ends and the channels between stacked slices route, we
+ran a global and a detailed route of this placement in a scratch session,
+with ``clk`` routed as a plain net since there is no tree yet. The detailed
+router ended with no violations after its optimization passes, on 1,245 mm of
+wire (M5 585 mm, M7 250 mm, M3 169 mm), in about 20 s on 4 threads. The
+stream links between stacked slices are not straight wires, though: repair
+put a buffer into the channel on all but six of the 580 links. The slice's
+view gives its ``ft_in_*`` pins 10 to 19 fF with a transition limit of 244 to
+296 ps, and its ``ft_out_*`` pins reach 284 ps into one of them. Held unbuffered
+(a trial with the links set dont_touch), the south slices' ``ft_in_*`` pins
+broke their transition limit by up to 38 ps.
+
 Not checked
 -----------
 
-- Hold, the clock tree and routing: these stages follow.
+- Hold, the clock tree and the routing stages, which follow.
 - The drop at sign-off: the estimate above rests on assumed slice power.
 - The vias of the M6 to M9 stacks against the sign-off deck.
 - The make flow ran with the slice views of the slice flow's own run, not with
