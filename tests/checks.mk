@@ -1,0 +1,209 @@
+# PROJECT CHECKS
+# Each target prints one result line and fails when its check fails or
+# cannot run. The *-fails targets feed a bad input from tests/cases and
+# succeed only when the check rejects it.
+include tools/checks.mk
+
+CHECKS_DIR := build/own_checks
+CHECK_THREADS := 4
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+CHECK_ENV := PLATFORM_DIR=$(CHECK_PLATFORM)
+
+# Inputs: the placed levels now, the routed ones once they exist.
+SLICE_STAGE ?= place
+TOP_STAGE ?= place
+SLICE_NETLIST ?= build/msc_slice/$(SLICE_STAGE).v
+SLICE_CHAINS ?= build/msc_slice/place/scan_chains.txt
+TOP_CHAINS ?= build/msc_top/place/scan_chains.txt
+SLICE_SPEF ?=
+TOP_SPEF ?=
+SLICE_ABSTRACT_LEF ?= build/msc_slice/abstract/msc_slice.lef
+SLICE_ABSTRACT_LIB ?= build/msc_slice/abstract/msc_slice.slow.lib
+SIGNOFF_REPORTS ?= build/signoff
+
+# The top writes no Verilog of its own placement, so the flat timing step
+# writes it from the database.
+TOP_NETLIST ?= $(firstword $(wildcard build/msc_top/$(TOP_STAGE).v) $(CHECKS_DIR)/flat/msc_top.v)
+
+.PHONY: checks checks-fail check-scan check-scan-slice check-scan-top check-fourstate check-flat \
+  check-outline check-slvt check-layers check-port-clocks check-ir \
+  check-scan-fails check-fourstate-fails check-flat-fails check-outline-fails check-slvt-fails \
+  check-layers-fails check-ir-fails
+
+checks: check-scan check-fourstate check-flat check-outline check-slvt check-layers check-port-clocks check-ir
+checks-fail: check-scan-fails check-fourstate-fails check-flat-fails check-outline-fails check-slvt-fails \
+  check-layers-fails check-ir-fails
+
+# RESULT LINES
+# $(call result,log,word): prints the log's result line and passes only on
+# a zero exit with PASS. A log without a result line fails.
+define result
+	status=$$?; line=$$(grep -h -m1 -e '^$(2) PASS' -e '^$(2) FAIL' $(1)); \
+	if [ -z "$$line" ]; then echo "$(2) FAIL: no result in $(1)"; tail -5 $(1); exit 1; fi; \
+	echo "$$line"; [ $$status -eq 0 ] && case "$$line" in "$(2) PASS"*) true;; *) false;; esac
+endef
+
+# $(call rejected,log,word): the same for a bad input, which must end with a
+# non-zero exit and a FAIL line.
+define rejected
+	status=$$?; line=$$(grep -h -m1 -e '^$(2) PASS' -e '^$(2) FAIL' $(1)); \
+	case "$$line" in "$(2) FAIL"*) [ $$status -ne 0 ];; *) false;; esac \
+	  || { echo "$(2) check did not reject a bad input (exit $$status): $$line"; exit 1; }; \
+	echo "rejected as expected: $$line"
+endef
+
+# CELL MODELS
+# The kit has behavioural models of its RVT cells only. The LVT and SLVT
+# cells behave alike, so their models are the RVT ones renamed.
+CELL_MODELS := $(foreach vt,R L SL,$(CHECKS_DIR)/cells/asap7_$(vt).v)
+
+$(CHECKS_DIR)/cells/asap7_%.v:
+	mkdir -p $(@D)
+	for group in AO INVBUF OA SEQ SIMPLE; do \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_$${group}_RVT_TT_*.v; \
+	done > $@
+
+# SCAN SHIFT
+# $(call scan_list,file,netlists,defines and plusargs)
+define scan_list
+	mkdir -p $(CHECKS_DIR)
+	printf '%s\n' $(3) $(CELL_MODELS) $(CHECK_PLATFORM)/verilog/stdcell/empty.v \
+	  models/fakeram7_64x256.v models/fakeram7_64x21.v $(2) tests/scan_shift_tb.sv > $(1)
+endef
+
+check-scan: check-scan-slice check-scan-top
+
+check-scan-slice: $(CELL_MODELS)
+	@$(call scan_list,$(CHECKS_DIR)/scan_slice.f,$(SLICE_NETLIST),+slice_chains=$(SLICE_CHAINS))
+	@$(call check_sim,$(CHECKS_DIR)/scan_slice.f,scan_shift_tb,$(CHECK_THREADS),netlist) \
+	  > $(CHECKS_DIR)/scan_slice.log 2>&1; $(call result,$(CHECKS_DIR)/scan_slice.log,SCAN)
+
+check-scan-top: $(CELL_MODELS) $(if $(wildcard build/msc_top/$(TOP_STAGE).v),,$(CHECKS_DIR)/flat/contexts.csv)
+	@$(call scan_list,$(CHECKS_DIR)/scan_top.f,$(SLICE_NETLIST) $(TOP_NETLIST),\
+	  +define+SCAN_TOP +slice_chains=$(SLICE_CHAINS) +top_chains=$(TOP_CHAINS))
+	@$(call check_sim,$(CHECKS_DIR)/scan_top.f,scan_shift_tb,$(CHECK_THREADS),netlist) \
+	  > $(CHECKS_DIR)/scan_top.log 2>&1; $(call result,$(CHECKS_DIR)/scan_top.log,SCAN)
+
+# The first scan flop of the slice loses its scan enable.
+check-scan-fails: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/bad
+	@sed -f tests/cases/slice_scan_enable_cut.sed $(SLICE_NETLIST) > $(CHECKS_DIR)/bad/scan_slice.v
+	@$(call scan_list,$(CHECKS_DIR)/bad/scan_slice.f,$(CHECKS_DIR)/bad/scan_slice.v,+slice_chains=$(SLICE_CHAINS))
+	@$(call check_sim,$(CHECKS_DIR)/bad/scan_slice.f,scan_shift_tb,$(CHECK_THREADS),netlist) \
+	  > $(CHECKS_DIR)/bad/scan_slice.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/scan_slice.log,SCAN)
+
+# FOUR-STATE RESET
+# The testbench's reset test, watched by a monitor of the top's control outputs.
+check-fourstate:
+	@mkdir -p $(CHECKS_DIR)
+	@printf '%s\n' -f tb/fourstate.f tests/fourstate_check.sv > $(CHECKS_DIR)/fourstate.f
+	@$(call check_sim,$(CHECKS_DIR)/fourstate.f,fourstate_check,$(CHECK_THREADS)) \
+	  > $(CHECKS_DIR)/fourstate.log 2>&1; $(call result,$(CHECKS_DIR)/fourstate.log,FOURSTATE)
+
+# The skid register's main valid loses its reset.
+check-fourstate-fails:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@sed -f tests/cases/skid_valid_no_reset.sed rtl/msc_skid.v > $(CHECKS_DIR)/bad/msc_skid.v
+	@sed 's#^rtl/msc_skid.v$$#$(CHECKS_DIR)/bad/msc_skid.v#' tb/msc_tb.f > $(CHECKS_DIR)/bad/msc_tb.f
+	@grep -q '^$(CHECKS_DIR)/bad/msc_skid.v$$' $(CHECKS_DIR)/bad/msc_tb.f || { echo "FOURSTATE FAIL: tb/msc_tb.f lists no rtl/msc_skid.v"; exit 1; }
+	@sed 's#^-f tb/msc_tb.f$$#-f $(CHECKS_DIR)/bad/msc_tb.f#' tb/fourstate.f > $(CHECKS_DIR)/bad/fourstate_bench.f
+	@printf '%s\n' -f $(CHECKS_DIR)/bad/fourstate_bench.f tests/fourstate_check.sv > $(CHECKS_DIR)/bad/fourstate.f
+	@$(call check_sim,$(CHECKS_DIR)/bad/fourstate.f,fourstate_check,$(CHECK_THREADS)) \
+	  > $(CHECKS_DIR)/bad/fourstate.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/fourstate.log,FOURSTATE)
+
+# FLAT TIMING
+# Each level writes its netlist and parasitics from its own database, then
+# one session links the top with the four slices and times it flat.
+FLAT_DIR := $(CHECKS_DIR)/flat
+
+$(FLAT_DIR)/budgets.csv: FORCE
+	@mkdir -p $(@D)
+	@FLAT_LEVEL=msc_slice FLAT_DB=build/msc_slice/$(SLICE_STAGE).odb FLAT_OUT=$(@D) FLAT_SPEF=$(SLICE_SPEF) \
+	  FLAT_SDC=constraints/msc_slice.func.sdc $(CHECK_ENV) $(call check_pnr,tests/flat_level.tcl,$(CHECK_THREADS)) \
+	  > $(@D)/msc_slice.log 2>&1 || { echo "FLAT FAIL: the slice's netlist and parasitics were not written"; tail -3 $(@D)/msc_slice.log; exit 1; }
+
+$(FLAT_DIR)/contexts.csv: FORCE
+	@mkdir -p $(@D)
+	@FLAT_LEVEL=msc_top FLAT_DB=build/msc_top/$(TOP_STAGE).odb FLAT_OUT=$(@D) FLAT_SPEF=$(TOP_SPEF) \
+	  FLAT_SDC=constraints/msc_top.func.sdc FLAT_SLICE_LIB=$(SLICE_ABSTRACT_LIB) $(CHECK_ENV) \
+	  $(call check_pnr,tests/flat_level.tcl,$(CHECK_THREADS)) \
+	  > $(@D)/msc_top.log 2>&1 || { echo "FLAT FAIL: the top's netlist and parasitics were not written"; tail -3 $(@D)/msc_top.log; exit 1; }
+
+check-flat: $(FLAT_DIR)/budgets.csv $(FLAT_DIR)/contexts.csv
+	@FLAT_OUT=$(FLAT_DIR) FLAT_SDC=constraints/msc_top.func.sdc $(CHECK_ENV) \
+	  $(call check_pnr,tests/flat_timing.tcl,$(CHECK_THREADS)) > $(FLAT_DIR)/flat.log 2>&1; \
+	  $(call result,$(FLAT_DIR)/flat.log,FLAT)
+
+# The same netlists and parasitics against a 700 ps clock.
+check-flat-fails: $(FLAT_DIR)/budgets.csv $(FLAT_DIR)/contexts.csv
+	@mkdir -p $(CHECKS_DIR)/bad/flat
+	@cp $(FLAT_DIR)/*.csv $(FLAT_DIR)/*.v $(FLAT_DIR)/*.spef $(CHECKS_DIR)/bad/flat/
+	@cp constraints/msc_common.sdc $(CHECKS_DIR)/bad/flat/
+	@sed -f tests/cases/top_short_period.sed constraints/msc_top.func.sdc > $(CHECKS_DIR)/bad/flat/msc_top.func.sdc
+	@FLAT_OUT=$(CHECKS_DIR)/bad/flat FLAT_SDC=$(CHECKS_DIR)/bad/flat/msc_top.func.sdc $(CHECK_ENV) \
+	  $(call check_pnr,tests/flat_timing.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/bad/flat/flat.log 2>&1; \
+	  $(call rejected,$(CHECKS_DIR)/bad/flat/flat.log,FLAT)
+
+# PORT REGISTER CLOCKS
+# Written by the flat timing run once the levels have clock trees.
+check-port-clocks: check-flat
+	@python3 tests/report_port_clocks.py $(FLAT_DIR)/port_clocks.csv > $(CHECKS_DIR)/port_clocks.log 2>&1; \
+	  $(call result,$(CHECKS_DIR)/port_clocks.log,CLOCKS)
+
+# SLICE OUTLINE AND STARTING UTILIZATION
+check-outline:
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DEF=build/msc_slice/floorplan.def $(CHECK_ENV) $(call check_pnr,tests/check_slice_outline.tcl,$(CHECK_THREADS)) \
+	  > $(CHECKS_DIR)/outline.log 2>&1; $(call result,$(CHECKS_DIR)/outline.log,OUTLINE)
+
+check-outline-fails:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@sed -f tests/cases/slice_square_outline.sed build/msc_slice/floorplan.def > $(CHECKS_DIR)/bad/outline.def
+	@CHECK_DEF=$(CHECKS_DIR)/bad/outline.def $(CHECK_ENV) $(call check_pnr,tests/check_slice_outline.tcl,$(CHECK_THREADS)) \
+	  > $(CHECKS_DIR)/bad/outline.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/outline.log,OUTLINE)
+
+# SLVT SHARE
+check-slvt:
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DEFS="msc_slice build/msc_slice/$(SLICE_STAGE).def msc_top build/msc_top/$(TOP_STAGE).def" \
+	  CHECK_SLICE_LEF=$(SLICE_ABSTRACT_LEF) $(CHECK_ENV) $(call check_pnr,tests/check_vt_share.tcl,$(CHECK_THREADS)) \
+	  > $(CHECKS_DIR)/slvt.log 2>&1; $(call result,$(CHECKS_DIR)/slvt.log,SLVT)
+
+# Every RVT and LVT cell of the slice turned into its SLVT twin.
+check-slvt-fails:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@sed -f tests/cases/slice_all_slvt.sed build/msc_slice/$(SLICE_STAGE).def > $(CHECKS_DIR)/bad/slvt.def
+	@CHECK_DEFS="msc_slice $(CHECKS_DIR)/bad/slvt.def" CHECK_SLICE_LEF=$(SLICE_ABSTRACT_LEF) $(CHECK_ENV) \
+	  $(call check_pnr,tests/check_vt_share.tcl,$(CHECK_THREADS)) \
+	  > $(CHECKS_DIR)/bad/slvt.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/slvt.log,SLVT)
+
+# ROUTING LAYERS
+# Judged on the routed DEFs only; a placed one has no signal wires to judge.
+ROUTED_SLICE_DEF ?= build/msc_slice/final.def
+ROUTED_TOP_DEF ?= build/msc_top/final.def
+
+check-layers:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 tests/check_layers.py msc_slice=$(ROUTED_SLICE_DEF) msc_top=$(ROUTED_TOP_DEF) > $(CHECKS_DIR)/layers.log 2>&1; \
+	  $(call result,$(CHECKS_DIR)/layers.log,LAYERS)
+
+# One signal net of the placed slice given a wire on M8.
+check-layers-fails:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@sed -f tests/cases/slice_net_on_m8.sed build/msc_slice/place.def > $(CHECKS_DIR)/bad/layers.def
+	@python3 tests/check_layers.py msc_slice=$(CHECKS_DIR)/bad/layers.def > $(CHECKS_DIR)/bad/layers.log 2>&1; \
+	  $(call rejected,$(CHECKS_DIR)/bad/layers.log,LAYERS)
+
+# IR DROP OVER BOTH LEVELS
+check-ir:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 tests/check_ir_sum.py msc_slice=$(SIGNOFF_REPORTS)/msc_slice/report.json \
+	  msc_top=$(SIGNOFF_REPORTS)/msc_top/report.json > $(CHECKS_DIR)/ir.log 2>&1; \
+	  $(call result,$(CHECKS_DIR)/ir.log,IR)
+
+# Drops of 1.2 % in the slice and 1.9 % in the top.
+check-ir-fails:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@python3 tests/check_ir_sum.py msc_slice=tests/cases/ir_over_limit/msc_slice.json \
+	  msc_top=tests/cases/ir_over_limit/msc_top.json > $(CHECKS_DIR)/bad/ir.log 2>&1; \
+	  $(call rejected,$(CHECKS_DIR)/bad/ir.log,IR)

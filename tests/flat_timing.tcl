@@ -1,0 +1,210 @@
+set out $::env(FLAT_OUT)
+set platform $::env(PLATFORM_DIR)
+
+# Slice ports without a timed path in functional mode: scan_en is held at 0
+# and the top ties slice_id to the instance number.
+set untimed_ports {scan_en slice_id[0] slice_id[1]}
+
+foreach name {msc_slice.v msc_slice.spef msc_top.v msc_top.spef budgets.csv contexts.csv} {
+  if {![file exists $out/$name]} {
+    error "flat timing: $out/$name is missing"
+  }
+}
+
+proc read_csv {path} {
+  set channel [open $path]
+  set rows [lrange [split [string trim [read $channel]] \n] 1 end]
+  close $channel
+  return [lmap row $rows {split $row ,}]
+}
+
+# LIBRARIES AND NETLISTS
+foreach vt {LVT RVT SLVT} {
+  foreach family {AO OA SIMPLE} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_211120.lib.gz
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+read_liberty $platform/lib/NLDM/fakeram7_64x21.lib
+read_verilog $out/msc_slice.v
+read_verilog $out/msc_top.v
+if {![link_design -no_black_boxes msc_top]} {
+  error "flat timing: the two netlists do not link"
+}
+read_sdc $::env(FLAT_SDC)
+
+# PARASITICS
+set contexts [read_csv $out/contexts.csv]
+if {[llength $contexts] != 4} {
+  error "flat timing: [llength $contexts] slice instances in the top, not 4"
+}
+read_spef $out/msc_top.spef
+foreach context $contexts {
+  read_spef -path [lindex $context 0] $out/msc_slice.spef
+}
+report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+set channel [open $out/annotation.rpt]
+set annotation [split [read $channel] \n]
+close $channel
+if {![regexp {Found (\d+) unannotated} [lindex $annotation 0]]} {
+  error "flat timing: cannot read the parasitic annotation report"
+}
+
+# Nets held constant (the scan enable tree, ties), nets without loads and the
+# ideal clock carry no estimate and need none. A timed driver without parasitics fails the run,
+# because it would time a wire as if it had no length.
+set unannotated {}
+set clock_sources [lmap source [get_property [get_clocks clk] sources] {get_full_name $source}]
+foreach line [lrange $annotation 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set object [get_pins -quiet $name]
+  if {$object eq ""} {
+    set object [get_ports -quiet $name]
+  }
+  if {$object eq ""} {
+    error "flat timing: unannotated driver $name is neither a pin nor a port"
+  }
+  if {$name in $clock_sources || abs([get_property $object slack_max]) > 1e6} continue
+  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $object] -filter "direction == input"]
+  if {[llength $loads]} {
+    lappend unannotated $name
+  }
+}
+
+# CLOCKS
+# Before the clock tree, clk drives the register clock pins itself and the
+# clock stays ideal. With a tree, arrivals are propagated through it.
+set direct 0
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk]]] {
+  if {[get_property $pin is_register_clock]} {
+    incr direct
+  }
+}
+set tree [expr {$direct == 0}]
+if {$tree} {
+  set_propagated_clock [all_clocks]
+}
+set period [get_property [get_clocks clk] period]
+report_wns
+report_tns
+
+# PORT TABLE
+set budgets [read_csv $out/budgets.csv]
+set channel [open $out/flat_ports.csv w]
+puts $channel "instance,orientation,port,direction,budget_outside_ps,budget_inside_ps,outside_used_ps,slice_slack_ps,flat_slack_ps"
+set worst [dict create]
+set negative 0
+set missing {}
+set pins 0
+foreach context $contexts {
+  lassign $context inst orientation
+  foreach budget $budgets {
+    lassign $budget port direction outside slice_slack
+    set pin [get_pins -quiet $inst/$port]
+    if {$pin eq ""} {
+      lappend missing $inst/$port
+      continue
+    }
+    incr pins
+    set slack [get_property $pin slack_max]
+    if {abs($slack) > 1e6} {
+      if {$port ni $untimed_ports} {
+        lappend missing $inst/$port
+      }
+      puts $channel [format "%s,%s,%s,%s,%.1f,%.1f,,%s,untimed" $inst $orientation $port $direction \
+        $outside [expr {$period - $outside}] $slice_slack]
+      continue
+    }
+
+    # Time spent outside the slice: up to the pin for an input, from the pin
+    # to the capturing register for an output.
+    if {$direction eq "input"} {
+      set used [get_property $pin arrival_max]
+    } else {
+      set used [expr {$period - [get_property $pin required_max]}]
+    }
+    puts $channel [format "%s,%s,%s,%s,%.1f,%.1f,%.1f,%s,%.1f" $inst $orientation $port $direction \
+      $outside [expr {$period - $outside}] $used $slice_slack $slack]
+    if {$slack < 0} {
+      incr negative
+    }
+    set group [regsub {\[\d+\]$} $port {}]
+    set key [list $inst $group]
+    if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+      dict set worst $key [list $slack $port $used]
+    }
+  }
+}
+close $channel
+
+# SUMMARY
+# The worst pin of every port group in every context.
+set channel [open $out/flat_summary.csv w]
+puts $channel "instance,group,worst_port,outside_used_ps,flat_slack_ps"
+set overall {}
+dict for {key value} $worst {
+  lassign $key inst group
+  lassign $value slack port used
+  puts $channel [format "%s,%s,%s,%.1f,%.1f" $inst $group $port $used $slack]
+  if {$overall eq "" || $slack < [lindex $overall 0]} {
+    set overall [list $slack $inst/$port]
+  }
+}
+close $channel
+
+# PORT REGISTER CLOCKS
+# For every link pin, the clock arrival at the registers that launch into it
+# and capture from it, on both sides of the slice boundary.
+set channel [open $out/port_clocks.csv w]
+puts $channel "instance,port,launch_ps,capture_ps,skew_ps"
+if {$tree} {
+  foreach context $contexts {
+    set inst [lindex $context 0]
+    foreach budget $budgets {
+      set port [lindex $budget 0]
+      if {$port in $untimed_ports} continue
+      set pin [get_pins $inst/$port]
+      set launch {}
+      foreach start [get_fanin -to $pin -startpoints_only -flat] {
+        if {[get_property $start is_register_clock]} {
+          lappend launch [get_property $start arrival_max]
+        }
+      }
+      set capture {}
+      foreach end [get_fanout -from $pin -endpoints_only -flat] {
+        set clock_pin [get_pins -quiet [get_property [get_property $end instance] full_name]/CLK]
+        if {$clock_pin ne ""} {
+          lappend capture [get_property $clock_pin arrival_max]
+        }
+      }
+      if {[llength $launch] && [llength $capture]} {
+        set early [tcl::mathfunc::min {*}$launch]
+        set late [tcl::mathfunc::max {*}$capture]
+        puts $channel [format "%s,%s,%.1f,%.1f,%.1f" $inst $port $early $late [expr {$late - $early}]]
+      }
+    }
+  }
+} else {
+  puts $channel "no clock tree"
+}
+close $channel
+
+# RESULT
+set text [format "%d slice pins in %d contexts, worst flat slack %.1f ps at %s" $pins [llength $contexts] {*}$overall]
+if {[llength $unannotated]} {
+  puts "FLAT FAIL: [llength $unannotated] timed nets have no parasitics, for example [lrange $unannotated 0 4]"
+  exit 1
+}
+if {[llength $missing]} {
+  puts "FLAT FAIL: [llength $missing] slice pins cannot be timed, for example [lrange $missing 0 4]"
+  exit 1
+}
+if {$negative} {
+  puts "FLAT FAIL: $negative pins with negative slack; $text"
+  exit 1
+}
+puts "FLAT PASS: $text"
+
