@@ -14,7 +14,8 @@ The scripts read the placed levels now. Routed inputs are selected with
 ``SLICE_STAGE``, ``TOP_STAGE``, ``SLICE_SPEF`` and ``TOP_SPEF``, and the
 routing layer check reads ``build/msc_slice/final.def`` and
 ``build/msc_top/final.def``. Results and logs are written to
-``build/own_checks/``. Each run uses at most 4 threads.
+``build/own_checks/``. Each run uses at most 4 threads and is stopped after
+30 minutes.
 
 Scripts
 -------
@@ -47,7 +48,9 @@ Flat timing (``make check-flat``)
   netlists, reads the slice parasitics once for each instance, and writes
   ``build/own_checks/flat/flat_ports.csv`` with one row for each pin of each
   instance. It fails on a negative flat slack, on a slice pin that cannot be
-  timed, and on a timed net without parasitics.
+  timed, and on a timed net without parasitics. The budgets are read from
+  the slice constraints on every run, so the run after the rebudget gives
+  the table after it.
 
 Port register clocks (``make check-port-clocks``)
   A report from the flat run of the clock arrival at the registers on each
@@ -93,7 +96,7 @@ Case                           Bad input                                    Resu
 =============================  ===========================================  ===========================================
 ``slice_scan_enable_cut.sed``  first scan flop of the slice with SE tied 0  SCAN FAIL: 1 of 4 chains do not shift
 ``skid_valid_no_reset.sed``    ``msc_skid`` main valid without reset        FOURSTATE FAIL: control outputs unknown
-``top_short_period.sed``       top constraints at a 700 ps clock            FLAT FAIL: 107 pins with negative slack
+``top_short_period.sed``       top constraints at a 700 ps clock            FLAT FAIL: 105 pins with negative slack
 ``slice_square_outline.sed``   slice die made square                        OUTLINE FAIL: ratio 1:1.000
 ``slice_all_slvt.sed``         every slice cell swapped to SLVT             SLVT FAIL: 100.0 %
 ``slice_net_on_m8.sed``        one slice net given a wire on M8             LAYERS FAIL: 1 nets above their layers
@@ -116,7 +119,7 @@ Check                  Result  Figures
 Scan shift, slice      PASS    4 chains of 1,548 to 1,549 flops
 Scan shift, top        PASS    20 chains, top chains of 2,257 to 2,258 flops
 Four-state reset       PASS    4,698 edges checked after reset
-Flat timing            PASS    6,972 slice pins, worst 27.1 ps (``u_slice3/scan_out[0]``)
+Flat timing            PASS    6,972 slice pins, worst 9.7 ps (``u_slice3/scan_out[0]``)
 Port register clocks   FAIL    no clock tree yet
 Slice outline          PASS    155.95 x 233.82 um, 1:1.499, 46.7% of the core
 SLVT share             PASS    no SLVT cells at either level
@@ -133,14 +136,16 @@ and 272 ps inside. The worst pins of each instance:
 =========  ======  ========================  ==================  ===============
 Instance   Orient  Pin                       Outside used (ps)   Flat slack (ps)
 =========  ======  ========================  ==================  ===============
-u_slice0   MY      ``noc_req_ready``         668.7               94.8
-u_slice1   R0      ``scan_out[0]``           732.8               53.5
-u_slice2   MY      ``scan_out[0]``           763.0               29.7
-u_slice3   R0      ``scan_out[0]``           771.1               27.1
+u_slice0   MY      ``noc_req_ready``         635.9               120.1
+u_slice1   R0      ``scan_out[3]``           732.2               68.1
+u_slice2   MY      ``scan_out[0]``           755.1               36.6
+u_slice3   R0      ``scan_out[0]``           787.7               9.7
 =========  ======  ========================  ==================  ===============
 
-Twenty-six pins use more than their 637 ps outside the slice, all of them
-scan pins except ``u_slice0/noc_req_ready``. They still meet, because the
-slice uses less than its 272 ps on the same paths. The worst functional pins
-of the other instances are ``dram_fill_data[51]`` of ``u_slice1`` (204.0 ps)
-and ``rst_n`` of ``u_slice2`` and ``u_slice3`` (115.4 and 108.0 ps).
+Twenty-five pins, all of them scan pins, use more than their 637 ps outside
+the slice. They still meet, because the slice uses less than its 272 ps on
+the same paths. Their paths run from the top's scan ports, which take the
+NoC budget of 450 ps in functional mode, through the spine to slices that
+sit away from the north end of the spine. The worst functional pins of the
+other instances are ``dram_cmd_valid`` of ``u_slice1`` (196.5 ps) and
+``rst_n`` of ``u_slice2`` and ``u_slice3`` (104.9 and 104.5 ps).

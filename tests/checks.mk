@@ -9,6 +9,9 @@ CHECK_THREADS := 4
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 CHECK_ENV := PLATFORM_DIR=$(CHECK_PLATFORM)
 
+# A run that hangs is stopped after 30 minutes and fails for want of a result.
+CHECK_LIMIT := timeout 1800
+
 # Inputs: the placed levels now, the routed ones once they exist.
 SLICE_STAGE ?= place
 TOP_STAGE ?= place
@@ -75,13 +78,13 @@ check-scan: check-scan-slice check-scan-top
 
 check-scan-slice: $(CELL_MODELS)
 	@$(call scan_list,$(CHECKS_DIR)/scan_slice.f,$(SLICE_NETLIST),+slice_chains=$(SLICE_CHAINS))
-	@$(call check_sim,$(CHECKS_DIR)/scan_slice.f,scan_shift_tb,$(CHECK_THREADS),netlist) \
+	@$(CHECK_LIMIT) $(call check_sim,$(CHECKS_DIR)/scan_slice.f,scan_shift_tb,$(CHECK_THREADS),netlist) \
 	  > $(CHECKS_DIR)/scan_slice.log 2>&1; $(call result,$(CHECKS_DIR)/scan_slice.log,SCAN)
 
 check-scan-top: $(CELL_MODELS) $(if $(wildcard build/msc_top/$(TOP_STAGE).v),,$(CHECKS_DIR)/flat/contexts.csv)
 	@$(call scan_list,$(CHECKS_DIR)/scan_top.f,$(SLICE_NETLIST) $(TOP_NETLIST),\
 	  +define+SCAN_TOP +slice_chains=$(SLICE_CHAINS) +top_chains=$(TOP_CHAINS))
-	@$(call check_sim,$(CHECKS_DIR)/scan_top.f,scan_shift_tb,$(CHECK_THREADS),netlist) \
+	@$(CHECK_LIMIT) $(call check_sim,$(CHECKS_DIR)/scan_top.f,scan_shift_tb,$(CHECK_THREADS),netlist) \
 	  > $(CHECKS_DIR)/scan_top.log 2>&1; $(call result,$(CHECKS_DIR)/scan_top.log,SCAN)
 
 # The first scan flop of the slice loses its scan enable.
@@ -89,7 +92,7 @@ check-scan-fails: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/bad
 	@sed -f tests/cases/slice_scan_enable_cut.sed $(SLICE_NETLIST) > $(CHECKS_DIR)/bad/scan_slice.v
 	@$(call scan_list,$(CHECKS_DIR)/bad/scan_slice.f,$(CHECKS_DIR)/bad/scan_slice.v,+slice_chains=$(SLICE_CHAINS))
-	@$(call check_sim,$(CHECKS_DIR)/bad/scan_slice.f,scan_shift_tb,$(CHECK_THREADS),netlist) \
+	@$(CHECK_LIMIT) $(call check_sim,$(CHECKS_DIR)/bad/scan_slice.f,scan_shift_tb,$(CHECK_THREADS),netlist) \
 	  > $(CHECKS_DIR)/bad/scan_slice.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/scan_slice.log,SCAN)
 
 # FOUR-STATE RESET
@@ -97,7 +100,7 @@ check-scan-fails: $(CELL_MODELS)
 check-fourstate:
 	@mkdir -p $(CHECKS_DIR)
 	@printf '%s\n' -f tb/fourstate.f tests/fourstate_check.sv > $(CHECKS_DIR)/fourstate.f
-	@$(call check_sim,$(CHECKS_DIR)/fourstate.f,fourstate_check,$(CHECK_THREADS)) \
+	@$(CHECK_LIMIT) $(call check_sim,$(CHECKS_DIR)/fourstate.f,fourstate_check,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/fourstate.log 2>&1; $(call result,$(CHECKS_DIR)/fourstate.log,FOURSTATE)
 
 # The skid register's main valid loses its reset.
@@ -108,7 +111,7 @@ check-fourstate-fails:
 	@grep -q '^$(CHECKS_DIR)/bad/msc_skid.v$$' $(CHECKS_DIR)/bad/msc_tb.f || { echo "FOURSTATE FAIL: tb/msc_tb.f lists no rtl/msc_skid.v"; exit 1; }
 	@sed 's#^-f tb/msc_tb.f$$#-f $(CHECKS_DIR)/bad/msc_tb.f#' tb/fourstate.f > $(CHECKS_DIR)/bad/fourstate_bench.f
 	@printf '%s\n' -f $(CHECKS_DIR)/bad/fourstate_bench.f tests/fourstate_check.sv > $(CHECKS_DIR)/bad/fourstate.f
-	@$(call check_sim,$(CHECKS_DIR)/bad/fourstate.f,fourstate_check,$(CHECK_THREADS)) \
+	@$(CHECK_LIMIT) $(call check_sim,$(CHECKS_DIR)/bad/fourstate.f,fourstate_check,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/bad/fourstate.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/fourstate.log,FOURSTATE)
 
 # FLAT TIMING
@@ -119,19 +122,19 @@ FLAT_DIR := $(CHECKS_DIR)/flat
 $(FLAT_DIR)/budgets.csv: FORCE
 	@mkdir -p $(@D)
 	@FLAT_LEVEL=msc_slice FLAT_DB=build/msc_slice/$(SLICE_STAGE).odb FLAT_OUT=$(@D) FLAT_SPEF=$(SLICE_SPEF) \
-	  FLAT_SDC=constraints/msc_slice.func.sdc $(CHECK_ENV) $(call check_pnr,tests/flat_level.tcl,$(CHECK_THREADS)) \
+	  FLAT_SDC=constraints/msc_slice.func.sdc $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/flat_level.tcl,$(CHECK_THREADS)) \
 	  > $(@D)/msc_slice.log 2>&1 || { echo "FLAT FAIL: the slice's netlist and parasitics were not written"; tail -3 $(@D)/msc_slice.log; exit 1; }
 
 $(FLAT_DIR)/contexts.csv: FORCE
 	@mkdir -p $(@D)
 	@FLAT_LEVEL=msc_top FLAT_DB=build/msc_top/$(TOP_STAGE).odb FLAT_OUT=$(@D) FLAT_SPEF=$(TOP_SPEF) \
 	  FLAT_SDC=constraints/msc_top.func.sdc FLAT_SLICE_LIB=$(SLICE_ABSTRACT_LIB) $(CHECK_ENV) \
-	  $(call check_pnr,tests/flat_level.tcl,$(CHECK_THREADS)) \
+	  $(CHECK_LIMIT) $(call check_pnr,tests/flat_level.tcl,$(CHECK_THREADS)) \
 	  > $(@D)/msc_top.log 2>&1 || { echo "FLAT FAIL: the top's netlist and parasitics were not written"; tail -3 $(@D)/msc_top.log; exit 1; }
 
 check-flat: $(FLAT_DIR)/budgets.csv $(FLAT_DIR)/contexts.csv
 	@FLAT_OUT=$(FLAT_DIR) FLAT_SDC=constraints/msc_top.func.sdc $(CHECK_ENV) \
-	  $(call check_pnr,tests/flat_timing.tcl,$(CHECK_THREADS)) > $(FLAT_DIR)/flat.log 2>&1; \
+	  $(CHECK_LIMIT) $(call check_pnr,tests/flat_timing.tcl,$(CHECK_THREADS)) > $(FLAT_DIR)/flat.log 2>&1; \
 	  $(call result,$(FLAT_DIR)/flat.log,FLAT)
 
 # The same netlists and parasitics against a 700 ps clock.
@@ -141,7 +144,7 @@ check-flat-fails: $(FLAT_DIR)/budgets.csv $(FLAT_DIR)/contexts.csv
 	@cp constraints/msc_common.sdc $(CHECKS_DIR)/bad/flat/
 	@sed -f tests/cases/top_short_period.sed constraints/msc_top.func.sdc > $(CHECKS_DIR)/bad/flat/msc_top.func.sdc
 	@FLAT_OUT=$(CHECKS_DIR)/bad/flat FLAT_SDC=$(CHECKS_DIR)/bad/flat/msc_top.func.sdc $(CHECK_ENV) \
-	  $(call check_pnr,tests/flat_timing.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/bad/flat/flat.log 2>&1; \
+	  $(CHECK_LIMIT) $(call check_pnr,tests/flat_timing.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/bad/flat/flat.log 2>&1; \
 	  $(call rejected,$(CHECKS_DIR)/bad/flat/flat.log,FLAT)
 
 # PORT REGISTER CLOCKS
@@ -153,20 +156,20 @@ check-port-clocks: check-flat
 # SLICE OUTLINE AND STARTING UTILIZATION
 check-outline:
 	@mkdir -p $(CHECKS_DIR)
-	@CHECK_DEF=build/msc_slice/floorplan.def $(CHECK_ENV) $(call check_pnr,tests/check_slice_outline.tcl,$(CHECK_THREADS)) \
+	@CHECK_DEF=build/msc_slice/floorplan.def $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/check_slice_outline.tcl,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/outline.log 2>&1; $(call result,$(CHECKS_DIR)/outline.log,OUTLINE)
 
 check-outline-fails:
 	@mkdir -p $(CHECKS_DIR)/bad
 	@sed -f tests/cases/slice_square_outline.sed build/msc_slice/floorplan.def > $(CHECKS_DIR)/bad/outline.def
-	@CHECK_DEF=$(CHECKS_DIR)/bad/outline.def $(CHECK_ENV) $(call check_pnr,tests/check_slice_outline.tcl,$(CHECK_THREADS)) \
+	@CHECK_DEF=$(CHECKS_DIR)/bad/outline.def $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/check_slice_outline.tcl,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/bad/outline.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/outline.log,OUTLINE)
 
 # SLVT SHARE
 check-slvt:
 	@mkdir -p $(CHECKS_DIR)
 	@CHECK_DEFS="msc_slice build/msc_slice/$(SLICE_STAGE).def msc_top build/msc_top/$(TOP_STAGE).def" \
-	  CHECK_SLICE_LEF=$(SLICE_ABSTRACT_LEF) $(CHECK_ENV) $(call check_pnr,tests/check_vt_share.tcl,$(CHECK_THREADS)) \
+	  CHECK_SLICE_LEF=$(SLICE_ABSTRACT_LEF) $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/check_vt_share.tcl,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/slvt.log 2>&1; $(call result,$(CHECKS_DIR)/slvt.log,SLVT)
 
 # Every RVT and LVT cell of the slice turned into its SLVT twin.
@@ -174,7 +177,7 @@ check-slvt-fails:
 	@mkdir -p $(CHECKS_DIR)/bad
 	@sed -f tests/cases/slice_all_slvt.sed build/msc_slice/$(SLICE_STAGE).def > $(CHECKS_DIR)/bad/slvt.def
 	@CHECK_DEFS="msc_slice $(CHECKS_DIR)/bad/slvt.def" CHECK_SLICE_LEF=$(SLICE_ABSTRACT_LEF) $(CHECK_ENV) \
-	  $(call check_pnr,tests/check_vt_share.tcl,$(CHECK_THREADS)) \
+	  $(CHECK_LIMIT) $(call check_pnr,tests/check_vt_share.tcl,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/bad/slvt.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/slvt.log,SLVT)
 
 # ROUTING LAYERS
