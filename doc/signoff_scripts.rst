@@ -144,8 +144,8 @@ u_slice3   R0      ``scan_out[0]``           787.7               9.7
 
 Twenty-five pins, all of them scan pins, use more than their 637 ps outside
 the slice. They still meet, because the slice uses less than its 272 ps on
-the same paths. Their paths run from the top's scan ports, which take the
-NoC budget of 450 ps in functional mode, through the spine to slices that
-sit away from the north end of the spine. The worst functional pins of the
+the same paths. These paths join the slices to the top's scan ports at the
+north edge, which take the NoC budget of 450 ps in functional mode, and the
+south slices have the longest wires to them. The worst functional pins of the
 other instances are ``dram_cmd_valid`` of ``u_slice1`` (196.5 ps) and
 ``rst_n`` of ``u_slice2`` and ``u_slice3`` (104.9 and 104.5 ps).
