@@ -36,13 +36,16 @@ Cause
 -----
 
 The first placement with the port registers fenced at the spine ends did not
-route:
+route. A global route of it with congestion allowed ended with overflow on
+every signal layer:
 
 ::
 
-   [WARNING GRT-9012] 4% of the die asks for more than detailed routing can
-   fill, up to 1870% near (159.6, 483.4) um. With 146835 tracks over 115% and
-   39228 gcell edges short of free tracks ...
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   M3             3636119        928134           25.53%             0 / 16 / 10976
+   M5             2595808        640010           24.66%             0 / 12 / 10417
+   M7             5731863        593672           10.36%             0 /  6 / 10010
+   Total         19533094       2779637           14.23%            52 / 34 / 61863
 
 Every vertical layer ran at 90 to 135% of its tracks in two bands across the
 spine, just inside the north region's lower edge and the south region's upper
@@ -57,18 +60,17 @@ Fix
 Each gate now joins the region of the registers on its nets (nets of 16 pins
 or fewer vote, so clock, reset and enables do not). Two rounds reach the gates
 one step from a register: 19,863 gates joined in the first and 2,921 in the
-second. The trial route then reads 83% at its tightest gcell and no area over
-100%.
+second. The global route then ends without overflow.
 
 The placement estimate times every wire at the platform's average of
 32 ohm/um, while the spine's long links run on M5 and M7. On the slice's first
 abstract that read -190.6 ps, of which the top's own registers took -117.6 ps.
 The last setup repair and the reports now run on global-route parasitics. A
-``repair_design`` on those parasitics added 15,320 buffers against coupling
-near the slices, which no limit asks for, so it was left out.
+``repair_design`` on those parasitics added 15,320 buffers that no slew,
+capacitance or fanout limit asked for, so it was left out.
 
 ==========================================  ========  =========  ==========  ========
-run                                         WNS (ps)  TNS (ns)   routable    buffers
+run                                         WNS (ps)  TNS (ns)   routes      buffers
 ==========================================  ========  =========  ==========  ========
 stand-in abstract, gates outside regions      -35.8     -0.14    no (4%)
 stand-in abstract, gates in regions           -57.1     -0.68    yes
@@ -133,21 +135,23 @@ Current placement
 -----------------
 
 On the slice's current abstract (MISS_ENTRIES = 4, setup at ``rst_n`` 224 ps)
-and the current top netlist (31,919 cells) every end meets, with 13.0 ps on
-the worst, from ``u_slice3`` to ``scan_out[18]``. The next are the config unit's
-inputs from the request port stages at the north end (22.2 ps).
+and the current top netlist (31,919 cells) every end meets. The worst is the
+functional path from ``u_slice3`` to ``scan_out[16]`` at the north edge, about
+500 um away, with 0.1 ps. The next are the other south slices' scan outputs and
+the config unit's inputs from the request port stages at the north end (33 to
+38 ps). The global route ends with no overflow on any layer.
 
 ========================================  ==========
 figure                                    value
 ========================================  ==========
-WNS, TNS (slow corner, global routes)     +13.0 ps, 0
-standard cells (without taps)             45,426
-repair buffers and inverters              13,427
+WNS, TNS (slow corner, global routes)     +0.1 ps, 0
+standard cells (without taps)             45,310
+repair buffers and inverters              13,365
 scan flops                                9,030
 tap cells                                 15,425
-cell area, without taps                   6,530 um2
+cell area, without taps                   6,532 um2
 utilization of the core outside slices    9.0%
-trial route, tightest gcell               104%, no area over 100%
+global route overflow                     0
 chains (scan_in[3:0] to scan_out[3:0])    2,257 to 2,258 flops
 run time, floorplan to placement          about 60 s on 4 threads
 ========================================  ==========
@@ -158,14 +162,14 @@ Trial route
 To see that the spine ends and the channels between stacked slices route, we
 ran a global and a detailed route of this placement in a scratch session,
 with ``clk`` routed as a plain net since there is no tree yet. The detailed
-router ended with no violations after its optimization passes, on 1,245 mm of
-wire (M5 585 mm, M7 250 mm, M3 169 mm), in about 20 s on 4 threads. The
-stream links between stacked slices are not straight wires, though: repair
-put a buffer into the channel on all but six of the 580 links. The slice's
-view gives its ``ft_in_*`` pins 10 to 19 fF with a transition limit of 244 to
-296 ps, and its ``ft_out_*`` pins reach 284 ps into one of them. Held unbuffered
-(a trial with the links set dont_touch), the south slices' ``ft_in_*`` pins
-broke their transition limit by up to 38 ps.
+router ended with no violations, on 1,245 mm of wire (M5 585 mm, M7 253 mm,
+M3 166 mm), in about 25 s on 4 threads. The stream links between stacked
+slices are not straight wires, though: repair put a buffer into the channel on
+572 of the 580 links. The slice's view gives its ``ft_in_*`` pins 10 to 19 fF
+with a transition limit of 244 to 296 ps, and its ``ft_out_*`` pins reach
+284 ps into one of them. Held unbuffered (a trial with the links set
+dont_touch), the south slices' ``ft_in_*`` pins broke their transition limit
+by up to 38 ps.
 
 Not checked
 -----------

@@ -88,6 +88,7 @@ foreach net {VDD VSS} shift {0 0.5} {
   dict set sources $net $points
   puts "bumps: $net [expr {[llength $points] / 3}] bumps on [llength $straps] straps"
 }
+file delete -force $out/pdn
 file mkdir $out/pdn
 set channel [open $out/pdn/power_sources.toml w]
 puts $channel "\[power\]"

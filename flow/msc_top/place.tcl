@@ -1,11 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir .. lib scan.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_effort $place_effort
-
-# Repair keeps the gates in front of reset inputs, so the equivalence check can pair the resets.
-set_opt_config -keep_reset_gates 1
 set reports $out/place
+file delete -force $reports
 file mkdir $reports
 
 # SCAN FLOPS
@@ -109,9 +106,10 @@ detailed_placement
 
 # The spine's long links run on M5 and M7, far below the average wire of the
 # placement estimate, so the last repair and the reports use global routes.
-# No second repair_design here: on routed estimates it buffers some 15,000
-# nets against coupling near the slices, which no limit asks for.
-global_route -allow_congestion
+# No second repair_design here: on these parasitics it added some 15,000
+# buffers that no limit asked for. The route's overflow shows whether the
+# spine ends fit.
+global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
 detailed_placement
@@ -126,10 +124,5 @@ report_tns >> $reports/summary.rpt
 report_design_area >> $reports/summary.rpt
 report_cell_usage >> $reports/summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/summary.rpt
-report_failing_paths -format tsv -max_count 50 -file $reports/failing_paths.tsv
-
-# ROUTABILITY
-# A trial global route of a copy, so the spine ends are known to fit before routing.
-set routable [check_routability -report_file $reports/congestion.rpt]
-puts "routable: $routable"
+report_checks -path_delay max -group_path_count 50 -format end > $reports/endpoints.rpt
 write_stage place

@@ -23,7 +23,6 @@ set bump_pad         16.0
 
 # PLACEMENT
 set place_density     0.5
-set place_effort      normal
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 set top_chains        4
