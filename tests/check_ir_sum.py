@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Adds the static IR drop of the slice and the top on each rail and holds the sum to the limit."""
 import json
 import re
 import sys

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Holds the wires of a routed DEF to the signal and supply layers of its level."""
 import re
 import sys
 

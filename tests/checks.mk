@@ -1,7 +1,4 @@
 # PROJECT CHECKS
-# Each target prints one result line and fails when its check fails or
-# cannot run. The *-fails targets feed a bad input from tests/cases and
-# succeed only when the check rejects it.
 include tools/checks.mk
 
 CHECKS_DIR := build/own_checks
@@ -34,6 +31,8 @@ TOP_NETLIST ?= $(firstword $(wildcard build/msc_top/$(TOP_STAGE).v) $(CHECKS_DIR
   check-layers-fails check-ir-fails
 
 checks: check-scan check-fourstate check-flat check-outline check-slvt check-layers check-port-clocks check-ir
+# Each of these feeds a bad input from tests/cases and passes only when the
+# check rejects it.
 checks-fail: check-scan-fails check-fourstate-fails check-flat-fails check-outline-fails check-slvt-fails \
   check-layers-fails check-ir-fails
 

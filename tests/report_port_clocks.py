@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Summarizes the clock arrivals at the registers on both sides of every slice port."""
 import csv
 import sys
 
