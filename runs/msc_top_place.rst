@@ -29,8 +29,8 @@ u_slice3    R0           293.328, 10.176         east
 
 The spine is 125.280 um and the channel between a column's slices 8.136 um.
 The north end holds 2,286 pins in 3,959 two-track slots on M3, M5 and M7, the
-south end 2,224, and the 41 scan pins take 12 um of the north edge west of the
-spine.
+south end 2,224. The 41 scan pins take 12 um of the north edge on either side
+of the spine, each column's chains on its own side.
 
 Cause
 -----
@@ -135,21 +135,22 @@ Current placement
 -----------------
 
 On the slice's current abstract (MISS_ENTRIES = 4, setup at ``rst_n`` 224 ps)
-and the current top netlist (31,919 cells) every end meets. The worst is the
-functional path from ``u_slice3`` to ``scan_out[16]`` at the north edge, about
-500 um away, with 0.1 ps. The next are the other south slices' scan outputs and
-the config unit's inputs from the request port stages at the north end (33 to
-38 ps). The global route ends with no overflow on any layer.
+and the current top netlist (31,919 cells) every end meets. With all scan pins
+west of the spine, the functional path from ``u_slice3`` to ``scan_out[16]``
+ran about 500 um and met by 0.1 ps. The east column's chains (bits 8 to 11 and
+16 to 19) now come out on the north edge east of the spine, and the worst ends
+are the config unit's inputs from the request port stages at the north end
+(24.8 ps). The global route ends with no overflow on any layer.
 
 ========================================  ==========
 figure                                    value
 ========================================  ==========
-WNS, TNS (slow corner, global routes)     +0.1 ps, 0
-standard cells (without taps)             45,310
-repair buffers and inverters              13,365
+WNS, TNS (slow corner, global routes)     +24.8 ps, 0
+standard cells (without taps)             44,402
+repair buffers and inverters              12,388
 scan flops                                9,030
 tap cells                                 15,425
-cell area, without taps                   6,532 um2
+cell area, without taps                   6,480 um2
 utilization of the core outside slices    9.0%
 global route overflow                     0
 chains (scan_in[3:0] to scan_out[3:0])    2,257 to 2,258 flops
@@ -160,7 +161,8 @@ Trial route
 -----------
 
 To see that the spine ends and the channels between stacked slices route, we
-ran a global and a detailed route of this placement in a scratch session,
+ran a global and a detailed route of the placement before the scan pins were
+split, in a scratch session,
 with ``clk`` routed as a plain net since there is no tree yet. The detailed
 router ended with no violations, on 1,245 mm of wire (M5 585 mm, M7 253 mm,
 M3 166 mm), in about 25 s on 4 threads. The stream links between stacked

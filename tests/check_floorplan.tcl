@@ -364,6 +364,7 @@ if {$level eq "slice"} {
     clk [list north $spine_x0 $spine_x1] \
     rst_n [list north $spine_x0 $spine_x1] \
     dram* [list south $spine_x0 $spine_x1] \
+    scan_east [list north $spine_x1 [expr {$spine_x1 + [um $scan_segment]}]] \
     scan* [list north [expr {$spine_x0 - [um $scan_segment]}] $spine_x0] \
     codec_rd_in* [list north [[$slice(u_slice0) getBBox] xMin] $spine_x0] \
     codec_rd_out* [list south [[$slice(u_slice2) getBBox] xMin] $spine_x0] \
@@ -380,8 +381,13 @@ if {$level eq "slice"} {
     lassign $shape layer x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2}]
     set segment {}
+    set key $name
+    # the east column's scan chains come out east of the spine
+    if {[regexp {^scan_(in|out)\[(\d+)\]$} $name - - bit] && (($bit >= 8 && $bit < 12) || $bit >= 16)} {
+      set key scan_east
+    }
     dict for {pattern value} $segments {
-      if {[string match $pattern $name]} {
+      if {[string match $pattern $key]} {
         set segment $value
         break
       }

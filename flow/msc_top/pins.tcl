@@ -86,8 +86,21 @@ foreach port {2 0 1 3} {
 place_row $south south $spine_x0 $spine_x1
 
 # SCAN
-set scan [concat scan_en [ports scan_in*] [ports scan_out*]]
-place_row $scan north [expr {$spine_x0 - [um $scan_segment]}] $spine_x0
+# The east column's chains (bits 8 to 11 and 16 to 19) come out east of the
+# spine, the top's and the west column's west of it.
+set scan_west scan_en
+set scan_east {}
+foreach port {scan_in scan_out} {
+  for {set bit 0} {$bit < [llength [ports ${port}*]]} {incr bit} {
+    if {($bit >= 8 && $bit < 12) || $bit >= 16} {
+      lappend scan_east "$port\[$bit\]"
+    } else {
+      lappend scan_west "$port\[$bit\]"
+    }
+  }
+}
+place_row $scan_west north [expr {$spine_x0 - [um $scan_segment]}] $spine_x0
+place_row $scan_east north $spine_x1 [expr {$spine_x1 + [um $scan_segment]}]
 
 # CODEC STREAMS
 # Each stream port sits on the track and layer of the slice pin that it feeds, so the lane runs straight.
