@@ -161,17 +161,16 @@ Trial route
 -----------
 
 To see that the spine ends and the channels between stacked slices route, we
-ran a global and a detailed route of the placement before the scan pins were
-split, in a scratch session,
+ran a global and a detailed route of this placement in a scratch session,
 with ``clk`` routed as a plain net since there is no tree yet. The detailed
-router ended with no violations, on 1,245 mm of wire (M5 585 mm, M7 253 mm,
-M3 166 mm), in about 25 s on 4 threads. The stream links between stacked
-slices are not straight wires, though: repair put a buffer into the channel on
-572 of the 580 links. The slice's view gives its ``ft_in_*`` pins 10 to 19 fF
-with a transition limit of 244 to 296 ps, and its ``ft_out_*`` pins reach
-284 ps into one of them. Held unbuffered (a trial with the links set
-dont_touch), the south slices' ``ft_in_*`` pins broke their transition limit
-by up to 38 ps.
+router ended with no violations, on 1,246 mm of wire (M5 401 mm, M3 363 mm,
+M7 239 mm), in about 20 s on 4 threads. The stream links between stacked
+slices are not all straight wires, though: repair put a buffer into the
+channel on 539 of the 580 links (572 on the placement before). The slice's
+view gives its ``ft_in_*`` pins 10 to 19 fF with a transition limit of 244 to
+296 ps, and its ``ft_out_*`` pins reach 284 ps into one of them. Held
+unbuffered (a trial with the links set dont_touch), the south slices'
+``ft_in_*`` pins broke their transition limit by up to 38 ps.
 
 Not checked
 -----------
