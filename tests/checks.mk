@@ -55,22 +55,22 @@ define rejected
 endef
 
 # CELL MODELS
-# The kit has behavioural models of its RVT cells only. The LVT and SLVT
-# cells behave alike, so their models are the RVT ones renamed.
+# The kit has behavioural models of its RVT cells only, with empty modules for
+# the taps, fillers and decaps. The LVT and SLVT cells behave alike, so their
+# models are the RVT ones renamed.
 CELL_MODELS := $(foreach vt,R L SL,$(CHECKS_DIR)/cells/asap7_$(vt).v)
 
 $(CHECKS_DIR)/cells/asap7_%.v:
-	mkdir -p $(@D)
-	for group in AO INVBUF OA SEQ SIMPLE; do \
-	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_$${group}_RVT_TT_*.v; \
+	@mkdir -p $(@D)
+	@for file in $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v $(CHECK_PLATFORM)/verilog/stdcell/empty.v; do \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $$file; \
 	done > $@
 
 # SCAN SHIFT
 # $(call scan_list,file,netlists,defines and plusargs)
 define scan_list
 	mkdir -p $(CHECKS_DIR)
-	printf '%s\n' $(3) $(CELL_MODELS) $(CHECK_PLATFORM)/verilog/stdcell/empty.v \
-	  models/fakeram7_64x256.v models/fakeram7_64x21.v $(2) tests/scan_shift_tb.sv > $(1)
+	printf '%s\n' $(3) $(CELL_MODELS) models/fakeram7_64x256.v models/fakeram7_64x21.v $(2) tests/scan_shift_tb.sv > $(1)
 endef
 
 check-scan: check-scan-slice check-scan-top

@@ -59,7 +59,22 @@ foreach direction {input output} {
     sdc_set_DIRECTION_delay {*}$args
   }]
 }
+# CLOCKS
+# Once clk reaches the registers through a tree, the clock is propagated, and
+# the port budgets are taken against the mean arrival at the registers. The
+# constraints measure that arrival only if the tree is declared before they
+# are read.
+set direct 0
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk]]] {
+  if {[get_property $pin is_register_clock]} {
+    incr direct
+  }
+}
+set ::clock_tree_built [expr {$direct == 0}]
 read_sdc $::env(FLAT_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 
 # PARASITICS
@@ -68,6 +83,7 @@ source $platform/setRC.tcl
 # route, because its long spine links run on M5 and M7.
 if {[info exists ::env(FLAT_SPEF)] && $::env(FLAT_SPEF) ne ""} {
   file copy -force $::env(FLAT_SPEF) $out/$level.spef
+  read_spef $out/$level.spef
 } elseif {$level eq "msc_top"} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   global_route -allow_congestion

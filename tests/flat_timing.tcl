@@ -33,6 +33,20 @@ read_verilog $out/msc_top.v
 if {![link_design -no_black_boxes msc_top]} {
   error "flat timing: the two netlists do not link"
 }
+
+# CLOCKS
+# Before the top's clock tree, clk drives register clock pins itself and the
+# clock stays ideal, in the slices too. With a tree, arrivals are propagated,
+# and declaring the tree before the constraints are read lets them measure
+# the mean arrival that the port budgets refer to.
+set direct 0
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk]]] {
+  if {[get_property $pin is_register_clock]} {
+    incr direct
+  }
+}
+set tree [expr {$direct == 0}]
+set ::clock_tree_built $tree
 read_sdc $::env(FLAT_SDC)
 
 # PARASITICS
@@ -74,16 +88,6 @@ foreach line [lrange $annotation 1 end] {
   }
 }
 
-# CLOCKS
-# Before the clock tree, clk drives the register clock pins itself and the
-# clock stays ideal. With a tree, arrivals are propagated through it.
-set direct 0
-foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk]]] {
-  if {[get_property $pin is_register_clock]} {
-    incr direct
-  }
-}
-set tree [expr {$direct == 0}]
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
