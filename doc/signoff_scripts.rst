@@ -106,46 +106,51 @@ Case                           Bad input                                    Resu
 The port register clock report has no case of its own. It was seen to fail
 on the placed levels, which have no clock tree yet.
 
-Results on the placed levels
-----------------------------
+Results
+-------
 
-These were run on the placed slice and the placed top, before clock trees
-and routing. Parasitics are estimates, and the SRAM timing views are
-typical only, so the flat slacks are estimates too.
+These were run on the placed top with the slice placed, and again with the
+slice routed. Parasitics of the placed levels are estimates, and the SRAM
+timing views are typical only, so the flat slacks are estimates too. The
+top has no clock tree yet, so the flat runs use ideal clocks.
 
-=====================  ======  ===========================================================
-Check                  Result  Figures
-=====================  ======  ===========================================================
-Scan shift, slice      PASS    4 chains of 1,548 to 1,549 flops
-Scan shift, top        PASS    20 chains, top chains of 2,257 to 2,258 flops
-Four-state reset       PASS    4,698 edges checked after reset
-Flat timing            PASS    6,972 slice pins, worst 9.7 ps (``u_slice3/scan_out[0]``)
-Port register clocks   FAIL    no clock tree yet
-Slice outline          PASS    155.95 x 233.82 um, 1:1.499, 46.7% of the core
-SLVT share             PASS    no SLVT cells at either level
-Routing layers         FAIL    no routed DEF yet
-IR drop sum            FAIL    no sign-off report yet
-=====================  ======  ===========================================================
+=====================  ==============================  ==============================
+Check                  Placed slice                    Routed slice
+=====================  ==============================  ==============================
+Scan shift, slice      PASS, 4 chains of 1,548-1,549   PASS, 4 chains of 1,548-1,549
+Scan shift, top        PASS, 20 chains                 PASS, 20 chains
+Four-state reset       PASS, 4,698 edges               not slice dependent
+Flat timing            PASS, worst 68.3 ps             PASS, worst 40.8 ps
+Port register clocks   FAIL, no clock tree at the top  FAIL, no clock tree at the top
+Slice outline          PASS, 1:1.499, 46.7% of core    from the floorplan
+SLVT share             PASS, none at either level      PASS, none at either level
+Routing layers         FAIL, no routed DEF             PASS for the slice, no top DEF
+IR drop sum            FAIL, no sign-off report        FAIL, no sign-off report
+=====================  ==============================  ==============================
 
 Flat timing before the rebudget
 -------------------------------
 
 Every slice port carries the first-cut budget of 637 ps outside the slice
-and 272 ps inside. The worst pins of each instance:
+and 272 ps inside. The worst pins of each instance, with both levels placed:
 
 =========  ======  ========================  ==================  ===============
 Instance   Orient  Pin                       Outside used (ps)   Flat slack (ps)
 =========  ======  ========================  ==================  ===============
-u_slice0   MY      ``noc_req_ready``         635.9               120.1
-u_slice1   R0      ``scan_out[3]``           732.2               68.1
-u_slice2   MY      ``scan_out[0]``           755.1               36.6
-u_slice3   R0      ``scan_out[0]``           787.7               9.7
+u_slice0   MY      ``dram_fill_ready``       603.5               143.5
+u_slice1   R0      ``scan_out[3]``           642.0               154.0
+u_slice2   MY      ``scan_out[0]``           726.8               68.3
+u_slice3   R0      ``scan_out[0]``           725.7               70.4
 =========  ======  ========================  ==================  ===============
 
-Twenty-five pins, all of them scan pins, use more than their 637 ps outside
-the slice. They still meet, because the slice uses less than its 272 ps on
-the same paths. These paths join the slices to the top's scan ports at the
-north edge, which take the NoC budget of 450 ps in functional mode, and the
-south slices have the longest wires to them. The worst functional pins of the
-other instances are ``dram_cmd_valid`` of ``u_slice1`` (196.5 ps) and
-``rst_n`` of ``u_slice2`` and ``u_slice3`` (104.9 and 104.5 ps).
+Sixteen pins, all of them scan pins, use more than their 637 ps outside the
+slice. They still meet, because the slice uses less than its 272 ps on the
+same paths. These paths join the slices to the top's scan ports at the north
+edge, which take the NoC budget of 450 ps in functional mode, and the south
+slices have the longest wires to them. The worst functional pins of the
+other instances are ``dram_cmd_valid`` of ``u_slice1`` (170.2 ps) and
+``rst_n`` of ``u_slice2`` and ``u_slice3`` (132.5 and 122.0 ps).
+
+With the routed slice the worst pin is ``u_slice3/scan_out[1]`` at 40.8 ps,
+and the slice itself keeps only 13 to 44 ps of its own port slack on its
+worst ports, so its side of the budget is nearly spent there.
