@@ -245,6 +245,24 @@ proc trace_chains {count} {
   check [expr {$missing == 0}] "$missing flops are on no chain"
 }
 
+# SUPPLY PINS
+# Cells added after the grid (scan flops, buffers) need global_connect again.
+set open_supply 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr open_supply
+      if {$open_supply <= 5} {
+        puts "  [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+    }
+  }
+}
+check [expr {$open_supply == 0}] "$open_supply supply pins are on no supply net"
+
 if {$level eq "slice"} {
   # SLICE UTILIZATION AND KEEP-OUTS
   set used [utilization]
