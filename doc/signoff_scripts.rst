@@ -151,6 +151,6 @@ slices have the longest wires to them. The worst functional pins of the
 other instances are ``dram_cmd_valid`` of ``u_slice1`` (170.2 ps) and
 ``rst_n`` of ``u_slice2`` and ``u_slice3`` (132.5 and 122.0 ps).
 
-With the routed slice the worst pin is ``u_slice3/scan_out[1]`` at 40.8 ps,
-and the slice itself keeps only 13 to 44 ps of its own port slack on its
-worst ports, so its side of the budget is nearly spent there.
+With the routed slice the worst pin is ``u_slice3/scan_out[1]`` at 40.8 ps.
+The routed slice keeps as little as 2.2 ps of its own port slack
+(``ft_out_ready``), so the slack left at the ports lies outside the slice.
