@@ -90,27 +90,30 @@ asks for 36,611 um2, or 156.2 x 234.3 um at 1:1.5. We took 155.952 um
 
 The bands keep their x positions. The four data SRAM rows moved to y = 2.16,
 62.64, 123.12 and 183.60 um, and the tag stack is centred on the clock pin
-with its lowest macro at 72.0 um. The lane is now 23.4 um wide, so the 145
-stream pin pairs start at 134.496 um and end at the east edge of the core.
+with its lowest macro at 71.81 um. The tag macros now stand 11.28 um apart
+(they were 11.232), because their M4 obstructions are wide metal and need
+0.072 um of spacing, which the router's check reported as seven markers
+between neighbours. The lane is now 23.4 um wide, so the 145 stream pin
+pairs start at 134.496 um and end at the east edge of the core.
 That left no room for the lane's M5 strap pair between column B's row
 keep-out (2 um) and the first pin column. We cut the keep-out in x to 1.5 um,
 which starts the lane's rows at 134.03 um, and put the strap pair at 134.12 um.
 
-The placement meets timing with a little more slack, at 4 points more
-utilization. Global routing again ends without overflow. Its tightest place
-is now beside the tag stack at the middle of the spine edge, where the
-clock, reset and config pins enter.
+The placement meets timing as before, at 4 points more utilization. Global
+routing again ends without overflow. Its tightest place is now beside the
+tag stack at the middle of the spine edge, where the clock, reset and config
+pins enter.
 
-===========================================  ===============  ===============
+===========================================  ===============  ================
 figure                                       162.0 x 243.0    155.952 x 233.82
-===========================================  ===============  ===============
-cells, taps included                           37,504           37,022
-utilization after legalization                 46.4%            50.1%
-slow-corner WNS after the second repair        +22.4 ps         +27.0 ps
-global route usage, M2 to M6                   23.1%            25.6%
-die above detailed routing's capacity          12.1%            13.4%
-tightest global route cell                     121%             123%
-===========================================  ===============  ===============
+===========================================  ===============  ================
+cells without taps and SRAMs                   31,408           31,776
+utilization after legalization                 46.4%            50.2%
+slow-corner WNS after placement                +24.1 ps         +24.3 ps
+global route usage, M2 to M6                   23.1%            25.9%
+die above detailed routing's capacity          12.1%            13.1%
+tightest global route cell                     121%             122%
+===========================================  ===============  ================
 
 Not checked
 -----------

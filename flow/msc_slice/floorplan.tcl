@@ -72,10 +72,11 @@ foreach inst [macros_by_index fakeram7_64x256 8] index {0 1 2 3 4 5 6 7} {
 }
 
 # tag SRAMs: one stack against column A, pins west, north to south in index
-# order; the 11.232 um step keeps their pins on the M4 tracks, and the stack is
-# centred on the clock pin with its lowest macro on the 0.048 um grid
+# order, centred on the clock pin with its lowest macro on the 0.048 um grid.
+# The 11.28 um step keeps their pins on the M4 tracks and leaves 0.08 um
+# between the macros' M4 obstructions, which wide M4 needs 0.072 um apart.
 set tag_x [expr {$column_a_x - 5.51}]
-set tag_step 11.232
+set tag_step 11.28
 set tag_stack_height [expr {7 * $tag_step + 11.2}]
 set tag_bottom_y [expr {round(($die_height - $tag_stack_height) / 2 / 0.048) * 0.048}]
 set tag_top_y [expr {$tag_bottom_y + 7 * $tag_step}]
