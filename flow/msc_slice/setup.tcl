@@ -42,9 +42,25 @@ set sdc constraints/msc_slice.func.sdc
 if {[info exists ::env(SLICE_SDC)]} {
   set sdc $::env(SLICE_SDC)
 }
+
+# Behind the clock tree the port budgets count from the mean clock arrival
+# at the registers, which the constraints find only with this flag set.
+set ::clock_tree_built [expr {[info exists ::env(FLOW_PREVIOUS)] && $::env(FLOW_PREVIOUS) in {cts route eco}}]
 read_sdc $sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 
 # CELL CHOICE
 # SLVT cells are left to synthesis, which keeps their share under the limit.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
+
+# SLACK BY CORNER
+proc report_corner_slacks {corners} {
+  foreach corner $corners {
+    puts [format "slack %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+}
