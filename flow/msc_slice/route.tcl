@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] setup.tcl]
+set block [ord::get_db_block]
+set out $::env(FLOW_DIR)
+file mkdir $out/route
+
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# GLOBAL ROUTE
+# Overflow stops the stage here, before detailed routing.
+global_route -congestion_report_file $out/route/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "global route, before repair"
+report_corner_slacks $corners
+
+# REPAIR ON GLOBAL ROUTES
+# As after the tree, scan_en is free for the electrical and hold repair.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "global route, after repair"
+report_corner_slacks $corners
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} > $out/route/global_setup.rpt
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $out/route/drc.rpt -verbose 1
+
+# ANTENNAS
+# The kit has no antenna rules, so this is expected to find nothing.
+check_antennas -report_file $out/route/antenna.rpt
+
+# FILL
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires.
+filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+global_connect
+check_placement
+
+# OUTPUT
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+foreach name {route final} {
+  write_db $out/$name.odb
+  write_def $out/$name.def
+}
+write_verilog $out/final.v
+write_sdc $out/final.sdc
+
+# REPORTS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/final.spef
+}
+puts "extracted"
+report_corner_slacks $corners
+report_clock_skew
+report_clock_latency
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} > $out/route/setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -fields {fanout cap slew} > $out/route/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_cell_usage
