@@ -1,0 +1,149 @@
+source [file join [file dirname [info script]] setup.tcl]
+set block [ord::get_db_block]
+set out $::env(FLOW_DIR)
+file mkdir $out/eco
+
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# PARASITICS
+# Sign-off's own extraction is read where a sign-off run is named, else the
+# routed database is extracted here.
+if {[info exists ::env(SLICE_ECO_SPEF_DIR)]} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(SLICE_ECO_SPEF_DIR)/$corner.spef
+  }
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/eco/routed.spef
+  foreach corner $corners {
+    read_spef -corner $corner $out/eco/routed.spef
+  }
+}
+puts "routed, before the ECO"
+report_corner_slacks $corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco/electrical_before.rpt
+
+# WHAT FAILS
+# Hold is judged with scan_en free, which times the shift paths into SI too.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+set setup_fails [expr {[worst_slack -max] < 0}]
+unset_case_analysis [get_ports scan_en]
+set hold_fails [expr {[worst_slack -min] < 0}]
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: setup [expr {$setup_fails ? "fails" : "met"}], hold [expr {$hold_fails ? "fails" : "met"}],\
+ $electrical slew, load and fanout violations"
+
+# Each net is known by its pins, and each pin by its cell, place and master,
+# so a net whose signature changes in the ECO has its wires taken up.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+if {$setup_fails || $hold_fails || $electrical} {
+  set before [net_signatures]
+  remove_fillers
+  set count_before [llength [$block getInsts]]
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set cells_before [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+
+  # REPAIR
+  # Only what fails is repaired, with no margin, so that cells that meet stay
+  # as they are.
+  global_route -start_incremental
+  if {$electrical} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  if {$setup_fails} {
+    repair_timing -setup
+  }
+  if {$hold_fails} {
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold
+    set_case_analysis 0 [get_ports scan_en]
+  }
+
+  # Cells that kept their master are locked while the new and resized cells
+  # are legalized, so that only those move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # REROUTE
+  set after [net_signatures]
+  set changed 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  puts "eco: $changed nets changed, [expr {[llength [$block getInsts]] - $count_before}] cells added"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $out/eco/drc.rpt -verbose 1
+  check_antennas -report_file $out/eco/antenna.rpt
+
+  # FILL
+  filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+  global_connect
+  check_placement
+} else {
+  puts "eco: nothing to repair, the routed layout stands"
+}
+
+# OUTPUT
+foreach name {eco final} {
+  write_db $out/$name.odb
+  write_def $out/$name.def
+}
+write_verilog $out/final.v
+write_sdc $out/final.sdc
+
+# REPORTS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/final.spef
+}
+puts "routed, after the ECO"
+report_corner_slacks $corners
+report_clock_skew
+report_clock_latency
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} > $out/eco/setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -fields {fanout cap slew} > $out/eco/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_cell_usage
