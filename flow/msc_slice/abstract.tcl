@@ -4,9 +4,11 @@ file mkdir $views
 
 # TIMING VIEW
 # This session holds one corner only, so the view cannot take another
-# corner's delays.
+# corner's delays. The clock is propagated through the routed tree, so every
+# arc carries the real insertion delay.
 set corner [lindex $corners 0]
-estimate_parasitics -placement
+read_spef $::env(FLOW_DIR)/final.spef
+report_clock_latency
 write_timing_model -corner $corner -library_name msc_slice_$corner $views/msc_slice.$corner.lib
 
 # LEF

@@ -8,14 +8,23 @@
 #   pdn        floorplan.odb                  M1/M2 rails, M5/M6 straps, SRAM grids
 #   place      pdn.odb                        scan swap and stitch, placement, repair,
 #                                             place.v, place/scan_chains.txt
-msc_slice_STAGES := floorplan pdn place
+#   cts        place.odb                      clock tree, SRAM clock buffers, setup
+#                                             and hold repair at both corners
+#   route      cts.odb                        global route and repair, detailed route,
+#                                             fill, final.odb/def/v/sdc/spef
+#   eco        route.odb                      last timing and slew repairs on the
+#                                             routed database, final.* written anew
+#
+# final.gds is streamed from final.def with the kit's cell layouts.
+msc_slice_STAGES := floorplan pdn place cts route eco
 FLOW_msc_slice_INPUTS := constraints/msc_common.sdc constraints/msc_slice.func.sdc \
   constraints/msc_slice.shift.sdc flow/msc_slice/setup.tcl flow/lib/scan.tcl
+SLICE_LAST := build/msc_slice/$(lastword $(msc_slice_STAGES))
 
 build/msc_slice/%.done build/msc_slice/abstract/%: PNR_THREADS := 8
 
 # ABSTRACT
-# The top reads the placed slice as a LEF and one Liberty view per corner. Each
+# The top reads the routed slice as a LEF and one Liberty view per corner. Each
 # corner has a session of its own, and the views are written from constraints
 # without set_driving_cell, whose input cell would add its delay to every arc.
 SLICE_VIEWS := build/msc_slice/abstract
@@ -28,9 +37,9 @@ $(SLICE_VIEWS)/msc_common.sdc: constraints/msc_common.sdc
 $(SLICE_VIEWS)/msc_slice.func.sdc: constraints/msc_slice.func.sdc $(SLICE_VIEWS)/msc_common.sdc
 	cp $< $@
 
-$(SLICE_VIEWS)/msc_slice.%.lib: build/msc_slice/place.done flow/msc_slice/abstract.tcl \
+$(SLICE_VIEWS)/msc_slice.%.lib: $(SLICE_LAST).done flow/msc_slice/abstract.tcl \
   flow/msc_slice/setup.tcl $(SLICE_VIEWS)/msc_slice.func.sdc
-	FLOW_DIR=build/msc_slice FLOW_PREVIOUS=place SLICE_CORNERS=$* SLICE_SDC=$(SLICE_VIEWS)/msc_slice.func.sdc \
+	FLOW_DIR=build/msc_slice FLOW_PREVIOUS=$(notdir $(SLICE_LAST)) SLICE_CORNERS=$* SLICE_SDC=$(SLICE_VIEWS)/msc_slice.func.sdc \
 	  $(call run_pnr,flow/msc_slice/abstract.tcl,$(SLICE_VIEWS)/$*.log)
 
 # The LEF comes out of the slow corner's session.
@@ -47,3 +56,29 @@ slice-picture: build/msc_slice/place.done
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/msc_slice/place.def PICTURE_PNG=doc/images/slice_placed.png \
 	  PICTURE_MACROS="fakeram7_64x256 fakeram7_64x21" openroad -exit -no_init flow/lib/picture.tcl \
 	  > build/msc_slice/picture.log 2>&1 || { tail -5 build/msc_slice/picture.log; exit 1; }
+
+# GDS
+# The layout is streamed with the platform's layer map, its cells kept as
+# instances of the kit's layouts. The SRAMs have no layout in the kit and stay
+# empty cells, which the checks read from their LEF.
+SLICE_KIT := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS := $(SLICE_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(SLICE_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(SLICE_KIT)/lef/fakeram7_64x256.lef $(SLICE_KIT)/lef/fakeram7_64x21.lef
+SLICE_CELL_GDS := $(foreach vt,R L SL,$(SLICE_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+build/msc_slice/final.gds: $(SLICE_LAST).done flow/lib/gds.py
+	klayout -zz -rd def_file=build/msc_slice/final.def -rd gds_file=$@ \
+	  -rd technology=$(SLICE_KIT)/KLayout/asap7.lyt -rd lef_files="$(SLICE_LEFS)" \
+	  -rd cell_gds="$(SLICE_CELL_GDS)" -rd empty_cells="fakeram7_*" -r flow/lib/gds.py \
+	  > build/msc_slice/gds.log 2>&1 || { tail -5 build/msc_slice/gds.log; exit 1; }
+
+flow-msc_slice: build/msc_slice/final.gds
+
+# doc/images/slice_routed.png is generated here from the routed slice.
+.PHONY: slice-routed-picture
+slice-routed-picture: $(SLICE_LAST).done
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/msc_slice/final.def PICTURE_PNG=doc/images/slice_routed.png \
+	  PICTURE_MACROS="fakeram7_64x256 fakeram7_64x21" openroad -exit -no_init flow/lib/picture.tcl \
+	  > build/msc_slice/routed_picture.log 2>&1 || { tail -5 build/msc_slice/routed_picture.log; exit 1; }
