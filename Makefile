@@ -125,19 +125,21 @@ $(eval $(call flow_level,msc_slice))
 $(eval $(call flow_level,msc_top))
 
 # SIGN-OFF
-# signoff rebuilds both levels to GDS, then judges the slice before the top.
-SIGNOFF_SCRIPTS ?=
+# signoff rebuilds both levels to GDS, judges the slice before the top, then
+# runs the project's own checks, which read both levels' results. Each level's
+# run goes on past a failure so that every check is seen.
+include tests/checks.mk
 
 signoff: flow-msc_slice abstract-msc_slice flow-msc_top
-	signoff run signoff/msc_slice.toml
-	signoff run signoff/msc_top.toml
-	$(foreach script,$(SIGNOFF_SCRIPTS),$(script) &&) true
+	signoff run signoff/msc_slice.toml; echo "msc_slice: exit $$?"
+	signoff run signoff/msc_top.toml; echo "msc_top: exit $$?"
+	$(MAKE) --no-print-directory -k checks
 
 # CI
 # Each check is a target of its own. test runs them all, goes on past a
 # failure and ends with the count of passed and failed checks.
 CI_CHECKS := ci-synth ci-lec-synth ci-validate ci-bench-slice ci-bench-top ci-place ci-lec-place \
-  ci-early-slice ci-early-top ci-floorplan ci-floorplan-bad
+  ci-early-slice ci-early-top ci-floorplan ci-floorplan-bad ci-fourstate ci-outline
 CI_OUT := build/ci
 
 test:
@@ -178,5 +180,7 @@ ci-early-top: flow-msc_top
 
 ci-floorplan: check-floorplan
 ci-floorplan-bad: check-floorplan-fails
+ci-fourstate: check-fourstate check-fourstate-fails
+ci-outline: check-outline check-outline-fails check-slvt check-slvt-fails
 
 FORCE:
