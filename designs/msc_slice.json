@@ -41,16 +41,16 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=mixed +seed=3",
       "+test=linesize +seed=1",
       "+test=config +seed=1",
       "+test=errors +seed=1",
       "+test=misstable +seed=1",
-      "+test=bandwidth +seed=1",
+      "+test=missbw +seed=1",
       "+test=fillstarve +seed=1",
-      "+test=codec +seed=1",
+      "+test=streams +seed=1",
       "+test=reset +seed=1"
     ]
   },
