@@ -1,4 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Slow corner, LVT and RVT, with the SRAM macros last.
