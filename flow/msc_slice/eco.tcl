@@ -6,11 +6,11 @@ file mkdir $out/eco
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # PARASITICS
-# Sign-off's own extraction is read where a sign-off run is named, else the
-# routed database is extracted here.
+# Sign-off's own extraction of this same routed database is read where its
+# folder is named (SS.spef and FF.spef), else the database is extracted here.
 if {[info exists ::env(SLICE_ECO_SPEF_DIR)]} {
   foreach corner $corners {
-    read_spef -corner $corner $::env(SLICE_ECO_SPEF_DIR)/$corner.spef
+    read_spef -corner $corner $::env(SLICE_ECO_SPEF_DIR)/[dict get $corner_tag $corner].spef
   }
 } else {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -65,8 +65,8 @@ if {$setup_fails || $hold_fails || $electrical} {
   }
 
   # REPAIR
-  # Only what fails is repaired, with no margin, so that cells that meet stay
-  # as they are.
+  # Only what fails is repaired. Setup aims 5 ps past zero, because a repair
+  # to zero left three stream port paths under 1 ps short at sign-off.
   global_route -start_incremental
   if {$electrical} {
     unset_case_analysis [get_ports scan_en]
@@ -74,7 +74,7 @@ if {$setup_fails || $hold_fails || $electrical} {
     set_case_analysis 0 [get_ports scan_en]
   }
   if {$setup_fails} {
-    repair_timing -setup
+    repair_timing -setup -setup_margin 5
   }
   if {$hold_fails} {
     unset_case_analysis [get_ports scan_en]
