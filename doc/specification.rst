@@ -94,7 +94,9 @@ The sector that a write miss writes is not fetched. The entry writes it from
 its data buffer and marks it dirty. The entry issues one DRAM read for the
 whole group unless no sector of the group needs a fill, and the fill crossbar
 drops the beats for kept sectors and for written sectors. A write miss at 32 B
-therefore reads nothing from DRAM.
+therefore reads nothing from DRAM. Whether to read is decided at the sort. A
+sector that a later write into the owned group writes still gets its beat,
+which is dropped.
 
 A victim is always read from its data SRAM into the writeback buffer before any
 fill beat can reach its sector, because the entry's read command is issued only
@@ -105,14 +107,27 @@ Tag parity
 
 A tag word with bad parity is treated as invalid. Its data is not written
 back, so a dirty sector with bad parity loses its data and the next read of it
-returns the DRAM contents. ``PARITY_ERRORS`` counts each bad tag word that an
-entry's group sort discards. The request whose own sector had the bad tag gets
-``err`` in its response, together with the filled data for a read.
+returns the DRAM contents. The request whose own sector had the bad tag gets
+``err`` in its response, together with the filled data for a read. A read that
+joined an entry's list is answered without ``err`` even if its sector's tag
+was bad at the sort, because its replay reads the new tag word.
 
 A replayed read (rule 2) that finds bad parity is answered at once with the
-data read in T and ``err`` set. It is counted once and leaves the list.
-Without this it would miss, find its block owned, join the same list and be
-replayed again without end.
+data read in T and ``err`` set, and leaves the list. Without this it would
+miss, find its block owned, join the same list and be replayed again without
+end. The data read in T can be that of a write into the owned group. The tag
+word stays bad until a later group sort discards it, and that sort loses any
+dirty data in the sector.
+
+``PARITY_ERRORS`` counts detections:
+
+- once for each replayed read that finds bad parity
+- once for each bad tag word that a group sort discards, the allocating
+  request's own sector included
+
+A lookup that finds bad parity in T is not counted by itself, since its
+entry's sort counts the word. A word that a replay finds and a later sort
+discards is counted twice.
 
 Units
 -----
@@ -126,12 +141,12 @@ decode, compare    ``msc_lookup``       request skid register, address checks, o
 miss handling      ``msc_miss``         ``MISS_ENTRIES`` entries, each with a 256-bit data
                                         buffer and a list of waiting reads, group tag sort,
                                         victim sequencing, read replay, the DRAM command
-                                        queue
+                                        output skid register, which is the command queue
 fill crossbar      ``msc_fill``         fill input skid register and the slice's one 256-bit
                                         write bus (fill beat, write-hit data or entry data)
                                         with per-sub-array write enables
-writeback gather   ``msc_wbgather``     8:1 victim select, writeback buffer and output skid
-                                        register
+writeback gather   ``msc_wbgather``     8:1 victim select and the writeback output skid
+                                        register, which is the writeback buffer
 read-data select   ``msc_rdsel``        8:1 hit data select, the two-entry T result buffer,
                                         response arbiter, response output skid register
 configuration      ``msc_cfg``          line size and the slice's own registers, one config
@@ -199,76 +214,384 @@ These rules govern the miss path. The following terms are used:
   request that allocated it.
 - Two groups overlap when they share a sub-array at the same row.
 
-1. An entry owns its group from allocation until its last sector has been
-   written and every read in its list has been answered. No other entry
-   allocates a group that overlaps an owned group.
+1. An entry owns its group from allocation until every sector of the group
+   holds the block, the last beat of its DRAM read has arrived and every read
+   in its list has been answered. It keeps its id and group for that time, so
+   a beat that arrives after the last sector was written can never reach a
+   reused entry. No other entry allocates a group that overlaps an owned
+   group.
 
 2. A read of an entry's block whose sector lies in that entry's owned group is
-   handed to the entry and waits in its list, and D goes on with younger
-   requests. Once the sector is written the read is replayed through D, ahead
-   of new requests, and hits. D holds any other request whose group overlaps an
-   owned group, except a write that the second-review fix S2 below admits.
+   handed to the entry and waits in its list, whatever line size D sampled for
+   the read itself. D goes on with younger requests. Once the sector holds the
+   block the read is replayed through D, ahead of new requests, and hits. D
+   holds any other request whose group overlaps an owned group, except a write
+   that the second-review fix S2 below admits.
 
    Second-review fix S2. Once all of an entry's victims have been read, a write
    of the entry's block whose sector lies in the owned group is not held. It
    writes its sector (data, and the tag valid and dirty), the entry marks the
-   sector so that its fill beat is dropped, and the write is acknowledged. Such
-   a write is held while a read of the same sector waits in the entry's list,
-   so that the earlier read still returns the older data. It is also held until
-   the entry has written its own write-miss sector, when that is the same
-   sector, so that the later write's data stays. The entry's own read still
-   takes its beat into the data buffer when the beat is dropped for the SRAM.
+   sector so that its fill beat is dropped, and the write is acknowledged.
+   Such a write is still held in two cases, so that port order holds:
+
+   - while a read of the same sector waits in the entry's list or is staged
+     for replay, so that the earlier read returns the older data
+   - for the entry's own sector, until the entry has written it from its data
+     buffer (write miss) or caught its beat (read miss), so that the later
+     write's data stays in the sector
+
    Without this fix a stream of writes at line sizes above 32 B would use one
    entry at a time.
 
-   Second-review fix S3. Each list holds at least 7 reads, which covers the
-   other seven sectors of a 256 B group. A request is held for a full list only
-   when it is a read that must join that same list. A full list elsewhere does
-   not hold misses to other blocks.
+   Second-review fix S3. Each list holds 7 reads, which covers the other seven
+   sectors of a 256 B group. A request is held for a full list only when it is
+   a read that must join that same list. A full list elsewhere does not hold
+   misses to other blocks.
 
 3. When a request misses in T and allocates, a younger request already issued
    to the SRAMs whose group overlaps the new owner's is cancelled and decoded
-   again, so that it sees the new owner.
+   again, so that it sees the new owner. The cancelled request waits in a redo
+   register, and D serves a staged replay first, then the redo register, then
+   Q. In the cycle in which T cancels, D issues nothing, to avoid a younger
+   request from Q passing the cancelled one. A cancelled write keeps its data
+   in T's data register, which only requests from Q load. D samples the line
+   size again when it decodes the cancelled request.
 
    Second-review fix S4. D reserves a free entry for each lookup that it
-   issues, and releases it on a hit or a cancel. It issues a lookup only when
-   an unreserved entry is free, so two lookups in flight can never both miss
-   onto one free entry. Replays, reads handed to a list, S2 writes and error
-   responses need no entry.
+   issues. The reservation is released on a hit or a cancel and becomes the
+   allocation on a miss. D issues a lookup only when an unreserved entry is
+   free, which means one free entry, or two while a lookup is in T. Two
+   lookups in flight can therefore never both miss onto one free entry.
+   Replays, reads handed to a list, S2 writes and error responses need no
+   entry. A replay must never wait for one, because the entries that it would
+   wait for may only retire once it has been answered.
 
-4. D holds a request for a sub-array that a write in T or W will use, so a
-   read after a write to the same sector returns the new data.
+4. D holds a request or a replay for a sub-array that a write in T or W will
+   use, so a read after a write to the same sector returns the new data.
 
 5. Each cycle a sub-array serves, in this priority order:
 
    a. a write in W
-   b. a fill beat or an entry's sector write
-   c. an entry's tag or victim read
-   d. a new lookup
+   b. the slice's one pending bus write, a fill beat or an entry's sector
+      write
+   c. an entry's group tag read or victim read, tag reads first
+   d. a replay or a new lookup from D
 
-   There is one data write per slice per cycle. D issues no lookup to a
-   sub-array that has a fill beat waiting. It issues no write lookup at all
-   (S2 writes included) while a fill beat, an entry's sector write or a group
-   tag read is waiting, so W drains within two cycles and fills are never
-   starved.
+   There is one data write per slice per cycle. When a fill beat and a sector
+   write both wait, they take the pending stage in turn. D issues no lookup to
+   a sub-array that is written in W, held by the pending bus write, wanted by
+   an entry's read or written by the request in T. It issues no write lookup
+   at all (S2 writes included) while a fill beat, an entry's sector write or a
+   group tag read is waiting, so W drains within two cycles and fills are
+   never starved.
 
-6. DRAM commands leave through one queue per slice. A victim's write command
-   enters the queue in the cycle that its beat enters the writeback buffer, so
-   write commands and writeback beats keep one order, and an entry's read
-   follows its last victim's write. The controller executes a channel's
-   commands in issue order and returns each read's beats in ascending sector
-   order, tagged with the entry id.
+6. DRAM commands leave through one queue per slice, which is the slice's
+   two-entry command output skid. A victim's write command enters it in the
+   cycle that its beat enters the writeback buffer (the two-entry writeback
+   output skid), so write commands and writeback beats keep one order. At most
+   one victim is read and one command pushed per cycle, and a victim's push
+   goes ahead of a read command. An entry's read command is pushed only after
+   its last victim's beat has been caught, so it follows that victim's write.
+   The controller executes a channel's commands in issue order and returns
+   each read's beats in ascending sector order, tagged with the entry id.
 
-7. A read miss is answered from its entry's data buffer, which catches the
-   requested sector's beat. A write miss is acknowledged once its sector is
-   written. The response arbiter rotates between the T result buffer, the
-   entries, the config response register and error responses. A turn given
-   away stops only D's credits, never an SRAM read.
+7. A read miss is answered from the beat caught in its entry's data buffer,
+   never from the SRAM, so a later write to its sector cannot change the data
+   returned. A write miss is acknowledged once its sector is written. The
+   response arbiter rotates between three classes: the T result buffer (hits,
+   replays, S2 writes and error responses), the miss entries (round robin
+   among them) and the config response register. A turn given away stops only
+   D's credits, never an SRAM read.
 
 Rule 2 lets miss bandwidth grow with the number of entries at all line sizes.
-The rules are model-checked in two models, one of the messages between lookup,
-entries and DRAM, and one of the lookup pipeline with the miss table, cycle by
-cycle (``make model``).
+
+Miss handling in detail
+=======================
+
+This is the miss path as the RTL builds it.
+
+Miss entry
+----------
+
+A lookup that misses in T allocates the lowest free entry. The entry's fields
+load from T while the lookup is still in T, so that only the valid bit waits
+for the hit decision. Each entry holds:
+
+================  ==========  ===================================================
+field             bits        contents
+================  ==========  ===================================================
+block             27          tag, row and own sector of the allocating request
+group             10          line-size code sampled in D and the group's
+                              sub-array mask
+request           10          id, write flag, and ``err`` when the own sector's
+                              tag word had bad parity
+data buffer       256         the write data of a write miss, or the caught beat
+                              of a read miss
+status            7           tag read pending, sorted, sector write pending,
+                              sector write done, read command pending, response
+                              pending, beat caught
+sector masks      3 x 8       victims not yet read, beats to drop, sectors that
+                              hold the block
+fill progress     4 + 3       beats left, next sector
+list              7 x 12      valid, id and sector of each waiting read
+================  ==========  ===================================================
+
+Group sort
+----------
+
+The entry's group tag read takes all tag words of the group in one cycle, and
+the sort follows one cycle later. Each sector of the group ends in one of
+these states:
+
+=============================================  ================================
+tag word                                       outcome
+=============================================  ================================
+bad parity                                     discarded and counted, then
+                                               filled, data lost
+valid and holding the entry's tag, not the     kept, holds the block at once
+own sector
+valid, dirty and holding another tag           victim, then filled
+any other word, and always the own sector      filled, or written from the
+                                               data buffer for a write miss
+=============================================  ================================
+
+Kept sectors and the own sector of a write miss are marked to drop their
+beats. The entry needs a DRAM read when any sector of the group is left
+unmarked, and the read then has 2^LS beats.
+
+Victims
+-------
+
+Victims are read in ascending sector order, one at a time, and only when both
+the writeback skid and the command skid have room, which level counters
+track. The victim's data and tag word are read together. When its data leaves
+the SRAM, the beat enters the writeback skid and the write command (old tag,
+row and sector, size 0) enters the command skid in the same cycle. Group tag
+reads go ahead of victim reads.
+
+Fill read
+---------
+
+The read command is pushed after the last victim's beat has been caught, in a
+cycle without a victim command. It carries the entry's line size and the
+address of the group's first sector. A read is also held back while a victim
+read may be issued, so that the victim's command finds room a cycle later.
+
+The beats arrive in ascending sector order. Each one is staged as the slice's
+pending bus write and written with its tag valid and clean, unless its sector
+is marked to drop. The mark is checked again at the pending stage, because an
+S2 write may have marked the sector after the beat was staged. The beat of a
+read miss's own sector is also caught in the entry's data buffer. While T
+holds a write lookup, a beat to be caught waits in the pending stage, because
+the write lookup loads the data buffer of the next free entry in that cycle.
+
+A write miss writes its own sector from its data buffer once its victims have
+been read, with the tag valid and dirty. Fill beats and sector writes use the
+same pending stage and take it in turn.
+
+Replays
+-------
+
+A list slot is ready once its sector holds the block: kept at the sort,
+written by a beat, written by the entry's sector write, or written by an S2
+write. Each cycle one ready slot, picked round robin among the entries, is
+loaded into the slice's one staged replay register, which D serves ahead of
+everything else. A replay is a forced hit. It reads its sector's tag and data
+in T and is answered through the T result buffer, with ``err`` when it finds
+bad parity (see Tag parity).
+
+Issue credits
+-------------
+
+D issues into T (lookup, replay, S2 write or error response) only when the
+T result buffer's occupancy at the start of the cycle plus a request already
+in T is below 2, or when the buffer's head leaves in the same cycle. The
+buffer is then never overrun, and two entries give one issue per cycle while
+R takes a response every cycle. An error response (bad address, or op 2 or 3
+on the slice's request port) passes through T without an SRAM access and
+takes a slot in the T result buffer like a hit.
+
+Retirement
+----------
+
+An entry is freed in the cycle in which all of these hold:
+
+- its group tag read has been sorted and every victim has been read
+- its sector write, if any, is done and its read command, if any, has left
+- every beat of its read has arrived
+- every sector of the group holds the block
+- its own response has been sent
+- its list is empty and no replay of it is staged
+
+DRAM timing
+-----------
+
+With an idle slice, counted in clock edges at the slice's pins:
+
+==========================================================  ======
+interval                                                    cycles
+==========================================================  ======
+request handshake to command handshake, read miss without   6
+victims, ``dram_cmd_ready`` high
+fill handshake of the requested beat to response handshake  4
+==========================================================  ======
+
+Known limits
+------------
+
+- The writeback skid's ready is only a guard. Victim reads rely on the level
+  counter for room.
+- Victims are read at most about one every two cycles, and a fill read waits
+  out cycles that could start a victim read.
+- A staged replay holds Q even while its own sub-array is busy.
+
+Protocol models
+===============
+
+We model-checked the ordering rules in two Murphi models. ``make model`` builds both with rumur and runs them on two
+threads outside CI.
+
+- The message model (``proto/msc_messages.m``) treats the lookup, the miss
+  entries, the command queue and the DRAM controller as agents that exchange
+  messages in any interleaving. A message that its receiver's state does not
+  expect is an error: a fill beat for an idle entry, a beat out of order, or a
+  beat for a sector that expects none.
+- The pipeline model (``proto/msc_pipeline.m``) steps the slice clock by
+  clock: D, T, W, the T result buffer, the redo register, the staged replay,
+  the miss table with its lists, the pending bus write and the DRAM queues,
+  with only the stalls and bypasses of rules 1 to 7. Request arrival,
+  ``noc_rsp_ready``, the DRAM readys and the fill beats are chosen freely in
+  each cycle.
+
+Both run at the smallest size at which requests collide:
+
+=====================  ==============================================
+parameter              value
+=====================  ==============================================
+ports, rows            one port (slice 0), row 0
+sub-arrays, blocks     2 sub-arrays, 2 blocks (tags)
+line sizes             32 B or 64 B, sampled for each request in D
+entries                2, each with a list of 1 read
+requests               3, each a read or a write of any sector and
+                       line size
+start state            each sector invalid, clean or dirty
+=====================  ==============================================
+
+The properties:
+
+======================================================  =========  =========
+property                                                message    pipeline
+======================================================  =========  =========
+one owner per sector                                    yes        yes
+read data as port order at acceptance gives             yes        yes
+final contents in port order                            yes        yes
+clean sectors equal DRAM                                yes        yes
+each write command paired with its own victim (R5)      yes        yes
+unexpected message is an error                          yes
+every request answered                                  liveness   no stuck
+                                                                   state
+T result, writeback or redo buffer overflow (R1)                   yes
+fill beat waits at most 2 cycles (R2)                              yes
+miss without a free entry (S4)                                     yes
+read replayed twice or lookup cancelled twice (S1)                 yes
+error response only after a parity error                           yes
+lost dirty data expected after bad parity                          yes
+======================================================  =========  =========
+
+The pipeline model was cut down to stay within five minutes. Parity
+injection is armed on sub-array 1 only, and there is no liveness property,
+since rumur's liveness step was too slow. A deadlock there is a state that no
+clock edge changes, and loops are bounded by the twice-replayed and
+twice-cancelled checks above.
+
+===================================  ==========  ====================  ========
+run                                  states      time (2 threads)      result
+===================================  ==========  ====================  ========
+message model, ``make model``        664,225     16 s                  no error
+message model, 4 requests            5,988,885   158 s                 no error
+message model, lists of 2            687,143     15 s                  no error
+pipeline model, ``make model``       7,211,344   207 s                 no error
+===================================  ==========  ====================  ========
+
+Findings
+--------
+
+The cases below use block 0 with tag 1 and block 1 with tag 2, so A0 =
+0x10000, A1 = 0x10020, B0 = 0x20000 and B1 = 0x20020. Each starts from reset
+with ``LINE_SIZE`` at 32 B and the requests back to back. A clean start is
+made by a 32 B read and a dirty one by a 32 B write.
+
+The models found four faults in the rules as first written (M1 to M4). Each
+fix is part of the rules above.
+
+====  ==========================================  ==============================  ========
+id    case                                        fault                           fix
+====  ==========================================  ==============================  ========
+M1    read A1; ``LINE_SIZE`` = 1, read A0 with    the beat for the kept A1        rule 1
+      the fill held back. In the pipeline:        arrives after the entry was
+      ``LINE_SIZE`` = 1, write A0 D0, write A1    freed and can reach a reused
+      D1 with a late fill                         id
+M2    read A1, write A0 D1, write A0 D2, read A0  the write miss's buffered D1    rule 2,
+      (expected D2)                               overwrites D2                   S2
+M3    read A0, write A0 D, read A0 (expected      the younger read passes the     rule 3
+      DRAM data, then D)                          cancelled write
+M4    one entry: write A0 D, read A0, read A0     replays wait for a free entry   S4
+                                                  and no state changes
+====  ==========================================  ==============================  ========
+
+Runs with one rule left out showed that these rules are needed:
+
+==========================  ====================================  ==================================
+rule                        case                                  expected
+==========================  ====================================  ==================================
+S2, list hold               read A0, read A0, write A0 D          both reads return DRAM data
+S2, victims first           write A1 D0, read B1, write B1 D1     DRAM receives D0 at A1, the read
+                                                                  of B1 returns DRAM data, a later
+                                                                  read of B1 returns D1
+6, R5                       write A0 D0, write A1 D1,             D0 with A0's write command, D1
+                            ``LINE_SIZE`` = 1, read B0            with A1's
+6, read after victims       write A1 D0, read B1                  D0's write leaves before the read
+S1                          ``PARITY_INJECT`` = 0x02, write A1    one response, ``err`` and data D
+                            D, read A1
+4                           read A1, write A1 D, read A1          D
+S4 (one entry)              read A0, read A1                      both answered
+R1, credits                 read A1, then four more reads of A1   four responses with the same data
+                            with ``noc_rsp_ready`` low from the
+                            fourth cycle
+==========================  ====================================  ==================================
+
+Where the rules left a choice, the models fixed it, and those choices are
+written into rules 1 to 7 and Tag parity above. The design review table lists
+which bench runs cover these cases.
+
+Limits of the models
+--------------------
+
+The models leave out:
+
+- groups of 4 and 8 sectors, more than one row and more than one port
+- configuration, address errors, reset and the codec stream
+- the ``PARITY_ERRORS`` count (parity exists only in the pipeline model, and
+  only on sub-array 1)
+- the two-entry skids, which are modelled as one-entry registers that can be
+  refilled in the same cycle
+- a run without rule 5 that breaks R2, which 2 sub-arrays could not show (the
+  bench's fill starvation run covers it)
+- a variant with the first review's full-list rule
+
+The RTL differs from the pipeline model in four places:
+
+- In the cycle in which T cancels, the RTL issues no replay either. The model
+  lets a replay issue then.
+- A write into the owned group waits until a read miss has caught its own
+  beat. The model lets it write earlier and still has the read answered from
+  the caught beat.
+- Fill beats and sector writes take the pending stage in turn. The model gives
+  fill beats priority.
+- A credit is also given when the T result buffer's head leaves in the same
+  cycle. The model counts only the occupancy at the start of the cycle.
+
+The models checked none of these four variants.
 
 Configuration
 =============
@@ -309,6 +632,15 @@ A reset does the following:
 - It holds the port readys low, and each skid register keeps its ready low
   in the first cycle after reset as well.
 
+In the slice, the six port skids take ``rst_n`` from the pin, so their valids
+and readys drop at the first edge with ``rst_n`` low. The rest of the slice
+takes ``rst_n`` through one register, because the pin's budget leaves no time
+for the full fan-out. The inner logic therefore enters and leaves reset one
+cycle after the pin. Until the inner logic has been reset, nothing is pushed
+into the output skids and ``noc_req_ready`` stays low, to avoid a transfer
+leaving a port that the pin has already reset. One edge with ``rst_n`` low
+resets the whole slice, the inner logic at the edge after it.
+
 After reset each slice sweeps its tags. It writes each tag word to 0 (invalid,
 good parity) in all eight tag SRAMs together, one row per cycle for 64 cycles,
 and keeps ``noc_req_ready`` low until the sweep is done. The top keeps
@@ -344,12 +676,10 @@ msc_top    20      ``scan_in[19:0]``,          bits [3:0] are the top's own
                                                slice i's chains
 =========  ======  ==========================  ==================================
 
-The port stages and buffers alone give each slice about 5,700 flops (2,810 in
-its two-entry port stages, 2,048 in eight entry buffers, and the T result and
-writeback buffers), so its chains hold about 1,400 flops each. The top's port
-stages hold about 8,900 flops, so its own chains hold about 2,250 each and set
-the load time (about 11 us at 5 ns). These are estimates from the RTL's widths
-and are replaced by the counts at scan insertion.
+The current slice placement has 6,193 scan flops, in chains of 1,548 and
+1,549. The top's own 9,030 scan flops form chains of 2,257 and 2,258, which set
+the load time (about 11.3 us at 5 ns). Both counts are taken again at each
+scan insertion.
 
 Clocking
 ========
@@ -385,31 +715,43 @@ fakeram7_64x256 (data)     33.25 x 46.8  1,556.1       8
 fakeram7_64x21 (tag)       5.51 x 11.2   61.7          8
 =========================  ============  ============  ========
 
-The SRAMs take 12,942 um2. With about 3,900 um2 of standard cells (26,000
-placed cells) the slice needs (12,942 + 3,900) / 0.46 = 36,600 um2 at 46%
-starting utilization. At 1:1.5 that is 156 x 234 um, with the long edge on the
-spine. The first synthesis fixes the cell area and then the outline.
+The SRAMs take 12,942 um2. The synthesized slice with four miss entries has
+3,899 um2 of standard cells (25,354 cells), so at 46% starting utilization it
+needs (12,942 + 3,899) / 0.46 = 36,611 um2. At 1:1.5 with the long edge on the
+spine that is 156.2 x 234.3 um.
+
+The width is rounded to a multiple of 0.432 um, where the site (0.054 um) and
+the M3 and M5 pitches (0.036 and 0.048 um) meet, so that a copy placed MY
+keeps its vertical tracks on the grid. The slice is 361 x 0.432 = 155.952 um
+wide and 866 rows (233.82 um) high. It places at 50.2% utilization.
 
 In the master view (R0) the spine edge is west, and the bands run east from
 it:
 
-=================  ========  ========================================================
-band               width     contents
-=================  ========  ========================================================
-interface          25 um     port registers, decode, response path, DRAM queue
-tag column         8 um      the eight tag SRAMs (5.51 um) with their keep-outs,
-                             beside decode and compare
-macro column A     33.25 um  four data SRAMs, flipped so that their pins face east
-macro channel      28 um     read-data select, writeback gather, write-bus
-                             distribution for all eight data SRAMs
-macro column B     33.25 um  four data SRAMs, pins facing west
-feedthrough lane   24 um     codec stream stage, pins at the same x north and south
-=================  ========  ========================================================
+=================  =================  ===================================================
+band               x (um)             contents
+=================  =================  ===================================================
+interface          0 to 30.5          port registers, decode, response path, DRAM queue
+tag stack          32.5 to 38.016     the eight tag SRAMs, pins west
+macro column A     38.016 to 71.266   four data SRAMs, placed MY so that their pins face
+                                      east
+macro channel      71.3 to 99.3       read-data select, writeback gather, write-bus
+                                      distribution for all eight data SRAMs
+macro column B     99.252 to 132.502  four data SRAMs, pins facing west
+feedthrough lane   132.5 to 155.952   codec stream stage, stream pins from 134.496
+=================  =================  ===================================================
 
-The bands add up to 151.5 um, which leaves 4.5 um for the keep-outs at the
-lane and the east edge. Four data SRAMs stack to 187.2 um of the 234 um
-height, which leaves 46.8 um for the keep-outs between and around them. The
-eight tag SRAMs stack to 89.6 um.
+Standard-cell rows are removed within 1.5 um of a macro in x and 2 um in y.
+Macro y positions lie on a 2.16 um grid, where the rows (0.27 um) and the M4
+pin tracks (0.048 um) meet, so every SRAM pin lies on a track. The four data
+rows sit at y = 2.16, 62.64, 123.12 and 183.60 um, 60.48 um apart, which
+leaves channels of 13.68 um between them.
+
+The tag stack is centred on the clock pin, with its lowest macro at 71.81 um.
+The tag SRAMs stand 11.28 um apart, so the stack is 90.16 um high. Their M4
+obstructions are wide metal and need 0.072 um of spacing, and the 11.28 um
+step leaves 0.08 um. At 11.232 um the router's check found seven spacing
+markers between neighbours.
 
 Every data SRAM pin faces the one channel, so the 256-bit fan-out and gather
 stay local. Only three 256-bit buses cross column A on M6 (about a third of
@@ -419,42 +761,70 @@ macro field.
 Slice pins
 ----------
 
-The spine edge carries about 1,160 pins. The NoC links (571) take its north
-half, the DRAM links (556) its south half, and ``cfg_*``, ``slice_id``, clock,
-reset and scan add 37. At two-track spacing on M4 (0.096 um) the 234 um edge has
-about 2,440 slots, so the pins take about half of them.
+The spine edge carries 1,164 pins: the NoC links (571) in its north half, the
+DRAM links (556) in its south half, and clock, reset, ``cfg_*``,
+``slice_id`` and scan (37) around the middle, with ``clk`` at the middle. The
+pins step 0.192 um along the edge and alternate between M4 and M6. A link's
+valid and ready sit in the middle of its data pins, because each of them
+switches the enables of the whole register bank behind the pins.
 
 The north and south edges carry the stream, 290 pins each (``ft_in_*`` north,
-``ft_out_*`` south). The pins alternate between M3 and M5 at the same x on
-both edges. At two-track spacing the 145 M5 pins need 145 x 0.096 = 13.9 um,
-and the 145 M3 pins (145 x 0.072 = 10.4 um) fit between them. The lane is
-24 um, so the rest holds the lane's M5 straps, which keep clear of the pin
-columns, and the stage's cells.
+``ft_out_*`` south). Bit k of ``ft_in`` and bit k of ``ft_out`` share one x.
+The pins are placed as 145 pairs, each an M3 pin and an M5 pin, at a step of
+0.144 um (the common pitch of both layers) from x = 134.496 um. They take
+20.88 um and end at the east edge of the core.
 
-The pins must stay on the top's tracks after MY. With the kit's default track
-offsets (0.009 um on M3 at 0.036 um pitch, 0.012 um on M5 at 0.048 um pitch)
-no x position puts both the M3 and the M5 pins of a mirrored slice on the top's
-tracks, because the two conditions differ by 6 nm modulo the 12 nm common
-step. The floorplan scripts of both levels therefore set the M3 and M5 track
-offsets so that mirrored pins land on tracks, and place the west column at an
-x that satisfies both layers. The floorplan check tests each stream pin in R0
-and MY.
+The 23.45 um lane then has no room for its M5 strap pair between column B's
+row keep-out and the first pin column. We cut the keep-out in x to 1.5 um, so
+the lane's rows begin at 134.03 um, and the strap pair sits at 134.12 um, west
+of the pins.
+
+The pins must stay on the top's tracks after MY. The slice starts its M3 and
+M5 tracks half a pitch in from its west edge, which makes them symmetric about
+the slice's middle. The top's floorplan script sets its M3 and M5 track
+offsets from the east column's pins and searches for the west column's x at
+which the mirrored pins land on the same tracks. It then checks every stream
+pin of the four instances against those tracks.
 
 Top
 ---
 
-The top is 450 x 500 um.
+The top is re-floorplanned for the 155.952 x 233.82 um slice. Its floorplan
+script derives the die from the slice's abstract:
 
-============================  ==================  ==================
-region                        x (um)              y (um)
-============================  ==================  ==================
-west column (u_slice0, 2)     6.5 to 162.5        10 to 490
-spine                         162.5 to 287.5      0 to 500
-east column (u_slice1, 3)     287.5 to 443.5      10 to 490
-south slices (u_slice2, 3)                        10 to 244
-channel between slices                            244 to 256
-north slices (u_slice0, 1)                        256 to 490
-============================  ==================  ==================
+- width: 2 x 6 um outside the columns + 2 x 155.952 um + 125 um of spine =
+  448.904 um, rounded up to 0.432 um, gives 449.28 um
+- east column: 6 um from the east edge, down to a multiple of 0.144 um, at
+  x = 287.28 um
+- west column: the first x from 6 um at which the mirrored stream pins land on
+  the east column's M3 and M5 tracks, x = 6.048 um, so the spine runs from
+  162.0 to 287.28 um (125.28 um)
+- south row: the first y from 10 um at which the interface pins land on the
+  M4 and M6 tracks, y = 10.176 um
+- north row: the south row plus the slice height and the 8 um channel target,
+  rounded up to 0.192 um, y = 252.096 um, which leaves an 8.1 um channel
+- height: the north row + 233.82 um + 10 um, rounded up to a row (0.27 um),
+  gives 495.99 um
+
+The top has so far been placed only with the earlier 162 x 243 um slice. The
+derived figures below replace those of that placement, and the ones that
+differ will move in the run record once the top is placed on the current
+slice:
+
+================================  =====================  =====================
+figure                            placed, 162 x 243 um   derived, 155.952 x
+                                  slice                  233.82 um slice
+================================  =====================  =====================
+die (um)                          461.376 x 514.35       449.28 x 495.99
+west column x (um)                6.048                  6.048
+spine x (um)                      168.048 to 293.328     162.0 to 287.28
+spine width (um)                  125.28                 125.28
+east column x (um)                293.328                287.28
+south row y (um)                  10.176                 10.176
+north row y (um)                  261.312                252.096
+channel between slices (um)       8.136                  8.1
+margin north of the slices (um)   10.038                 10.074
+================================  =====================  =====================
 
 The spine width comes from its end pins. The south end carries the 2,224 DRAM
 channel pins, which stay at the spine because the controller abuts it. The
@@ -470,18 +840,18 @@ M7     0.064       7.8                 977
 total                                  4,015
 =====  ==========  ==================  ==================
 
-A 70 um spine would hold about 2,250 slots, fewer than the north end needs.
-At 125 um the north end uses 57% of the slots and the south end 55%, and the
-spine has about 8,000 vertical tracks for its 2,300 north-south signals (the
-north slices' DRAM links and the south slices' NoC links) with room for
-repeaters. The 41 scan pins sit on the north edge beside the spine.
+The placed top counted 3,959 two-track slots at its north end. A 70 um spine would hold about 2,250 slots, fewer than the north end
+needs. At 125 um the north end uses 58% of the slots and the south end 56%,
+and the spine has about 8,000 vertical tracks for its 2,300 north-south
+signals (the north slices' DRAM links and the south slices' NoC links) with
+room for repeaters. The 41 scan pins take 12 um of the north edge on either
+side of the spine, each column's chains on its own side.
 
 The NoC port registers sit at the spine's north end, the DRAM channel
 registers at its south end and the config unit at its middle. A column's two
-slices are 12 um apart, so their stream pins meet straight across the channel.
-The 10 um margins at north and south hold the stream port buffers, and the
-6.5 um margins at east and west are what the 450 um width leaves after
-156 + 125 + 156 um.
+slices are 8.1 um apart (at most 12 um), so their stream pins meet straight
+across the channel. The margins of about 10 um at north and south hold the
+stream port buffers.
 
 Layers
 ------
@@ -528,8 +898,9 @@ slice budgets fits all four contexts. As a first cut the slice takes at most
 wire gets the other 636 ps. The slice's constraints give each input and
 output an external delay of 636 ps in func. In shift the same split of the
 5 ns period applies to the scan ports, and ``scan_en`` is a constant in each
-mode. ``rst_n`` is an ordinary slice input with the same budget, so its
-fan-out tree must fit within the 273 ps.
+mode. ``rst_n`` is an ordinary slice input with the same budget. Inside the
+slice it reaches only the port skids and the reset register (see Reset), so
+its tree fits within the 273 ps.
 
 At the top, ``rst_n`` has no budget in the requirements. It must reach the
 port registers of the spine and of all four slices in the cycle that it is
