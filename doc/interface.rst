@@ -146,6 +146,8 @@ case                                err  data
 ==================================  ===  ====================================
 read, hit or miss                   0    the sector's current data
 read whose own tag had bad parity   1    the data filled from DRAM
+read replayed from a list that      1    the sector's data as read in the
+finds bad parity                         replay
 write                               0    0, sent once the sector is written
 write whose own tag had bad parity  1    0, sent once the sector is written
 config access                       0    [7:0] the register's value after the
@@ -188,10 +190,11 @@ idx    name               scope   access  reset  meaning
 
 - A write to ``LINE_SIZE`` on any port is applied by all four slices in the
   same cycle. A read of it is answered by slice i with the common value.
-- ``PARITY_ERRORS`` counts once for each bad tag word that a miss entry's
-  group sort discards, and once for each replayed read that finds bad parity.
-  An error found in T by a lookup is counted when the entry's group sort
-  discards the word, not before.
+- ``PARITY_ERRORS`` counts detections. It counts once for each replayed read
+  that finds bad parity, and once for each bad tag word that a miss entry's
+  group sort discards, the allocating request's own sector included. A lookup
+  that finds bad parity is counted only by its entry's sort. A word that a
+  replay finds and a later sort discards is therefore counted twice.
 - ``PARITY_INJECT`` acts on all tag writes (write hit, fill, an entry's
   sector write, a write into an owned group) except the reset sweep.
 
@@ -327,10 +330,10 @@ Secondary reads on an owned group
 ---------------------------------
 
 While an entry owns its group, a read of the entry's block whose sector lies
-in that group waits in the entry's list. It returns the filled data, or the
-data of the last write to that sector that came before it on the port. Its
-response may come before or after the response of the miss that
-allocated the entry. Requests that follow it on the port go ahead meanwhile.
+in that group waits in the entry's list, whatever the line size sampled for
+the read. It returns the filled data, or the data of the last write to that
+sector that came before it on the port. Its response may come before or after
+the response of the miss that allocated the entry. Requests that follow it on the port go ahead meanwhile.
 
 A read or write of another block whose group overlaps an owned group waits
 until the entry's ownership ends, then looks up again and misses or hits as
@@ -342,15 +345,15 @@ Writes to an owned group
 A write of the entry's block whose sector lies in the owned group (case 2 of
 the second review, S2) is held only until the entry has read all its victims.
 It then writes its sector, the sector's fill beat is dropped, and it is
-acknowledged. It waits longer in two cases, so that port order holds:
+acknowledged. It waits longer in three cases, so that port order holds:
 
 - while a read of the same sector waits in the entry's list, which then
   returns the older data
 - until the entry has written its own write-miss sector, when that is the same
   sector, so that the sector ends with the later write's data
-
-The read that allocated the entry still returns the filled data when a later
-write drops that sector's beat.
+- until the entry has taken the beat of its own read-miss sector, when that
+  is the same sector, so that the read that allocated the entry returns the
+  filled data
 
 Overlapping groups after a line-size change
 -------------------------------------------
@@ -413,9 +416,11 @@ Tag parity error
 - Other bad tag words in the same group are treated as invalid and filled.
   They raise no err on any response, and each is counted once.
 - A replayed read that finds bad parity is answered at once with the data
-  read in its replay, err set. It is counted once and leaves the list. The tag
-  word keeps its bad parity, so the next lookup of that sector misses with
-  err and is counted again by its group sort.
+  read in its replay, err set, and leaves the list. That data is an earlier
+  write's when a write into the owned group reached the sector first. The
+  replay counts once. The tag word keeps its bad parity, so the next lookup of
+  that sector misses with err, loses any dirty data, and its group sort counts
+  the same word a second time.
 - A read that waited in a list for a sector whose tag was bad is answered
   without err when its replay finds the new, good tag word.
 
@@ -438,7 +443,7 @@ flight never compete for the last free entry.
 Full waiting list
 -----------------
 
-Each list holds at least 7 reads. A read that must join a full list waits
+Each list holds 7 reads. A read that must join a full list waits
 until a replay leaves that list, and the requests behind it on that port wait
 too. A full list holds nothing else, so misses to other blocks and requests of
 other ports go on.
