@@ -5,11 +5,14 @@ Riverbank-MSC design review
 The plan was reviewed before any design work by reviewers who had no part in
 it. They worked concrete cases through it and reported only faults that they
 could show (R1 to R10). A second reading of the miss-handling rules found four
-more (S1 to S4). The fixes below are part of the specification, and no
-requirement was eased.
+more (S1 to S4), and the two protocol models found four faults in the rules
+as then written (M1 to M4). The fixes below are part of the specification,
+and no requirement was eased.
 
-Bench runs are named by their ``+test=`` name in the testbench. The two models
-of the ordering rules are the message model and the pipeline model.
+Bench runs are named by the plusargs with which the regression starts them.
+The models are the message model and the pipeline model of the
+specification's section Protocol models, which also gives the sequences of
+M1 to M4.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +33,10 @@ of the ordering rules are the message model and the pipeline model.
      - An SRAM read cycle never stalls. T's result goes into a
        two-entry buffer and D issues only with a credit for it. Victim and
        group tag reads work alike.
-     - ``mixed`` with random ``noc_rsp_ready`` and ``dram_wb_ready``
-       back-pressure, checked against the reference model. Pipeline model.
+     - ``+test=mixed +seed=1``, ``+test=mixed +seed=2`` and
+       ``+test=mixed +seed=3``, with random ``noc_rsp_ready`` and
+       ``dram_wb_ready`` back-pressure, checked against the reference model.
+       Pipeline model (buffer overflow is an error).
    * - R2
      - A fill beat for sub-array 5 waits behind a rotating stream of write
        hits to sub-arrays 0 to 2, since each W write takes the one write bus.
@@ -40,8 +45,9 @@ of the ordering rules are the message model and the pipeline model.
      - medium
      - No write lookup is issued while a fill beat, an entry's sector write or
        a group tag read waits, so W drains within two cycles (rule 5).
-     - ``fillstarve``, asserting that each fill beat is taken within 16
-       cycles.
+     - ``+test=fillstarve +seed=1``, fills against a rotating write-hit
+       stream. Every run fails a fill beat that waits more than 16 cycles.
+       Pipeline model (a beat waits at most 2 cycles for the write bus).
    * - R3
      - Port 0 polls ``PARITY_ERRORS`` with ``noc0_rsp_ready`` low. ``cfg_*``
        has no ready, so slice 0 must drop or overwrite a config response.
@@ -50,8 +56,8 @@ of the ordering rules are the message model and the pipeline model.
        next request until the response has left its response port register.
        Each slice has one config response register, and only the slice named
        by ``cfg_src`` answers.
-     - ``config``, back-to-back config reads and writes on all four ports
-       with response back-pressure, one response per request.
+     - ``+test=config +seed=1``, back-to-back config reads and writes on all
+       four ports with response back-pressure, one response per request.
    * - R4
      - At 256 B a sequential read of sectors 0 to 7 of one row holds sector 1
        until the fill ends, and all younger requests wait behind it. One
@@ -60,8 +66,9 @@ of the ordering rules are the message model and the pipeline model.
      - A read of an entry's block inside its owned group waits in the entry's
        list and is replayed once its sector is written. D holds only requests
        that still conflict, and ownership lasts until the list is answered.
-     - ``missbw``, sequential reads at each line size and two
-       ``MISS_ENTRIES`` values. Message and pipeline models.
+     - ``+test=missbw +seed=1``, sequential reads at each line size, which
+       must keep at least two DRAM reads in flight and beat the rate of one
+       entry. Message and pipeline models.
    * - R5
      - Entries E1 and E2 both have dirty victims. A fill beat delays E1's
        victim read, E2's victim reaches the writeback register first, and the
@@ -70,8 +77,10 @@ of the ordering rules are the message model and the pipeline model.
      - A victim's write command enters the queue in the cycle that its beat
        enters the writeback buffer, so commands and beats keep one order
        (rule 6).
-     - ``mixed``, whose DRAM model checks each write beat against the
-       expected victim. Message model.
+     - ``+test=mixed +seed=1`` to ``+seed=3`` and ``+test=misstable
+       +seed=1`` (dirty victims for more misses than entries), whose DRAM
+       model checks each write beat against the expected victim. Message and
+       pipeline models.
    * - R6
      - A one-entry stage that runs every cycle passes ready through
        combinationally. The codec ready then runs from ``codec_rd_out_ready``
@@ -80,8 +89,8 @@ of the ordering rules are the message model and the pipeline model.
      - medium
      - Every port stage at the slice and top boundaries is a two-entry skid
        register, so each ready leaves a flop.
-     - ``streams``, random stalls on all links at full rate. Flat timing
-       across both levels for the ready paths.
+     - ``+test=streams +seed=1``, random stalls on all links at full rate.
+       Flat timing across both levels for the ready paths.
    * - R7
      - The kit's tag model ORs each write into the old word. The reset sweep
        leaves X tags, and a refill of tag 0x00001 with 0x00002 stores
@@ -91,7 +100,8 @@ of the ordering rules are the message model and the pipeline model.
        netlists. A write overwrites, and the output is X after a cycle with
        chip enable low.
      - Four-state simulation in which no control output is unknown after
-       reset. ``reset`` and the other bench runs on RTL and netlists.
+       reset. ``+test=reset +seed=1`` and the other bench runs on RTL and
+       netlists.
    * - R8
      - A 70 um spine has about 2,250 pin slots at two-track spacing on M3, M5
        and M7, but its north end needs 2,286 and its south end 2,224. The DRAM
@@ -119,7 +129,8 @@ of the ordering rules are the message model and the pipeline model.
      - Cells are counted at synthesis and at first placement with scan and
        repair in. ``MISS_ENTRIES`` follows the placed count, and the planned
        size is corrected if the slice stays far off. The write bus is
-       hold-buffered at its trunk.
+       hold-buffered at its trunk. With 4 entries the slice placed 31,408
+       cells, so ``MISS_ENTRIES`` is 4 and the planned size is 31,400.
      - Slice synthesis and first placement, with the counts and the chosen
        ``MISS_ENTRIES`` recorded in the run table.
    * - S1
@@ -129,8 +140,9 @@ of the ordering rules are the message model and the pipeline model.
      - high
      - A replayed read that finds bad parity is answered at once with the data
        read in T and ``err`` set. It is counted once and leaves the list.
-     - ``errors``, injected parity on a sector with reads waiting in its
-       list. Pipeline model.
+     - ``+test=errors +seed=1``, injected parity on a sector with reads
+       waiting in its list. Pipeline model (a read replayed twice is an
+       error).
    * - S2
      - At line sizes above 32 B each write after the first to an owned group
        counted as an overlapping request and waited for the whole fill.
@@ -139,15 +151,19 @@ of the ordering rules are the message model and the pipeline model.
      - Once the entry's victims are read, a write of its block inside the
        owned group writes its sector and drops that fill beat. It is held
        behind an earlier read of that sector waiting in the list.
-     - ``missbw``, sequential writes at each line size. ``linesize`` and
-       ``mixed`` for the data.
+     - ``+test=missbw +seed=1``, sequential writes at each line size.
+       ``+test=misstable +seed=1``, writes into an owned group acknowledged
+       before a 150-cycle fill, and reads and writes of one sector behind a
+       waiting read. ``+test=linesize +seed=1`` and ``+test=mixed +seed=1``
+       to ``+seed=3`` for the data. Message and pipeline models.
    * - S3
      - One full waiting list held all requests that might miss, so misses to
        all other blocks stopped until a read in that list was replayed.
      - medium
      - Only a read that must join that same list is held. Each list holds at
        least 7 reads.
-     - ``misstable``, a full list with misses to other blocks behind it.
+     - ``+test=misstable +seed=1``, a full list with misses to other blocks
+       behind it. Both models, with lists of 1 read.
    * - S4
      - Two lookups in flight both miss while one entry is free. The second
        has no entry, and can only stall T (against R1) or be lost.
@@ -155,8 +171,43 @@ of the ordering rules are the message model and the pipeline model.
      - D reserves a free entry for each lookup that it issues and releases it
        on a hit or a cancel. It issues a lookup only when an unreserved entry
        is free.
-     - ``misstable``, back-to-back misses to distinct groups beyond the number
-       of entries. Pipeline model.
+     - ``+test=misstable +seed=1``, two misses with one entry free, reads
+       and writes at 32 B and 64 B. Pipeline model (a miss without a free
+       entry is an error).
+   * - M1
+     - An entry is freed once its last sector is written. At 64 B a read
+       whose other sector is kept frees the entry before the kept sector's
+       beat arrives, and that beat can reach a new entry with the same id.
+     - high
+     - An entry keeps its id and group until the last beat of its DRAM read
+       has arrived.
+     - Both models. ``+test=misstable +seed=1``, a write miss and a write
+       into its group at 256 B with 150-cycle fills.
+   * - M2
+     - A write into an owned group writes the write miss's own sector before
+       the entry does, and the entry's buffered data of the earlier write
+       then overwrites it.
+     - high
+     - Such a write is held until the entry has written its own sector.
+     - Message model. The bench has no directed case.
+   * - M3
+     - A write cancelled in T is decoded again after a younger read of the
+       same sector that D took from Q in the same cycle, and the read misses
+       the write's data.
+     - high
+     - The cancelled request waits in a redo register that D serves before
+       Q, and D issues nothing in the cycle in which T cancels.
+     - Pipeline model. ``+test=misstable +seed=1`` sends reads and writes of
+       one sector right behind a miss to its group, though not this
+       sequence.
+   * - M4
+     - With one entry, a write miss and two reads of its sector: the replay
+       waits for a free entry that only its own answer can free, and no
+       state changes.
+     - high
+     - Replays reserve no entry. They need only a T result credit and obey
+       rule 4.
+     - Pipeline model. The bench has no directed case at the real size.
 
 Cases that the first review worked without finding a fault include a
 line-size change with misses outstanding, 4-bit entry ids for 16 entries, the
