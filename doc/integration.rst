@@ -26,9 +26,8 @@ SDC         func and shift, with the slice budgets      func and shift, with the
                                                         budgets
 ==========  ==========================================  ==========================================
 
-No figure in these notes has been measured yet. Sizes, budgets and counts are
-the plan's, derived in *Riverbank-MSC specification*. Measured results will be
-listed in the run table as the flow reaches them.
+Sizes and budgets in these notes are derived in *Riverbank-MSC
+specification*. Measured results are listed in the run table.
 
 Slice instances
 ===============
@@ -40,14 +39,15 @@ overrides. ``MISS_ENTRIES`` keeps the value chosen for the partition.
 ========  ============  ===========  =====================  =============
 instance  ``slice_id``  orientation  origin (x, y) in um    column, row
 ========  ============  ===========  =====================  =============
-u_slice0  0             MY           6.5, 256               west, north
-u_slice1  1             R0           287.5, 256             east, north
-u_slice2  2             MY           6.5, 10                west, south
-u_slice3  3             R0           287.5, 10              east, south
+u_slice0  0             MY           6.048, 252.096         west, north
+u_slice1  1             R0           287.28, 252.096        east, north
+u_slice2  2             MY           6.048, 10.176          west, south
+u_slice3  3             R0           287.28, 10.176         east, south
 ========  ============  ===========  =====================  =============
 
-The origins are the plan's and move to the track grid in the floorplan
-script. In R0 the slice's spine edge is west, so the MY instances face the
+The origins are derived by the top's floorplan script for the 155.952 x
+233.82 um slice, on a 449.28 x 495.99 um die, and have not yet been through a
+top placement. In R0 the slice's spine edge is west, so the MY instances face the
 spine with their east edge. The ``slice_id`` straps are tied in the top's
 netlist, so the slice's netlist is the same for all four.
 
@@ -137,8 +137,9 @@ must take the same reset. It must arrive at the top's pin within 250 ps of
 the clock edge, which suits a reset register in the SoC beside the north
 edge. The sequence is:
 
-1. Run ``clk`` and hold ``rst_n`` low for at least one rising edge. Every
-   control flop is reset at that edge.
+1. Run ``clk`` and hold ``rst_n`` low for at least one rising edge. The port
+   registers are reset at that edge, and the slices' inner logic at the next
+   one.
 2. Release ``rst_n``. Each slice sweeps its tag SRAMs for 64 cycles.
 3. Wait for ``noc{i}_req_ready`` on each port. It rises within 80 cycles of
    the release.
