@@ -107,8 +107,8 @@ M1 to M4.
        and M7, but its north end needs 2,286 and its south end 2,224. The DRAM
        pins cannot leave the spine end where the controller abuts.
      - high
-     - The spine is 125 um (about 4,000 slots), the top 450 x 500 um, and the
-       scan pins sit on the north edge beside the spine.
+     - The spine is 125.28 um, which holds 3,959 slots at the placed top's
+       north end, and the scan pins sit on the north edge beside the spine.
      - Top floorplan check that every pin is on a track in its edge segment.
        Top global route without overflow.
    * - R9
@@ -117,7 +117,8 @@ M1 to M4.
      - medium
      - The stream pins alternate between M3 and M5 at the same x on north and
        south, stay on the track grid after MY, and the M5 straps keep clear of
-       their columns. The lane is 24 um.
+       their columns. As built, the lane is 23.45 um and holds 145 pin pairs
+       at a step of 0.144 um.
      - Floorplan check of stream pin alignment in R0 and MY. Top global and
        detailed route of the channel between stacked slices.
    * - R10
