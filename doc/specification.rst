@@ -291,7 +291,8 @@ These rules govern the miss path. The following terms are used:
    output skid), so write commands and writeback beats keep one order. At most
    one victim is read and one command pushed per cycle, and a victim's push
    goes ahead of a read command. An entry's read command is pushed only after
-   its last victim's beat has been caught, so it follows that victim's write.
+   its last victim's beat has entered the writeback buffer, so it follows
+   that victim's write.
    The controller executes a channel's commands in issue order and returns
    each read's beats in ascending sector order, tagged with the entry id.
 
@@ -372,10 +373,11 @@ reads go ahead of victim reads.
 Fill read
 ---------
 
-The read command is pushed after the last victim's beat has been caught, in a
-cycle without a victim command. It carries the entry's line size and the
-address of the group's first sector. A read is also held back while a victim
-read may be issued, so that the victim's command finds room a cycle later.
+The read command is pushed after the last victim's beat has entered the
+writeback skid, in a cycle without a victim command. It carries the entry's
+line size and the address of the group's first sector. A read is also held
+back while a victim read may be issued, so that the victim's command finds
+room a cycle later.
 
 The beats arrive in ascending sector order. Each one is staged as the slice's
 pending bus write and written with its tag valid and clean, unless its sector
@@ -406,8 +408,8 @@ Issue credits
 D issues into T (lookup, replay, S2 write or error response) only when the
 T result buffer's occupancy at the start of the cycle plus a request already
 in T is below 2, or when the buffer's head leaves in the same cycle. The
-buffer is then never overrun, and two entries give one issue per cycle while
-R takes a response every cycle. An error response (bad address, or op 2 or 3
+buffer is then never overrun, and its two slots sustain one issue per cycle
+while R takes a response every cycle. An error response (bad address, or op 2 or 3
 on the slice's request port) passes through T without an SRAM access and
 takes a slot in the T result buffer like a hit.
 
