@@ -171,13 +171,17 @@ ci-bench-slice:
 ci-bench-top:
 	signoff run signoff/msc_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/bench-top
 
-# Both levels are placed, the slice first, since the top reads its abstract.
-ci-place: flow-msc_slice abstract-msc_slice flow-msc_top
+# CI lays out both levels through placement, the slice first, since the top
+# reads the abstract that is written from the placed slice here.
+ci-place:
+	$(MAKE) --no-print-directory flow-msc_slice-place
+	$(MAKE) --no-print-directory abstract-msc_slice SLICE_LAST=build/msc_slice/place
+	$(MAKE) --no-print-directory flow-msc_top-place
 ci-lec-place: lec-slice-place
 
-ci-early-slice: flow-msc_slice
+ci-early-slice: flow-msc_slice-place
 	signoff run signoff/msc_slice.toml --early build/msc_slice/place.def --out $(CI_OUT)/early-slice
-ci-early-top: flow-msc_top
+ci-early-top: flow-msc_top-place
 	signoff run signoff/msc_top.toml --early build/msc_top/place.def --out $(CI_OUT)/early-top
 
 ci-floorplan: check-floorplan
