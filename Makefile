@@ -143,12 +143,14 @@ signoff: flow-msc_slice abstract-msc_slice flow-msc_top
 CI_CHECKS := ci-synth ci-lec-synth ci-validate ci-bench-slice ci-bench-top ci-place ci-lec-place \
   ci-early-slice ci-early-top ci-floorplan ci-floorplan-bad ci-fourstate ci-outline
 CI_OUT := build/ci
+# The slice's abstract is written from its placement, so nothing is routed.
+CI_VARS := SLICE_LAST=build/msc_slice/place
 
 test:
 	@passed=0; failed=0; failures=""; \
 	for check in $(CI_CHECKS); do \
 	  echo "== $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$check $(CI_VARS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
 	done; \
 	if [ -n "$$failures" ]; then echo "failed checks:$$failures"; fi; \
@@ -175,7 +177,7 @@ ci-bench-top:
 # reads the abstract that is written from the placed slice here.
 ci-place:
 	$(MAKE) --no-print-directory flow-msc_slice-place
-	$(MAKE) --no-print-directory abstract-msc_slice SLICE_LAST=build/msc_slice/place
+	$(MAKE) --no-print-directory abstract-msc_slice
 	$(MAKE) --no-print-directory flow-msc_top-place
 ci-lec-place: lec-slice-place
 
