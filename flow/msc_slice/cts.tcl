@@ -95,11 +95,12 @@ report_clock_latency > $out/cts/latency_before_repair.rpt
 # REPAIR
 # scan_en is freed for the electrical repair, so that it keeps its buffer
 # tree, and for hold repair, so that the shift paths into SI get their
-# padding. Setup is repaired in functional mode alone.
+# padding. Setup is repaired in functional mode alone, 10 ps past zero for
+# the wires to come.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+repair_timing -setup -setup_margin 10
 
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
@@ -108,7 +109,7 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement
 

@@ -71,17 +71,21 @@ global_placement -timing_driven -density $density
 # Functional constraints hold scan_en at 0, and a port under case analysis
 # keeps all its loads. The enable is freed while the design is repaired, so
 # that it gets its buffer tree.
+# Setup is repaired 15 ps past zero. Once the clock is propagated, each port
+# path loses the tree's 5% derate on its register, and a placement repaired
+# to zero left the stream port paths 12 ps short after routing.
+set setup_margin 15
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 # DETAILED PLACEMENT
 # Legal places lengthen some wires, so setup is repaired once more on them.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement

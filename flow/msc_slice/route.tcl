@@ -13,12 +13,14 @@ puts "global route, before repair"
 report_corner_slacks $corners
 
 # REPAIR ON GLOBAL ROUTES
-# As after the tree, scan_en is free for the electrical and hold repair.
+# As after the tree, scan_en is free for the electrical and hold repair, and
+# setup aims 10 ps past zero. With these margins the stream port paths came
+# out of routing 0.8 ps short, against 12 ps without.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+repair_timing -setup -setup_margin 10
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
