@@ -1,6 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
-set_thread_count 4
+set_thread_count 6
 set platform $::env(PLATFORM_DIR)
 set out $::env(FLOW_DIR)
 
@@ -11,12 +11,26 @@ foreach vt {R L} {
 }
 read_lef $::env(TOP_SLICE_LEF)
 
-foreach vt {RVT LVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-  }
+# Floorplan and placement time the slow corner alone. The stages behind the
+# tree set corners to {slow fast} before this file and read the slice's fast
+# view as well.
+if {![info exists corners]} {
+  set corners slow
 }
-read_liberty $::env(TOP_SLICE_LIB)
+set corner_tag {slow SS fast FF}
+set slice_view {slow TOP_SLICE_LIB fast TOP_SLICE_FAST_LIB}
+define_corners {*}$corners
+foreach corner $corners {
+  set tag [dict get $corner_tag $corner]
+  foreach vt {RVT LVT} {
+    foreach group {AO OA SIMPLE} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $::env([dict get $slice_view $corner])
+}
 
 # DESIGN
 if {$::env(FLOW_PREVIOUS) ne ""} {
@@ -25,7 +39,14 @@ if {$::env(FLOW_PREVIOUS) ne ""} {
   read_verilog $::env(FLOW_NETLIST)
   link_design msc_top
 }
+
+# Behind the tree the port budgets count from the mean clock arrival at the
+# top's registers, which the constraints find only with this flag set.
+set ::clock_tree_built [expr {$::env(FLOW_PREVIOUS) in {cts route eco}}]
 read_sdc $::env(TOP_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # PARASITICS
 # The platform leaves M8 and M9 without resistance, which stops the drop analysis of the mesh.
@@ -43,6 +64,14 @@ set dbu [$tech getDbUnitsPerMicron]
 # HELPERS
 proc um {value} {
   return [expr {round($value * $::dbu)}]
+}
+
+proc report_corner_slacks {corners} {
+  foreach corner $corners {
+    puts [format "slack %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
 }
 
 proc write_stage {name} {

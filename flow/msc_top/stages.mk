@@ -1,20 +1,26 @@
 # TOP LAYOUT
 # Each stage leaves STAGE.odb and STAGE.def in build/msc_top/. The pdn stage adds
-# pdn/power_sources.toml, and place adds place/ with its timing, congestion and
-# scan chain reports.
-msc_top_STAGES := floorplan pins pdn place
+# pdn/power_sources.toml, place adds place/ with its timing, congestion and
+# scan chain reports, and cts, route and eco add their report folders. The
+# route and eco stages also write final.odb, final.def, final.v, final.sdc and
+# final.spef, and final.gds is merged from final.def below.
+msc_top_STAGES := floorplan pins pdn place cts route eco
 
-# The slice enters the top as its abstract: the LEF and the slow timing view.
+build/msc_top/%.done: PNR_THREADS := 6
+
+# The slice enters the top as its abstract: the LEF, the slow timing view and,
+# behind the clock tree, the fast one.
 TOP_SLICE_LEF ?= build/msc_slice/abstract/msc_slice.lef
 TOP_SLICE_LIB ?= build/msc_slice/abstract/msc_slice.slow.lib
+TOP_SLICE_FAST_LIB ?= build/msc_slice/abstract/msc_slice.fast.lib
 TOP_SLICE_VIEWS ?= $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 TOP_SDC := constraints/msc_top.func.sdc
 
 FLOW_msc_top_INPUTS := constraints/msc_common.sdc $(TOP_SDC) flow/msc_top/setup.tcl flow/msc_top/settings.tcl \
-  flow/lib/scan.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
+  flow/lib/scan.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB)
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-export TOP_SLICE_LEF TOP_SLICE_LIB TOP_SDC
+export TOP_SLICE_LEF TOP_SLICE_LIB TOP_SLICE_FAST_LIB TOP_SDC
 
 build/msc_top/floorplan.hash: $(TOP_SLICE_VIEWS)
 
@@ -27,6 +33,34 @@ top-picture: build/msc_top/place.done
 	  PICTURE_PNG=$(abspath doc/images/top_placed.png) \
 	  openroad -exit -no_init flow/msc_top/picture.tcl > build/msc_top/picture.log 2>&1 \
 	  || { tail -5 build/msc_top/picture.log; exit 1; }
+
+# GDS
+# The top is streamed with the platform's layer map. The kit's cells fill the
+# DEF's cell placeholders and the slice's own GDS fills msc_slice. The SRAMs
+# inside the slice have no layout in the kit and stay empty cells.
+TOP_KIT := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L,$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_SLICE_LEF)
+TOP_CELL_GDS := $(foreach vt,R L,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_SLICE_GDS ?= build/msc_slice/final.gds
+
+build/msc_top/final.gds: build/msc_top/$(lastword $(msc_top_STAGES)).done $(TOP_SLICE_GDS) flow/msc_top/gds.py
+	klayout -zz -rd def_file=build/msc_top/final.def -rd gds_file=$@ \
+	  -rd technology=$(TOP_KIT)/KLayout/asap7.lyt -rd lef_files="$(TOP_LEFS)" \
+	  -rd cell_gds="$(TOP_CELL_GDS)" -rd block_gds=$(TOP_SLICE_GDS) -rd block_cells=msc_slice \
+	  -rd empty_cells="fakeram7_*" -r flow/msc_top/gds.py \
+	  > build/msc_top/gds.log 2>&1 || { tail -5 build/msc_top/gds.log; exit 1; }
+
+flow-msc_top: build/msc_top/final.gds
+
+# doc/images/top_routed.png is generated here from the routed top.
+.PHONY: top-routed-picture
+top-routed-picture: build/msc_top/$(lastword $(msc_top_STAGES)).done
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath build/msc_top/final.def) \
+	  PICTURE_PNG=$(abspath doc/images/top_routed.png) \
+	  openroad -exit -no_init flow/msc_top/picture.tcl > build/msc_top/routed_picture.log 2>&1 \
+	  || { tail -5 build/msc_top/routed_picture.log; exit 1; }
 
 # FLOORPLAN CHECK
 CHECK_SLICE_DEF ?= build/msc_slice/place.def

@@ -1,0 +1,145 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $out/eco
+file delete -force $reports
+file mkdir $reports
+
+# PARASITICS
+# Sign-off's own extraction of this routed database is read where its folder
+# is given (SS.spef and FF.spef), else the database is extracted here.
+set corner_spef {slow SS fast FF}
+if {[info exists ::env(TOP_ECO_SPEF_DIR)]} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(TOP_ECO_SPEF_DIR)/[dict get $corner_spef $corner].spef
+  }
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $reports/routed.spef
+  foreach corner $corners {
+    read_spef -corner $corner $reports/routed.spef
+  }
+}
+puts "routed, before the ECO"
+report_corner_slacks $corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_before.rpt
+
+# WHAT FAILS
+# Hold is judged with scan_en free, so that the shift paths into SI count too.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+set setup_fails [expr {[worst_slack -max] < 0}]
+unset_case_analysis [get_ports scan_en]
+set hold_fails [expr {[worst_slack -min] < 0}]
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: setup [expr {$setup_fails ? "fails" : "met"}], hold [expr {$hold_fails ? "fails" : "met"}],\
+ $electrical slew, load and fanout violations"
+
+# A net is known by its pins, and a pin by its cell, master and place, so a
+# net whose pins change in the ECO has its wires taken up.
+proc net_pins {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+if {$setup_fails || $hold_fails || $electrical} {
+  set before [net_pins]
+  remove_fillers
+  set count_before [llength [$block getInsts]]
+  set masters_before {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+
+  # REPAIR
+  # Only what fails is repaired, and setup aims 5 ps past zero, since
+  # extraction after the reroute moves slack by a few ps either way.
+  global_route -start_incremental
+  if {$electrical} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  if {$setup_fails} {
+    repair_timing -setup -setup_margin 5
+  }
+  if {$hold_fails} {
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin
+    set_case_analysis 0 [get_ports scan_en]
+  }
+
+  # Cells that kept their master are locked while new and resized cells are
+  # legalized, so that only those move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # REROUTE
+  set after [net_pins]
+  set changed 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  puts "eco: $changed nets changed, [expr {[llength [$block getInsts]] - $count_before}] cells added"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt -verbose 1
+  check_antennas -report_file $reports/antenna.rpt
+
+  # FILL
+  filler_placement [concat {*}[lmap vt {R L} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+  global_connect
+  check_placement
+} else {
+  puts "eco: nothing to repair, the routed layout stands"
+}
+
+# OUTPUT
+foreach name {eco final} {
+  write_stage $name
+}
+write_verilog $out/final.v
+write_sdc $out/final.sdc
+
+# REPORTS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/final.spef
+}
+puts "routed, after the ECO"
+report_corner_slacks $corners
+report_clock_skew > $reports/summary.rpt
+report_design_area >> $reports/summary.rpt
+report_cell_usage >> $reports/summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/summary.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} > $reports/setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -fields {fanout cap slew} > $reports/hold.rpt
+puts [exec cat $reports/summary.rpt]

@@ -1,0 +1,75 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $out/route
+file delete -force $reports
+file mkdir $reports
+
+# GLOBAL ROUTE
+# The slices' LEF closes M1 to M6 over their outline, so the only signal
+# layer across them is M7. Overflow stops the stage here.
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "global route, before repair"
+report_corner_slacks $corners
+
+# REPAIR ON GLOBAL ROUTES
+# Electrical repair runs only where a limit is broken: unasked, it buffered
+# long links on these parasitics by the thousand.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_global.rpt
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]} {
+  repair_design
+}
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "global route, after repair"
+report_corner_slacks $corners
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} > $reports/global_setup.rpt
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt -verbose 1
+
+# ANTENNAS
+# The kit has no antenna rules, so this is expected to find nothing.
+check_antennas -report_file $reports/antenna.rpt
+
+# FILL
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires.
+filler_placement [concat {*}[lmap vt {R L} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+global_connect
+check_placement
+
+# OUTPUT
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+foreach name {route final} {
+  write_stage $name
+}
+write_verilog $out/final.v
+write_sdc $out/final.sdc
+
+# REPORTS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/final.spef
+}
+puts "extracted"
+report_corner_slacks $corners
+report_clock_skew > $reports/summary.rpt
+report_design_area >> $reports/summary.rpt
+report_cell_usage >> $reports/summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/summary.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} > $reports/setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -fields {fanout cap slew} > $reports/hold.rpt
+puts [exec cat $reports/summary.rpt]
