@@ -7,7 +7,12 @@ file mkdir $views
 # corner's delays. The clock is propagated through the routed tree, so every
 # arc carries the real insertion delay.
 set corner [lindex $corners 0]
-read_spef $::env(FLOW_DIR)/final.spef
+if {$::env(FLOW_PREVIOUS) eq "place"} {
+  # CI's views come from the placed slice, before the tree and routing.
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(FLOW_DIR)/final.spef
+}
 report_clock_latency
 write_timing_model -corner $corner -library_name msc_slice_$corner $views/msc_slice.$corner.lib
 
