@@ -405,6 +405,8 @@ var
   fill_before: boolean;
   fill_sub: sub_t;
   tbufs_before: 0..TBUF_SIZE;
+  popped: boolean;
+  credit: boolean;
   pushed: boolean;
   d_req: req_id_t;
   d_from_retry: boolean;
@@ -428,6 +430,7 @@ begin
     fill_sub := fill.sub;
   end;
   tbufs_before := tbufs;
+  popped := false;
   t_next_valid := false;
   undefine t_next;
 
@@ -459,6 +462,7 @@ begin
       out_valid := true;
       out := tbuf[0];
       pop_tbuf();
+      popped := true;
       entry_turn := found;
     end;
   end;
@@ -620,10 +624,13 @@ begin
 
   -- DECODE
   -- D sees the entries and T as registered at the start of the cycle. It
-  -- takes no request from Q or the retry register in a cycle in which T
-  -- cancels, because that request would pass the cancelled one.
+  -- issues nothing in a cycle in which T cancels, not even a replay. A
+  -- credit is also given when the head of the T result buffer leaves in
+  -- this cycle.
   cancel_now := t_before_valid & t_before.kind = LOOKUP & fresh_valid &
     request_overlaps(t_before.req, before[fresh]);
+
+  credit := tbufs_before + (t_before_valid ? 1 : 0) < TBUF_SIZE | popped;
 
   -- replay of a waiting read, ahead of everything else
   found := false;
@@ -636,10 +643,10 @@ begin
     end;
   end;
   d_take := false;
-  if found then
+  if found & !cancel_now then
     d_req := before[e].list[0];
     s := request[d_req].sub;
-    if tbufs_before + (t_before_valid ? 1 : 0) < TBUF_SIZE & !busy[s] &
+    if credit & !busy[s] &
        !(t_before_valid & t_before.kind != REPLAY & request[t_before.req].op = WRITE & request[t_before.req].sub = s) &
        !(fill_before & fill_sub = s) then
       t_next_valid := true;
@@ -650,7 +657,7 @@ begin
       busy[s] := true;
       entry[e].replaying := true;
     end;
-  elsif !cancel_now & (retry_valid | q_valid) then
+  elsif !found & !cancel_now & (retry_valid | q_valid) then
     d_from_retry := retry_valid;
     d_req := (retry_valid ? retry : q);
     s := request[d_req].sub;
@@ -676,12 +683,13 @@ begin
     elsif found & request[d_req].op = WRITE &
           before[e].state = ACTIVE &
           (forall j: sub_t do before[e].sector[j] != VICTIM end) &
-          before[e].sector[s] != STORE &
+          (s != before[e].sub | sector_done(before[e].sector[s])) &
           !(exists i: 0..LIST_SIZE-1 do
               i < before[e].listed & request[before[e].list[i]].sub = s
             end) then
-      -- write into the owned group once its victims are read
-      d_ok := tbufs_before + (t_before_valid ? 1 : 0) < TBUF_SIZE & !busy[s] &
+      -- Write into the owned group once its victims are read. The entry's
+      -- own sector waits for the write miss's data or the read miss's beat.
+      d_ok := credit & !busy[s] &
         !fill_before &
         !(exists i: entry_id_t do before[i].state = TAGREAD | (before[i].state = ACTIVE & before[i].sector[before[i].sub] = STORE) end) &
         !(t_before_valid & t_before.kind != REPLAY & request[t_before.req].op = WRITE & request[t_before.req].sub = s);
@@ -702,7 +710,7 @@ begin
           !(exists i: entry_id_t do request_overlaps(d_req, before[i]) end) &
           (exists i: entry_id_t do before[i].state = IDLE & !before[i].reserved end) then
       -- new lookup, with an entry reserved in case it misses
-      d_ok := tbufs_before + (t_before_valid ? 1 : 0) < TBUF_SIZE & !busy[s] &
+      d_ok := credit & !busy[s] &
         !(fill_before & fill_sub = s) &
         !(t_before_valid & t_before.kind != REPLAY & request[t_before.req].op = WRITE & request[t_before.req].sub = s);
       if request[d_req].op = WRITE then
