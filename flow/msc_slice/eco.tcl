@@ -25,13 +25,18 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco/
 
 # WHAT FAILS
 # Hold is judged with scan_en free, which times the shift paths into SI too.
+# Port budgets here count from one reference register for both corners,
+# while sign-off picks one for each corner, and on the same parasitics it read
+# the stream port paths 6 ps worse at the slow corner. Setup therefore counts
+# as failing under 10 ps, and its repair aims there.
+set setup_margin 10
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
-set setup_fails [expr {[worst_slack -max] < 0}]
+set setup_fails [expr {[worst_slack -max] < $setup_margin}]
 unset_case_analysis [get_ports scan_en]
 set hold_fails [expr {[worst_slack -min] < 0}]
 set_case_analysis 0 [get_ports scan_en]
-puts "eco: setup [expr {$setup_fails ? "fails" : "met"}], hold [expr {$hold_fails ? "fails" : "met"}],\
+puts "eco: setup [expr {$setup_fails ? "under $setup_margin ps" : "met"}], hold [expr {$hold_fails ? "fails" : "met"}],\
  $electrical slew, load and fanout violations"
 
 # Each net is known by its pins, and each pin by its cell, place and master,
@@ -65,8 +70,7 @@ if {$setup_fails || $hold_fails || $electrical} {
   }
 
   # REPAIR
-  # Only what fails is repaired. Setup aims 5 ps past zero, because a repair
-  # to zero left three stream port paths under 1 ps short at sign-off.
+  # Only what fails is repaired.
   global_route -start_incremental
   if {$electrical} {
     unset_case_analysis [get_ports scan_en]
@@ -74,7 +78,7 @@ if {$setup_fails || $hold_fails || $electrical} {
     set_case_analysis 0 [get_ports scan_en]
   }
   if {$setup_fails} {
-    repair_timing -setup -setup_margin 5
+    repair_timing -setup -setup_margin $setup_margin
   }
   if {$hold_fails} {
     unset_case_analysis [get_ports scan_en]
