@@ -6,7 +6,9 @@ file mkdir $out/place
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # SCAN FLOPS
+# The swapped flops are new instances, so their supply pins are joined again.
 scan_swap_flops scan_en
+global_connect
 
 # PORT REGISTER REGIONS
 # The registers of each spine link are held in a region against the west edge
