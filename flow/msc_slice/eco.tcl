@@ -1,7 +1,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set out $::env(FLOW_DIR)
-file mkdir $out/eco
+if {![info exists eco_stage]} {
+  set eco_stage eco
+}
+file mkdir $out/$eco_stage
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 
@@ -14,30 +17,33 @@ if {[info exists ::env(SLICE_ECO_SPEF_DIR)]} {
   }
 } else {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/eco/routed.spef
+  write_spef $out/$eco_stage/routed.spef
   foreach corner $corners {
-    read_spef -corner $corner $out/eco/routed.spef
+    read_spef -corner $corner $out/$eco_stage/routed.spef
   }
 }
 puts "routed, before the ECO"
 report_corner_slacks $corners
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco/electrical_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/$eco_stage/electrical_before.rpt
 
 # WHAT FAILS
-# Hold is judged with scan_en free, which times the shift paths into SI too.
-# Port budgets here count from one reference register for both corners,
-# while sign-off picks one for each corner, and on the same parasitics it read
-# the stream port paths 6 ps worse at the slow corner. Setup therefore counts
-# as failing under 10 ps, and its repair aims there.
+# The ECO runs once for each corner: setup at the slow corner, hold at the
+# fast one, slew and load at both. The constraints pick the reference register
+# of the port budgets for the corners of the session, as sign-off does for
+# each corner alone. With both corners loaded the stream port paths read 6 ps
+# better than at sign-off. Setup counts as failing under 10 ps and its repair
+# aims there, since this extraction read those paths up to 1.2 ps better than
+# sign-off's and their repair stops short of its aim. Hold is judged with
+# scan_en free, which times the shift paths into SI too.
 set setup_margin 10
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
-set setup_fails [expr {[worst_slack -max] < $setup_margin}]
+set setup_fails [expr {"slow" in $corners && [worst_slack -max] < $setup_margin}]
 unset_case_analysis [get_ports scan_en]
-set hold_fails [expr {[worst_slack -min] < 0}]
+set hold_fails [expr {"fast" in $corners && [worst_slack -min] < 0}]
 set_case_analysis 0 [get_ports scan_en]
-puts "eco: setup [expr {$setup_fails ? "under $setup_margin ps" : "met"}], hold [expr {$hold_fails ? "fails" : "met"}],\
- $electrical slew, load and fanout violations"
+puts "eco: corners $corners, setup [expr {$setup_fails ? "under $setup_margin ps" : "met"}],\
+ hold [expr {$hold_fails ? "fails" : "met"}], $electrical slew, load and fanout violations"
 
 # Each net is known by its pins, and each pin by its cell, place and master,
 # so a net whose signature changes in the ECO has its wires taken up.
@@ -117,8 +123,8 @@ if {$setup_fails || $hold_fails || $electrical} {
   }
   puts "eco: $changed nets changed, [expr {[llength [$block getInsts]] - $count_before}] cells added"
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $out/eco/drc.rpt -verbose 1
-  check_antennas -report_file $out/eco/antenna.rpt
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $out/$eco_stage/drc.rpt -verbose 1
+  check_antennas -report_file $out/$eco_stage/antenna.rpt
 
   # FILL
   filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
@@ -129,7 +135,7 @@ if {$setup_fails || $hold_fails || $electrical} {
 }
 
 # OUTPUT
-foreach name {eco final} {
+foreach name [list $eco_stage final] {
   write_db $out/$name.odb
   write_def $out/$name.def
 }
@@ -146,8 +152,12 @@ puts "routed, after the ECO"
 report_corner_slacks $corners
 report_clock_skew
 report_clock_latency
-report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} > $out/eco/setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -fields {fanout cap slew} > $out/eco/hold.rpt
+foreach corner $corners {
+  report_checks -path_delay max -corner $corner -group_path_count 20 -fields {fanout cap slew} \
+    > $out/$eco_stage/setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 20 -fields {fanout cap slew} \
+    > $out/$eco_stage/hold_$corner.rpt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 report_cell_usage

@@ -45,7 +45,7 @@ if {[info exists ::env(SLICE_SDC)]} {
 
 # Behind the clock tree the port budgets count from the mean clock arrival
 # at the registers, which the constraints find only with this flag set.
-set ::clock_tree_built [expr {[info exists ::env(FLOW_PREVIOUS)] && $::env(FLOW_PREVIOUS) in {cts route eco}}]
+set ::clock_tree_built [expr {[info exists ::env(FLOW_PREVIOUS)] && $::env(FLOW_PREVIOUS) ni {"" floorplan pdn place}}]
 read_sdc $sdc
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]

@@ -12,16 +12,23 @@
 #                                             and hold repair at both corners
 #   route      cts.odb                        global route and repair, detailed route,
 #                                             fill, final.odb/def/v/sdc/spef
-#   eco        route.odb                      last timing and slew repairs on the
-#                                             routed database, final.* written anew
+#   eco        route.odb                      last setup and slew repairs on the routed
+#                                             database at the slow corner, final.*
+#   eco_hold   eco.odb                        last hold and slew repairs at the fast
+#                                             corner, final.* written anew
 #
 # final.gds is streamed from final.def with the kit's cell layouts.
-msc_slice_STAGES := floorplan pdn place cts route eco
+msc_slice_STAGES := floorplan pdn place cts route eco eco_hold
 FLOW_msc_slice_INPUTS := constraints/msc_common.sdc constraints/msc_slice.func.sdc \
   constraints/msc_slice.shift.sdc flow/msc_slice/setup.tcl flow/lib/scan.tcl
 SLICE_LAST := build/msc_slice/$(lastword $(msc_slice_STAGES))
 
 build/msc_slice/%.done build/msc_slice/abstract/%: PNR_THREADS := 8
+
+# Each ECO pass loads one corner, so that the port budgets count from that
+# corner's own reference register as at sign-off.
+build/msc_slice/eco.done: export SLICE_CORNERS := slow
+build/msc_slice/eco_hold.done: export SLICE_CORNERS := fast
 
 # ABSTRACT
 # The top reads the routed slice as a LEF and one Liberty view per corner. Each
