@@ -20,15 +20,16 @@
 # final.gds is streamed from final.def with the kit's cell layouts.
 msc_slice_STAGES := floorplan pdn place cts route eco eco_hold
 FLOW_msc_slice_INPUTS := constraints/msc_common.sdc constraints/msc_slice.func.sdc \
-  constraints/msc_slice.shift.sdc flow/msc_slice/setup.tcl flow/lib/scan.tcl
+  constraints/msc_slice.shift.sdc flow/msc_slice/setup.tcl flow/lib/scan.tcl flow/msc_slice/stages.mk
 SLICE_LAST := build/msc_slice/$(lastword $(msc_slice_STAGES))
 
 build/msc_slice/%.done build/msc_slice/abstract/%: PNR_THREADS := 8
 
 # Each ECO pass loads one corner, so that the port budgets count from that
-# corner's own reference register as at sign-off.
-build/msc_slice/eco.done: export SLICE_CORNERS := slow
-build/msc_slice/eco_hold.done: export SLICE_CORNERS := fast
+# corner's own reference register as at sign-off. The setting is private,
+# since the stages before would otherwise inherit it.
+build/msc_slice/eco.done: private export SLICE_CORNERS := slow
+build/msc_slice/eco_hold.done: private export SLICE_CORNERS := fast
 
 # ABSTRACT
 # The top reads the routed slice as a LEF and one Liberty view per corner. Each
