@@ -166,12 +166,12 @@ ci-validate:
 	signoff validate signoff/msc_top.toml
 	signoff lock
 
-# Mutants are drawn over every module from the top's bench, so the slice's
-# own configuration runs the bench alone.
+# Coverage and mutants are taken over every module from the top's bench, so
+# the slice's own configuration runs the bench alone.
 ci-bench-slice:
 	signoff run signoff/msc_slice.toml --only lock,design,bench --out $(CI_OUT)/bench-slice
 ci-bench-top:
-	signoff run signoff/msc_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/bench-top
+	signoff run signoff/msc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench-top
 
 # CI lays out both levels through placement, the slice first, since the top
 # reads the abstract that is written from the placed slice here.
