@@ -10,7 +10,7 @@ const
   WB_BEATS: 2;
   BEATS: 4;
   TBUF_SIZE: 2;
-  FILL_WAIT_LIMIT: 2;                     -- cycles a fill beat may wait for the write bus
+  FILL_WAIT_LIMIT: 4;                     -- cycles from the fill register to the write bus
 
 type
   sub_t: 0..SUBARRAYS-1;
@@ -108,6 +108,13 @@ type
     data: value_t;
   end;
 
+  stage_t: record
+    sector: boolean;                      -- a write miss's own sector, else a fill beat
+    entry: entry_id_t;
+    sub: sub_t;
+    data: value_t;                        -- fill beats only
+  end;
+
 var
   request: array [req_id_t] of request_t;
   arrived: req_count_t;
@@ -141,7 +148,11 @@ var
   beats: 0..BEATS;
   fill_valid: boolean;
   fill: fill_beat_t;
-  fill_wait: 0..FILL_WAIT_LIMIT;
+  fill_age: 0..FILL_WAIT_LIMIT;
+  stage_valid: boolean;                   -- pending bus write
+  stage: stage_t;
+  stage_age: 0..FILL_WAIT_LIMIT;
+  favor_sector: boolean;
   parked: boolean;
 
 -- GROUPS
@@ -181,6 +192,14 @@ end;
 function sector_done(state: sector_state_t): boolean;
 begin
   return state = KEEP | state = FILLED | state = WRITTEN;
+end;
+
+-- A write miss's own sector is ready for the write bus once the group's
+-- victims are read.
+function sector_waiting(x: entry_t): boolean;
+begin
+  return x.state = ACTIVE & x.sector[x.sub] = STORE &
+    (forall j: sub_t do x.sector[j] != VICTIM end);
 end;
 
 function tag_hit(tag: line_t; block: block_t): boolean;
@@ -382,7 +401,11 @@ startstate "cache contents"
   beats := 0;
   fill_valid := false;
   undefine fill;
-  fill_wait := 0;
+  fill_age := 0;
+  stage_valid := false;
+  undefine stage;
+  stage_age := 0;
+  favor_sector := false;
   parked := false;
 end;
 end;
@@ -390,9 +413,8 @@ end;
 -- ONE CLOCK CYCLE
 
 -- Every stage reads the registers as they were at the start of the cycle.
--- The sub-array and write bus claims go in the priority order of the plan:
--- W, then a fill beat or an entry's sector write, then the entries' tag and
--- victim reads, then decode.
+-- The sub-array and write bus claims go in priority order: W, then the
+-- pending bus write, then the entries' tag and victim reads, then decode.
 procedure cycle(arrive: 0..16; rsp_ready: boolean; dram_go: boolean; fill_go: boolean);
 var
   busy: array [sub_t] of boolean;
@@ -402,8 +424,11 @@ var
   t_before_valid: boolean;
   t_next: lookup_t;
   t_next_valid: boolean;
-  fill_before: boolean;
-  fill_sub: sub_t;
+  stage_before_valid: boolean;
+  stage_before: stage_t;
+  stage_free: boolean;
+  t_write_lookup: boolean;
+  write_ok: boolean;
   tbufs_before: 0..TBUF_SIZE;
   popped: boolean;
   credit: boolean;
@@ -425,10 +450,13 @@ begin
   before := entry;
   t_before := t;
   t_before_valid := t_valid;
-  fill_before := fill_valid;
-  if fill_valid then
-    fill_sub := fill.sub;
+  stage_before_valid := stage_valid;
+  undefine stage_before;
+  if stage_valid then
+    stage_before := stage;
+    busy[stage.sub] := true;
   end;
+  t_write_lookup := t_valid & t.kind = LOOKUP & request[t.req].op = WRITE;
   tbufs_before := tbufs;
   popped := false;
   t_next_valid := false;
@@ -498,8 +526,57 @@ begin
     undefine w;
   end;
 
-  -- FILL BEAT
-  if fill_valid then
+  -- PENDING BUS WRITE
+  -- A staged beat is checked against its entry again, because a write into
+  -- the owned group may have marked the sector since. A beat that the entry
+  -- catches waits while T holds a write lookup, which loads an entry buffer.
+  stage_free := !stage_valid;
+  if stage_valid then
+    e := stage.entry;
+    s := stage.sub;
+    if stage.sector then
+      if !bus then
+        write_line(s, entry[e].block, true, entry[e].data);
+        entry[e].sector[s] := WRITTEN;
+        entry[e].responding := true;
+        bus := true;
+        stage_free := true;
+      end;
+    elsif entry[e].sector[s] != FILL then
+      assert !(entry[e].op = READ & s = entry[e].sub) "read miss's own beat dropped";
+      stage_free := true;
+    elsif !bus & !(entry[e].op = READ & s = entry[e].sub & t_write_lookup) then
+      write_line(s, entry[e].block, false, stage.data);
+      entry[e].sector[s] := FILLED;
+      if entry[e].op = READ & s = entry[e].sub then
+        request[entry[e].req].captured := true;
+        entry[e].data := stage.data;
+        entry[e].responding := true;
+      end;
+      bus := true;
+      stage_free := true;
+    end;
+    if stage_free then
+      stage_valid := false;
+      undefine stage;
+      stage_age := 0;
+    elsif !stage.sector then
+      assert stage_age < FILL_WAIT_LIMIT "fill beat starved";
+      stage_age := stage_age + 1;
+    end;
+  end;
+
+  -- STAGE LOAD
+  -- Fill beats and sector writes take the stage in turn.
+  found := false;
+  for i: entry_id_t do
+    if !found & sector_waiting(before[i]) &
+       !(stage_before_valid & stage_before.sector & stage_before.entry = i) then
+      found := true;
+      e := i;
+    end;
+  end;
+  if stage_free & fill_valid & (!found | !favor_sector) then
     e := fill.entry;
     s := fill.sub;
     if entry[e].state != ACTIVE | entry[e].read != READ_ISSUED | entry[e].beats_left = 0 then
@@ -508,46 +585,32 @@ begin
     if s != entry[e].base + group_sectors(entry[e].size) - entry[e].beats_left then
       error "fill beat out of order";
     end;
-    switch entry[e].sector[s]
-    case FILL:
-      if !bus & !busy[s] then
-        write_line(s, entry[e].block, false, fill.data);
-        entry[e].sector[s] := FILLED;
-        busy[s] := true;
-        bus := true;
-        fill_valid := false;
-      end;
-    case KEEP, STORE, WRITTEN:
-      fill_valid := false;
-    else
+    if !(entry[e].sector[s] = FILL | entry[e].sector[s] = KEEP | entry[e].sector[s] = STORE |
+         entry[e].sector[s] = WRITTEN) then
       error "fill beat for a sector that expects none";
     end;
-    if fill_valid then
-      assert fill_wait < FILL_WAIT_LIMIT "fill beat starved";
-      fill_wait := fill_wait + 1;
-    else
-      fill_wait := 0;
-      if entry[e].op = READ & s = entry[e].sub then
-        request[entry[e].req].captured := true;
-        entry[e].data := fill.data;
-        entry[e].responding := true;
-      end;
-      entry[e].beats_left := entry[e].beats_left - 1;
-      undefine fill;
-    end;
+    entry[e].beats_left := entry[e].beats_left - 1;
+    assert fill_age < FILL_WAIT_LIMIT "fill beat starved";
+    stage_valid := true;
+    stage.sector := false;
+    stage.entry := e;
+    stage.sub := s;
+    stage.data := fill.data;
+    stage_age := fill_age + 1;
+    fill_valid := false;
+    undefine fill;
+    fill_age := 0;
+    favor_sector := true;
+  elsif stage_free & found then
+    stage_valid := true;
+    stage.sector := true;
+    stage.entry := e;
+    stage.sub := before[e].sub;
+    favor_sector := false;
   end;
-
-  -- ENTRY SECTOR WRITE
-  for i: entry_id_t do
-    if entry[i].state = ACTIVE then
-      if entry[i].sector[entry[i].sub] = STORE & !bus & !busy[entry[i].sub] then
-        write_line(entry[i].sub, entry[i].block, true, entry[i].data);
-        entry[i].sector[entry[i].sub] := WRITTEN;
-        entry[i].responding := true;
-        busy[entry[i].sub] := true;
-        bus := true;
-      end;
-    end;
+  if fill_valid then
+    assert fill_age < FILL_WAIT_LIMIT "fill beat starved";
+    fill_age := fill_age + 1;
   end;
 
   -- GROUP TAG READ AND SORT
@@ -632,6 +695,10 @@ begin
 
   credit := tbufs_before + (t_before_valid ? 1 : 0) < TBUF_SIZE | popped;
 
+  -- no write lookups while the bus has work queued, so W drains
+  write_ok := !stage_before_valid &
+    !(exists i: entry_id_t do before[i].state = TAGREAD | sector_waiting(before[i]) end);
+
   -- replay of a waiting read, ahead of everything else
   found := false;
   for i: entry_id_t do
@@ -647,8 +714,7 @@ begin
     d_req := before[e].list[0];
     s := request[d_req].sub;
     if credit & !busy[s] &
-       !(t_before_valid & t_before.kind != REPLAY & request[t_before.req].op = WRITE & request[t_before.req].sub = s) &
-       !(fill_before & fill_sub = s) then
+       !(t_before_valid & t_before.kind != REPLAY & request[t_before.req].op = WRITE & request[t_before.req].sub = s) then
       t_next_valid := true;
       t_next.req := d_req;
       t_next.kind := REPLAY;
@@ -689,9 +755,7 @@ begin
             end) then
       -- Write into the owned group once its victims are read. The entry's
       -- own sector waits for the write miss's data or the read miss's beat.
-      d_ok := credit & !busy[s] &
-        !fill_before &
-        !(exists i: entry_id_t do before[i].state = TAGREAD | (before[i].state = ACTIVE & before[i].sector[before[i].sub] = STORE) end) &
+      d_ok := credit & !busy[s] & write_ok &
         !(t_before_valid & t_before.kind != REPLAY & request[t_before.req].op = WRITE & request[t_before.req].sub = s);
       if d_ok then
         t_next_valid := true;
@@ -710,13 +774,8 @@ begin
           !(exists i: entry_id_t do request_overlaps(d_req, before[i]) end) &
           (exists i: entry_id_t do before[i].state = IDLE & !before[i].reserved end) then
       -- new lookup, with an entry reserved in case it misses
-      d_ok := credit & !busy[s] &
-        !(fill_before & fill_sub = s) &
+      d_ok := credit & !busy[s] & (request[d_req].op = READ | write_ok) &
         !(t_before_valid & t_before.kind != REPLAY & request[t_before.req].op = WRITE & request[t_before.req].sub = s);
-      if request[d_req].op = WRITE then
-        d_ok := d_ok & !fill_before &
-          !(exists i: entry_id_t do before[i].state = TAGREAD | (before[i].state = ACTIVE & before[i].sector[before[i].sub] = STORE) end);
-      end;
       if d_ok then
         e := 0;
         while !(before[e].state = IDLE & !before[e].reserved) do
@@ -830,7 +889,8 @@ begin
   for i: entry_id_t do
     if entry[i].state = ACTIVE & entry[i].answered & entry[i].listed = 0 &
        (forall j: sub_t do entry[i].sector[j] = OUTSIDE | sector_done(entry[i].sector[j]) end) &
-       (entry[i].read = NO_READ | (entry[i].read = READ_ISSUED & entry[i].beats_left = 0)) then
+       (entry[i].read = NO_READ | (entry[i].read = READ_ISSUED & entry[i].beats_left = 0)) &
+       !(stage_valid & stage.entry = i) then
       undefine entry[i];
       entry[i].state := IDLE;
       entry[i].reserved := false;
@@ -873,7 +933,7 @@ begin
   return arrived = REQUESTS &
     (forall r: req_id_t do request[r].answered end) &
     (forall e: entry_id_t do entry[e].state = IDLE end) &
-    commands = 0 & wbs = 0 & beats = 0 & !fill_valid;
+    commands = 0 & wbs = 0 & beats = 0 & !fill_valid & !stage_valid;
 end;
 
 -- Only choices that change something are offered: a ready that is not
