@@ -295,14 +295,15 @@ end;
 end;
 
 -- Once the group victims are read, a write to the entry's own block writes
--- its sector at once and the sector drops its fill beat.
+-- its sector at once and the sector drops its fill beat. The entry's own
+-- sector waits until it holds the write miss's data or the read miss's beat.
 ruleset e: entry_id_t do
 rule "write into owned group"
   head_at_d() & request[head()].op = WRITE &
   entry_owns(e, request[head()].block, request[head()].sub) &
   entry[e].state = ACTIVE &
   !(exists s: sub_t do entry[e].sector[s] = VICTIM end) &
-  entry[e].sector[request[head()].sub] != STORE &
+  (request[head()].sub != entry[e].sub | sector_done(entry[e].sector[entry[e].sub])) &
   !(exists i: 0..LIST_SIZE-1 do
       i < entry[e].listed & request[entry[e].list[i]].sub = request[head()].sub
     end)
@@ -427,7 +428,8 @@ end;
 
 ruleset e: entry_id_t do
 rule "write miss sector write"
-  entry[e].state = ACTIVE & entry[e].sector[entry[e].sub] = STORE
+  entry[e].state = ACTIVE & entry[e].sector[entry[e].sub] = STORE &
+  !(exists s: sub_t do entry[e].sector[s] = VICTIM end)
 ==>
 begin
   alias s: entry[e].sub do
