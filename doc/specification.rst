@@ -282,8 +282,8 @@ These rules govern the miss path. The following terms are used:
    a sub-array that is written in W, held by the pending bus write, wanted by
    an entry's read or written by the request in T. It issues no write lookup
    at all (S2 writes included) while a fill beat, an entry's sector write or a
-   group tag read is waiting, so W drains within two cycles and fills are
-   never starved.
+   group tag read is waiting, so W drains within two cycles and a fill beat
+   is written at most 4 cycles after it reaches the head of the fill skid.
 
 6. DRAM commands leave through one queue per slice, which is the slice's
    two-entry command output skid. A victim's write command enters it in the
@@ -493,7 +493,7 @@ unexpected message is an error                          yes
 every request answered                                  liveness   no stuck
                                                                    state
 T result, writeback or redo buffer overflow (R1)                   yes
-fill beat waits at most 2 cycles (R2)                              yes
+fill beat written within 4 cycles of the fill skid head (R2)       yes
 miss without a free entry (S4)                                     yes
 read replayed twice or lookup cancelled twice (S1)                 yes
 error response only after a parity error                           yes
@@ -509,11 +509,21 @@ twice-cancelled checks above.
 ===================================  ==========  ====================  ========
 run                                  states      time (2 threads)      result
 ===================================  ==========  ====================  ========
-message model, ``make model``        664,225     16 s                  no error
+message model, first version         664,225     16 s                  no error
 message model, 4 requests            5,988,885   158 s                 no error
 message model, lists of 2            687,143     15 s                  no error
-pipeline model, ``make model``       7,211,344   207 s                 no error
+pipeline model, first version        7,211,344   207 s                 no error
+message model, ``make model``        638,971     14 s                  no error
+pipeline model, ``make model``       9,374,366   273 s                 no error
+pipeline model, fill limit 2         n/a         78 s                  fill beat
+                                                                       starved
 ===================================  ==========  ====================  ========
+
+The last three rows are the models as they now stand, after the pipeline
+model took the RTL's choices listed under Limits of the models. A fill beat is
+written at most 4 cycles after it reaches the head of the fill skid (1 at the
+fastest), and the model's own worst case at its size is 3. ``make model``
+takes about 5 minutes with both compiles.
 
 Findings
 --------
@@ -581,19 +591,14 @@ The models leave out:
   bench's fill starvation run covers it)
 - a variant with the first review's full-list rule
 
-The RTL differs from the pipeline model in four places:
-
-- In the cycle in which T cancels, the RTL issues no replay either. The model
-  lets a replay issue then.
-- A write into the owned group waits until a read miss has caught its own
-  beat. The model lets it write earlier and still has the read answered from
-  the caught beat.
-- Fill beats and sector writes take the pending stage in turn. The model gives
-  fill beats priority.
-- A credit is also given when the T result buffer's head leaves in the same
-  cycle. The model counts only the occupancy at the start of the cycle.
-
-The models checked none of these four variants.
+The pipeline model follows the RTL's own choices: nothing issues in a cancel
+cycle, not even a replay; a credit is also given when the T result buffer's
+head leaves in that cycle; a write into the owned group waits until a read
+miss has caught its own beat; and fill beats and sector writes share one
+pending stage and take it in turn. It still leaves out the staged replay
+register (replays issue straight from the list), counts only granted entry
+reads in D's busy check, and never reaches the 4-cycle fill wait, which needs
+more than 2 sub-arrays.
 
 Configuration
 =============
