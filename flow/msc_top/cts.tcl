@@ -69,20 +69,104 @@ proc report_balance {file} {
   puts [exec cat $file]
 }
 
-# TREE
-# The slices' clock pins are sinks with the insertion delay of their view, so
-# the tree reaches them early by that much. Built on timing, the tree spent
-# skew between the top's own registers (185 ps at the port registers), so it
+# Slice register arrival against the top registers' mean, averaged over the
+# four slices, at one corner.
+proc balance_gap {corner} {
+  set view $::env([dict get $::slice_view $corner])
+  set sum 0.0
+  foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+    set pin [get_pins $name/clk]
+    set sum [expr {$sum + [clock_arrival $pin $corner] + [view_insertion $view [get_property $pin slew_max]]}]
+  }
+  return [expr {$sum / 4 - [mean_clock_arrival clk $corner]}]
+}
+
+proc place_near {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# SLICE CLOCK PINS
+# Built as sinks with their view's insertion delay, the slices pulled the
+# whole tree to a mean of 578 ps with 133 ps of skew between the top's own
+# registers. They come off the net here and get a branch of their own below.
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set slice_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend slice_clocks $iterm
+    $iterm disconnect
+  }
+}
+
+# REGISTER TREE
+# Built on timing, the tree spent skew between the top's own registers, so it
 # is built and evened out without looking at the data paths.
 estimate_parasitics -placement
 clock_tree_synthesis -no_timing -max_skew $clock_skew
 repair_clock_tree -no_timing -max_skew $clock_skew -rounds 4
+set register_loads {}
+foreach iterm [$clock_net getITerms] {
+  lappend register_loads $iterm
+}
+
+# SLICE BRANCH
+# One buffer at the clk port drives a tree of the largest buffers to the four
+# slice pins. It reaches them at 222 to 241 ps at the slow corner, where a
+# tree of the stock cells took 265.
+set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster $branch_root_buffer] clkbuf_slices]
+set branch_net [odb::dbNet_create $block clk_slices]
+$branch_net setSigType CLOCK
+[$branch_root findITerm A] connect $clock_net
+[$branch_root findITerm Y] connect $branch_net
+foreach iterm $slice_clocks {
+  $iterm connect $branch_net
+}
+place_near $branch_root [$port_box xMin] [expr {[$port_box yMin] - [um 5]}]
+detailed_placement
+clock_tree_synthesis -no_timing -clk_nets clk_slices -buf_list $branch_buffers
+
+# ROOT DELAY
+# Even on its fastest branch a slice's registers are clocked later than the
+# top's, so the register tree's root goes behind a chain of buffers until the
+# two meet at the slow corner. The chain is common to every top register, so
+# its derates drop out of paths between them.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set chain_master [[ord::get_db] findMaster $delay_buffer]
+lassign [[[lindex $register_loads 0] getInst] getLocation] root_x root_y
+set step 0.0
+estimate_parasitics -placement
+set gap [balance_gap slow]
+puts [format "cts: slices %+.1f ps against the top registers" $gap]
+for {set count 1} {$count <= $delay_chain_max} {incr count} {
+  if {$count > 1 && $gap < $step / 2} break
+  set buffer [odb::dbInst_create $block $chain_master clkbuf_delay_$count]
+  set net [odb::dbNet_create $block clknet_delay_$count]
+  $net setSigType CLOCK
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm getInst] ne $branch_root} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $clock_net
+  place_near $buffer $root_x [expr {$root_y + [um 1.08] * $count}]
+  estimate_parasitics -placement
+  set previous $gap
+  set gap [balance_gap slow]
+  set step [expr {$previous - $gap}]
+  puts [format "cts: %d delay buffers, slices %+.1f ps against the top registers" $count $gap]
+}
 detailed_placement
 check_placement
 global_connect
 
 # CONSTRAINTS BEHIND THE TREE
-set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -99,6 +183,8 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 
+# Hold is repaired here up to the stock cap on buffers only, and the route
+# stage repairs the rest on global routes.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

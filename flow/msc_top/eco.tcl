@@ -77,7 +77,7 @@ if {$setup_fails || $hold_fails || $electrical} {
   }
   if {$hold_fails} {
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
     set_case_analysis 0 [get_ports scan_en]
   }
 

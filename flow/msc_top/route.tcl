@@ -22,11 +22,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]} {
   repair_design
 }
+
+# Hold goes first, so that setup repair can still mend the ports' paths that
+# the padding slowed.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 global_route -end_incremental
