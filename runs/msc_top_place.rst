@@ -13,24 +13,36 @@ planned outline with fixed pin timing.
 Floorplan
 ---------
 
-The slice abstract is 162 x 243 um. With 6 um outside the columns, a 125 um
-spine and 10 um margins at north and south, the die is 461.376 x 514.350 um.
-The slices sit where their stream pins land on the top's M3 and M5 tracks, and
-their interface pins on the M4 and M6 tracks:
+The slice abstract of the routed four-entry slice is 155.952 x 233.82 um (the
+first placements below ran on an abstract of 162 x 243 um). The die follows
+from it:
+
+- Width: 2 x 6 um margin + 2 x 155.952 um + 125 um spine = 448.904 um, rounded
+  up to a multiple of 0.432 um, so that one x grid serves M3 and M5 after MY,
+  gives 449.280 um.
+- Height: the south row starts at the first y above the 10 um margin that puts
+  the slices' interface pins on the M4 and M6 tracks (10.176 um). The north row
+  is one slice height plus the 8 um target channel higher, rounded up to
+  0.192 um (252.096 um), and 10 um of margin above it, rounded up to a row
+  pitch, gives 495.990 um.
 
 ==========  ===========  ======================  ==========
 instance    orientation  lower left (um)         column
 ==========  ===========  ======================  ==========
-u_slice0    MY           6.048, 261.312          west
-u_slice1    R0           293.328, 261.312        east
+u_slice0    MY           6.048, 252.096          west
+u_slice1    R0           287.280, 252.096        east
 u_slice2    MY           6.048, 10.176           west
-u_slice3    R0           293.328, 10.176         east
+u_slice3    R0           287.280, 10.176         east
 ==========  ===========  ======================  ==========
 
-The spine is 125.280 um and the channel between a column's slices 8.136 um.
-The north end holds 2,286 pins in 3,959 two-track slots on M3, M5 and M7, the
-south end 2,224. The 41 scan pins take 12 um of the north edge on either side
-of the spine, each column's chains on its own side.
+The spine is 125.280 um and the channel between a column's slices 8.100 um,
+within the 12 um limit. The margins are 6.048 um at west and east, 10.074 um
+at north and 10.176 um at south. The north end holds 2,286 pins in 3,959
+two-track slots on M3, M5 and M7, the south end 2,224. The 41 scan pins take
+12 um of the north edge on either side of the spine, each column's chains on
+its own side. The floorplan check passes on this placement (19,018 checks),
+including the line-up of all 1,160 stream pins with the slice pins that they
+feed, after MY as well as in R0.
 
 Cause
 -----
@@ -134,27 +146,28 @@ their power from their own workload run.
 Current placement
 -----------------
 
-On the slice's current abstract (MISS_ENTRIES = 4, setup at ``rst_n`` 224 ps)
-and the current top netlist (31,919 cells) every end meets. With all scan pins
-west of the spine, the functional path from ``u_slice3`` to ``scan_out[16]``
-ran about 500 um and met by 0.1 ps. The east column's chains (bits 8 to 11 and
-16 to 19) now come out on the north edge east of the spine, and the worst ends
-are the config unit's inputs from the request port stages at the north end
-(24.8 ps). The global route ends with no overflow on any layer.
+On the routed slice's abstract (MISS_ENTRIES = 4) and the current top netlist
+(31,922 cells) every end meets at the slow corner on global routes, by
+54.4 ps. With all scan pins west of the spine, the functional path from
+``u_slice3`` to ``scan_out[16]`` ran about 500 um and had met by 0.1 ps. The
+east column's chains (bits 8 to 11 and 16 to 19) now come out on the north
+edge east of the spine. The global route ends with no overflow on any layer.
+The clock is still ideal here, and the clock tree stage behind this one moves
+every port path by the latency's derates.
 
 ========================================  ==========
 figure                                    value
 ========================================  ==========
-WNS, TNS (slow corner, global routes)     +24.8 ps, 0
-standard cells (without taps)             44,402
-repair buffers and inverters              12,388
+WNS, TNS (slow corner, global routes)     +54.4 ps, 0
+standard cells (without taps)             43,730
+repair buffers and inverters              11,705
 scan flops                                9,030
-tap cells                                 15,425
-cell area, without taps                   6,480 um2
-utilization of the core outside slices    9.0%
+tap cells                                 14,845
+cell area, without taps                   6,414 um2
+utilization of the core outside slices    9.1%
 global route overflow                     0
 chains (scan_in[3:0] to scan_out[3:0])    2,257 to 2,258 flops
-run time, floorplan to placement          about 60 s on 4 threads
+run time, floorplan to placement          about 55 s on 6 threads
 ========================================  ==========
 
 Trial route
@@ -175,8 +188,7 @@ unbuffered (a trial with the links set dont_touch), the south slices'
 Not checked
 -----------
 
-- Hold, the clock tree and the routing stages, which follow.
 - The drop at sign-off: the estimate above rests on assumed slice power.
 - The vias of the M6 to M9 stacks against the sign-off deck.
-- The make flow ran with the slice views of the slice flow's own run, not with
-  ``build/msc_slice/abstract``.
+- The earlier runs in the table above ran on older slice abstracts and are
+  not repeated on the current one.

@@ -13,9 +13,17 @@ slice, 8 entries, first         3f4f7df    place     -64.1     -35.8     n/a    
 slice, 8 entries, link regions  3cce5bd    place     -22.2     -7.4      n/a       0      n/a     41,312       n/a
 slice, 8 entries, final2        3066010    place     -26.5     -10.2     n/a       0      n/a     41,568       n/a
 slice, 4 entries, 162 x 243     3193d07    place     +24.1     0.0       n/a       0       n/a     31,408       17,986
+top, older slice views, trial   2dae3e9    eco       +5.0      0.0       +5.7      0      0       n/a          n/a
+top, one tree over slices       2dae3e9    eco       -110.9    -16.07    +4.7      0      n/a     n/a          n/a
+top, register tree and branch   83a6583    place     +54.4     0.0       n/a       0      n/a     43,730       6,414
+top, register tree and branch   83a6583    eco       -15.5     -0.89     +4.7      0      0       79,545       9,253
 ==============================  =========  ========  ========  ========  ========  =====  ======  ===========  ==========
 
 Records:
 
 - ``msc_slice_place.rst``: first slice placements, the link register banks
   and the cell count that set ``MISS_ENTRIES``.
+- ``msc_top_place.rst``: the top floorplan on the routed slice's outline and
+  the placements that made the spine ends routable.
+- ``msc_top_route.rst``: the top's clock tree against the slices' insertion
+  delay, hold at the ports, routing, the ECO and the merged GDS.
