@@ -27,22 +27,26 @@ report_corner_slacks $corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/$eco_stage/electrical_before.rpt
 
 # WHAT FAILS
-# The ECO runs once for each corner: setup at the slow corner, hold at the
-# fast one, slew and load at both. The constraints pick the reference register
-# of the port budgets for the corners of the session, as sign-off does for
-# each corner alone. With both corners loaded the stream port paths read 6 ps
-# better than at sign-off. Setup counts as failing under 10 ps and its repair
-# aims there, since this extraction read those paths up to 1.2 ps better than
-# sign-off's and their repair stops short of its aim. Hold is judged with
-# scan_en free, which times the shift paths into SI too.
+# The ECO runs twice. The first pass loads the slow corner alone and repairs
+# setup, because the constraints pick the reference register of the port
+# budgets for the corners of the session, as sign-off does for each corner
+# alone. With both corners loaded the stream port paths read 6 ps better than
+# at sign-off. Setup counts as failing under 10 ps and its repair aims there,
+# since this extraction read those paths up to 1.2 ps better than sign-off's
+# and their repair stops short of its aim.
+# The second pass loads both corners and repairs hold without taking setup
+# under the same margin. Hold repaired at the fast corner alone cost up to
+# 22 ps of slow-corner setup, and at both corners without the margin 10 ps.
+# Hold is judged with scan_en free, which times the shift paths into SI too.
+# Slew and load are repaired in both passes.
 set setup_margin 10
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
-set setup_fails [expr {"slow" in $corners && [worst_slack -max] < $setup_margin}]
+set setup_fails [expr {$eco_stage eq "eco" && [worst_slack -max] < $setup_margin}]
 unset_case_analysis [get_ports scan_en]
-set hold_fails [expr {"fast" in $corners && [worst_slack -min] < 0}]
+set hold_fails [expr {$eco_stage eq "eco_hold" && [worst_slack -min] < 0}]
 set_case_analysis 0 [get_ports scan_en]
-puts "eco: corners $corners, setup [expr {$setup_fails ? "under $setup_margin ps" : "met"}],\
+puts "$eco_stage: corners $corners, setup [expr {$setup_fails ? "under $setup_margin ps" : "met"}],\
  hold [expr {$hold_fails ? "fails" : "met"}], $electrical slew, load and fanout violations"
 
 # Each net is known by its pins, and each pin by its cell, place and master,
@@ -88,7 +92,7 @@ if {$setup_fails || $hold_fails || $electrical} {
   }
   if {$hold_fails} {
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold
+    repair_timing -hold -setup_margin $setup_margin
     set_case_analysis 0 [get_ports scan_en]
   }
 

@@ -14,8 +14,8 @@
 #                                             fill, final.odb/def/v/sdc/spef
 #   eco        route.odb                      last setup and slew repairs on the routed
 #                                             database at the slow corner, final.*
-#   eco_hold   eco.odb                        last hold and slew repairs at the fast
-#                                             corner, final.* written anew
+#   eco_hold   eco.odb                        last hold and slew repairs at both
+#                                             corners, final.* written anew
 #
 # final.gds is streamed from final.def with the kit's cell layouts.
 msc_slice_STAGES := floorplan pdn place cts route eco eco_hold
@@ -25,11 +25,10 @@ SLICE_LAST := build/msc_slice/$(lastword $(msc_slice_STAGES))
 
 build/msc_slice/%.done build/msc_slice/abstract/%: PNR_THREADS := 8
 
-# Each ECO pass loads one corner, so that the port budgets count from that
-# corner's own reference register as at sign-off. The setting is private,
-# since the stages before would otherwise inherit it.
+# The setup ECO loads the slow corner alone, so that the port budgets count
+# from that corner's own reference register as at sign-off. The setting is
+# private, since the stages before would otherwise inherit it.
 build/msc_slice/eco.done: private export SLICE_CORNERS := slow
-build/msc_slice/eco_hold.done: private export SLICE_CORNERS := fast
 
 # ABSTRACT
 # The top reads the routed slice as a LEF and one Liberty view per corner. Each
