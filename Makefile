@@ -126,6 +126,39 @@ endef
 $(eval $(call flow_level,msc_slice))
 $(eval $(call flow_level,msc_top))
 
+# HAND-OFF VIEWS
+# Each level's GDS, abstract LEF, Liberty, netlist, parasitics and
+# constraints go to build/handoff/LEVEL/. The top's views, like the slice's,
+# are written one corner a session from constraints without set_driving_cell.
+HANDOFF := build/handoff
+TOP_VIEWS := build/msc_top/abstract
+TOP_VIEW_CORNERS := slow fast
+
+$(TOP_VIEWS)/msc_common.sdc: constraints/msc_common.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(TOP_VIEWS)/msc_top.func.sdc: constraints/msc_top.func.sdc $(TOP_VIEWS)/msc_common.sdc
+	cp $< $@
+
+$(TOP_VIEWS)/msc_top.%.lib: build/msc_top/eco.done flow/msc_top/abstract.tcl flow/msc_top/setup.tcl $(TOP_VIEWS)/msc_top.func.sdc
+	FLOW_DIR=build/msc_top FLOW_PREVIOUS=eco TOP_VIEW_CORNER=$* TOP_SDC=$(TOP_VIEWS)/msc_top.func.sdc \
+	  $(call run_pnr,flow/msc_top/abstract.tcl,$(TOP_VIEWS)/$*.log)
+
+$(TOP_VIEWS)/msc_top.lef: $(TOP_VIEWS)/msc_top.slow.lib
+
+.PHONY: handoff
+handoff: build/msc_slice/final.gds build/msc_top/final.gds abstract-msc_slice \
+  $(TOP_VIEWS)/msc_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/msc_top.$(corner).lib)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/msc_slice $(HANDOFF)/msc_top
+	cp build/msc_slice/final.gds build/msc_slice/final.v build/msc_slice/final.spef build/msc_slice/final.sdc \
+	  $(SLICE_VIEWS)/msc_slice.lef $(SLICE_VIEWS)/msc_slice.*.lib $(HANDOFF)/msc_slice/
+	cp constraints/msc_common.sdc constraints/msc_slice.func.sdc constraints/msc_slice.shift.sdc $(HANDOFF)/msc_slice/
+	cp build/msc_top/final.gds build/msc_top/final.v build/msc_top/final.spef build/msc_top/final.sdc \
+	  $(TOP_VIEWS)/msc_top.lef $(TOP_VIEWS)/msc_top.*.lib $(HANDOFF)/msc_top/
+	cp constraints/msc_common.sdc constraints/msc_top.func.sdc constraints/msc_top.shift.sdc $(HANDOFF)/msc_top/
+	ls -l $(HANDOFF)/*
+
 # SIGN-OFF
 # signoff rebuilds both levels to GDS, judges the slice before the top, then
 # runs the project's own checks, which read both levels' results. Each level's
