@@ -36,6 +36,8 @@ M1 to M4.
      - ``+test=mixed +seed=1``, ``+test=mixed +seed=2`` and
        ``+test=mixed +seed=3``, with random ``noc_rsp_ready`` and
        ``dram_wb_ready`` back-pressure, checked against the reference model.
+       ``+test=misstable +seed=1``, five reads of A1 replayed from a list and
+       four more as hits, with ``noc_rsp_ready`` low from the fourth cycle.
        Pipeline model (buffer overflow is an error).
    * - R2
      - A fill beat for sub-array 5 waits behind a rotating stream of write
@@ -47,7 +49,10 @@ M1 to M4.
        a group tag read waits, so W drains within two cycles (rule 5).
      - ``+test=fillstarve +seed=1``, fills against a rotating write-hit
        stream. Every run fails a fill beat that waits more than 16 cycles.
-       Pipeline model (a beat waits at most 2 cycles for the write bus).
+       ``+test=misstable +seed=1``, a write hit of A1 5 cycles behind a read
+       miss of A0 at 32 B and 64 B, whose beats must be taken within 4
+       cycles. Pipeline model (a beat waits at most 2 cycles for the write
+       bus).
    * - R3
      - Port 0 polls ``PARITY_ERRORS`` with ``noc0_rsp_ready`` low. ``cfg_*``
        has no ready, so slice 0 must drop or overwrite a config response.
@@ -79,7 +84,10 @@ M1 to M4.
        (rule 6).
      - ``+test=mixed +seed=1`` to ``+seed=3`` and ``+test=misstable
        +seed=1`` (dirty victims for more misses than entries), whose DRAM
-       model checks each write beat against the expected victim. Message and
+       model checks each write beat against the expected victim.
+       ``+test=linesize +seed=1``, dirty A0 and A1 evicted by a 64 B read of
+       B0, each write command checked for exactly its own data, and a write of
+       A1 that must leave ahead of the read of B1 (rule 6). Message and
        pipeline models.
    * - R6
      - A one-entry stage that runs every cycle passes ready through
@@ -155,8 +163,13 @@ M1 to M4.
      - ``+test=missbw +seed=1``, sequential writes at each line size.
        ``+test=misstable +seed=1``, writes into an owned group acknowledged
        before a 150-cycle fill, and reads and writes of one sector behind a
-       waiting read. ``+test=linesize +seed=1`` and ``+test=mixed +seed=1``
-       to ``+seed=3`` for the data. Message and pipeline models.
+       waiting read. The same run has all four entries of every slice hold a
+       list at once, writes of the sector at each list position that must
+       wait and writes outside the lists that must not, and a write of a read
+       miss's own sector 5 cycles behind it. ``+test=linesize +seed=1``
+       writes into a group whose victim is not yet read (write A1 D0, read
+       B1, write B1 D1). ``+test=linesize +seed=1`` and ``+test=mixed
+       +seed=1`` to ``+seed=3`` for the data. Message and pipeline models.
    * - S3
      - One full waiting list held all requests that might miss, so misses to
        all other blocks stopped until a read in that list was replayed.
@@ -183,14 +196,18 @@ M1 to M4.
      - An entry keeps its id and group until the last beat of its DRAM read
        has arrived.
      - Both models. ``+test=misstable +seed=1``, a write miss and a write
-       into its group at 256 B with 150-cycle fills.
+       into its group at 256 B with 150-cycle fills. The same run reads A0 at
+       64 B with the kept A1's beat 60 cycles behind A0's and a miss in that
+       gap, which must take another entry id, and writes A0 and A1 at 64 B
+       with a 150-cycle fill.
    * - M2
      - A write into an owned group writes the write miss's own sector before
        the entry does, and the entry's buffered data of the earlier write
        then overwrites it.
      - high
      - Such a write is held until the entry has written its own sector.
-     - Message model. The bench has no directed case.
+     - Message model. ``+test=linesize +seed=1``, the sequence at 32 B and
+       64 B on every slice.
    * - M3
      - A write cancelled in T is decoded again after a younger read of the
        same sector that D took from Q in the same cycle, and the read misses
@@ -198,9 +215,8 @@ M1 to M4.
      - high
      - The cancelled request waits in a redo register that D serves before
        Q, and D issues nothing in the cycle in which T cancels.
-     - Pipeline model. ``+test=misstable +seed=1`` sends reads and writes of
-       one sector right behind a miss to its group, though not this
-       sequence.
+     - Pipeline model. ``+test=linesize +seed=1``, the sequence at 32 B and
+       64 B on every slice.
    * - M4
      - With one entry, a write miss and two reads of its sector: the replay
        waits for a free entry that only its own answer can free, and no
@@ -208,7 +224,9 @@ M1 to M4.
      - high
      - Replays reserve no entry. They need only a T result credit and obey
        rule 4.
-     - Pipeline model. The bench has no directed case at the real size.
+     - Pipeline model. ``+test=misstable +seed=1``, four read misses and
+       four 64 B write misses, each followed by a read of its own sector,
+       with 150-cycle fills and a fifth miss behind them.
 
 Cases that the first review worked without finding a fault include a
 line-size change with misses outstanding, 4-bit entry ids for 16 entries, the
