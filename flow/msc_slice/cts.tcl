@@ -92,6 +92,8 @@ estimate_parasitics -placement
 report_clock_skew > $out/cts/skew_before_repair.rpt
 report_clock_latency > $out/cts/latency_before_repair.rpt
 
+keep_port_buffers
+
 # REPAIR
 # scan_en is freed for the electrical repair, so that it keeps its buffer
 # tree, and for hold repair, so that the shift paths into SI get their

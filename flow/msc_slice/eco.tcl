@@ -79,6 +79,8 @@ if {$setup_fails || $hold_fails || $electrical} {
     }
   }
 
+  keep_port_buffers
+
   # REPAIR
   # Only what fails is repaired.
   global_route -start_incremental

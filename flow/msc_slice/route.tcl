@@ -12,6 +12,8 @@ estimate_parasitics -global_routing
 puts "global route, before repair"
 report_corner_slacks $corners
 
+keep_port_buffers
+
 # REPAIR ON GLOBAL ROUTES
 # As after the tree, scan_en is free for the electrical and hold repair, and
 # setup aims 10 ps past zero. With these margins the stream port paths came

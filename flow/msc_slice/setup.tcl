@@ -64,3 +64,23 @@ proc report_corner_slacks {corners} {
       [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
   }
 }
+
+# PORT BUFFERS
+# Every port that switches keeps a buffer of its own. Setup repair on global
+# routes once took out the buffers of four ft_in_data ports, so the cell on
+# each port net is left alone from the clock tree on.
+proc keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "port buffers kept: $kept"
+}
