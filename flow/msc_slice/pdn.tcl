@@ -38,6 +38,33 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# The single-track straps end at the top of the core under the last M6 strap,
+# where their V5 vias lack the M5 enclosure that the kit's rules ask for
+# (V5.M5.EN.1, seen twice at sign-off). Those vias come out; each strap keeps
+# the vias of every other M6 strap it crosses.
+set block [ord::get_db_block]
+set top_via_y [expr {[[$block getCoreArea] yMax] - [ord::microns_to_dbu 1.0]}]
+set lane_x [ord::microns_to_dbu 136.0]
+set removed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [$sbox getDX] > [ord::microns_to_dbu 0.05]} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "M5" && [$sbox xMin] > $lane_x && [$sbox yMin] > $top_via_y} {
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+}
+puts "pdn: $removed V5 vias taken off the top ends of the single-track straps"
+
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
