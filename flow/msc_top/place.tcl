@@ -91,6 +91,13 @@ foreach name [lsort [array names slice]] {
   $iterm connect $reset_net
 }
 
+# INPUT BUFFERS
+# Sign-off wants a buffer between each switching input and the logic behind
+# it. Repair left 512 inputs without one, most of them stream inputs straight
+# into a slice pin and request data straight into a skid stage's muxes.
+buffer_ports -inputs
+global_connect
+
 # GLOBAL PLACEMENT AND STITCHING
 # The top's own chains take scan_in[3:0] and scan_out[3:0]; the other bits pass to the slices.
 global_placement -density $place_density
