@@ -40,7 +40,7 @@ within the 12 um limit. The margins are 6.048 um at west and east, 10.074 um
 at north and 10.176 um at south. The north end holds 2,286 pins in 3,959
 two-track slots on M3, M5 and M7, the south end 2,224. The 41 scan pins take
 12 um of the north edge on either side of the spine, each column's chains on
-its own side. The floorplan check passes on this placement (19,018 checks),
+its own side. The floorplan check passes on the placement (19,018 checks),
 including the line-up of all 1,160 stream pins with the slice pins that they
 feed, after MY as well as in R0.
 
@@ -148,7 +148,8 @@ Current placement
 
 On the routed slice's abstract (MISS_ENTRIES = 4) and the current top netlist
 (31,922 cells) every end meets at the slow corner on global routes, by
-54.4 ps. With all scan pins west of the spine, the functional path from
+55.7 ps. Every input port gets a buffer before global placement (2,857 BUFx3
+cells), which sign-off asks for. With all scan pins west of the spine, the functional path from
 ``u_slice3`` to ``scan_out[16]`` ran about 500 um and had met by 0.1 ps. The
 east column's chains (bits 8 to 11 and 16 to 19) now come out on the north
 edge east of the spine. The global route ends with no overflow on any layer.
@@ -158,13 +159,13 @@ every port path by the latency's derates.
 ========================================  ==========
 figure                                    value
 ========================================  ==========
-WNS, TNS (slow corner, global routes)     +54.4 ps, 0
-standard cells (without taps)             43,730
-repair buffers and inverters              11,705
+WNS, TNS (slow corner, global routes)     +55.7 ps, 0
+standard cells (without taps)             45,903
+repair, input buffers and inverters       13,946
 scan flops                                9,030
 tap cells                                 14,845
-cell area, without taps                   6,414 um2
-utilization of the core outside slices    9.1%
+cell area, without taps                   6,604 um2
+utilization of the core outside slices    9.4%
 global route overflow                     0
 chains (scan_in[3:0] to scan_out[3:0])    2,257 to 2,258 flops
 run time, floorplan to placement          about 55 s on 6 threads

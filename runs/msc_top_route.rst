@@ -39,46 +39,51 @@ The tree is now built in three steps:
 
 - The slices' clock pins come off the net, and the tree builder builds and
   evens out a tree over the top's registers alone, without looking at the
-  data paths (363 to 442 ps in the final run).
+  data paths.
 - One buffer at the ``clk`` port drives a tree of BUFx24 cells to the four
-  slice pins. It reaches them at 222 to 243 ps, where a tree of the stock
-  cells took 265 ps.
+  slice pins. It reached them at 222 to 241 ps at the slow corner, where a
+  tree of the stock cells took 265 ps.
 - The register tree's root goes behind a chain of BUFx4 cells, added one at a
   time until the slices' registers meet the top's at the slow corner. The
   chain is common to every top register, so its derates drop out of paths
   between them.
 
-The final run needed five chain buffers:
+On the slice view of that time (276 ps behind the pin) the chain took five
+buffers. The slice's current view puts its registers 215.5 ps behind the pin
+at the slow corner and 126.2 ps at the fast one, and the final run needed
+two:
 
 ::
 
-   cts: slices +132.6 ps against the top registers
-   ...
-   cts: 5 delay buffers, slices +8.1 ps against the top registers
+   cts: slices +42.9 ps against the top registers
+   cts: 1 delay buffers, slices +17.5 ps against the top registers
+   cts: 2 delay buffers, slices -6.8 ps against the top registers
 
 =========  ==========  ============  ============  ============  ============
 corner     top mean    u_slice0      u_slice1      u_slice2      u_slice3
 =========  ==========  ============  ============  ============  ============
-slow       503.3 ps    -0.0 ps       -0.3 ps       +15.9 ps      +16.1 ps
-fast       318.4 ps    -14.2 ps      -14.4 ps      -0.1 ps       +0.0 ps
+slow       458.2 ps    -17.0 ps      -17.0 ps      +0.3 ps       +0.3 ps
+fast       277.6 ps    -1.6 ps       -1.6 ps       +13.5 ps      +13.5 ps
 =========  ==========  ============  ============  ============  ============
 
 Each slice column is the slice pin's arrival plus the midpoint from its view,
 against the top's mean, after the repairs of the tree stage. The south slices
-sit further from the port, which the common branch cannot make up at both
-corners at once.
+sit 17 ps further from the port on the branch (243 against 226 ps at the
+slow corner), which the common branch cannot make up. The register tree
+spans 429.5 to 488.5 ps by the tree builder's estimate, with 67 ps of skew
+left after it was evened out.
 
 Hold
 ----
 
-Input delays have no minimum (``-min 0``), so at the fast corner every
+The input delays' minimum is 0 (``-min 0``), so at the fast corner every
 register behind an input port needs about the derates on its latency (some
 30 ps) plus its distance from the mean, and the same holds for outputs
-straight from a slice (``ft_out_*`` to the codec ports). Hold buffers cost 3
-to 4 times their fast delay at the slow corner, and where the hold path is
-also the setup path, as for the ready inputs, whose fan-out trees reach
+straight from a slice (``ft_out_*`` to the codec ports). Where the hold path
+is also the setup path, as for the ready inputs, whose fan-out trees reach
 every register of their skid stage, the padding comes out of the setup
-budget.
+budget at the slow corner. In one run seven hold buffers on the path from
+``noc1_rsp_ready`` took 280 ps of it.
 
 - The stock cap of 20% of the cells stopped hold repair at 11,789 buffers
   (RSZ-0508). The tree stage keeps that cap, and the route stage repairs the
@@ -90,7 +95,24 @@ budget.
 - A hold margin of 0 in place of 5 ps ended at -144.7 ps after the ECO, and
   was dropped too.
 
-The final run added 29,751 hold buffers over the three stages.
+Port buffers
+------------
+
+The first sign-off timing of the routed top failed the electrical check on
+512 inputs that met logic with no buffer between (``codec_rd_in_data`` and
+``codec_wr_in_data`` straight into a slice's ``ft_in`` pins, request and
+fill data straight into a skid stage's muxes):
+
+::
+
+   fail port_buffers: 512 ports meet logic with no buffer or pad between: codec_rd_in_data[107], ...
+
+The placement now puts a buffer on every input port before global placement
+(2,857 BUFx3 cells; the others already had one). The buffer also steadies
+the hold padding, which then lands behind it rather than on the port's own
+net. With the buffers in, the final run ended at +3.3 ps setup after the ECO,
+against -15.5 ps without them on the same scripts. The final run added
+18,892 hold buffers over the three stages.
 
 Routing
 -------
@@ -103,58 +125,70 @@ nothing (the kit has no antenna rules). Fill is plain filler cells.
 
 ::
 
-   Total wire length = 1287330 um.
-   Total wire length on LAYER M3 = 409577 um.
-   Total wire length on LAYER M5 = 403047 um.
-   Total wire length on LAYER M7 = 194713 um.
+   Total wire length = 1329571 um.
+   Total wire length on LAYER M3 = 315458 um.
+   Total wire length on LAYER M5 = 470414 um.
+   Total wire length on LAYER M7 = 263480 um.
 
 The ECO stage reads the routed database, repairs only what fails, locks the
 cells that kept their master and reroutes the nets whose pins changed. In the
-final run it repaired setup and hold on 1,803 nets with 750 new buffers.
+final run it resized cells on 9 nets for the one failing end (-1.2 ps).
 
 The GDS is merged by KLayout from ``final.def`` with the kit's R and L cell
 layouts and the slice's own GDS. The slice's copies of the kit's cells are
 skipped, since those are already drawn, so only the empty ``msc_slice`` cell
-is filled from it (155.952 x 233.820 um). The SRAMs have no layout in the kit
-and stay empty cells inside the slice. The merge takes about 3 minutes.
+is filled from it (155.952 x 233.820 um). A check of the merged GDS found the
+kit's cells with their shape counts unchanged (INVx2, BUFx2, SDFHx1). The
+SRAMs have no layout in the kit and stay empty cells inside the slice. The
+merge takes about 3.5 minutes.
 
 Results
 -------
 
-Final run, slow setup and fast hold after each stage (the route and ECO rows
-on extracted parasitics):
+Final run on the slice's current views, slow setup and fast hold after each
+stage (the route and ECO rows on extracted parasitics). Utilization counts
+cells and taps over the core outside the slices.
 
-==========  ==========  ==========  ==========  ==========  ==========
-stage       WNS (ps)    TNS (ns)    hold slow   hold fast   run time
-==========  ==========  ==========  ==========  ==========  ==========
-place       +54.4       0           n/a         n/a         49 s
-cts         -80.2       -2.06       -89.3       -70.5       67 s
-route       -58.2       -6.19       -1.4        -5.6        76 s
-eco         -15.5       -0.89       +12.0       +4.7        46 s
-==========  ==========  ==========  ==========  ==========  ==========
+==========  ========  ========  =========  =========  =========  ===========  ==========
+stage       WNS (ps)  TNS (ns)  hold slow  hold fast  cells      utilization  run time
+==========  ========  ========  =========  =========  =========  ===========  ==========
+place       +55.7     0         n/a        n/a        45,903     9.4%         53 s
+cts         -69.8     -3.08     +5.3       +0.4       48,953     9.7%         102 s
+route       -1.2      -0.001    +25.9      +4.3       65,207     11.6%        232 s
+eco         +3.3      0         +25.8      +4.3       65,207     11.6%        36 s
+==========  ========  ========  =========  =========  =========  ===========  ==========
 
-The clock tree stage ends with hold failing, because its repair stops at the
-cap, and the route stage repairs the rest. The worst ends after the ECO are
-the south slices' scan outputs to ``scan_out[14]`` to ``scan_out[19]`` at the
-north edge, the response ready of port 2 into its skid stage, and scan chain
-links between port stages, all within 16 ps.
+The worst ends after the tree stage are the response ready of port 2 into
+its skid stage, which repair on global routes closes. After the ECO the
+nearest ends are that same ready input (3.3 ps) and the south-east slice's
+scan output to ``scan_out[16]`` at the north edge (5.1 ps).
 
 =========================================  ===========
 figure                                     value
 =========================================  ===========
-standard cells (without taps and fill)     79,545
-of them repair and hold buffers            47,285
-cell area (without taps and fill)          9,253 um2
-clock buffers and inverters                240
+standard cells (without taps and fill)     65,207
+cell area (without taps and fill)          8,230 um2
+clock buffers and inverters                405
 global route overflow                      0
 detailed route violations                  0
-run time, floorplan to ECO                 about 4 min on 6 threads
+run time, floorplan to ECO                 about 7 min on 6 threads
+run time, GDS merge                        about 3.5 min
 =========================================  ===========
 
-The same scripts on the slice's views of an hour before (slice insertion
-about 247 ps) and one tree over registers and slices ended at +5.0 ps setup and
-+5.7 ps hold after the ECO. Run to run, the repairs moved the end result by
-tens of ps on the same placement, so a figure from one run is not a bound.
+The runs that decided the present scripts, each after its ECO:
+
+=============================================  ========  ========  =========  =========
+run                                            WNS (ps)  TNS (ns)  hold slow  hold fast
+=============================================  ========  ========  =========  =========
+one tree, slice view of 247 ps (trial)         +5.0      0         +13.2      +5.7
+one tree, slice view of 276 ps                 -110.9    -16.07    +4.7       +4.9
+register tree and branch, 276 ps               -15.5     -0.89     +12.0      +4.7
+same with input buffers, 215 ps                +3.3      0         +25.8      +4.3
+=============================================  ========  ========  =========  =========
+
+The slice's view changed between these runs, and on one placement the
+repairs alone moved the end result by tens of ps from one setting to the
+next, so a single run's figure is no bound.
 
 Not checked
 -----------
