@@ -5,8 +5,9 @@ set reports $out/cts
 file delete -force $reports
 file mkdir $reports
 
-# Register arrival inside a slice, from its timing view: the midpoint of the
-# earliest and latest clock tree paths at the given clock slew.
+# HELPERS
+# Register arrival inside a slice, taken from its timing view as the midpoint
+# of the earliest and latest clock tree paths at the given clock slew.
 proc view_insertion {view slew} {
   set channel [open $view]
   set text [read $channel]
@@ -115,8 +116,8 @@ foreach iterm [$clock_net getITerms] {
 
 # SLICE BRANCH
 # One buffer at the clk port drives a tree of the largest buffers to the four
-# slice pins. It reaches them at 222 to 241 ps at the slow corner, where a
-# tree of the stock cells took 265.
+# slice pins. It reaches them at about 225 to 245 ps at the slow corner,
+# where a tree of the stock cells took 265.
 set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster $branch_root_buffer] clkbuf_slices]
 set branch_net [odb::dbNet_create $block clk_slices]
 $branch_net setSigType CLOCK
@@ -143,7 +144,7 @@ estimate_parasitics -placement
 set gap [balance_gap slow]
 puts [format "cts: slices %+.1f ps against the top registers" $gap]
 for {set count 1} {$count <= $delay_chain_max} {incr count} {
-  if {$count > 1 && $gap < $step / 2} break
+  if {$gap < $step / 2} break
   set buffer [odb::dbInst_create $block $chain_master clkbuf_delay_$count]
   set net [odb::dbNet_create $block clknet_delay_$count]
   $net setSigType CLOCK
