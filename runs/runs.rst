@@ -20,6 +20,7 @@ slice, repair margins           44ff452    eco       -8.0      -0.094    +6.1   
 slice, ECO under 10 ps          aee1923    eco       -0.88     -0.006    +6.1      0      0       34,239       18,274
 slice, ECO by corner            04db87a    eco_hold  -0.27     -0.0003   +6.1      0      0       34,294       18,278
 slice, lane and tag straps      ec90013    eco_hold  +14.7     0.0       +7.0      0      2       34,122       18,252
+slice, final                    aed091b    eco_hold  +14.8     0.0       +6.8      0      0       33,452       18,225
 top, older slice views, trial   2dae3e9    eco       +5.0      0.0       +5.7      0      0       n/a          n/a
 top, one tree over slices       2dae3e9    eco       -110.9    -16.07    +4.7      0      n/a     n/a          n/a
 top, register tree and branch   83a6583    place     +54.4     0.0       n/a       0      n/a     43,730       6,414

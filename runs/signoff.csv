@@ -1,0 +1,26 @@
+name,figure,value
+msc_slice,bench_fill_wait_max_cycles,3
+msc_slice,bench_hit_latency_cycles,6
+msc_slice,bench_miss_entries_in_flight,4
+msc_slice,bench_read_hits_per_kcycle,1000
+msc_slice,bench_seq_read_sectors_per_kcycle_128B,171
+msc_slice,bench_seq_read_sectors_per_kcycle_256B,329
+msc_slice,bench_seq_read_sectors_per_kcycle_32B,75
+msc_slice,bench_seq_read_sectors_per_kcycle_64B,137
+msc_slice,bench_seq_write_sectors_per_kcycle_128B,296
+msc_slice,bench_seq_write_sectors_per_kcycle_256B,393
+msc_slice,bench_seq_write_sectors_per_kcycle_32B,284
+msc_slice,bench_seq_write_sectors_per_kcycle_64B,154
+msc_slice,bench_stream_latency_cycles,2
+msc_slice,cell_area_um2,5121.2
+msc_slice,core_area_um2,36044.9
+msc_slice,die_area_um2,36464.7
+msc_slice,excepted_endpoints,0
+msc_slice,exceptions,2
+msc_slice,hold_slack_ns,0.006758
+msc_slice,period_ns,0.909
+msc_slice,power_mw,96.9741
+msc_slice,setup_slack_ns,0.014819
+msc_slice,synth_cells,25338
+msc_slice,timed_endpoints,31172
+msc_slice,wire_length_um,717864
