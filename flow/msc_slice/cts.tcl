@@ -5,16 +5,15 @@ file mkdir $out/cts
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-# The clock is routed on M4 to M6. Estimating its wires at M5's resistance
-# (19 ohm/um) rather than the platform's 51 gives the tree builder the delays
-# that it will see after routing.
+# Clock wires are estimated at M5's resistance (19 ohm/um) rather than the
+# platform's 51, since the tree is routed on M4 to M6.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # SRAM CLOCK PINS
-# The tree builder gives macros a tree of their own, which clocks them well
-# before the registers and costs hold buffers at every SRAM input. Their clock
-# pins come off the net here and are hung on the register tree below.
+# Left on the net, the SRAMs would get a macro tree of their own, clocked
+# apart from the registers. Their clock pins come off the net here and are
+# hung on the register tree below.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[string match fakeram7_* [[$inst getMaster] getName]]} {
@@ -26,8 +25,8 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 
 # TREE
-# Skew is bounded at 25 ps: the port registers must stay within 30 ps of the
-# mean arrival, and anything left over goes to hold buffers.
+# Skew is bounded at 25 ps, under the 30 ps by which the port registers may
+# stray from the mean arrival.
 clock_tree_synthesis -max_skew 25 -max_slew 50
 
 # Each SRAM gets a clock buffer of its own beside its clock pin, a copy of
