@@ -28,7 +28,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # Hold is judged with scan_en free, so that the shift paths into SI count too.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
-set setup_fails [expr {[worst_slack -max] < 0}]
+set setup_fails [expr {[worst_slack -max] < $eco_setup_margin}]
 unset_case_analysis [get_ports scan_en]
 set hold_fails [expr {[worst_slack -min] < 0}]
 set_case_analysis 0 [get_ports scan_en]
@@ -64,8 +64,9 @@ if {$setup_fails || $hold_fails || $electrical} {
   }
 
   # REPAIR
-  # Only what fails is repaired, and setup aims 5 ps past zero, since
-  # extraction after the reroute moves slack by a few ps either way.
+  # Only what fails is repaired. Setup counts as failing under a margin,
+  # because sign-off, with a reference register for each corner, read the
+  # worst end 5 ps worse than this session (-2.0 against +3.3 ps).
   global_route -start_incremental
   if {$electrical} {
     unset_case_analysis [get_ports scan_en]
@@ -73,7 +74,7 @@ if {$setup_fails || $hold_fails || $electrical} {
     set_case_analysis 0 [get_ports scan_en]
   }
   if {$setup_fails} {
-    repair_timing -setup -setup_margin 5
+    repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {$hold_fails} {
     unset_case_analysis [get_ports scan_en]

@@ -32,8 +32,11 @@ set region_vote_fanout 16   ;# wider nets (clock, reset, enables) cast no vote
 # CLOCK TREE
 set clock_skew       25.0   ;# ps, the tree builder's own bound
 set hold_margin       5.0   ;# ps
-set hold_buffer_percent 100 ;# the input ports alone need about two per register
+set hold_buffer_percent 100 ;# hold padding took about two buffers a register
 set branch_root_buffer BUFx16f_ASAP7_75t_L
 set branch_buffers    BUFx24_ASAP7_75t_L
 set delay_buffer      BUFx4_ASAP7_75t_L
 set delay_chain_max   16
+
+# ECO
+set eco_setup_margin 10.0   ;# ps
