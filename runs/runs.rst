@@ -6,28 +6,28 @@ corner (SS, 0.63 V, 100 C) with 27 ps uncertainty and 5% OCV; before the clock
 tree the clock is ideal and hold is not judged. Overflow is global routing's.
 Cells are placed standard cells without taps, end caps and SRAMs.
 
-==============================  =========  ========  ========  ========  ========  =====  ======  ===========  ==========
-run                             commit     stage     WNS (ps)  TNS (ns)  hold (ps) ovfl   DRC     cells        area (um2)
-==============================  =========  ========  ========  ========  ========  =====  ======  ===========  ==========
-slice, 8 entries, first         3f4f7df    place     -64.1     -35.8     n/a       0      n/a     41,312       n/a
-slice, 8 entries, link regions  3cce5bd    place     -22.2     -7.4      n/a       0      n/a     41,312       n/a
-slice, 8 entries, final2        3066010    place     -26.5     -10.2     n/a       0      n/a     41,568       n/a
-slice, 4 entries, 162 x 243     3193d07    place     +24.1     0.0       n/a       0       n/a     31,408       17,986
-slice, 155.952 x 233.82         6db7237    place     +27.2     0.0       n/a       0      n/a     31,489       17,989
-slice, tag step 11.28           c37f0f3    place     +24.3     0.0       n/a       0      n/a     31,776       18,014
-slice, routed, ECO to 0 ps      e48edc0    eco       -0.42     -0.001    +0.6      0      0       n/a          n/a
-slice, repair margins           44ff452    eco       -8.0      -0.094    +6.1      0      0       34,239       18,273
-slice, ECO under 10 ps          aee1923    eco       -0.88     -0.006    +6.1      0      0       34,239       18,274
-slice, ECO by corner            04db87a    eco_hold  -0.27     -0.0003   +6.1      0      0       34,294       18,278
-slice, lane and tag straps      ec90013    eco_hold  +14.7     0.0       +7.0      0      2       34,122       18,252
-slice, final                    aed091b    eco_hold  +14.8     0.0       +6.8      0      0       33,452       18,225
-top, older slice views, trial   2dae3e9    eco       +5.0      0.0       +5.7      0      0       n/a          n/a
-top, one tree over slices       2dae3e9    eco       -110.9    -16.07    +4.7      0      n/a     n/a          n/a
-top, register tree and branch   83a6583    place     +54.4     0.0       n/a       0      n/a     43,730       6,414
-top, register tree and branch   83a6583    eco       -15.5     -0.89     +4.7      0      0       79,545       9,253
-top, input buffers              498cb27    place     +55.7     0.0       n/a       0      n/a     45,903       6,604
-top, input buffers              498cb27    eco       +3.3      0.0       +4.3      0      0       65,207       8,230
-==============================  =========  ========  ========  ========  ========  =====  ======  ===========  ==========
+==============================  =========  ========  ========  ========  =========  =====  ======  ===========  ==========
+run                             commit     stage     WNS (ps)  TNS (ns)  hold (ps)  ovfl   DRC     cells        area (um2)
+==============================  =========  ========  ========  ========  =========  =====  ======  ===========  ==========
+slice, 8 entries, first         3f4f7df    place     -64.1     -35.8     n/a        0      n/a     41,312       n/a
+slice, 8 entries, link regions  3cce5bd    place     -22.2     -7.4      n/a        0      n/a     41,312       n/a
+slice, 8 entries, final2        3066010    place     -26.5     -10.2     n/a        0      n/a     41,568       n/a
+slice, 4 entries, 162 x 243     3193d07    place     +24.1     0.0       n/a        0       n/a     31,408       17,986
+slice, 155.952 x 233.82         6db7237    place     +27.2     0.0       n/a        0      n/a     31,489       17,989
+slice, tag step 11.28           c37f0f3    place     +24.3     0.0       n/a        0      n/a     31,776       18,014
+slice, routed, ECO to 0 ps      e48edc0    eco       -0.42     -0.001    +0.6       0      0       n/a          n/a
+slice, repair margins           44ff452    eco       -8.0      -0.094    +6.1       0      0       34,239       18,273
+slice, ECO under 10 ps          aee1923    eco       -0.88     -0.006    +6.1       0      0       34,239       18,274
+slice, ECO by corner            04db87a    eco_hold  -0.27     -0.0003   +6.1       0      0       34,294       18,278
+slice, lane and tag straps      ec90013    eco_hold  +14.7     0.0       +7.0       0      2       34,122       18,252
+slice, final                    aed091b    eco_hold  +14.8     0.0       +6.8       0      0       33,452       18,225
+top, older slice views, trial   2dae3e9    eco       +5.0      0.0       +5.7       0      0       n/a          n/a
+top, one tree over slices       2dae3e9    eco       -110.9    -16.07    +4.7       0      n/a     n/a          n/a
+top, register tree and branch   83a6583    place     +54.4     0.0       n/a        0      n/a     43,730       6,414
+top, register tree and branch   83a6583    eco       -15.5     -0.89     +4.7       0      0       79,545       9,253
+top, input buffers              498cb27    place     +55.7     0.0       n/a        0      n/a     45,903       6,604
+top, input buffers              498cb27    eco       +3.3      0.0       +4.3       0      0       65,207       8,230
+==============================  =========  ========  ========  ========  =========  =====  ======  ===========  ==========
 
 Records:
 
