@@ -190,6 +190,59 @@ The slice's view changed between these runs, and on one placement the
 repairs alone moved the end result by tens of ps from one setting to the
 next, so a single run's figure is no bound.
 
+Sign-off timing
+---------------
+
+The sign-off command's slack and electrical checks (``--only
+slack,electrical,clocks``) on the routed top with the register tree and
+branch, before the input buffers (-15.5 ps by the flow's own extraction),
+read:
+
+::
+
+   fail setup/func/SS: -0.029054 ns (at least 0), u_req2.main_data[299]$_DFFE_PP_/QN to u_req1.main_data[181]$_DFFE_PP_/D; 218 of 21596 endpoints miss, by 1.527 ns in all
+   fail hold/func/FF: -0.006283 ns (at least 0), u_slice1/noc_rsp_data[222] to u_rsp1.spare_data[222]$_DFFE_PP_/D; 6 of 21596 endpoints miss, by 0.0179 ns in all
+   fail port_buffers: 512 ports meet logic with no buffer or pad between: codec_rd_in_data[107], ...
+
+Sign-off times each corner in a session of its own, with a reference
+register for that corner, and read setup 14 ps worse than the flow at the
+worst end. Its worst path runs through some 30 cells from a register of port
+2's request stage to one of port 1's. Its clocks check had not ended after
+27 minutes of one session and was stopped, since the layout that it judged
+had already been replaced.
+
+The same checks on the final run, with the input buffers:
+
+::
+
+   fail setup/func/SS: -0.001988 ns (at least 0), noc2_rsp_ready to u_rsp2.main_data[114]$_DFFE_PP_/D; 2 of 21596 endpoints miss, by 0.002062 ns in all
+   fail port_buffers: 152 ports meet logic with no buffer or pad between: codec_rd_out_data[109], ...
+
+==========================  ===========  ===========  ===========  ===========
+check                       func SS      func FF      shift SS     shift FF
+==========================  ===========  ===========  ===========  ===========
+setup (ps)                  -2.0         +172.5       +3956.3      +4200.1
+hold (ps)                   +21.9        +1.8         +21.9        +1.8
+==========================  ===========  ===========  ===========  ===========
+
+Hold passes in every mode and corner, and setup misses at two ends of port
+2's response ready. The ECO now counts setup as failing under 10 ps and
+aims there. On this routed top that took the flow's worst end from -1.2 to
++9.9 ps with hold unchanged, which sign-off has not yet judged.
+
+The 152 outputs are stream outputs straight from the south slices'
+``ft_out`` pins. Two trials of output buffers were dropped:
+
+- ``buffer_ports`` on every output (2,844 more buffers) overflowed the global
+  route near the north-east scan pins (341% of what detailed routing can
+  fill at 287.3, 483.4 um).
+- A buffer on each of the 596 outputs that a slice drives (the streams and
+  the slices' scan outputs) overflowed near the north-west scan pins (155%
+  at 160.7, 489.1 um). On the 580 stream outputs alone the global route
+  passed, but repair on it ended at -119.3 ps setup.
+
+The clocks check of this run had not ended when these notes were written.
+
 Not checked
 -----------
 
