@@ -89,13 +89,14 @@ include flow/msc_slice/stages.mk
 include flow/msc_top/stages.mk
 
 # A stage's results are the files STAGE.* and the folder STAGE/ in its level's
-# folder. Their sums go into STAGE.done, rewritten only when they change.
+# folder. Their sums go into STAGE.done, rewritten only when they change; an
+# unchanged STAGE.done is touched, so that it stays newer than its stamp.
 # $(call seal_stage,folder,stage)
 define seal_stage
 	cd $(1) && { find $(2) -type f 2>/dev/null; ls $(2).* 2>/dev/null | grep -v -e '\.log$$' -e '\.hash' -e '\.done'; } \
 	  | sort | xargs -r sha256sum > $(2).done.new
 	cd $(1) && test -s $(2).done.new || { echo "$(2) left no results in $(1)"; rm -f $(2).done.new; exit 1; }
-	cd $(1) && if cmp -s $(2).done.new $(2).done; then rm $(2).done.new; else mv $(2).done.new $(2).done; fi
+	cd $(1) && if cmp -s $(2).done.new $(2).done; then rm $(2).done.new; touch $(2).done; else mv $(2).done.new $(2).done; fi
 endef
 
 # $(call flow_stage,level,stage,previous stage)
