@@ -42,3 +42,5 @@ Records:
   the placements that made the spine ends routable.
 - ``msc_top_route.rst``: the top's clock tree against the slices' insertion
   delay, hold at the ports, routing, the ECO and the merged GDS.
+- ``flat_timing_before.rst``: the first flat timing of both routed levels
+  in the four contexts, before the rebudget.
