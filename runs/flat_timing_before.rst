@@ -25,20 +25,20 @@ reason and a chain end nearer the north edge.
 
 Worst flat slack by port group (ps), the ten tightest groups:
 
-==================  ========  ========  ========  ========
-group               u_slice0  u_slice1  u_slice2  u_slice3
-==================  ========  ========  ========  ========
-``scan_out``        95.7      96.5      -2.9      -7.7
-``dram_fill_ready`` 92.6      32.6      168.9     116.4
-``scan_in``         119.8     103.6     57.0      63.1
-``ft_out_data``     432.0     432.4     77.3      82.1
-``ft_in_ready``     101.9     91.6      486.0     486.3
-``noc_req_valid``   208.3     183.9     102.3     181.0
-``dram_fill_data``  106.8     148.8     371.4     370.9
-``noc_req_data``    286.6     332.5     119.1     132.1
-``noc_req_ready``   196.0     262.3     119.6     148.5
-``noc_req_addr``    331.8     319.0     127.4     139.2
-==================  ========  ========  ========  ========
+===================  ========  ========  ========  ========
+group                u_slice0  u_slice1  u_slice2  u_slice3
+===================  ========  ========  ========  ========
+``scan_out``         95.7      96.5      -2.9      -7.7
+``dram_fill_ready``  92.6      32.6      168.9     116.4
+``scan_in``          119.8     103.6     57.0      63.1
+``ft_out_data``      432.0     432.4     77.3      82.1
+``ft_in_ready``      101.9     91.6      486.0     486.3
+``noc_req_valid``    208.3     183.9     102.3     181.0
+``dram_fill_data``   106.8     148.8     371.4     370.9
+``noc_req_data``     286.6     332.5     119.1     132.1
+``noc_req_ready``    196.0     262.3     119.6     148.5
+``noc_req_addr``     331.8     319.0     127.4     139.2
+===================  ========  ========  ========  ========
 
 Every functional port meets with at least 32.6 ps in every context. The
 contexts differ as the floorplan predicts: the north slices are tightest on
