@@ -692,15 +692,29 @@ Clocking
 ========
 
 There is one clock, ``clk``, with the periods given under Modes and scan.
-Timing is
-closed at SS, 0.63 V, 100 C with 27 ps setup and 8 ps hold uncertainty, and
-setup and hold are checked at the slow and the fast corner.
+Timing is closed at SS, 0.63 V, 100 C with 27 ps setup and 8 ps hold
+uncertainty, and setup and hold are checked at the slow and the fast corner.
 
 There is one tree at each level. The slice's clock pin sits at the middle of
-its spine edge, and the SRAM clock pins join the register tree. The top's tree
-drives the four slice clock pins and the top's registers, balanced against the
-insertion delay in the slice's timing view, so that the registers at both ends
-of a link see nearly the same arrival.
+its spine edge. The SRAM clock pins are taken off the clock net while the
+slice's tree is built, and each SRAM then gets a buffer of its own beside its
+clock pin, fed from the nearest leaf net. Hung directly on a leaf net, the top
+data SRAMs came out 70 to 100 ps behind the registers.
+
+The top's tree drives the four slice clock pins and the top's registers,
+balanced against the insertion delay in the slice's timing view, so that the
+registers at both ends of a link see nearly the same arrival. One tree over
+both gave 578 ps of mean latency and 133 ps of skew, so the top builds it in
+three parts:
+
+- a tree over the top's own registers alone
+- a branch of large buffers from the ``clk`` port to the four slice clock
+  pins
+- a chain of buffers in front of the register tree's root, as long as needed
+  for the slices' registers (pin arrival plus the view's insertion delay) to
+  meet the top's mean register arrival at the slow corner
+
+The resulting arrivals are recorded in the top's routing record.
 
 The one-cycle tag decision sets the T stage. The data SRAM model gives 218 ps
 from clock to output at its one typical corner, which we derate to 240 ps at
