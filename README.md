@@ -10,58 +10,74 @@ spine (`msc_top`) that holds the NoC and DRAM port stages and the config unit.
 It is built in the ASAP7 PDK on one clock of 909 ps (1.1 GHz), with 64 SRAM
 macros.
 
-<img src="doc/images/top_placed.png" width="320" alt="msc_top placed: four slices around the spine">
+<img src="doc/images/top_routed.png" width="320" alt="msc_top routed: four slices around the spine">
 
 The specification is [doc/specification.rst](doc/specification.rst), the
-ports and registers are in [doc/interface.rst](doc/interface.rst), and the
-integration notes are in [doc/integration.rst](doc/integration.rst).
+ports and registers are in [doc/interface.rst](doc/interface.rst), the
+integration notes in [doc/integration.rst](doc/integration.rst), the
+verification notes in [doc/verification.rst](doc/verification.rst) and the
+design review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size from one
-slice partition, and the layout flows go on through clock tree and routing to
-GDS. No whole sign-off run has passed yet. The open items stand in
-`signoff/pending` and in the table below.
+The design is **not signed off**. The slice partition is: its whole sign-off
+run gives `SIGNOFF PASS msc_slice` on the layout of commit `aed091b`. The top
+is routed to GDS from that one slice abstract, but its whole sign-off run has
+not been made, and the partial runs so far leave the misses listed in
+`signoff/pending`. The RTL is frozen at commit `3193d07`; a later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from the runs named; the bench figures are from commit `3193d07`
-and the layout figures from the commits that `runs/runs.rst` gives. Timing is at the slow corner (SS, 0.63 V, 100 C) with 27 ps setup
-uncertainty and 5% OCV. The SRAMs have only a typical timing view (10% derate),
-so SRAM-path figures are estimates.
+Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
+corner for hold, with 27 ps setup and 8 ps hold uncertainty and 5% OCV, on
+extracted parasitics unless the row says placement. The SRAMs have only a
+typical timing view and a stated power, so figures through them and the drop
+are estimates.
 
-| target | limit | measured | run |
+| target | limit | measured | run and commit |
 |---|---|---|---|
-| read hits per 1,000 cycles, each slice | at least 1,000 | 1,000 | bench `+test=workload` |
-| read-hit latency | at most 9 cycles | 6 | bench `+test=workload` |
-| codec stream latency | at most 5 cycles | 2 | bench `+test=workload` |
-| slice setup slack at placement | no worse than -45 ps | +27 ps | `make flow-msc_slice-place` |
-| top setup slack at placement | no worse than -45 ps | +24.8 ps | `make flow-msc_top-place` |
-| slice placed cells | 26,000 planned, corrected to 31,400 | 31,408 | `runs/msc_slice_place.rst` |
+| read hits per 1,000 cycles, each slice | at least 1,000 | 1,000 | bench `+test=workload`, `3193d07` |
+| read-hit latency | at most 9 cycles | 6 | bench `+test=workload`, `3193d07` |
+| codec stream latency | at most 5 cycles | 2 | bench `+test=workload`, `3193d07` |
+| slice setup / hold | at least 0 | +14.8 / +6.8 ps | slice sign-off, `aed091b` |
+| slice static IR drop | at most 1.0% | 0.80% VDD, 0.82% VSS (estimate) | slice sign-off, `aed091b` |
+| slice power, workload | none | 97.0 mW (estimate) | slice sign-off, `aed091b` |
+| top setup / hold | at least 0 | -2.0 / +1.8 ps (2 ends miss setup) | top `--only slack,electrical,clocks`, layout of `498cb27` |
+| top static IR drop | at most 2.0% | not judged yet | |
+| flat timing, four contexts | at least 0 | -7.7 ps at `u_slice3/scan_out[0]`; functional ports +32.6 ps or more | `runs/flat_timing_before.rst` |
+| placed setup slack, both levels | no worse than -45 ps | slice +27.2, top +55.7 ps | `6db7237`, `498cb27` |
+| slice cells, placed | 26,000 planned, corrected to 31,400 | 31,513 (33,452 routed) | `runs/msc_slice_route.rst` |
+| top cells, placed | 16,000 planned | 45,903 (65,207 routed) | `runs/msc_top_route.rst` |
 | slice outline | about 1:1.5, 46% starting utilization | 155.952 x 233.82 um, 46.7% | `make check-outline` |
 | channel between stacked slices | at most 12 um | 8.1 um | `make check-floorplan` |
 | SLVT share | at most 25% of cells | 0% | `make check-slvt` |
-| static IR drop, top + slice | at most 3% per rail | not measured yet | `make check-ir` |
-| mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (open) | `signoff run ... --only mutants` |
-| line and branch coverage | 90% | passes | `signoff run ... --only coverage` |
+| line and branch coverage | at least 90% | 100% and 100% | bench, `3145d40` |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench, `3145d40` |
 
 ## Closed and open
 
 Closed:
-- specification, interface, integration notes and the design review table
-- the two protocol models of the miss handling (`make model`)
-- full RTL of both levels, with the project's SRAM models
-- self-checking testbench with reference model, 12 runs, passing on the RTL
-- constraints by mode and level, synthesis of both levels, equivalence of the
+- specification, interface, integration and verification notes, and the
+  design review table with the second review's four cases
+- the two protocol models of the miss handling (`make model`), aligned with
+  the RTL's own choices
+- full RTL of both levels with the project's SRAM models, frozen at `3193d07`
+- the self-checking testbench with its reference model: 12 runs, passing,
+  with coverage and mutants above their bars
+- constraints by mode and level; synthesis of both levels; equivalence of the
   synthesized and placed slice netlists to the RTL
-- floorplan, pins, power grid, scan and placement of both levels
+- the slice from floorplan to GDS and its abstract, signed off
+- the top from floorplan to GDS on the slice's one abstract
+- the project's own checks: scan shift through all 20 chains, four-state
+  reset, flat timing, outline, SLVT share, routing layers
 
 Open:
-- 25 of 30 mutants caught (26 needed)
-- clock tree, routing and GDS are scripted for both levels but not yet signed
-  off; no whole `signoff run` has passed
-- flat timing with extracted parasitics and the one rebudget
-- static IR drop over both levels
+- the top's whole sign-off run, and the misses in `signoff/pending`
+- flat timing misses on two scan outputs, and the one rebudget
+- the drop summed over both levels (`make check-ir` needs the top's run)
+- DRC and LVS of the merged top GDS, in which the SRAMs are empty cells
+  because the kit has no SRAM layout
 
 ## Building
 
@@ -69,18 +85,19 @@ Open:
     make flow-msc_slice     # slice floorplan to GDS, stage by stage
     make abstract-msc_slice # the slice's LEF and Liberty views
     make flow-msc_top       # the top, from the slice's views
-    make signoff            # every level from a clean checkout, then sign-off and the project's checks
+    make handoff            # GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff
+    make signoff            # both levels to GDS, sign-off of each, then the project's own checks
     make model              # the protocol models (needs the rumur package)
 
 The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It synthesizes both levels, proves the netlists equal to the RTL, runs the
-bench with its mutants, places both levels, proves the placed slice equal to
-the RTL, runs the early sign-off on each placed level and holds the placement
-to the floorplan, scan and outline targets. It ends with a line
-`N passed, N failed`.
+It synthesizes both levels and proves them equal to the RTL, runs the bench
+with coverage and mutants, places both levels, proves the placed slice equal
+to the RTL, runs the early sign-off on each placed level and holds the
+placement to the floorplan, scan, outline and SLVT targets. It ends with a
+line `N passed, N failed`.
 
 A stage is redone when the content of its inputs changes. `build/` holds every
 result and can be a link to a cache folder.
@@ -107,4 +124,4 @@ protocol models need Debian's `rumur` package.
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `tests/` | the project's own checks and their failing cases |
 | `runs/` | the run table and the records of runs that decided something |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration and verification notes, design review |
