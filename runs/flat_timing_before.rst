@@ -17,6 +17,10 @@ Two of the 6,972 slice pins miss:
    FLAT FAIL: 2 pins with negative slack; 6972 slice pins in 4 contexts,
    worst flat slack -7.7 ps at u_slice3/scan_out[0]
 
+The same check on the top of commit ``2d78bef`` (its ECO with a 10 ps setup
+margin) reads -2.9 ps at ``u_slice2/scan_out[0]``, again on the two scan
+outputs alone. The table below is from the first run.
+
 Both are the south slices' first scan output, which the top takes to its north
 edge scan ports at the 450 ps budget that ``scan_out`` has in ``func``. These
 pins carry data only in shift, where they are timed at 5 ns, so the rebudget

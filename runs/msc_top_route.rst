@@ -248,3 +248,21 @@ Not checked
 
 - Shift mode, which only sign-off times.
 - DRC and LVS of the merged GDS, which wait for the whole sign-off run.
+
+Sign-off on the final layout
+----------------------------
+
+With the ECO's 10 ps setup margin (commit ``2d78bef``), a sign-off run of
+slack and electrical on ``build/msc_top`` reads:
+
+::
+
+   FAIL  electrical   12 of 13 items passed, 1496 s
+           fail port_buffers: 152 ports meet logic with no buffer or pad between:
+           codec_rd_out_data[109], codec_rd_out_data[110], ... and 147 more
+   PASS  slack        36 of 36 items passed, 1498 s
+
+Setup is +3.8 ps at func SS and hold +1.8 ps at func FF; shift has about
+3.96 ns of setup. The stream outputs still come straight from the south
+slices' ``ft_out`` pins, which is open. The clocks check and the rest of a
+whole run were not made.

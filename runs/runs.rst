@@ -27,6 +27,7 @@ top, register tree and branch   83a6583    place     +54.4     0.0       n/a    
 top, register tree and branch   83a6583    eco       -15.5     -0.89     +4.7       0      0       79,545       9,253
 top, input buffers              498cb27    place     +55.7     0.0       n/a        0      n/a     45,903       6,604
 top, input buffers              498cb27    eco       +3.3      0.0       +4.3       0      0       65,207       8,230
+top, ECO setup margin 10 ps     2d78bef    eco       +3.8      0.0       +1.8       0      0       65,199       n/a
 ==============================  =========  ========  ========  ========  =========  =====  ======  ===========  ==========
 
 Records:

@@ -43,7 +43,7 @@ are estimates.
 | slice setup / hold | at least 0 | +14.8 / +6.8 ps | slice sign-off, `aed091b` |
 | slice static IR drop | at most 1.0% | 0.80% VDD, 0.82% VSS (estimate) | slice sign-off, `aed091b` |
 | slice power, workload | none | 97.0 mW (estimate) | slice sign-off, `aed091b` |
-| top setup / hold | at least 0 | -2.0 / +1.8 ps (2 ends miss setup) | top `--only slack,electrical,clocks`, layout of `498cb27` |
+| top setup / hold | at least 0 | +3.8 / +1.8 ps | top `--only slack,electrical`, layout of `2d78bef` |
 | top static IR drop | at most 2.0% | not judged yet | |
 | flat timing, four contexts | at least 0 | -7.7 ps at `u_slice3/scan_out[0]`; functional ports +32.6 ps or more | `runs/flat_timing_before.rst` |
 | placed setup slack, both levels | no worse than -45 ps | slice +27.2, top +55.7 ps | `6db7237`, `498cb27` |
