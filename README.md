@@ -69,8 +69,9 @@ Closed:
   synthesized and placed slice netlists to the RTL
 - the slice from floorplan to GDS and its abstract, signed off
 - the top from floorplan to GDS on the slice's one abstract
-- the project's own checks: scan shift through all 20 chains, four-state
-  reset, flat timing, outline, SLVT share, routing layers
+- the project's own checks, run on the routed levels: scan shift through all
+  20 chains, four-state reset, outline, SLVT share and routing layers pass;
+  flat timing and the drop sum are open
 
 Open:
 - the top's whole sign-off run, and the misses in `signoff/pending`
