@@ -95,6 +95,43 @@ set period [get_property [get_clocks clk] period]
 report_wns
 report_tns
 
+# SLICE CLOCK REFERENCE
+# The slice's budgets count from the mean clock arrival at its own registers
+# (midway between early and late, as its constraints measure it), so the time
+# used outside each pin counts from that mean in the instance's own context.
+# Before the top's tree the clock is ideal and the reference is 0.
+set reference [dict create]
+foreach context $contexts {
+  set inst [lindex $context 0]
+  set sum 0.0
+  set count 0
+  if {$tree} {
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+      if {![string match $inst/* [get_full_name $pin]]} continue
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {abs($early) > 1e6 || abs($late) > 1e6} continue
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+      incr count
+    }
+    if {$count == 0} {
+      error "flat timing: no clocked register found inside $inst"
+    }
+    dict set reference $inst [expr {$sum / $count}]
+  } else {
+    dict set reference $inst 0.0
+  }
+  puts [format "%s: mean register clock arrival %.1f ps over %d registers" $inst [dict get $reference $inst] $count]
+}
+# The setup uncertainty comes from the common constraints beside the SDC.
+set common [file join [file dirname $::env(FLAT_SDC)] msc_common.sdc]
+set channel [open $common]
+set text [read $channel]
+close $channel
+if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} $text - uncertainty]} {
+  error "flat timing: no setup uncertainty in $common"
+}
+
 # PORT TABLE
 set budgets [read_csv $out/budgets.csv]
 set channel [open $out/flat_ports.csv w]
@@ -123,12 +160,15 @@ foreach context $contexts {
       continue
     }
 
-    # Time spent outside the slice: up to the pin for an input, from the pin
-    # to the capturing register for an output.
+    # Time spent outside the slice, counted as the slice's constraints count
+    # its budget: for an input, the arrival at the pin after the slice's mean
+    # register clock; for an output, what the flat required time at the pin
+    # leaves of the cycle that starts at that mean, less the uncertainty.
+    set mean [dict get $reference $inst]
     if {$direction eq "input"} {
-      set used [get_property $pin arrival_max]
+      set used [expr {[get_property $pin arrival_max] - $mean}]
     } else {
-      set used [expr {$period - [get_property $pin required_max]}]
+      set used [expr {$mean + $period - $uncertainty - [get_property $pin required_max]}]
     }
     puts $channel [format "%s,%s,%s,%s,%.1f,%.1f,%.1f,%s,%.1f" $inst $orientation $port $direction \
       $outside [expr {$period - $outside}] $used $slice_slack $slack]
