@@ -119,6 +119,38 @@ detailed_placement
 global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
+
+# OUTPUT BUFFERS
+# Sign-off wants a buffer or pad between each output port that switches and
+# the logic behind it. Repair gives one to most outputs, but 151 stream
+# outputs ran 10 um straight from the south slices' ft_out pins to their
+# ports, and the top's first chain ended on a flop with a functional load.
+# Each output still without a buffer here gets one 4 um inside its port, in
+# the margin kept for them, and every output's buffer is kept from later
+# repair. Buffering every output before placement (2,844 buffers) overflowed
+# the route near the scan pins in an earlier trial.
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![[$inst getMaster] isBlock] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set y [expr {$y < $middle / double($dbu) ? $y + 4.0 : $y - 4.0}]
+  set buffer [insert_buffer -buffer_cell $output_buffer -load_pins [get_ports [$bterm getName]] \
+    -location [list $x $y] -buffer_name out_buf -net_name out_net]
+  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+  puts "output buffer: [$bterm getName] behind [$inst getName]"
+  incr output_buffers
+}
+puts "output buffers added: $output_buffers"
 detailed_placement
 check_placement
 global_connect

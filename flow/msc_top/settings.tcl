@@ -36,6 +36,7 @@ set hold_buffer_percent 100 ;# hold padding took about two buffers a register
 set branch_root_buffer BUFx16f_ASAP7_75t_L
 set branch_buffers    BUFx24_ASAP7_75t_L
 set delay_buffer      BUFx4_ASAP7_75t_L
+set output_buffer     BUFx4_ASAP7_75t_L   ;# one a port that a slice or a flop drives straight
 set delay_chain_max   16
 
 # ECO
