@@ -1,5 +1,6 @@
 include = ["signoff/msc_top.limits.toml", "signoff/msc_top.power.toml"]
 design = "designs/msc_top.json"
+patience = 4   # the top reads 2 million fill cells; its clocks check alone ran past 27 minutes
 
 [[mode]]
 name = "func"
