@@ -169,7 +169,11 @@ include tests/checks.mk
 signoff: flow-msc_slice abstract-msc_slice flow-msc_top
 	signoff run signoff/msc_slice.toml; echo "msc_slice: exit $$?"
 	signoff run signoff/msc_top.toml; echo "msc_top: exit $$?"
-	$(MAKE) --no-print-directory -k checks
+	$(MAKE) --no-print-directory -k checks $(ROUTED_CHECK_VARS)
+
+# The project's own checks on the routed levels, with extracted parasitics.
+ROUTED_CHECK_VARS := SLICE_STAGE=final TOP_STAGE=final \
+  SLICE_SPEF=build/msc_slice/final.spef TOP_SPEF=build/msc_top/final.spef
 
 # CI
 # Each check is a target of its own. test runs them all, goes on past a

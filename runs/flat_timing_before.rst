@@ -1,63 +1,79 @@
 Flat timing before the rebudget
 ===============================
 
-This is the first flat timing of both levels with extracted parasitics:
-``make check-flat`` with ``SLICE_STAGE=final TOP_STAGE=final`` and each
-level's ``final.spef``, on the routed slice of commit ``aed091b`` (the layout
-that signed off) and the routed top of commit ``498cb27`` (before its 10 ps
-ECO margin). The four slice instances are linked as netlists, each with the
-slice's parasitics read at its own path, and the clocks are propagated through
-both trees. It is setup at the slow corner in ``func`` only. Every slice port
-still has its first-cut budget of 637 ps outside the slice and 272 ps inside.
+Flat timing of both routed levels with extracted parasitics: ``make
+check-flat`` with ``SLICE_STAGE=final TOP_STAGE=final`` and each level's
+``final.spef`` (the variables that ``make signoff`` passes). The four slice
+instances are linked as netlists, each with the slice's parasitics read at its
+own path, and the clocks are propagated through both trees. It is setup at the
+slow corner in ``func`` only; hold and the fast corner were not run flat.
+Every slice port still has its first-cut budget of 637 ps outside the slice
+and 272 ps inside.
 
-Two of the 6,972 slice pins miss:
+Current run
+-----------
+
+Routed slice of commit ``aed091b`` (the layout that signed off), routed top of
+commit ``4f33ecc`` (a kept buffer at every output that a slice or a flop
+drove straight). No slice pin misses:
+
+::
+
+   FLAT PASS: 6972 slice pins in 4 contexts, worst flat slack 16.2 ps at u_slice2/scan_out[2]
+
+The time used outside each pin now counts from the instance's own mean
+register clock arrival, as the slice's constraints count its budget (420.1
+to 435.1 ps in the four instances), so it can be set against the 637 ps
+budget. For an output it is what the flat required time leaves of the cycle
+that starts at that mean, less the 27 ps setup uncertainty.
+
+The ten tightest port groups, time used outside at the worst pin / flat slack
+(ps):
+
+===================  ===============  ===============  ===============  ===============
+group                u_slice0 (MY)    u_slice1 (R0)    u_slice2 (MY)    u_slice3 (R0)
+===================  ===============  ===============  ===============  ===============
+``scan_out``         607.9 / 101.7    574.1 / 136.2    701.9 / 16.2     716.2 / 18.6
+``dram_fill_ready``  602.6 / 78.9     651.5 / 37.4     491.2 / 178.7    610.7 / 82.3
+``scan_in``          558.0 / 116.6    602.1 / 121.7    633.9 / 62.9     633.9 / 64.9
+``noc_req_ready``    538.6 / 166.1    407.5 / 294.4    575.0 / 126.3    619.1 / 79.8
+``ft_in_ready``      602.4 / 110.3    595.5 / 117.4    215.9 / 483.8    215.7 / 484.0
+``rst_n``            460.8 / 200.6    460.7 / 201.2    555.0 / 110.8    554.9 / 110.9
+``noc_req_valid``    446.1 / 213.4    485.3 / 174.8    517.0 / 131.3    524.0 / 129.8
+``dram_cmd_valid``   531.4 / 139.5    491.2 / 173.7    284.1 / 381.1    384.6 / 294.0
+``noc_req_data``     325.1 / 316.1    320.4 / 336.9    500.7 / 152.2    512.9 / 139.9
+``dram_fill_data``   519.6 / 143.8    519.5 / 140.7    275.6 / 385.4    302.5 / 384.3
+===================  ===============  ===============  ===============  ===============
+
+Four groups use more than their 637 ps outside in some context and still pass
+flat, on the slack that the slice leaves inside: ``scan_out`` of the south
+slices (up to 716.2 ps, the chain ends taken to the north edge scan ports at
+the 450 ps ``func`` budget that the top gives them), ``dram_fill_ready`` of
+``u_slice1`` (651.5 ps, the length of the spine to its south end) and
+``scan_in`` of the south slices (up to 642.6 ps at the worst pin). These are
+the pins that the rebudget has to move first. The contexts differ as the
+floorplan predicts: the north slices are tightest on their DRAM links, which
+run the length of the spine to its south end, and the south slices on their
+NoC links. The full table is ``build/own_checks/flat/flat_ports.csv`` and
+the summary ``flat_summary.csv``.
+
+First run
+---------
+
+The first flat run (routed slice of ``aed091b``, routed top of ``498cb27``,
+before the top's output buffers) failed on two pins, the south slices'
+``scan_out[0]``, which ran straight from the slice pin to the north edge
+without a buffer at the port:
 
 ::
 
    FLAT FAIL: 2 pins with negative slack; 6972 slice pins in 4 contexts,
    worst flat slack -7.7 ps at u_slice3/scan_out[0]
 
-The same check on the top of commit ``2d78bef`` (its ECO with a 10 ps setup
-margin) reads -2.9 ps at ``u_slice2/scan_out[0]``, again on the two scan
-outputs alone. The table below is from the first run.
-
-Both are the south slices' first scan output, which the top takes to its north
-edge scan ports at the 450 ps budget that ``scan_out`` has in ``func``. These
-pins carry data only in shift, where they are timed at 5 ns, so the rebudget
-has to decide between a smaller ``func`` budget for them with a written
-reason and a chain end nearer the north edge.
-
-Worst flat slack by port group (ps), the ten tightest groups:
-
-===================  ========  ========  ========  ========
-group                u_slice0  u_slice1  u_slice2  u_slice3
-===================  ========  ========  ========  ========
-``scan_out``         95.7      96.5      -2.9      -7.7
-``dram_fill_ready``  92.6      32.6      168.9     116.4
-``scan_in``          119.8     103.6     57.0      63.1
-``ft_out_data``      432.0     432.4     77.3      82.1
-``ft_in_ready``      101.9     91.6      486.0     486.3
-``noc_req_valid``    208.3     183.9     102.3     181.0
-``dram_fill_data``   106.8     148.8     371.4     370.9
-``noc_req_data``     286.6     332.5     119.1     132.1
-``noc_req_ready``    196.0     262.3     119.6     148.5
-``noc_req_addr``     331.8     319.0     127.4     139.2
-===================  ========  ========  ========  ========
-
-Every functional port meets with at least 32.6 ps in every context. The
-contexts differ as the floorplan predicts: the north slices are tightest on
-their DRAM links, which run the length of the spine to its south end, and the
-south slices on their NoC links and on the stream output to the top's south
-edge. ``dram_fill_ready`` of ``u_slice1`` (R0) is 60 ps tighter than that of
-``u_slice0`` (MY).
-
-Not yet usable
---------------
-
-The table in ``build/own_checks/flat/flat_ports.csv`` also gives, for each
-pin, the time "used outside the slice". That column is the pin's arrival (or
-the period less its required time) counted from the ideal clock edge, so it
-includes about 460 ps of the top's clock insertion delay, and cannot be set
-against the 637 ps budget, which counts from the mean clock arrival. The flat
-slack is unaffected. The column must count from the mean arrival before it can
-serve the rebudget. Hold and the fast corner were not run flat.
+On the top of ``2d78bef`` (its ECO with a 10 ps setup margin) the same pin read
+-2.9 ps. The output buffers of ``4f33ecc`` sit 4 um inside each such port;
+with them the same pins read +23.4 and +18.9 ps, and the worst scan output
+bits of the south slices +16.2 (``u_slice2/scan_out[2]``) and +18.6 ps
+(``u_slice3/scan_out[3]``). The
+first run's "used outside" column counted from the ideal clock edge and held
+some 430 ps of clock insertion, so it could not be set against the budgets.
