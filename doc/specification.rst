@@ -970,13 +970,14 @@ msc_slice  31,400          miss handling about 9,000, read-data select about
                            4,500, writeback gather about 3,500, fill crossbar
                            about 3,500, decode and compare about 4,000,
                            feedthrough about 1,500
-msc_top    16,000          four request and four response port stages, four DRAM
+msc_top    46,500          four request and four response port stages, four DRAM
                            channel stages, config unit
 =========  ==============  ======================================================
 
-The slice's planned 26,000 cells were corrected to 31,400 from the first
-placement, as described below. The subsystem then comes to about 142,000
-placed cells (four slices and the top) and 64 SRAM macros.
+The slice's planned 26,000 cells were corrected to 31,400, and the top's
+planned 16,000 to 46,500, from their placements, as described below. The
+subsystem then comes to about 172,000 placed cells (four slices and the top)
+and 64 SRAM macros.
 
 These are placed cells, so they include what the flow adds: a buffer at each
 of about 1,700 slice ports, scan hold buffers, and hold buffers on the SRAM
@@ -1006,9 +1007,16 @@ Each entry costs about 2,300 synthesized cells, not the 1,000 that the plan
 assumed, because the only scan flop has an inverted output and every enabled
 register bit takes a flop, an inverter and a load multiplexer. With 4 entries
 the placed slice is still 21% above 26,000, so we set ``MISS_ENTRIES`` to 4
-and corrected the slice's planned size to 31,400 placed cells. The top's
-synthesis gives about 32,000 cells against its planned 16,000 for the same
-reason; its placed count is recorded in the run table.
+and corrected the slice's planned size to 31,400 placed cells.
+
+The top's synthesis gives 31,888 cells against its planned 16,000 for the same
+reason: its port stages hold 9,030 flops, and each enabled bit takes an
+inverter and a load multiplexer. Placement adds a buffer at each switching
+input port and at each output that a slice or a flop drives straight (581),
+and repair buffers on the spine's long links, for 46,484 placed cells at commit ``4f33ecc`` (without the
+14,845 tap cells and the four slices). The top's planned size is corrected to
+46,500 placed cells. Hold repair behind the clock tree brings the routed top
+to 60,893 cells.
 
 Verification figures
 ====================
