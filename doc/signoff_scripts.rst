@@ -46,14 +46,20 @@ Flat timing (``make check-flat``)
   route. It also records the slice port budgets as the slice constraints
   apply them. ``tests/flat_timing.tcl`` links the top with the four slice
   netlists, reads the slice parasitics once for each instance, and writes
-  ``build/own_checks/flat/flat_ports.csv`` with one row for each pin of each
-  instance. It fails on a negative flat slack, on a slice pin that cannot be
-  timed, and on a timed net without parasitics. The budgets are read from
-  the slice constraints on every run, so the run after the rebudget gives
-  the table after it.
+  one row for each pin of each instance with its budget, the time used
+  outside the slice, and its flat setup and hold slack. It runs four times,
+  each in a session of its own: ``func`` and ``shift`` at the slow corner
+  and at the fast one (``build/own_checks/flat/MODE-CORNER/``). The time
+  used outside counts from the instance's own mean register clock arrival,
+  as the slice's budgets do. A run fails on a negative flat setup or hold
+  slack, on a slice pin that cannot be timed, on a timed net without
+  parasitics, and when no pin has a timed hold path. The budgets are read
+  from the slice constraints on every run, so the run after the rebudget
+  gives the table after it. The SRAMs have only a typical timing view at
+  both corners.
 
 Port register clocks (``make check-port-clocks``)
-  A report from the flat run of the clock arrival at the registers on each
+  A report from the functional slow-corner flat run of the clock arrival at the registers on each
   side of every slice pin, the insertion delay and the skew across the
   boundary, per instance. It fails until both levels have a clock tree.
 
@@ -96,7 +102,8 @@ Case                           Bad input                                    Resu
 =============================  ===========================================  ===========================================
 ``slice_scan_enable_cut.sed``  first scan flop of the slice with SE tied 0  SCAN FAIL: 1 of 4 chains do not shift
 ``skid_valid_no_reset.sed``    ``msc_skid`` main valid without reset        FOURSTATE FAIL: control outputs unknown
-``top_short_period.sed``       top constraints at a 700 ps clock            FLAT FAIL: 105 pins with negative slack
+``top_short_period.sed``       top constraints at a 700 ps clock            FLAT FAIL: 798 pins with negative setup slack
+``hold_uncertainty.sed``       60 ps hold uncertainty, fast corner          FLAT FAIL: ... 779 with negative hold slack
 ``slice_square_outline.sed``   slice die made square                        OUTLINE FAIL: ratio 1:1.000
 ``slice_all_slvt.sed``         every slice cell swapped to SLVT             SLVT FAIL: 100.0 %
 ``slice_net_on_m8.sed``        one slice net given a wire on M8             LAYERS FAIL: 1 nets above their layers
@@ -109,48 +116,26 @@ on the placed levels, which have no clock tree yet.
 Results
 -------
 
-These were run on the placed top with the slice placed, and again with the
-slice routed. Parasitics of the placed levels are estimates, and the SRAM
-timing views are typical only, so the flat slacks are estimates too. The
-top has no clock tree yet, so the flat runs use ideal clocks.
+On the routed levels (``make signoff`` passes ``SLICE_STAGE=final
+TOP_STAGE=final`` and each level's ``final.spef``): the slice of ``aed091b``
+and the top of ``4f33ecc``. The SRAM timing views are typical only, so the
+flat slacks through them are estimates.
 
-=====================  ==============================  ==============================
-Check                  Placed slice                    Routed slice
-=====================  ==============================  ==============================
-Scan shift, slice      PASS, 4 chains of 1,548-1,549   PASS, 4 chains of 1,548-1,549
-Scan shift, top        PASS, 20 chains                 PASS, 20 chains
-Four-state reset       PASS, 4,698 edges               not slice dependent
-Flat timing            PASS, worst 68.3 ps             PASS, worst 40.8 ps
-Port register clocks   FAIL, no clock tree at the top  FAIL, no clock tree at the top
-Slice outline          PASS, 1:1.499, 46.7% of core    from the floorplan
-SLVT share             PASS, none at either level      PASS, none at either level
-Routing layers         FAIL, no routed DEF             PASS for the slice, no top DEF
-IR drop sum            FAIL, no sign-off report        FAIL, no sign-off report
-=====================  ==============================  ==============================
+=====================  ==============================================================
+Check                  Result
+=====================  ==============================================================
+Scan shift, slice      PASS, 4 chains, longest 1,549 flops
+Scan shift, top        PASS, 20 chains, longest 2,258 flops
+Four-state reset       PASS, no control output unknown at 4,698 edges
+Flat timing            PASS in all four runs: setup +16.2 ps (``func``, slow corner,
+                       ``u_slice2/scan_out[2]``), hold +14.4 ps (fast corner,
+                       ``u_slice0/ft_in_data[224]``)
+Port register clocks   PASS, insertion 904 to 967 ps, skew 27 to 38 ps
+Slice outline          PASS, 1:1.499, 46.7% of the core
+SLVT share             PASS, none at either level
+Routing layers         PASS, slice signals to M6, top signals to M7, mesh on M8 and M9
+IR drop sum            needs the top's whole sign-off report
+=====================  ==============================================================
 
-Flat timing before the rebudget
--------------------------------
-
-Every slice port carries the first-cut budget of 637 ps outside the slice
-and 272 ps inside. The worst pins of each instance, with both levels placed:
-
-=========  ======  ========================  ==================  ===============
-Instance   Orient  Pin                       Outside used (ps)   Flat slack (ps)
-=========  ======  ========================  ==================  ===============
-u_slice0   MY      ``dram_fill_ready``       603.5               143.5
-u_slice1   R0      ``scan_out[3]``           642.0               154.0
-u_slice2   MY      ``scan_out[0]``           726.8               68.3
-u_slice3   R0      ``scan_out[0]``           725.7               70.4
-=========  ======  ========================  ==================  ===============
-
-Sixteen pins, all of them scan pins, use more than their 637 ps outside the
-slice. They still meet, because the slice uses less than its 272 ps on the
-same paths. These paths join the slices to the top's scan ports at the north
-edge, which take the NoC budget of 450 ps in functional mode, and the south
-slices have the longest wires to them. The worst functional pins of the
-other instances are ``dram_cmd_valid`` of ``u_slice1`` (170.2 ps) and
-``rst_n`` of ``u_slice2`` and ``u_slice3`` (132.5 and 122.0 ps).
-
-With the routed slice the worst pin is ``u_slice3/scan_out[1]`` at 40.8 ps.
-The routed slice keeps as little as 2.2 ps of its own port slack
-(``ft_out_ready``), so the slack left at the ports lies outside the slice.
+The flat table before the rebudget, and the first flat runs, are in
+``runs/flat_timing_before.rst``.

@@ -5,21 +5,31 @@ Flat timing of both routed levels with extracted parasitics: ``make
 check-flat`` with ``SLICE_STAGE=final TOP_STAGE=final`` and each level's
 ``final.spef`` (the variables that ``make signoff`` passes). The four slice
 instances are linked as netlists, each with the slice's parasitics read at its
-own path, and the clocks are propagated through both trees. It is setup at the
-slow corner in ``func`` only; hold and the fast corner were not run flat.
-Every slice port still has its first-cut budget of 637 ps outside the slice
-and 272 ps inside.
+own path, and the clocks are propagated through both trees. It runs in
+``func`` and ``shift``, each at the slow and the fast corner, in four
+sessions, with setup and hold at every pin. Every slice port still has its
+first-cut budget of 637 ps outside the slice and 272 ps inside.
 
 Current run
 -----------
 
 Routed slice of commit ``aed091b`` (the layout that signed off), routed top of
 commit ``4f33ecc`` (a kept buffer at every output that a slice or a flop
-drove straight). No slice pin misses:
+drove straight). No slice pin misses, in either mode at either corner:
 
 ::
 
-   FLAT PASS: 6972 slice pins in 4 contexts, worst flat slack 16.2 ps at u_slice2/scan_out[2]
+   FLAT PASS: func SS: 6972 slice pins in 4 contexts, worst setup slack 16.2 ps at u_slice2/scan_out[2], worst hold slack 37.2 ps at u_slice0/ft_in_data[224]
+   FLAT PASS: func FF: 6972 slice pins in 4 contexts, worst setup slack 177.9 ps at u_slice2/scan_out[0], worst hold slack 14.4 ps at u_slice0/ft_in_data[224]
+   FLAT PASS: shift SS: 6972 slice pins in 4 contexts, worst setup slack 4001.8 ps at u_slice2/rst_n, worst hold slack 37.2 ps at u_slice0/ft_in_data[224]
+   FLAT PASS: shift FF: 6972 slice pins in 4 contexts, worst setup slack 4236.6 ps at u_slice2/rst_n, worst hold slack 14.4 ps at u_slice0/ft_in_data[224]
+
+Hold is tightest on the stream inputs of the north slices, which come from
+the top's north edge ports through a buffer each (+14.4 ps on
+``u_slice0/ft_in_data[224]`` and +16.2 ps on ``u_slice1`` at the fast
+corner), then on the south slices' ``ft_out_ready`` (+22.2 ps). In ``shift``
+the same pins lead, since the scan paths across the boundary have more hold
+margin than the stream.
 
 The time used outside each pin now counts from the instance's own mean
 register clock arrival, as the slice's constraints count its budget (420.1
@@ -27,8 +37,8 @@ to 435.1 ps in the four instances), so it can be set against the 637 ps
 budget. For an output it is what the flat required time leaves of the cycle
 that starts at that mean, less the 27 ps setup uncertainty.
 
-The ten tightest port groups, time used outside at the worst pin / flat slack
-(ps):
+The ten tightest port groups in ``func`` at the slow corner, time used
+outside at the worst pin / flat setup slack (ps):
 
 ===================  ===============  ===============  ===============  ===============
 group                u_slice0 (MY)    u_slice1 (R0)    u_slice2 (MY)    u_slice3 (R0)

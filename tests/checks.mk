@@ -131,25 +131,42 @@ $(FLAT_DIR)/contexts.csv: FORCE
 	  $(CHECK_LIMIT) $(call check_pnr,tests/flat_level.tcl,$(CHECK_THREADS)) \
 	  > $(@D)/msc_top.log 2>&1 || { echo "FLAT FAIL: the top's netlist and parasitics were not written"; tail -3 $(@D)/msc_top.log; exit 1; }
 
-check-flat: $(FLAT_DIR)/budgets.csv $(FLAT_DIR)/contexts.csv
-	@FLAT_OUT=$(FLAT_DIR) FLAT_SDC=constraints/msc_top.func.sdc $(CHECK_ENV) \
-	  $(CHECK_LIMIT) $(call check_pnr,tests/flat_timing.tcl,$(CHECK_THREADS)) > $(FLAT_DIR)/flat.log 2>&1; \
-	  $(call result,$(FLAT_DIR)/flat.log,FLAT)
+# Both modes at both corners, each in a session of its own: setup at the slow
+# corner, hold at the fast one, from the same netlists and parasitics.
+FLAT_RUNS := func-SS func-FF shift-SS shift-FF
 
-# The same netlists and parasitics against a 700 ps clock.
+check-flat: $(addprefix check-flat-,$(FLAT_RUNS))
+
+$(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%: $(FLAT_DIR)/budgets.csv $(FLAT_DIR)/contexts.csv
+	@mkdir -p $(FLAT_DIR)/$*
+	@FLAT_IN=$(FLAT_DIR) FLAT_OUT=$(FLAT_DIR)/$* FLAT_CORNER=$(lastword $(subst -, ,$*)) \
+	  FLAT_SDC=constraints/msc_top.$(firstword $(subst -, ,$*)).sdc $(CHECK_ENV) \
+	  $(CHECK_LIMIT) $(call check_pnr,tests/flat_timing.tcl,$(CHECK_THREADS)) > $(FLAT_DIR)/$*/flat.log 2>&1; \
+	  $(call result,$(FLAT_DIR)/$*/flat.log,FLAT)
+
+# The same netlists and parasitics against a 700 ps clock at the slow corner,
+# and with 60 ps of hold uncertainty in place of 8 at the fast corner.
 check-flat-fails: $(FLAT_DIR)/budgets.csv $(FLAT_DIR)/contexts.csv
-	@mkdir -p $(CHECKS_DIR)/bad/flat
+	@mkdir -p $(CHECKS_DIR)/bad/flat $(CHECKS_DIR)/bad/flat-hold
 	@cp $(FLAT_DIR)/*.csv $(FLAT_DIR)/*.v $(FLAT_DIR)/*.spef $(CHECKS_DIR)/bad/flat/
 	@cp constraints/msc_common.sdc $(CHECKS_DIR)/bad/flat/
 	@sed -f tests/cases/top_short_period.sed constraints/msc_top.func.sdc > $(CHECKS_DIR)/bad/flat/msc_top.func.sdc
 	@FLAT_OUT=$(CHECKS_DIR)/bad/flat FLAT_SDC=$(CHECKS_DIR)/bad/flat/msc_top.func.sdc $(CHECK_ENV) \
 	  $(CHECK_LIMIT) $(call check_pnr,tests/flat_timing.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/bad/flat/flat.log 2>&1; \
 	  $(call rejected,$(CHECKS_DIR)/bad/flat/flat.log,FLAT)
+	@sed -f tests/cases/hold_uncertainty.sed constraints/msc_common.sdc > $(CHECKS_DIR)/bad/flat-hold/msc_common.sdc
+	@cmp -s constraints/msc_common.sdc $(CHECKS_DIR)/bad/flat-hold/msc_common.sdc \
+	  && { echo "FLAT check case: tests/cases/hold_uncertainty.sed changed nothing"; exit 1; } || true
+	@cp constraints/msc_top.func.sdc $(CHECKS_DIR)/bad/flat-hold/
+	@FLAT_IN=$(FLAT_DIR) FLAT_OUT=$(CHECKS_DIR)/bad/flat-hold FLAT_CORNER=FF \
+	  FLAT_SDC=$(CHECKS_DIR)/bad/flat-hold/msc_top.func.sdc $(CHECK_ENV) \
+	  $(CHECK_LIMIT) $(call check_pnr,tests/flat_timing.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/bad/flat-hold/flat.log 2>&1; \
+	  $(call rejected,$(CHECKS_DIR)/bad/flat-hold/flat.log,FLAT)
 
 # PORT REGISTER CLOCKS
 # Written by the flat timing run once the levels have clock trees.
-check-port-clocks: check-flat
-	@python3 tests/report_port_clocks.py $(FLAT_DIR)/port_clocks.csv > $(CHECKS_DIR)/port_clocks.log 2>&1; \
+check-port-clocks: check-flat-func-SS
+	@python3 tests/report_port_clocks.py $(FLAT_DIR)/func-SS/port_clocks.csv > $(CHECKS_DIR)/port_clocks.log 2>&1; \
 	  $(call result,$(CHECKS_DIR)/port_clocks.log,CLOCKS)
 
 # SLICE OUTLINE AND STARTING UTILIZATION

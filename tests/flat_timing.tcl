@@ -1,13 +1,24 @@
+# Inputs come from FLAT_IN (default FLAT_OUT); one run times one mode, given by
+# FLAT_SDC, at one corner, FLAT_CORNER (SS for setup, FF for hold, or both).
 set out $::env(FLAT_OUT)
+set in [expr {[info exists ::env(FLAT_IN)] ? $::env(FLAT_IN) : $out}]
+set corner [expr {[info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : "SS"}]
+if {$corner ni {SS FF}} {
+  error "flat timing: corner $corner is neither SS nor FF"
+}
+if {![regexp {\.(\w+)\.sdc$} [file tail $::env(FLAT_SDC)] - mode]} {
+  error "flat timing: no mode in the name of $::env(FLAT_SDC)"
+}
+file mkdir $out
 set platform $::env(PLATFORM_DIR)
 
-# Slice ports without a timed path in functional mode: scan_en is held at 0
-# and the top ties slice_id to the instance number.
+# Slice ports without a timed path: scan_en is held by case analysis in both
+# modes and the top ties slice_id to the instance number.
 set untimed_ports {scan_en slice_id[0] slice_id[1]}
 
 foreach name {msc_slice.v msc_slice.spef msc_top.v msc_top.spef budgets.csv contexts.csv} {
-  if {![file exists $out/$name]} {
-    error "flat timing: $out/$name is missing"
+  if {![file exists $in/$name]} {
+    error "flat timing: $in/$name is missing"
   }
 }
 
@@ -21,15 +32,15 @@ proc read_csv {path} {
 # LIBRARIES AND NETLISTS
 foreach vt {LVT RVT SLVT} {
   foreach family {AO OA SIMPLE} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_211120.lib.gz
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 read_liberty $platform/lib/NLDM/fakeram7_64x21.lib
-read_verilog $out/msc_slice.v
-read_verilog $out/msc_top.v
+read_verilog $in/msc_slice.v
+read_verilog $in/msc_top.v
 if {![link_design -no_black_boxes msc_top]} {
   error "flat timing: the two netlists do not link"
 }
@@ -50,13 +61,13 @@ set ::clock_tree_built $tree
 read_sdc $::env(FLAT_SDC)
 
 # PARASITICS
-set contexts [read_csv $out/contexts.csv]
+set contexts [read_csv $in/contexts.csv]
 if {[llength $contexts] != 4} {
   error "flat timing: [llength $contexts] slice instances in the top, not 4"
 }
-read_spef $out/msc_top.spef
+read_spef $in/msc_top.spef
 foreach context $contexts {
-  read_spef -path [lindex $context 0] $out/msc_slice.spef
+  read_spef -path [lindex $context 0] $in/msc_slice.spef
 }
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 set channel [open $out/annotation.rpt]
@@ -81,7 +92,8 @@ foreach line [lrange $annotation 1 end] {
   if {$object eq ""} {
     error "flat timing: unannotated driver $name is neither a pin nor a port"
   }
-  if {$name in $clock_sources || abs([get_property $object slack_max]) > 1e6} continue
+  if {$name in $clock_sources || (abs([get_property $object slack_max]) > 1e6 &&
+      abs([get_property $object slack_min]) > 1e6)} continue
   set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $object] -filter "direction == input"]
   if {[llength $loads]} {
     lappend unannotated $name
@@ -131,13 +143,25 @@ close $channel
 if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} $text - uncertainty]} {
   error "flat timing: no setup uncertainty in $common"
 }
+# The budgets are the functional mode's, so the part inside the slice is taken
+# from the functional period in every mode.
+set func_sdc [file join [file dirname $::env(FLAT_SDC)] msc_top.func.sdc]
+set channel [open $func_sdc]
+set text [read $channel]
+close $channel
+if {![regexp {set clock_period ([0-9.]+)} $text - func_period]} {
+  error "flat timing: no clock period in $func_sdc"
+}
 
 # PORT TABLE
-set budgets [read_csv $out/budgets.csv]
+set budgets [read_csv $in/budgets.csv]
 set channel [open $out/flat_ports.csv w]
-puts $channel "instance,orientation,port,direction,budget_outside_ps,budget_inside_ps,outside_used_ps,slice_slack_ps,flat_slack_ps"
+puts $channel "instance,orientation,port,direction,budget_outside_ps,budget_inside_ps,outside_used_ps,slice_slack_ps,flat_slack_ps,flat_hold_slack_ps"
 set worst [dict create]
+set worst_hold {}
+set group_hold [dict create]
 set negative 0
+set negative_hold 0
 set missing {}
 set pins 0
 foreach context $contexts {
@@ -151,12 +175,33 @@ foreach context $contexts {
     }
     incr pins
     set slack [get_property $pin slack_max]
-    if {abs($slack) > 1e6} {
+    set hold [get_property $pin slack_min]
+    if {abs($slack) > 1e6 && abs($hold) > 1e6} {
       if {$port ni $untimed_ports} {
         lappend missing $inst/$port
       }
-      puts $channel [format "%s,%s,%s,%s,%.1f,%.1f,,%s,untimed" $inst $orientation $port $direction \
-        $outside [expr {$period - $outside}] $slice_slack]
+      puts $channel [format "%s,%s,%s,%s,%.1f,%.1f,,%s,untimed,untimed" $inst $orientation $port $direction \
+        $outside [expr {$func_period - $outside}] $slice_slack]
+      continue
+    }
+    if {abs($hold) > 1e6} {
+      set hold_text untimed
+    } else {
+      set hold_text [format %.1f $hold]
+      if {$hold < 0} {
+        incr negative_hold
+      }
+      if {$worst_hold eq "" || $hold < [lindex $worst_hold 0]} {
+        set worst_hold [list $hold $inst/$port]
+      }
+      set key [list $inst [regsub {\[\d+\]$} $port {}]]
+      if {![dict exists $group_hold $key] || $hold < [dict get $group_hold $key]} {
+        dict set group_hold $key $hold
+      }
+    }
+    if {abs($slack) > 1e6} {
+      puts $channel [format "%s,%s,%s,%s,%.1f,%.1f,,%s,untimed,%s" $inst $orientation $port $direction \
+        $outside [expr {$func_period - $outside}] $slice_slack $hold_text]
       continue
     }
 
@@ -170,8 +215,8 @@ foreach context $contexts {
     } else {
       set used [expr {$mean + $period - $uncertainty - [get_property $pin required_max]}]
     }
-    puts $channel [format "%s,%s,%s,%s,%.1f,%.1f,%.1f,%s,%.1f" $inst $orientation $port $direction \
-      $outside [expr {$period - $outside}] $used $slice_slack $slack]
+    puts $channel [format "%s,%s,%s,%s,%.1f,%.1f,%.1f,%s,%.1f,%s" $inst $orientation $port $direction \
+      $outside [expr {$func_period - $outside}] $used $slice_slack $slack $hold_text]
     if {$slack < 0} {
       incr negative
     }
@@ -187,12 +232,13 @@ close $channel
 # SUMMARY
 # The worst pin of every port group in every context.
 set channel [open $out/flat_summary.csv w]
-puts $channel "instance,group,worst_port,outside_used_ps,flat_slack_ps"
+puts $channel "instance,group,worst_port,outside_used_ps,flat_slack_ps,flat_hold_slack_ps"
 set overall {}
 dict for {key value} $worst {
   lassign $key inst group
   lassign $value slack port used
-  puts $channel [format "%s,%s,%s,%.1f,%.1f" $inst $group $port $used $slack]
+  set hold [expr {[dict exists $group_hold $key] ? [format %.1f [dict get $group_hold $key]] : "untimed"}]
+  puts $channel [format "%s,%s,%s,%.1f,%.1f,%s" $inst $group $port $used $slack $hold]
   if {$overall eq "" || $slack < [lindex $overall 0]} {
     set overall [list $slack $inst/$port]
   }
@@ -237,18 +283,22 @@ if {$tree} {
 close $channel
 
 # RESULT
-set text [format "%d slice pins in %d contexts, worst flat slack %.1f ps at %s" $pins [llength $contexts] {*}$overall]
+if {$worst_hold eq ""} {
+  puts "FLAT FAIL: $mode $corner: no slice pin has a timed hold path"
+  exit 1
+}
+set text [format "%s %s: %d slice pins in %d contexts, worst setup slack %.1f ps at %s, worst hold slack %.1f ps at %s" \
+  $mode $corner $pins [llength $contexts] {*}$overall {*}$worst_hold]
 if {[llength $unannotated]} {
-  puts "FLAT FAIL: [llength $unannotated] timed nets have no parasitics, for example [lrange $unannotated 0 4]"
+  puts "FLAT FAIL: $mode $corner: [llength $unannotated] timed nets have no parasitics, for example [lrange $unannotated 0 4]"
   exit 1
 }
 if {[llength $missing]} {
-  puts "FLAT FAIL: [llength $missing] slice pins cannot be timed, for example [lrange $missing 0 4]"
+  puts "FLAT FAIL: $mode $corner: [llength $missing] slice pins cannot be timed, for example [lrange $missing 0 4]"
   exit 1
 }
-if {$negative} {
-  puts "FLAT FAIL: $negative pins with negative slack; $text"
+if {$negative || $negative_hold} {
+  puts "FLAT FAIL: $negative pins with negative setup slack and $negative_hold with negative hold slack; $text"
   exit 1
 }
 puts "FLAT PASS: $text"
-
