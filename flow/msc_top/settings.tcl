@@ -40,4 +40,9 @@ set output_buffer     BUFx4_ASAP7_75t_L   ;# one a port that a slice or a flop d
 set delay_chain_max   16
 
 # ECO
-set eco_setup_margin 10.0   ;# ps
+# Sign-off launched the worst input port path from its reference register's
+# late, derated clock arrival (490.9 ps) where this flow's timer used 463.3 ps
+# on the same path, so the ECO repairs setup up to 30 ps. At 10 ps, sign-off
+# read the top of 4f33ecc at -9.8 ps (noc1_rsp_ready into the config unit)
+# where the flow read +10.0.
+set eco_setup_margin 30.0   ;# ps
