@@ -266,3 +266,68 @@ Setup is +3.8 ps at func SS and hold +1.8 ps at func FF; shift has about
 3.96 ns of setup. The stream outputs still come straight from the south
 slices' ``ft_out`` pins, which is open. The clocks check and the rest of a
 whole run were not made.
+
+Output buffers
+--------------
+
+Commit ``4f33ecc`` gives each output that a slice or a flop still drives
+straight after the last placement repair a buffer 4 um inside its port, in
+the margin kept for them, and keeps every output's buffer from later repair.
+That is 581 buffers: the 580 stream outputs (repair buffers most of them
+later, but by then without a kept cell at the port) and ``scan_out[0]``,
+which ended on a flop with a functional load. Unlike the earlier trials,
+the buffers are added after the last placement repair at a given place,
+so the placer does not spread them, and the route has no overflow at the
+end of placement.
+
+==========  ========  ========  =========  =========  =========
+stage       WNS (ps)  TNS (ns)  hold slow  hold fast  cells
+==========  ========  ========  =========  =========  =========
+place       +55.7     0         n/a        n/a        46,484
+cts         -58.0     -1.12     +5.9       +5.6       n/a
+route       -0.1      -0.0001   +18.4      +5.6       n/a
+eco         +10.0     0         +18.4      +5.6       60,893
+==========  ========  ========  =========  =========  =========
+
+Flow figures, slow setup and fast hold after each stage's repair; the route
+and ECO rows on the flow's extraction. Cell area without taps and fill is
+6,663 um2 placed and 7,834 um2 routed. No routing violations; the whole flow
+ran in about 6 minutes on 6 threads.
+
+Whole sign-off run on ``4f33ecc``
+---------------------------------
+
+A whole run (``signoff run signoff/msc_top.toml -j 8``) on this layout
+passed 17 checks in its first 43 minutes and failed two, then was stopped
+during DRC, 450 windows of the merged GDS, once the setup miss below had
+its fix:
+
+::
+
+   PASS  bench        15 of 15 items passed, 60 s
+   PASS  gatesim      24 of 24 items passed, 307 s
+   PASS  mutants      2 of 2 items passed, 625 s
+   PASS  grid         7 of 7 items passed, 1055 s
+   PASS  power        3 of 3 items passed, 1322 s
+           pass total: 419.1 mW on the run test=workload,seed=1, mode func, corner TT
+   PASS  macros       7 of 7 items passed, 1906 s
+   FAIL  electrical   13 of 14 items passed, 2594 s
+           pass port_buffers: 0 ports meet logic with no buffer or pad between
+           fail pending/port_buffers: nothing fails under the pending row msc_top:electrical:port_buffers: remove the row
+   FAIL  slack        35 of 36 items passed, 2598 s
+           fail setup/func/SS: -0.009809 ns (at least 0), noc1_rsp_ready to u_cfg.pending[1]$_SDFF_PN0_/D; 1 of 21596 endpoints miss, by 0.009809 ns in all
+
+Every port has its buffer; the electrical failure is the open item that
+these buffers closed, which the run had read before it was removed. Hold
+passes everywhere, +7.3 ps at its worst (func FF, ``dram1_fill_data[17]``).
+
+The one setup miss is 9.8 ps at ``u_cfg.pending[1]``, from
+``noc1_rsp_ready`` at the north edge through three hold buffers, the input
+buffer and five gates to the config unit at the middle of the spine. The
+flow read the same path at +10.0 ps. Its launch differs: sign-off takes the
+input budget from its reference register's late, derated clock arrival,
+490.9 ps at ``u_req2.main_data[227]``, where the flow's timer put it at
+463.3 ps. So the ECO's setup margin, which counts from the flow's timer,
+goes from 10 to 30 ps (``525ed4a``). On the same routed database the ECO then
+ends at +30.2 ps setup and +5.9 ps hold, by resizing 47 nets' cells and
+adding none.
