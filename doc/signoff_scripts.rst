@@ -118,7 +118,7 @@ Results
 
 On the routed levels (``make signoff`` passes ``SLICE_STAGE=final
 TOP_STAGE=final`` and each level's ``final.spef``): the slice of ``aed091b``
-and the top of ``4f33ecc``. The SRAM timing views are typical only, so the
+and the top of ``525ed4a``. The SRAM timing views are typical only, so the
 flat slacks through them are estimates.
 
 =====================  ==============================================================
@@ -127,8 +127,8 @@ Check                  Result
 Scan shift, slice      PASS, 4 chains, longest 1,549 flops
 Scan shift, top        PASS, 20 chains, longest 2,258 flops
 Four-state reset       PASS, no control output unknown at 4,698 edges
-Flat timing            PASS in all four runs: setup +16.2 ps (``func``, slow corner,
-                       ``u_slice2/scan_out[2]``), hold +14.4 ps (fast corner,
+Flat timing            PASS in all four runs: setup +37.4 ps (``func``, slow corner,
+                       ``u_slice1/dram_fill_ready``), hold +14.4 ps (fast corner,
                        ``u_slice0/ft_in_data[224]``)
 Port register clocks   PASS, insertion 904 to 967 ps, skew 27 to 38 ps
 Slice outline          PASS, 1:1.499, 46.7% of the core

@@ -14,13 +14,14 @@ Current run
 -----------
 
 Routed slice of commit ``aed091b`` (the layout that signed off), routed top of
-commit ``4f33ecc`` (a kept buffer at every output that a slice or a flop
-drove straight). No slice pin misses, in either mode at either corner:
+commit ``525ed4a`` (a kept buffer at every output that a slice or a flop
+drove straight, and the ECO's 30 ps setup margin). No slice pin misses, in
+either mode at either corner:
 
 ::
 
-   FLAT PASS: func SS: 6972 slice pins in 4 contexts, worst setup slack 16.2 ps at u_slice2/scan_out[2], worst hold slack 37.2 ps at u_slice0/ft_in_data[224]
-   FLAT PASS: func FF: 6972 slice pins in 4 contexts, worst setup slack 177.9 ps at u_slice2/scan_out[0], worst hold slack 14.4 ps at u_slice0/ft_in_data[224]
+   FLAT PASS: func SS: 6972 slice pins in 4 contexts, worst setup slack 37.4 ps at u_slice1/dram_fill_ready, worst hold slack 37.2 ps at u_slice0/ft_in_data[224]
+   FLAT PASS: func FF: 6972 slice pins in 4 contexts, worst setup slack 177.2 ps at u_slice2/scan_out[3], worst hold slack 14.4 ps at u_slice0/ft_in_data[224]
    FLAT PASS: shift SS: 6972 slice pins in 4 contexts, worst setup slack 4001.8 ps at u_slice2/rst_n, worst hold slack 37.2 ps at u_slice0/ft_in_data[224]
    FLAT PASS: shift FF: 6972 slice pins in 4 contexts, worst setup slack 4236.6 ps at u_slice2/rst_n, worst hold slack 14.4 ps at u_slice0/ft_in_data[224]
 
@@ -43,24 +44,24 @@ outside at the worst pin / flat setup slack (ps):
 ===================  ===============  ===============  ===============  ===============
 group                u_slice0 (MY)    u_slice1 (R0)    u_slice2 (MY)    u_slice3 (R0)
 ===================  ===============  ===============  ===============  ===============
-``scan_out``         607.9 / 101.7    574.1 / 136.2    701.9 / 16.2     716.2 / 18.6
 ``dram_fill_ready``  602.6 / 78.9     651.5 / 37.4     491.2 / 178.7    610.7 / 82.3
-``scan_in``          558.0 / 116.6    602.1 / 121.7    633.9 / 62.9     633.9 / 64.9
-``noc_req_ready``    538.6 / 166.1    407.5 / 294.4    575.0 / 126.3    619.1 / 79.8
+``scan_out``         607.9 / 101.7    574.1 / 136.2    676.8 / 40.2     666.9 / 39.5
+``scan_in``          558.0 / 116.6    602.1 / 121.7    633.5 / 63.4     633.8 / 64.9
+``noc_req_ready``    538.6 / 166.1    407.5 / 294.4    575.2 / 126.2    618.9 / 80.0
 ``ft_in_ready``      602.4 / 110.3    595.5 / 117.4    215.9 / 483.8    215.7 / 484.0
 ``rst_n``            460.8 / 200.6    460.7 / 201.2    555.0 / 110.8    554.9 / 110.9
-``noc_req_valid``    446.1 / 213.4    485.3 / 174.8    517.0 / 131.3    524.0 / 129.8
+``noc_req_valid``    446.0 / 213.4    483.0 / 177.1    516.9 / 131.4    524.0 / 129.8
 ``dram_cmd_valid``   531.4 / 139.5    491.2 / 173.7    284.1 / 381.1    384.6 / 294.0
-``noc_req_data``     325.1 / 316.1    320.4 / 336.9    500.7 / 152.2    512.9 / 139.9
-``dram_fill_data``   519.6 / 143.8    519.5 / 140.7    275.6 / 385.4    302.5 / 384.3
+``noc_req_data``     325.1 / 316.1    320.4 / 336.9    500.6 / 152.3    512.9 / 139.9
+``dram_fill_data``   519.6 / 143.8    519.6 / 140.6    275.6 / 385.4    302.5 / 384.4
 ===================  ===============  ===============  ===============  ===============
 
 Four groups use more than their 637 ps outside in some context and still pass
 flat, on the slack that the slice leaves inside: ``scan_out`` of the south
-slices (up to 716.2 ps, the chain ends taken to the north edge scan ports at
+slices (up to 695.2 ps, the chain ends taken to the north edge scan ports at
 the 450 ps ``func`` budget that the top gives them), ``dram_fill_ready`` of
 ``u_slice1`` (651.5 ps, the length of the spine to its south end) and
-``scan_in`` of the south slices (up to 642.6 ps at the worst pin). These are
+``scan_in`` of ``u_slice3`` (up to 643.1 ps at the worst pin). These are
 the pins that the rebudget has to move first. The contexts differ as the
 floorplan predicts: the north slices are tightest on their DRAM links, which
 run the length of the spine to its south end, and the south slices on their
@@ -84,6 +85,7 @@ On the top of ``2d78bef`` (its ECO with a 10 ps setup margin) the same pin read
 -2.9 ps. The output buffers of ``4f33ecc`` sit 4 um inside each such port;
 with them the same pins read +23.4 and +18.9 ps, and the worst scan output
 bits of the south slices +16.2 (``u_slice2/scan_out[2]``) and +18.6 ps
-(``u_slice3/scan_out[3]``). The
+(``u_slice3/scan_out[3]``). After the ECO's 30 ps margin (``525ed4a``) the
+two ``scan_out[0]`` pins read +40.2 and +42.9 ps. The
 first run's "used outside" column counted from the ideal clock edge and held
 some 430 ps of clock insertion, so it could not be set against the budgets.
