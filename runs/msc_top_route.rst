@@ -331,3 +331,52 @@ input budget from its reference register's late, derated clock arrival,
 goes from 10 to 30 ps (``525ed4a``). On the same routed database the ECO then
 ends at +30.2 ps setup and +5.9 ps hold, by resizing 47 nets' cells and
 adding none.
+
+Whole sign-off run on ``525ed4a``
+---------------------------------
+
+The first whole run to reach its verdict (``signoff run
+signoff/msc_top.toml -j 8``, 135 minutes; DRC on 450 windows took 6 minutes
+of it, the timing audits of each mode about 30 minutes each):
+
+::
+
+   PASS  lvs          7 of 7 items passed, 2465 s
+   PASS  electrical   13 of 13 items passed, 3136 s
+   PASS  slack        36 of 36 items passed, 3136 s
+           pass setup/func/SS: 0.004678 ns (at least 0), noc3_rsp_ready to u_cfg.pending[3]$_SDFF_PN0_/D
+           pass hold/func/FF: 0.006874 ns (at least 0), dram1_fill_data[17] to u_fill1.spare_data[17]$_DFFE_PP_/D
+   PASS  drc          3 of 3 items passed, 3499 s
+   FAIL  clocks       8 of 10 items passed, 7002 s
+           pass port_skew/func/SS/clk: 0.031611 ns (at most 0.04545), ...; 0 of 6780 port registers over
+           fail slew/func/TT: 61.074 ps (at most 60), u_rsp2.spare_data[198]$_DFFE_PP_/CLK; 17 of 9030 pins over
+   FAIL  ir           0 of 2 items passed, 7598 s
+           fail drop/VDD: 3.982 % (at most 2), 27.9 mV at u_slice2 (84.024, 125.013)
+           error drop/VSS: power.sources: ['M9', 29.205, 500.0] lies on no wire of VSS
+   PASS  routing      6 of 6 items passed, 8091 s
+   PASS  levels       1 of 1 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL msc_top (not signed off): 27 passed; failed: ir, clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+The 30 ps ECO margin took sign-off's setup from -9.8 to +4.7 ps; the flow
+read +30.2 ps, so the launch offset on port paths is still about 25 ps. Hold
+is +6.9 ps at the fast corner. The DRC deck ran on 450 of the die's 2,250
+windows, drawn by the command; 402,113 markers in 15 rules that stock blocks
+break too were not judged.
+
+Three checks fail:
+
+- Clock slew. All 17 pins over 60 ps at the typical corner sit on one leaf,
+  ``clknet_leaf_258_clk``: a BUFx16f at the south end of 26 port registers of
+  ``u_rsp2`` that run 60 um up to the north edge. The tree was built with a
+  skew bound only. Two trials on the same placement were dropped: a tree with
+  a 50 ps slew bound, as the slice has, ended the ECO at -2.5 ps setup in the
+  flow; and an ECO that moved every leaf buffer reaching more than 40 um to
+  the middle of its sinks moved 117 of them and ended at -12.2 ps hold at the
+  fast corner. Neither was signed off.
+- Drop on VDD. 27.9 mV (3.98%) at a point inside ``u_slice2``, where the slice
+  alone drops 0.80%. The VSS item did not run: the committed bump list still
+  held a row of VSS bumps at y = 500 um, beyond the die, from an earlier and
+  taller floorplan. ``29a554e`` regenerates the list and makes ``make
+  signoff`` refuse a stale one.
+- The figure record had no row for the top yet.

@@ -21,11 +21,15 @@ design review table in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is **not signed off**. The slice partition is: its whole sign-off
-run gives `SIGNOFF PASS msc_slice` on the layout of commit `aed091b`. The top
-is routed to GDS from that one slice abstract, but its whole sign-off run has
-not been made, and the partial runs so far leave the misses listed in
-`signoff/pending`. The RTL is frozen at commit `3193d07`; a later RTL change
-needs a reason from a report, a review or a failing test.
+run gives `SIGNOFF PASS msc_slice` on the layout of commit `aed091b`. The
+top's whole sign-off run on the layout of commit `525ed4a` gives `SIGNOFF FAIL
+msc_top`: 27 checks pass, among them setup and hold in both modes at every
+corner, port buffers, DRC, LVS and routing, and three fail. The clock slew at
+the typical corner reaches 61.1 ps at 17 port registers (at most 60), the
+static drop on VDD is 3.98% (at most 2%), and the run's figures had no row yet
+in `runs/signoff.csv`. These stand in `signoff/pending`. The RTL is frozen at
+commit `3193d07`; a later RTL change needs a reason from a report, a review or
+a failing test.
 
 ## Targets and results
 
@@ -43,17 +47,19 @@ are estimates.
 | slice setup / hold | at least 0 | +14.8 / +6.8 ps | slice sign-off, `aed091b` |
 | slice static IR drop | at most 1.0% | 0.80% VDD, 0.82% VSS (estimate) | slice sign-off, `aed091b` |
 | slice power, workload | none | 97.0 mW (estimate) | slice sign-off, `aed091b` |
-| top setup / hold | at least 0 | +3.8 / +1.8 ps | top `--only slack,electrical`, layout of `2d78bef` |
-| top static IR drop | at most 2.0% | not judged yet | |
-| flat timing, four contexts | at least 0 | -7.7 ps at `u_slice3/scan_out[0]`; functional ports +32.6 ps or more | `runs/flat_timing_before.rst` |
-| placed setup slack, both levels | no worse than -45 ps | slice +27.2, top +55.7 ps | `6db7237`, `498cb27` |
+| top setup / hold | at least 0 | +4.7 / +6.9 ps | top sign-off, `525ed4a` |
+| top clock slew, typical corner | at most 60 ps | 61.1 ps at 17 of 9,030 pins | top sign-off, `525ed4a` |
+| top static IR drop | at most 2.0% | 3.98% VDD (estimate) | top sign-off, `525ed4a` |
+| power, workload, whole subsystem | none | 419.1 mW (estimate) | top sign-off, `525ed4a` |
+| flat timing, four contexts, both modes | at least 0 | setup +37.4 ps, hold +14.4 ps | `make check-flat`, slice `aed091b`, top `525ed4a` |
+| placed setup slack, both levels | no worse than -45 ps | slice +27.2, top +55.7 ps | `6db7237`, `4f33ecc` |
 | slice cells, placed | 26,000 planned, corrected to 31,400 | 31,513 (33,452 routed) | `runs/msc_slice_route.rst` |
-| top cells, placed | 16,000 planned | 45,903 (65,207 routed) | `runs/msc_top_route.rst` |
+| top cells, placed | 16,000 planned, corrected to 46,500 | 46,484 (60,893 routed) | `runs/msc_top_route.rst`, `4f33ecc` |
 | slice outline | about 1:1.5, 46% starting utilization | 155.952 x 233.82 um, 46.7% | `make check-outline` |
 | channel between stacked slices | at most 12 um | 8.1 um | `make check-floorplan` |
 | SLVT share | at most 25% of cells | 0% | `make check-slvt` |
-| line and branch coverage | at least 90% | 100% and 100% | bench, `3145d40` |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench, `3145d40` |
+| line and branch coverage | at least 90% | 100% and 100% | `--only bench,coverage,mutants`, `7265e8a` |
+| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 | `--only bench,coverage,mutants`, `7265e8a` |
 
 ## Closed and open
 
@@ -64,21 +70,23 @@ Closed:
   the RTL's own choices
 - full RTL of both levels with the project's SRAM models, frozen at `3193d07`
 - the self-checking testbench with its reference model: 12 runs, passing,
-  with coverage and mutants above their bars
+  with coverage and mutants above their bars; each surviving mutant is
+  answered in the verification notes
 - constraints by mode and level; synthesis of both levels; equivalence of the
   synthesized and placed slice netlists to the RTL
 - the slice from floorplan to GDS and its abstract, signed off
-- the top from floorplan to GDS on the slice's one abstract
-- the project's own checks, run on the routed levels: scan shift through all
-  20 chains, four-state reset, outline, SLVT share and routing layers pass;
-  flat timing and the drop sum are open
+- the top from floorplan to GDS on the slice's one abstract, with a buffer at
+  every port, and its whole sign-off run with each miss listed
+- the project's own checks on the routed levels: scan shift through all 20
+  chains, four-state reset, flat timing in both modes at both corners, port
+  register clocks, outline, SLVT share and routing layers pass
 
 Open:
-- the top's whole sign-off run, and the misses in `signoff/pending`
-- flat timing misses on two scan outputs, and the one rebudget
-- the drop summed over both levels (`make check-ir` needs the top's run)
-- DRC and LVS of the merged top GDS, in which the SRAMs are empty cells
-  because the kit has no SRAM layout
+- the top's clock slew on one leaf of port registers, and its drop on VDD,
+  which also puts the drop summed over both levels above 3%
+- the one rebudget of the slice port budgets from the flat timing table
+- the SRAMs are empty cells in both GDS files, because the kit has no SRAM
+  layout, and the top's DRC ran on 450 of its 2,250 windows
 
 ## Building
 
