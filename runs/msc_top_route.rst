@@ -336,8 +336,8 @@ Whole sign-off run on ``525ed4a``
 ---------------------------------
 
 The first whole run to reach its verdict (``signoff run
-signoff/msc_top.toml -j 8``, 135 minutes; DRC on 450 windows took 6 minutes
-of it, the timing audits of each mode about 30 minutes each):
+signoff/msc_top.toml -j 8``, 135 minutes, of which the timing audit of
+each mode took about 30 minutes on one core):
 
 ::
 
