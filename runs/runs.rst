@@ -30,6 +30,7 @@ top, input buffers              498cb27    eco       +3.3      0.0       +4.3   
 top, ECO setup margin 10 ps     2d78bef    eco       +3.8      0.0       +1.8       0      0       65,199       n/a
 top, output buffers             4f33ecc    place     +55.7     0.0       n/a        0      n/a     46,484       6,663
 top, output buffers             4f33ecc    eco       -9.8      -0.010    +7.3       0      n/a     60,893       7,834
+top, ECO setup margin 30 ps     525ed4a    eco       +4.7      0.0       +6.9       0      0       60,893       7,834
 ==============================  =========  ========  ========  ========  =========  =====  ======  ===========  ==========
 
 Records:
