@@ -378,5 +378,19 @@ Three checks fail:
   alone drops 0.80%. The VSS item did not run: the committed bump list still
   held a row of VSS bumps at y = 500 um, beyond the die, from an earlier and
   taller floorplan. ``29a554e`` regenerates the list and makes ``make
-  signoff`` refuse a stale one.
+  signoff`` refuse a stale one. With it, ``--only ir`` on the same layout
+  reads:
+
+  ::
+
+     fail drop/VDD: 3.982 % (at most 2), 27.9 mV at u_slice2 (84.024, 125.013)
+     fail drop/VSS: 4.7244 % (at most 2), 33.1 mV at input47 (17.091, 489.78)
+
+  The VSS worst point is an input buffer at the north-west corner. The VSS
+  bump rows sit half a pitch off the VDD rows, so the last one lies at
+  y = 450 um and its pads reach 456 um, 40 um short of the north edge, where
+  the stream and NoC port buffers draw their current. The VDD worst point
+  lies inside a south slice. Both need the bump plan and the top's grid over
+  the slices reworked, which was not done here. Summed with the slice's own
+  drop, ``make check-ir`` reads 4.78% on VDD and 5.55% on VSS, against 3%.
 - The figure record had no row for the top yet.

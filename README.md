@@ -26,10 +26,13 @@ top's whole sign-off run on the layout of commit `525ed4a` gives `SIGNOFF FAIL
 msc_top`: 27 checks pass, among them setup and hold in both modes at every
 corner, port buffers, DRC, LVS and routing, and three fail. The clock slew at
 the typical corner reaches 61.1 ps at 17 port registers (at most 60), the
-static drop on VDD is 3.98% (at most 2%), and the run's figures had no row yet
-in `runs/signoff.csv`. These stand in `signoff/pending`. The RTL is frozen at
-commit `3193d07`; a later RTL change needs a reason from a report, a review or
-a failing test.
+static drop is 3.98% on VDD and, once the bump list was current, 4.72% on VSS
+(at most 2%), and the run's figures had no row yet in `runs/signoff.csv`.
+These stand in `signoff/pending`.
+
+The RTL is frozen at commit `3193d07`; a later RTL change needs a reason from
+a report, a review or a failing test. Frozen, it places at 31,513 slice cells
+in an outline of 155.952 x 233.82 um and 46,484 top cells.
 
 ## Targets and results
 
@@ -49,7 +52,8 @@ are estimates.
 | slice power, workload | none | 97.0 mW (estimate) | slice sign-off, `aed091b` |
 | top setup / hold | at least 0 | +4.7 / +6.9 ps | top sign-off, `525ed4a` |
 | top clock slew, typical corner | at most 60 ps | 61.1 ps at 17 of 9,030 pins | top sign-off, `525ed4a` |
-| top static IR drop | at most 2.0% | 3.98% VDD (estimate) | top sign-off, `525ed4a` |
+| top static IR drop | at most 2.0% | 3.98% VDD, 4.72% VSS (estimate) | top sign-off, `525ed4a`; VSS from `--only ir` after `29a554e` |
+| IR drop summed over both levels | at most 3% | 4.78% VDD, 5.55% VSS (estimate) | `make check-ir` |
 | power, workload, whole subsystem | none | 419.1 mW (estimate) | top sign-off, `525ed4a` |
 | flat timing, four contexts, both modes | at least 0 | setup +37.4 ps, hold +14.4 ps | `make check-flat`, slice `aed091b`, top `525ed4a` |
 | placed setup slack, both levels | no worse than -45 ps | slice +27.2, top +55.7 ps | `6db7237`, `4f33ecc` |
