@@ -389,7 +389,7 @@ Three checks fail:
   The VSS worst point is an input buffer at the north-west corner. The VSS
   bump rows sit half a pitch off the VDD rows, so the last one lies at
   y = 450 um and its pads reach 456 um, 40 um short of the north edge, where
-  the stream and NoC port buffers draw their current. The VDD worst point
+  the stream input buffers draw their current. The VDD worst point
   lies inside a south slice. Both need the bump plan and the top's grid over
   the slices reworked, which was not done here. Summed with the slice's own
   drop, ``make check-ir`` reads 4.78% on VDD and 5.55% on VSS, against 3%.
