@@ -394,3 +394,15 @@ Three checks fail:
   the slices reworked, which was not done here. Summed with the slice's own
   drop, ``make check-ir`` reads 4.78% on VDD and 5.55% on VSS, against 3%.
 - The figure record had no row for the top yet.
+
+Trials toward the two misses, not landed:
+
+- Both rails' bumps on the same rows, VSS offset half a pitch in x only, so
+  that each rail has a row 19 um from the north and south edges. On the same
+  routed layout ``--only ir`` reads 3.32% on VDD and 3.99% on VSS, both worst
+  at the north-west corner's input buffers (``input52`` at 16.7, 490.1 um).
+  The corner, where the stream input buffers crowd, needs more than the bump
+  rows.
+- Leaf clusters of at most 40 um in the register tree: the router left 106
+  nets touching another net's metal, which the route stage's extraction
+  refused.
