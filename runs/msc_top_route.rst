@@ -406,3 +406,26 @@ Trials toward the two misses, not landed:
 - Leaf clusters of at most 40 um in the register tree: the router left 106
   nets touching another net's metal, which the route stage's extraction
   refused.
+
+Whole sign-off run with the current bump list
+---------------------------------------------
+
+A second whole run on the same layout, with the files of ``29a554e`` (the
+regenerated bump list and the bench with the config order case) and
+``--record``, took 100 minutes:
+
+::
+
+   PASS  mutants      2 of 2 items passed
+           pass all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+           pass control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   FAIL  ir           0 of 2 items passed, 3168 s
+           fail drop/VDD: 3.982 % (at most 2), 27.9 mV at u_slice2 (84.024, 125.013)
+           fail drop/VSS: 4.7244 % (at most 2), 33.1 mV at input47 (17.091, 489.78)
+   FAIL  clocks       8 of 10 items passed, 5888 s
+           fail slew/func/TT: 61.074 ps (at most 60), u_rsp2.spare_data[198]$_DFFE_PP_/CLK; 17 of 9030 pins over
+   N/A   record       25 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL msc_top (not signed off): 27 passed; failed: ir, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Slack, DRC, LVS and the rest read as in the first run. The two misses stand
+in ``signoff/pending``; the figure record is now committed.

@@ -22,13 +22,14 @@ design review table in [doc/design_review.rst](doc/design_review.rst).
 
 The design is **not signed off**. The slice partition is: its whole sign-off
 run gives `SIGNOFF PASS msc_slice` on the layout of commit `aed091b`. The
-top's whole sign-off run on the layout of commit `525ed4a` gives `SIGNOFF FAIL
+top's whole sign-off run on the layout of commit `525ed4a`, with the
+configuration, bench and bump list of commit `29a554e`, gives `SIGNOFF FAIL
 msc_top`: 27 checks pass, among them setup and hold in both modes at every
-corner, port buffers, DRC, LVS and routing, and three fail. The clock slew at
-the typical corner reaches 61.1 ps at 17 port registers (at most 60), the
-static drop is 3.98% on VDD and, once the bump list was current, 4.72% on VSS
-(at most 2%), and the run's figures had no row yet in `runs/signoff.csv`.
-These stand in `signoff/pending`.
+corner, port buffers, DRC, LVS and routing, and two fail. The clock slew at
+the typical corner reaches 61.1 ps at 17 port registers (at most 60), and the
+static drop is 3.98% on VDD and 4.72% on VSS (at most 2%). Both stand in
+`signoff/pending`, with the drop summed over both levels. The run wrote the
+top's figures to `runs/signoff.csv`.
 
 The RTL is frozen at commit `3193d07`; a later RTL change needs a reason from
 a report, a review or a failing test. Frozen, it places at 31,513 slice cells
@@ -50,9 +51,9 @@ are estimates.
 | slice setup / hold | at least 0 | +14.8 / +6.8 ps | slice sign-off, `aed091b` |
 | slice static IR drop | at most 1.0% | 0.80% VDD, 0.82% VSS (estimate) | slice sign-off, `aed091b` |
 | slice power, workload | none | 97.0 mW (estimate) | slice sign-off, `aed091b` |
-| top setup / hold | at least 0 | +4.7 / +6.9 ps | top sign-off, `525ed4a` |
+| top setup / hold | at least 0 | +4.7 / +6.9 ps | top sign-off, layout of `525ed4a` |
 | top clock slew, typical corner | at most 60 ps | 61.1 ps at 17 of 9,030 pins | top sign-off, `525ed4a` |
-| top static IR drop | at most 2.0% | 3.98% VDD, 4.72% VSS (estimate) | top sign-off, `525ed4a`; VSS from `--only ir` after `29a554e` |
+| top static IR drop | at most 2.0% | 3.98% VDD, 4.72% VSS (estimate) | top sign-off, layout of `525ed4a` |
 | IR drop summed over both levels | at most 3% | 4.78% VDD, 5.55% VSS (estimate) | `make check-ir` |
 | power, workload, whole subsystem | none | 419.1 mW (estimate) | top sign-off, `525ed4a` |
 | flat timing, four contexts, both modes | at least 0 | setup +37.4 ps, hold +14.4 ps | `make check-flat`, slice `aed091b`, top `525ed4a` |
@@ -63,7 +64,7 @@ are estimates.
 | channel between stacked slices | at most 12 um | 8.1 um | `make check-floorplan` |
 | SLVT share | at most 25% of cells | 0% | `make check-slvt` |
 | line and branch coverage | at least 90% | 100% and 100% | `--only bench,coverage,mutants`, `7265e8a` |
-| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 | `--only bench,coverage,mutants`, `7265e8a` |
+| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 | top sign-off; slice `--only bench,coverage,mutants`, `7265e8a` |
 
 ## Closed and open
 
