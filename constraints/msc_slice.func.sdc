@@ -7,17 +7,71 @@ source [file join [file dirname [info script]] msc_common.sdc]
 set_case_analysis 0 [get_ports scan_en]
 
 # PORT BUDGETS
-# Every slice port is registered near its pin. The slice keeps at most 30% of
-# the period between pin and register and the top's wire gets the rest, so
-# 0.7 * 909 ps = 636.3 ps, rounded up to 637 ps, lies outside the slice on every port.
-set slice_share 0.3
-set outside_budget [expr {int(ceil((1.0 - $slice_share) * $clock_period))}]
+# Every slice port is registered near its pin, and each interface group has
+# one budget outside the slice, in ps, that holds in all four contexts. The
+# slice keeps the rest of the period. The budgets come from the one rebudget
+# (the specification, Port budgets): the flat timing of the slice of aed091b
+# in the top of 525ed4a, tabled in runs/flat_ports_before.rst, where each
+# group's outside budget is its most used time outside plus half of the
+# remaining flat slack. They replace a first cut of 637 ps on every port.
+# The two untimed groups, scan_en and slice_id, keep the first cut.
+set outside_budget {
+  scan_en          637
+  slice_id         637
+  cfg_addr         600
+  cfg_data         555
+  cfg_id           590
+  cfg_src          570
+  cfg_valid        530
+  cfg_write        545
+  dram_cmd_addr    600
+  dram_cmd_id      620
+  dram_cmd_ready   560
+  dram_cmd_size    605
+  dram_cmd_valid   600
+  dram_cmd_write   590
+  dram_fill_data   620
+  dram_fill_id     590
+  dram_fill_ready  670
+  dram_fill_valid  605
+  dram_wb_data     630
+  dram_wb_ready    570
+  dram_wb_valid    580
+  ft_in_data       620
+  ft_in_ready      660
+  ft_in_valid      580
+  ft_out_data      625
+  ft_out_ready     585
+  ft_out_valid     580
+  noc_req_addr     620
+  noc_req_data     600
+  noc_req_id       580
+  noc_req_op       570
+  noc_req_ready    660
+  noc_req_valid    590
+  noc_rsp_data     610
+  noc_rsp_err      560
+  noc_rsp_id       585
+  noc_rsp_op       570
+  noc_rsp_ready    575
+  noc_rsp_valid    570
+  rst_n            610
+  scan_in          680
+  scan_out         715
+}
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set inputs [delete_from_list [all_inputs] [get_ports clk]]
-set_input_delay {*}$outside -max $outside_budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max $outside_budget [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+foreach {group budget} $outside_budget {
+  set inputs [get_ports -quiet -filter "direction == input" $group*]
+  set outputs [get_ports -quiet -filter "direction == output" $group*]
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max $budget $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max $budget $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+  }
+}

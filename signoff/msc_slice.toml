@@ -9,14 +9,230 @@ sdc = ["constraints/msc_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/msc_slice.shift.sdc"]
 
-# First-cut slice budgets: the top's wire takes 70% of the period on every
-# port, as the SDC derives it.
+# Slice budgets after the one rebudget (the specification, Port budgets):
+# in func each interface group has its own budget outside the slice, as the
+# SDC sets it, and none is below 530 ps. In shift the top's wire takes 70%
+# of the period on every port, as before.
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_ns = [0, 0.530]
+output_ns = [0, 0.530]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
 input_pct = [0, 70]
 output_pct = [0, 70]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[[timing.port]]
+name = "scan_en*"
+modes = ["func"]
+input_ns = [0, 0.637]
+
+[[timing.port]]
+name = "slice_id*"
+modes = ["func"]
+input_ns = [0, 0.637]
+
+[[timing.port]]
+name = "cfg_addr*"
+modes = ["func"]
+input_ns = [0, 0.600]
+
+[[timing.port]]
+name = "cfg_data*"
+modes = ["func"]
+input_ns = [0, 0.555]
+
+[[timing.port]]
+name = "cfg_id*"
+modes = ["func"]
+input_ns = [0, 0.590]
+
+[[timing.port]]
+name = "cfg_src*"
+modes = ["func"]
+input_ns = [0, 0.570]
+
+[[timing.port]]
+name = "cfg_write*"
+modes = ["func"]
+input_ns = [0, 0.545]
+
+[[timing.port]]
+name = "dram_cmd_addr*"
+modes = ["func"]
+output_ns = [0, 0.600]
+
+[[timing.port]]
+name = "dram_cmd_id*"
+modes = ["func"]
+output_ns = [0, 0.620]
+
+[[timing.port]]
+name = "dram_cmd_ready*"
+modes = ["func"]
+input_ns = [0, 0.560]
+
+[[timing.port]]
+name = "dram_cmd_size*"
+modes = ["func"]
+output_ns = [0, 0.605]
+
+[[timing.port]]
+name = "dram_cmd_valid*"
+modes = ["func"]
+output_ns = [0, 0.600]
+
+[[timing.port]]
+name = "dram_cmd_write*"
+modes = ["func"]
+output_ns = [0, 0.590]
+
+[[timing.port]]
+name = "dram_fill_data*"
+modes = ["func"]
+input_ns = [0, 0.620]
+
+[[timing.port]]
+name = "dram_fill_id*"
+modes = ["func"]
+input_ns = [0, 0.590]
+
+[[timing.port]]
+name = "dram_fill_ready*"
+modes = ["func"]
+output_ns = [0, 0.670]
+
+[[timing.port]]
+name = "dram_fill_valid*"
+modes = ["func"]
+input_ns = [0, 0.605]
+
+[[timing.port]]
+name = "dram_wb_data*"
+modes = ["func"]
+output_ns = [0, 0.630]
+
+[[timing.port]]
+name = "dram_wb_ready*"
+modes = ["func"]
+input_ns = [0, 0.570]
+
+[[timing.port]]
+name = "dram_wb_valid*"
+modes = ["func"]
+output_ns = [0, 0.580]
+
+[[timing.port]]
+name = "ft_in_data*"
+modes = ["func"]
+input_ns = [0, 0.620]
+
+[[timing.port]]
+name = "ft_in_ready*"
+modes = ["func"]
+output_ns = [0, 0.660]
+
+[[timing.port]]
+name = "ft_in_valid*"
+modes = ["func"]
+input_ns = [0, 0.580]
+
+[[timing.port]]
+name = "ft_out_data*"
+modes = ["func"]
+output_ns = [0, 0.625]
+
+[[timing.port]]
+name = "ft_out_ready*"
+modes = ["func"]
+input_ns = [0, 0.585]
+
+[[timing.port]]
+name = "ft_out_valid*"
+modes = ["func"]
+output_ns = [0, 0.580]
+
+[[timing.port]]
+name = "noc_req_addr*"
+modes = ["func"]
+input_ns = [0, 0.620]
+
+[[timing.port]]
+name = "noc_req_data*"
+modes = ["func"]
+input_ns = [0, 0.600]
+
+[[timing.port]]
+name = "noc_req_id*"
+modes = ["func"]
+input_ns = [0, 0.580]
+
+[[timing.port]]
+name = "noc_req_op*"
+modes = ["func"]
+input_ns = [0, 0.570]
+
+[[timing.port]]
+name = "noc_req_ready*"
+modes = ["func"]
+output_ns = [0, 0.660]
+
+[[timing.port]]
+name = "noc_req_valid*"
+modes = ["func"]
+input_ns = [0, 0.590]
+
+[[timing.port]]
+name = "noc_rsp_data*"
+modes = ["func"]
+output_ns = [0, 0.610]
+
+[[timing.port]]
+name = "noc_rsp_err*"
+modes = ["func"]
+output_ns = [0, 0.560]
+
+[[timing.port]]
+name = "noc_rsp_id*"
+modes = ["func"]
+output_ns = [0, 0.585]
+
+[[timing.port]]
+name = "noc_rsp_op*"
+modes = ["func"]
+output_ns = [0, 0.570]
+
+[[timing.port]]
+name = "noc_rsp_ready*"
+modes = ["func"]
+input_ns = [0, 0.575]
+
+[[timing.port]]
+name = "noc_rsp_valid*"
+modes = ["func"]
+output_ns = [0, 0.570]
+
+[[timing.port]]
+name = "rst_n*"
+modes = ["func"]
+input_ns = [0, 0.610]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0, 0.680]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0, 0.715]
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -163,6 +163,18 @@ check-flat-fails: $(FLAT_DIR)/budgets.csv $(FLAT_DIR)/contexts.csv
 	  $(CHECK_LIMIT) $(call check_pnr,tests/flat_timing.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/bad/flat-hold/flat.log 2>&1; \
 	  $(call rejected,$(CHECKS_DIR)/bad/flat-hold/flat.log,FLAT)
 
+# FLAT TABLES
+# runs/flat_ports_before.rst and runs/flat_ports_after.rst are generated here,
+# by port group, from the four flat runs. FLAT_REBUDGET=1 adds the budgets
+# that the run gives.
+FLAT_TABLE ?= $(FLAT_DIR)/flat_ports.rst
+FLAT_TABLE_TITLE ?= Flat timing by port group
+FLAT_TABLE_NOTE ?= Layouts as built in build/.
+
+.PHONY: flat-table
+flat-table:
+	python3 tests/flat_table.py $(FLAT_DIR) $(FLAT_TABLE) "$(FLAT_TABLE_TITLE)" "$(FLAT_TABLE_NOTE)"
+
 # PORT REGISTER CLOCKS
 # Written by the flat timing run once the levels have clock trees.
 check-port-clocks: check-flat-func-SS

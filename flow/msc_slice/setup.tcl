@@ -84,3 +84,11 @@ proc keep_port_buffers {} {
   }
   puts "port buffers kept: $kept"
 }
+
+# FILL
+# Each gap takes the widest cell of the list that fits, so the decaps and the
+# wide fillers go in first and the narrow fillers close what is left. Fill
+# goes in ahead of detailed routing, so that the router sees the decaps'
+# M1 shapes.
+set fill_cells [concat [lmap width {10 6 4 2 1} {string cat DECAPx$width _ASAP7_75t_R}] \
+  {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
