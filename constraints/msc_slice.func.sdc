@@ -10,11 +10,11 @@ set_case_analysis 0 [get_ports scan_en]
 # Every slice port is registered near its pin, and each interface group has
 # one budget outside the slice, in ps, that holds in all four contexts. The
 # slice keeps the rest of the period. The budgets come from the one rebudget
-# (the specification, Port budgets): the flat timing of the slice of aed091b
-# in the top of 525ed4a, tabled in runs/flat_ports_before.rst, where each
-# group's outside budget is its most used time outside plus half of the
-# remaining flat slack. They replace a first cut of 637 ps on every port.
-# The two untimed groups, scan_en and slice_id, keep the first cut.
+# (the specification, Port budgets) of commit 1267e4c, on the flat timing of
+# the slice of aed091b in the top of 525ed4a: each group's outside budget is
+# the most time that it used outside plus half of its remaining flat slack.
+# They replace a first cut of 637 ps on every port, which the untimed scan_en
+# and slice_id keep.
 set outside_budget {
   scan_en          637
   slice_id         637
