@@ -111,13 +111,14 @@ if {$setup_fails || $hold_fails || $electrical} {
   }
   puts "eco: $changed nets changed, [expr {[llength [$block getInsts]] - $count_before}] cells added"
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt -verbose 1
-  check_antennas -report_file $reports/antenna.rpt
 
   # FILL
-  filler_placement [concat {*}[lmap vt {R L} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+  filler_placement $fill_cells
   global_connect
   check_placement
+
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt -verbose 1
+  check_antennas -report_file $reports/antenna.rpt
 } else {
   puts "eco: nothing to repair, the routed layout stands"
 }

@@ -36,19 +36,17 @@ puts "global route, after repair"
 report_corner_slacks $corners
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} > $reports/global_setup.rpt
 
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt -verbose 1
 
 # ANTENNAS
 # The kit has no antenna rules, so this is expected to find nothing.
 check_antennas -report_file $reports/antenna.rpt
-
-# FILL
-# Plain fillers only: decap cells placed after routing can break spacing to
-# the wires.
-filler_placement [concat {*}[lmap vt {R L} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
-global_connect
-check_placement
 
 # OUTPUT
 # The database and DEF are written before extraction, which drops the

@@ -46,3 +46,11 @@ set delay_chain_max   16
 # read the top of 4f33ecc at -9.8 ps (noc1_rsp_ready into the config unit)
 # where the flow read +10.0.
 set eco_setup_margin 30.0   ;# ps
+
+# FILL
+# Each gap takes the widest cell of the list that fits, so the decaps and the
+# wide fillers go in first and the narrow fillers close what is left. Fill
+# goes in ahead of detailed routing, so that the router sees the decaps'
+# M1 shapes.
+set fill_cells [concat [lmap width {10 6 4 2 1} {string cat DECAPx$width _ASAP7_75t_R}] \
+  {*}[lmap vt {R L} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
