@@ -960,6 +960,83 @@ The budgets are rebudgeted once:
 
 There are no per-instance constraints or fixes.
 
+The rebudget
+------------
+
+We made the one rebudget on the routed slice of ``aed091b`` in the routed top
+of ``525ed4a``, whose flat timing passed in both modes at both corners with
+every port at the first cut of 637 ps. The time used outside a pin counts from
+the instance's mean register clock arrival, as the slice's constraints count
+their budget. For each interface group we take the pin and context that need
+the most time outside once half of their remaining flat setup slack is added,
+and that sum, rounded to 5 ps, becomes the group's outside budget in func. The
+margin is therefore half of that pin's slack in both directions: the top's
+wire may grow by it and so may the slice's path, and neither level's re-closure
+can spend the other's half. The slice keeps the rest of the 909 ps period.
+``scan_en`` and ``slice_id`` are untimed in func and keep the first cut, and
+shift keeps its 70% split of the 5 ns period, which every scan port meets
+with more than 2.8 ns to spare.
+
+The budgets, in ps, with the pin that sets each one, its time used outside and
+its flat setup slack before the rebudget:
+
+===================  =======  ======  ============================  =====  =====
+group                outside  inside  binding pin                   used   slack
+===================  =======  ======  ============================  =====  =====
+``cfg_addr``         600      309     u_slice1/cfg_addr[2]          507.5  182.6
+``cfg_data``         555      354     u_slice3/cfg_data[0]          412.2  283.7
+``cfg_id``           590      319     u_slice0/cfg_id[0]            486.5  208.9
+``cfg_src``          570      339     u_slice2/cfg_src[1]           441.8  253.0
+``cfg_valid``        530      379     u_slice1/cfg_valid            371.8  320.5
+``cfg_write``        545      364     u_slice1/cfg_write            390.5  308.7
+``dram_cmd_addr``    600      309     u_slice1/dram_cmd_addr[3]     482.6  239.5
+``dram_cmd_id``      620      289     u_slice1/dram_cmd_id[3]       516.6  210.5
+``dram_cmd_ready``   560      349     u_slice1/dram_cmd_ready       469.8  184.5
+``dram_cmd_size``    605      304     u_slice0/dram_cmd_size[0]     487.3  230.5
+``dram_cmd_valid``   600      309     u_slice0/dram_cmd_valid       531.4  139.5
+``dram_cmd_write``   590      319     u_slice0/dram_cmd_write       475.0  233.0
+``dram_fill_data``   620      289     u_slice0/dram_fill_data[137]  534.3  166.7
+``dram_fill_id``     590      319     u_slice0/dram_fill_id[3]      487.1  207.1
+``dram_fill_ready``  670      239     u_slice1/dram_fill_ready      651.5  37.4
+``dram_fill_valid``  605      304     u_slice0/dram_fill_valid      512.6  182.5
+``dram_wb_data``     630      279     u_slice1/dram_wb_data[169]    539.0  182.7
+``dram_wb_ready``    570      339     u_slice1/dram_wb_ready        477.8  187.3
+``dram_wb_valid``    580      329     u_slice1/dram_wb_valid        485.6  187.3
+``ft_in_data``       620      289     u_slice1/ft_in_data[224]      516.2  206.3
+``ft_in_ready``      660      249     u_slice0/ft_in_ready          602.4  110.3
+``ft_in_valid``      580      329     u_slice0/ft_in_valid          489.9  180.1
+``ft_out_data``      625      284     u_slice2/ft_out_data[137]     518.8  215.7
+``ft_out_ready``     585      324     u_slice2/ft_out_ready         504.5  156.8
+``ft_out_valid``     580      329     u_slice3/ft_out_valid         478.6  203.7
+``noc_req_addr``     620      289     u_slice3/noc_req_addr[33]     543.0  152.1
+``noc_req_data``     600      309     u_slice3/noc_req_data[26]     497.2  206.9
+``noc_req_id``       580      329     u_slice3/noc_req_id[4]        507.4  149.5
+``noc_req_op``       570      339     u_slice3/noc_req_op[1]        473.5  195.4
+``noc_req_ready``    660      249     u_slice3/noc_req_ready        618.9  80.0
+``noc_req_valid``    590      319     u_slice3/noc_req_valid        524.0  129.8
+``noc_rsp_data``     610      299     u_slice3/noc_rsp_data[13]     510.9  195.0
+``noc_rsp_err``      560      349     u_slice3/noc_rsp_err          425.0  268.4
+``noc_rsp_id``       585      324     u_slice2/noc_rsp_id[0]        461.9  242.6
+``noc_rsp_op``       570      339     u_slice2/noc_rsp_op[0]        428.9  279.2
+``noc_rsp_ready``    575      334     u_slice0/noc_rsp_ready        493.7  166.1
+``noc_rsp_valid``    570      339     u_slice3/noc_rsp_valid        459.4  216.9
+``rst_n``            610      299     u_slice2/rst_n                555.0  110.8
+``scan_in``          680      229     u_slice3/scan_in[0]           643.1  75.2
+``scan_out``         715      194     u_slice3/scan_out[1]          694.7  42.3
+===================  =======  ======  ============================  =====  =====
+
+Five groups get more time outside than the first cut, and the slice less
+inside. ``scan_in`` (680 ps) and ``scan_out`` (715 ps) run between the scan
+pins at the top's north edge and the south slices. ``dram_fill_ready``
+(670 ps) of ``u_slice1`` runs the length of the spine to its south end.
+``noc_req_ready`` (660 ps) of the south slices reaches the NoC ports at the
+north edge, and ``ft_in_ready`` (660 ps) of the north slices the codec ports
+there. Every other group gives the slice
+time, up to 379 ps inside for ``cfg_valid``. The flat tables by group before
+and after the rebudget are kept with the run records. Hold keeps its outside
+budget of 0 ps on every port, since the flat hold slack is positive in every
+context (at least 14.4 ps, at the fast corner).
+
 Size targets
 ============
 
