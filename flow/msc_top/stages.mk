@@ -44,11 +44,11 @@ TOP_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
 TOP_CELL_GDS := $(foreach vt,R L,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TOP_SLICE_GDS ?= build/msc_slice/final.gds
 
-build/msc_top/final.gds: build/msc_top/$(lastword $(msc_top_STAGES)).done $(TOP_SLICE_GDS) flow/msc_top/gds.py
+build/msc_top/final.gds: build/msc_top/$(lastword $(msc_top_STAGES)).done $(TOP_SLICE_GDS) flow/lib/gds.py
 	klayout -zz -rd def_file=build/msc_top/final.def -rd gds_file=$@ \
 	  -rd technology=$(TOP_KIT)/KLayout/asap7.lyt -rd lef_files="$(TOP_LEFS)" \
 	  -rd cell_gds="$(TOP_CELL_GDS)" -rd block_gds=$(TOP_SLICE_GDS) -rd block_cells=msc_slice \
-	  -rd empty_cells="fakeram7_*" -r flow/msc_top/gds.py \
+	  -rd empty_cells="fakeram7_*" -r flow/lib/gds.py \
 	  > build/msc_top/gds.log 2>&1 || { tail -5 build/msc_top/gds.log; exit 1; }
 
 flow-msc_top: build/msc_top/final.gds
