@@ -210,10 +210,13 @@ most one config access outstanding, slice i never holds more than one config
 response, and ``cfg_*`` needs no ready.
 
 After the top accepts a config request on port i, it holds port i's next
-request (of any op) until the config response has been transferred on
-``noc{i}_rsp``. The next request therefore sees the value after the access.
-``noc{i}_req_ready`` may stay high while the top's request port stage has
-room, but nothing behind the config access proceeds before that transfer.
+request (of any op) until the cycle after the config response has been
+transferred on ``noc{i}_rsp``. The next request therefore sees the value after
+the access, and it proceeds in the second cycle after that transfer at the
+earliest. ``noc{i}_req_ready`` may stay high while the top's request port
+stage has room, but nothing behind the config access proceeds before then.
+The wait delays only port i's own requests after a config access. Other
+ports, the order of accesses and the responses are not affected.
 
 DRAM channel protocol
 =====================

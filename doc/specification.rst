@@ -614,9 +614,17 @@ in the same cycle, with ``cfg_src`` set to the port index.
   response register on its own response link.
 - The top holds port i's next request at its request port stage until the
   previous config response of port i has passed port i's response port
-  register. One config access per port is therefore outstanding, no config
-  response can be lost, and the request after a config write sees the new
-  value.
+  register, and for one cycle after that. One config access per port is
+  therefore outstanding, no config response can be lost, and the request
+  after a config write sees the new value.
+
+The config unit learns of a response transfer from a register beside the
+response port stage, because ``noc{i}_rsp_ready`` arrives from its pin too
+late to cross the spine to the config unit in the same cycle. Port i's next
+request after a config access therefore leaves its request port stage in the
+second cycle after the response transfer at the earliest, one cycle later
+than without the register. The round-robin order, the rate of one access per
+cycle and the other ports are not affected.
 
 A miss uses the line size sampled in D. Requests of other ports, and requests
 of port i accepted before a config write on port i, may see either value. The

@@ -12,7 +12,7 @@ module msc_spine_cfg (
   output reg [3:0]  req_grant,
 
   // OUTSTANDING ACCESS PER PORT
-  input      [3:0]  rsp_done,       // config response left port i's response stage
+  input      [3:0]  rsp_done,       // config response left port i's response stage last cycle
   output     [3:0]  port_hold,
 
   // BROADCAST

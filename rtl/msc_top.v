@@ -262,7 +262,7 @@ module msc_top (
   wire [7:0]   cfg_id;
   wire [3:0]   cfg_grant;
   wire [3:0]   cfg_hold;
-  wire [3:0]   cfg_rsp_done;
+  reg  [3:0]   cfg_rsp_done;            // config response taken at port i last cycle
 
   // CODEC STREAM LINKS
   wire         rd_link_valid;           // u_slice0 south to u_slice2 north
@@ -320,7 +320,14 @@ module msc_top (
     .out_data  ({noc0_rsp_op, noc0_rsp_err, noc0_rsp_id, noc0_rsp_data})
   );
 
-  assign cfg_rsp_done[0] = noc0_rsp_valid & noc0_rsp_ready & noc0_rsp_op[1];
+  // noc{i}_rsp_ready arrives late from its pin, so a config response's transfer
+  // is registered here and the config unit sees it one cycle later.
+  always @(posedge clk) begin
+    if (!rst_n)
+      cfg_rsp_done[0] <= 1'b0;
+    else
+      cfg_rsp_done[0] <= noc0_rsp_valid & noc0_rsp_ready & noc0_rsp_op[1];
+  end
 
   // REQUEST PORT STAGE 1
   msc_skid #(.WIDTH(300)) u_req1 (
@@ -351,7 +358,12 @@ module msc_top (
     .out_data  ({noc1_rsp_op, noc1_rsp_err, noc1_rsp_id, noc1_rsp_data})
   );
 
-  assign cfg_rsp_done[1] = noc1_rsp_valid & noc1_rsp_ready & noc1_rsp_op[1];
+  always @(posedge clk) begin
+    if (!rst_n)
+      cfg_rsp_done[1] <= 1'b0;
+    else
+      cfg_rsp_done[1] <= noc1_rsp_valid & noc1_rsp_ready & noc1_rsp_op[1];
+  end
 
   // REQUEST PORT STAGE 2
   msc_skid #(.WIDTH(300)) u_req2 (
@@ -382,7 +394,12 @@ module msc_top (
     .out_data  ({noc2_rsp_op, noc2_rsp_err, noc2_rsp_id, noc2_rsp_data})
   );
 
-  assign cfg_rsp_done[2] = noc2_rsp_valid & noc2_rsp_ready & noc2_rsp_op[1];
+  always @(posedge clk) begin
+    if (!rst_n)
+      cfg_rsp_done[2] <= 1'b0;
+    else
+      cfg_rsp_done[2] <= noc2_rsp_valid & noc2_rsp_ready & noc2_rsp_op[1];
+  end
 
   // REQUEST PORT STAGE 3
   msc_skid #(.WIDTH(300)) u_req3 (
@@ -413,7 +430,12 @@ module msc_top (
     .out_data  ({noc3_rsp_op, noc3_rsp_err, noc3_rsp_id, noc3_rsp_data})
   );
 
-  assign cfg_rsp_done[3] = noc3_rsp_valid & noc3_rsp_ready & noc3_rsp_op[1];
+  always @(posedge clk) begin
+    if (!rst_n)
+      cfg_rsp_done[3] <= 1'b0;
+    else
+      cfg_rsp_done[3] <= noc3_rsp_valid & noc3_rsp_ready & noc3_rsp_op[1];
+  end
 
   // CONFIG UNIT
   msc_spine_cfg u_cfg (
