@@ -58,7 +58,8 @@ M1 to M4.
        has no ready, so slice 0 must drop or overwrite a config response.
      - high
      - One config access per port is outstanding. The top holds the port's
-       next request until the response has left its response port register.
+       next request until the cycle after the response has left its response
+       port register, since the transfer is registered at that stage.
        Each slice has one config response register, and only the slice named
        by ``cfg_src`` answers.
      - ``+test=config +seed=1``, back-to-back config reads and writes on all
