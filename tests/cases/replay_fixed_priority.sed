@@ -1,0 +1,1 @@
+s/^    \.advance (replay_load),$/    .advance (1'b0),/
