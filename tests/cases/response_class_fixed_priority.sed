@@ -1,0 +1,1 @@
+s/^    \.advance (fire),$/    .advance (1'b0),/
