@@ -13,7 +13,7 @@ reference model expects. The bench was written from the specification, not
 from the RTL.
 
 The sign-off command runs the bench under Verilator, once for each run below.
-The twelve runs take about 3 s of simulation together.
+The twelve runs take 2 to 3 s of simulation together.
 
 Runs
 ====
@@ -39,7 +39,9 @@ run                    what it covers
                        lost dirty data, counter saturation, S1
 ``misstable``          S3 and S4, a full list on each entry in turn, M1, M4, R1
                        credits, the S2 hold on a read miss's own sector, the fill
-                       wait bound, lists busy on all four entries
+                       wait bound, lists busy on all four entries, and the
+                       round-robin orders among the entries for responses and
+                       replays, with the response arbiter's class turns
 ``missbw``             sequential reads and writes at each line size, with the miss
                        bandwidth as figures (R4, S2)
 ``fillstarve``         a rotating write-hit stream with misses outstanding; every
@@ -54,7 +56,7 @@ Results
 =======
 
 All runs pass on the RTL at commit ``3193d07`` with the bench of commit
-``7265e8a``. The coverage rows are the top's. The slice's runs reach 100% of
+``977fa0d``. The coverage rows are the top's. The slice's runs reach 100% of
 its 495 lines and 230 branches. The synthesized slice netlist passed every run
 of the earlier bench from three random starts and from all ones.
 
@@ -73,6 +75,27 @@ slice mutants, all modules   29 of 30  limit 26, one redrawn as equivalent and o
 slice mutants, control       20 of 20  limit 14
 ===========================  ========  =====================================================
 
+The figures come from the sign-off run with ``--only
+lock,design,bench,coverage,mutants`` on commit ``977fa0d``, for the top and
+for the slice. The same run on the bench before the order checks (commit
+``8cd288f``, whose bench is that of ``7265e8a``) gave the same coverage and the
+same top mutants, with the same three survivors. The top's draw holds no
+mutant of the two arbiters that the order checks aim at, so we measured those
+with mutants of our own (see Order among entries).
+
+==========================  ====================  ====================
+figure                      bench of ``8cd288f``  bench of ``977fa0d``
+==========================  ====================  ====================
+runs                        12                    12
+``misstable`` cycles        13,393                15,802
+line coverage               532 of 532            532 of 532
+branch coverage             251 of 251            251 of 251
+top mutants, all            28 of 30              28 of 30
+top mutants, control        19 of 20              19 of 20
+top survivors               3, 19, 110            3, 19, 110
+own arbiter mutants caught  0 of 27               22 of 27
+==========================  ====================  ====================
+
 Sequential miss bandwidth in sectors per 1,000 cycles, with a DRAM latency of
 40 cycles. The bench cannot override parameters, so the rows for 8 and 16
 entries come from copies of the RTL with another default, built outside the
@@ -88,6 +111,97 @@ entries  read 32B  read 64B  read 128B  read 256B
 
 Reads at 128 B are slower than at 64 B with 8 and 16 entries. No limit covers
 this, and we have not looked into it.
+
+Order among entries
+===================
+
+Two rules of the specification fix an order among the miss entries. The
+response arbiter takes the entries round robin when it gives the miss entries
+their turn, and the staged replay register is loaded with a ready list slot
+picked round robin among the entries. Both orders are visible at the NoC port
+only when several entries wait at once, so the ``misstable`` run builds that
+case with the response port stalled. Every round starts from reset and runs on
+all four ports at once.
+
+- Response order. Read misses with a late fill hold the entries below ``k``,
+  and a 32 B write miss then takes entry ``k``. It reads nothing from DRAM, so it is answered alone. Read
+  misses then take the other entries, and eight error responses are sent
+  behind them while ``noc_rsp_ready`` is low. Every beat arrives before the
+  port is released, so the four entries wait together. Their responses must
+  leave from ``k+1`` round to ``k``. Each ``k`` from 0 to 3 is one round.
+- Class turns. In the same rounds, four of the error responses fill the
+  slice's response skid and the top's response port register, and two more
+  fill the T result buffer. The last turn before the stall went to the T
+  result buffer, so after the first four errors the port must show an entry,
+  an error, an entry, an error.
+- Replay order. Read misses take entries 0 to 3, and each is followed by 0 to
+  3 reads of its own sector, which wait in its list. The beats arrive while
+  the response port stalls behind eight error responses, so D has no credit.
+  The first entry to get a beat with a read waiting fills the staged replay
+  alone, and the other waiting reads are ready when the port is released.
+  The replays must then take the entries round robin from that first one.
+  With two reads in one list and one in another, a fixed priority drains one
+  list before the next, which the check tells apart. Four patterns of list
+  lengths are used, each on every port.
+
+The specification leaves some points open, and the checks take them as
+follows:
+
+- We read "round robin among the entries" as: the next winner is the first
+  waiting entry after the last winner, in the cyclic order of entry ids. The
+  config unit's check takes the same reading.
+- The pointer's value after reset is not fixed, so no check depends on it.
+  Each round first gives the pointer a lone winner.
+- The lone write miss makes no DRAM command, so its entry is taken from the
+  rule that a miss allocates the lowest free entry. The entries of the read
+  misses are read from ``dram_cmd_id``.
+- Which slot of one list goes first is not fixed. The waiting reads of one
+  list are reads of one sector, so the checks compare entries only.
+- Only the class turns depend on the depths of the response path (two
+  entries in each port stage and two in the T result buffer, as specified).
+  The entry and replay orders hold as long as the two port stages together
+  hold at most six responses.
+
+All three checks pass on the RTL at commit ``3193d07``. Each was seen to fail
+on a bad input from ``tests/cases``, applied to a copy of the RTL and run in
+the ``misstable`` run under the simulator:
+
+======================================  ===========  ===================================================
+bad input                               file         first error
+======================================  ===========  ===================================================
+``response_entry_fixed_priority.sed``   msc_rdsel.v  entries answered in the order 0 1 2 3 after a lone
+                                                     write miss on entry 0, expected 1 2 3 0
+``response_class_fixed_priority.sed``   msc_rdsel.v  entries and error responses answered in the order
+                                                     99 99 99 99 99 99 99 99, expected 99 99 99 99 1 99
+                                                     2 99 (99 stands for an error response)
+``replay_fixed_priority.sed``           msc_miss.v   waiting reads replayed for the entries 0 0 1 1 2 2
+                                                     3 3, expected 0 1 2 3 0 1 2 3
+======================================  ===========  ===================================================
+
+We also built nine mutants of ``msc_rr_arbiter`` and swapped each into one
+arbiter instance of every slice, in copies of the RTL outside the repository.
+The earlier bench passed all twelve runs on each of the 27. The new bench
+catches them in the ``misstable`` run as listed:
+
+=============================================  ===========  ===========  ===========
+change in the mask of requesters after the     entry pick   replay pick  class pick
+last winner, or in the grant                   (rdsel)      (miss)       (rdsel)
+=============================================  ===========  ===========  ===========
+never updated (fixed priority)                 caught       caught       caught
+updated every cycle, granted or not            caught       caught       caught
+reset to zeros instead of ones                 survives     survives     survives
+bit 0 of the update inverted                   caught       caught       caught
+bit 1 of the update inverted                   caught       caught       caught
+bit 2 of the update inverted                   caught       caught       survives
+bit 3 of the update inverted                   caught       caught       survives
+last winner kept in the mask                   caught       caught       caught
+mask ignored, lowest requester wins            caught       caught       caught
+=============================================  ===========  ===========  ===========
+
+The reset change is equivalent, because an empty mask also grants the lowest
+requester first. The class arbiter has three bits, so bit 3 does not exist
+there, and bit 2 belongs to the config response register, which no round
+makes wait.
 
 Surviving mutants
 =================
@@ -119,7 +233,9 @@ ports that the specification fixes:
   or held a cycle longer. D issues nothing while a replay is staged, so no
   request can reach the freed entry before the replay is served. The only
   effect is when later misses start, and the specification fixes no such
-  timing.
+  timing. The replay order case holds a staged replay for over a hundred
+  cycles while other slots are ready, which is the case in which the register
+  moves, and the mutant still passes there.
 - Slice mutant 14, ``head_op[1]`` stuck at 0 in D's read decode. It turns op 2
   into a read, and op 2 reaches D only from a slice's own request port, where
   the top never forwards it. Even then the request is answered as an error,
@@ -138,6 +254,9 @@ Known gaps
   is outstanding then.
 - The end-of-run read-back covers only the last directed case's writes,
   because each case starts from reset.
-- The response arbiter's rotation among miss entries and the round-robin
-  pick of ready list slots are specified but not checked. Only the config
-  unit's order is checked.
+- The response arbiter's class turns are checked only between the T result
+  buffer and the entries. No case makes the config response register wait
+  together with the other classes, so the turn order among all three is not
+  checked.
+- The order checks depend on the rule that a miss allocates the lowest free
+  entry, which the ports show only for misses that read from DRAM.
