@@ -58,7 +58,8 @@ Results
 All runs pass on the RTL at commit ``3193d07`` with the bench of commit
 ``977fa0d``. The coverage rows are the top's. The slice's runs reach 100% of
 its 495 lines and 230 branches. The synthesized slice netlist passed every run
-of the earlier bench from three random starts and from all ones.
+of an earlier bench from three random starts and from all ones. The entry
+order cases have not been run on a netlist.
 
 ===========================  ========  =====================================================
 figure                       value     note
