@@ -58,17 +58,28 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk]]] {
 }
 set tree [expr {$direct == 0}]
 set ::clock_tree_built $tree
-read_sdc $::env(FLAT_SDC)
 
-# PARASITICS
+# PARASITICS AND CONSTRAINTS
+# As at sign-off, the parasitics are read before the constraints, so that the
+# port budgets' reference register is picked on extracted clock arrivals, and
+# again after them, since the timer keeps the reduced wire models that it
+# built while the constraints asked for arrivals. With the constraints read
+# first, the top's output ports took a register at 352.8 ps as reference at
+# the fast corner, against one at 295.6 ps with the parasitics read first,
+# and the hold through u_slice1/scan_out[0] read -9.5 ps instead of +62.1.
 set contexts [read_csv $in/contexts.csv]
 if {[llength $contexts] != 4} {
   error "flat timing: [llength $contexts] slice instances in the top, not 4"
 }
-read_spef $in/msc_top.spef
-foreach context $contexts {
-  read_spef -path [lindex $context 0] $in/msc_slice.spef
+proc read_parasitics {in contexts} {
+  read_spef $in/msc_top.spef
+  foreach context $contexts {
+    read_spef -path [lindex $context 0] $in/msc_slice.spef
+  }
 }
+read_parasitics $in $contexts
+read_sdc $::env(FLAT_SDC)
+read_parasitics $in $contexts
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 set channel [open $out/annotation.rpt]
 set annotation [split [read $channel] \n]
