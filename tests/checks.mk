@@ -34,7 +34,7 @@ checks: check-scan check-fourstate check-flat check-outline check-slvt check-lay
 # Each of these feeds a bad input from tests/cases and passes only when the
 # check rejects it.
 checks-fail: check-scan-fails check-fourstate-fails check-flat-fails check-outline-fails check-slvt-fails \
-  check-layers-fails check-ir-fails
+  check-layers-fails check-ir-fails check-bench-fails
 
 # RESULT LINES
 # $(call result,log,word): prints the log's result line and passes only on
@@ -112,6 +112,26 @@ check-fourstate-fails:
 	@printf '%s\n' -f $(CHECKS_DIR)/bad/fourstate_bench.f tests/fourstate_check.sv > $(CHECKS_DIR)/bad/fourstate.f
 	@$(CHECK_LIMIT) $(call check_sim,$(CHECKS_DIR)/bad/fourstate.f,fourstate_check,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/bad/fourstate.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/fourstate.log,FOURSTATE)
+
+# BENCH ORDER CHECKS
+# Each bad input freezes one round-robin pointer of a slice's response or
+# replay arbiter, and the miss table run must fail on it.
+BENCH_BAD_CASES := response_entry_fixed_priority:rtl/msc_rdsel.v response_class_fixed_priority:rtl/msc_rdsel.v \
+  replay_fixed_priority:rtl/msc_miss.v
+
+.PHONY: check-bench-fails
+check-bench-fails: $(addprefix check-bench-fails-,$(foreach case,$(BENCH_BAD_CASES),$(firstword $(subst :, ,$(case)))))
+
+$(foreach case,$(BENCH_BAD_CASES),$(eval check-bench-fails-$(firstword $(subst :, ,$(case))): BENCH_BAD_FILE := $(lastword $(subst :, ,$(case)))))
+check-bench-fails-%:
+	@mkdir -p $(CHECKS_DIR)/bad/bench-$*
+	@sed -f tests/cases/$*.sed $(BENCH_BAD_FILE) > $(CHECKS_DIR)/bad/bench-$*/$(notdir $(BENCH_BAD_FILE))
+	@! cmp -s $(BENCH_BAD_FILE) $(CHECKS_DIR)/bad/bench-$*/$(notdir $(BENCH_BAD_FILE)) \
+	  || { echo "BENCH FAIL: tests/cases/$*.sed changes nothing in $(BENCH_BAD_FILE)"; exit 1; }
+	@sed 's#^$(BENCH_BAD_FILE)$$#$(CHECKS_DIR)/bad/bench-$*/$(notdir $(BENCH_BAD_FILE))#' tb/msc_tb.f > $(CHECKS_DIR)/bad/bench-$*/msc_tb.f
+	@printf '%s\n' -f $(CHECKS_DIR)/bad/bench-$*/msc_tb.f +test=misstable > $(CHECKS_DIR)/bad/bench-$*/run.f
+	@$(CHECK_LIMIT) $(call check_sim,$(CHECKS_DIR)/bad/bench-$*/run.f,msc_tb,$(CHECK_THREADS)) \
+	  > $(CHECKS_DIR)/bad/bench-$*/bench.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/bench-$*/bench.log,BENCH)
 
 # FLAT TIMING
 # Each level writes its netlist and parasitics from its own database, then
