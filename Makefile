@@ -158,7 +158,9 @@ handoff: build/msc_slice/final.gds build/msc_top/final.gds abstract-msc_slice \
 	cp build/msc_top/final.gds build/msc_top/final.v build/msc_top/final.spef build/msc_top/final.sdc \
 	  $(TOP_VIEWS)/msc_top.lef $(TOP_VIEWS)/msc_top.*.lib $(HANDOFF)/msc_top/
 	cp constraints/msc_common.sdc constraints/msc_top.func.sdc constraints/msc_top.shift.sdc $(HANDOFF)/msc_top/
-	ls -l $(HANDOFF)/*
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | sed 's#^\./##' \
+	  | while read -r file; do printf '%s  %12d  %s\n' "$$(sha256sum "$$file" | cut -d' ' -f1)" "$$(stat -c %s "$$file")" "$$file"; done > MANIFEST
+	cat $(HANDOFF)/MANIFEST
 
 # SIGN-OFF
 # signoff rebuilds both levels to GDS, judges the slice before the top, then
