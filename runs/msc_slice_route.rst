@@ -167,6 +167,46 @@ ideal clock at placement. The routed column is sign-off's, which times the
 SRAMs by their typical views only, so paths through them are estimates. The
 power behind the drop is 97 mW in the workload, 78 mW of it in the SRAMs.
 
+After the rebudget
+------------------
+
+The slice was closed again on the rebudgeted port budgets (the specification,
+Port budgets) with the files of ``ef3eb0b``: synthesis, floorplan and every
+layout stage ran anew on ``make flow-msc_slice`` with 8 threads, in about six
+minutes. The same layout run also filled the rows with the kit's decaps and
+wide fillers first, ahead of detailed routing, in place of the two narrow
+fillers after it. The five groups whose budget shrank inside the slice
+(``scan_out`` 194 ps, ``scan_in`` 229 ps, ``dram_fill_ready`` 239 ps,
+``noc_req_ready`` and ``ft_in_ready`` 249 ps) closed without a setup repair of
+their own in the ECO, which found nothing to mend after routing.
+
+A whole sign-off run on that layout gave ``SIGNOFF PASS msc_slice: 29
+passed`` in 17.4 minutes (1,046 s), against 21 to 30 minutes before:
+
+::
+
+   PASS  slack        36 of 36 items passed, 191 s
+   PASS  drc          3 of 3 items passed, 685 s
+           note: the deck ran on 77 of the die's 384 windows; --seed draws others
+   PASS  ir           2 of 2 items passed, 719 s
+   PASS  clocks       10 of 10 items passed, 1045 s
+   SIGNOFF PASS msc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=====================================  ===============  ===============
+figure                                 ``aed091b``      ``ef3eb0b``
+=====================================  ===============  ===============
+setup WNS, slow (ps)                   +14.8            +14.0
+hold WNS, fast (ps)                    +6.8             +7.0
+fill cells (decaps and fillers)        533,812          189,862
+placed cells (no taps, fill, SRAMs)    33,452           34,442
+static drop (VDD, VSS)                 0.80%, 0.82%     0.82% (worst)
+power, workload (estimate)             97.0 mW          97.0 mW
+whole sign-off run                     21 to 30 min     17.4 min
+=====================================  ===============  ===============
+
+The figures of ``ef3eb0b`` are sign-off's. Its flat timing with the top is in
+the top's route record, with the tables by port group.
+
 Not checked
 -----------
 
