@@ -53,6 +53,29 @@ build/msc_top/final.gds: build/msc_top/$(lastword $(msc_top_STAGES)).done $(TOP_
 
 flow-msc_top: build/msc_top/final.gds
 
+# ROUTED PARASITICS
+# The ECO times the routed top on OpenROAD's extraction of route.def, with the
+# platform's via resistances, as sign-off extracts it. The router's own
+# extraction gives the long clock nets about a third less wire delay, and the
+# reference register of the port budgets came out 25 ps early at the slow
+# corner. The kit has one set of rules, so both corners read the same file.
+TOP_ECO_RC := build/msc_top/route_rc
+TOP_VIA_OHMS := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3   # setRC.tcl's, in ohms
+
+$(TOP_ECO_RC)/SS.spef: build/msc_top/route.done
+	rm -rf $(@D) && mkdir -p $(@D)
+	{ for lef in $(TOP_LEFS); do echo "read_lef $$lef"; done; \
+	  echo "read_def build/msc_top/route.def"; \
+	  echo 'foreach {layer ohms} {$(TOP_VIA_OHMS)} { [[ord::get_db_tech] findLayer $$layer] setResistance $$ohms }'; \
+	  echo "extract_parasitics -ext_model_file $(TOP_KIT)/rcx_patterns.rules"; \
+	  echo "write_spef $@"; } > $(@D)/extract.tcl
+	openroad -exit -no_init -threads $(PNR_THREADS) $(@D)/extract.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -5 $(@D)/extract.log; exit 1; }
+	cp $@ $(@D)/FF.spef
+
+build/msc_top/eco.done: $(TOP_ECO_RC)/SS.spef
+build/msc_top/eco.done: private export TOP_ECO_SPEF_DIR := $(TOP_ECO_RC)
+
 # doc/images/top_routed.png is generated here from the routed top.
 .PHONY: top-routed-picture
 top-routed-picture: build/msc_top/$(lastword $(msc_top_STAGES)).done
