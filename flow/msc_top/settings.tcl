@@ -40,12 +40,12 @@ set output_buffer     BUFx4_ASAP7_75t_L   ;# one a port that a slice or a flop d
 set delay_chain_max   16
 
 # ECO
-# Sign-off launched the worst input port path from its reference register's
-# late, derated clock arrival (490.9 ps) where this flow's timer used 463.3 ps
-# on the same path, so the ECO repairs setup up to 30 ps. At 10 ps, sign-off
-# read the top of 4f33ecc at -9.8 ps (noc1_rsp_ready into the config unit)
-# where the flow read +10.0.
-set eco_setup_margin 30.0   ;# ps
+# The ECO times the routed top on the same extraction as sign-off, with its
+# parasitics read ahead of the constraints. On the layout of 525ed4a it then
+# read the twenty worst port paths 2.9 ps better than sign-off at most, so
+# setup is repaired up to 5 ps. The router's own extraction had read them up
+# to 31 ps better, which took a margin of 30.
+set eco_setup_margin 5.0    ;# ps
 
 # FILL
 # Each gap takes the widest cell of the list that fits, so the decaps and the
