@@ -42,10 +42,11 @@ set delay_chain_max   16
 # ECO
 # The ECO times the routed top on the same extraction as sign-off, with its
 # parasitics read ahead of the constraints. On the layout of 525ed4a it then
-# read the twenty worst port paths 2.9 ps better than sign-off at most, so
-# setup is repaired up to 5 ps. The router's own extraction had read them up
-# to 31 ps better, which took a margin of 30.
-set eco_setup_margin 5.0    ;# ps
+# read the twenty worst port paths up to 2.9 ps better than sign-off. Its own
+# estimate of the wires that it changes adds 5 ps: repaired up to 5 ps, its
+# worst end stood at +7.5 ps by that estimate, and u_cfg.pending[1] read
+# +2.4 ps once the layout was extracted. So setup is repaired up to 10 ps.
+set eco_setup_margin 10.0   ;# ps
 
 # FILL
 # Each gap takes the widest cell of the list that fits, so the decaps and the
