@@ -56,9 +56,10 @@ flow-msc_top: build/msc_top/final.gds
 # ROUTED PARASITICS
 # The ECO times the routed top on OpenROAD's extraction of route.def, with the
 # platform's via resistances, as sign-off extracts it. The router's own
-# extraction gives the long clock nets about a third less wire delay, and the
-# reference register of the port budgets came out 25 ps early at the slow
-# corner. The kit has one set of rules, so both corners read the same file.
+# extraction gives the upper clock nets and the spine's long wires about a
+# fifth less wire delay, so the mean clock arrival that the port budgets count
+# from came out 25 ps early at the slow corner. The kit has one set of rules,
+# so both corners read the same file.
 TOP_ECO_RC := build/msc_top/route_rc
 TOP_VIA_OHMS := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3   # setRC.tcl's, in ohms
 
