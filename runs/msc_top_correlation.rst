@@ -180,6 +180,17 @@ endpoint                       from                sign-off  ECO now   diff
 =============================  ==================  ========  ========  =====
 
 The flow reads every one of the twenty 1.6 to 2.4 ps better than sign-off.
+The run passed seven checks, slack among them, and left the clocks check
+open on its listed clock slew:
+
+::
+
+   PASS  slack        36 of 36 items passed, 994 s
+   OPEN  clocks       8 of 10 items passed, 3323 s
+           fail slew/func/TT: 61.074 ps (at most 60), u_rsp2.spare_data[198]$_DFFE_PP_/CLK; 17 of 9030 pins over
+   figures: period_ns=0.909 setup_slack_ns=0.002157 hold_slack_ns=0.007326 timed_endpoints=48888 exceptions=2 excepted_endpoints=0
+
+The clock slew is the open item of ``525ed4a``, on the same tree.
 Sign-off read setup at +2.2 ps and hold at +7.3 ps (func, FF, at
 ``dram1_fill_data[17]``), where the flow's session reads +4.6 and +8.0 ps
 at its worst ends. The worst setup path in both, with its launch from the
@@ -199,16 +210,16 @@ Of the 2.4 ps, the two reference registers account for 2.2 ps.
 Runs and commits
 ----------------
 
-================================  ===========  ============================================
+================================  ===========  ================================================
 run                               commit       result
-================================  ===========  ============================================
+================================  ===========  ================================================
 whole sign-off run                ``525ed4a``  setup +4.7 ps, hold +6.9 ps
 ECO's session as it was           ``8cd288f``  worst port end +35.5 ps on ``525ed4a``
 ECO's session as set up now       ``fa3390c``  worst port end +7.5 ps on ``525ed4a``
 top rebuilt, margin 5 ps          ``71df89f``  ECO +7.5 ps by estimate, +2.4 ps extracted
 top rebuilt, margin 10 ps         ``77f8b7f``  ECO +10.3 ps by estimate, +4.6 ps extracted
-sign-off timing of that top       ``77f8b7f``  setup +2.2 ps, hold +7.3 ps
-================================  ===========  ============================================
+sign-off timing of that top       ``77f8b7f``  setup +2.2 ps, hold +7.3 ps, clock slew open
+================================  ===========  ================================================
 
 ``fa3390c`` times the ECO on OpenROAD's extraction, read ahead of the
 constraints, ``71df89f`` and ``77f8b7f`` set the margin, and ``570739f``
