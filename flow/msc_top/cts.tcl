@@ -87,6 +87,19 @@ proc place_near {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# PORT STAGE FENCES
+# The fences have served once the port registers are placed. Left in, they
+# keep every cell that is not a member out, so the leaf buffers of the port
+# registers were legalized at the fence's edge, up to 60 um from sinks that
+# lie within 6 um of each other, and their clock slew reached 61 ps at the
+# typical corner.
+foreach region [$block getRegions] {
+  foreach inst [$region getRegionInsts] {
+    $region removeInst $inst
+  }
+  odb::dbRegion_destroy $region
+}
+
 # SLICE CLOCK PINS
 # Built as sinks with their view's insertion delay, the slices pulled the
 # whole tree to a mean of 578 ps with 133 ps of skew between the top's own
