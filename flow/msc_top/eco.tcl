@@ -31,9 +31,57 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 set setup_fails [expr {[worst_slack -max] < $eco_setup_margin}]
 unset_case_analysis [get_ports scan_en]
 set hold_fails [expr {[worst_slack -min] < 0}]
+
+# SURPLUS HOLD BUFFERS
+# The route stage pads hold on global routes, where the register tree reads
+# about 30 ps later at the fast corner than it does routed and extracted, so
+# many of its hold buffers are not needed here. A hold buffer goes if every
+# path through it keeps the hold margin without the buffer's own delay, at
+# both corners. Each is judged again just before it goes, so that two buffers
+# on one path do not count on the same slack.
+proc hold_room {name} {
+  set room 1e30
+  foreach corner $::corners {
+    set ends [find_timing_paths -path_delay min -corner $corner -through [get_pins $name/A] -group_path_count 1]
+    if {![llength $ends]} continue
+    set end [lindex $ends 0]
+    foreach point [$end points] {
+      set pin [get_full_name [$point pin]]
+      if {$pin eq "$name/A"} {
+        set arrival_a [$point arrival]
+      } elseif {$pin eq "$name/Y"} {
+        set arrival_y [$point arrival]
+      }
+    }
+    set room [expr {min($room, ([$end slack] - ($arrival_y - $arrival_a)) * 1e12)}]
+  }
+  return $room
+}
+
+# The resizer keeps a buffer on a port's own net, so these are not judged.
+proc touches_port {inst} {
+  foreach pin {A Y} {
+    if {[llength [[[$inst findITerm $pin] getNet] getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set surplus {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match hold* $name] && ![$inst isDoNotTouch] && ![touches_port $inst]} {
+    set room [hold_room $name]
+    if {$room >= $hold_margin} {
+      lappend surplus [list $name $room]
+    }
+  }
+}
+set surplus [lsort -real -decreasing -index 1 $surplus]
 set_case_analysis 0 [get_ports scan_en]
 puts "eco: setup [expr {$setup_fails ? "fails" : "met"}], hold [expr {$hold_fails ? "fails" : "met"}],\
- $electrical slew, load and fanout violations"
+ $electrical slew, load and fanout violations, [llength $surplus] hold buffers with room to go"
 
 # A net is known by its pins, and a pin by its cell, master and place, so a
 # net whose pins change in the ECO has its wires taken up.
@@ -52,7 +100,7 @@ proc net_pins {} {
   return $found
 }
 
-if {$setup_fails || $hold_fails || $electrical} {
+if {$setup_fails || $hold_fails || $electrical || [llength $surplus]} {
   set before [net_pins]
   remove_fillers
   set count_before [llength [$block getInsts]]
@@ -68,6 +116,26 @@ if {$setup_fails || $hold_fails || $electrical} {
   # because sign-off, with a reference register for each corner, read the
   # worst end 5 ps worse than this session (-2.0 against +3.3 ps).
   global_route -start_incremental
+
+  # Surplus hold buffers first, so that setup repair sees the paths without them.
+  unset_case_analysis [get_ports scan_en]
+  suppress_message RSZ 26
+  suppress_message RSZ 97
+  set removed 0
+  foreach entry $surplus {
+    set name [lindex $entry 0]
+    if {[hold_room $name] >= $hold_margin} {
+      remove_buffers [get_cells $name]
+      if {[$block findInst $name] eq "NULL"} {
+        incr removed
+      }
+    }
+  }
+  unsuppress_message RSZ 26
+  unsuppress_message RSZ 97
+  set hold_fails [expr {[worst_slack -min] < 0}]
+  set_case_analysis 0 [get_ports scan_en]
+  puts "eco: $removed hold buffers removed"
   if {$electrical} {
     unset_case_analysis [get_ports scan_en]
     repair_design
