@@ -722,6 +722,14 @@ three parts:
   for the slices' registers (pin arrival plus the view's insertion delay) to
   meet the top's mean register arrival at the slow corner
 
+The fences that hold the port registers at the spine's ends serve placement
+only, and they are removed before the tree is built. Inside them the
+legalizer would keep the leaf buffers out, and a leaf whose registers lie
+within 6 um of each other was driven from the fence's edge 60 um away. With
+the buffers among their registers, the leaves meet the tree builder's own
+slew aim of 37.5 ps at the slow corner, well inside the 60 ps limit on clock
+pin slew at the typical corner.
+
 The resulting arrivals are recorded in the top's routing record.
 
 The one-cycle tag decision sets the T stage. The data SRAM model gives 218 ps
