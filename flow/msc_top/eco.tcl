@@ -36,7 +36,7 @@ set hold_fails [expr {[worst_slack -min] < 0}]
 # The route stage pads hold on global routes, where the register tree reads
 # about 30 ps later at the fast corner than it does routed and extracted, so
 # many of its hold buffers are not needed here. A hold buffer goes if every
-# path through it keeps the hold margin without the buffer's own delay, at
+# path through it keeps the floor below without the buffer's own delay, at
 # both corners. Each is judged again just before it goes, so that two buffers
 # on one path do not count on the same slack.
 proc hold_room {name} {
@@ -58,6 +58,12 @@ proc hold_room {name} {
   return $room
 }
 
+# Sign-off times each corner from a reference register of its own, and read
+# hold into the input port registers 3.4 ps under this session at the fast
+# corner (+0.8 against +4.1 ps), so a buffer goes only with 5 ps to spare
+# over the margin.
+set hold_room_floor [expr {$hold_margin + 5.0}]
+
 # The resizer keeps a buffer on a port's own net, so these are not judged.
 proc touches_port {inst} {
   foreach pin {A Y} {
@@ -73,7 +79,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match hold* $name] && ![$inst isDoNotTouch] && ![touches_port $inst]} {
     set room [hold_room $name]
-    if {$room >= $hold_margin} {
+    if {$room >= $hold_room_floor} {
       lappend surplus [list $name $room]
     }
   }
@@ -124,7 +130,7 @@ if {$setup_fails || $hold_fails || $electrical || [llength $surplus]} {
   set removed 0
   foreach entry $surplus {
     set name [lindex $entry 0]
-    if {[hold_room $name] >= $hold_margin} {
+    if {[hold_room $name] >= $hold_room_floor} {
       remove_buffers [get_cells $name]
       if {[$block findInst $name] eq "NULL"} {
         incr removed
