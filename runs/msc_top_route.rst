@@ -429,3 +429,252 @@ regenerated bump list and the bench with the config order case) and
 
 Slack, DRC, LVS and the rest read as in the first run. The two misses stand
 in ``signoff/pending``; the figure record is now committed.
+
+Clock slew and hold buffers
+---------------------------
+
+These runs start from the placement of ``4f33ecc`` (46,484 cells), which is
+unchanged, and redo the clock tree, routing and ECO stages. The figures
+before are those of the layout of ``525ed4a`` that the whole runs above
+judged.
+
+Clock slew
+~~~~~~~~~~
+
+The slow leaves sat at the port stage fences. ``place.tcl`` fences the port
+registers and the gates beside them into bands at the spine's north and
+south ends, and the legalizer keeps every cell that is not a member out of a
+fence. The tree builder's leaf buffers are not members, so each leaf of
+port registers was driven from just outside its band:
+
+::
+
+   clknet_leaf_258_clk: 26 sinks x 220.482..226.53 y 488.43..494.37; driver clkbuf_leaf_258_clk BUFx16f_ASAP7_75t_L at 227.772 434.16
+   region noc_end: 164.0 434.91 285.28 494.91
+
+The 26 registers lie within 6 um of each other, and their buffer stood 60 um
+south of them at the fence's edge. The south band's leaves were driven from
+its north edge in the same way (``clknet_leaf_0_clk`` from y = 61.8 um). The
+fences serve placement only, so ``cts.tcl`` now removes them before the tree
+is built, and the buffers stand among their registers. The tree builder's own
+figures for the register tree:
+
+::
+
+   before: Latency 417.3 - 475.8 ps, skew 58.4 ps, largest slew at a register 105.8 ps, wire 21008 um
+   after:  Latency 446.1 - 451.0 ps, skew 4.9 ps, largest slew at a register 36.4 ps, wire 14043 um
+
+Clock slew at the typical corner was measured on the routed database with
+the typical libraries and the slices' typical view, on parasitics extracted
+as sign-off extracts them (from the DEF, with its via resistances). On the
+layout of ``525ed4a`` this gave 61.08 ps at ``u_rsp2.spare_data[198]``,
+exactly what sign-off's own parasitics give there. The flow's extraction,
+without via resistance, gives 55.3 ps on the same pin.
+
+======================================  ===============  ===============
+typical clock pin slew                  ``525ed4a``      ``f0ca535``
+======================================  ===============  ===============
+worst pin                               61.1 ps          25.1 ps
+pins over 60 ps                         17               0
+pins over 50 ps                         486              0
+worst leaf                              leaf 258         leaf 18
+widest leaf, driver to farthest sink    63.7 um          46.1 um
+median leaf, driver to farthest sink    31.1 um          7.0 um
+======================================  ===============  ===============
+
+The leaves now meet the tree builder's aim of 37.5 ps at the slow corner,
+which it takes from the libraries. The widest leaf left drives four
+registers near the middle of the spine from a BUFx24, and its slew is low. The options that were
+tried on the same placement do not enter the scripts:
+
+- ``-max_slew`` sets the aim itself, and 70 or 85 ps only loosened it (202
+  and 181 leaf buffers, 163 and 181 ps of largest slew while the fences
+  stood). ``-max_slew 37.5``, the aim's own value, built another tree
+  (418.3 to 423.8 ps) that needed a third delay buffer.
+- ``-max_sink_slew`` of 75 or 90 ps built the same tree as without it while
+  the fences stood.
+- Without the fences, leaf clusters of at most 30 um spanned 22 um at most,
+  but the tree came out at 462.5 to 467.6 ps, the route stage added 11,831
+  hold buffers, and the routed top read -2.2 ps before the ECO.
+
+Setup
+~~~~~
+
+After the tree, setup reads -69.1 ps (TNS -1.34 ns) against -58.0 ps before.
+Both runs fail on the same paths, the scan ports at the north edge to and
+from the south slices, about 250 um away:
+
+::
+
+   Startpoint: scan_in[13] (input port clocked by clk)   Endpoint: u_slice2   -69.13   slack (VIOLATED)
+   Startpoint: scan_in[17] (input port clocked by clk)   Endpoint: u_slice3   -66.39   slack (VIOLATED)
+   Startpoint: u_slice3                                  Endpoint: scan_out[16]   -54.55   slack (VIOLATED)
+
+The slice branch now reaches all four slice pins within 0.1 ps, where the
+south slices used to be 17 ps later. Against the top's mean at the slow
+corner the south slices' registers moved from +13.0 to +4.1 ps, so an input
+captured there lost 9 ps. The mean itself is 29 ps later, and the 5% derates
+take 3 ps of that from every port path, since the budgets count from it.
+Repair on global routes mends these paths, and after routing the worst end
+is the south slices' scan outputs at +11.4 ps, against -0.1 ps before.
+Sign-off, which launches port paths some 25 ps later than the flow, finds
+its worst end in this group, at +3.4 ps (``scan_in[17]`` into
+``u_slice3``). On the layout of ``525ed4a`` its worst end was +4.7 ps, from
+``noc3_rsp_ready``. No change was
+made for it. Holding the south slices' branch 9 ps later would give it back
+to the inputs and take it from the south slices' scan outputs.
+
+Hold buffers
+~~~~~~~~~~~~
+
+On global routes the register tree reads about 30 ps later at the fast
+corner than it does on the placement estimate or extracted. The mean
+register arrival reads 307.0 ps on global routes, 272.8 ps on the placement
+estimate, and sign-off read 278.5 ps on the routed top of ``525ed4a``. The
+branch to the slices reads only 12 ps later. One path from ``u_slice3`` into
+``u_wb3.spare_data[78]`` had +10.9 ps of hold on global routes and +31.3 ps
+once extracted. The route stage repairs hold on global routes, so it padded
+paths from the slices and between the top's registers that the extracted
+layout does not need.
+
+The ECO now takes out such buffers on the extracted layout. A hold buffer
+goes when every path through it, at both corners, keeps 10 ps of hold
+without the buffer's own delay. Each is judged again just before it goes, so
+that two buffers on one path do not count on the same slack. Buffers on a
+port's own net are left, since the resizer refuses to remove them. The ECO
+then repairs what fails as before:
+
+::
+
+   eco: setup fails, hold met, 0 slew, load and fanout violations, 7848 hold buffers with room to go
+   eco: 6852 hold buffers removed
+   eco: 6257 nets changed, -6648 cells added
+   slack slow: setup WNS 27.4 TNS 0.0, hold WNS 13.4 TNS 0.0 ps
+   slack fast: setup WNS 182.3 TNS 0.0, hold WNS 6.9 TNS 0.0 ps
+
+The floor was first the 5 ps hold margin itself (``d48c2c3``). That removed
+7,560 buffers, the ECO ended at +28.1 ps setup and +4.1 ps hold, and
+sign-off's slack check (``--only slack,electrical``) passed with little hold
+to spare:
+
+::
+
+   pass setup/func/SS: 0.006601 ns (at least 0), scan_in[13] to u_slice2/scan_in[1]
+   pass hold/func/FF: 0.000759 ns (at least 0), noc3_req_data[89] to u_req3.main_data[89]$_DFFE_PP_/D
+
+Sign-off launched that input from ``u_rsp2.main_data[133]``, its reference
+register at the fast corner, at 264.0 ps, and read hold 3.4 ps under the
+flow's figure. The floor is therefore the margin plus 5 ps.
+
+The hold buffers were counted on each routed database by the worst hold path
+through each one, with ``scan_en`` free as the flow judges hold:
+
+=============  ==========  ==========  ================================================
+class          before      after       reason
+=============  ==========  ==========  ================================================
+input ports    7,339       3,031       budgets of -min 0 that count from the mean
+                                       arrival, with 5% derates on both clock paths and
+                                       no common path credited, so each input path must
+                                       cover 10% of the latency (about 28 ps at the fast
+                                       corner), the hold time, 8 ps of uncertainty and
+                                       the capturing register's distance from the mean
+top to slice   0           0           the slices' fast view asks for a hold time that
+                                       the top's registers meet with 40 ps or more
+                                       (worst ``u_req1.main_data[94]`` into
+                                       ``noc_req_data[94]``)
+slice to top   3,673       0           a slice output leaves 168 ps after the slice
+                                       pin, near the capture edge of the top's
+                                       registers; the padding came from global routes
+streams        12          490         the stream inputs go straight into the slices'
+                                       pins with -min 0, and the slices' registers
+                                       now sit 22.7 ps behind the top's mean at the
+                                       fast corner
+other          2,900       278         shift paths into SI (718, now 186), paths
+                                       between the top's registers (2,182, now 6) and
+                                       86 buffers on paths to output ports, which sit
+                                       on a port's net and stay
+total          13,924      3,799
+=============  ==========  ==========  ================================================
+
+Input ports count ``scan_en`` (180 before, 6 after) and ``scan_in`` (18,
+10). Of the 13,924 buffers before, 2,704 came from the tree stage and 11,220
+from the route stage. Of the 3,799 left, 778 have between 0 and 5 ps of room
+and stand only for the 5 ps hold margin, and 897 have 5 to 10 ps and stand
+for the floor. We kept both, because sign-off reads the input ports' hold
+below the flow. Another 522 have more room than the floor: 86 sit on a
+port's net, and the others had less before their neighbours' nets were
+rerouted. The setting
+``hold_buffer_percent`` adds no buffers: the tool's cap on hold buffers only
+warns.
+
+The streams rose because the slice branch is now balanced. The chain of
+delay buffers meets the slices at the slow corner (+4.1 ps), and the branch
+of BUFx24 cells scales less than the register tree from there to the fast
+corner (+22.7 ps).
+
+Results
+~~~~~~~
+
+Slow setup and fast hold after each stage, on the flow's extraction after
+routing:
+
+==========  ========================  ========================
+stage       ``525ed4a``               ``f0ca535``
+==========  ========================  ========================
+cts         -58.0 ps, hold +5.6 ps    -69.1 ps, hold +7.1 ps
+route       -0.1 ps, hold +5.6 ps     +11.4 ps, hold +6.4 ps
+eco         +30.2 ps, hold +5.9 ps    +27.4 ps, hold +6.9 ps
+==========  ========================  ========================
+
+=========================================  ===========  ===========
+figure                                     ``525ed4a``  ``f0ca535``
+=========================================  ===========  ===========
+routed cells (without taps and fill)       60,893       54,593
+cell area (without taps and fill)          7,834 um2    7,316 um2
+hold buffers                               13,924       3,799
+clock buffers and inverters                405          406
+global route overflow                      0            0
+detailed route violations                  0            0
+=========================================  ===========  ===========
+
+The ECO's setup repair aims at its 30 ps margin and stopped at +27.4 ps.
+Before the ECO the routed top reads +11.4 ps, so setup does not rest on that
+margin.
+
+Sign-off
+~~~~~~~~
+
+Slack and electrical (``--only slack,electrical``) on the layout of
+``f0ca535``:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 1023 s
+   PASS  slack        36 of 36 items passed, 1024 s
+   pass setup/func/SS: 0.003395 ns (at least 0), scan_in[17] to u_slice3/scan_in[1]
+   pass hold/func/FF: 0.005364 ns (at least 0), noc2_req_data[57] to u_req2.main_data[57]$_DFFE_PP_/D
+
+The clocks check (``--only clocks``) on the layout of ``d48c2c3``, whose
+tree is the same, with the row for clock slew still in ``signoff/pending``:
+
+::
+
+   FAIL  clocks       10 of 11 items passed, 3359 s
+   pass slew/func/TT: 25.004 ps (at most 60), u_fill1.main_data[84]$_DFFE_PP_/CLK; 0 of 9030 pins over
+   pass port_skew/func/SS/clk: 0.0094813 ns (at most 0.04545), init_done[1]$_SDFF_PN0_/CLK at 0.4877, mean 0.4783; 0 of 6780 port registers over
+   pass port_skew/func/FF/clk: 0.011143 ns (at most 0.04545), u_cfg.pending[2]$_SDFF_PN0_/CLK at 0.2743, mean 0.2855; 0 of 6780 port registers over
+   fail pending/slew/*: nothing fails under the pending row msc_top:clocks:slew/*: remove the row
+
+Clock slew is met, port skew fell from 31.6 to 11.1 ps at its worst corner
+and the clock skew figure from 52.2 to 17.5 ps. The row is removed from
+``signoff/pending``.
+
+Not done:
+
+- No whole sign-off run was made on this layout.
+- The stream inputs' hold buffers (490) follow from balancing the slices at
+  the slow corner alone, which was left as it is.
+- The route stage still pads hold on global routes, and the ECO takes the
+  surplus out again, at the cost of rerouting some 6,000 nets. Repairing hold
+  at the route stage with the tree's estimate corrected, or only in the ECO,
+  would avoid that, but ``route.tcl`` was not changed here.
