@@ -14,10 +14,16 @@ set pin_length        0.24  ;# meets the M7 minimum area at its width
 set scan_segment     12.0   ;# north edge, west of the spine
 
 # POWER
-set mesh_width        1.6
-set mesh_pitch       12.5   ;# per net, on M8 and M9
-set via_strap_width   0.544 ;# M7 straps that carry the stacks
+set via_strap_width   0.544 ;# M7 straps that carry the stacks, in VDD and VSS pairs
+set via_strap_spacing 0.072
 set via_strap_pitch   6.25
+set m8_width          1.6
+set m8_pitch          5.4   ;# the slice's M6 pin pitch
+set m8_spacing_min    1.0   ;# wide-metal spacing on M8 and M9
+set m9_width          2.0   ;# the widest that M9 allows
+set m9_pitch          6.25
+set lane_strap_width  0.024
+set lane_strap_every  36    ;# stream pin pairs between lane straps
 set bump_pitch       50.0
 set bump_pad         16.0
 
