@@ -27,9 +27,6 @@ set slice_rows [lsort -integer -stride 2 -index 0 $slice_rows]
 if {[dict size $slice_columns] != 2 || [dict size $slice_rows] != 2} {
   error "expected two columns and two rows of slices"
 }
-set south [lindex [dict values $slice_rows] 0]
-set north [lindex [dict values $slice_rows] 1]
-set core_y1 [microns [[$block getCoreArea] yMax]]
 
 # M6 pin centres of a slice, one list a net
 proc supply_pin_centres {inst net} {
@@ -45,8 +42,8 @@ proc supply_pin_centres {inst net} {
 
 # STREAM LANES
 # The stream wires run on M3 and M5 straight up the columns, so the spine's
-# M5 straps keep out of the lanes; the blockages steer the grid and are removed
-# before placement. Inside each lane, single-track straps stand on free M5
+# M5 straps keep out of the lanes. The blockages steer the grid and are
+# removed before placement. Inside each lane, single-track straps stand on free M5
 # tracks as in the slice, VDD and VSS one pin pair apart, every
 # lane_strap_every pairs. Each takes the free track on the side away from the
 # nearer M3 stream wire, so the single-cut stack below it clears that wire.
@@ -98,16 +95,6 @@ foreach {left count} $lane_straps {
     -starts_with POWER
 }
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-
-# The regular M6 pair nearest above the north slices falls in their halo, so
-# the strip between them and the north edge kept one pair at its top, and its
-# M5 straps ran 4 um down to the rows. Its clock buffers dropped 9 mV there
-# below M7. One more pair stands in the middle of that strip.
-set north_halo [expr {[microns [[$north getBBox] yMax]] + $slice_halo}]
-set top_pair [expr {$core_y0 + 0.513 + 5.4 * floor(($core_y1 - 0.672 - $core_y0 - 0.513) / 5.4)}]
-set strip_pair [expr {($north_halo + $top_pair - 0.384) / 2}]
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
-  -offset [expr {$strip_pair - $core_y0}] -number_of_straps 1
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -123,7 +110,10 @@ add_pdn_stripe -grid top -layer M7 -width $via_strap_width -spacing $via_strap_s
 # M8 pairs follow the slices' M6 pin pairs, 5.4 um apart, the VDD strap just
 # above its pin and the VSS strap just below, so each stack is short. The two
 # rows of slices sit on different phases, so each row has its own set.
+set south [lindex [dict values $slice_rows] 0]
+set north [lindex [dict values $slice_rows] 1]
 set channel_middle [microns [expr {([[$south getBBox] yMax] + [[$north getBBox] yMin]) / 2}]]
+set core_y1 [microns [[$block getCoreArea] yMax]]
 foreach inst [list $south $north] low [list $core_y0 [expr {$channel_middle + $m8_spacing_min / 2}]] \
     high [list [expr {$channel_middle - $m8_spacing_min / 2}] $core_y1] {
   set vdd_pin [microns [lindex [supply_pin_centres $inst VDD] 0]]
