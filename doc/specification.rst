@@ -906,20 +906,71 @@ Power
 
 A slice has M1 and M2 rails and M5 and M6 straps across the whole slice,
 joined to the SRAMs' M4 supply pins. Its supply pins are its M6 straps, which
-run east to west and so keep their y in both orientations. The top has an M8
-and M9 mesh fed at the interposer's supply bumps, taken as ``power.sources``,
-and joined to the slices' M6 pins and the spine's grid by via stacks through
-M7.
+run east to west and so keep their y in both orientations. They come in VDD
+and VSS pairs 0.384 um apart, a pair every 5.4 um.
 
-The 3% static IR-drop limit per rail is shared between the levels, since their
-drops add:
+The top is fed from the interposer through supply bumps on an M9 and M8
+mesh. M7 straps carry the current down to the slices' M6 pins and to the
+spine's M1 to M6 grid. The sign-off drop analysis takes the bumps as
+``power.sources``.
+
+=====  ======================  ==================================================
+layer  straps of one rail      placed
+=====  ======================  ==================================================
+M9     2.0 um every 6.25 um    a quarter pitch either side of each slice midline
+M8     1.6 um every 5.4 um     over each slice pin pair, VDD just above its pin
+                               and VSS just below
+M7     0.544 um every 6.25 um  in VDD and VSS pairs, one pair on each slice
+                               midline
+M6     0.288 um every 5.4 um   over the spine and the strips beside the slices
+M5     0.12 um every 5.4 um    over the spine, and 0.024 um straps on free tracks
+                               every 36 stream pin pairs in the lanes
+=====  ======================  ==================================================
+
+Bumps
+-----
+
+The bumps stand in nine columns: over each slice's pin midline, 50 um either
+side of it, and one down the middle of the spine. Along a column there is a
+bump every 25 um and the rails alternate, and neighbouring columns start on
+opposite rails. Each rail therefore has one bump in every 50 um square. The
+outer rows lie 10.5 um inside the north and south edges and the outer
+columns 34 um inside the east and west edges, with both rails on each. A pad
+feeds every M9 strap of its rail that lies under it.
+
+==================  ==============================================
+bump pitch          50 um for one rail, 25 um along a column
+pad                 16 um
+bumps               90 a rail
+current per bump    6.7 mA on average, 9.5 mA over a slice
+==================  ==============================================
+
+The workload draws 419 mW at the typical corner, 0.60 A a rail at 0.70 V,
+or 6.7 mA a bump. A slice draws 97 mW on 156 x 234 um (2.7 W/mm2), so a
+50 um square over it carries 9.5 mA.
+
+Drop budget
+-----------
+
+The 3% static IR-drop limit per rail is shared between the levels, since
+their drops add. The drop is analysed at the typical corner.
 
 =========  =======  ===============
-level      share    at 0.63 V
+level      share    at 0.70 V
 =========  =======  ===============
-msc_top    2.0%     12.6 mV
-msc_slice  1.0%     6.3 mV
+msc_top    2.0%     14.0 mV
+msc_slice  1.0%     7.0 mV
 =========  =======  ===============
+
+Of the top's share, 0.7% (4.9 mV) goes to the bumps and the mesh and 1.3%
+(9.1 mV) to the stacks and the grid below M8. One rail of the mesh has
+1.25 ohm/sq on M9 and 1.35 ohm/sq on M8 (0.401 ohm/sq metal at 32% and 30%
+cover), about 1.3 ohm/sq in either direction. Spreading 9.5 mA from a pad of
+8 um radius to the edge of its 50 um square takes (R/2 pi) I ln(25/8), or
+2.2 mV. The drop analysis draws a slice's current along the slice's midline
+rather than over its pins, so each midline bump feeds 29.6 mA of a line
+source, and the drop halfway between two of them is
+(R/2 pi) I ln(1/sin(pi 8/50)), or 4.5 mV. Both fit the 4.9 mV.
 
 SRAM power is taken as 3.0 mW per 64x256 and 0.5 mW per 64x21 macro, so a
 slice's SRAMs draw 28 mW (about 44 mA at 0.63 V) and the four slices 112 mW.
