@@ -147,7 +147,11 @@ clock_tree_synthesis -no_timing -clk_nets clk_slices -buf_list $branch_buffers
 # Even on its fastest branch a slice's registers are clocked later than the
 # top's, so the register tree's root goes behind a chain of buffers until the
 # two meet at the slow corner. The chain is common to every top register, so
-# its derates drop out of paths between them.
+# its derates drop out of paths between them. It stops while the slices are
+# still later than the top by less than one buffer's step, because the routed
+# and extracted tree put the top's registers another 9 ps later at the slow
+# corner than this estimate did (the chain of seven buffers read -11.9 ps
+# here and -21 ps routed).
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set chain_master [[ord::get_db] findMaster $delay_buffer]
@@ -157,7 +161,7 @@ estimate_parasitics -placement
 set gap [balance_gap slow]
 puts [format "cts: slices %+.1f ps against the top registers" $gap]
 for {set count 1} {$count <= $delay_chain_max} {incr count} {
-  if {$gap < $step / 2} break
+  if {$gap < $step} break
   set buffer [odb::dbInst_create $block $chain_master clkbuf_delay_$count]
   set net [odb::dbNet_create $block clknet_delay_$count]
   $net setSigType CLOCK
