@@ -133,7 +133,7 @@ $(eval $(call flow_level,msc_top))
 # are written one corner a session from constraints without set_driving_cell.
 HANDOFF := build/handoff
 TOP_VIEWS := build/msc_top/abstract
-TOP_VIEW_CORNERS := slow fast
+TOP_VIEW_CORNERS := slow typical fast
 
 $(TOP_VIEWS)/msc_common.sdc: constraints/msc_common.sdc
 	mkdir -p $(@D)
@@ -142,8 +142,8 @@ $(TOP_VIEWS)/msc_common.sdc: constraints/msc_common.sdc
 $(TOP_VIEWS)/msc_top.func.sdc: constraints/msc_top.func.sdc $(TOP_VIEWS)/msc_common.sdc
 	cp $< $@
 
-$(TOP_VIEWS)/msc_top.%.lib: build/msc_top/eco.done flow/msc_top/abstract.tcl flow/msc_top/setup.tcl $(TOP_VIEWS)/msc_top.func.sdc
-	FLOW_DIR=build/msc_top FLOW_PREVIOUS=eco TOP_VIEW_CORNER=$* TOP_SDC=$(TOP_VIEWS)/msc_top.func.sdc \
+$(TOP_VIEWS)/msc_top.%.lib: build/msc_top/eco.done $(TOP_FINAL_RC)/SS.spef $(TOP_SLICE_TYPICAL_LIB) flow/msc_top/abstract.tcl flow/msc_top/setup.tcl $(TOP_VIEWS)/msc_top.func.sdc
+	FLOW_DIR=build/msc_top FLOW_PREVIOUS=eco TOP_VIEW_CORNER=$* TOP_SDC=$(TOP_VIEWS)/msc_top.func.sdc TOP_SPEF_DIR=$(TOP_FINAL_RC) \
 	  $(call run_pnr,flow/msc_top/abstract.tcl,$(TOP_VIEWS)/$*.log)
 
 $(TOP_VIEWS)/msc_top.lef: $(TOP_VIEWS)/msc_top.slow.lib
@@ -175,7 +175,7 @@ signoff: flow-msc_slice abstract-msc_slice flow-msc_top check-power-sources
 
 # The project's own checks on the routed levels, with extracted parasitics.
 ROUTED_CHECK_VARS := SLICE_STAGE=final TOP_STAGE=final \
-  SLICE_SPEF=build/msc_slice/final.spef TOP_SPEF=build/msc_top/final.spef
+  SLICE_SPEF=build/msc_slice/final.spef TOP_SPEF=build/msc_top/final_rc/SS.spef
 
 # CI
 # Each check is a target of its own. test runs them all, goes on past a

@@ -4,9 +4,10 @@ set views $out/abstract
 file mkdir $views
 
 # TIMING VIEW
-# One corner a session, so the view takes no other corner's delays.
+# One corner a session, so the view takes no other corner's delays. The
+# parasitics are OpenROAD's extraction of the final layout, read by setup.tcl
+# ahead of the constraints.
 set corner [lindex $corners 0]
-read_spef $out/final.spef
 write_timing_model -corner $corner -library_name msc_top_$corner $views/msc_top.$corner.lib
 
 # LEF

@@ -6,12 +6,13 @@ file delete -force $reports
 file mkdir $reports
 
 # PARASITICS
-# Sign-off's own extraction of this routed database is read where its folder
-# is given (SS.spef and FF.spef), else the database is extracted here.
+# OpenROAD's extraction of the routed database is read where its folder is
+# given (SS.spef and FF.spef, by setup.tcl ahead of the constraints and here
+# again), else the database is extracted here.
 set corner_spef {slow SS fast FF}
-if {[info exists ::env(TOP_ECO_SPEF_DIR)]} {
+if {[info exists ::env(TOP_SPEF_DIR)]} {
   foreach corner $corners {
-    read_spef -corner $corner $::env(TOP_ECO_SPEF_DIR)/[dict get $corner_spef $corner].spef
+    read_spef -corner $corner $::env(TOP_SPEF_DIR)/[dict get $corner_spef $corner].spef
   }
 } else {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -118,9 +119,8 @@ if {$setup_fails || $hold_fails || $electrical || [llength $surplus]} {
   }
 
   # REPAIR
-  # Only what fails is repaired. Setup counts as failing under a margin,
-  # because sign-off, with a reference register for each corner, read the
-  # worst end 5 ps worse than this session (-2.0 against +3.3 ps).
+  # Only what fails is repaired. Setup counts as failing under the margin
+  # that settings.tcl gives, with its reason, in its ECO section.
   global_route -start_incremental
 
   # Surplus hold buffers first, so that setup repair sees the paths without them.
@@ -142,6 +142,19 @@ if {$setup_fails || $hold_fails || $electrical || [llength $surplus]} {
   set hold_fails [expr {[worst_slack -min] < 0}]
   set_case_analysis 0 [get_ports scan_en]
   puts "eco: $removed hold buffers removed"
+
+  # A removed buffer leaves its driver with the buffer's loads, so slew, load
+  # and setup are judged again on the paths without it: a trial that kept the
+  # verdicts of before the removal left an AND2x2 driving 75 pins at 302 ps
+  # of slew and the ECO at -66 ps setup.
+  if {$removed} {
+    unset_case_analysis [get_ports scan_en]
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+      + [sta::max_fanout_violation_count]}]
+    set_case_analysis 0 [get_ports scan_en]
+    set setup_fails [expr {[worst_slack -max] < $eco_setup_margin}]
+    puts "eco: after the removal, setup [expr {$setup_fails ? "fails" : "met"}], $electrical slew, load and fanout violations"
+  }
   if {$electrical} {
     unset_case_analysis [get_ports scan_en]
     repair_design

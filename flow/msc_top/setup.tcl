@@ -12,12 +12,12 @@ read_lef $::env(TOP_SLICE_LEF)
 
 # Floorplan and placement time the slow corner alone. The stages behind the
 # tree set corners to {slow fast} before this file and read the slice's fast
-# view as well.
+# view as well; the typical timing view reads the typical corner alone.
 if {![info exists corners]} {
   set corners slow
 }
-set corner_tag {slow SS fast FF}
-set slice_view {slow TOP_SLICE_LIB fast TOP_SLICE_FAST_LIB}
+set corner_tag {slow SS fast FF typical TT}
+set slice_view {slow TOP_SLICE_LIB fast TOP_SLICE_FAST_LIB typical TOP_SLICE_TYPICAL_LIB}
 define_corners {*}$corners
 foreach corner $corners {
   set tag [dict get $corner_tag $corner]
@@ -47,9 +47,9 @@ set ::clock_tree_built [expr {$::env(FLOW_PREVIOUS) in {cts route eco}}]
 # sign-off, because the port budgets' reference register is chosen from the
 # arrivals at hand. Chosen without them, it moved the worst setup end by 2.4 ps
 # and fast-corner hold by 7 ps.
-if {[info exists ::env(TOP_ECO_SPEF_DIR)]} {
+if {[info exists ::env(TOP_SPEF_DIR)]} {
   foreach corner $corners {
-    read_spef -corner $corner $::env(TOP_ECO_SPEF_DIR)/[dict get $corner_tag $corner].spef
+    read_spef -corner $corner $::env(TOP_SPEF_DIR)/[dict get $corner_tag $corner].spef
   }
 }
 read_sdc $::env(TOP_SDC)

@@ -3,7 +3,8 @@
 # pdn/power_sources.toml, place adds place/ with its timing, congestion and
 # scan chain reports, and cts, route and eco add their report folders. The
 # route and eco stages also write final.odb, final.def, final.v, final.sdc and
-# final.spef, and final.gds is merged from final.def below.
+# final.spef, and final.gds is merged from final.def below. final_rc/ holds
+# OpenROAD's extraction of final.def, which the own checks and the hand-off read.
 msc_top_STAGES := floorplan pins pdn place cts route eco
 
 build/msc_top/%.done: PNR_THREADS := 6
@@ -13,6 +14,7 @@ build/msc_top/%.done: PNR_THREADS := 6
 TOP_SLICE_LEF ?= build/msc_slice/abstract/msc_slice.lef
 TOP_SLICE_LIB ?= build/msc_slice/abstract/msc_slice.slow.lib
 TOP_SLICE_FAST_LIB ?= build/msc_slice/abstract/msc_slice.fast.lib
+TOP_SLICE_TYPICAL_LIB ?= build/msc_slice/abstract/msc_slice.typical.lib
 TOP_SLICE_VIEWS ?= $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 TOP_SDC := constraints/msc_top.func.sdc
 
@@ -20,7 +22,7 @@ FLOW_msc_top_INPUTS := constraints/msc_common.sdc $(TOP_SDC) flow/msc_top/setup.
   flow/lib/scan.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB)
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-export TOP_SLICE_LEF TOP_SLICE_LIB TOP_SLICE_FAST_LIB TOP_SDC
+export TOP_SLICE_LEF TOP_SLICE_LIB TOP_SLICE_FAST_LIB TOP_SLICE_TYPICAL_LIB TOP_SDC
 
 build/msc_top/floorplan.hash: $(TOP_SLICE_VIEWS)
 
@@ -51,31 +53,42 @@ build/msc_top/final.gds: build/msc_top/$(lastword $(msc_top_STAGES)).done $(TOP_
 	  -rd empty_cells="fakeram7_*" -r flow/lib/gds.py \
 	  > build/msc_top/gds.log 2>&1 || { tail -5 build/msc_top/gds.log; exit 1; }
 
-flow-msc_top: build/msc_top/final.gds
+flow-msc_top: build/msc_top/final.gds $(TOP_FINAL_RC)/SS.spef
 
 # ROUTED PARASITICS
 # The ECO times the routed top on OpenROAD's extraction of route.def, with the
 # platform's via resistances, as sign-off extracts it. The router's own
 # extraction gives the upper clock nets and the spine's long wires about a
 # fifth less wire delay, so the mean clock arrival that the port budgets count
-# from came out 25 ps early at the slow corner. The kit has one set of rules,
-# so both corners read the same file.
+# from came out 25 ps early at the slow corner. The final layout is extracted
+# the same way for the project's own checks and the hand-off. The kit has one
+# set of rules, so both corners read the same file.
 TOP_ECO_RC := build/msc_top/route_rc
+TOP_FINAL_RC := build/msc_top/final_rc
 TOP_VIA_OHMS := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3   # setRC.tcl's, in ohms
 
-$(TOP_ECO_RC)/SS.spef: build/msc_top/route.done
+# $(call extract_top,def)
+define extract_top
 	rm -rf $(@D) && mkdir -p $(@D)
 	{ for lef in $(TOP_LEFS); do echo "read_lef $$lef"; done; \
-	  echo "read_def build/msc_top/route.def"; \
+	  echo "read_def $(1)"; \
 	  echo 'foreach {layer ohms} {$(TOP_VIA_OHMS)} { [[ord::get_db_tech] findLayer $$layer] setResistance $$ohms }'; \
 	  echo "extract_parasitics -ext_model_file $(TOP_KIT)/rcx_patterns.rules"; \
 	  echo "write_spef $@"; } > $(@D)/extract.tcl
 	openroad -exit -no_init -threads $(PNR_THREADS) $(@D)/extract.tcl > $(@D)/extract.log 2>&1 \
 	  || { tail -5 $(@D)/extract.log; exit 1; }
 	cp $@ $(@D)/FF.spef
+	cp $@ $(@D)/TT.spef
+endef
+
+$(TOP_ECO_RC)/SS.spef: build/msc_top/route.done
+	$(call extract_top,build/msc_top/route.def)
+
+$(TOP_FINAL_RC)/SS.spef: build/msc_top/eco.done
+	$(call extract_top,build/msc_top/final.def)
 
 build/msc_top/eco.done: $(TOP_ECO_RC)/SS.spef
-build/msc_top/eco.done: private export TOP_ECO_SPEF_DIR := $(TOP_ECO_RC)
+build/msc_top/eco.done: private export TOP_SPEF_DIR := $(TOP_ECO_RC)
 
 # doc/images/top_routed.png is generated here from the routed top.
 .PHONY: top-routed-picture
