@@ -168,9 +168,12 @@ handoff: build/msc_slice/final.gds build/msc_top/final.gds abstract-msc_slice \
 # run goes on past a failure so that every check is seen.
 include tests/checks.mk
 
+# SIGNOFF_FLAGS passes options to both runs, such as --release or --record.
+SIGNOFF_FLAGS ?=
+
 signoff: flow-msc_slice abstract-msc_slice flow-msc_top check-power-sources
-	signoff run signoff/msc_slice.toml; echo "msc_slice: exit $$?"
-	signoff run signoff/msc_top.toml; echo "msc_top: exit $$?"
+	signoff run signoff/msc_slice.toml $(SIGNOFF_FLAGS); echo "msc_slice: exit $$?"
+	signoff run signoff/msc_top.toml $(SIGNOFF_FLAGS); echo "msc_top: exit $$?"
 	$(MAKE) --no-print-directory -k checks $(ROUTED_CHECK_VARS)
 
 # The project's own checks on the routed levels, with extracted parasitics.

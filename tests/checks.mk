@@ -30,7 +30,9 @@ TOP_NETLIST ?= $(firstword $(wildcard build/msc_top/$(TOP_STAGE).v) $(CHECKS_DIR
   check-scan-fails check-fourstate-fails check-flat-fails check-outline-fails check-slvt-fails \
   check-layers-fails check-ir-fails
 
-checks: check-scan check-fourstate check-flat check-outline check-slvt check-layers check-port-clocks check-ir
+# check-floorplan reads the placed levels of the same build, since outline,
+# pins, channels and keep-outs no longer change after placement.
+checks: check-floorplan check-scan check-fourstate check-flat check-outline check-slvt check-layers check-port-clocks check-ir
 # Each of these feeds a bad input from tests/cases and passes only when the
 # check rejects it.
 checks-fail: check-scan-fails check-fourstate-fails check-flat-fails check-outline-fails check-slvt-fails \

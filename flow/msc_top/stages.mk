@@ -53,7 +53,6 @@ build/msc_top/final.gds: build/msc_top/$(lastword $(msc_top_STAGES)).done $(TOP_
 	  -rd empty_cells="fakeram7_*" -r flow/lib/gds.py \
 	  > build/msc_top/gds.log 2>&1 || { tail -5 build/msc_top/gds.log; exit 1; }
 
-flow-msc_top: build/msc_top/final.gds $(TOP_FINAL_RC)/SS.spef
 
 # ROUTED PARASITICS
 # The ECO times the routed top on OpenROAD's extraction of route.def, with the
@@ -89,6 +88,8 @@ $(TOP_FINAL_RC)/SS.spef: build/msc_top/eco.done
 
 build/msc_top/eco.done: $(TOP_ECO_RC)/SS.spef
 build/msc_top/eco.done: private export TOP_SPEF_DIR := $(TOP_ECO_RC)
+
+flow-msc_top: build/msc_top/final.gds $(TOP_FINAL_RC)/SS.spef
 
 # doc/images/top_routed.png is generated here from the routed top.
 .PHONY: top-routed-picture
