@@ -36,7 +36,7 @@ checks: check-floorplan check-scan check-fourstate check-flat check-outline chec
 # Each of these feeds a bad input from tests/cases and passes only when the
 # check rejects it.
 checks-fail: check-scan-fails check-fourstate-fails check-flat-fails check-outline-fails check-slvt-fails \
-  check-layers-fails check-ir-fails check-bench-fails
+  check-layers-fails check-ir-fails check-port-clocks-fails check-bench-fails
 
 # RESULT LINES
 # $(call result,log,word): prints the log's result line and passes only on
@@ -199,9 +199,20 @@ flat-table:
 
 # PORT REGISTER CLOCKS
 # Written by the flat timing run once the levels have clock trees.
+# Skew is the capturing registers' latest rising clock arrival less the
+# launching registers' earliest, across each slice pin. Its bar is sign-off's
+# port skew bar, 5% of the 909 ps period, here taken across both levels.
+PORT_SKEW_MAX_PS := 45.45
+
 check-port-clocks: check-flat-func-SS
-	@python3 tests/report_port_clocks.py $(FLAT_DIR)/func-SS/port_clocks.csv > $(CHECKS_DIR)/port_clocks.log 2>&1; \
+	@python3 tests/report_port_clocks.py $(FLAT_DIR)/func-SS/port_clocks.csv $(PORT_SKEW_MAX_PS) > $(CHECKS_DIR)/port_clocks.log 2>&1; \
 	  $(call result,$(CHECKS_DIR)/port_clocks.log,CLOCKS)
+
+# One link pin with 60 ps of skew.
+check-port-clocks-fails:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@python3 tests/report_port_clocks.py tests/cases/port_clocks_skewed.csv $(PORT_SKEW_MAX_PS) > $(CHECKS_DIR)/bad/port_clocks.log 2>&1; \
+	  $(call rejected,$(CHECKS_DIR)/bad/port_clocks.log,CLOCKS)
 
 # SLICE OUTLINE AND STARTING UTILIZATION
 check-outline:

@@ -271,14 +271,14 @@ if {$tree} {
       set launch {}
       foreach start [get_fanin -to $pin -startpoints_only -flat] {
         if {[get_property $start is_register_clock]} {
-          lappend launch [get_property $start arrival_max]
+          lappend launch [get_property $start arrival_max_rise]
         }
       }
       set capture {}
       foreach end [get_fanout -from $pin -endpoints_only -flat] {
         set clock_pin [get_pins -quiet [get_property [get_property $end instance] full_name]/CLK]
         if {$clock_pin ne ""} {
-          lappend capture [get_property $clock_pin arrival_max]
+          lappend capture [get_property $clock_pin arrival_max_rise]
         }
       }
       if {[llength $launch] && [llength $capture]} {

@@ -5,6 +5,7 @@ import sys
 
 def main():
     path = sys.argv[1]
+    skew_max = float(sys.argv[2])
     try:
         with open(path) as table:
             text = table.read()
@@ -20,6 +21,7 @@ def main():
         return 1
 
     parts = []
+    over = []
     for instance in sorted({row["instance"] for row in rows}):
         own = [row for row in rows if row["instance"] == instance]
         launch = [float(row["launch_ps"]) for row in own]
@@ -27,9 +29,13 @@ def main():
         worst = max(own, key=lambda row: abs(float(row["skew_ps"])))
         parts.append(
             f"{instance} insertion {min(launch + capture):.0f}..{max(launch + capture):.0f} ps, "
-            f"skew {float(worst['skew_ps']):+.0f} ps at {worst['port']}"
+            f"skew {float(worst['skew_ps']):+.1f} ps at {worst['port']}"
         )
-    print("CLOCKS PASS: " + "; ".join(parts))
+        over += [row for row in own if abs(float(row["skew_ps"])) > skew_max]
+    if over:
+        print(f"CLOCKS FAIL: {len(over)} link pins with more than {skew_max} ps of skew: " + "; ".join(parts))
+        return 1
+    print(f"CLOCKS PASS: at most {skew_max} ps of skew: " + "; ".join(parts))
     return 0
 
 
