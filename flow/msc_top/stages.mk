@@ -138,3 +138,12 @@ top-power-sources: build/msc_top/pdn.done
 check-power-sources: build/msc_top/pdn.done
 	{ echo "$(TOP_POWER_HEADER)"; cat build/msc_top/pdn/power_sources.toml; } | cmp -s - signoff/msc_top.power.toml \
 	  || { echo "check-power-sources: signoff/msc_top.power.toml is stale, run make top-power-sources"; exit 1; }
+
+# HOLD BUFFERS
+# Counts the final top's hold buffers by the class of the worst hold path
+# through each one, for the route record.
+.PHONY: top-hold-classes
+top-hold-classes: $(TOP_FINAL_RC)/SS.spef
+	FLOW_DIR=build/msc_top FLOW_PREVIOUS=eco TOP_SPEF_DIR=$(TOP_FINAL_RC) \
+	  $(call run_pnr,flow/msc_top/hold_classes.tcl,build/msc_top/hold_classes.log)
+	grep '^hold buffers:' build/msc_top/hold_classes.log
