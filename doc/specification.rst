@@ -692,7 +692,7 @@ msc_top    20      ``scan_in[19:0]``,          bits [3:0] are the top's own
 =========  ======  ==========================  ==================================
 
 The current slice placement has 6,193 scan flops, in chains of 1,548 and
-1,549. The top's own 9,030 scan flops form chains of 2,257 and 2,258, which set
+1,549. The top's own 9,034 scan flops form chains of 2,258 and 2,259, which set
 the load time (about 11.3 us at 5 ns). Both counts are taken again at each
 scan insertion.
 
@@ -843,10 +843,9 @@ script derives the die from the slice's abstract:
 - height: the north row + 233.82 um + 10 um, rounded up to a row (0.27 um),
   gives 495.99 um
 
-The top has so far been placed only with the earlier 162 x 243 um slice. The
-derived figures below replace those of that placement, and the ones that
-differ will move in the run record once the top is placed on the current
-slice:
+The top was first placed with the earlier 162 x 243 um slice. The derived
+figures below replaced those of that placement, and the top has since been
+placed and routed on the current slice with these figures:
 
 ================================  =====================  =====================
 figure                            placed, 162 x 243 um   derived, 155.952 x
@@ -982,18 +981,18 @@ Port budgets
 
 Every slice port is registered inside the slice near its pin, so one set of
 slice budgets fits all four contexts. As a first cut the slice takes at most
-30% of the period between pin and register, which is 273 ps, and the top's
-wire gets the other 636 ps. The slice's constraints give each input and
-output an external delay of 636 ps in func. In shift the same split of the
+30% of the period between pin and register, which is 272 ps, and the top's
+wire gets the other 637 ps. The slice's constraints gave each input and
+output an external delay of 637 ps in func, until the rebudget below. In shift the same split of the
 5 ns period applies to the scan ports, and ``scan_en`` is a constant in each
 mode. ``rst_n`` is an ordinary slice input with the same budget. Inside the
 slice it reaches only the port skids and the reset register (see Reset), so
-its tree fits within the 273 ps.
+its tree fits within the 272 ps.
 
 At the top, ``rst_n`` has no budget in the requirements. It must reach the
 port registers of the spine and of all four slices in the cycle that it is
 sampled, and with the NoC's 450 ps it missed by 127 ps in the first top
-placement (about 275 ps of spine wire and the slice's 273 ps on top). We
+placement (about 275 ps of spine wire and the slice's 272 ps on top). We
 therefore require ``rst_n`` to arrive 250 ps after the clock edge, from the
 SoC's reset register beside the north edge.
 
@@ -1153,8 +1152,8 @@ register bit takes a flop, an inverter and a load multiplexer. With 4 entries
 the placed slice is still 21% above 26,000, so we set ``MISS_ENTRIES`` to 4
 and corrected the slice's planned size to 31,400 placed cells.
 
-The top's synthesis gives 31,888 cells against its planned 16,000 for the same
-reason: its port stages hold 9,030 flops, and each enabled bit takes an
+The top's synthesis gives 31,940 cells against its planned 16,000 for the same
+reason: its port stages hold 9,034 flops, and each enabled bit takes an
 inverter and a load multiplexer. Placement adds a buffer at each switching
 input port and at each output that a slice or a flop drives straight (581),
 and repair buffers on the spine's long links, for 46,484 placed cells at commit ``4f33ecc`` (without the
