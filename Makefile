@@ -148,16 +148,39 @@ $(TOP_VIEWS)/msc_top.%.lib: build/msc_top/eco.done $(TOP_FINAL_RC)/SS.spef $(TOP
 
 $(TOP_VIEWS)/msc_top.lef: $(TOP_VIEWS)/msc_top.slow.lib
 
+# The constraint files call sign-off's helper for the port budgets' reference
+# register, so each mode's constraints are handed off as a routed session
+# resolves them, at the slow corner, with the reference pin written out.
+HANDOFF_SDC_DIR := build/handoff_sdc
+MODES := func shift
+
+$(HANDOFF_SDC_DIR)/msc_slice.%.sdc: $(SLICE_LAST).done flow/msc_slice/handoff_sdc.tcl flow/msc_slice/setup.tcl \
+  constraints/msc_slice.%.sdc constraints/msc_common.sdc
+	mkdir -p $(@D)
+	FLOW_DIR=build/msc_slice FLOW_PREVIOUS=$(notdir $(SLICE_LAST)) SLICE_CORNERS=slow SLICE_SDC=constraints/msc_slice.$*.sdc \
+	  HANDOFF_SDC=$@ $(call run_pnr,flow/msc_slice/handoff_sdc.tcl,$(HANDOFF_SDC_DIR)/msc_slice.$*.log)
+
+$(HANDOFF_SDC_DIR)/msc_top.%.sdc: build/msc_top/eco.done $(TOP_FINAL_RC)/SS.spef flow/msc_top/handoff_sdc.tcl \
+  flow/msc_top/setup.tcl constraints/msc_top.%.sdc constraints/msc_common.sdc
+	mkdir -p $(@D)
+	FLOW_DIR=build/msc_top FLOW_PREVIOUS=eco TOP_SDC=constraints/msc_top.$*.sdc TOP_SPEF_DIR=$(TOP_FINAL_RC) \
+	  HANDOFF_SDC=$@ $(call run_pnr,flow/msc_top/handoff_sdc.tcl,$(HANDOFF_SDC_DIR)/msc_top.$*.log)
+
+# The kit has one set of extraction rules, so each corner's SPEF is the same
+# extraction under the corner's name.
 .PHONY: handoff
 handoff: build/msc_slice/final.gds build/msc_top/final.gds abstract-msc_slice \
-  $(TOP_VIEWS)/msc_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/msc_top.$(corner).lib)
+  $(TOP_VIEWS)/msc_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/msc_top.$(corner).lib) \
+  $(foreach level,msc_slice msc_top,$(foreach mode,$(MODES),$(HANDOFF_SDC_DIR)/$(level).$(mode).sdc))
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/msc_slice $(HANDOFF)/msc_top
-	cp build/msc_slice/final.gds build/msc_slice/final.v build/msc_slice/final.spef build/msc_slice/final.sdc \
-	  $(SLICE_VIEWS)/msc_slice.lef $(SLICE_VIEWS)/msc_slice.*.lib $(HANDOFF)/msc_slice/
-	cp constraints/msc_common.sdc constraints/msc_slice.func.sdc constraints/msc_slice.shift.sdc $(HANDOFF)/msc_slice/
-	cp build/msc_top/final.gds build/msc_top/final.v build/msc_top/final.spef build/msc_top/final.sdc \
-	  $(TOP_VIEWS)/msc_top.lef $(TOP_VIEWS)/msc_top.*.lib $(HANDOFF)/msc_top/
-	cp constraints/msc_common.sdc constraints/msc_top.func.sdc constraints/msc_top.shift.sdc $(HANDOFF)/msc_top/
+	cp build/msc_slice/final.gds $(HANDOFF)/msc_slice/msc_slice.gds
+	cp build/msc_slice/final.v $(HANDOFF)/msc_slice/msc_slice.v
+	for corner in SS TT FF; do cp build/msc_slice/final.spef $(HANDOFF)/msc_slice/msc_slice.$$corner.spef; done
+	cp $(SLICE_VIEWS)/msc_slice.lef $(SLICE_VIEWS)/msc_slice.*.lib $(HANDOFF_SDC_DIR)/msc_slice.*.sdc $(HANDOFF)/msc_slice/
+	cp build/msc_top/final.gds $(HANDOFF)/msc_top/msc_top.gds
+	cp build/msc_top/final.v $(HANDOFF)/msc_top/msc_top.v
+	for corner in SS TT FF; do cp $(TOP_FINAL_RC)/$$corner.spef $(HANDOFF)/msc_top/msc_top.$$corner.spef; done
+	cp $(TOP_VIEWS)/msc_top.lef $(TOP_VIEWS)/msc_top.*.lib $(HANDOFF_SDC_DIR)/msc_top.*.sdc $(HANDOFF)/msc_top/
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | sed 's#^\./##' \
 	  | while read -r file; do printf '%s  %12d  %s\n' "$$(sha256sum "$$file" | cut -d' ' -f1)" "$$(stat -c %s "$$file")" "$$file"; done > MANIFEST
 	cat $(HANDOFF)/MANIFEST
