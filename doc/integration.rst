@@ -2,153 +2,615 @@
 Riverbank-MSC integration notes
 =================================
 
-Riverbank-MSC is delivered as one block, ``msc_top``, built from one hardened
-slice partition placed four times around a spine. The chip integrates
-``msc_top`` only. The slice views are delivered as well, because the top's
+Riverbank-MSC is delivered as one block, ``msc_top``, of 449.28 x 495.99 um
+in the ASAP7 PDK on one clock (``clk``, 909 ps). The block holds one hardened
+slice partition, ``msc_slice``, placed four times in two columns, and the
+125.28 um spine between them. The spine carries the NoC port stages at its
+north end, the DRAM channel stages at its south end, the config unit at its
+middle and the buffers of the two codec streams. The chip integrates
+``msc_top`` alone. The slice's views are delivered as well, because the top's
 flat timing and any later ECO need them.
 
-Delivered views
-===============
-
-The Makefile builds these views for both levels from a clean checkout.
-
-==========  ==========================================  ==========================================
-view        msc_slice                                   msc_top
-==========  ==========================================  ==========================================
-GDS         the slice alone                             the top with the four slices merged in
-LEF         abstract used by the top                    abstract for the chip
-Liberty     timing view at the slow and fast corners,   timing view at the slow and fast corners,
-            with the slice's clock insertion delay      for the chip
-netlist     Verilog, scan stitched, one netlist for     Verilog of the top's own cells, with the
-            all four instances                          four slices as instances
-SPEF        the slice's parasitics at each corner       the top's parasitics at each corner
-SDC         func and shift, with the slice budgets      func and shift, with the subsystem I/O
-                                                        budgets
-==========  ==========================================  ==========================================
-
-Sizes and budgets in these notes are derived in *Riverbank-MSC
-specification*. Measured results are listed in the run table.
+Figures marked "layout of 989561c" were read from the build of that commit:
+its routed DEFs, its extraction, its timing views, its hand-off and the
+project's checks run on it. Other figures name the run record that holds
+them. A figure that rests on the SRAMs' abstract models, which have a
+typical corner only and a stated power, is an estimate and is marked so.
 
 Slice instances
 ===============
 
-The four instances share the slice's one netlist, constraint set, LEF and
-timing view. There are no per-instance constraints, fixes or parameter
-overrides. ``MISS_ENTRIES`` keeps the value chosen for the partition.
+The four instances share the slice's one netlist, constraint set, LEF and set
+of timing views. There are no per-instance constraints, fixes or parameter
+overrides, and ``MISS_ENTRIES`` keeps the partition's value of 4. The
+``slice_id`` straps are tied in the top's netlist.
 
 ========  ============  ===========  =====================  =============
 instance  ``slice_id``  orientation  origin (x, y) in um    column, row
 ========  ============  ===========  =====================  =============
 u_slice0  0             MY           6.048, 252.096         west, north
-u_slice1  1             R0           287.28, 252.096        east, north
+u_slice1  1             R0           287.280, 252.096       east, north
 u_slice2  2             MY           6.048, 10.176          west, south
-u_slice3  3             R0           287.28, 10.176         east, south
+u_slice3  3             R0           287.280, 10.176        east, south
 ========  ============  ===========  =====================  =============
 
-The origins are derived by the top's floorplan script for the 155.952 x
-233.82 um slice, on a 449.28 x 495.99 um die, and have not yet been through a
-top placement. In R0 the slice's spine edge is west, so the MY instances face the
-spine with their east edge. The ``slice_id`` straps are tied in the top's
-netlist, so the slice's netlist is the same for all four.
+The origins are the lower left corners of the 155.952 x 233.82 um slice in the
+routed top (layout of 989561c). The spine runs from x = 162.0 to 287.28 um,
+and a column's two slices are 8.1 um apart. In R0 the slice's spine edge is
+west, so the MY instances face the spine with their east edge. The die and the
+origins are derived from the slice's abstract in *Riverbank-MSC
+specification*, Floorplan.
+
+The slice's LEF closes M1 to M6 over its outline except at its pins. The top
+routes signals on M2 to M7 and its clock on M4 to M7, so M7 is the only signal
+layer over the slices, and M8 and M9 carry the supply mesh alone. The top's
+LEF obstructs all layers up to M9, so the chip routes nothing over the
+block.
+
+Pins
+====
+
+Top pins
+--------
+
+The top's 5,711 signal pins lie on the north and south edges, on M3, M5 and
+M7. The pins at the spine's ends and the scan pins stand two tracks apart on
+each layer, and the stream pins lie on the tracks of the slice pins that they
+feed. The east and west edges carry no signal pin. Counts from the top's LEF
+(layout of 989561c), with x as the span of pin centres in um:
+
+================================  =====  ===================  =====  =====  =====  =====
+group                             edge   x                    M3     M5     M7     pins
+================================  =====  ===================  =====  =====  =====  =====
+``noc{i}_req_*`` (4 x 302)        north  spine                522    393    293    1,208
+``noc{i}_rsp_*`` (4 x 269)        north  spine                468    347    261    1,076
+``clk``, ``rst_n``                north  224.622, 224.694     2                    2
+scan pins, west segment           north  151.248 to 160.830   11     10     4      25
+scan pins, east segment           north  288.648 to 297.990   7      5      4      16
+``codec_rd_in_*``                 north  6.696 to 27.486      145    145           290
+``codec_wr_in_*``                 north  421.794 to 442.584   145    145           290
+``dram{i}_cmd_*`` (4 x 36)        south  spine                65     46     33     144
+``dram{i}_wb_*`` (4 x 258)        south  spine                443    337    252    1,032
+``dram{i}_fill_*`` (4 x 262)      south  spine                452    341    255    1,048
+``codec_rd_out_*``                south  6.696 to 27.486      145    145           290
+``codec_wr_out_*``                south  421.794 to 442.584   145    145           290
+total                                                         2,550  2,059  1,102  5,711
+================================  =====  ===================  =====  =====  =====  =====
+
+Along the north end of the spine the ports run from west to east as NoC port
+0, port 2, ``clk`` and ``rst_n``, port 3 and port 1. Along the south end they
+run as DRAM channel 2, 0, 1 and 3. The scan pins take 12 um of the north edge
+on either side of the spine. The west segment holds ``scan_en`` and scan bits
+0 to 7 and 12 to 15 (the top's chains and the west column's), the east
+segment bits 8 to 11 and 16 to 19 (the east column's).
+
+Slice pins
+----------
+
+The slice's 1,744 signal pins, from its LEF (layout of 989561c):
+
+======================================  =====  ===================  =====
+group                                   edge   layers               pins
+======================================  =====  ===================  =====
+``noc_req_*``                           west   M4 151, M6 151       302
+``noc_rsp_*``                           west   M4 135, M6 134       269
+``dram_cmd_*``                          west   M4 18, M6 18         36
+``dram_wb_*``                           west   M4 129, M6 129       258
+``dram_fill_*``                         west   M4 131, M6 131       262
+``cfg_*``                               west   M4 12, M6 12         24
+``slice_id``                            west   M4 1, M6 1           2
+``clk``, ``rst_n``                      west   M4 1, M6 1           2
+``scan_en``, ``scan_in``, ``scan_out``  west   M4 5, M6 4           9
+``ft_in_*``                             north  M3 145, M5 145       290
+``ft_out_*``                            south  M3 145, M5 145       290
+======================================  =====  ===================  =====
+
+West is the spine edge in R0. Its 1,164 pins step 0.192 um and alternate
+between M4 and M6, with the NoC links in its north half, the DRAM links in its
+south half and ``clk`` on M4 at the middle (y = 116.892 um). The stream pins
+are 145 pairs of an M3 and an M5 pin at a step of 0.144 um, with centres from
+x = 134.514 to 155.304 um.
+
+Codec streams
+-------------
+
+The read stream crosses the west column (``codec_rd_in``, u_slice0, u_slice2,
+``codec_rd_out``) and the write stream the east column (``codec_wr_in``,
+u_slice1, u_slice3, ``codec_wr_out``). Each slice adds one register stage and
+the top only buffers, so a word takes two cycles across.
+
+Bit k of a slice's ``ft_in`` and bit k of its ``ft_out`` share one x and one
+layer, and the M3 and M5 tracks are symmetric about the slice's middle.
+Mirroring therefore keeps a stream bit on one vertical line through both
+slices of a column, in MY as in R0, and the two slices' pins meet straight
+across the channel. The top's floorplan sets its M3 and M5 track offsets from
+the east column's pins and places the west column at the first x (6.048 um)
+at which the mirrored pins land on the same tracks. Each top stream port sits
+on the track and layer of the slice pin that it feeds, so the north pin and
+the south pin of a stream bit have the same x and layer. A block stacked north
+or south of Riverbank-MSC must put its stream pins at those x positions and
+layers, which the top's LEF gives.
+
+The floorplan check (``make check-floorplan``) tests this on the placed
+levels. On the layout of 989561c it passed 31,115 checks on the slice and
+19,018 on the top, among them each slice stream pin on the M3 or M5 tracks
+in R0 and after MY, bit k north and south at one x, each of the 1,160
+top stream ports straight above or below its slice pin, and both channels at
+8.1 um. Its bad case, u_slice1 placed MY, failed as it must, with the 290
+``codec_wr_in`` pins off their line. A comparison of the routed DEF of the
+same layout finds each of the 580 ``codec_*_in`` pins at the x and layer of its
+``codec_*_out`` pin.
 
 Timing
 ======
 
-The chip constrains ``msc_top`` with these I/O budgets, the part of the
-909 ps period taken outside the block:
+Subsystem ports
+---------------
 
-===================================  ===========  ======================
-link                                 edge         external delay (ps)
-===================================  ===========  ======================
-NoC request and response             north        450
-DRAM command, writeback and fill     south        360
-codec stream in                      north        410
-codec stream out                     south        410
-===================================  ===========  ======================
+The chip constrains ``msc_top`` with these budgets, the part of the period
+taken outside the block, for inputs and outputs alike:
 
-The minimum external delay is 0 ps on all ports. Inside the block each slice
-port is budgeted as the specification's section Port budgets describes, and
-the budgets are checked by flat timing across both levels in all four
-contexts. The mirrored instances sit at different distances from the DRAM
-end of the spine, so the north slices have the long DRAM links and the south
-slices the long NoC links. One budget set covers the worst of the four.
+======================================  =====  ==========  ===========
+ports                                   edge   func (ps)   shift (ps)
+======================================  =====  ==========  ===========
+``noc{i}_*``                            north  450         450
+``dram{i}_*``                           south  360         360
+``codec_*_in_*``, ``codec_*_out_*``     both   410         410
+``rst_n``                               north  250         450
+``scan_en``, ``scan_in``, ``scan_out``  north  450         450
+======================================  =====  ==========  ===========
 
-The top's delivered SDC contains only the top's own constraints. The chip
-needs no exception for this block, and the block contains none without a
-written reason in its SDC.
+The period is 909 ps in func and 5 ns in shift. The minimum delay is 0 ps on
+all ports. The delays count from the clock's arrival at a reference register
+near the mean of the top's registers, which ``final.sdc`` names as
+``-reference_pin``. The chip's side of each link is therefore timed against
+the clock as it arrives inside the top, which the top's timing views carry
+(see Clock). The constraints
+drive each input from a BUFx4_ASAP7_75t_L and load each output with 4 fF, a
+controller input and a short wire. Setup uncertainty is 27 ps, hold
+uncertainty 8 ps, and the derates are 5% early and late. The constraints hold
+no false paths, multicycle paths or other exceptions, and ``scan_en`` is held
+by case analysis at 0 in func and at 1 in shift. Each NoC and DRAM port
+meets a register of the top's port stages at the spine's ends, and the codec
+ports meet the slices' stream registers through buffers.
+
+``rst_n`` must reach the port registers of the spine and of all four slices in
+the cycle in which it is sampled, hence its 250 ps in func (*Riverbank-MSC
+specification*, Port budgets).
+
+Slice port budgets
+------------------
+
+Every slice port is registered inside the slice near its pin, so one set of
+budgets holds in all four contexts. After the one rebudget (*Riverbank-MSC
+specification*, Port budgets, The rebudget) each interface group has a separate
+budget outside the slice in func, and the slice keeps the rest of the 909 ps.
+``scan_en`` and ``slice_id`` are untimed in func and keep the first cut of
+637 ps. Hold keeps 0 ps outside on all ports, and shift keeps 70% of its 5 ns
+outside the slice (3,500 ps) on all ports.
+
+===================  =======  ======  ===================  =======  ======
+group                outside  inside  group                outside  inside
+===================  =======  ======  ===================  =======  ======
+``cfg_addr``         600      309     ``ft_in_data``       620      289
+``cfg_data``         555      354     ``ft_in_ready``      660      249
+``cfg_id``           590      319     ``ft_in_valid``      580      329
+``cfg_src``          570      339     ``ft_out_data``      625      284
+``cfg_valid``        530      379     ``ft_out_ready``     585      324
+``cfg_write``        545      364     ``ft_out_valid``     580      329
+``dram_cmd_addr``    600      309     ``noc_req_addr``     620      289
+``dram_cmd_id``      620      289     ``noc_req_data``     600      309
+``dram_cmd_ready``   560      349     ``noc_req_id``       580      329
+``dram_cmd_size``    605      304     ``noc_req_op``       570      339
+``dram_cmd_valid``   600      309     ``noc_req_ready``    660      249
+``dram_cmd_write``   590      319     ``noc_req_valid``    590      319
+``dram_fill_data``   620      289     ``noc_rsp_data``     610      299
+``dram_fill_id``     590      319     ``noc_rsp_err``      560      349
+``dram_fill_ready``  670      239     ``noc_rsp_id``       585      324
+``dram_fill_valid``  605      304     ``noc_rsp_op``       570      339
+``dram_wb_data``     630      279     ``noc_rsp_ready``    575      334
+``dram_wb_ready``    570      339     ``noc_rsp_valid``    570      339
+``dram_wb_valid``    580      329     ``rst_n``            610      299
+``scan_in``          680      229     ``scan_out``         715      194
+===================  =======  ======  ===================  =======  ======
+
+Budgets are in ps of the func period. The slice's delivered func constraints
+and its ``final.sdc`` carry these figures.
+
+Flat timing
+-----------
+
+The budgets are checked by flat timing of both routed levels in all four
+contexts (``make check-flat``), in func and shift, at the slow corner for
+setup and the fast corner for hold, with each level's extracted parasitics.
+Before the rebudget, with the routed slice of ``aed091b`` in the routed top of
+``525ed4a`` and all ports at the first cut, all slice pins passed. The worst
+setup slack was +37.4 ps at ``u_slice1/dram_fill_ready`` (func, slow) and the
+worst hold slack +14.4 ps at ``u_slice0/ft_in_data[224]`` (fast). The table by
+port group and context, with the rebudget that it gave, is
+``runs/flat_ports_before.rst``. The same table after the rebudget, on the
+final layouts, is ``runs/flat_ports_after.rst``.
 
 Clock
 =====
 
-``clk`` enters at the north end of the spine. The top's tree drives the four
-slice clock pins, at the middle of each slice's spine edge, and the top's own
-registers. It is balanced against the insertion delay in the slice's timing
-view, so the registers at both ends of a slice link see nearly the same
-arrival. The chip balances its own tree against the insertion delay in the
-top's timing view. There are no clock gates, generated clocks or other clock
-domains. Shift mode uses the same pin at 5 ns.
+There is one clock, with no clock gates, generated clocks or other domains.
+Shift uses the same pin at 5 ns. ``clk`` enters on M3 at x = 224.622 um on
+the north edge.
 
-Supply
-======
+Inside a slice
+--------------
 
-The top's supply mesh is on M8 and M9 and is fed at the interposer's supply
-bumps over the block. Inside the block it reaches the slices' M6 straps and
-the spine's grid by via stacks through M7. The block uses every layer up to
-M9, so the chip routes no wires over it. The block's static IR-drop share is 3% per rail, counted
-from the bumps. The chip's own drop ahead of the bumps is outside that share.
+A slice's tree starts at its ``clk`` pin, on M4 at the middle of its spine
+edge. In the top that pin lies at x = 162.0 um in the west column and
+287.28 um in the east column, at y = 368.988 um in the north row and
+127.068 um in the south row. The slice's timing views give the pin a
+min_clock_tree_path, its earliest register, and a max_clock_tree_path, its
+latest sink, which is a data SRAM's clock pin (``gen_sub[4].u_data.u_ram``).
+The figures below are for a rising clock at 20 ps of pin slew, without
+derates, from ``build/msc_slice/abstract/msc_slice.{slow,typical,fast}.lib``
+(layout of 989561c):
 
-The slice's M6 straps run east to west, so their y positions, and the top's
-via stacks onto them, are the same in R0 and MY.
+=======  ========  ========  ========
+corner   min (ps)  max (ps)  midpoint
+=======  ========  ========  ========
+slow     217.3     271.3     244.3
+typical  155.4     197.1     176.3
+fast     118.7     154.5     136.6
+=======  ========  ========  ========
 
-Codec streams
-=============
+Each SRAM has a clock buffer of its own beside its clock pin (*Riverbank-MSC
+specification*, Clocking), and the SRAMs stand 30 to 70 ps behind the
+registers (``runs/msc_slice_route.rst``), so the max path is an SRAM's. The
+top balances its tree against the midpoint at the slew that the pin sees.
+Because the SRAM models have a typical corner only, the slow and fast figures
+through an SRAM are estimates.
 
-The codec's uncached streams cross the block north to south, the read stream
-in the west column and the write stream in the east column. Each slice adds
-one register stage, and the top only buffers, so a word takes two cycles
-across.
+The top's tree
+--------------
 
-The stream pins of the top lie at the same x as the slices' lane pins, with
-the same alternation between M3 and M5, so the stream enters and leaves the
-block in straight lines. The north pins (``codec_*_in``) and the south pins
-(``codec_*_out``) of one stream have the same x. A block stacked north or
-south of Riverbank-MSC must put its stream pins at those x positions and
-layers, which the top's LEF gives. Each slice has its north and south stream
-pins at the same x, so the alignment holds in the mirrored west column as in
-the east column.
+The top builds its tree in three parts (*Riverbank-MSC specification*,
+Clocking). The figures are from the clock tree stage of the layout of
+989561c:
 
-Scan
-====
+- a register tree over the top's 9,034 registers alone, built without timing
+  to a 25 ps skew bound (350.8 to 352.7 ps, 1.8 ps of skew and 436 leaf
+  buffers by the tree builder's estimate)
+- a separate branch, a BUFx16f at the ``clk`` port driving a tree of BUFx24
+  cells to the four slice clock pins (211.2 to 211.3 ps by estimate)
+- a chain of BUFx4 cells in front of the register tree's root, added one at a
+  time until the slices' registers, pin arrival plus the view's midpoint, meet
+  the top's mean at the slow corner
 
-The block has 20 chains. Bits [3:0] of ``scan_in`` and ``scan_out`` are the
-top's own chains, and bits [4+4i+3:4+4i] are the four chains of slice i.
-``scan_en`` reaches every flop at both levels and is buffered as a tree in each
-level. Shift runs at 5 ns. The chain lengths are counted at scan insertion and
-recorded with the netlist. The scan pins are on the north edge beside the
-spine.
+The chain stops while the slices are still later than the top by less than
+one buffer's step, because routing and extraction put the top's registers
+later than the estimate does. On the layout of 989561c it took six buffers,
+which moved the slices from +159.9 to +12.4 ps against the top's registers.
+After the stage's repairs the balance report
+(``build/msc_top/cts/balance.rpt``, placement estimate) reads alike for the
+four slices, within 0.1 ps:
 
-After shift, ``rst_n`` must be asserted before functional operation.
+=======  ===========  =========  ===================  ===============  ===========
+corner   top mean     slice pin  inside (at 20.2 ps)  slice registers  against top
+=======  ===========  =========  ===================  ===============  ===========
+slow     492.3 ps     260.2 ps   244.4 ps             504.6 ps         +12.3 ps
+fast     302.4 ps     173.8 ps   136.7 ps             310.5 ps         +8.1 ps
+=======  ===========  =========  ===================  ===============  ===========
+
+On the extracted layouts the flat timing session of both levels (func, layout
+of 989561c) reads the rising arrivals below, each midway between early and
+late. A slice counts 6,209 registers, its 16 SRAMs among them:
+
+=======  ========================  ==============  ====================
+corner   top registers, mean       slice clk pins  slice registers,
+         (range)                                   mean of each
+=======  ========================  ==============  ====================
+slow     499.8 (494.2 to 507.5)    261.7 to 266.5  495.0 to 500.6
+fast     308.3 (303.1 to 312.4)    173.0 to 177.1  301.0 to 305.8
+=======  ========================  ==============  ====================
+
+The north slices' pins are 4 to 5 ps later than the south slices' at both
+corners, and each slice's registers sit within 4.8 ps of the top's mean at
+the slow corner and within 7.3 ps at the fast corner.
+
+Port registers
+--------------
+
+The project's port clock check (``make check-port-clocks``) takes, for each
+link pin of each instance, the clock arrival at the registers that launch
+into it and capture from it, on both sides of the boundary. On the layout of
+989561c it passes with a skew from -18.7 to +22.9 ps at the slow corner.
+Note that the check reads the latest arrival over both clock edges, which is
+the falling edge's (its insertion of 1,002 to 1,034 ps includes the half
+period), and that it has no limit, so it passes whatever the skew. We ran the
+same flat timing with the check's report taken at the rising edge, at both
+corners. The port registers' late, derated arrivals then read:
+
+=======  ================  ===========================================================
+corner   arrival (ps)      skew, capture less launch
+=======  ================  ===========================================================
+slow     517.2 to 547.1    -16.2 ps (``u_slice3/dram_fill_data[186]``) to +17.3 ps
+                           (``u_slice3/dram_wb_data[149]``)
+fast     313.5 to 334.7    -19.6 ps (``u_slice3/dram_fill_data[186]``) to +19.3 ps
+                           (``u_slice3/dram_fill_ready``)
+=======  ================  ===========================================================
+
+Sign-off's clocks check on the top's 6,780 port registers read 9.5 ps of
+port skew at the slow corner and 11.1 ps at the fast corner against a limit
+of 45.45 ps, with 25.0 ps of clock slew at the typical corner against 60 ps,
+on the layout of ``d48c2c3`` (``runs/msc_top_route.rst``). That run predates
+the layout of 989561c, whose delay chain differs.
+
+For the chip
+------------
+
+The chip balances its clock tree against the insertion in the top's timing
+views, the min and max clock tree paths of ``clk``. At 20 ps of slew at the
+port the views give (layout of 989561c):
+
+=======  ========  ========
+corner   min (ps)  max (ps)
+=======  ========  ========
+slow     447.4     512.1
+typical  342.0     393.2
+fast     279.1     323.5
+=======  ========  ========
+
+Power
+=====
+
+Supply pins
+-----------
+
+=========  ==========  =====  ===========================================================
+level      pins        layer  shape
+=========  ==========  =====  ===========================================================
+msc_slice  VDD 43,     M6     0.288 um straps across the slice (x = 0.54 to 155.412 um),
+           VSS 44             east to west, VDD and VSS pairs 0.384 um apart, a pair
+                              every 5.4 um
+msc_top    VDD 72,     M9     2.0 um straps the full height of the die, 6.25 um apart on
+           VSS 72             each rail
+=========  ==========  =====  ===========================================================
+
+The figures are from both LEFs (layout of 989561c). The slice's straps run
+east to west, so their y positions, and the top's stacks onto them, are the
+same in R0 and MY. The top's LEF also lists, as pin shapes of both rails, the
+ends of its M7 straps on the north and south edges (104 a rail) and of its M8
+straps on the east and west edges (180 a rail). The block is fed through the
+bumps on M9 alone.
+
+Inside the top, M9 and M8 form the mesh, an M8 pair lies over each pair of
+slice M6 pins, M7 pairs stand on each slice's midline and carry the current
+down to the slices' M6 pins, and the spine has a grid on M1 to M6. The
+layers and widths are tabled in *Riverbank-MSC specification*, Power.
+
+Bumps
+-----
+
+The bump plan is that of *Riverbank-MSC specification*, Power, Bumps. The
+grid of 989561c places 90 bumps a rail with 16 um pads in nine columns at
+x = 34.024, 84.024, 134.024, 184.024, 224.640, 265.256, 315.256, 365.256 and
+415.256 um, and 20 rows 25 um apart from y = 10.495 to 485.495 um. Along a
+column the rails alternate, and neighbouring columns start on opposite rails,
+so each rail has a bump in every 50 um square. Each pad feeds the two M9
+straps of its rail under it. The drop analysis takes its sources from the
+bump list that the top's grid stage writes
+(``build/msc_top/pdn/power_sources.toml``), and the committed copy matches
+that of 989561c.
+
+Static drop
+-----------
+
+The 3% static drop limit per rail is shared between the levels, 2.0% to the
+top and 1.0% to the slice, at the typical corner (0.70 V):
+
+================  =======  =======  =====  ===================================================
+level             VDD      VSS      limit  run
+================  =======  =======  =====  ===================================================
+msc_slice         0.80%    0.82%    1.0%   slice sign-off, ``aed091b`` (``ef3eb0b``: 0.82% worst)
+msc_top           1.44%    1.35%    2.0%   ``--only ir``, top of ``cbd6848``
+sum               2.24%    2.17%    3.0%   ``make check-ir``, the two runs above
+================  =======  =======  =====  ===================================================
+
+The records are ``runs/msc_slice_route.rst`` and ``runs/msc_top_ir.rst``. All
+three rows are estimates, since they rest on the SRAMs' stated power. The grid
+scripts of 989561c differ from those of ``cbd6848`` only in comments, but the
+cells on the grid and the slice have changed since, and the drop of 989561c
+has not been judged.
+
+Power at the workload
+---------------------
+
+==================================  =======================  ===========================================
+figure                              value                    source
+==================================  =======================  ===========================================
+subsystem, workload, typical        419.1 mW (estimate)      top sign-off, layout of ``525ed4a``
+one slice, workload, typical        97.0 mW (estimate)       slice sign-off, ``aed091b`` and ``ef3eb0b``
+the top's cells                     about 31 mW (estimate)   the first row less four slices
+SRAMs of one slice                  28 mW (stated)           3.0 mW per 64x256, 0.5 mW per 64x21
+current                             0.60 A a rail            419 mW at 0.70 V
+current per bump                    6.7 mA on average,       *Riverbank-MSC specification*, Bumps
+                                    9.5 mA over a slice
+==================================  =======================  ===========================================
+
+All power figures are estimates, because the SRAMs' power is stated rather
+than modelled and the logic's comes from the activity of the testbench's
+workload run.
 
 Reset and initialisation
 ========================
 
 ``rst_n`` is synchronous and active low, and the NoC and the DRAM controller
-must take the same reset. It must arrive at the top's pin within 250 ps of
-the clock edge, which suits a reset register in the SoC beside the north
-edge. The sequence is:
+must take the same reset. It must arrive at the top's pin within the budget
+given under Timing, which suits a reset register in the SoC beside the north
+edge. At the ports (*Riverbank-MSC interface*, Reset and initialisation):
+
+==============================================  ==============  ==================================================
+ports                                           ``rst_n`` low   after ``rst_n`` rises
+==============================================  ==============  ==================================================
+``noc{i}_req_ready``                            low             high 64 to 80 cycles after, once slice i has swept
+                                                                its tags
+``dram{i}_fill_ready``, ``codec_*_in_ready``    low             high from the second cycle after
+valids of the design                            low             low until a response, a command, a victim beat or
+                                                                a stream word leaves
+requests, fill beats and codec words            not taken       a request or codec word presented in the first
+                                                                cycle is taken once its ready rises
+==============================================  ==============  ==================================================
+
+A reset drops every transfer in flight, sends no response for a request
+accepted before it and loses the cache contents, dirty data included. It
+returns ``LINE_SIZE`` to 32 B and clears ``PARITY_ERRORS`` and
+``PARITY_INJECT``. A fill beat must not arrive before a read command has been
+issued after reset. The sequence is:
 
 1. Run ``clk`` and hold ``rst_n`` low for at least one rising edge. The port
    registers are reset at that edge, and the slices' inner logic at the next
    one.
 2. Release ``rst_n``. Each slice sweeps its tag SRAMs for 64 cycles.
-3. Wait for ``noc{i}_req_ready`` on each port. It rises within 80 cycles of
-   the release.
+3. Wait for ``noc{i}_req_ready`` on each port.
 4. If a line size other than 32 B is wanted, write ``LINE_SIZE`` through any
    NoC port and wait for its response.
 5. Start traffic. Every sector is invalid, so the first accesses miss.
 
 The codec streams run from the second cycle after the release and need no
 initialisation.
+
+Scan
+====
+
+The block has 20 chains, shifted at 5 ns with ``scan_en`` high. ``scan_en``
+reaches every flop at both levels and is buffered as a tree in each level.
+Chain lengths are from the scan reports of the layout of 989561c
+(``build/msc_top/place/scan_chains.txt`` and
+``build/msc_slice/place/scan_chains.txt``):
+
+===============  ========  =====  ========================  ====================
+top bits         level     chain  flops                     scan pins
+===============  ========  =====  ========================  ====================
+0, 1, 2, 3       msc_top   0..3   2,258, 2,259, 2,258,      west of the spine
+                                  2,259
+4, 5, 6, 7       u_slice0  0..3   1,548, 1,548, 1,548,      west of the spine
+                                  1,549
+8, 9, 10, 11     u_slice1  0..3   as u_slice0               east of the spine
+12, 13, 14, 15   u_slice2  0..3   as u_slice0               west of the spine
+16, 17, 18, 19   u_slice3  0..3   as u_slice0               east of the spine
+===============  ========  =====  ========================  ====================
+
+Bit 4 + 4i + k of ``scan_in`` and ``scan_out`` is chain k of slice i. The top
+has 9,034 scan flops and each slice 6,193. The longest chain has 2,259 flops,
+so a load takes 2,259 shift cycles, about 11.3 us at 5 ns.
+
+Within a level the flops are sorted by y and cut into balanced chains, north
+first, so chain 0 is the northernmost band. Each chain runs in stripes about
+12 um high, east then west, in an even number of stripes, so it begins and
+ends at the west end of its band. In the slice that is the spine edge, where
+its scan pins are. The reports list each chain's flops in shift order. The
+project's scan shift check passes through all 20 chains on the routed
+netlists of 989561c.
+
+Scan shift corrupts the flops' contents, so ``rst_n`` must be asserted after
+shift before functional operation.
+
+Hand-off views
+==============
+
+``make handoff`` collects each level's views in ``build/handoff/LEVEL/`` and
+writes ``build/handoff/MANIFEST`` with the sha256 and the size of each file.
+The slice's one abstract and one constraint set serve all four instances.
+
+=================================  ============================================  ============================================
+file                               msc_slice                                     msc_top
+=================================  ============================================  ============================================
+``final.gds``                      the slice alone                               the top with the four slices merged in
+``msc_*.lef``                      abstract that the top reads                   abstract for the chip
+``msc_*.{slow,typical,fast}.lib``  timing view per corner, one corner a          timing view per corner, on OpenROAD's
+                                   session, with the clock tree paths            extraction of the final layout
+``final.v``                        Verilog, scan stitched, one netlist for the   Verilog of the top's cells with the four    
+                                   four instances                                slices as instances
+``final.spef``                     parasitics                                    parasitics (see below)
+``*.func.sdc``, ``*.shift.sdc``    func and shift, with the rebudget's budgets   func and shift, with the subsystem budgets
+``final.sdc``                      func as the flow applied it                   func as the flow applied it
+=================================  ============================================  ============================================
+
+The per-mode constraints come with ``msc_common.sdc``, which they read. The
+timing views are written from constraints without the driving cell, so
+their arcs start at the pin. The kit has one set of extraction rules, so each
+level delivers one SPEF, which serves all corners. ``final.sdc`` names each
+port budget's reference register explicitly and stands alone. The per-mode
+files load the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) to
+find that register, and that file is not in the hand-off. The timing
+views of both levels cover func only.
+
+Two points of the hand-off need a fix before the chip takes it:
+
+- The top's ``final.spef`` is the router's extraction, written by the
+  ECO. The top's timing views, the flat checks and sign-off use OpenROAD's
+  extraction of the same DEF (``build/msc_top/final_rc/SS.spef``), which puts
+  about 25 ps more delay into the clock tree (*Top timing correlation with
+  sign-off*, ``runs/msc_top_correlation.rst``). The delivered SPEF therefore
+  does not match the delivered views.
+- Shift-mode constraints that stand alone are not delivered.
+
+On the layout of 989561c the hand-off holds 22 files and the MANIFEST.
+
+Assumptions at the ports
+========================
+
+The block assumes of the chip:
+
+- the budgets, drivers and loads under Timing, with the chip's wires and
+  registers outside the block inside those budgets
+- a clock whose insertion at the chip's registers on these links matches the
+  top's timing view
+- ``rst_n`` from a reset register beside the north edge, within 250 ps, shared
+  with the NoC and the DRAM controller
+- the link protocol of *Riverbank-MSC interface*, Links and DRAM channel
+  protocol, among it that the controller takes write commands and writeback
+  beats without waiting for one another and returns each read's beats in
+  ascending sector order
+- the DRAM controller at the south end of the spine, the NoC at its north
+  end, and any block stacked on the streams at the stream pins' x and layers
+- supply through the bumps of the bump list, with the chip's drop ahead of the
+  bumps outside the block's 3%
+- no chip wiring over the block on any layer
+
+Left to integration
+===================
+
+- the chip's clock tree, its balance against the top's view and the skew
+  across the block's ports
+- the chip's timing across the block's ports with the chip's parasitics
+- the real SRAM macros in place of the kit's abstract ones, with their layout,
+  their timing at every corner and their power, after which the block's
+  timing, drop and power must be judged again
+- DRC over the whole die, LVS with the SRAMs' layout, and the chip's drop
+- scan access to the 20 chains and the reset after shift
+
+Not checked
+===========
+
+- The SRAMs are empty cells in both GDS files, because the kit has no SRAM
+  layout. DRC and LVS read them from their LEF.
+- Sign-off's DRC deck ran on a sample of windows that the command drew, 450 of
+  the top's 2,250 on the layout of ``525ed4a``, and 402,113 markers in 15
+  rules that stock blocks break too were not judged
+  (``runs/msc_top_route.rst``). On the slice it ran on 77 of 384 windows, on
+  the layout of ``ef3eb0b`` (``runs/msc_slice_route.rst``).
+- The SRAMs have a typical timing view only. The slow and fast views of the
+  slice, and all paths through an SRAM, use that data with 10% derates, so
+  they are estimates.
+- The drop analysis draws each slice's current along its midline rather than
+  over its M6 pins, and the pad and its cuts down to M9 are not drawn
+  (``runs/msc_top_ir.rst``). The drop was not judged on the layout of 989561c.
+- The kit has no antenna rules, so the antenna checks had nothing to judge.
+- The port clock check reads the falling edge and has no limit (see Clock).
+- No whole sign-off run of the top on the layout of 989561c is recorded. The
+  last whole run, on ``525ed4a``, failed on clock slew and drop. Later layouts
+  passed those two in single checks, clocks on ``d48c2c3`` and the drop on
+  ``cbd6848`` (``runs/msc_top_route.rst``, ``runs/msc_top_ir.rst``).
+- Output ports read 25 to 89 ps worse in the flow's timing than at sign-off,
+  and shift mode was not compared with sign-off path by path
+  (``runs/msc_top_correlation.rst``).
 
 Known limits
 ============
@@ -165,6 +627,3 @@ Known limits
   slices, and requests of other ports may see the old or the new value.
 - Responses return in any order. The NoC matches them by id and must keep
   taking responses for requests to progress.
-- The SRAM timing and power figures rest on the kit's abstract SRAM models,
-  which have one typical corner, so the figures derived from them are
-  estimates.
