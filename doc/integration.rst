@@ -165,14 +165,14 @@ all ports. The delays count from the clock's arrival at a reference register
 near the mean of the top's registers, which ``final.sdc`` names as
 ``-reference_pin``. The chip's side of each link is therefore timed against
 the clock as it arrives inside the top, which the top's timing views carry
-(see Clock). The constraints
-drive each input from a BUFx4_ASAP7_75t_L and load each output with 4 fF, a
-controller input and a short wire. Setup uncertainty is 27 ps, hold
-uncertainty 8 ps, and the derates are 5% early and late. The constraints hold
-no false paths, multicycle paths or other exceptions, and ``scan_en`` is held
-by case analysis at 0 in func and at 1 in shift. Each NoC and DRAM port
-meets a register of the top's port stages at the spine's ends, and the codec
-ports meet the slices' stream registers through buffers.
+(see Clock). The constraints drive each input from a BUFx4_ASAP7_75t_L and
+load each output with 4 fF, a controller input and a short wire. Setup
+uncertainty is 27 ps, hold uncertainty 8 ps, and the derates are 5% early and
+late. The constraints hold no false paths, multicycle paths or other
+exceptions, and ``scan_en`` is held by case analysis at 0 in func and at 1 in
+shift. Each NoC and DRAM port meets a register of the top's port stages at
+the spine's ends, and the codec ports meet the slices' stream registers
+through buffers.
 
 ``rst_n`` must reach the port registers of the spine and of all four slices in
 the cycle in which it is sampled, hence its 250 ps in func (*Riverbank-MSC
