@@ -79,8 +79,9 @@ lec-slice-place: build/msc_slice/place.done $(SYNTH_DIR)/msc_slice/msc_slice.v
 # with its results in build/LEVEL/. A stage script finds its level, folder,
 # netlist and previous stage in FLOW_LEVEL, FLOW_DIR, FLOW_NETLIST and
 # FLOW_PREVIOUS. It is redone when its script, FLOW_<level>_INPUTS (settings
-# that the level's scripts read) or the results of the stage before change.
-# The level's stages.mk lists them in LEVEL_STAGES and may add its own rules.
+# that the level's scripts read), FLOW_<level>_<stage>_INPUTS (files that this
+# stage alone sources) or the results of the stage before change. The level's
+# stages.mk lists them in LEVEL_STAGES and may add its own rules.
 TOP_SLICE_LEF := build/msc_slice/abstract/msc_slice.lef
 TOP_SLICE_LIB := build/msc_slice/abstract/msc_slice.slow.lib
 TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
@@ -102,7 +103,7 @@ endef
 # $(call flow_stage,level,stage,previous stage)
 define flow_stage
 build/$(1)/$(2).hash: FORCE $(if $(3),build/$(1)/$(3).done,$(SYNTH_DIR)/$(1)/$(1).v)
-	$$(call stamp,flow/$(1)/$(2).tcl $$(FLOW_$(1)_INPUTS) $(if $(3),build/$(1)/$(3).done,$(SYNTH_DIR)/$(1)/$(1).v),$(1) $(2))
+	$$(call stamp,flow/$(1)/$(2).tcl $$(FLOW_$(1)_INPUTS) $$(FLOW_$(1)_$(2)_INPUTS) $(if $(3),build/$(1)/$(3).done,$(SYNTH_DIR)/$(1)/$(1).v),$(1) $(2))
 
 build/$(1)/$(2).done: build/$(1)/$(2).hash
 	FLOW_LEVEL=$(1) FLOW_DIR=build/$(1) FLOW_NETLIST=$(SYNTH_DIR)/$(1)/$(1).v FLOW_PREVIOUS=$(3) \
