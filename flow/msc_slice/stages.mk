@@ -23,6 +23,10 @@ FLOW_msc_slice_INPUTS := constraints/msc_common.sdc constraints/msc_slice.func.s
   constraints/msc_slice.shift.sdc flow/msc_slice/setup.tcl flow/lib/scan.tcl flow/msc_slice/stages.mk
 SLICE_LAST := build/msc_slice/$(lastword $(msc_slice_STAGES))
 
+# The hold pass is eco.tcl run again, so an edit that changes only that pass
+# must redo it even when the setup pass comes out the same.
+FLOW_msc_slice_eco_hold_INPUTS := flow/msc_slice/eco.tcl
+
 build/msc_slice/%.done build/msc_slice/abstract/%: PNR_THREADS := 8
 
 # The setup ECO loads the slow corner alone, so that the port budgets count
