@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib routed.tcl]
+source [file join [file dirname [info script]] .. lib eco.tcl]
 set block [ord::get_db_block]
 set out $::env(FLOW_DIR)
 if {![info exists eco_stage]} {
@@ -16,11 +18,7 @@ if {[info exists ::env(SLICE_ECO_SPEF_DIR)]} {
     read_spef -corner $corner $::env(SLICE_ECO_SPEF_DIR)/[dict get $corner_tag $corner].spef
   }
 } else {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/$eco_stage/routed.spef
-  foreach corner $corners {
-    read_spef -corner $corner $out/$eco_stage/routed.spef
-  }
+  extract_routed $out/$eco_stage/routed.spef
 }
 puts "routed, before the ECO"
 report_corner_slacks $corners
@@ -49,35 +47,11 @@ set_case_analysis 0 [get_ports scan_en]
 puts "$eco_stage: corners $corners, setup [expr {$setup_fails ? "under $setup_margin ps" : "met"}],\
  hold [expr {$hold_fails ? "fails" : "met"}], $electrical slew, load and fanout violations"
 
-# Each net is known by its pins, and each pin by its cell, place and master,
-# so a net whose signature changes in the ECO has its wires taken up.
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 if {$setup_fails || $hold_fails || $electrical} {
-  set before [net_signatures]
+  set pins_before [net_pins]
   remove_fillers
   set count_before [llength [$block getInsts]]
-  set cells_before {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set cells_before [$inst getName] [[$inst getMaster] getName]
-    }
-  }
+  set masters_before [placed_masters]
 
   keep_port_buffers
 
@@ -98,35 +72,11 @@ if {$setup_fails || $hold_fails || $electrical} {
     set_case_analysis 0 [get_ports scan_en]
   }
 
-  # Cells that kept their master are locked while the new and resized cells
-  # are legalized, so that only those move.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_changed_cells $masters_before
   check_placement
 
   # REROUTE
-  set after [net_signatures]
-  set changed 0
-  dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-      continue
-    }
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr changed
-  }
+  set changed [unroute_changed_nets $pins_before]
   puts "eco: $changed nets changed, [expr {[llength [$block getInsts]] - $count_before}] cells added"
   global_route -end_incremental
 
@@ -142,19 +92,10 @@ if {$setup_fails || $hold_fails || $electrical} {
 }
 
 # OUTPUT
-foreach name [list $eco_stage final] {
-  write_db $out/$name.odb
-  write_def $out/$name.def
-}
-write_verilog $out/final.v
-write_sdc $out/final.sdc
+write_routed $eco_stage
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/final.spef
-}
+extract_routed $out/final.spef
 puts "routed, after the ECO"
 report_corner_slacks $corners
 report_clock_skew

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib routed.tcl]
 set block [ord::get_db_block]
 set out $::env(FLOW_DIR)
 file mkdir $out/route
@@ -47,21 +48,10 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $out/r
 check_antennas -report_file $out/route/antenna.rpt
 
 # OUTPUT
-# The database and DEF are written before extraction, which drops the
-# router's patches.
-foreach name {route final} {
-  write_db $out/$name.odb
-  write_def $out/$name.def
-}
-write_verilog $out/final.v
-write_sdc $out/final.sdc
+write_routed route
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/final.spef
-}
+extract_routed $out/final.spef
 puts "extracted"
 report_corner_slacks $corners
 report_clock_skew

@@ -23,9 +23,12 @@ FLOW_msc_slice_INPUTS := constraints/msc_common.sdc constraints/msc_slice.func.s
   constraints/msc_slice.shift.sdc flow/msc_slice/setup.tcl flow/lib/scan.tcl flow/msc_slice/stages.mk
 SLICE_LAST := build/msc_slice/$(lastword $(msc_slice_STAGES))
 
-# The hold pass is eco.tcl run again, so an edit that changes only that pass
-# must redo it even when the setup pass comes out the same.
-FLOW_msc_slice_eco_hold_INPUTS := flow/msc_slice/eco.tcl
+# Files that a stage sources besides setup.tcl. The hold pass is eco.tcl run
+# again, so an edit that changes only that pass must redo it even when the
+# setup pass comes out the same.
+FLOW_msc_slice_route_INPUTS := flow/lib/routed.tcl
+FLOW_msc_slice_eco_INPUTS := flow/lib/routed.tcl flow/lib/eco.tcl
+FLOW_msc_slice_eco_hold_INPUTS := flow/msc_slice/eco.tcl $(FLOW_msc_slice_eco_INPUTS)
 
 build/msc_slice/%.done build/msc_slice/abstract/%: PNR_THREADS := 8
 

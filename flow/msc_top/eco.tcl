@@ -1,5 +1,7 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir .. lib routed.tcl]
+source [file join $flow_dir .. lib eco.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $out/eco
 file delete -force $reports
@@ -15,11 +17,7 @@ if {[info exists ::env(TOP_SPEF_DIR)]} {
     read_spef -corner $corner $::env(TOP_SPEF_DIR)/[dict get $corner_spef $corner].spef
   }
 } else {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $reports/routed.spef
-  foreach corner $corners {
-    read_spef -corner $corner $reports/routed.spef
-  }
+  extract_routed $reports/routed.spef
 }
 puts "routed, before the ECO"
 report_corner_slacks $corners
@@ -90,33 +88,11 @@ set_case_analysis 0 [get_ports scan_en]
 puts "eco: setup [expr {$setup_fails ? "fails" : "met"}], hold [expr {$hold_fails ? "fails" : "met"}],\
  $electrical slew, load and fanout violations, [llength $surplus] hold buffers with room to go"
 
-# A net is known by its pins, and a pin by its cell, master and place, so a
-# net whose pins change in the ECO has its wires taken up.
-proc net_pins {} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    dict set found [$net getName] [lsort $pins]
-  }
-  return $found
-}
-
 if {$setup_fails || $hold_fails || $electrical || [llength $surplus]} {
-  set before [net_pins]
+  set pins_before [net_pins]
   remove_fillers
   set count_before [llength [$block getInsts]]
-  set masters_before {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set masters_before [$inst getName] [[$inst getMaster] getName]
-    }
-  }
+  set masters_before [placed_masters]
 
   # REPAIR
   # Only what fails is repaired. Setup counts as failing under the margin
@@ -169,33 +145,11 @@ if {$setup_fails || $hold_fails || $electrical || [llength $surplus]} {
     set_case_analysis 0 [get_ports scan_en]
   }
 
-  # Cells that kept their master are locked while new and resized cells are
-  # legalized, so that only those move.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_changed_cells $masters_before
   check_placement
 
   # REROUTE
-  set after [net_pins]
-  set changed 0
-  dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr changed
-  }
+  set changed [unroute_changed_nets $pins_before]
   puts "eco: $changed nets changed, [expr {[llength [$block getInsts]] - $count_before}] cells added"
   global_route -end_incremental
 
@@ -211,18 +165,10 @@ if {$setup_fails || $hold_fails || $electrical || [llength $surplus]} {
 }
 
 # OUTPUT
-foreach name {eco final} {
-  write_stage $name
-}
-write_verilog $out/final.v
-write_sdc $out/final.sdc
+write_routed eco
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/final.spef
-}
+extract_routed $out/final.spef
 puts "routed, after the ECO"
 report_corner_slacks $corners
 report_clock_skew > $reports/summary.rpt

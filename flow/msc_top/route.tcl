@@ -1,5 +1,6 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir .. lib routed.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $out/route
 file delete -force $reports
@@ -49,20 +50,10 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 check_antennas -report_file $reports/antenna.rpt
 
 # OUTPUT
-# The database and DEF are written before extraction, which drops the
-# router's patches.
-foreach name {route final} {
-  write_stage $name
-}
-write_verilog $out/final.v
-write_sdc $out/final.sdc
+write_routed route
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/final.spef
-}
+extract_routed $out/final.spef
 puts "extracted"
 report_corner_slacks $corners
 report_clock_skew > $reports/summary.rpt

@@ -21,6 +21,10 @@ TOP_SDC := constraints/msc_top.func.sdc
 FLOW_msc_top_INPUTS := constraints/msc_common.sdc $(TOP_SDC) flow/msc_top/setup.tcl flow/msc_top/settings.tcl \
   flow/lib/scan.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB)
 
+# Files that a stage sources besides setup.tcl
+FLOW_msc_top_route_INPUTS := flow/lib/routed.tcl
+FLOW_msc_top_eco_INPUTS := flow/lib/routed.tcl flow/lib/eco.tcl
+
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export TOP_SLICE_LEF TOP_SLICE_LIB TOP_SLICE_FAST_LIB TOP_SLICE_TYPICAL_LIB TOP_SDC
 
