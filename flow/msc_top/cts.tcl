@@ -220,10 +220,4 @@ write_stage cts
 estimate_parasitics -placement
 report_balance $reports/balance.rpt
 report_corner_slacks $corners
-report_clock_skew > $reports/summary.rpt
-report_design_area >> $reports/summary.rpt
-report_cell_usage >> $reports/summary.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/summary.rpt
-report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} > $reports/setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -fields {fanout cap slew} > $reports/hold.rpt
-puts [exec cat $reports/summary.rpt]
+report_summary $reports 10

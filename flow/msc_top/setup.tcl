@@ -88,6 +88,16 @@ proc write_stage {name} {
   write_def $::out/$name.def
 }
 
+proc report_summary {reports path_count} {
+  report_clock_skew > $reports/summary.rpt
+  report_design_area >> $reports/summary.rpt
+  report_cell_usage >> $reports/summary.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/summary.rpt
+  report_checks -path_delay max -corner slow -group_path_count $path_count -fields {fanout cap slew} > $reports/setup.rpt
+  report_checks -path_delay min -corner fast -group_path_count $path_count -fields {fanout cap slew} > $reports/hold.rpt
+  puts [exec cat $reports/summary.rpt]
+}
+
 proc pin_shapes {inst pattern} {
   set transform [$inst getTransform]
   set shapes {}
