@@ -338,7 +338,7 @@ fast     313.5 to 334.7    -19.6 ps (``u_slice3/dram_fill_data[186]``) to +19.3 
 Sign-off's clocks check on the top's 6,780 port registers read 9.5 ps of
 port skew at the slow corner and 11.1 ps at the fast corner against a limit
 of 45.45 ps, with 25.0 ps of clock slew at the typical corner against 60 ps,
-on the layout of ``d48c2c3`` (``runs/msc_top_route.rst``). That run predates
+on the layout of ``9a83954`` (``runs/msc_top_route.rst``). That run predates
 the layout of 989561c, whose delay chain differs.
 
 For the chip
@@ -408,13 +408,13 @@ top and 1.0% to the slice, at the typical corner (0.70 V):
 level             VDD      VSS      limit  run
 ================  =======  =======  =====  ===================================================
 msc_slice         0.80%    0.82%    1.0%   slice sign-off, ``aed091b`` (``ef3eb0b``: 0.82% worst)
-msc_top           1.44%    1.35%    2.0%   ``--only ir``, top of ``cbd6848``
+msc_top           1.44%    1.35%    2.0%   ``--only ir``, top of ``61da4a5``
 sum               2.24%    2.17%    3.0%   ``make check-ir``, the two runs above
 ================  =======  =======  =====  ===================================================
 
 The records are ``runs/msc_slice_route.rst`` and ``runs/msc_top_ir.rst``. All
 three rows are estimates, since they rest on the SRAMs' stated power. The grid
-scripts of 989561c differ from those of ``cbd6848`` only in comments, but the
+scripts of 989561c differ from those of ``61da4a5`` only in comments, but the
 cells on the grid and the slice have changed since, and the drop of 989561c
 has not been judged.
 
@@ -606,8 +606,8 @@ Not checked
 - The port clock check reads the falling edge and has no limit (see Clock).
 - No whole sign-off run of the top on the layout of 989561c is recorded. The
   last whole run, on ``525ed4a``, failed on clock slew and drop. Later layouts
-  passed those two in single checks, clocks on ``d48c2c3`` and the drop on
-  ``cbd6848`` (``runs/msc_top_route.rst``, ``runs/msc_top_ir.rst``).
+  passed those two in single checks, clocks on ``9a83954`` and the drop on
+  ``61da4a5`` (``runs/msc_top_route.rst``, ``runs/msc_top_ir.rst``).
 - Output ports read 25 to 89 ps worse in the flow's timing than at sign-off,
   and shift mode was not compared with sign-off path by path
   (``runs/msc_top_correlation.rst``).

@@ -56,7 +56,7 @@ Results
 =======
 
 All runs pass on the RTL at commit ``3193d07`` with the bench of commit
-``977fa0d``. The coverage rows are the top's. The slice's runs reach 100% of
+``fc88bec``. The coverage rows are the top's. The slice's runs reach 100% of
 its 495 lines and 230 branches. The synthesized slice netlist passed every run
 of an earlier bench from three random starts and from all ones. The entry
 order cases have not been run on a netlist.
@@ -77,7 +77,7 @@ slice mutants, control       20 of 20  limit 14
 ===========================  ========  =====================================================
 
 The figures come from the sign-off run with ``--only
-lock,design,bench,coverage,mutants`` on commit ``977fa0d``, for the top and
+lock,design,bench,coverage,mutants`` on commit ``fc88bec``, for the top and
 for the slice. The same run on the bench before the order checks (commit
 ``8cd288f``, whose bench is that of ``7265e8a``) gave the same coverage and the
 same top mutants, with the same three survivors. The top's draw holds no
@@ -85,7 +85,7 @@ mutant of the two arbiters that the order checks aim at, so we measured those
 with mutants of our own (see Order among entries).
 
 ==========================  ====================  ====================
-figure                      bench of ``8cd288f``  bench of ``977fa0d``
+figure                      bench of ``8cd288f``  bench of ``fc88bec``
 ==========================  ====================  ====================
 runs                        12                    12
 ``misstable`` cycles        13,393                15,802

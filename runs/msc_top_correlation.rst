@@ -106,9 +106,9 @@ ECO margin
 What remains has two parts. The session reads port ends up to 2.9 ps better
 than sign-off. The ECO's own estimate of the wires that it changes reads
 5 to 6 ps better than their extraction after routing. At a margin of 5 ps
-(``71df89f``) the ECO left its worst end at +7.5 ps by its estimate, and
+(``f8f96b5``) the ECO left its worst end at +7.5 ps by its estimate, and
 OpenROAD's extraction of the result read ``u_cfg.pending[1]`` at +2.4 ps.
-At 10 ps (``77f8b7f``) it resized nine cells and stopped at +10.3 ps by its
+At 10 ps (``35f116f``) it resized nine cells and stopped at +10.3 ps by its
 estimate. The extracted result read +4.6 ps, and sign-off +2.2 ps. The
 margin is therefore 10 ps, which leaves about 2 ps over the sum of the two.
 
@@ -150,7 +150,7 @@ All twenty are inputs. Outputs are taken up under open points.
 After
 -----
 
-The top rebuilt at ``77f8b7f``, with sign-off's timing alone
+The top rebuilt at ``35f116f``, with sign-off's timing alone
 (``signoff run signoff/msc_top.toml --only timing``). "ECO now" is the ECO's
 session as set up now, on OpenROAD's extraction of the rebuilt layout.
 
@@ -215,14 +215,14 @@ run                               commit       result
 ================================  ===========  ================================================
 whole sign-off run                ``525ed4a``  setup +4.7 ps, hold +6.9 ps
 ECO's session as it was           ``8cd288f``  worst port end +35.5 ps on ``525ed4a``
-ECO's session as set up now       ``fa3390c``  worst port end +7.5 ps on ``525ed4a``
-top rebuilt, margin 5 ps          ``71df89f``  ECO +7.5 ps by estimate, +2.4 ps extracted
-top rebuilt, margin 10 ps         ``77f8b7f``  ECO +10.3 ps by estimate, +4.6 ps extracted
-sign-off timing of that top       ``77f8b7f``  setup +2.2 ps, hold +7.3 ps, clock slew open
+ECO's session as set up now       ``705de7e``  worst port end +7.5 ps on ``525ed4a``
+top rebuilt, margin 5 ps          ``f8f96b5``  ECO +7.5 ps by estimate, +2.4 ps extracted
+top rebuilt, margin 10 ps         ``35f116f``  ECO +10.3 ps by estimate, +4.6 ps extracted
+sign-off timing of that top       ``35f116f``  setup +2.2 ps, hold +7.3 ps, clock slew open
 ================================  ===========  ================================================
 
-``fa3390c`` times the ECO on OpenROAD's extraction, read ahead of the
-constraints, ``71df89f`` and ``77f8b7f`` set the margin, and ``570739f``
+``705de7e`` times the ECO on OpenROAD's extraction, read ahead of the
+constraints, ``f8f96b5`` and ``35f116f`` set the margin, and ``fa18aaf``
 states the cause beside the extraction rule. The two rebuilds kept the
 slice's views and GDS as they were, and left every stage up to routing as
 it was. The routed database is therefore the one of ``525ed4a``, and only
@@ -234,11 +234,11 @@ Open points
 - Output ends read 25 to 89 ps worse in the flow than at sign-off
   (``scan_out[3]``: +15.6 against +58.3 ps on ``525ed4a``). On the capture
   side of an output check sign-off's timer takes the reference register's
-  late, derated arrival (490.9 ps on ``77f8b7f``), and the flow's timer its
+  late, derated arrival (490.9 ps on ``35f116f``), and the flow's timer its
   early arrival with the common path credited (425.4 ps, and 23.5 ps of
   credit on that path). Nothing fails at sign-off for it, but the ECO
   spends repair on outputs that sign-off reads at +80 to +95 ps. Of the five
-  ends under the margin before the ECO of ``77f8b7f``, three were
+  ends under the margin before the ECO of ``35f116f``, three were
   ``scan_out[14]``, ``[15]`` and ``[19]``. The constraints and the tools'
   settings that could change this lie outside this work.
 - With both corners in one session, one reference register serves both, up
@@ -247,7 +247,7 @@ Open points
 - The ECO's estimate of the wires that it changes is 5 to 6 ps better than
   their extraction. The margin carries it.
 - The ECO's closing report still extracts with the router's extractor. After
-  the ECO of ``77f8b7f`` it reads setup at +9.4 ps, where OpenROAD's
+  the ECO of ``35f116f`` it reads setup at +9.4 ps, where OpenROAD's
   extraction reads +4.6 ps, so that figure is not sign-off's.
 - The clock tree and route stages choose their reference register before
   any parasitics, on estimates, and were not compared with sign-off.

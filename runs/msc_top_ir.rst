@@ -94,7 +94,7 @@ The rework follows the split. Each part of the path got its own fix:
   from the nearer M3 stream wire, so the single-cut stack below it clears
   that wire by 0.024 um. Four pairs stand in each lane.
 
-Trial 1 (``cbd6848``)
+Trial 1 (``61da4a5``)
 ---------------------
 
 The flow ran from the floorplan to GDS without a routing violation and the
@@ -138,7 +138,7 @@ regular M6 pair below that strip falls inside the slices' 2 um halo, so the
 strip kept one M6 pair at its top edge, and its M5 straps ran 4.4 um down to
 the rows.
 
-Trial 2 (``5a37fc3``)
+Trial 2 (``aff9e21``)
 ---------------------
 
 One more M6 pair stood in the middle of that strip, across the whole die.
@@ -168,9 +168,9 @@ hold on the flow's extraction):
 run                 commit   VDD     VSS     VDD sum  VSS sum  setup    hold    violations
 ==================  =======  ======  ======  =======  =======  =======  ======  ==========
 whole run, before   525ed4a  3.98%   4.72%   4.78%    5.55%    +30.2    +5.9    0
-trial 1, void       cbd6848  1.43%   1.35%   n/a      n/a      +22.9    +2.1    0
-trial 1             cbd6848  1.44%   1.35%   2.24%    2.17%    +22.9    +2.1    0
-trial 2             5a37fc3  n/a     n/a     n/a      n/a      n/a      n/a     37
+trial 1, void       61da4a5  1.43%   1.35%   n/a      n/a      +22.9    +2.1    0
+trial 1             61da4a5  1.44%   1.35%   2.24%    2.17%    +22.9    +2.1    0
+trial 2             aff9e21  n/a     n/a     n/a      n/a      n/a      n/a     37
 ==================  =======  ======  ======  =======  =======  =======  ======  ==========
 
 The void run is the one whose slices drew no power. Both rails now meet

@@ -472,7 +472,7 @@ exactly what sign-off's own parasitics give there. The flow's extraction,
 without via resistance, gives 55.3 ps on the same pin.
 
 ======================================  ===============  ===============
-typical clock pin slew                  ``525ed4a``      ``f0ca535``
+typical clock pin slew                  ``525ed4a``      ``8d80cc6``
 ======================================  ===============  ===============
 worst pin                               61.1 ps          25.1 ps
 pins over 60 ps                         17               0
@@ -552,7 +552,7 @@ then repairs what fails as before:
    slack slow: setup WNS 27.4 TNS 0.0, hold WNS 13.4 TNS 0.0 ps
    slack fast: setup WNS 182.3 TNS 0.0, hold WNS 6.9 TNS 0.0 ps
 
-The floor was first the 5 ps hold margin itself (``d48c2c3``). That removed
+The floor was first the 5 ps hold margin itself (``9a83954``). That removed
 7,560 buffers, the ECO ended at +28.1 ps setup and +4.1 ps hold, and
 sign-off's slack check (``--only slack,electrical``) passed with little hold
 to spare:
@@ -619,7 +619,7 @@ Slow setup and fast hold after each stage, on the flow's extraction after
 routing:
 
 ==========  ========================  ========================
-stage       ``525ed4a``               ``f0ca535``
+stage       ``525ed4a``               ``8d80cc6``
 ==========  ========================  ========================
 cts         -58.0 ps, hold +5.6 ps    -69.1 ps, hold +7.1 ps
 route       -0.1 ps, hold +5.6 ps     +11.4 ps, hold +6.4 ps
@@ -627,7 +627,7 @@ eco         +30.2 ps, hold +5.9 ps    +27.4 ps, hold +6.9 ps
 ==========  ========================  ========================
 
 =========================================  ===========  ===========
-figure                                     ``525ed4a``  ``f0ca535``
+figure                                     ``525ed4a``  ``8d80cc6``
 =========================================  ===========  ===========
 routed cells (without taps and fill)       60,893       54,593
 cell area (without taps and fill)          7,834 um2    7,316 um2
@@ -645,7 +645,7 @@ Sign-off
 ~~~~~~~~
 
 Slack and electrical (``--only slack,electrical``) on the layout of
-``f0ca535``:
+``8d80cc6``:
 
 ::
 
@@ -654,7 +654,7 @@ Slack and electrical (``--only slack,electrical``) on the layout of
    pass setup/func/SS: 0.003395 ns (at least 0), scan_in[17] to u_slice3/scan_in[1]
    pass hold/func/FF: 0.005364 ns (at least 0), noc2_req_data[57] to u_req2.main_data[57]$_DFFE_PP_/D
 
-The clocks check (``--only clocks``) on the layout of ``d48c2c3``, whose
+The clocks check (``--only clocks``) on the layout of ``9a83954``, whose
 tree is the same, with the row for clock slew still in ``signoff/pending``:
 
 ::
