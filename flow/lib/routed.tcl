@@ -1,12 +1,16 @@
 # OUTPUT
-# The route stage and each ECO write final.* anew.
-proc write_routed {stage} {
-  foreach name [list $stage final] {
-    write_db $::out/$name.odb
-    write_def $::out/$name.def
+# Only a level's last stage writes final.*. Written by every stage, final.*
+# was left from the route stage whenever a rerun of routing came out the same
+# and the ECO stages were not redone.
+proc write_routed {stage last} {
+  write_db $::out/$stage.odb
+  write_def $::out/$stage.def
+  if {$last} {
+    write_db $::out/final.odb
+    write_def $::out/final.def
+    write_verilog $::out/final.v
+    write_sdc $::out/final.sdc
   }
-  write_verilog $::out/final.v
-  write_sdc $::out/final.sdc
 }
 
 # EXTRACTION

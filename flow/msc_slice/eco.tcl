@@ -6,6 +6,7 @@ set out $::env(FLOW_DIR)
 if {![info exists eco_stage]} {
   set eco_stage eco
 }
+file delete -force $out/$eco_stage
 file mkdir $out/$eco_stage
 
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -92,10 +93,11 @@ if {$setup_fails || $hold_fails || $electrical} {
 }
 
 # OUTPUT
-write_routed $eco_stage
+set last [expr {$eco_stage eq "eco_hold"}]
+write_routed $eco_stage $last
 
 # REPORTS
-extract_routed $out/final.spef
+extract_routed [expr {$last ? "$out/final.spef" : "$out/$eco_stage/final.spef"}]
 puts "routed, after the ECO"
 report_corner_slacks $corners
 report_clock_skew

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib routed.tcl]
 set block [ord::get_db_block]
 set out $::env(FLOW_DIR)
+file delete -force $out/route
 file mkdir $out/route
 
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -48,10 +49,10 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $out/r
 check_antennas -report_file $out/route/antenna.rpt
 
 # OUTPUT
-write_routed route
+write_routed route 0
 
 # REPORTS
-extract_routed $out/final.spef
+extract_routed $out/route/routed.spef
 puts "extracted"
 report_corner_slacks $corners
 report_clock_skew

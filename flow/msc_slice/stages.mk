@@ -11,11 +11,11 @@
 #   cts        place.odb                      clock tree, SRAM clock buffers, setup
 #                                             and hold repair at both corners
 #   route      cts.odb                        global route and repair, detailed route,
-#                                             fill, final.odb/def/v/sdc/spef
+#                                             fill
 #   eco        route.odb                      last setup and slew repairs on the routed
-#                                             database at the slow corner, final.*
+#                                             database at the slow corner
 #   eco_hold   eco.odb                        last hold and slew repairs at both
-#                                             corners, final.* written anew
+#                                             corners, final.odb/def/v/sdc/spef
 #
 # final.gds is streamed from final.def with the kit's cell layouts.
 msc_slice_STAGES := floorplan pdn place cts route eco eco_hold

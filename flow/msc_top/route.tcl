@@ -50,10 +50,10 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 check_antennas -report_file $reports/antenna.rpt
 
 # OUTPUT
-write_routed route
+write_routed route 0
 
 # REPORTS
-extract_routed $out/final.spef
+extract_routed $reports/routed.spef
 puts "extracted"
 report_corner_slacks $corners
 report_summary $reports 20

@@ -2,7 +2,7 @@
 # Each stage leaves STAGE.odb and STAGE.def in build/msc_top/. The pdn stage adds
 # pdn/power_sources.toml, place adds place/ with its timing, congestion and
 # scan chain reports, and cts, route and eco add their report folders. The
-# route and eco stages also write final.odb, final.def, final.v, final.sdc and
+# eco stage also writes final.odb, final.def, final.v, final.sdc and
 # final.spef, and final.gds is merged from final.def below. final_rc/ holds
 # OpenROAD's extraction of final.def, which the own checks and the hand-off read.
 msc_top_STAGES := floorplan pins pdn place cts route eco
