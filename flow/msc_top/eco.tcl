@@ -104,10 +104,24 @@ if {$setup_fails || $hold_fails || $electrical || [llength $surplus]} {
   suppress_message RSZ 26
   suppress_message RSZ 97
   set removed 0
+  # The resizer refuses to remove a buffer that drives a cell marked dont
+  # touch, which kept 694 hold buffers in front of the output ports' kept
+  # buffers, so the mark is lifted from the loads while the buffer goes.
   foreach entry $surplus {
     set name [lindex $entry 0]
     if {[hold_room $name] >= $hold_room_floor} {
+      set kept {}
+      foreach iterm [[[[$block findInst $name] findITerm Y] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$load isDoNotTouch]} {
+          $load setDoNotTouch 0
+          lappend kept $load
+        }
+      }
       remove_buffers [get_cells $name]
+      foreach load $kept {
+        $load setDoNotTouch 1
+      }
       if {[$block findInst $name] eq "NULL"} {
         incr removed
       }
@@ -165,7 +179,7 @@ if {$setup_fails || $hold_fails || $electrical || [llength $surplus]} {
 }
 
 # OUTPUT
-write_routed eco
+write_routed eco 1
 
 # REPORTS
 extract_routed $out/final.spef

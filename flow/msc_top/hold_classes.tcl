@@ -39,6 +39,8 @@ proc path_class {start end} {
 
 unset_case_analysis [get_ports scan_en]
 set counts {}
+set example {}
+set on_port {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match hold* $name]} continue
@@ -48,7 +50,9 @@ foreach inst [$block getInsts] {
     if {![llength $ends]} continue
     set end [lindex $ends 0]
     if {$worst eq {} || [$end slack] < [lindex $worst 0]} {
-      set worst [list [$end slack] [endpoint_kind [[lindex [$end points] 0] pin]] [endpoint_kind [$end pin]]]
+      set start [[lindex [$end points] 0] pin]
+      set worst [list [$end slack] [endpoint_kind $start] [endpoint_kind [$end pin]] \
+        [get_full_name $start] [get_full_name [$end pin]] $corner]
     }
   }
   if {$worst eq {}} {
@@ -57,10 +61,24 @@ foreach inst [$block getInsts] {
     set class [path_class [lindex $worst 1] [lindex $worst 2]]
   }
   dict incr counts $class
+  foreach pin {A Y} {
+    if {[llength [[[$inst findITerm $pin] getNet] getBTerms]]} {
+      dict incr on_port $class
+      break
+    }
+  }
+  if {$worst ne {} && ![dict exists $example $class]} {
+    dict set example $class [format "%s, %s corner: %s to %s, %.1f ps" $name [lindex $worst 5] \
+      [lindex $worst 3] [lindex $worst 4] [expr {[lindex $worst 0] * 1e12}]]
+  }
 }
 set total 0
 dict for {class count} $counts {
-  puts [format "hold buffers: %-16s %6d" $class $count]
+  set port_count [expr {[dict exists $on_port $class] ? [dict get $on_port $class] : 0}]
+  puts [format "hold buffers: %-16s %6d, %6d of them on a port's net" $class $count $port_count]
   incr total $count
 }
 puts [format "hold buffers: %-16s %6d" total $total]
+dict for {class text} $example {
+  puts "hold buffer example: $class: $text"
+}
