@@ -63,14 +63,16 @@ proc hold_room {name} {
 # over the margin.
 set hold_room_floor [expr {$hold_margin + 5.0}]
 
-# The resizer keeps a buffer on a port's own net, so these are not judged.
+# A hold buffer that is the only cell on an input port's net serves as the
+# port's buffer, and one that drives a port is the port's last cell, so
+# neither is judged. One that only reads an output port's net may go.
 proc touches_port {inst} {
-  foreach pin {A Y} {
-    if {[llength [[[$inst findITerm $pin] getNet] getBTerms]]} {
+  foreach bterm [[[$inst findITerm A] getNet] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
       return 1
     }
   }
-  return 0
+  return [llength [[[$inst findITerm Y] getNet] getBTerms]]
 }
 
 set surplus {}
