@@ -11,9 +11,10 @@ middle and the buffers of the two codec streams. The chip integrates
 ``msc_top`` alone. The slice's views are delivered as well, because the top's
 flat timing and any later ECO need them.
 
-Figures marked "layout of 989561c" were read from the build of that commit:
-its routed DEFs, its extraction, its timing views, its hand-off and the
-project's checks run on it. Other figures name the run record that holds
+Figures marked "layout of f74006a" were read from the release layout, which
+commit ``f74006a`` builds and both release runs rebuilt the same: its routed
+DEFs, its extraction, its timing views, its hand-off and the project's checks
+run on it. Other figures name the run record that holds
 them. A figure that rests on the SRAMs' abstract models, which have a
 typical corner only and a stated power, is an estimate and is marked so.
 
@@ -35,7 +36,7 @@ u_slice3  3             R0           287.280, 10.176        east, south
 ========  ============  ===========  =====================  =============
 
 The origins are the lower left corners of the 155.952 x 233.82 um slice in the
-routed top (layout of 989561c). The spine runs from x = 162.0 to 287.28 um,
+routed top (layout of f74006a). The spine runs from x = 162.0 to 287.28 um,
 and a column's two slices are 8.1 um apart. In R0 the slice's spine edge is
 west, so the MY instances face the spine with their east edge. The die and the
 origins are derived from the slice's abstract in *Riverbank-MSC
@@ -57,7 +58,7 @@ The top's 5,711 signal pins lie on the north and south edges, on M3, M5 and
 M7. The pins at the spine's ends and the scan pins stand two tracks apart on
 each layer, and the stream pins lie on the tracks of the slice pins that they
 feed. The east and west edges carry no signal pin. Counts from the top's LEF
-(layout of 989561c), with x as the span of pin centres in um:
+(layout of f74006a), with x as the span of pin centres in um:
 
 ================================  =====  ===================  =====  =====  =====  =====
 group                             edge   x                    M3     M5     M7     pins
@@ -87,7 +88,7 @@ segment bits 8 to 11 and 16 to 19 (the east column's).
 Slice pins
 ----------
 
-The slice's 1,744 signal pins, from its LEF (layout of 989561c):
+The slice's 1,744 signal pins, from its LEF (layout of f74006a):
 
 ======================================  =====  ===================  =====
 group                                   edge   layers               pins
@@ -132,7 +133,7 @@ or south of Riverbank-MSC must put its stream pins at those x positions and
 layers, which the top's LEF gives.
 
 The floorplan check (``make check-floorplan``) tests this on the placed
-levels. On the layout of 989561c it passed 31,115 checks on the slice and
+levels. On the layout of f74006a it passed 31,115 checks on the slice and
 19,018 on the top, among them each slice stream pin on the M3 or M5 tracks
 in R0 and after MY, bit k north and south at one x, each of the 1,160
 top stream ports straight above or below its slice pin, and both channels at
@@ -249,7 +250,7 @@ min_clock_tree_path, its earliest register, and a max_clock_tree_path, its
 latest sink, which is a data SRAM's clock pin (``gen_sub[4].u_data.u_ram``).
 The figures below are for a rising clock at 20 ps of pin slew, without
 derates, from ``build/msc_slice/abstract/msc_slice.{slow,typical,fast}.lib``
-(layout of 989561c):
+(layout of f74006a):
 
 =======  ========  ========  ========
 corner   min (ps)  max (ps)  midpoint
@@ -271,7 +272,7 @@ The top's tree
 
 The top builds its tree in three parts (*Riverbank-MSC specification*,
 Clocking). The figures are from the clock tree stage of the layout of
-989561c:
+f74006a:
 
 - a register tree over the top's 9,034 registers alone, built without timing
   to a 25 ps skew bound (350.8 to 352.7 ps, 1.8 ps of skew and 436 leaf
@@ -284,7 +285,7 @@ Clocking). The figures are from the clock tree stage of the layout of
 
 The chain stops while the slices are still later than the top by less than
 one buffer's step, because routing and extraction put the top's registers
-later than the estimate does. On the layout of 989561c it took six buffers,
+later than the estimate does. On the layout of f74006a it took six buffers,
 which moved the slices from +159.9 to +12.4 ps against the top's registers.
 After the stage's repairs the balance report
 (``build/msc_top/cts/balance.rpt``, placement estimate) reads alike for the
@@ -298,7 +299,7 @@ fast     302.4 ps     173.8 ps   136.7 ps             310.5 ps         +8.1 ps
 =======  ===========  =========  ===================  ===============  ===========
 
 On the extracted layouts the flat timing session of both levels (func, layout
-of 989561c) reads the rising arrivals below, each midway between early and
+of f74006a) reads the rising arrivals below, each midway between early and
 late. A slice counts 6,209 registers, its 16 SRAMs among them:
 
 =======  ========================  ==============  ====================
@@ -317,36 +318,32 @@ Port registers
 --------------
 
 The project's port clock check (``make check-port-clocks``) takes, for each
-link pin of each instance, the clock arrival at the registers that launch
-into it and capture from it, on both sides of the boundary. On the layout of
-989561c it passes with a skew from -18.7 to +22.9 ps at the slow corner.
-Note that the check reads the latest arrival over both clock edges, which is
-the falling edge's (its insertion of 1,002 to 1,034 ps includes the half
-period), and that it has no limit, so it passes whatever the skew. We ran the
-same flat timing with the check's report taken at the rising edge, at both
-corners. The port registers' late, derated arrivals then read:
+link pin of each instance, the rising clock arrival at the registers that
+launch into it and capture from it, on both sides of the boundary, from the
+flat timing session at the slow corner. Skew is the latest capture less the
+earliest launch, and it must stay within 45.45 ps, sign-off's port skew bar.
+On the release layout the late, derated arrivals and the worst skew of each
+instance read:
 
-=======  ================  ===========================================================
-corner   arrival (ps)      skew, capture less launch
-=======  ================  ===========================================================
-slow     517.2 to 547.1    -16.2 ps (``u_slice3/dram_fill_data[186]``) to +17.3 ps
-                           (``u_slice3/dram_wb_data[149]``)
-fast     313.5 to 334.7    -19.6 ps (``u_slice3/dram_fill_data[186]``) to +19.3 ps
-                           (``u_slice3/dram_fill_ready``)
-=======  ================  ===========================================================
+========  ================  =============================================
+instance  arrival (ps)      worst skew, capture less launch
+========  ================  =============================================
+u_slice0  518 to 547         +13.6 ps at ``ft_out_data[12]``
+u_slice1  517 to 546         +13.2 ps at ``ft_out_data[12]``
+u_slice2  518 to 542         +16.3 ps at ``dram_wb_data[65]``
+u_slice3  517 to 541         +17.3 ps at ``dram_wb_data[149]``
+========  ================  =============================================
 
-Sign-off's clocks check on the top's 6,780 port registers read 9.5 ps of
-port skew at the slow corner and 11.1 ps at the fast corner against a limit
-of 45.45 ps, with 25.0 ps of clock slew at the typical corner against 60 ps,
-on the layout of ``9a83954`` (``runs/msc_top_route.rst``). That run predates
-the layout of 989561c, whose delay chain differs.
+Sign-off's clocks check on the top's 6,783 port registers reads, on the
+release layout, 7.4 ps of port skew at its worst corner against
+45.45 ps, and 25.1 ps of clock slew at the typical corner against 60 ps.
 
 For the chip
 ------------
 
 The chip balances its clock tree against the insertion in the top's timing
 views, the min and max clock tree paths of ``clk``. At 20 ps of slew at the
-port the views give (layout of 989561c):
+port the views give (layout of f74006a):
 
 =======  ========  ========
 corner   min (ps)  max (ps)
@@ -372,7 +369,7 @@ msc_top    VDD 72,     M9     2.0 um straps the full height of the die, 6.25 um 
            VSS 72             each rail
 =========  ==========  =====  ===========================================================
 
-The figures are from both LEFs (layout of 989561c). The slice's straps run
+The figures are from both LEFs (layout of f74006a). The slice's straps run
 east to west, so their y positions, and the top's stacks onto them, are the
 same in R0 and MY. The top's LEF also lists, as pin shapes of both rails, the
 ends of its M7 straps on the north and south edges (104 a rail) and of its M8
@@ -388,7 +385,7 @@ Bumps
 -----
 
 The bump plan is that of *Riverbank-MSC specification*, Power, Bumps. The
-grid of 989561c places 90 bumps a rail with 16 um pads in nine columns at
+grid of f74006a places 90 bumps a rail with 16 um pads in nine columns at
 x = 34.024, 84.024, 134.024, 184.024, 224.640, 265.256, 315.256, 365.256 and
 415.256 um, and 20 rows 25 um apart from y = 10.495 to 485.495 um. Along a
 column the rails alternate, and neighbouring columns start on opposite rails,
@@ -396,7 +393,7 @@ so each rail has a bump in every 50 um square. Each pad feeds the two M9
 straps of its rail under it. The drop analysis takes its sources from the
 bump list that the top's grid stage writes
 (``build/msc_top/pdn/power_sources.toml``), and the committed copy matches
-that of 989561c.
+that of f74006a.
 
 Static drop
 -----------
@@ -404,19 +401,17 @@ Static drop
 The 3% static drop limit per rail is shared between the levels, 2.0% to the
 top and 1.0% to the slice, at the typical corner (0.70 V):
 
-================  =======  =======  =====  ===================================================
-level             VDD      VSS      limit  run
-================  =======  =======  =====  ===================================================
-msc_slice         0.80%    0.82%    1.0%   slice sign-off, ``aed091b`` (``ef3eb0b``: 0.82% worst)
-msc_top           1.44%    1.35%    2.0%   ``--only ir``, top of ``61da4a5``
-sum               2.24%    2.17%    3.0%   ``make check-ir``, the two runs above
-================  =======  =======  =====  ===================================================
+================  =========  =========  =====  =========================================
+level             VDD        VSS        limit  run
+================  =========  =========  =====  =========================================
+msc_slice         0.80%      0.82%      1.0%   slice sign-off, release run
+msc_top           0.64%      0.75%      2.0%   top sign-off, release run
+sum               1.43%      1.57%      3.0%   ``make check-ir``, release run
+================  =========  =========  =====  =========================================
 
-The records are ``runs/msc_slice_route.rst`` and ``runs/msc_top_ir.rst``. All
-three rows are estimates, since they rest on the SRAMs' stated power. The grid
-scripts of 989561c differ from those of ``61da4a5`` only in comments, but the
-cells on the grid and the slice have changed since, and the drop of 989561c
-has not been judged.
+The records are ``runs/msc_slice_route.rst``, ``runs/msc_top_ir.rst`` and
+``runs/release_1.0.rst``. All three rows are estimates, since they rest on
+the SRAMs' stated power.
 
 Power at the workload
 ---------------------
@@ -424,11 +419,11 @@ Power at the workload
 ==================================  =======================  ===========================================
 figure                              value                    source
 ==================================  =======================  ===========================================
-subsystem, workload, typical        419.1 mW (estimate)      top sign-off, layout of ``525ed4a``
-one slice, workload, typical        97.0 mW (estimate)       slice sign-off, ``aed091b`` and ``ef3eb0b``
-the top's cells                     about 31 mW (estimate)   the first row less four slices
-SRAMs of one slice                  28 mW (stated)           3.0 mW per 64x256, 0.5 mW per 64x21
-current                             0.60 A a rail            419 mW at 0.70 V
+subsystem, workload, typical        417.3 mW (estimate)      top sign-off, release run
+one slice, workload, typical        97.1 mW (estimate)       slice sign-off, release run
+SRAMs of one slice                  78.2 mW (estimate)       slice sign-off, the SRAMs' part
+SRAMs' stated internal power        28 mW a slice            3.0 mW per 64x256, 0.5 mW per 64x21
+current                             0.60 A a rail            the subsystem's power at 0.70 V
 current per bump                    6.7 mA on average,       *Riverbank-MSC specification*, Bumps
                                     9.5 mA over a slice
 ==================================  =======================  ===========================================
@@ -480,7 +475,7 @@ Scan
 
 The block has 20 chains, shifted at 5 ns with ``scan_en`` high. ``scan_en``
 reaches every flop at both levels and is buffered as a tree in each level.
-Chain lengths are from the scan reports of the layout of 989561c
+Chain lengths are from the scan reports of the layout of f74006a
 (``build/msc_top/place/scan_chains.txt`` and
 ``build/msc_slice/place/scan_chains.txt``):
 
@@ -506,7 +501,7 @@ first, so chain 0 is the northernmost band. Each chain runs in stripes about
 ends at the west end of its band. In the slice that is the spine edge, where
 its scan pins are. The reports list each chain's flops in shift order. The
 project's scan shift check passes through all 20 chains on the routed
-netlists of 989561c.
+netlists of f74006a.
 
 Scan shift corrupts the flops' contents, so ``rst_n`` must be asserted after
 shift before functional operation.
@@ -514,44 +509,39 @@ shift before functional operation.
 Hand-off views
 ==============
 
-``make handoff`` collects each level's views in ``build/handoff/LEVEL/`` and
-writes ``build/handoff/MANIFEST`` with the sha256 and the size of each file.
-The slice's one abstract and one constraint set serve all four instances.
+``make handoff`` builds each level's views from a clean checkout into
+``build/handoff/LEVEL/`` and writes ``build/handoff/MANIFEST`` with the
+sha256 and the size of each file. The slice's one abstract, netlist and
+constraint set serve all four instances.
 
-=================================  ============================================  ============================================
-file                               msc_slice                                     msc_top
-=================================  ============================================  ============================================
-``final.gds``                      the slice alone                               the top with the four slices merged in
-``msc_*.lef``                      abstract that the top reads                   abstract for the chip
-``msc_*.{slow,typical,fast}.lib``  timing view per corner, one corner a          timing view per corner, on OpenROAD's
-                                   session, with the clock tree paths            extraction of the final layout
-``final.v``                        Verilog, scan stitched, one netlist for the   Verilog of the top's cells with the four    
-                                   four instances                                slices as instances
-``final.spef``                     parasitics                                    parasitics (see below)
-``*.func.sdc``, ``*.shift.sdc``    func and shift, with the rebudget's budgets   func and shift, with the subsystem budgets
-``final.sdc``                      func as the flow applied it                   func as the flow applied it
-=================================  ============================================  ============================================
+==================================  ============================================  ============================================
+file                                msc_slice                                     msc_top
+==================================  ============================================  ============================================
+``LEVEL.gds``                       the slice alone                               the top with the four slices merged in
+``LEVEL.lef``                       abstract that the top reads                   abstract for the chip
+``LEVEL.{slow,typical,fast}.lib``   timing view per corner, one corner a          timing view per corner, one corner a
+                                    session, with the clock tree paths            session, with the clock tree paths
+``LEVEL.v``                         Verilog, scan stitched, one netlist for the   Verilog of the top's cells with the four
+                                    four instances                                slices as instances
+``LEVEL.{SS,TT,FF}.spef``           the router's extraction of the final layout   OpenROAD's extraction of the final layout
+``LEVEL.func.sdc``,                 each mode as a routed session resolves it,    each mode as a routed session resolves it,
+``LEVEL.shift.sdc``                 with the rebudget's budgets                   with the subsystem budgets
+==================================  ============================================  ============================================
 
-The per-mode constraints come with ``msc_common.sdc``, which they read. The
-timing views are written from constraints without the driving cell, so
-their arcs start at the pin. The kit has one set of extraction rules, so each
-level delivers one SPEF, which serves all corners. ``final.sdc`` names each
-port budget's reference register explicitly and stands alone. The per-mode
-files load the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) to
-find that register, and that file is not in the hand-off. The timing
-views of both levels cover func only.
+The constraint files in ``constraints/`` find the port budgets' reference
+register with the sign-off command's own SDC procedures, which are not part
+of the hand-off. The hand-off SDC of each mode is therefore written by a
+routed session of its level at the slow corner, with parasitics, and names
+that register as ``-reference_pin``. Sign-off picks the register again at
+each corner. The timing views are written from constraints without the
+driving cell, so their arcs start at the pin. The kit has one set of
+extraction rules, so each level's three SPEF files hold the same
+extraction. The timing views of both levels cover func.
 
-Two points of the hand-off need a fix before the chip takes it:
-
-- The top's ``final.spef`` is the router's extraction, written by the
-  ECO. The top's timing views, the flat checks and sign-off use OpenROAD's
-  extraction of the same DEF (``build/msc_top/final_rc/SS.spef``), which puts
-  about 25 ps more delay into the clock tree (*Top timing correlation with
-  sign-off*, ``runs/msc_top_correlation.rst``). The delivered SPEF therefore
-  does not match the delivered views.
-- Shift-mode constraints that stand alone are not delivered.
-
-On the layout of 989561c the hand-off holds 22 files and the MANIFEST.
+The top's views and SPEF come from OpenROAD's extraction of its final DEF,
+which reads the clock trunk and the spine's long wires as sign-off does
+(*Top timing correlation with sign-off*, ``runs/msc_top_correlation.rst``).
+On the release layout the hand-off holds 22 files and the MANIFEST.
 
 Assumptions at the ports
 ========================
@@ -591,23 +581,17 @@ Not checked
 
 - The SRAMs are empty cells in both GDS files, because the kit has no SRAM
   layout. DRC and LVS read them from their LEF.
-- Sign-off's DRC deck ran on a sample of windows that the command drew, 450 of
-  the top's 2,250 on the layout of ``525ed4a``, and 402,113 markers in 15
-  rules that stock blocks break too were not judged
-  (``runs/msc_top_route.rst``). On the slice it ran on 77 of 384 windows, on
-  the layout of ``ef3eb0b`` (``runs/msc_slice_route.rst``).
+- Sign-off's DRC deck ran on the windows that the command drew, not the
+  whole die; the release run's figures are in ``runs/release_1.0.rst``.
 - The SRAMs have a typical timing view only. The slow and fast views of the
   slice, and all paths through an SRAM, use that data with 10% derates, so
   they are estimates.
 - The drop analysis draws each slice's current along its midline rather than
   over its M6 pins, and the pad and its cuts down to M9 are not drawn
-  (``runs/msc_top_ir.rst``). The drop was not judged on the layout of 989561c.
+  (``runs/msc_top_ir.rst``). It also gives the slices no power, without a
+  note, when no sign-off run of the slice is in place; ``make signoff`` runs
+  the slice first.
 - The kit has no antenna rules, so the antenna checks had nothing to judge.
-- The port clock check reads the falling edge and has no limit (see Clock).
-- No whole sign-off run of the top on the layout of 989561c is recorded. The
-  last whole run, on ``525ed4a``, failed on clock slew and drop. Later layouts
-  passed those two in single checks, clocks on ``9a83954`` and the drop on
-  ``61da4a5`` (``runs/msc_top_route.rst``, ``runs/msc_top_ir.rst``).
 - Output ports read 25 to 89 ps worse in the flow's timing than at sign-off,
   and shift mode was not compared with sign-off path by path
   (``runs/msc_top_correlation.rst``).

@@ -59,9 +59,12 @@ Flat timing (``make check-flat``)
   both corners.
 
 Port register clocks (``make check-port-clocks``)
-  A report from the functional slow-corner flat run of the clock arrival at the registers on each
-  side of every slice pin, the insertion delay and the skew across the
-  boundary, per instance. It fails until both levels have a clock tree.
+  From the functional slow-corner flat run, the rising clock arrival at the
+  registers on each side of every slice pin, the insertion delay and the skew
+  across the boundary, per instance. Skew is the capturing registers' latest
+  arrival less the launching registers' earliest. More than 45.45 ps at any
+  pin fails, which is sign-off's port skew bar (5% of the period) taken
+  across both levels. It also fails until both levels have a clock tree.
 
 Slice outline (``make check-outline``)
   ``tests/check_slice_outline.tcl`` reads the slice floorplan DEF. The
@@ -85,10 +88,13 @@ IR drop over both levels (``make check-ir``)
   rail is above 3%. Where a report gives only its worst net, that figure is
   used for every rail of the level. A missing report fails with "no report".
 
-``tests/check_floorplan.tcl`` already checks pin sides, stream pin
-alignment, macro orientation, the scan chain structure, the channels between
-slices (at most 12 um) and the placed utilization, so these scripts leave
-them out.
+Floorplan (``make check-floorplan``)
+  ``tests/check_floorplan.tcl`` checks pin sides and layers, the stream pin
+  alignment in R0 and MY, macro orientation, the scan chain structure, the
+  channels between slices (at most 12 um), keep-outs and the placed
+  utilization, on each level's placed DEF. ``make signoff`` runs it on the
+  placement of the same build, since none of these change after placement.
+  Its bad input mirrors ``u_slice1`` (``make check-floorplan-fails``).
 
 Bad inputs
 ----------
@@ -108,34 +114,40 @@ Case                           Bad input                                    Resu
 ``slice_all_slvt.sed``         every slice cell swapped to SLVT             SLVT FAIL: 100.0 %
 ``slice_net_on_m8.sed``        one slice net given a wire on M8             LAYERS FAIL: 1 nets above their layers
 ``ir_over_limit/``             drops of 1.2% (slice) and 1.9% (top)         IR FAIL: every rail 3.10 %
+``port_clocks_skewed.csv``     one link pin with 60 ps of skew              CLOCKS FAIL: 1 link pins with more than
+                                                                            45.45 ps of skew
 =============================  ===========================================  ===========================================
 
-The port register clock report has no case of its own. It was seen to fail
-on the placed levels, which have no clock tree yet.
+Until the port register clock check read the rising edge and had its bar,
+it took the falling edge's arrival (1,002 to 1,034 ps) and passed on any
+skew, so its earlier results below are not a judgement of skew.
 
 Results
 -------
 
-On the routed levels (``make signoff`` passes ``SLICE_STAGE=final
-TOP_STAGE=final`` and each level's ``final.spef``): the slice of ``aed091b``
-and the top of ``525ed4a``. The SRAM timing views are typical only, so the
-flat slacks through them are estimates.
+On the routed levels of the record run of release 1.0 (``make signoff`` on
+``561da51``, which passes ``SLICE_STAGE=final TOP_STAGE=final``, the slice's
+``final.spef`` and the top's OpenROAD extraction). The SRAM timing views are
+typical only, so the flat slacks through them are estimates.
 
 =====================  ==============================================================
 Check                  Result
 =====================  ==============================================================
+Floorplan              PASS, 31,115 checks on the slice and 19,018 on the top
 Scan shift, slice      PASS, 4 chains, longest 1,549 flops
-Scan shift, top        PASS, 20 chains, longest 2,258 flops
-Four-state reset       PASS, no control output unknown at 4,698 edges
-Flat timing            PASS in all four runs: setup +37.4 ps (``func``, slow corner,
-                       ``u_slice1/dram_fill_ready``), hold +14.4 ps (fast corner,
-                       ``u_slice0/ft_in_data[224]``)
-Port register clocks   PASS, insertion 904 to 967 ps, skew 27 to 38 ps
+Scan shift, top        PASS, 20 chains, longest 2,259 flops
+Four-state reset       PASS, no control output unknown at 4,580 edges
+Flat timing            PASS in all four runs: setup +29.4 ps (``func``, slow corner,
+                       ``u_slice2/scan_in[3]``), hold +8.3 ps (fast corner,
+                       ``u_slice2/dram_wb_data[203]``)
+Port register clocks   PASS, insertion 517 to 547 ps, skew at most +17.3 ps
 Slice outline          PASS, 1:1.499, 46.7% of the core
 SLVT share             PASS, none at either level
 Routing layers         PASS, slice signals to M6, top signals to M7, mesh on M8 and M9
-IR drop sum            needs the top's whole sign-off report
+IR drop sum            PASS, 1.43% on VDD and 1.57% on VSS
 =====================  ==============================================================
 
-The flat table before the rebudget, and the first flat runs, are in
-``runs/flat_timing_before.rst``.
+The run is recorded in ``runs/release_1.0.rst``. The flat table before the
+rebudget, and the first flat runs, are in ``runs/flat_timing_before.rst`` and
+``runs/flat_ports_before.rst``, and the table after it in
+``runs/flat_ports_after.rst``.

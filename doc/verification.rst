@@ -55,8 +55,13 @@ run                    what it covers
 Results
 =======
 
-All runs pass on the RTL at commit ``3193d07`` with the bench of commit
-``fc88bec``. The coverage rows are the top's. The slice's runs reach 100% of
+All runs pass on the release RTL, which adds the config response stage of
+``9a3c0ee`` to the RTL of ``3193d07``, with the bench of ``fc88bec``, in the
+record run of release 1.0 (``561da51``, ``runs/release_1.0.rst``). There the
+top's runs cover 548 of 548 lines and 259 of 259 branches, and its mutants
+are caught as in the table below, with the same three survivors. The table
+itself gives the runs on the RTL of ``3193d07``. The coverage rows are the
+top's. The slice's runs reach 100% of
 its 495 lines and 230 branches. The synthesized slice netlist passed every run
 of an earlier bench from three random starts and from all ones. The entry
 order cases have not been run on a netlist.

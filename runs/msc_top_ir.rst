@@ -199,3 +199,23 @@ Not checked here:
   the reported drop and do not replace it. At the stream corner of trial 1
   such a path summed to only 3.6 mV against 6.7 mV reported, and we give no
   split there.
+
+Release layout
+--------------
+
+The record run of release 1.0 (``561da51``, ``runs/release_1.0.rst``) judged
+the same grid on the final layout, with each slice's 97.12 mW from the
+slice's run:
+
+::
+
+   pass drop/VDD: 0.636 % (at most 2), 4.45 mV at input560 (427.653, 489.51)
+   pass drop/VSS: 0.75371 % (at most 2), 5.28 mV at u_slice1 (365.256, 369.249)
+   IR PASS: summed drop VDD 1.43 %, VSS 1.57 % (msc_slice VDD 0.80 %, VSS 0.82 %; msc_top VDD 0.64 %, VSS 0.75 %)
+
+The clock leaf buffers that were the worst point of trial 1 stood at the
+port stage fences' edge in the strip north of the slices. Once the fences
+came down before the tree (*Top clock tree, routing and ECO*, Clock slew),
+the leaf buffers stand among their registers in the spine, and the worst
+points are now the north-east stream input buffers on VDD and a slice's
+midline node on VSS. We did not split the new drop by path.

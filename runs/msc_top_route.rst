@@ -678,3 +678,106 @@ Not done:
   surplus out again, at the cost of rerouting some 6,000 nets. Repairing hold
   at the route stage with the tree's estimate corrected, or only in the ECO,
   would avoid that, but ``route.tcl`` was not changed here.
+
+The merged top
+--------------
+
+The clock tree and hold buffer changes above, the grid of *Top static IR
+drop* and the ECO timed on OpenROAD's extraction (*Top timing correlation
+with sign-off*) were first built together on the placement of the config
+response stage (``9a3c0ee``). That build failed its ECO twice:
+
+- With seven delay buffers in the root chain, as the chain's rule then gave,
+  the routed and extracted top read its registers at 530.8 ps at the slow
+  corner and the slices' registers at about 509 ps, 21 ps earlier, where the
+  tree stage's estimate had put them 11.9 ps later. Input ports that feed a
+  slice pin count from the top's mean, so they lost those 21 ps, and the
+  ECO ended at -3.7 ps on ``scan_in[14]`` into ``u_slice2/scan_in[2]``, a
+  wire from the north edge to the south-west slice through four BUFx12f.
+  The chain now stops while the slices are still later than the top by less
+  than one buffer's step (``a4afd88``). With six buffers the tree stage reads
+  the slices +12.4 ps against the top, and the extracted layout reads the
+  top's mean at 499.8 ps and the slices' registers at 495.0 to 500.6 ps.
+- With six, the ECO took out its surplus hold buffers and then repaired
+  nothing, because it had judged setup and slew before the removal. A removed
+  buffer leaves its driver with the buffer's loads, and one AND2x2 was left
+  driving 75 pins at 302 ps of slew, with setup at -66 ps. The ECO now judges
+  setup, slew and load again after the removal (``989561c``).
+
+Two more kinds of hold buffer came out after that. The resizer refuses to
+remove a buffer that drives a cell marked dont touch (the kept port buffers),
+which kept 694 buffers on output paths with 20 to 50 ps of hold to spare,
+and 515 on the stream paths. The ECO now lifts the mark from the loads while
+such a buffer goes (``8c39243``). It also judged no buffer that touched a
+port's net, and 84 of those only read an output port's net for the register's
+own enable loop (``f74006a``). The ECO of the final layout:
+
+::
+
+   eco: setup met, hold met, 0 slew, load and fanout violations, 11527 hold buffers with room to go
+   eco: 10515 hold buffers removed
+   eco: after the removal, setup fails, 160 slew, load and fanout violations
+   eco: 4855 nets changed, -10504 cells added
+
+Slow setup and fast hold after each stage of the layout of ``f74006a``, on
+the placement estimate for the tree, global routes, the router's extraction
+after routing and at the end, and OpenROAD's extraction before the ECO:
+
+=========================  ==================  ==================
+stage                      setup, slow         hold, fast
+=========================  ==================  ==================
+cts, after repair          -52.3 ps            +5.4 ps
+global route, repaired     -19.9 ps            +5.2 ps
+route, extracted           +29.4 ps            +0.8 ps
+eco, before (OpenROAD)     +25.6 ps            +2.4 ps
+eco, after                 +22.9 ps            +1.7 ps
+=========================  ==================  ==================
+
+The hold buffers of that layout by the class of the worst hold path through
+each one (``make top-hold-classes``), at either corner with ``scan_en`` free:
+
+=================  =======  ======  ===============================================
+class              before   after   reason
+=================  =======  ======  ===============================================
+input ports        n/a      3,523   budgets of -min 0 that count from the mean
+                                    arrival, with 5% derates on both clock paths
+                                    and no common path credited (see above); 928
+                                    are the only cell on their port's net and
+                                    serve as its buffer, so they are not judged
+slice to top       n/a      235     less room than the floor: for example
+                                    ``u_slice3/dram_wb_data[192]`` into
+                                    ``u_wb3.spare_data[192]`` keeps 13.5 ps
+streams            n/a      54      stream inputs straight into the slices' pins
+                                    with -min 0
+shift into SI      n/a      77      shift paths between neighbouring flops
+to output ports    n/a      0       came from global routes and the repair order
+top to top         n/a      0       came from global routes and the repair order
+total              14,404   3,889
+=================  =======  ======  ===============================================
+
+The routed top held 14,404 hold buffers before the ECO, 11,256 of them from
+the route stage and the rest from the tree stage. The first column is not
+split by class, since the count reads the final layout's paths. Placed, the
+top has 46,055 cells without taps and slices, and routed 50,332 without
+taps and fill (6,970 um2), with 552,935 fill cells.
+
+Sign-off's timing, clocks and drop checks (``--only timing,clocks,ir``) on
+the layout of ``8c39243``, which differs from the final one by the 84
+buffers, with the slice's views and GDS of the same build:
+
+::
+
+   pass setup/func/SS: 0.025889 ns (at least 0), scan_in[15] to u_slice2/scan_in[3]
+   pass hold/func/FF: 0.002955 ns (at least 0), noc2_req_id[5] to u_req2.main_data[295]$_DFFE_PP_/D
+   pass slew/func/TT: 25.118 ps (at most 60), u_req3.main_data[84]$_DFFE_PP_/CLK; 0 of 9034 pins over
+   pass port_skew/func/SS/clk: 0.00736 ns (at most 0.04545), u_cfg.pending[2]$_SDFF_PN0_/CLK at 0.5071, mean 0.4998; 0 of 6783 port registers over
+   pass drop/VDD: 0.636 % (at most 2), 4.45 mV at input560 (427.653, 489.51)
+   pass drop/VSS: 0.75371 % (at most 2), 5.28 mV at u_slice1 (365.256, 369.249)
+
+On the final layout its slack check (``--only slack,electrical``) read setup
++25.8 ps and hold +2.7 ps. A first run of the same three checks on the layout
+of ``989561c`` read drops of 0.60% and 0.59%, which are void: no sign-off run
+of the slice had been made in that build yet, so the check gave the slices
+no power (``Total power: 2.91e-02 W`` in ``VDD.log``, against 4.17e-01 W
+with the slice's run in place) and still passed, with no note that the
+slices were left out.

@@ -15,83 +15,107 @@ macros.
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
 integration notes in [doc/integration.rst](doc/integration.rst), the
-verification notes in [doc/verification.rst](doc/verification.rst) and the
+verification notes in [doc/verification.rst](doc/verification.rst), the
+release notes in [doc/release_notes.rst](doc/release_notes.rst) and the
 design review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. The slice partition is: its whole sign-off
-run gives `SIGNOFF PASS msc_slice` on the layout of commit `aed091b`. The
-top's whole sign-off run on the layout of commit `525ed4a`, with the
-configuration, bench and bump list of commit `29a554e`, gives `SIGNOFF FAIL
-msc_top`: 27 checks pass, among them setup and hold in both modes at every
-corner, port buffers, DRC, LVS and routing, and two fail. The clock slew at
-the typical corner reaches 61.1 ps at 17 port registers (at most 60), and the
-static drop is 3.98% on VDD and 4.72% on VSS (at most 2%). Both stand in
-`signoff/pending`, with the drop summed over both levels. The run wrote the
-top's figures to `runs/signoff.csv`.
+Release 1.0 is declared at this commit, and both levels are signed off. One
+`make signoff SIGNOFF_FLAGS="--record -j 12"` run from a clean checkout of
+commit `561da51` built both levels from the RTL and gave `SIGNOFF PASS
+msc_slice` and `SIGNOFF PASS msc_top`, and every project check passed on the
+same layouts. It wrote both levels' figures to `runs/signoff.csv`. Between
+`561da51` and this commit only documents and run records changed. The
+release run of this commit, with the release bars that compare every figure
+with that record, is recorded in `runs/release_1.0.rst`. `signoff/pending` is
+empty.
 
-The RTL is frozen at commit `3193d07`; a later RTL change needs a reason from
-a report, a review or a failing test. Frozen, it places at 31,513 slice cells
-in an outline of 155.952 x 233.82 um and 46,484 top cells.
+The RTL was frozen at commit `3193d07`. One change came after it, for a
+reason from a sign-off report: the config unit takes a response's acceptance
+from a register at each response port stage, one cycle later, since the
+top's worst setup path ran from the `noc{1,3}_rsp_ready` inputs at the north
+edge to `u_cfg.pending` in the middle of the spine (`9a3c0ee`).
 
 ## Targets and results
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
 corner for hold, with 27 ps setup and 8 ps hold uncertainty and 5% OCV, on
-extracted parasitics unless the row says placement. The SRAMs have only a
-typical timing view and a stated power, so figures through them and the drop
-are estimates.
+extracted parasitics. The SRAMs have only a typical timing view and a stated
+power, so figures through them, the drop and the power are estimates. Every
+figure below is from the record run on `561da51` unless its row says
+otherwise.
 
-| target | limit | measured | run and commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| read hits per 1,000 cycles, each slice | at least 1,000 | 1,000 | bench `+test=workload`, `3193d07` |
-| read-hit latency | at most 9 cycles | 6 | bench `+test=workload`, `3193d07` |
-| codec stream latency | at most 5 cycles | 2 | bench `+test=workload`, `3193d07` |
-| slice setup / hold | at least 0 | +14.8 / +6.8 ps | slice sign-off, `aed091b` |
-| slice static IR drop | at most 1.0% | 0.80% VDD, 0.82% VSS (estimate) | slice sign-off, `aed091b` |
-| slice power, workload | none | 97.0 mW (estimate) | slice sign-off, `aed091b` |
-| top setup / hold | at least 0 | +4.7 / +6.9 ps | top sign-off, layout of `525ed4a` |
-| top clock slew, typical corner | at most 60 ps | 61.1 ps at 17 of 9,030 pins | top sign-off, `525ed4a` |
-| top static IR drop | at most 2.0% | 3.98% VDD, 4.72% VSS (estimate) | top sign-off, layout of `525ed4a` |
-| IR drop summed over both levels | at most 3% | 4.78% VDD, 5.55% VSS (estimate) | `make check-ir` |
-| power, workload, whole subsystem | none | 419.1 mW (estimate) | top sign-off, `525ed4a` |
-| flat timing, four contexts, both modes | at least 0 | setup +37.4 ps, hold +14.4 ps | `make check-flat`, slice `aed091b`, top `525ed4a` |
-| placed setup slack, both levels | no worse than -45 ps | slice +27.2, top +55.7 ps | `6db7237`, `4f33ecc` |
-| slice cells, placed | 26,000 planned, corrected to 31,400 | 31,513 (33,452 routed) | `runs/msc_slice_route.rst` |
-| top cells, placed | 16,000 planned, corrected to 46,500 | 46,484 (60,893 routed) | `runs/msc_top_route.rst`, `4f33ecc` |
+| read hits per 1,000 cycles, each slice | at least 1,000 | 1,000 | top sign-off, bench `+test=workload` |
+| read-hit latency | at most 9 cycles | 6 | top sign-off, bench `+test=workload` |
+| codec stream latency | at most 5 cycles | 2 | top sign-off, bench `+test=workload` |
+| slice setup / hold | at least 0 | +14.0 / +7.0 ps | slice sign-off |
+| top setup / hold | at least 0 | +25.8 / +2.7 ps | top sign-off |
+| top clock slew, typical corner | at most 60 ps | 25.1 ps | top sign-off |
+| top port register skew | at most 45.45 ps | 7.4 ps | top sign-off |
+| slice static IR drop | at most 1.0% | 0.80% VDD, 0.82% VSS (estimate) | slice sign-off |
+| top static IR drop | at most 2.0% | 0.64% VDD, 0.75% VSS (estimate) | top sign-off |
+| IR drop summed over both levels | at most 3% | 1.43% VDD, 1.57% VSS (estimate) | `make check-ir` |
+| slice power, workload | none | 97.1 mW (estimate) | slice sign-off |
+| power, workload, whole subsystem | none | 417.3 mW (estimate) | top sign-off |
+| flat timing, four contexts, both modes | at least 0 | setup +29.4 ps, hold +8.3 ps | `make check-flat` |
+| skew across the slice pins, flat | at most 45.45 ps | 13.2 to 17.3 ps, worst of each slice | `make check-port-clocks` |
+| slice cells, placed | 26,000 planned, corrected to 31,400 | 31,418 (34,442 routed) | `runs/msc_slice_route.rst` |
+| top cells, placed | 16,000 planned, corrected to 46,500 | 46,055 (50,332 routed, 3,889 of them hold buffers) | `runs/msc_top_route.rst` |
+| slice die area | at most 36,500 um2 | 36,465 um2 | slice sign-off, goal |
+| top die area | at most 223,000 um2 | 222,838 um2 | top sign-off, goal |
 | slice outline | about 1:1.5, 46% starting utilization | 155.952 x 233.82 um, 46.7% | `make check-outline` |
 | channel between stacked slices | at most 12 um | 8.1 um | `make check-floorplan` |
 | SLVT share | at most 25% of cells | 0% | `make check-slvt` |
-| line and branch coverage | at least 90% | 100% and 100% | `--only bench,coverage,mutants`, `7265e8a` |
-| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 | top sign-off; slice `--only bench,coverage,mutants`, `7265e8a` |
+| line and branch coverage | at least 90% | 100% of 548 lines and 259 branches (top), 100% of 495 and 230 (slice) | top sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 | sign-off of each level |
+| whole sign-off run time | none | slice 20.3 min, top 37.8 min | record run, 12 cores |
 
 ## Closed and open
 
 Closed:
-- specification, interface, integration and verification notes, and the
-  design review table with the second review's four cases
-- the two protocol models of the miss handling (`make model`), aligned with
-  the RTL's own choices
-- full RTL of both levels with the project's SRAM models, frozen at `3193d07`
+- specification, interface, integration, verification and release notes,
+  and the design review table with its cases
+- the two protocol models of the miss handling (`make model`)
+- full RTL of both levels with the project's SRAM models
 - the self-checking testbench with its reference model: 12 runs, passing,
   with coverage and mutants above their bars; each surviving mutant is
   answered in the verification notes
-- constraints by mode and level; synthesis of both levels; equivalence of the
-  synthesized and placed slice netlists to the RTL
-- the slice from floorplan to GDS and its abstract, signed off
-- the top from floorplan to GDS on the slice's one abstract, with a buffer at
-  every port, and its whole sign-off run with each miss listed
-- the project's own checks on the routed levels: scan shift through all 20
-  chains, four-state reset, flat timing in both modes at both corners, port
-  register clocks, outline, SLVT share and routing layers pass
+- constraints by mode and level, with the one rebudget of the slice port
+  budgets (`constraints/msc_slice.func.sdc`, `runs/flat_ports_before.rst`
+  and `runs/flat_ports_after.rst`)
+- synthesis of both levels and equivalence of the synthesized and placed
+  netlists to the RTL
+- both levels from floorplan to GDS, signed off at both levels with the
+  release bars from one `make signoff` run
+- the project's own checks on the routed levels: floorplan, pin sides and
+  stream pin alignment, scan shift through all 20 chains, four-state reset,
+  flat timing in both modes at both corners, skew across the slice pins,
+  the drop summed over both levels, outline, SLVT share and routing layers
+- the hand-off views (`make handoff`)
 
-Open:
-- the top's clock slew on one leaf of port registers, and its drop on VDD,
-  which also puts the drop summed over both levels above 3%
-- the one rebudget of the slice port budgets from the flat timing table
-- the SRAMs are empty cells in both GDS files, because the kit has no SRAM
-  layout, and the top's DRC ran on 450 of its 2,250 windows
+Open, and known limits:
+- The SRAMs are empty cells in both GDS files, because the kit has no SRAM
+  layout, and their timing view is typical only.
+- Sign-off's DRC ran on the windows that the command drew, 77 of the
+  slice's 384 and 450 of the top's 2,250, and left out markers in rules that
+  stock blocks break too (`runs/release_1.0.rst`).
+- After the top was rebuilt on the rebudgeted slice, `scan_in` of `u_slice3`
+  uses 682.7 ps outside the slice, 2.7 ps over its budget; its flat setup
+  slack is +31.1 ps (`runs/flat_ports_after.rst`).
+- The top's hold slack at the fast corner is +2.7 ps, on an input port path
+  (`noc2_req_id[5]` into `u_req2`).
+- When no sign-off run of the slice is in place, the top's drop check gives
+  the slices no power and still passes, without a note. `make signoff` runs
+  the slice first, so its figures stand. This is noted in
+  `runs/msc_top_route.rst`.
+- The drop check draws each slice's current along its midline
+  (`runs/msc_top_ir.rst`).
+- The top's ECO reports its end slack on the router's own extraction, which
+  reads output ends up to 89 ps worse than sign-off
+  (`runs/msc_top_correlation.rst`).
 
 ## Building
 
@@ -102,6 +126,9 @@ Open:
     make handoff            # GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff
     make signoff            # both levels to GDS, sign-off of each, then the project's own checks
     make model              # the protocol models (needs the rumur package)
+
+`make signoff SIGNOFF_FLAGS="--release --record"` passes those options to
+both sign-off runs.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -121,8 +148,8 @@ result and can be a link to a cache folder.
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools, whose versions and
 uses are listed in [tools/README.rst](tools/README.rst). OpenROAD, KLayout and
-Verilator serve for pictures, the GDS merge and the bench under sign-off. The
-protocol models need Debian's `rumur` package.
+Verilator serve for the routed top's extraction, pictures, the GDS merge and
+the bench under sign-off. The protocol models need Debian's `rumur` package.
 
 ## Layout of the repository
 
@@ -138,4 +165,4 @@ protocol models need Debian's `rumur` package.
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `tests/` | the project's own checks and their failing cases |
 | `runs/` | the run table and the records of runs that decided something |
-| `doc/` | specification, interface, integration and verification notes, design review |
+| `doc/` | specification, interface, integration, verification and release notes, design review |
