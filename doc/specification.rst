@@ -1103,6 +1103,13 @@ and after the rebudget are kept with the run records. Hold keeps its outside
 budget of 0 ps on every port, since the flat hold slack is positive in every
 context (at least 14.4 ps, at the fast corner).
 
+On the release layouts, after the slice was closed on these budgets and the
+top rebuilt on it with a rebalanced clock tree, every group but one stays
+within its budget in every context. ``scan_in`` of ``u_slice3`` uses 682.7 ps
+outside, 2.7 ps over its 680 ps, and its flat setup slack is +31.1 ps, since
+the slice's inside path keeps that much of its half. The budget stands,
+because the rebudget is made once.
+
 Size targets
 ============
 

@@ -62,14 +62,14 @@ otherwise.
 | power, workload, whole subsystem | none | 417.3 mW (estimate) | top sign-off |
 | flat timing, four contexts, both modes | at least 0 | setup +29.4 ps, hold +8.3 ps | `make check-flat` |
 | skew across the slice pins, flat | at most 45.45 ps | 13.2 to 17.3 ps, worst of each slice | `make check-port-clocks` |
-| slice cells, placed | 26,000 planned, corrected to 31,400 | 31,418 (34,442 routed) | `runs/msc_slice_route.rst` |
-| top cells, placed | 16,000 planned, corrected to 46,500 | 46,055 (50,332 routed, 3,889 of them hold buffers) | `runs/msc_top_route.rst` |
+| slice cells, placed | 26,000 planned, corrected to 31,400 | 31,418 (34,442 routed) | record run's layout, `make check-slvt` count routed |
+| top cells, placed | 16,000 planned, corrected to 46,500 | 46,055 (50,332 routed, 3,889 of them hold buffers) | record run's layout, `runs/msc_top_route.rst` |
 | slice die area | at most 36,500 um2 | 36,465 um2 | slice sign-off, goal |
 | top die area | at most 223,000 um2 | 222,838 um2 | top sign-off, goal |
 | slice outline | about 1:1.5, 46% starting utilization | 155.952 x 233.82 um, 46.7% | `make check-outline` |
 | channel between stacked slices | at most 12 um | 8.1 um | `make check-floorplan` |
 | SLVT share | at most 25% of cells | 0% | `make check-slvt` |
-| line and branch coverage | at least 90% | 100% of 548 lines and 259 branches (top), 100% of 495 and 230 (slice) | top sign-off |
+| line and branch coverage | at least 90% | 100% of 548 lines and 259 branches (top), 100% of 495 and 230 (slice) | sign-off of each level |
 | mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 | sign-off of each level |
 | whole sign-off run time | none | slice 20.3 min, top 37.8 min | record run, 12 cores |
 
@@ -88,8 +88,8 @@ Closed:
   and `runs/flat_ports_after.rst`)
 - synthesis of both levels and equivalence of the synthesized and placed
   netlists to the RTL
-- both levels from floorplan to GDS, signed off at both levels with the
-  release bars from one `make signoff` run
+- both levels from floorplan to GDS, signed off at both levels by one
+  `make signoff` run from a clean checkout, and by the release run
 - the project's own checks on the routed levels: floorplan, pin sides and
   stream pin alignment, scan shift through all 20 chains, four-state reset,
   flat timing in both modes at both corners, skew across the slice pins,
@@ -113,9 +113,9 @@ Open, and known limits:
   `runs/msc_top_route.rst`.
 - The drop check draws each slice's current along its midline
   (`runs/msc_top_ir.rst`).
-- The top's ECO reports its end slack on the router's own extraction, which
-  reads output ends up to 89 ps worse than sign-off
-  (`runs/msc_top_correlation.rst`).
+- The flow's timer reads the top's output ends 25 to 89 ps worse than
+  sign-off, and the ECO's closing report still uses the router's own
+  extraction (`runs/msc_top_correlation.rst`).
 
 ## Building
 
@@ -127,8 +127,9 @@ Open, and known limits:
     make signoff            # both levels to GDS, sign-off of each, then the project's own checks
     make model              # the protocol models (needs the rumur package)
 
-`make signoff SIGNOFF_FLAGS="--release --record"` passes those options to
-both sign-off runs.
+`SIGNOFF_FLAGS` passes options to both sign-off runs: `--record` writes the
+figures to `runs/signoff.csv`, and `--release`, in a run of its own, applies
+the release bars, which compare the figures with that record.
 
 The test command, which CI runs through `.ci/run`, is:
 
