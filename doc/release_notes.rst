@@ -39,19 +39,20 @@ the SRAMs' stated power and typical-only timing, so they are estimates.
 figure                          msc_slice              msc_top
 ==============================  =====================  =====================
 verdict                         SIGNOFF PASS           SIGNOFF PASS
-setup slack, slow corner        +14.0 ps           +25.8 ps
-hold slack, fast corner         +7.0 ps            +2.7 ps
-static IR drop                  0.80% VDD, 0.82% VSS                 0.64% VDD, 0.75% VSS
-power at the workload           97.1 mW           417.3 mW
-die area                        36,465 um2            222,838 um2
+setup slack, slow corner        +14.0 ps               +25.8 ps
+hold slack, fast corner         +7.0 ps                +2.7 ps
+static IR drop, VDD and VSS     0.80% and 0.82%        0.64% and 0.75%
+power at the workload           97.1 mW                417.3 mW
+die area                        36,465 um2             222,838 um2
 cells, routed                   34,442                 50,332
-whole sign-off run              20.3 min            37.8 min
+whole sign-off run              20.3 min               37.8 min
 ==============================  =====================  =====================
 
-The drop summed over both levels is 1.43% VDD, 1.57% VSS, against 3%. Flat timing of both
-levels in all four contexts gives setup +29.4 ps, hold +8.3 ps. The bench reads 1,000 read hits per
-1,000 cycles in each slice, a read-hit latency of 6 cycles and a codec
-stream latency of 2 cycles.
+The drop summed over both levels is 1.43% on VDD and 1.57% on VSS, against
+3%. Flat timing of both levels in all four contexts gives +29.4 ps of setup
+and +8.3 ps of hold slack. The bench reads 1,000 read hits per 1,000 cycles
+in each slice, a read-hit latency of 6 cycles and a codec stream latency of
+2 cycles.
 
 Known limits
 ------------

@@ -481,24 +481,24 @@ start state            each sector invalid, clean or dirty
 
 The properties:
 
-======================================================  =========  =========
-property                                                message    pipeline
-======================================================  =========  =========
-one owner per sector                                    yes        yes
-read data as port order at acceptance gives             yes        yes
-final contents in port order                            yes        yes
-clean sectors equal DRAM                                yes        yes
-each write command paired with its own victim (R5)      yes        yes
-unexpected message is an error                          yes
-every request answered                                  liveness   no stuck
-                                                                   state
-T result, writeback or redo buffer overflow (R1)                   yes
-fill beat written within 4 cycles of the fill skid head (R2)       yes
-miss without a free entry (S4)                                     yes
-read replayed twice or lookup cancelled twice (S1)                 yes
-error response only after a parity error                           yes
-lost dirty data expected after bad parity                          yes
-======================================================  =========  =========
+============================================================  =========  =========
+property                                                      message    pipeline
+============================================================  =========  =========
+one owner per sector                                          yes        yes
+read data as port order at acceptance gives                   yes        yes
+final contents in port order                                  yes        yes
+clean sectors equal DRAM                                      yes        yes
+each write command paired with its own victim (R5)            yes        yes
+unexpected message is an error                                yes
+every request answered                                        liveness   no stuck
+                                                                         state
+T result, writeback or redo buffer overflow (R1)                         yes
+fill beat written within 4 cycles of the fill skid head (R2)             yes
+miss without a free entry (S4)                                           yes
+read replayed twice or lookup cancelled twice (S1)                       yes
+error response only after a parity error                                 yes
+lost dirty data expected after bad parity                                yes
+============================================================  =========  =========
 
 The pipeline model was cut down to stay within five minutes. Parity
 injection is armed on sub-array 1 only, and there is no liveness property,

@@ -81,16 +81,16 @@ The last setup repair and the reports now run on global-route parasitics. A
 ``repair_design`` on those parasitics added 15,320 buffers that no slew,
 capacitance or fanout limit asked for, so it was left out.
 
-==========================================  ========  =========  ==========  ========
-run                                         WNS (ps)  TNS (ns)   routes      buffers
-==========================================  ========  =========  ==========  ========
-stand-in abstract, gates outside regions      -35.8     -0.14    no (4%)
-stand-in abstract, gates in regions           -57.1     -0.68    yes
-first slice abstract, placement estimate     -190.6    -12.89    yes
-same, global-route estimate                  -127.1     -0.59    yes          12,356
-same, plus ``repair_design`` on routes        -85.6     -0.49    yes          24,896
-second slice abstract, global-route estimate  -30.0     -0.06    yes          13,249
-==========================================  ========  =========  ==========  ========
+============================================  ========  =========  ==========  ========
+run                                           WNS (ps)  TNS (ns)   routes      buffers
+============================================  ========  =========  ==========  ========
+stand-in abstract, gates outside regions        -35.8     -0.14    no (4%)
+stand-in abstract, gates in regions             -57.1     -0.68    yes
+first slice abstract, placement estimate       -190.6    -12.89    yes
+same, global-route estimate                    -127.1     -0.59    yes          12,356
+same, plus ``repair_design`` on routes          -85.6     -0.49    yes          24,896
+second slice abstract, global-route estimate     -30.0     -0.06   yes         13,249
+============================================  ========  =========  ==========  ========
 
 On the second slice abstract the only failing ends were the reset pins of the
 slices. The slice's view asks for 228 ps of setup at ``rst_n``, and synthesis
