@@ -40,8 +40,8 @@ top, merged, 7 chain buffers    n/a        eco       -3.7      n/a       n/a    
 top, 6 chain buffers            a4afd88    eco       -66       n/a       n/a        0      n/a     n/a          n/a
 top, repair after removal       989561c    eco       +25.8     0.0       +2.9       0      n/a     51,625       7,078
 top, kept port buffers' loads   8c39243    eco       +25.9     0.0       +3.0       0      n/a     50,416       n/a
-slice, release run              f74006a    eco_hold  +14.0     0.0       +7.0       0      0       34,442       18,267
-top, release run                f74006a    eco       +25.8     0.0       +2.7       0      0       50,332       6,970
+slice, record run of 1.0       561da51    eco_hold  +14.0     0.0       +7.0       0      0       34,442       18,267
+top, record run of 1.0         561da51    eco       +25.8     0.0       +2.7       0      0       50,332       6,970
 ==============================  =========  ========  ========  ========  =========  =====  ======  ===========  ==========
 
 Records:
