@@ -9,8 +9,9 @@ Release 1.0 is the first signed-off build of Riverbank-MSC: the memory-side
 cache of four slices around a spine, in the ASAP7 PDK at 909 ps, with 64 SRAM
 macros. It was signed off at both levels by a ``make signoff`` run from a clean
 checkout of ``561da51``, which wrote the record of its figures, and by the
-release run of the release commit, with the bars that compare every figure
-with that record (``runs/release_1.0.rst``).
+release run from a clean checkout of ``7a7f7af``, with the bars that compare
+every figure with that record (``runs/release_1.0.rst``). Between those
+commits and the release commit only documents and run records changed.
 
 Contents
 --------

@@ -10,13 +10,13 @@ flow's pinned thread counts (8 for the slice's stages, 6 for the top's).
   the top, wrote both levels' figures to ``runs/signoff.csv`` and ran the
   project's checks on the same layouts.
 - The release run, ``make signoff SIGNOFF_FLAGS="--release -j 12"`` on
-  ``@REL@``, did the same with the release bars, which compare every figure
+  ``7a7f7af``, did the same with the release bars, which compare every figure
   with that record and allow no open item.
 
 ``--release`` and ``--record`` cannot be given together ("CI and releases
 compare figures with the record; write it in a run of your own"), so a first
 attempt with both on ``561da51`` stopped after building the layouts. Between
-``561da51`` and ``@REL@`` only documents and run records changed, and both
+``561da51`` and ``7a7f7af`` only documents and run records changed, and both
 runs rebuilt the same routed DEFs, the slice's (sha256 ``3a5a9f53...``) and
 the top's (``4a5b14ae...``), which are also those of the layout of
 ``f74006a`` built incrementally.
@@ -126,7 +126,19 @@ so the times compare only roughly.
 Release run
 -----------
 
-@RELEASE@
+::
+
+   SIGNOFF PASS msc_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS msc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   pass record listed: 0 figures are not in runs/signoff.csv (--record writes them)
+   pass record measured: 0 recorded figures were not measured
+
+Both reports carry the release flag. The record check compared every figure
+with the record run's (27 at the top), and every figure came out the same:
+setup +14.0 and +25.8 ps, hold +7.0 and +2.7 ps, drops of 0.82% and 0.75% at
+their worst rail, and 97.1 and 417.3 mW. The project's checks printed the
+same result lines as in the record run. The slice's run took 18.9 minutes,
+the top's 32.4, and the whole ``make signoff`` 61.5 minutes.
 
 Findings
 --------

@@ -25,11 +25,13 @@ Release 1.0 is declared at this commit, and both levels are signed off. One
 `make signoff SIGNOFF_FLAGS="--record -j 12"` run from a clean checkout of
 commit `561da51` built both levels from the RTL and gave `SIGNOFF PASS
 msc_slice` and `SIGNOFF PASS msc_top`, and every project check passed on the
-same layouts. It wrote both levels' figures to `runs/signoff.csv`. Between
-`561da51` and this commit only documents and run records changed. The
-release run of this commit, with the release bars that compare every figure
-with that record, is recorded in `runs/release_1.0.rst`. `signoff/pending` is
-empty.
+same layouts. It wrote both levels' figures to `runs/signoff.csv`. The
+release run, `make signoff SIGNOFF_FLAGS="--release -j 12"` from a clean
+checkout of commit `7a7f7af`, which holds that record, gave `SIGNOFF PASS` at
+both levels with the release bars, every figure the same as recorded, and
+every project check passing (`runs/release_1.0.rst`). Both runs rebuilt the
+same routed layouts. Between `561da51` and this commit only documents and run
+records changed. `signoff/pending` is empty.
 
 The RTL was frozen at commit `3193d07`. One change came after it, for a
 reason from a sign-off report: the config unit takes a response's acceptance
