@@ -36,17 +36,10 @@ set_input_delay {*}$outside -min 0 $codec_inputs
 set_output_delay {*}$outside -max $codec_budget $codec_outputs
 set_output_delay {*}$outside -min 0 $codec_outputs
 
-# RESET PORT
-# rst_n comes from the subsystem's reset register in the SoC, beside the
-# north edge, and must arrive 250 ps after the clock. It has to reach every
-# port register of the spine and of all four slices within the same cycle.
-set reset_budget 250
-set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-
-# SCAN PORTS
+# RESET AND SCAN PORTS
 # These pins sit at the north edge beside the NoC pins and take the NoC budget.
-set north_inputs [get_ports {scan_en scan_in*}]
+# rst_n reaches only the reset register beside its pin.
+set north_inputs [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max $noc_budget $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs
 set_output_delay {*}$outside -max $noc_budget [get_ports scan_out*]

@@ -635,7 +635,8 @@ Reset
 
 ``rst_n`` is synchronous and active low. The NoC and the DRAM controller share
 it. There is no asynchronous reset. Every control flop (valids, readys, states,
-counters, pointers) is reset, and datapath flops may have none.
+counters, pointers) is reset, and datapath flops may have none. The reset
+register below is the one flop without a reset: it loads ``rst_n`` itself.
 
 A reset does the following:
 
@@ -645,16 +646,41 @@ A reset does the following:
 - It returns ``LINE_SIZE`` to 32 B and clears ``PARITY_ERRORS`` and
   ``PARITY_INJECT``.
 - It holds the port readys low, and each skid register keeps its ready low
-  in the first cycle after reset as well.
+  in the first cycle after its own reset as well.
 
-In the slice, the six port skids take ``rst_n`` from the pin, so their valids
-and readys drop at the first edge with ``rst_n`` low. The rest of the slice
-takes ``rst_n`` through one register, because the pin's budget leaves no time
-for the full fan-out. The inner logic therefore enters and leaves reset one
-cycle after the pin. Until the inner logic has been reset, nothing is pushed
-into the output skids and ``noc_req_ready`` stays low, to avoid a transfer
-leaving a port that the pin has already reset. One edge with ``rst_n`` low
-resets the whole slice, the inner logic at the edge after it.
+The top registers ``rst_n`` once, in a reset register at the north end of the
+spine beside the pin, so that the pin takes the NoC's budget like the other
+north-edge inputs (see Port budgets). The register drives the spine's port
+stages, the config unit and the four slices' ``rst_n`` pins, and nothing else
+in the top takes ``rst_n``. The whole subsystem therefore enters and leaves
+reset one edge after the NoC and the DRAM controller:
+
+- The subsystem resets at each edge that follows an edge with ``rst_n`` low.
+  A reset of one or more edges with ``rst_n`` low is thus seen inside from
+  the second of them to the first edge with ``rst_n`` high. One edge with
+  ``rst_n`` low is enough.
+- At the first edge with ``rst_n`` low, the NoC and the controller reset and
+  the subsystem does not. A transfer may still complete at that edge into a
+  port stage, which drops it at the next edge.
+- From the cycle after that edge the NoC and the controller hold their valids
+  and readys low, so no transfer completes at the next edge, where the port
+  stages and the slices' port skids reset.
+- Every valid and ready of the subsystem is low in each cycle that follows an
+  edge at which the subsystem resets.
+- The NoC and the controller may raise their valids in the first cycle after
+  reset, the cycle after the first edge with ``rst_n`` high. The stream and
+  fill inputs' readys rise after the second edge with ``rst_n`` high, so the
+  first transfer into the subsystem completes at the third edge with ``rst_n``
+  high at the earliest, and none completes into a stage in reset.
+
+In the slice, the six port skids take the slice's ``rst_n`` pin, so their
+valids and readys drop at the first edge with that pin low. The rest of the
+slice takes the pin through one register, because the pin's budget leaves no
+time for the full fan-out. The inner logic therefore enters and leaves reset
+one cycle after the pin. Until the inner logic has been reset, nothing is
+pushed into the output skids and ``noc_req_ready`` stays low, to avoid a
+transfer leaving a port that the pin has already reset. One edge with the pin
+low resets the whole slice, the inner logic at the edge after it.
 
 After reset each slice sweeps its tags. It writes each tag word to 0 (invalid,
 good parity) in all eight tag SRAMs together, one row per cycle for 64 cycles,
@@ -989,12 +1015,14 @@ mode. ``rst_n`` is an ordinary slice input with the same budget. Inside the
 slice it reaches only the port skids and the reset register (see Reset), so
 its tree fits within the 272 ps.
 
-At the top, ``rst_n`` has no budget in the requirements. It must reach the
-port registers of the spine and of all four slices in the cycle that it is
-sampled, and with the NoC's 450 ps it missed by 127 ps in the first top
-placement (about 275 ps of spine wire and the slice's 272 ps on top). We
-therefore require ``rst_n`` to arrive 250 ps after the clock edge, from the
-SoC's reset register beside the north edge.
+At the top, ``rst_n`` has no budget in the requirements. It takes the NoC's
+450 ps like the other north-edge pins, because it reaches only the reset
+register beside its pin (see Reset). The register's output then has the whole
+cycle to reach the port registers of the spine and of all four slices. Release
+1.0 instead took ``rst_n`` from the pin to those registers in one cycle and
+required it 250 ps after the clock edge, from a reset register in the SoC
+beside the north edge, which the SoC's other reset loads at the south end
+could not share.
 
 The four contexts differ in their wires:
 

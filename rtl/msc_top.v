@@ -277,13 +277,25 @@ module msc_top (
   wire [3:0]   slice2_scan_out;
   wire [3:0]   slice3_scan_out;
 
+  // RESET STAGE
+  // rst_n is registered once, at the north end of the spine beside its pin,
+  // so that the pin takes the NoC's budget like the other north-edge inputs.
+  // The spine's port stages, the config unit and the four slices all take the
+  // registered reset, and so enter and leave reset one edge after the pin.
+  // The NoC and the DRAM controller reset at the pin's edge and hold their
+  // valids and readys low, so no transfer completes into a stage in reset.
+  reg          spine_reset_n;
+
+  always @(posedge clk)
+    spine_reset_n <= rst_n;
+
   // INIT GATING
   // A port's request ready stays low until its slice has shown noc_req_ready
   // once after reset, which marks the end of the slice's tag sweep.
   reg  [3:0]   init_done;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!spine_reset_n)
       init_done <= 4'b0000;
     else
       init_done <= init_done | {slice3_req_ready, slice2_req_ready, slice1_req_ready, slice0_req_ready};
@@ -292,7 +304,7 @@ module msc_top (
   // REQUEST PORT STAGE 0
   msc_skid #(.WIDTH(300)) u_req0 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .hold      (~init_done[0]),
     .in_valid  (noc0_req_valid),
     .in_ready  (noc0_req_ready),
@@ -310,7 +322,7 @@ module msc_top (
   // RESPONSE PORT STAGE 0
   msc_skid #(.WIDTH(267)) u_rsp0 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .hold      (1'b0),
     .in_valid  (slice0_rsp_valid),
     .in_ready  (slice0_rsp_ready),
@@ -323,7 +335,7 @@ module msc_top (
   // noc{i}_rsp_ready arrives late from its pin, so a config response's transfer
   // is registered here and the config unit sees it one cycle later.
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!spine_reset_n)
       cfg_rsp_done[0] <= 1'b0;
     else
       cfg_rsp_done[0] <= noc0_rsp_valid & noc0_rsp_ready & noc0_rsp_op[1];
@@ -332,7 +344,7 @@ module msc_top (
   // REQUEST PORT STAGE 1
   msc_skid #(.WIDTH(300)) u_req1 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .hold      (~init_done[1]),
     .in_valid  (noc1_req_valid),
     .in_ready  (noc1_req_ready),
@@ -348,7 +360,7 @@ module msc_top (
   // RESPONSE PORT STAGE 1
   msc_skid #(.WIDTH(267)) u_rsp1 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .hold      (1'b0),
     .in_valid  (slice1_rsp_valid),
     .in_ready  (slice1_rsp_ready),
@@ -359,7 +371,7 @@ module msc_top (
   );
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!spine_reset_n)
       cfg_rsp_done[1] <= 1'b0;
     else
       cfg_rsp_done[1] <= noc1_rsp_valid & noc1_rsp_ready & noc1_rsp_op[1];
@@ -368,7 +380,7 @@ module msc_top (
   // REQUEST PORT STAGE 2
   msc_skid #(.WIDTH(300)) u_req2 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .hold      (~init_done[2]),
     .in_valid  (noc2_req_valid),
     .in_ready  (noc2_req_ready),
@@ -384,7 +396,7 @@ module msc_top (
   // RESPONSE PORT STAGE 2
   msc_skid #(.WIDTH(267)) u_rsp2 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .hold      (1'b0),
     .in_valid  (slice2_rsp_valid),
     .in_ready  (slice2_rsp_ready),
@@ -395,7 +407,7 @@ module msc_top (
   );
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!spine_reset_n)
       cfg_rsp_done[2] <= 1'b0;
     else
       cfg_rsp_done[2] <= noc2_rsp_valid & noc2_rsp_ready & noc2_rsp_op[1];
@@ -404,7 +416,7 @@ module msc_top (
   // REQUEST PORT STAGE 3
   msc_skid #(.WIDTH(300)) u_req3 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .hold      (~init_done[3]),
     .in_valid  (noc3_req_valid),
     .in_ready  (noc3_req_ready),
@@ -420,7 +432,7 @@ module msc_top (
   // RESPONSE PORT STAGE 3
   msc_skid #(.WIDTH(267)) u_rsp3 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .hold      (1'b0),
     .in_valid  (slice3_rsp_valid),
     .in_ready  (slice3_rsp_ready),
@@ -431,7 +443,7 @@ module msc_top (
   );
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!spine_reset_n)
       cfg_rsp_done[3] <= 1'b0;
     else
       cfg_rsp_done[3] <= noc3_rsp_valid & noc3_rsp_ready & noc3_rsp_op[1];
@@ -440,7 +452,7 @@ module msc_top (
   // CONFIG UNIT
   msc_spine_cfg u_cfg (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .req_valid ({req3_valid & req3_op[1], req2_valid & req2_op[1], req1_valid & req1_op[1], req0_valid & req0_op[1]}),
     .req_write ({req3_op[0], req2_op[0], req1_op[0], req0_op[0]}),
     .req_addr  ({req3_addr[3:0], req2_addr[3:0], req1_addr[3:0], req0_addr[3:0]}),
@@ -460,7 +472,7 @@ module msc_top (
   // DRAM CHANNEL STAGES 0
   msc_skid #(.WIDTH(34)) u_cmd0 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .hold      (1'b0),
     .in_valid  (slice0_cmd_valid),
     .in_ready  (slice0_cmd_ready),
@@ -472,7 +484,7 @@ module msc_top (
 
   msc_skid #(.WIDTH(256)) u_wb0 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .hold      (1'b0),
     .in_valid  (slice0_wb_valid),
     .in_ready  (slice0_wb_ready),
@@ -484,7 +496,7 @@ module msc_top (
 
   msc_skid #(.WIDTH(260)) u_fill0 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .hold      (1'b0),
     .in_valid  (dram0_fill_valid),
     .in_ready  (dram0_fill_ready),
@@ -497,7 +509,7 @@ module msc_top (
   // DRAM CHANNEL STAGES 1
   msc_skid #(.WIDTH(34)) u_cmd1 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .hold      (1'b0),
     .in_valid  (slice1_cmd_valid),
     .in_ready  (slice1_cmd_ready),
@@ -509,7 +521,7 @@ module msc_top (
 
   msc_skid #(.WIDTH(256)) u_wb1 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .hold      (1'b0),
     .in_valid  (slice1_wb_valid),
     .in_ready  (slice1_wb_ready),
@@ -521,7 +533,7 @@ module msc_top (
 
   msc_skid #(.WIDTH(260)) u_fill1 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .hold      (1'b0),
     .in_valid  (dram1_fill_valid),
     .in_ready  (dram1_fill_ready),
@@ -534,7 +546,7 @@ module msc_top (
   // DRAM CHANNEL STAGES 2
   msc_skid #(.WIDTH(34)) u_cmd2 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .hold      (1'b0),
     .in_valid  (slice2_cmd_valid),
     .in_ready  (slice2_cmd_ready),
@@ -546,7 +558,7 @@ module msc_top (
 
   msc_skid #(.WIDTH(256)) u_wb2 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .hold      (1'b0),
     .in_valid  (slice2_wb_valid),
     .in_ready  (slice2_wb_ready),
@@ -558,7 +570,7 @@ module msc_top (
 
   msc_skid #(.WIDTH(260)) u_fill2 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .hold      (1'b0),
     .in_valid  (dram2_fill_valid),
     .in_ready  (dram2_fill_ready),
@@ -571,7 +583,7 @@ module msc_top (
   // DRAM CHANNEL STAGES 3
   msc_skid #(.WIDTH(34)) u_cmd3 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .hold      (1'b0),
     .in_valid  (slice3_cmd_valid),
     .in_ready  (slice3_cmd_ready),
@@ -583,7 +595,7 @@ module msc_top (
 
   msc_skid #(.WIDTH(256)) u_wb3 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .hold      (1'b0),
     .in_valid  (slice3_wb_valid),
     .in_ready  (slice3_wb_ready),
@@ -595,7 +607,7 @@ module msc_top (
 
   msc_skid #(.WIDTH(260)) u_fill3 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (spine_reset_n),
     .hold      (1'b0),
     .in_valid  (dram3_fill_valid),
     .in_ready  (dram3_fill_ready),
@@ -608,7 +620,7 @@ module msc_top (
   // SLICE 0
   msc_slice u_slice0 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (spine_reset_n),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:4]),
     .scan_out       (slice0_scan_out),
@@ -655,7 +667,7 @@ module msc_top (
   // SLICE 1
   msc_slice u_slice1 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (spine_reset_n),
     .scan_en        (scan_en),
     .scan_in        (scan_in[11:8]),
     .scan_out       (slice1_scan_out),
@@ -702,7 +714,7 @@ module msc_top (
   // SLICE 2
   msc_slice u_slice2 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (spine_reset_n),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:12]),
     .scan_out       (slice2_scan_out),
@@ -749,7 +761,7 @@ module msc_top (
   // SLICE 3
   msc_slice u_slice3 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (spine_reset_n),
     .scan_en        (scan_en),
     .scan_in        (scan_in[19:16]),
     .scan_out       (slice3_scan_out),

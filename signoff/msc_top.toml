@@ -18,10 +18,10 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# rst_n arrives from the SoC's reset register beside the north edge.
+# rst_n reaches only the reset register beside its pin at the north edge.
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.250]
+input_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "scan_*"

@@ -11,7 +11,8 @@ scan_swap_flops scan_en
 global_connect
 
 # PORT STAGE REGIONS
-# Registers keep their module path after synthesis and are fenced by name. The
+# Registers keep their module path after synthesis and are fenced by name, the
+# reset register with the north port stages beside its pin. The
 # gates between them have lost it, so each joins the region of the registers
 # that it touches, or the gates pile up in a band along the region's edge.
 foreach inst [$block getInsts] {
@@ -41,7 +42,7 @@ proc fence {name patterns y0 y1} {
   puts "region $name: $count registers"
 }
 
-fence noc_end {u_req* u_rsp*} [expr {[$core yMax] - [um $port_stage_depth]}] [$core yMax]
+fence noc_end {u_req* u_rsp* spine_reset_n*} [expr {[$core yMax] - [um $port_stage_depth]}] [$core yMax]
 fence dram_end {u_cmd* u_wb* u_fill*} [$core yMin] [expr {[$core yMin] + [um $port_stage_depth]}]
 fence config {u_cfg*} [expr {$middle - [um 15]}] [expr {$middle + [um 15]}]
 
@@ -70,25 +71,6 @@ for {set round 0} {$round < 2} {incr round} {
     $region addInst $inst
   }
   puts "regions: [expr {[llength $joined] / 2}] gates joined in round $round"
-}
-
-# SLICE RESETS
-# Synthesis hangs the slices' rst_n pins behind two inverters that also feed
-# the top's reset gates. A slice spends most of its 273 ps on rst_n, so the
-# pins move to the port's own net, where repair gives them a branch of their own.
-set reset_net [[$block findBTerm rst_n] getNet]
-foreach name [lsort [array names slice]] {
-  set iterm [$slice($name) findITerm rst_n]
-  set net [$iterm getNet]
-  if {$net eq $reset_net} continue
-  set first [[$net getFirstOutput] getInst]
-  set second [[[[$first findITerm A] getNet] getFirstOutput] getInst]
-  if {![string match INV* [[$first getMaster] getName]] || ![string match INV* [[$second getMaster] getName]] ||
-      [[$second findITerm A] getNet] ne $reset_net} {
-    error "$name/rst_n is not rst_n behind two inverters"
-  }
-  $iterm disconnect
-  $iterm connect $reset_net
 }
 
 # INPUT BUFFERS
