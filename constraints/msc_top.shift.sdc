@@ -2,10 +2,6 @@ set clock_period 5000
 set port_load 4                     ;# fF, a controller input and a short wire
 source [file join [file dirname [info script]] msc_common.sdc]
 
-# SCAN
-# Shift mode holds the scan muxes on their scan inputs.
-set_case_analysis 1 [get_ports scan_en]
-
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -38,6 +34,8 @@ set_output_delay {*}$outside -min 0 $codec_outputs
 
 # RESET AND SCAN PORTS
 # These pins sit at the north edge beside the NoC pins and take the NoC budget.
+# scan_en is timed as data here, to every scan flop of the top and the slices,
+# so it holds no case value in this mode.
 set north_inputs [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max $noc_budget $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs

@@ -29,6 +29,13 @@ output_pct = [0, 70]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# scan_en is timed in shift with a budget of its own (the specification, The
+# rebudget).
+[[timing.port]]
+name = "scan_en*"
+modes = ["shift"]
+input_ns = [0, 2.775]
+
 [[timing.port]]
 name = "scan_en*"
 modes = ["func"]

@@ -14,6 +14,10 @@ if {$::env(FLOW_PREVIOUS) eq "place"} {
   read_spef $::env(FLOW_DIR)/final.spef
 }
 report_clock_latency
+
+# scan_en is held at 0 in func but timed as data in shift, so the view is
+# written with it free and carries its setup and hold arcs for the top.
+unset_case_analysis [get_ports scan_en]
 write_timing_model -corner $corner -library_name msc_slice_$corner $views/msc_slice.$corner.lib
 
 # LEF

@@ -8,6 +8,10 @@ file mkdir $views
 # parasitics are OpenROAD's extraction of the final layout, read by setup.tcl
 # ahead of the constraints.
 set corner [lindex $corners 0]
+
+# scan_en is held at 0 in func but timed as data in shift, so the view is
+# written with it free and carries its setup and hold arcs.
+unset_case_analysis [get_ports scan_en]
 write_timing_model -corner $corner -library_name msc_top_$corner $views/msc_top.$corner.lib
 
 # LEF
