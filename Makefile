@@ -189,16 +189,23 @@ handoff: build/msc_slice/final.gds build/msc_top/final.gds abstract-msc_slice \
 # SIGN-OFF
 # signoff rebuilds both levels to GDS, judges the slice before the top, then
 # runs the project's own checks, which read both levels' results. Each level's
-# run goes on past a failure so that every check is seen.
+# run and the checks go on past a failure so that every check is seen, and
+# the target fails at the end if any of them failed.
 include tests/checks.mk
 
 # SIGNOFF_FLAGS passes options to both runs, such as --release or --record.
+# SIGNOFF_SLICE and SIGNOFF_TOP name the two configurations.
 SIGNOFF_FLAGS ?=
+SIGNOFF_SLICE ?= signoff/msc_slice.toml
+SIGNOFF_TOP ?= signoff/msc_top.toml
 
 signoff: flow-msc_slice abstract-msc_slice flow-msc_top check-power-sources
-	signoff run signoff/msc_slice.toml $(SIGNOFF_FLAGS); echo "msc_slice: exit $$?"
-	signoff run signoff/msc_top.toml $(SIGNOFF_FLAGS); echo "msc_top: exit $$?"
-	$(MAKE) --no-print-directory -k checks $(ROUTED_CHECK_VARS)
+	@failed=""; \
+	signoff run $(SIGNOFF_SLICE) $(SIGNOFF_FLAGS) || failed="$$failed msc_slice(exit $$?)"; \
+	signoff run $(SIGNOFF_TOP) $(SIGNOFF_FLAGS) || failed="$$failed msc_top(exit $$?)"; \
+	$(MAKE) --no-print-directory -k checks $(ROUTED_CHECK_VARS) || failed="$$failed checks(exit $$?)"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: both sign-off runs and the project checks ended without a failure"
 
 # The project's own checks on the routed levels, with extracted parasitics.
 ROUTED_CHECK_VARS := SLICE_STAGE=final TOP_STAGE=final \
