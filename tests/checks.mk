@@ -25,17 +25,17 @@ SIGNOFF_REPORTS ?= build/signoff
 # writes it from the database.
 TOP_NETLIST ?= $(firstword $(wildcard build/msc_top/$(TOP_STAGE).v) $(CHECKS_DIR)/flat/msc_top.v)
 
-.PHONY: checks checks-fail check-scan check-scan-slice check-scan-top check-fourstate check-flat \
+.PHONY: checks checks-fail check-paths check-paths-fails check-scan check-scan-slice check-scan-top check-fourstate check-flat \
   check-outline check-slvt check-layers check-port-clocks check-ir \
   check-scan-fails check-fourstate-fails check-flat-fails check-outline-fails check-slvt-fails \
   check-layers-fails check-ir-fails
 
 # check-floorplan reads the placed levels of the same build, since outline,
 # pins, channels and keep-outs no longer change after placement.
-checks: check-floorplan check-scan check-fourstate check-flat check-outline check-slvt check-layers check-port-clocks check-ir
+checks: check-floorplan check-scan check-fourstate check-flat check-paths check-outline check-slvt check-layers check-port-clocks check-ir
 # Each of these feeds a bad input from tests/cases and passes only when the
 # check rejects it.
-checks-fail: check-scan-fails check-fourstate-fails check-flat-fails check-outline-fails check-slvt-fails \
+checks-fail: check-scan-fails check-fourstate-fails check-flat-fails check-paths-fails check-outline-fails check-slvt-fails \
   check-layers-fails check-ir-fails check-port-clocks-fails check-bench-fails
 
 # RESULT LINES
@@ -140,11 +140,18 @@ check-bench-fails-%:
 # one session links the top with the four slices and times it flat.
 FLAT_DIR := $(CHECKS_DIR)/flat
 
-$(FLAT_DIR)/budgets.csv: FORCE
+$(FLAT_DIR)/budgets.func.csv: FORCE
 	@mkdir -p $(@D)
 	@FLAT_LEVEL=msc_slice FLAT_DB=build/msc_slice/$(SLICE_STAGE).odb FLAT_OUT=$(@D) FLAT_SPEF=$(SLICE_SPEF) \
 	  FLAT_SDC=constraints/msc_slice.func.sdc $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/flat_level.tcl,$(CHECK_THREADS)) \
 	  > $(@D)/msc_slice.log 2>&1 || { echo "FLAT FAIL: the slice's netlist and parasitics were not written"; tail -3 $(@D)/msc_slice.log; exit 1; }
+
+# Each mode has its own slice budgets, so shift's are recorded in a second
+# session on the same netlist and parasitics.
+$(FLAT_DIR)/budgets.shift.csv: $(FLAT_DIR)/budgets.func.csv
+	@FLAT_LEVEL=msc_slice FLAT_DB=build/msc_slice/$(SLICE_STAGE).odb FLAT_OUT=$(@D) FLAT_BUDGETS_ONLY=1 \
+	  FLAT_SDC=constraints/msc_slice.shift.sdc $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/flat_level.tcl,$(CHECK_THREADS)) \
+	  > $(@D)/msc_slice.shift.log 2>&1 || { echo "FLAT FAIL: the slice's shift budgets were not written"; tail -3 $(@D)/msc_slice.shift.log; exit 1; }
 
 $(FLAT_DIR)/contexts.csv: FORCE
 	@mkdir -p $(@D)
@@ -159,7 +166,7 @@ FLAT_RUNS := func-SS func-FF shift-SS shift-FF
 
 check-flat: $(addprefix check-flat-,$(FLAT_RUNS))
 
-$(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%: $(FLAT_DIR)/budgets.csv $(FLAT_DIR)/contexts.csv
+$(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%: $(FLAT_DIR)/budgets.func.csv $(FLAT_DIR)/budgets.shift.csv $(FLAT_DIR)/contexts.csv
 	@mkdir -p $(FLAT_DIR)/$*
 	@FLAT_IN=$(FLAT_DIR) FLAT_OUT=$(FLAT_DIR)/$* FLAT_CORNER=$(lastword $(subst -, ,$*)) \
 	  FLAT_SDC=constraints/msc_top.$(firstword $(subst -, ,$*)).sdc $(CHECK_ENV) \
@@ -168,7 +175,7 @@ $(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%: $(FLAT_DIR)/budgets.csv $(F
 
 # The same netlists and parasitics against a 700 ps clock at the slow corner,
 # and with 60 ps of hold uncertainty in place of 8 at the fast corner.
-check-flat-fails: $(FLAT_DIR)/budgets.csv $(FLAT_DIR)/contexts.csv
+check-flat-fails: $(FLAT_DIR)/budgets.func.csv $(FLAT_DIR)/budgets.shift.csv $(FLAT_DIR)/contexts.csv
 	@mkdir -p $(CHECKS_DIR)/bad/flat $(CHECKS_DIR)/bad/flat-hold
 	@cp $(FLAT_DIR)/*.csv $(FLAT_DIR)/*.v $(FLAT_DIR)/*.spef $(CHECKS_DIR)/bad/flat/
 	@cp constraints/msc_common.sdc $(CHECKS_DIR)/bad/flat/
@@ -185,6 +192,36 @@ check-flat-fails: $(FLAT_DIR)/budgets.csv $(FLAT_DIR)/contexts.csv
 	  $(CHECK_LIMIT) $(call check_pnr,tests/flat_timing.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/bad/flat-hold/flat.log 2>&1; \
 	  $(call rejected,$(CHECKS_DIR)/bad/flat-hold/flat.log,FLAT)
 
+# WORST PATHS BY LEVEL
+# Each level's database with the slow-corner parasitics of its sign-off run,
+# in func: the worst setup path and the worst one that is not a scan path.
+# Sign-off's own database is of a schema that the layout tool cannot read, so
+# the flow's database of the same layout stands in for it.
+PATHS_DIR := $(CHECKS_DIR)/paths
+PATHS_msc_slice := PATHS_SDC=constraints/msc_slice.func.sdc
+PATHS_msc_top := PATHS_SDC=constraints/msc_top.func.sdc PATHS_SLICE_LIB=$(SLICE_ABSTRACT_LIB)
+PATHS_DB_msc_slice = build/msc_slice/$(SLICE_STAGE).odb
+PATHS_DB_msc_top = build/msc_top/$(TOP_STAGE).odb
+
+check-paths: check-paths-msc_slice check-paths-msc_top
+
+check-paths-msc_slice check-paths-msc_top: check-paths-%:
+	@mkdir -p $(PATHS_DIR)
+	@PATHS_LEVEL=$* PATHS_DB=$(PATHS_DB_$*) PATHS_SPEF=$(SIGNOFF_REPORTS)/$*/parasitics/SS.spef \
+	  PATHS_REPORT=$(PATHS_DIR)/$*.rpt $(PATHS_$*) $(CHECK_ENV) \
+	  $(CHECK_LIMIT) $(call check_pnr,tests/level_paths.tcl,$(CHECK_THREADS)) > $(PATHS_DIR)/$*.log 2>&1; \
+	  $(call result,$(PATHS_DIR)/$*.log,PATHS)
+
+# The slice against a 700 ps clock.
+check-paths-fails:
+	@mkdir -p $(CHECKS_DIR)/bad/paths
+	@cp constraints/msc_common.sdc $(CHECKS_DIR)/bad/paths/
+	@sed -f tests/cases/top_short_period.sed constraints/msc_slice.func.sdc > $(CHECKS_DIR)/bad/paths/msc_slice.func.sdc
+	@PATHS_LEVEL=msc_slice PATHS_DB=$(PATHS_DB_msc_slice) \
+	  PATHS_SPEF=$(SIGNOFF_REPORTS)/msc_slice/parasitics/SS.spef PATHS_SDC=$(CHECKS_DIR)/bad/paths/msc_slice.func.sdc \
+	  $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/level_paths.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/bad/paths/paths.log 2>&1; \
+	  $(call rejected,$(CHECKS_DIR)/bad/paths/paths.log,PATHS)
+
 # FLAT TABLES
 # runs/flat_ports_before.rst and runs/flat_ports_after.rst are generated here,
 # by port group, from the four flat runs. FLAT_REBUDGET=1 adds the budgets
@@ -196,6 +233,16 @@ FLAT_TABLE_NOTE ?= Layouts as built in build/.
 .PHONY: flat-table
 flat-table:
 	python3 tests/flat_table.py $(FLAT_DIR) $(FLAT_TABLE) "$(FLAT_TABLE_TITLE)" "$(FLAT_TABLE_NOTE)"
+
+# POWER TABLE
+# doc/power_by_group.rst is generated here from a whole sign-off run of both
+# levels.
+POWER_TABLE ?= doc/power_by_group.rst
+POWER_TABLE_NOTE ?= Sign-off run of the layouts as built in build/.
+
+.PHONY: power-table
+power-table:
+	python3 tests/power_table.py $(SIGNOFF_REPORTS) $(POWER_TABLE) "$(POWER_TABLE_NOTE)"
 
 # PORT REGISTER CLOCKS
 # Written by the flat timing run once the levels have clock trees.

@@ -3,6 +3,12 @@ set database $::env(FLAT_DB)
 set out $::env(FLAT_OUT)
 set platform $::env(PLATFORM_DIR)
 file mkdir $out
+if {![regexp {\.(\w+)\.sdc$} [file tail $::env(FLAT_SDC)] - mode]} {
+  error "flat timing: no mode in the name of $::env(FLAT_SDC)"
+}
+# A second session of the slice in another mode records that mode's budgets
+# only, on the parasitics and netlist that the first session wrote.
+set budgets_only [expr {[info exists ::env(FLAT_BUDGETS_ONLY)] && $::env(FLAT_BUDGETS_ONLY) eq "1"}]
 
 foreach name [list $database $::env(FLAT_SDC)] {
   if {![file exists $name]} {
@@ -81,7 +87,9 @@ source $platform/setRC.tcl
 # A routed level brings its extracted SPEF. Before routing the wires are
 # estimated here: the slice from its placement, the top from a fresh global
 # route, because its long spine links run on M5 and M7.
-if {[info exists ::env(FLAT_SPEF)] && $::env(FLAT_SPEF) ne ""} {
+if {$budgets_only} {
+  read_spef $out/$level.spef
+} elseif {[info exists ::env(FLAT_SPEF)] && $::env(FLAT_SPEF) ne ""} {
   file copy -force $::env(FLAT_SPEF) $out/$level.spef
   read_spef $out/$level.spef
 } elseif {$level eq "msc_top"} {
@@ -103,11 +111,13 @@ foreach inst [$block getInsts] {
     dict set physical [$master getName] 1
   }
 }
-write_verilog -remove_cells [dict keys $physical] $out/$level.v
+if {!$budgets_only} {
+  write_verilog -remove_cells [dict keys $physical] $out/$level.v
+}
 
 # SLICE PORTS
 if {$level eq "msc_slice"} {
-  set channel [open $out/budgets.csv w]
+  set channel [open $out/budgets.$mode.csv w]
   puts $channel "port,direction,budget_ps,slice_slack_ps"
   foreach port [get_ports *] {
     set name [get_full_name $port]
@@ -121,7 +131,7 @@ if {$level eq "msc_slice"} {
       [expr {abs($slack) > 1e6 ? "untimed" : [format %.1f $slack]}]]
   }
   close $channel
-  puts "flat timing: [dict size $budgets] slice port budgets"
+  puts "flat timing: [dict size $budgets] slice port budgets in $mode"
 }
 
 # SLICE CONTEXTS

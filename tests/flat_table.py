@@ -67,7 +67,7 @@ for mode in MODES:
             if inst not in orientation:
                 fail(f"{path}: unknown instance {inst}")
             direction[group] = row["direction"]
-            budget.setdefault(group, set()).add(number(row["budget_outside_ps"], path))
+            budget.setdefault(mode, {}).setdefault(group, set()).add(number(row["budget_outside_ps"], path))
             cell = table[mode].setdefault(group, {}).setdefault(inst, [None, None, None])
             if corner == "SS" and row["flat_slack_ps"] != "untimed":
                 used = number(row["outside_used_ps"], path)
@@ -80,9 +80,10 @@ for mode in MODES:
                 hold = number(row["flat_hold_slack_ps"], path)
                 cell[2] = hold if cell[2] is None else min(cell[2], hold)
 
-for group, values in budget.items():
-    if len(values) != 1:
-        fail(f"group {group} has pins with different budgets {sorted(values)}")
+for mode in MODES:
+    for group, values in budget[mode].items():
+        if len(values) != 1:
+            fail(f"{mode}: group {group} has pins with different budgets {sorted(values)}")
 
 
 def text(value):
@@ -105,13 +106,14 @@ lines = [title, "=" * len(title), ""] + textwrap.wrap(note, 79) + ["",
          "port tables. Each cell gives, for the group's pins in one context, the most time",
          "used outside the slice, the worst setup slack (slow corner) and the worst hold",
          "slack (fast corner), in ps. Time used outside counts from the instance's mean",
-         "register clock arrival, as the slice's constraints count its budget. A dash marks",
-         "a group that the mode does not time.", ""]
+         "register clock arrival, as the slice's constraints count its budget. The budget",
+         "column gives each mode's own outside budget. A dash marks a group that the mode",
+         "does not time.", ""]
 header = ["group", "dir", "budget"] + [f"{inst} ({orientation[inst]})" for inst in instances]
 for mode in MODES:
     rows = []
     for group in sorted(table[mode]):
-        row = [f"``{group}``", direction[group][:3], f"{next(iter(budget[group])):.0f}"]
+        row = [f"``{group}``", direction[group][:3], f"{next(iter(budget[mode][group])):.0f}"]
         for inst in instances:
             used, setup, hold = table[mode][group].get(inst, [None, None, None])
             row.append(f"{text(used)} / {text(setup)} / {text(hold)}")

@@ -12,11 +12,14 @@ if {![regexp {\.(\w+)\.sdc$} [file tail $::env(FLAT_SDC)] - mode]} {
 file mkdir $out
 set platform $::env(PLATFORM_DIR)
 
-# Slice ports without a timed path: scan_en is held by case analysis in both
-# modes and the top ties slice_id to the instance number.
-set untimed_ports {scan_en slice_id[0] slice_id[1]}
+# Slice ports without a timed path: the top ties slice_id to the instance
+# number, and func holds scan_en at 0 by case analysis.
+set untimed_ports {slice_id[0] slice_id[1]}
+if {$mode eq "func"} {
+  lappend untimed_ports scan_en
+}
 
-foreach name {msc_slice.v msc_slice.spef msc_top.v msc_top.spef budgets.csv contexts.csv} {
+foreach name [list msc_slice.v msc_slice.spef msc_top.v msc_top.spef budgets.$mode.csv contexts.csv] {
   if {![file exists $in/$name]} {
     error "flat timing: $in/$name is missing"
   }
@@ -154,18 +157,10 @@ close $channel
 if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} $text - uncertainty]} {
   error "flat timing: no setup uncertainty in $common"
 }
-# The budgets are the functional mode's, so the part inside the slice is taken
-# from the functional period in every mode.
-set func_sdc [file join [file dirname $::env(FLAT_SDC)] msc_top.func.sdc]
-set channel [open $func_sdc]
-set text [read $channel]
-close $channel
-if {![regexp {set clock_period ([0-9.]+)} $text - func_period]} {
-  error "flat timing: no clock period in $func_sdc"
-}
-
 # PORT TABLE
-set budgets [read_csv $in/budgets.csv]
+# Each mode has its own slice budgets, and the slice keeps the rest of the
+# mode's period.
+set budgets [read_csv $in/budgets.$mode.csv]
 set channel [open $out/flat_ports.csv w]
 puts $channel "instance,orientation,port,direction,budget_outside_ps,budget_inside_ps,outside_used_ps,slice_slack_ps,flat_slack_ps,flat_hold_slack_ps"
 set worst [dict create]
@@ -192,7 +187,7 @@ foreach context $contexts {
         lappend missing $inst/$port
       }
       puts $channel [format "%s,%s,%s,%s,%.1f,%.1f,,%s,untimed,untimed" $inst $orientation $port $direction \
-        $outside [expr {$func_period - $outside}] $slice_slack]
+        $outside [expr {$period - $outside}] $slice_slack]
       continue
     }
     if {abs($hold) > 1e6} {
@@ -212,7 +207,7 @@ foreach context $contexts {
     }
     if {abs($slack) > 1e6} {
       puts $channel [format "%s,%s,%s,%s,%.1f,%.1f,,%s,untimed,%s" $inst $orientation $port $direction \
-        $outside [expr {$func_period - $outside}] $slice_slack $hold_text]
+        $outside [expr {$period - $outside}] $slice_slack $hold_text]
       continue
     }
 
@@ -227,7 +222,7 @@ foreach context $contexts {
       set used [expr {$mean + $period - $uncertainty - [get_property $pin required_max]}]
     }
     puts $channel [format "%s,%s,%s,%s,%.1f,%.1f,%.1f,%s,%.1f,%s" $inst $orientation $port $direction \
-      $outside [expr {$func_period - $outside}] $used $slice_slack $slack $hold_text]
+      $outside [expr {$period - $outside}] $used $slice_slack $slack $hold_text]
     if {$slack < 0} {
       incr negative
     }
@@ -293,6 +288,72 @@ if {$tree} {
 }
 close $channel
 
+# SCAN ENABLE TREE
+# In shift scan_en is data, and its latest arrival at a scan flop's SE pin and
+# the worst slew there describe the tree of both levels.
+set enable_text ""
+if {$mode eq "shift"} {
+  set channel [open $out/scan_enable.csv w]
+  puts $channel "level,pins,latest_pin,latest_arrival_ps,latest_slack_ps,worst_slack_ps,max_slew_ps"
+  set enable_pins [get_fanout -from [get_ports scan_en] -endpoints_only -flat]
+  set levels [dict create]
+  foreach pin $enable_pins {
+    set name [get_full_name $pin]
+    if {![string match */SE $name]} continue
+    set slack [get_property $pin slack_max]
+    if {abs($slack) > 1e6} {
+      puts "FLAT FAIL: $mode $corner: scan_en is not timed to $name"
+      exit 1
+    }
+    set level [expr {[regexp {^(u_slice\d)/} $name - inst] ? $inst : "msc_top"}]
+    set arrival [get_property $pin arrival_max]
+    set slew [get_property $pin slew_max]
+    if {![dict exists $levels $level]} {
+      dict set levels $level [list 0 $name $arrival $slack $slack $slew]
+    }
+    lassign [dict get $levels $level] count latest_pin latest worst_latest worst slew_max
+    incr count
+    if {$arrival > $latest} {
+      set latest_pin $name
+      set latest $arrival
+      set worst_latest $slack
+    }
+    dict set levels $level [list $count $latest_pin $latest $worst_latest \
+      [expr {min($worst, $slack)}] [expr {max($slew_max, $slew)}]]
+  }
+  if {[dict size $levels] != 5} {
+    puts "FLAT FAIL: $mode $corner: scan_en reaches scan flops in [dict size $levels] of the 5 levels"
+    exit 1
+  }
+  set enable_worst {}
+  dict for {level value} $levels {
+    lassign $value count latest_pin latest worst_latest worst slew_max
+    puts $channel [format "%s,%d,%s,%.1f,%.1f,%.1f,%.1f" $level $count $latest_pin $latest $worst_latest $worst $slew_max]
+    if {$enable_worst eq "" || $latest > [lindex $enable_worst 0]} {
+      set enable_worst [list $latest $latest_pin $worst_latest]
+    }
+    set enable_slew [expr {[info exists enable_slew] ? max($enable_slew, $slew_max) : $slew_max}]
+  }
+  close $channel
+  set enable_text [format ", scan_en latest at %.1f ps at %s (slack %.1f ps), worst SE slew %.1f ps" \
+    {*}$enable_worst $enable_slew]
+}
+
+# NOT A SCAN PATH
+# In func the worst setup paths are scan paths, so the worst one that is not
+# is reported beside it.
+set path_text ""
+if {$mode eq "func" && $corner ne "FF"} {
+  source [file join [file dirname [info script]] scan_paths.tcl]
+  lassign [worst_setup_paths 5000] path_any path_functional
+  set path_text [format ", worst path that is not a scan path %.1f ps from %s to %s" {*}$path_functional]
+  set channel [open $out/worst_paths.csv w]
+  puts $channel "kind,slack_ps,startpoint,endpoint"
+  puts $channel [format "any,%.1f,%s,%s" {*}$path_any]
+  puts $channel [format "not_scan,%.1f,%s,%s" {*}$path_functional]
+  close $channel
+}
+
 # RESULT
 if {$worst_hold eq ""} {
   puts "FLAT FAIL: $mode $corner: no slice pin has a timed hold path"
@@ -300,6 +361,7 @@ if {$worst_hold eq ""} {
 }
 set text [format "%s %s: %d slice pins in %d contexts, worst setup slack %.1f ps at %s, worst hold slack %.1f ps at %s" \
   $mode $corner $pins [llength $contexts] {*}$overall {*}$worst_hold]
+append text $enable_text $path_text
 if {[llength $unannotated]} {
   puts "FLAT FAIL: $mode $corner: [llength $unannotated] timed nets have no parasitics, for example [lrange $unannotated 0 4]"
   exit 1
