@@ -157,7 +157,7 @@ ports                                   edge   func (ps)   shift (ps)
 ``noc{i}_*``                            north  450         450
 ``dram{i}_*``                           south  360         360
 ``codec_*_in_*``, ``codec_*_out_*``     both   410         410
-``rst_n``                               north  250         450
+``rst_n``                               north  450         450
 ``scan_en``, ``scan_in``, ``scan_out``  north  450         450
 ======================================  =====  ==========  ===========
 
@@ -170,14 +170,14 @@ the clock as it arrives inside the top, which the top's timing views carry
 load each output with 4 fF, a controller input and a short wire. Setup
 uncertainty is 27 ps, hold uncertainty 8 ps, and the derates are 5% early and
 late. The constraints hold no false paths, multicycle paths or other
-exceptions, and ``scan_en`` is held by case analysis at 0 in func and at 1 in
-shift. Each NoC and DRAM port meets a register of the top's port stages at
+exceptions. ``scan_en`` is held by case analysis at 0 in func and timed as
+data in shift, to every scan flop of both levels. Each NoC and DRAM port meets a register of the top's port stages at
 the spine's ends, and the codec ports meet the slices' stream registers
 through buffers.
 
-``rst_n`` must reach the port registers of the spine and of all four slices in
-the cycle in which it is sampled, hence its 250 ps in func (*Riverbank-MSC
-specification*, Port budgets).
+``rst_n`` reaches only the top's reset register beside its pin, so it takes
+the NoC's budget (*Riverbank-MSC specification*, Reset). Release 1.0 asked
+for 250 ps in func instead.
 
 Slice port budgets
 ------------------
@@ -437,15 +437,17 @@ Reset and initialisation
 
 ``rst_n`` is synchronous and active low, and the NoC and the DRAM controller
 must take the same reset. It must arrive at the top's pin within the budget
-given under Timing, which suits a reset register in the SoC beside the north
-edge. At the ports (*Riverbank-MSC interface*, Reset and initialisation):
+given under Timing. The top registers it once and resets one edge after the
+NoC and the controller, which must hold their valids and readys low in every
+cycle after an edge with ``rst_n`` low. At the ports (*Riverbank-MSC
+interface*, Reset and initialisation):
 
 ==============================================  ==============  ==================================================
-ports                                           ``rst_n`` low   after ``rst_n`` rises
+ports                                           in reset        after ``rst_n`` rises
 ==============================================  ==============  ==================================================
 ``noc{i}_req_ready``                            low             high 64 to 80 cycles after, once slice i has swept
                                                                 its tags
-``dram{i}_fill_ready``, ``codec_*_in_ready``    low             high from the second cycle after
+``dram{i}_fill_ready``, ``codec_*_in_ready``    low             high after the second edge with ``rst_n`` high
 valids of the design                            low             low until a response, a command, a victim beat or
                                                                 a stream word leaves
 requests, fill beats and codec words            not taken       a request or codec word presented in the first
@@ -458,16 +460,20 @@ returns ``LINE_SIZE`` to 32 B and clears ``PARITY_ERRORS`` and
 ``PARITY_INJECT``. A fill beat must not arrive before a read command has been
 issued after reset. The sequence is:
 
-1. Run ``clk`` and hold ``rst_n`` low for at least one rising edge. The port
-   registers are reset at that edge, and the slices' inner logic at the next
-   one.
+1. Run ``clk`` and hold ``rst_n`` low for at least one rising edge. The top's
+   reset register takes it at that edge, the port registers are reset at the
+   next one, and the slices' inner logic at the one after.
 2. Release ``rst_n``. Each slice sweeps its tag SRAMs for 64 cycles.
 3. Wait for ``noc{i}_req_ready`` on each port.
 4. If a line size other than 32 B is wanted, write ``LINE_SIZE`` through any
    NoC port and wait for its response.
 5. Start traffic. Every sector is invalid, so the first accesses miss.
 
-The codec streams run from the second cycle after the release and need no
+In reset here means every cycle after an edge at which the block resets, the
+edges that follow one with ``rst_n`` low. In the cycle after the first edge
+with ``rst_n`` low the ports still show their values from before.
+
+The codec streams run from the third cycle after the release and need no
 initialisation.
 
 Scan
@@ -552,8 +558,8 @@ The block assumes of the chip:
   registers outside the block inside those budgets
 - a clock whose insertion at the chip's registers on these links matches the
   top's timing view
-- ``rst_n`` from a reset register beside the north edge, within 250 ps, shared
-  with the NoC and the DRAM controller
+- ``rst_n`` within the NoC's 450 ps, shared with the NoC and the DRAM
+  controller, which hold their valids and readys low in reset
 - the link protocol of *Riverbank-MSC interface*, Links and DRAM channel
   protocol, among it that the controller takes write commands and writeback
   beats without waiting for one another and returns each read's beats in

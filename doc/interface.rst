@@ -17,8 +17,10 @@ Every link is valid/ready on the rising edge of ``clk``.
   required of the NoC, the DRAM controller and the codec.
 - The design's readys leave flops and never depend on a valid in the same
   cycle. A source must not wait for ready before it raises valid.
-- Every ready of the design is low during reset and in the first cycle after
-  it. Every valid of the design is low during reset.
+- The design takes ``rst_n`` through a register and so resets one edge after
+  the NoC and the DRAM controller (see Reset and initialisation). Its valids
+  and readys are low in every cycle after an edge at which it resets, and its
+  readys in the cycle after that as well.
 
 Top ports
 =========
@@ -287,16 +289,30 @@ the cache, of configuration and of each other.
 Reset and initialisation
 ========================
 
-While ``rst_n`` is low every valid of the design is low and every ready is
-low. A reset drops every transfer in flight and loses the cache contents,
-dirty data included. No response is sent for a request accepted before the
-reset, and the DRAM controller drops its own commands, since it shares
-``rst_n``.
+The top registers ``rst_n`` once at the north end of the spine, and the
+whole design takes its reset from that register. The design therefore resets
+at each edge that follows an edge with ``rst_n`` low, one edge after the NoC,
+the DRAM controller and the codec, which reset at the pin's edge:
+
+- At the first edge with ``rst_n`` low the design is not yet in reset, and a
+  transfer may still complete into it there. It is dropped at the next edge.
+- The NoC, the DRAM controller and the codec must hold their valids and
+  readys low in every cycle after an edge with ``rst_n`` low, so that no
+  transfer completes at an edge where the design resets.
+- Every valid and ready of the design is low in every cycle after an edge at
+  which it resets, from the second edge with ``rst_n`` low (or the first edge
+  with ``rst_n`` high, after a reset of one edge) to the first edge with
+  ``rst_n`` high.
+
+A reset drops every transfer in flight and loses the cache contents, dirty
+data included. No response is sent for a request accepted before the reset,
+and the DRAM controller drops its own commands, since it shares ``rst_n``.
 
 After ``rst_n`` rises:
 
-- The codec readys and ``dram{i}_fill_ready`` rise in the second cycle after
-  reset.
+- The codec readys and ``dram{i}_fill_ready`` rise after the second edge with
+  ``rst_n`` high, so the first transfer into the design completes at the
+  third edge with ``rst_n`` high at the earliest.
 - Each slice sweeps its 64 tag rows, and ``noc{i}_req_ready`` rises only after
   slice i has finished. It rises no earlier than 64 cycles and no later than
   80 cycles after ``rst_n`` rises.
@@ -304,7 +320,8 @@ After ``rst_n`` rises:
   first read or write to any sector misses.
 
 A request or codec word presented in the first cycle after reset is not taken
-in that cycle. It is taken once the ready rises and then completes normally.
+in that cycle or the next. It is taken once the ready rises and then
+completes normally.
 A fill beat must not arrive before a read command has been issued after reset.
 After scan shift a reset is required before any of this holds.
 

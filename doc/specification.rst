@@ -702,6 +702,11 @@ func   0        909 ps       normal operation
 shift  1        5 ns         scan load and unload
 =====  =======  ===========  =====================================
 
+The constraints hold ``scan_en`` at 0 in func. In shift they time it as data,
+from the north edge through the top's tree and each slice's tree to every
+scan flop's enable, with the budgets under Port budgets, so the tester may
+switch it at the shift clock.
+
 The RTL holds no clock gates, only plain enables. Every flop becomes a scan
 flop in the flow. ASAP7's scan flops have no asynchronous reset, which is one
 reason that every reset is synchronous. The scan ports exist in the RTL with
@@ -997,10 +1002,15 @@ rather than over its pins, so each midline bump feeds 29.6 mA of a line
 source, and the drop halfway between two of them is
 (R/2 pi) I ln(1/sin(pi 8/50)), or 4.5 mV. Both fit the 4.9 mV.
 
-SRAM power is taken as 3.0 mW per 64x256 and 0.5 mW per 64x21 macro, so a
-slice's SRAMs draw 28 mW (about 44 mA at 0.63 V) and the four slices 112 mW.
-These are estimates on abstract models. The logic's power comes from the
-activity of the bench's workload run.
+The SRAMs' power is stated as 3.0 mW per 64x256 and 0.5 mW per 64x21 macro,
+so a slice's SRAMs draw 28 mW and the four slices 112 mW. Sign-off adds these
+stated figures to each instance on top of the SRAM model's own power at the
+workload's activity, 50.2 mW a slice, and so counts 78.2 mW a slice for its
+SRAMs (release 1.0 run). The drop analysis, the bump plan and the subsystem's
+417.3 mW are all taken at this larger figure, so they are conservative
+against the stated one by 50.2 mW a slice, about 200 mW for the subsystem.
+Both parts are estimates on abstract, typical-only models. The logic's power
+comes from the activity of the bench's workload run.
 
 Port budgets
 ============
@@ -1009,9 +1019,10 @@ Every slice port is registered inside the slice near its pin, so one set of
 slice budgets fits all four contexts. As a first cut the slice takes at most
 30% of the period between pin and register, which is 272 ps, and the top's
 wire gets the other 637 ps. The slice's constraints gave each input and
-output an external delay of 637 ps in func, until the rebudget below. In shift the same split of the
-5 ns period applies to the scan ports, and ``scan_en`` is a constant in each
-mode. ``rst_n`` is an ordinary slice input with the same budget. Inside the
+output an external delay of 637 ps in func, until the rebudget below. In shift
+the same split of the 5 ns period applies to every port but ``scan_en``,
+which has a budget of its own (see The rebudget). ``scan_en`` is a constant
+in func only. ``rst_n`` is an ordinary slice input with the same budget. Inside the
 slice it reaches only the port skids and the reset register (see Reset), so
 its tree fits within the 272 ps.
 
@@ -1068,8 +1079,12 @@ margin is therefore half of that pin's slack in both directions: the top's
 wire may grow by it and so may the slice's path, and neither level's re-closure
 can spend the other's half. The slice keeps the rest of the 909 ps period.
 ``scan_en`` and ``slice_id`` are untimed in func and keep the first cut, and
-shift keeps its 70% split of the 5 ns period, which every scan port meets
-with more than 2.8 ns to spare.
+shift keeps its 70% split of the 5 ns period for every port but ``scan_en``.
+
+The ``scan_in`` and ``scan_out`` budgets of 680 and 715 ps serve only the scan
+flops' SI arcs in func. These arcs stay timed there although ``scan_en`` holds
+the muxes on their data inputs, and so the worst func setup paths of both
+levels are scan paths. Shift times the same pins against its 5 ns period.
 
 The budgets, in ps, with the pin that sets each one, its time used outside and
 its flat setup slack before the rebudget:
@@ -1131,12 +1146,27 @@ and after the rebudget are kept with the run records. Hold keeps its outside
 budget of 0 ps on every port, since the flat hold slack is positive in every
 context (at least 14.4 ps, at the fast corner).
 
-On the release layouts, after the slice was closed on these budgets and the
-top rebuilt on it with a rebalanced clock tree, every group but one stays
+On the release 1.0 layouts, after the slice was closed on these budgets and
+the top rebuilt on it with a rebalanced clock tree, every group but one stays
 within its budget in every context. ``scan_in`` of ``u_slice3`` uses 682.7 ps
-outside, 2.7 ps over its 680 ps, and its flat setup slack is +31.1 ps, since
-the slice's inside path keeps that much of its half. The budget stands,
-because the rebudget is made once.
+outside, 2.7 ps over its 680 ps, on a scan path (the top's ``scan_in`` pin to
+the slice's first scan flop, an SI arc in func), and its flat setup slack is
++31.1 ps, since the slice's inside path keeps that much of its half. The
+budget stands, because the rebudget is made once.
+
+Scan enable in shift
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 times ``scan_en`` in shift, where it had been a case constant in
+both modes. Its slice budget is derived by the same rule, on the flat timing
+of the release 1.0 layouts (the slice and top of ``f74006a``) in shift with
+``scan_en`` free and the NoC's 450 ps at the top's pin. The binding pin is
+``u_slice1/scan_en``, the south-east slice, farthest from the north edge. It
+uses 1589.2 ps outside with 2376.2 ps of flat setup slack, so its budget is
+1589.2 + 1188.1 = 2777.3 ps, rounded to 2775 ps outside, and the slice keeps
+2225 ps of the 5 ns period. No other budget moves. The top's own 9,034 scan
+flops take ``scan_en`` from its pin with the NoC's 450 ps, as in both modes.
+
 
 Size targets
 ============
