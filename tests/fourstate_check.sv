@@ -40,8 +40,10 @@ module fourstate_check;
   assign response[3] = `MSC_RESPONSE(3);
 
   // CHECK
-  // Registers take their reset at the first edge with rst_n low, so checking
-  // starts at the edge after it and then never stops, in reset or out of it.
+  // The subsystem takes rst_n through the reset register and resets at the
+  // edge after the first one with rst_n low, so checking starts one edge later
+  // still and then never stops, in reset or out of it.
+  bit reset_seen = 1'b0;
   bit armed = 1'b0;
   int edges_checked = 0;
   int unknown_edges = 0;
@@ -62,8 +64,9 @@ module fourstate_check;
                    command_valid);
       end
     end
+    armed = reset_seen;
     if (rst_n === 1'b0)
-      armed = 1'b1;
+      reset_seen = 1'b1;
   end
 
   final begin
