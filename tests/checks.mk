@@ -104,34 +104,51 @@ check-fourstate:
 	@$(CHECK_LIMIT) $(call check_sim,$(CHECKS_DIR)/fourstate.f,fourstate_check,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/fourstate.log 2>&1; $(call result,$(CHECKS_DIR)/fourstate.log,FOURSTATE)
 
-# The skid register's main valid loses its reset.
-check-fourstate-fails:
-	@mkdir -p $(CHECKS_DIR)/bad
-	@sed -f tests/cases/skid_valid_no_reset.sed rtl/msc_skid.v > $(CHECKS_DIR)/bad/msc_skid.v
-	@sed 's#^rtl/msc_skid.v$$#$(CHECKS_DIR)/bad/msc_skid.v#' tb/msc_tb.f > $(CHECKS_DIR)/bad/msc_tb.f
-	@grep -q '^$(CHECKS_DIR)/bad/msc_skid.v$$' $(CHECKS_DIR)/bad/msc_tb.f || { echo "FOURSTATE FAIL: tb/msc_tb.f lists no rtl/msc_skid.v"; exit 1; }
-	@sed 's#^-f tb/msc_tb.f$$#-f $(CHECKS_DIR)/bad/msc_tb.f#' tb/fourstate.f > $(CHECKS_DIR)/bad/fourstate_bench.f
-	@printf '%s\n' -f $(CHECKS_DIR)/bad/fourstate_bench.f tests/fourstate_check.sv > $(CHECKS_DIR)/bad/fourstate.f
-	@$(CHECK_LIMIT) $(call check_sim,$(CHECKS_DIR)/bad/fourstate.f,fourstate_check,$(CHECK_THREADS)) \
-	  > $(CHECKS_DIR)/bad/fourstate.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/fourstate.log,FOURSTATE)
+# The skid register's main valid loses its reset, or the top registers rst_n
+# twice, so that its outputs are first known one edge late.
+FOURSTATE_BAD_CASES := skid_valid_no_reset:rtl/msc_skid.v reset_registered_twice:rtl/msc_top.v
 
-# BENCH ORDER CHECKS
-# Each bad input freezes one round-robin pointer of a slice's response or
-# replay arbiter, and the miss table run must fail on it.
-BENCH_BAD_CASES := response_entry_fixed_priority:rtl/msc_rdsel.v response_class_fixed_priority:rtl/msc_rdsel.v \
-  replay_fixed_priority:rtl/msc_miss.v
+check-fourstate-fails: $(addprefix check-fourstate-fails-,$(foreach case,$(FOURSTATE_BAD_CASES),$(firstword $(subst :, ,$(case)))))
+
+$(foreach case,$(FOURSTATE_BAD_CASES),\
+  $(eval check-fourstate-fails-$(firstword $(subst :, ,$(case))): FOURSTATE_BAD_FILE := $(lastword $(subst :, ,$(case)))))
+check-fourstate-fails-%:
+	@mkdir -p $(CHECKS_DIR)/bad/fourstate-$*
+	@sed -f tests/cases/$*.sed $(FOURSTATE_BAD_FILE) > $(CHECKS_DIR)/bad/fourstate-$*/$(notdir $(FOURSTATE_BAD_FILE))
+	@! cmp -s $(FOURSTATE_BAD_FILE) $(CHECKS_DIR)/bad/fourstate-$*/$(notdir $(FOURSTATE_BAD_FILE)) \
+	  || { echo "FOURSTATE FAIL: tests/cases/$*.sed changes nothing in $(FOURSTATE_BAD_FILE)"; exit 1; }
+	@sed 's#^$(FOURSTATE_BAD_FILE)$$#$(CHECKS_DIR)/bad/fourstate-$*/$(notdir $(FOURSTATE_BAD_FILE))#' tb/msc_tb.f \
+	  > $(CHECKS_DIR)/bad/fourstate-$*/msc_tb.f
+	@grep -q '^$(CHECKS_DIR)/bad/fourstate-$*/$(notdir $(FOURSTATE_BAD_FILE))$$' $(CHECKS_DIR)/bad/fourstate-$*/msc_tb.f \
+	  || { echo "FOURSTATE FAIL: tb/msc_tb.f lists no $(FOURSTATE_BAD_FILE)"; exit 1; }
+	@sed 's#^-f tb/msc_tb.f$$#-f $(CHECKS_DIR)/bad/fourstate-$*/msc_tb.f#' tb/fourstate.f > $(CHECKS_DIR)/bad/fourstate-$*/bench.f
+	@printf '%s\n' -f $(CHECKS_DIR)/bad/fourstate-$*/bench.f tests/fourstate_check.sv > $(CHECKS_DIR)/bad/fourstate-$*/fourstate.f
+	@$(CHECK_LIMIT) $(call check_sim,$(CHECKS_DIR)/bad/fourstate-$*/fourstate.f,fourstate_check,$(CHECK_THREADS)) \
+	  > $(CHECKS_DIR)/bad/fourstate-$*/fourstate.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/fourstate-$*/fourstate.log,FOURSTATE)
+
+# BENCH ORDER AND RESET CHECKS
+# Each case names its sed script, the file that it changes and the run that
+# must fail on the copy. The order cases freeze one round-robin pointer of a
+# slice's response or replay arbiter. The reset cases move the subsystem's
+# reset one edge early, with the spine on rst_n itself as in release 1.0, or
+# one edge late, with rst_n registered twice.
+BENCH_BAD_CASES := response_entry_fixed_priority:rtl/msc_rdsel.v:misstable \
+  response_class_fixed_priority:rtl/msc_rdsel.v:misstable replay_fixed_priority:rtl/msc_miss.v:misstable \
+  reset_from_pin:rtl/msc_top.v:reset reset_registered_twice:rtl/msc_top.v:reset
 
 .PHONY: check-bench-fails
 check-bench-fails: $(addprefix check-bench-fails-,$(foreach case,$(BENCH_BAD_CASES),$(firstword $(subst :, ,$(case)))))
 
-$(foreach case,$(BENCH_BAD_CASES),$(eval check-bench-fails-$(firstword $(subst :, ,$(case))): BENCH_BAD_FILE := $(lastword $(subst :, ,$(case)))))
+$(foreach case,$(BENCH_BAD_CASES),\
+  $(eval check-bench-fails-$(word 1,$(subst :, ,$(case))): BENCH_BAD_FILE := $(word 2,$(subst :, ,$(case))))\
+  $(eval check-bench-fails-$(word 1,$(subst :, ,$(case))): BENCH_BAD_TEST := $(word 3,$(subst :, ,$(case)))))
 check-bench-fails-%:
 	@mkdir -p $(CHECKS_DIR)/bad/bench-$*
 	@sed -f tests/cases/$*.sed $(BENCH_BAD_FILE) > $(CHECKS_DIR)/bad/bench-$*/$(notdir $(BENCH_BAD_FILE))
 	@! cmp -s $(BENCH_BAD_FILE) $(CHECKS_DIR)/bad/bench-$*/$(notdir $(BENCH_BAD_FILE)) \
 	  || { echo "BENCH FAIL: tests/cases/$*.sed changes nothing in $(BENCH_BAD_FILE)"; exit 1; }
 	@sed 's#^$(BENCH_BAD_FILE)$$#$(CHECKS_DIR)/bad/bench-$*/$(notdir $(BENCH_BAD_FILE))#' tb/msc_tb.f > $(CHECKS_DIR)/bad/bench-$*/msc_tb.f
-	@printf '%s\n' -f $(CHECKS_DIR)/bad/bench-$*/msc_tb.f +test=misstable > $(CHECKS_DIR)/bad/bench-$*/run.f
+	@printf '%s\n' -f $(CHECKS_DIR)/bad/bench-$*/msc_tb.f +test=$(BENCH_BAD_TEST) > $(CHECKS_DIR)/bad/bench-$*/run.f
 	@$(CHECK_LIMIT) $(call check_sim,$(CHECKS_DIR)/bad/bench-$*/run.f,msc_tb,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/bad/bench-$*/bench.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/bench-$*/bench.log,BENCH)
 
