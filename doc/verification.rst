@@ -47,9 +47,10 @@ run                    what it covers
 ``fillstarve``         a rotating write-hit stream with misses outstanding; every
                        fill beat is taken within 16 cycles (R2)
 ``streams``            the codec streams with stalls (R6)
-``reset``              mid-traffic resets of 1 to 12 cycles and one in the tag
-                       sweep, no transfer in reset, requests presented in the first
-                       cycle after reset; the four-state run (R7)
+``reset``              mid-traffic resets of 1, 2, 5 and 12 edges and one of 3 in
+                       the tag sweep, checked at the subsystem's reset edges (see
+                       Reset), requests presented in the first cycle after reset;
+                       the four-state run (R7)
 =====================  ==============================================================
 
 Results
@@ -208,6 +209,64 @@ The reset change is equivalent, because an empty mask also grants the lowest
 requester first. The class arbiter has three bits, so bit 3 does not exist
 there, and bit 2 belongs to the config response register, which no round
 makes wait.
+
+Reset
+=====
+
+The top registers ``rst_n`` once, so the subsystem resets at the edge after
+each edge with ``rst_n`` low, one edge after the NoC and the DRAM controller
+that the bench models. The bench drops everything in flight at the first edge
+with ``rst_n`` low, including a transfer that completes there, since the port
+stage that takes it drops it at the next edge. It drives every valid and ready
+that it owns low in each cycle after an edge with ``rst_n`` low. A request or
+stream word that was being presented goes up again in the first cycle after
+reset, the earliest that the specification allows.
+
+In the table, a is the first edge with ``rst_n`` low and r the first edge with
+it high again. The checks read the outputs as they stand at an edge, before
+the edge takes effect.
+
+=======================================  ===============================  ==================
+check                                    edges                            fails on
+=======================================  ===============================  ==================
+every valid and ready of the subsystem   two after each edge with         late entry,
+low                                      ``rst_n`` low (a+2 to r+1)       early release
+a stalled output keeps its valid and     a+1                              early entry
+payload
+fill and stream readys high              r+2                              late release
+request readys low in the tag sweep      r to r+63, and up on every port  neither
+                                         by r+80
+no control output unknown, in the bench  every edge from a+2 of the       late entry
+and in the four-state run                first reset
+=======================================  ===============================  ==================
+
+Each check was seen to fail on a copy of ``msc_top.v`` made by a bad input
+from ``tests/cases``, in the ``reset`` run under the simulator (``make
+check-bench-fails``). The RTL with the reset register passes that run, and all
+twelve runs pass on it under the simulator and in the sign-off command's bench
+group.
+
+==============================  ==============  ==================================================
+bad input                       reset           errors
+==============================  ==============  ==================================================
+``reset_from_pin.sed``          one edge early  fill and stream readys high at r+1 after every
+                                (release 1.0)   reset, both stream outputs and a DRAM command
+                                                dropped at a+1 while stalled (9 errors)
+``reset_registered_twice.sed``  one edge late   outputs unknown at a+2 of the first reset, fill
+                                                and stream readys low at r+2, readys and valids
+                                                high at a+2 of the first reset in traffic (10
+                                                errors)
+==============================  ==============  ==================================================
+
+The four-state check rejects the late copy too (``make check-fourstate-fails``).
+Its outputs are unknown at the first edge that the check reads and known at
+the 123 edges after it, up to where the bench stops the run. The early copy
+passes the check, since its outputs are known one edge sooner, and fails on
+the bench's own errors only.
+
+The stall check at a+1 needs an output that is held off at a. Three of the
+five resets in traffic of the ``reset`` run have one, and no other run has a
+stalled output when it resets.
 
 Surviving mutants
 =================
