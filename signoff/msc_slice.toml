@@ -12,12 +12,22 @@ sdc = ["constraints/msc_slice.shift.sdc"]
 # Slice budgets after the one rebudget (the specification, Port budgets):
 # in func each interface group has its own budget outside the slice, as the
 # SDC sets it, and none is below 530 ps. In shift the top's wire takes 70%
-# of the period on every port, as before.
+# of the period on every port but scan_en.
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0, 0.530]
 output_ns = [0, 0.530]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# scan_en is timed in shift with a budget of its own (the specification, The
+# rebudget). It stands ahead of the shift entry for every port, because an
+# entry after that one could only raise the budget.
+[[timing.port]]
+name = "scan_en*"
+modes = ["shift"]
+input_ns = [0, 2.775]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
@@ -28,13 +38,6 @@ input_pct = [0, 70]
 output_pct = [0, 70]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
-
-# scan_en is timed in shift with a budget of its own (the specification, The
-# rebudget).
-[[timing.port]]
-name = "scan_en*"
-modes = ["shift"]
-input_ns = [0, 2.775]
 
 [[timing.port]]
 name = "scan_en*"
