@@ -723,7 +723,8 @@ msc_top    20      ``scan_in[19:0]``,          bits [3:0] are the top's own
 =========  ======  ==========================  ==================================
 
 The current slice placement has 6,193 scan flops, in chains of 1,548 and
-1,549. The top's own 9,034 scan flops form chains of 2,258 and 2,259, which set
+1,549. The top's own 9,035 scan flops (its port stages, the config unit and the
+reset register) form chains of 2,258 and 2,259, which set
 the load time (about 11.3 us at 5 ns). Both counts are taken again at each
 scan insertion.
 
@@ -758,7 +759,7 @@ only, and they are removed before the tree is built. Inside them the
 legalizer would keep the leaf buffers out, and a leaf whose registers lie
 within 6 um of each other was driven from the fence's edge 60 um away. With
 the buffers among their registers, the leaves meet the tree builder's own
-slew aim of 37.5 ps at the slow corner, well inside the 60 ps limit on clock
+slew aim of 35.7 ps at the slow corner, well inside the 60 ps limit on clock
 pin slew at the typical corner.
 
 The resulting arrivals are recorded in the top's routing record.
@@ -783,15 +784,17 @@ fakeram7_64x256 (data)     33.25 x 46.8  1,556.1       8
 fakeram7_64x21 (tag)       5.51 x 11.2   61.7          8
 =========================  ============  ============  ========
 
-The SRAMs take 12,942 um2. The synthesized slice with four miss entries has
-3,899 um2 of standard cells (25,354 cells), so at 46% starting utilization it
+The SRAMs take 12,942 um2. The synthesized slice with four miss entries had
+3,899 um2 of standard cells (25,354 cells) in the sizing runs below, so at 46%
+starting utilization it
 needs (12,942 + 3,899) / 0.46 = 36,611 um2. At 1:1.5 with the long edge on the
 spine that is 156.2 x 234.3 um.
 
 The width is rounded to a multiple of 0.432 um, where the site (0.054 um) and
 the M3 and M5 pitches (0.036 and 0.048 um) meet, so that a copy placed MY
 keeps its vertical tracks on the grid. The slice is 361 x 0.432 = 155.952 um
-wide and 866 rows (233.82 um) high. It places at 50.2% utilization.
+wide and 866 rows (233.82 um) high. The release layouts' slice places at
+50.1% utilization.
 
 In the master view (R0) the spine edge is west, and the bands run east from
 it:
@@ -1143,16 +1146,16 @@ north edge, and ``ft_in_ready`` (660 ps) of the north slices the codec ports
 there. Every other group gives the slice
 time, up to 379 ps inside for ``cfg_valid``. The flat tables by group before
 and after the rebudget are kept with the run records. Hold keeps its outside
-budget of 0 ps on every port, since the flat hold slack is positive in every
-context (at least 14.4 ps, at the fast corner).
+budget of 0 ps on every port, since the flat hold slack before the rebudget
+was positive in every context (at least 14.4 ps, at the fast corner).
 
 On the release 1.0 layouts, after the slice was closed on these budgets and
 the top rebuilt on it with a rebalanced clock tree, every group but one stays
-within its budget in every context. ``scan_in`` of ``u_slice3`` uses 682.7 ps
-outside, 2.7 ps over its 680 ps, on a scan path (the top's ``scan_in`` pin to
-the slice's first scan flop, an SI arc in func), and its flat setup slack is
-+31.1 ps, since the slice's inside path keeps that much of its half. The
-budget stands, because the rebudget is made once.
+within its budget in every context. ``scan_in[0]`` of ``u_slice3`` uses
+682.7 ps outside, 2.7 ps over its 680 ps, on a scan path (the top's
+``scan_in`` pin to the slice's first scan flop, an SI arc in func), and its
+flat setup slack is +35.3 ps, since the slice's inside path keeps that much of
+its half. The budget stands, because the rebudget is made once.
 
 Scan enable in shift
 ~~~~~~~~~~~~~~~~~~~~
@@ -1161,10 +1164,11 @@ Release 1.1 times ``scan_en`` in shift, where it had been a case constant in
 both modes. Its slice budget is derived by the same rule, on the flat timing
 of the release 1.0 layouts (the slice and top of ``f74006a``) in shift with
 ``scan_en`` free and the NoC's 450 ps at the top's pin. The binding pin is
-``u_slice1/scan_en``, the south-east slice, farthest from the north edge. It
-uses 1589.2 ps outside with 2376.2 ps of flat setup slack, so its budget is
+``u_slice1/scan_en`` of the north-east slice, which the top's ``scan_en``
+tree reaches last, although it is not the farthest from the pin. It uses
+1589.2 ps outside with 2376.2 ps of flat setup slack, so its budget is
 1589.2 + 1188.1 = 2777.3 ps, rounded to 2775 ps outside, and the slice keeps
-2225 ps of the 5 ns period. No other budget moves. The top's own 9,034 scan
+2225 ps of the 5 ns period. No other budget moves. The top's own 9,035 scan
 flops take ``scan_en`` from its pin with the NoC's 450 ps, as in both modes.
 
 
@@ -1190,7 +1194,8 @@ and 64 SRAM macros.
 These are placed cells, so they include what the flow adds: a buffer at each
 of about 1,700 slice ports, scan hold buffers, and hold buffers on the SRAM
 inputs. The shared write bus is hold-buffered at its trunk, not at each of the
-2,048 data pins. With these the slice places at least about 31,800 cells.
+2,048 data pins. With these the slice was expected to place about 31,800
+cells, and it places 31,418 in the release layouts.
 The top's two-entry port stages alone hold about 8,900 flops, so its estimate
 is tight as well.
 
@@ -1202,7 +1207,8 @@ buffer. If even 4 entries leave the placed slice more than 10% above 26,000,
 the planned size is corrected here. The design is neither padded nor cut to
 meet the estimate.
 
-The counts, without the 6,080 tap and end cells and the 16 SRAMs:
+The counts of the sizing runs on the first floorplan, without its 6,080 tap
+and end cells and the 16 SRAMs:
 
 =============  =================  ==================================
 MISS_ENTRIES   synthesized cells  placed cells, scan and repair in
@@ -1217,14 +1223,16 @@ register bit takes a flop, an inverter and a load multiplexer. With 4 entries
 the placed slice is still 21% above 26,000, so we set ``MISS_ENTRIES`` to 4
 and corrected the slice's planned size to 31,400 placed cells.
 
-The top's synthesis gives 31,940 cells against its planned 16,000 for the same
-reason: its port stages hold 9,034 flops, and each enabled bit takes an
+The top's synthesis gives 31,940 cells (31,944 with the reset register of
+release 1.1) against its planned 16,000 for the same reason: its port stages
+hold 9,034 flops, and each enabled bit takes an
 inverter and a load multiplexer. Placement adds a buffer at each switching
 input port and at each output that a slice or a flop drives straight (581),
 and repair buffers on the spine's long links, for 46,484 placed cells at commit ``4f33ecc`` (without the
 14,845 tap cells and the four slices). The top's planned size is corrected to
-46,500 placed cells. Hold repair behind the clock tree brings the routed top
-to 60,893 cells.
+46,500 placed cells. The release 1.1 layout places 45,824 cells, and hold
+repair behind the clock tree brings it to 48,842 routed cells (50,332 in
+release 1.0, 60,893 at ``4f33ecc``).
 
 Verification figures
 ====================

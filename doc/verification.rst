@@ -13,7 +13,7 @@ reference model expects. The bench was written from the specification, not
 from the RTL.
 
 The sign-off command runs the bench under Verilator, once for each run below.
-The twelve runs take 2 to 3 s of simulation together.
+The twelve runs take about 3 s of simulation together.
 
 Runs
 ====
@@ -63,9 +63,10 @@ top's runs cover 548 of 548 lines and 259 of 259 branches, and its mutants
 are caught as in the table below, with the same three survivors. The table
 itself gives the runs on the RTL of ``3193d07``. The coverage rows are the
 top's. The slice's runs reach 100% of
-its 495 lines and 230 branches. The synthesized slice netlist passed every run
-of an earlier bench from three random starts and from all ones. The entry
-order cases have not been run on a netlist.
+its 495 lines and 230 branches. The sign-off command also runs every run on
+the synthesized and the final netlist of each level, from three random starts
+and from all ones, and all 24 passed at both levels in the release 1.0 runs,
+the miss table run with the entry order cases among them.
 
 ===========================  ========  =====================================================
 figure                       value     note

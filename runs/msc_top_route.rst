@@ -121,7 +121,10 @@ Signals route on M2 to M7 and the clock on M4 to M7. The slices' LEF closes
 M1 to M6 over their outlines, so M7 is the only signal layer across them. M8
 and M9 hold only the supply mesh. The global route ended without overflow on
 any layer, the detailed route without violations, and the antenna check found
-nothing (the kit has no antenna rules). Fill is plain filler cells.
+nothing (the kit has no antenna rules). In this run the fill was plain filler
+cells. Since commit ``eb60167`` the fill places decap cells and the widest
+fillers first, which brought the release 1.0 layout from 2,071,063 to 552,935
+fill cells (see The merged top).
 
 ::
 
