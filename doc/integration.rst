@@ -11,11 +11,14 @@ middle and the buffers of the two codec streams. The chip integrates
 ``msc_top`` alone. The slice's views are delivered as well, because the top's
 flat timing and any later ECO need them.
 
-Figures marked "layout of f74006a" were read from the release layout, which
-commit ``f74006a`` builds and both release runs rebuilt the same: its routed
-DEFs, its extraction, its timing views, its hand-off and the project's checks
-run on it. Other figures name the run record that holds
-them. A figure that rests on the SRAMs' abstract models, which have a
+Figures marked "release 1.1 layout" were read from the layout that the
+release 1.1 runs rebuilt from a clean checkout (``runs/release_1.1.rst``): its
+routed DEFs, its extraction, its timing views, its hand-off and the project's
+checks run on it. Its slice is the same as release 1.0's, which commit
+``f74006a`` built, to the byte of its DEF, and its top differs by the reset
+register at the north end (*Riverbank-MSC specification*, Reset). Figures
+marked "layout of f74006a" hold for the slice or the floorplan of both
+releases. Other figures name the run record that holds them. A figure that rests on the SRAMs' abstract models, which have a
 typical corner only and a stated power, is an estimate and is marked so.
 
 Slice instances
@@ -230,7 +233,73 @@ setup slack was +37.4 ps at ``u_slice1/dram_fill_ready`` (func, slow) and the
 worst hold slack +14.4 ps at ``u_slice0/ft_in_data[224]`` (fast). The table by
 port group and context, with the rebudget that it gave, is
 ``runs/flat_ports_before.rst``. The same table after the rebudget, on the
-final layouts, is ``runs/flat_ports_after.rst``.
+release 1.0 layouts, is ``runs/flat_ports_after.rst``, and on the release 1.1
+layout ``runs/flat_ports_1.1.rst``, with shift's own budgets in its shift
+column.
+
+On the release 1.1 layout every pin passes in both modes at both corners:
+setup +26.3 ps at ``u_slice2/scan_out[0]`` and hold +9.4 ps at
+``u_slice3/dram_wb_data[207]``. Every group stays within its budget in every
+context but one: ``scan_out[0]`` of ``u_slice2`` uses 725.0 ps outside, 10.0 ps
+over its 715 ps, on a scan path (the slice's last scan flop to the top's
+``scan_out[12]``) with +26.3 ps of flat setup slack.
+
+Worst paths
+-----------
+
+In func the scan flops' SI arcs stay timed although ``scan_en`` holds the
+muxes on their data inputs, so scan paths are among the worst at both levels.
+The ``scan_in`` and ``scan_out`` budgets serve only these arcs in func. The
+worst setup paths at the slow corner, release 1.1 runs:
+
+=========  ===============================  ==========  ==================================  ==========  ===================
+level      worst path                       slack (ps)  worst path that is not a scan path  slack (ps)  source
+=========  ===============================  ==========  ==================================  ==========  ===================
+msc_slice  ``scan_in[2]`` to an SI pin      +14.0       miss entry valid to request data    +21.9       slice sign-off
+msc_top    ``dram0_wb_ready`` to ``u_wb0``  +33.7       the same                            +33.7       top sign-off
+flat       inside ``u_slice2``              +15.0       the same                            +15.0       ``make check-flat``
+=========  ===============================  ==========  ==================================  ==========  ===================
+
+The slice's worst path ends at ``u_cfg.in_addr[2]`` SI, and its worst path
+that is not a scan path runs from ``u_miss.gen_entry[1].valid`` to
+``u_lookup.u_request.main_data[231]`` D. The top's worst path, from
+``dram0_wb_ready`` to ``u_wb0.main_data[234]`` D, is not a scan path. In the
+flat timing the worst path is the slice's same path inside ``u_slice2``.
+
+The top's next path, +33.9 ps, is a scan path (``scan_in[18]`` into
+``u_slice3``). The project's own session of each level on sign-off's
+parasitics (``make check-paths``) finds the same paths that are not scan
+paths, at +21.8 ps in the slice and +30.3 ps in the top. On the same
+parasitics, loads and slews it reads single cells of the top's path up to
+6.6 ps apart from sign-off, in both directions, and it reads output ends
+pessimistic, so its figures are a cross-check, not the sign-off figures.
+
+Scan enable in shift
+--------------------
+
+``scan_en`` is timed as data in shift, from the top's pin with the NoC's
+450 ps through the top's tree and each slice's tree to every scan flop's SE
+pin. The flat timing of the release 1.1 layout (``make check-flat``, shift)
+reads at each level the latest arrival at an SE pin, the worst slack against
+the 5 ns period, and the worst slew at the SE pins:
+
+=========  ==========  ==================  ==========  ================  ================
+level      scan flops  latest arrival, SS  slack, SS   worst slew, SS    worst slew, FF
+=========  ==========  ==================  ==========  ================  ================
+msc_top    9,035       2299.2 ps           +3077.2 ps  215.8 ps          117.9 ps
+u_slice0   6,193       2387.5 ps           +2990.5 ps  144.1 ps          82.0 ps
+u_slice1   6,193       2378.5 ps           +2998.8 ps  144.1 ps          82.0 ps
+u_slice2   6,193       2754.6 ps           +2622.8 ps  144.1 ps          82.0 ps
+u_slice3   6,193       2788.6 ps           +2588.2 ps  144.1 ps          82.0 ps
+=========  ==========  ==================  ==========  ================  ================
+
+The farthest scan flop in time is ``u_wbgather.u_wb.spare_data[254]`` of
+``u_slice3``, at +2588.2 ps (sign-off of the top reads +2589.8 ps at
+``u_slice3/scan_en``). The slews stay within the 320 ps that the cells allow.
+The trees are built for slew and fanout, not for delay, since the budget
+leaves more than 2.5 ns. The slice's own shift budget for ``scan_en`` is
+2775 ps outside (*Riverbank-MSC specification*, The rebudget), of which the
+top's tree uses 961.1 to 1372.0 ps.
 
 Clock
 =====
@@ -271,22 +340,21 @@ The top's tree
 --------------
 
 The top builds its tree in three parts (*Riverbank-MSC specification*,
-Clocking). The figures are from the clock tree stage of the layout of
-f74006a:
+Clocking). The figures are from the clock tree stage of the release 1.1 layout:
 
-- a register tree over the top's 9,034 registers alone, built without timing
-  to a 25 ps skew bound (350.8 to 352.7 ps, 1.8 ps of skew and 436 leaf
-  buffers by the tree builder's estimate)
+- a register tree over the top's 9,035 registers alone, built without timing
+  to a 25 ps skew bound (352.4 to 356.2 ps and 3.8 ps of skew by the tree
+  builder's estimate)
 - a separate branch, a BUFx16f at the ``clk`` port driving a tree of BUFx24
-  cells to the four slice clock pins (211.2 to 211.3 ps by estimate)
+  cells to the four slice clock pins (211.3 to 211.5 ps by estimate)
 - a chain of BUFx4 cells in front of the register tree's root, added one at a
   time until the slices' registers, pin arrival plus the view's midpoint, meet
   the top's mean at the slow corner
 
 The chain stops while the slices are still later than the top by less than
 one buffer's step, because routing and extraction put the top's registers
-later than the estimate does. On the layout of f74006a it took six buffers,
-which moved the slices from +159.9 to +12.4 ps against the top's registers.
+later than the estimate does. On the release 1.1 layout it took five buffers,
+which moved the slices from +157.0 to +29.5 ps against the top's registers.
 After the stage's repairs the balance report
 (``build/msc_top/cts/balance.rpt``, placement estimate) reads alike for the
 four slices, within 0.1 ps:
@@ -294,25 +362,24 @@ four slices, within 0.1 ps:
 =======  ===========  =========  ===================  ===============  ===========
 corner   top mean     slice pin  inside (at 20.2 ps)  slice registers  against top
 =======  ===========  =========  ===================  ===============  ===========
-slow     492.3 ps     260.2 ps   244.4 ps             504.6 ps         +12.3 ps
-fast     302.4 ps     173.8 ps   136.7 ps             310.5 ps         +8.1 ps
+slow     499.1 ps     260.2 ps   244.4 ps             504.6 ps         +5.5 ps
+fast     305.5 ps     173.9 ps   136.7 ps             310.6 ps         +5.1 ps
 =======  ===========  =========  ===================  ===============  ===========
 
-On the extracted layouts the flat timing session of both levels (func, layout
-of f74006a) reads the rising arrivals below, each midway between early and
-late. A slice counts 6,209 registers, its 16 SRAMs among them:
+On the extracted release 1.1 layout the arrivals below are each midway
+between early and late, the top's from sign-off's clock sinks and the
+slices' from the flat timing session of both levels (func). A slice counts
+6,209 registers, its 16 SRAMs among them:
 
-=======  ========================  ==============  ====================
-corner   top registers, mean       slice clk pins  slice registers,
-         (range)                                   mean of each
-=======  ========================  ==============  ====================
-slow     499.8 (494.2 to 507.5)    261.7 to 266.5  495.0 to 500.6
-fast     308.3 (303.1 to 312.4)    173.0 to 177.1  301.0 to 305.8
-=======  ========================  ==============  ====================
+=======  ========================  ====================
+corner   top registers, mean       slice registers,
+         (range)                   mean of each
+=======  ========================  ====================
+slow     501.0 (496.9 to 506.7)    502.0 to 503.3
+fast     306.9 (302.8 to 314.2)    307.7 to 309.2
+=======  ========================  ====================
 
-The north slices' pins are 4 to 5 ps later than the south slices' at both
-corners, and each slice's registers sit within 4.8 ps of the top's mean at
-the slow corner and within 7.3 ps at the fast corner.
+Each slice's registers sit within 2.3 ps of the top's mean at both corners.
 
 Port registers
 --------------
@@ -322,36 +389,41 @@ link pin of each instance, the rising clock arrival at the registers that
 launch into it and capture from it, on both sides of the boundary, from the
 flat timing session at the slow corner. Skew is the latest capture less the
 earliest launch, and it must stay within 45.45 ps, sign-off's port skew bar.
-On the release layout the late, derated arrivals and the worst skew of each
-instance read:
+On the release 1.1 layout the late, derated arrivals and the worst skew of
+each instance read:
 
 ========  ================  =============================================
 instance  arrival (ps)      worst skew, capture less launch
 ========  ================  =============================================
-u_slice0  518 to 547         +13.6 ps at ``ft_out_data[12]``
-u_slice1  517 to 546         +13.2 ps at ``ft_out_data[12]``
-u_slice2  518 to 542         +16.3 ps at ``dram_wb_data[65]``
-u_slice3  517 to 541         +17.3 ps at ``dram_wb_data[149]``
+u_slice0  525 to 554         +20.4 ps at ``rst_n``
+u_slice1  524 to 554         +19.6 ps at ``rst_n``
+u_slice2  525 to 554         +19.5 ps at ``rst_n``
+u_slice3  524 to 553         +18.9 ps at ``rst_n``
 ========  ================  =============================================
 
-Sign-off's clocks check on the top's 6,783 port registers reads, on the
-release layout, 7.4 ps of port skew at its worst corner against
-45.45 ps, and 25.1 ps of clock slew at the typical corner against 60 ps.
+The worst pin of each slice is now ``rst_n``, launched by the reset register
+at the north end of the spine. Sign-off's clocks check on the top's 6,773
+port registers reads, on the release 1.1 layout, 7.2 ps of port skew at its
+worst corner against 45.45 ps, and 25.3 ps of clock slew at the typical
+corner against 60 ps.
 
 For the chip
 ------------
 
 The chip balances its clock tree against the insertion in the top's timing
 views, the min and max clock tree paths of ``clk``. At 20 ps of slew at the
-port the views give (layout of f74006a):
+port the views give (release 1.1 layout):
 
 =======  ========  ========
 corner   min (ps)  max (ps)
 =======  ========  ========
-slow     447.4     512.1
-typical  342.0     393.2
-fast     279.1     323.5
+slow     454.7     515.4
+typical  348.9     396.6
+fast     285.5     326.9
 =======  ========  ========
+
+The views carry setup and hold arcs on ``scan_en`` for shift, where it is
+timed as data, since they are written with it free.
 
 Power
 =====
@@ -404,13 +476,13 @@ top and 1.0% to the slice, at the typical corner (0.70 V):
 ================  =========  =========  =====  =========================================
 level             VDD        VSS        limit  run
 ================  =========  =========  =====  =========================================
-msc_slice         0.80%      0.82%      1.0%   slice sign-off, release run
-msc_top           0.64%      0.75%      2.0%   top sign-off, release run
-sum               1.43%      1.57%      3.0%   ``make check-ir``, release run
+msc_slice         0.80%      0.82%      1.0%   slice sign-off, release 1.1 run
+msc_top           0.71%      0.75%      2.0%   top sign-off, release 1.1 run
+sum               1.51%      1.57%      3.0%   ``make check-ir``, release 1.1 run
 ================  =========  =========  =====  =========================================
 
 The records are ``runs/msc_slice_route.rst``, ``runs/msc_top_ir.rst`` and
-``runs/release_1.0.rst``. All three rows are estimates, since they rest on
+``runs/release_1.1.rst``. All three rows are estimates, since they rest on
 the SRAMs' stated power.
 
 Power at the workload
@@ -419,18 +491,28 @@ Power at the workload
 ==================================  =======================  ===========================================
 figure                              value                    source
 ==================================  =======================  ===========================================
-subsystem, workload, typical        417.3 mW (estimate)      top sign-off, release run
-one slice, workload, typical        97.1 mW (estimate)       slice sign-off, release run
+subsystem, workload, typical        417.2 mW (estimate)      top sign-off, release 1.1 run
+one slice, workload, typical        97.1 mW (estimate)       slice sign-off, release 1.1 run
 SRAMs of one slice                  78.2 mW (estimate)       slice sign-off, the SRAMs' part
-SRAMs' stated internal power        28 mW a slice            3.0 mW per 64x256, 0.5 mW per 64x21
+SRAMs' stated power                 28 mW a slice            3.0 mW per 64x256, 0.5 mW per 64x21
+SRAM models' own power              50.2 mW a slice          slice sign-off, at the workload's activity
 current                             0.60 A a rail            the subsystem's power at 0.70 V
-current per bump                    6.7 mA on average,       *Riverbank-MSC specification*, Bumps
+current per bump                    6.6 mA on average,       *Riverbank-MSC specification*, Bumps
                                     9.5 mA over a slice
 ==================================  =======================  ===========================================
 
-All power figures are estimates, because the SRAMs' power is stated rather
-than modelled and the logic's comes from the activity of the testbench's
-workload run.
+Sign-off counts each SRAM with its model's own power at the workload's
+activity and the stated figure added on top, so the drop, the bump plan and
+the subsystem's total are taken at the larger of the two SRAM figures and
+are conservative against the stated one by 50.2 mW a slice. All power
+figures are estimates, because the SRAMs' power rests on abstract,
+typical-only models and the logic's comes from the activity of the
+testbench's workload run.
+
+By group, from the same runs:
+
+.. include:: power_by_group.rst
+   :start-line: 3
 
 Reset and initialisation
 ========================
@@ -480,15 +562,16 @@ Scan
 ====
 
 The block has 20 chains, shifted at 5 ns with ``scan_en`` high. ``scan_en``
-reaches every flop at both levels and is buffered as a tree in each level.
-Chain lengths are from the scan reports of the layout of f74006a
+reaches every flop at both levels and is buffered as a tree in each level,
+and shift times it as data (see Timing, Scan enable in shift).
+Chain lengths are from the scan reports of the release 1.1 layout
 (``build/msc_top/place/scan_chains.txt`` and
 ``build/msc_slice/place/scan_chains.txt``):
 
 ===============  ========  =====  ========================  ====================
 top bits         level     chain  flops                     scan pins
 ===============  ========  =====  ========================  ====================
-0, 1, 2, 3       msc_top   0..3   2,258, 2,259, 2,258,      west of the spine
+0, 1, 2, 3       msc_top   0..3   2,258, 2,259, 2,259,      west of the spine
                                   2,259
 4, 5, 6, 7       u_slice0  0..3   1,548, 1,548, 1,548,      west of the spine
                                   1,549
@@ -498,7 +581,7 @@ top bits         level     chain  flops                     scan pins
 ===============  ========  =====  ========================  ====================
 
 Bit 4 + 4i + k of ``scan_in`` and ``scan_out`` is chain k of slice i. The top
-has 9,034 scan flops and each slice 6,193. The longest chain has 2,259 flops,
+has 9,035 scan flops and each slice 6,193. The longest chain has 2,259 flops,
 so a load takes 2,259 shift cycles, about 11.3 us at 5 ns.
 
 Within a level the flops are sorted by y and cut into balanced chains, north
@@ -507,7 +590,7 @@ first, so chain 0 is the northernmost band. Each chain runs in stripes about
 ends at the west end of its band. In the slice that is the spine edge, where
 its scan pins are. The reports list each chain's flops in shift order. The
 project's scan shift check passes through all 20 chains on the routed
-netlists of f74006a.
+netlists of the release 1.1 layout.
 
 Scan shift corrupts the flops' contents, so ``rst_n`` must be asserted after
 shift before functional operation.

@@ -2,6 +2,106 @@
 Riverbank-MSC release notes
 =============================
 
+Release 1.1
+===========
+
+Release 1.1 corrects release 1.0 after its release review. It was signed off
+at both levels by a ``make signoff`` run from a clean checkout of ``0a0270c``,
+which wrote the record of its figures, and by the release run from a clean
+checkout of the commit that adds that record, with the bars that compare every figure with that
+record (``runs/release_1.1.rst``). Both checkouts stood where the sign-off
+command finds the locked limits, and its lock check passed in both runs.
+Between those commits and the release commit only documents, pictures and
+run records changed.
+
+Changes
+-------
+
+1. ``make signoff`` fails when a level fails. It still runs both levels and
+   the project's checks past a failure, then ends non-zero and names what
+   failed (``0841a22``). With an unreadable slice configuration
+   (``tests/cases/signoff_unreadable.toml``) the slice gave ``SIGNOFF ERROR``
+   with exit 2, the top and every project check passed, and ``make signoff``
+   ended with ``make signoff: failed: msc_slice(exit 2)`` and exit 2.
+2. ``scan_en`` is timed in shift. Shift no longer holds it by case analysis
+   at either level or in the flat timing, and the slice has its own shift
+   budget for it, 2775 ps outside, derived in *Riverbank-MSC specification*,
+   The rebudget, by the rule of the other budgets on the flat timing of the
+   release 1.0 layouts. No other budget moved. Both levels' timing views now
+   carry ``scan_en``'s arcs. On the release 1.1 layout the farthest scan flop
+   in time, in ``u_slice3``, has +2588.2 ps of flat setup slack, and the worst
+   slew at a scan flop's enable is 215.8 ps in the top and 144.1 ps in a
+   slice, at the slow corner. The flat tables' shift column now gives
+   shift's own budgets (``runs/flat_ports_1.1.rst``).
+3. ``rst_n`` takes the NoC's 450 ps. The top registers it once at the north
+   end of the spine and resets its port stages, its config unit and the four
+   slices from that register, so the subsystem enters and leaves reset one
+   edge after the NoC and the DRAM controller, which hold their valids and
+   readys low in reset (``834491e``). The specification's Reset section, the
+   interface and integration notes and the bench's reset checks follow the
+   new edge (``970d86f``, ``5f15a04``). Each reset check fails on a copy of
+   the top whose reset comes one edge early, as in release 1.0, or one edge
+   late. Equivalence, bench, coverage (550 of 550 lines, 259 of 259
+   branches) and mutants (28 of 30, 19 of 20, with the same survivors) were
+   run again. ``rst_n`` now uses at most 425.0 ps of the slices' 610 ps, and
+   the skew across the slice pins is 18.9 to 20.4 ps, worst at ``rst_n``.
+4. The worst paths that are not scan paths are reported beside the headline
+   slacks: +21.9 ps in the slice (a miss entry's valid to the request stage's
+   data), +33.7 ps in the top, which is now its worst path itself
+   (``dram0_wb_ready`` into ``u_wb0``), and +15.0 ps in the flat timing (the
+   slice's path inside ``u_slice2``). The specification says that the
+   ``scan_in`` and ``scan_out`` budgets serve only the SI arcs in func, and the
+   listed over-budget pin is named as a scan path.
+5. The SRAM power is stated in both parts: 28 mW a slice as stated and
+   50.2 mW from the SRAM models at the workload's activity, which sign-off
+   adds together to 78.2 mW. The drop, the bump plan and the 417.2 mW are
+   taken at the larger figure. Each level's power by group is in
+   ``doc/power_by_group.rst``, generated from the release run's figures
+   (``make power-table``).
+6. Stale figures are corrected: the routed top (48,842 cells in release 1.1,
+   50,332 in release 1.0, where the specification gave 60,893), the fill of
+   the top's routing record, the power and current per bump, the tree's slew
+   aim, the slice's placed utilization, the labels of the sizing runs, the
+   over-budget pin and its slack, and the notes on gate-level runs and on
+   which checks read the routed levels.
+7. The lock check ran and passed in both release 1.1 runs.
+8. Release 1.1 was built from the RTL and signed off as above, with
+   ``signoff/pending`` empty and CI passing (``runs/release_1.1.rst``).
+
+Figures
+-------
+
+From the record run, on the release 1.1 layout. Drops and power rest on the
+SRAMs' stated power and typical-only timing, so they are estimates.
+
+==============================  =====================  =====================
+figure                          msc_slice              msc_top
+==============================  =====================  =====================
+verdict                         SIGNOFF PASS           SIGNOFF PASS
+setup slack, slow corner        +14.0 ps               +33.7 ps
+not a scan path                 +21.9 ps               +33.7 ps
+hold slack, fast corner         +7.0 ps                +9.3 ps
+static IR drop, VDD and VSS     0.80% and 0.82%        0.71% and 0.75%
+power at the workload           97.1 mW                417.2 mW
+die area                        36,465 um2             222,838 um2
+cells, routed                   34,442                 48,842
+whole sign-off run              13.1 min               29.0 min
+==============================  =====================  =====================
+
+The drop summed over both levels is 1.51% on VDD and 1.57% on VSS, against
+3%. Flat timing of both levels in all four contexts gives +26.3 ps of setup
+at the slice pins, +15.0 ps over all paths, and +9.4 ps of hold. The slice's
+layout is the same as in release 1.0 to the byte of its DEF. The bench reads
+1,000 read hits per 1,000 cycles in each slice, a read-hit latency of 6
+cycles and a codec stream latency of 2 cycles.
+
+Known limits
+------------
+
+The limits of release 1.0 below still hold. In release 1.1 the over-budget
+pin of the flat table is ``scan_out[0]`` of ``u_slice2``, 10.0 ps over its
+715 ps on a scan path with +26.3 ps of flat setup slack.
+
 Release 1.0
 ===========
 

@@ -975,11 +975,11 @@ feeds every M9 strap of its rail that lies under it.
 bump pitch          50 um for one rail, 25 um along a column
 pad                 16 um
 bumps               90 a rail
-current per bump    6.7 mA on average, 9.5 mA over a slice
+current per bump    6.6 mA on average, 9.5 mA over a slice
 ==================  ==============================================
 
-The workload draws 419 mW at the typical corner, 0.60 A a rail at 0.70 V,
-or 6.7 mA a bump. A slice draws 97 mW on 156 x 234 um (2.7 W/mm2), so a
+The workload draws 417 mW at the typical corner (release 1.1 run), 0.60 A a
+rail at 0.70 V, or 6.6 mA a bump. A slice draws 97 mW on 156 x 234 um (2.7 W/mm2), so a
 50 um square over it carries 9.5 mA.
 
 Drop budget
@@ -1009,8 +1009,9 @@ The SRAMs' power is stated as 3.0 mW per 64x256 and 0.5 mW per 64x21 macro,
 so a slice's SRAMs draw 28 mW and the four slices 112 mW. Sign-off adds these
 stated figures to each instance on top of the SRAM model's own power at the
 workload's activity, 50.2 mW a slice, and so counts 78.2 mW a slice for its
-SRAMs (release 1.0 run). The drop analysis, the bump plan and the subsystem's
-417.3 mW are all taken at this larger figure, so they are conservative
+SRAMs (release 1.0 and 1.1 runs). The drop analysis, the bump plan and the
+subsystem's 417.2 mW (417.3 mW in release 1.0) are all taken at this larger
+figure, so they are conservative
 against the stated one by 50.2 mW a slice, about 200 mW for the subsystem.
 Both parts are estimates on abstract, typical-only models. The logic's power
 comes from the activity of the bench's workload run.
@@ -1155,7 +1156,11 @@ within its budget in every context. ``scan_in[0]`` of ``u_slice3`` uses
 682.7 ps outside, 2.7 ps over its 680 ps, on a scan path (the top's
 ``scan_in`` pin to the slice's first scan flop, an SI arc in func), and its
 flat setup slack is +35.3 ps, since the slice's inside path keeps that much of
-its half. The budget stands, because the rebudget is made once.
+its half. The budget stands, because the rebudget is made once. On the
+release 1.1 layout, whose top carries the north reset register, that pin
+stays within its budget, and ``scan_out[0]`` of ``u_slice2`` uses 725.0 ps
+outside, 10.0 ps over its 715 ps, again on a scan path (the slice's last scan
+flop to the top's ``scan_out[12]``), with +26.3 ps of flat setup slack.
 
 Scan enable in shift
 ~~~~~~~~~~~~~~~~~~~~

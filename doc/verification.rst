@@ -56,17 +56,19 @@ run                    what it covers
 Results
 =======
 
-All runs pass on the release RTL, which adds the config response stage of
-``9a3c0ee`` to the RTL of ``3193d07``, with the bench of ``fc88bec``, in the
-record run of release 1.0 (``561da51``, ``runs/release_1.0.rst``). There the
-top's runs cover 548 of 548 lines and 259 of 259 branches, and its mutants
-are caught as in the table below, with the same three survivors. The table
+All runs pass on the release 1.1 RTL, which adds the config response stage of
+``9a3c0ee`` and the north reset register of ``834491e`` to the RTL of
+``3193d07``, with the bench of ``fc88bec`` and its reset checks moved to the
+registered reset (``970d86f``), in the record run of release 1.1
+(``runs/release_1.1.rst``). There the top's runs cover 550 of 550 lines and
+259 of 259 branches (548 and 259 in release 1.0), and its mutants are caught
+as in the table below, with the same three survivors. The table
 itself gives the runs on the RTL of ``3193d07``. The coverage rows are the
 top's. The slice's runs reach 100% of
 its 495 lines and 230 branches. The sign-off command also runs every run on
 the synthesized and the final netlist of each level, from three random starts
-and from all ones, and all 24 passed at both levels in the release 1.0 runs,
-the miss table run with the entry order cases among them.
+and from all ones, and all 24 passed at both levels in the release 1.0 and
+1.1 runs, the miss table run with the entry order cases among them.
 
 ===========================  ========  =====================================================
 figure                       value     note

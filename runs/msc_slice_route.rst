@@ -15,9 +15,12 @@ Clock tree
 There is one tree from ``clk`` at the middle of the spine edge, estimated on
 M5's resistance and built with a 25 ps bound on skew. The builder reported
 152 buffers in four levels, 222 to 236 ps of insertion delay and 14 ps of
-skew at the slow corner. On the final layout sign-off measured 218 ps of mean
-insertion delay at the slow corner (158 typical, 124 fast), 27 ps of skew,
-8 ps of port skew and 46 ps of clock slew at the typical corner.
+skew at the slow corner. On the layout of ``aed091b``, before the rebudget,
+sign-off measured 218 ps of mean insertion delay at the slow corner (158
+typical, 124 fast), 27 ps of skew, 8 ps of port skew and 46 ps of clock slew
+at the typical corner. On the release layouts (1.0 and 1.1, the same slice)
+it measures 239.4 ps (169.4 typical, 129.9 fast), 30.1 ps of skew, 17.4 ps of
+port skew and 35.0 ps of clock slew.
 
 The SRAM clock pins are taken off the net before the tree is built. Hung on
 the nearest leaf net afterwards, the two top data SRAMs were 54 and 56 um

@@ -81,8 +81,10 @@ and the whole ``make signoff`` 67.5 minutes, from the RTL.
 Project checks
 --------------
 
-``make signoff`` ran the project's checks on the routed levels that the two
-sign-off runs had judged:
+``make signoff`` ran the project's checks on the layouts that the two
+sign-off runs had judged: the floorplan check on the placed levels, the
+outline check on the slice's floorplan, the four-state check on the RTL, and
+the others on the routed levels:
 
 ::
 
@@ -133,20 +135,22 @@ Release run
    pass record listed: 0 figures are not in runs/signoff.csv (--record writes them)
    pass record measured: 0 recorded figures were not measured
 
-Both reports carry the release flag. The record check compared every figure
-with the record run's (27 at the top), and every figure came out the same:
-setup +14.0 and +25.8 ps, hold +7.0 and +2.7 ps, drops of 0.82% and 0.75% at
-their worst rail, and 97.1 and 417.3 mW. The project's checks printed the
+Both reports carry the release flag. The record check passed its 27 items at
+each level, 25 of which compare a recorded figure with the record run's, and
+every figure came out the same: setup +14.0 and +25.8 ps, hold +7.0 and
++2.7 ps, and 97.1 and 417.3 mW. The drops are not recorded figures; the ir
+check read 0.82% and 0.75% at the worst rail, as in the record run. The project's checks printed the
 same result lines as in the record run. The slice's run took 18.9 minutes,
 the top's 32.4, and the whole ``make signoff`` 61.5 minutes.
 
 Findings
 --------
 
-- After the top was rebuilt on the rebudgeted slice, ``scan_in`` of
+- After the top was rebuilt on the rebudgeted slice, ``scan_in[0]`` of
   ``u_slice3`` uses 682.7 ps outside the slice in func, 2.7 ps over its
-  680 ps budget (``runs/flat_ports_after.rst``). Its flat setup slack is
-  still +31.1 ps, since the slice's inside path has that much to spare. The
+  680 ps budget (``runs/flat_ports_after.rst``), on a scan path. Its flat
+  setup slack is still +35.3 ps, since the slice's inside path has that much
+  to spare (the group's worst slack, +31.1 ps, is that of ``scan_in[3]``). The
   rebudget is made once, so the budget stands and the miss is listed here.
 - The shift tables of ``runs/flat_ports_before.rst`` and
   ``runs/flat_ports_after.rst`` repeat each group's func budget in their
