@@ -671,7 +671,8 @@ Not checked
 - The SRAMs are empty cells in both GDS files, because the kit has no SRAM
   layout. DRC and LVS read them from their LEF.
 - Sign-off's DRC deck ran on the windows that the command drew, not the
-  whole die; the release run's figures are in ``runs/release_1.0.rst``.
+  whole die: 77 of the slice's 384 windows and 450 of the top's 2,250 in
+  the release 1.1 runs (``runs/release_1.1.rst``).
 - The SRAMs have a typical timing view only. The slow and fast views of the
   slice, and all paths through an SRAM, use that data with 10% derates, so
   they are estimates.

@@ -8,8 +8,9 @@ Release 1.1
 Release 1.1 corrects release 1.0 after its release review. It was signed off
 at both levels by a ``make signoff`` run from a clean checkout of ``0a0270c``,
 which wrote the record of its figures, and by the release run from a clean
-checkout of the commit that adds that record, with the bars that compare every figure with that
-record (``runs/release_1.1.rst``). Both checkouts stood where the sign-off
+checkout of ``2b96206``, the commit that adds that record, with the bars that
+compare every figure with that record (``runs/release_1.1.rst``). The release
+run gave every figure as recorded. Both checkouts stood where the sign-off
 command finds the locked limits, and its lock check passed in both runs.
 Between those commits and the release commit only documents, pictures and
 run records changed.
@@ -66,7 +67,9 @@ Changes
    which checks read the routed levels.
 7. The lock check ran and passed in both release 1.1 runs.
 8. Release 1.1 was built from the RTL and signed off as above, with
-   ``signoff/pending`` empty and CI passing (``runs/release_1.1.rst``).
+   ``signoff/pending`` empty. The release run on ``2b96206`` took 55.5
+   minutes, and CI on the same commit passed (``13 passed, 0 failed``, 12.0
+   minutes) (``runs/release_1.1.rst``).
 
 Figures
 -------

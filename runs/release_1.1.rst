@@ -13,11 +13,12 @@ applicable.
   the top, wrote both levels' figures to ``runs/signoff.csv`` and ran the
   project's checks on the same layouts.
 - The release run, ``make signoff SIGNOFF_FLAGS="--release -j 12"`` on
-  the commit that adds that record, did the same with the release bars, which compare every figure
-  with that record and allow no open item.
+  ``2b96206``, the commit that adds that record, did the same with the
+  release bars, which compare every figure with that record and allow no
+  open item.
 
-Between ``0a0270c`` and the commit that adds that record only documents and run records changed. Both
-runs rebuilt the same routed DEFs, the slice's (sha256 ``3a5a9f53...``, the
+Between ``0a0270c`` and ``2b96206`` only documents, pictures and run records
+changed. Both runs rebuilt the same routed DEFs, the slice's (sha256 ``3a5a9f53...``, the
 same as release 1.0's) and the top's (``b6ed0838...``), which are also those
 of the incremental build in the working tree.
 
@@ -187,8 +188,46 @@ rather than taken from a pin with its own budget.
 Release run
 -----------
 
-The release run is made from a clean checkout of the commit that adds the
-record; its result is added here once it has run.
+``make signoff SIGNOFF_FLAGS="--release -j 12"`` from a clean checkout of
+``2b96206``, in a new build folder, built both levels from the RTL, signed
+off the slice and then the top, and ran the project's checks. It ended with
+exit 0 after 55.5 minutes (the slice's sign-off 17.4 minutes and the top's
+28.6, by their last checks' times):
+
+::
+
+   SIGNOFF PASS msc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS msc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   make signoff: both sign-off runs and the project checks ended without a failure
+
+Against the record run, ``record`` is now judged at both levels and passes,
+and nothing was left not run:
+
+::
+
+   pass lock/files: 0 of 2 locked files are missing or changed
+   pass lock/limits: 0 locked limits files of this name are not included
+   pass record/listed: 0 figures are not in runs/signoff.csv (--record writes them)
+   pass record/measured: 0 recorded figures were not measured
+   pass record/setup_slack_ns: 0.013958, recorded as 0.013958 (within 0.0182)     (msc_slice)
+   pass record/hold_slack_ns: 0.006964, recorded as 0.006964 (within 0.0182)      (msc_slice)
+   pass record/power_mw: 97.13, recorded as 97.13 (within 1.94)                   (msc_slice)
+   pass record/setup_slack_ns: 0.033713, recorded as 0.033713 (within 0.0182)     (msc_top)
+   pass record/hold_slack_ns: 0.009303, recorded as 0.009303 (within 0.0182)      (msc_top)
+   pass record/power_mw: 417.18, recorded as 417.18 (within 8.34)                 (msc_top)
+
+Each level's 27 recorded figures came out equal to the record, and every
+sign-off item quoted under *Record run* above read the same in this run. The
+routed DEFs were again the slice's ``3a5a9f53...`` and the top's
+``b6ed0838...``. Every project check printed the same line as in the record
+run, from ``31115 passed, 0 failed`` on the slice's floorplan to ``IR PASS:
+summed drop VDD 1.51 %, VSS 1.57 %``. The power table and the flat table,
+regenerated from this run's build, equal those committed from the record run
+(``doc/power_by_group.rst``, ``runs/flat_ports_1.1.rst``). ``signoff/pending``
+is empty.
+
+CI, ``.ci/run`` on a clean clone of ``2b96206`` with an empty ``HOME``, ended
+with ``13 passed, 0 failed`` and exit 0 in 12.0 minutes.
 
 Findings
 --------

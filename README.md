@@ -21,24 +21,25 @@ design review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.1 is signed off by its record run and awaits its release run. It
-corrects release 1.0 after a release review: `make signoff` now fails when a
-level fails, `scan_en` is timed in shift, `rst_n` is registered once at the
-north end of the spine and takes the NoC's 450 ps, the worst paths that are
-not scan paths are reported, and the SRAM power is stated in both of its
-parts (`doc/release_notes.rst`).
+Release 1.1 is declared at this commit. It corrects release 1.0 after a
+release review: `make signoff` now fails when a level fails, `scan_en` is
+timed in shift, `rst_n` is registered once at the north end of the spine and
+takes the NoC's 450 ps, the worst paths that are not scan paths are reported,
+and the SRAM power is stated in both of its parts (`doc/release_notes.rst`).
 
-One `make signoff SIGNOFF_FLAGS="--record -j 12"` run from a clean checkout of
-commit `0a0270c`, placed where the sign-off command finds the locked limits so
-that its lock check applies, built both levels from the RTL and gave
-`SIGNOFF PASS msc_slice` and `SIGNOFF PASS msc_top`, with the lock check
-passing, and every project check passed on the same layouts. It wrote both
-levels' figures to `runs/signoff.csv`, which this commit adds. The release
-run, `make signoff SIGNOFF_FLAGS="--release -j 12"`, is made from a clean
-checkout of this commit. Between `0a0270c` and this commit only documents,
-pictures and run records changed. `signoff/pending` is empty. Release 1.0's
-figures stay in `runs/release_1.0.rst`, and the release 1.0 layout is the one
-signed off until release 1.1's release run passes.
+Two `make signoff` runs from clean checkouts, each placed where the sign-off
+command finds the locked limits so that its lock check applies, built both
+levels from the RTL and gave `SIGNOFF PASS msc_slice` and `SIGNOFF PASS
+msc_top` with the lock check passing and every project check passing on the
+same layouts: the record run, `SIGNOFF_FLAGS="--record -j 12"` on commit
+`0a0270c`, which wrote `runs/signoff.csv`, and the release run,
+`SIGNOFF_FLAGS="--release -j 12"` on commit `2b96206`, which found all 27
+recorded figures of each level as recorded, left nothing not run and took
+55.5 minutes (`runs/release_1.1.rst`). CI (`.ci/run`) on a clean clone of
+`2b96206` with an empty `HOME` ended `13 passed, 0 failed` in 12.0 minutes.
+Between `0a0270c` and this commit only documents, pictures and run records
+changed; both runs rebuilt the same routed DEFs. `signoff/pending` is empty.
+Release 1.0's figures stay in `runs/release_1.0.rst`.
 
 The RTL was frozen at commit `3193d07`. Two changes came after it. The config
 unit takes a response's acceptance from a register at each response port
@@ -86,7 +87,7 @@ says otherwise.
 | SLVT share | at most 25% of cells | 0% | `make check-slvt` |
 | line and branch coverage | at least 90% | 100% of 550 lines and 259 branches (top), 100% of 495 and 230 (slice) | sign-off of each level |
 | mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 | sign-off of each level |
-| whole sign-off run time | none | slice 13.1 min, top 29.0 min, whole `make signoff` 50.3 min | record run, 12 cores |
+| whole sign-off run time | none | slice 13.1 min, top 29.0 min, whole `make signoff` 50.3 min; release run on `2b96206`: 17.4, 28.6 and 55.5 min | record and release runs, 12 cores |
 
 ## Closed and open
 
