@@ -37,7 +37,7 @@ endef
 SYNTH_DIR := build/synth
 TOP_ONLY_RTL := rtl/msc_top.v rtl/msc_spine_cfg.v
 SLICE_RTL = $(filter-out $(TOP_ONLY_RTL),$(sort $(wildcard rtl/*.v)))
-TOP_RTL := $(TOP_ONLY_RTL) rtl/msc_skid.v rtl/msc_slice.v
+TOP_RTL := $(TOP_ONLY_RTL) rtl/msc_skid.v rtl/msc_gated_bank.v rtl/msc_clock_gate.v rtl/msc_slice.v
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
 # SYNTHESIS

@@ -2,8 +2,10 @@
   "top": "msc_top",
   "files": [
     "rtl/msc_cfg.v",
+    "rtl/msc_clock_gate.v",
     "rtl/msc_feedthrough.v",
     "rtl/msc_fill.v",
+    "rtl/msc_gated_bank.v",
     "rtl/msc_lookup.v",
     "rtl/msc_miss.v",
     "rtl/msc_rdsel.v",

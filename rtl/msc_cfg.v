@@ -2,6 +2,7 @@
 module msc_cfg (
   input            clk,
   input            rst_n,
+  input            scan_en,
 
   // BROADCAST AND STRAP PINS
   input            cfg_valid,

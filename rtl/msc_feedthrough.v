@@ -2,6 +2,7 @@
 module msc_feedthrough (
   input          clk,
   input          rst_n,
+  input          scan_en,
   input          in_valid,
   output         in_ready,
   input  [287:0] in_data,
@@ -15,6 +16,7 @@ module msc_feedthrough (
   ) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (in_valid),
     .in_ready  (in_ready),

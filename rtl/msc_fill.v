@@ -2,6 +2,7 @@
 module msc_fill (
   input            clk,
   input            rst_n,
+  input            scan_en,
   input            port_rst_n,
 
   // DRAM FILL PORT
@@ -63,6 +64,7 @@ module msc_fill (
   ) u_fill (
     .clk       (clk),
     .rst_n     (port_rst_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (dram_fill_valid),
     .in_ready  (dram_fill_ready),

@@ -4,6 +4,7 @@ module msc_lookup #(
 ) (
   input                    clk,
   input                    rst_n,
+  input                    scan_en,
   input                    port_rst_n,
 
   // REQUEST PORT
@@ -137,6 +138,7 @@ module msc_lookup #(
   ) u_request (
     .clk       (clk),
     .rst_n     (port_rst_n),
+    .scan_en   (scan_en),
     .hold      (sweep_active | ~rst_n),
     .in_valid  (req_valid),
     .in_ready  (req_ready),

@@ -4,6 +4,7 @@ module msc_miss #(
 ) (
   input                     clk,
   input                     rst_n,
+  input                     scan_en,
   input                     port_rst_n,
 
   // ALLOCATION FROM T
@@ -745,6 +746,7 @@ module msc_miss #(
   ) u_cmd_skid (
     .clk       (clk),
     .rst_n     (port_rst_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (cmd_push & rst_n),
     .in_ready  (skid_ready),

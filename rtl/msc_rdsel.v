@@ -4,6 +4,7 @@ module msc_rdsel #(
 ) (
   input                    clk,
   input                    rst_n,
+  input                    scan_en,
   input                    port_rst_n,
 
   // T RESULT
@@ -141,6 +142,7 @@ module msc_rdsel #(
   ) u_response (
     .clk       (clk),
     .rst_n     (port_rst_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (skid_valid),
     .in_ready  (skid_ready),

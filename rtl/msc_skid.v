@@ -4,6 +4,7 @@ module msc_skid #(
 ) (
   input              clk,
   input              rst_n,
+  input              scan_en,
   input              hold,       // in_ready falls from the next cycle
   input              in_valid,
   output             in_ready,
@@ -13,11 +14,11 @@ module msc_skid #(
   output [WIDTH-1:0] out_data
 );
 
-  reg             main_valid;
-  reg [WIDTH-1:0] main_data;
-  reg             spare_valid;
-  reg [WIDTH-1:0] spare_data;
-  reg             ready_q;
+  reg              main_valid;
+  wire [WIDTH-1:0] main_data;
+  reg              spare_valid;
+  wire [WIDTH-1:0] spare_data;
+  reg              ready_q;
 
   wire in_fire   = in_valid & ready_q;
   wire out_fire  = main_valid & out_ready;
@@ -35,10 +36,15 @@ module msc_skid #(
 
   // The data registers load without in_valid, which reaches them from a pin
   // with little of the period left. The valid flags say whether it is new.
-  always @(posedge clk) begin
-    if (main_load)
-      main_data <= spare_valid ? spare_data : in_data;
-  end
+  msc_gated_bank #(
+    .WIDTH (WIDTH)
+  ) u_main (
+    .clk     (clk),
+    .enable  (main_load),
+    .scan_en (scan_en),
+    .d       (spare_valid ? spare_data : in_data),
+    .q       (main_data)
+  );
 
   // SPARE ENTRY
   always @(posedge clk) begin
@@ -48,10 +54,15 @@ module msc_skid #(
       spare_valid <= spare_valid_next;
   end
 
-  always @(posedge clk) begin
-    if (ready_q)
-      spare_data <= in_data;
-  end
+  msc_gated_bank #(
+    .WIDTH (WIDTH)
+  ) u_spare (
+    .clk     (clk),
+    .enable  (ready_q),
+    .scan_en (scan_en),
+    .d       (in_data),
+    .q       (spare_data)
+  );
 
   // READY
   always @(posedge clk) begin

@@ -94,6 +94,7 @@ module msc_slice #(
   msc_cfg u_cfg (
     .clk            (clk),
     .rst_n          (reset_n),
+    .scan_en        (scan_en),
     .cfg_valid      (cfg_valid),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),
@@ -129,6 +130,7 @@ module msc_slice #(
     for (g = 0; g < 8; g = g + 1) begin : gen_sub
       msc_sram_data u_data (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (data_enable[g]),
         .write      (sram_write[g]),
         .row        (sram_row[g*6 +: 6]),
@@ -138,6 +140,7 @@ module msc_slice #(
 
       msc_sram_tag u_tag (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (tag_enable[g]),
         .write      (sram_write[g]),
         .row        (sram_row[g*6 +: 6]),
@@ -213,6 +216,7 @@ module msc_slice #(
   ) u_lookup (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .scan_en             (scan_en),
     .port_rst_n          (rst_n),
     .req_valid           (noc_req_valid),
     .req_ready           (noc_req_ready),
@@ -325,6 +329,7 @@ module msc_slice #(
   ) u_miss (
     .clk               (clk),
     .rst_n             (reset_n),
+    .scan_en           (scan_en),
     .port_rst_n        (rst_n),
     .alloc_valid       (alloc_valid),
     .alloc_write       (alloc_write),
@@ -414,6 +419,7 @@ module msc_slice #(
   msc_fill u_fill (
     .clk             (clk),
     .rst_n           (reset_n),
+    .scan_en         (scan_en),
     .port_rst_n      (rst_n),
     .dram_fill_valid (dram_fill_valid),
     .dram_fill_ready (dram_fill_ready),
@@ -458,6 +464,7 @@ module msc_slice #(
   msc_wbgather u_wbgather (
     .clk              (clk),
     .rst_n            (reset_n),
+    .scan_en          (scan_en),
     .port_rst_n       (rst_n),
     .victim_valid     (victim_valid),
     .victim_mask      (victim_mask),
@@ -480,6 +487,7 @@ module msc_slice #(
   ) u_rdsel (
     .clk            (clk),
     .rst_n          (reset_n),
+    .scan_en        (scan_en),
     .port_rst_n     (rst_n),
     .data_read_word (data_read_word),
     .t_busy         (t_busy),
@@ -514,6 +522,7 @@ module msc_slice #(
   msc_feedthrough u_feedthrough (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (ft_in_valid),
     .in_ready  (ft_in_ready),
     .in_data   (ft_in_data),

@@ -2,6 +2,7 @@
 module msc_spine_cfg (
   input             clk,
   input             rst_n,
+  input             scan_en,
 
   // REQUEST PORT STAGES
   input      [3:0]  req_valid,      // config op waiting at port i

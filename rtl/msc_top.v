@@ -305,6 +305,7 @@ module msc_top (
   msc_skid #(.WIDTH(300)) u_req0 (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .hold      (~init_done[0]),
     .in_valid  (noc0_req_valid),
     .in_ready  (noc0_req_ready),
@@ -323,6 +324,7 @@ module msc_top (
   msc_skid #(.WIDTH(267)) u_rsp0 (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (slice0_rsp_valid),
     .in_ready  (slice0_rsp_ready),
@@ -345,6 +347,7 @@ module msc_top (
   msc_skid #(.WIDTH(300)) u_req1 (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .hold      (~init_done[1]),
     .in_valid  (noc1_req_valid),
     .in_ready  (noc1_req_ready),
@@ -361,6 +364,7 @@ module msc_top (
   msc_skid #(.WIDTH(267)) u_rsp1 (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (slice1_rsp_valid),
     .in_ready  (slice1_rsp_ready),
@@ -381,6 +385,7 @@ module msc_top (
   msc_skid #(.WIDTH(300)) u_req2 (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .hold      (~init_done[2]),
     .in_valid  (noc2_req_valid),
     .in_ready  (noc2_req_ready),
@@ -397,6 +402,7 @@ module msc_top (
   msc_skid #(.WIDTH(267)) u_rsp2 (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (slice2_rsp_valid),
     .in_ready  (slice2_rsp_ready),
@@ -417,6 +423,7 @@ module msc_top (
   msc_skid #(.WIDTH(300)) u_req3 (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .hold      (~init_done[3]),
     .in_valid  (noc3_req_valid),
     .in_ready  (noc3_req_ready),
@@ -433,6 +440,7 @@ module msc_top (
   msc_skid #(.WIDTH(267)) u_rsp3 (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (slice3_rsp_valid),
     .in_ready  (slice3_rsp_ready),
@@ -453,6 +461,7 @@ module msc_top (
   msc_spine_cfg u_cfg (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .req_valid ({req3_valid & req3_op[1], req2_valid & req2_op[1], req1_valid & req1_op[1], req0_valid & req0_op[1]}),
     .req_write ({req3_op[0], req2_op[0], req1_op[0], req0_op[0]}),
     .req_addr  ({req3_addr[3:0], req2_addr[3:0], req1_addr[3:0], req0_addr[3:0]}),
@@ -473,6 +482,7 @@ module msc_top (
   msc_skid #(.WIDTH(34)) u_cmd0 (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (slice0_cmd_valid),
     .in_ready  (slice0_cmd_ready),
@@ -485,6 +495,7 @@ module msc_top (
   msc_skid #(.WIDTH(256)) u_wb0 (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (slice0_wb_valid),
     .in_ready  (slice0_wb_ready),
@@ -497,6 +508,7 @@ module msc_top (
   msc_skid #(.WIDTH(260)) u_fill0 (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (dram0_fill_valid),
     .in_ready  (dram0_fill_ready),
@@ -510,6 +522,7 @@ module msc_top (
   msc_skid #(.WIDTH(34)) u_cmd1 (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (slice1_cmd_valid),
     .in_ready  (slice1_cmd_ready),
@@ -522,6 +535,7 @@ module msc_top (
   msc_skid #(.WIDTH(256)) u_wb1 (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (slice1_wb_valid),
     .in_ready  (slice1_wb_ready),
@@ -534,6 +548,7 @@ module msc_top (
   msc_skid #(.WIDTH(260)) u_fill1 (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (dram1_fill_valid),
     .in_ready  (dram1_fill_ready),
@@ -547,6 +562,7 @@ module msc_top (
   msc_skid #(.WIDTH(34)) u_cmd2 (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (slice2_cmd_valid),
     .in_ready  (slice2_cmd_ready),
@@ -559,6 +575,7 @@ module msc_top (
   msc_skid #(.WIDTH(256)) u_wb2 (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (slice2_wb_valid),
     .in_ready  (slice2_wb_ready),
@@ -571,6 +588,7 @@ module msc_top (
   msc_skid #(.WIDTH(260)) u_fill2 (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (dram2_fill_valid),
     .in_ready  (dram2_fill_ready),
@@ -584,6 +602,7 @@ module msc_top (
   msc_skid #(.WIDTH(34)) u_cmd3 (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (slice3_cmd_valid),
     .in_ready  (slice3_cmd_ready),
@@ -596,6 +615,7 @@ module msc_top (
   msc_skid #(.WIDTH(256)) u_wb3 (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (slice3_wb_valid),
     .in_ready  (slice3_wb_ready),
@@ -608,6 +628,7 @@ module msc_top (
   msc_skid #(.WIDTH(260)) u_fill3 (
     .clk       (clk),
     .rst_n     (spine_reset_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (dram3_fill_valid),
     .in_ready  (dram3_fill_ready),

@@ -2,6 +2,7 @@
 module msc_wbgather (
   input              clk,
   input              rst_n,
+  input              scan_en,
   input              port_rst_n,
 
   // VICTIM READ IN FLIGHT
@@ -76,6 +77,7 @@ module msc_wbgather (
   ) u_wb (
     .clk       (clk),
     .rst_n     (port_rst_n),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (victim_valid & rst_n),
     .in_ready  (skid_ready),

@@ -1,8 +1,10 @@
 models/fakeram7_64x21.v
 models/fakeram7_64x256.v
 rtl/msc_cfg.v
+rtl/msc_clock_gate.v
 rtl/msc_feedthrough.v
 rtl/msc_fill.v
+rtl/msc_gated_bank.v
 rtl/msc_lookup.v
 rtl/msc_miss.v
 rtl/msc_rdsel.v
