@@ -262,3 +262,10 @@ reason = "the flow swaps in scan flops and stitches the four chains after placem
 synth = "build/synth/msc_slice/msc_slice.v"
 def = "build/msc_slice/final.def"
 gds = "build/msc_slice/final.gds"
+
+# A slice that takes the data SRAMs' output a cycle after the read cycle must
+# fail the bench, now that a gated macro sees no idle edge that would turn its
+# output X.
+[[fault]]
+patch = "tests/cases/sram_late_capture.patch"
+fails = "bench"

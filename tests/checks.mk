@@ -98,9 +98,10 @@ check-scan-fails: $(CELL_MODELS)
 
 # FOUR-STATE RESET
 # The testbench's reset test, watched by a monitor of the top's control outputs.
-check-fourstate:
+# The clock gates are kit cells, whose LVT models come with the cell models.
+check-fourstate: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)
-	@printf '%s\n' -f tb/fourstate.f tests/fourstate_check.sv > $(CHECKS_DIR)/fourstate.f
+	@printf '%s\n' -f tb/fourstate.f $(CHECKS_DIR)/cells/asap7_L.v tests/fourstate_check.sv > $(CHECKS_DIR)/fourstate.f
 	@$(CHECK_LIMIT) $(call check_sim,$(CHECKS_DIR)/fourstate.f,fourstate_check,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/fourstate.log 2>&1; $(call result,$(CHECKS_DIR)/fourstate.log,FOURSTATE)
 
@@ -112,7 +113,7 @@ check-fourstate-fails: $(addprefix check-fourstate-fails-,$(foreach case,$(FOURS
 
 $(foreach case,$(FOURSTATE_BAD_CASES),\
   $(eval check-fourstate-fails-$(firstword $(subst :, ,$(case))): FOURSTATE_BAD_FILE := $(lastword $(subst :, ,$(case)))))
-check-fourstate-fails-%:
+check-fourstate-fails-%: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/bad/fourstate-$*
 	@sed -f tests/cases/$*.sed $(FOURSTATE_BAD_FILE) > $(CHECKS_DIR)/bad/fourstate-$*/$(notdir $(FOURSTATE_BAD_FILE))
 	@! cmp -s $(FOURSTATE_BAD_FILE) $(CHECKS_DIR)/bad/fourstate-$*/$(notdir $(FOURSTATE_BAD_FILE)) \
@@ -122,7 +123,8 @@ check-fourstate-fails-%:
 	@grep -q '^$(CHECKS_DIR)/bad/fourstate-$*/$(notdir $(FOURSTATE_BAD_FILE))$$' $(CHECKS_DIR)/bad/fourstate-$*/msc_tb.f \
 	  || { echo "FOURSTATE FAIL: tb/msc_tb.f lists no $(FOURSTATE_BAD_FILE)"; exit 1; }
 	@sed 's#^-f tb/msc_tb.f$$#-f $(CHECKS_DIR)/bad/fourstate-$*/msc_tb.f#' tb/fourstate.f > $(CHECKS_DIR)/bad/fourstate-$*/bench.f
-	@printf '%s\n' -f $(CHECKS_DIR)/bad/fourstate-$*/bench.f tests/fourstate_check.sv > $(CHECKS_DIR)/bad/fourstate-$*/fourstate.f
+	@printf '%s\n' -f $(CHECKS_DIR)/bad/fourstate-$*/bench.f $(CHECKS_DIR)/cells/asap7_L.v tests/fourstate_check.sv \
+	  > $(CHECKS_DIR)/bad/fourstate-$*/fourstate.f
 	@$(CHECK_LIMIT) $(call check_sim,$(CHECKS_DIR)/bad/fourstate-$*/fourstate.f,fourstate_check,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/bad/fourstate-$*/fourstate.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/fourstate-$*/fourstate.log,FOURSTATE)
 
