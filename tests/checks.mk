@@ -261,7 +261,7 @@ POWER_TABLE_NOTE ?= Sign-off run of the layouts as built in build/.
 
 .PHONY: power-table
 power-table:
-	python3 tests/power_table.py $(SIGNOFF_REPORTS) $(POWER_TABLE) "$(POWER_TABLE_NOTE)"
+	python3 tests/power_table.py $(SIGNOFF_REPORTS) runs/power_1.1.csv $(POWER_TABLE) "$(POWER_TABLE_NOTE)"
 
 # PORT REGISTER CLOCKS
 # Written by the flat timing run once the levels have clock trees.
