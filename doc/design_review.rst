@@ -6,8 +6,10 @@ The plan was reviewed before any design work by reviewers who had no part in
 it. They worked concrete cases through it and reported only faults that they
 could show (R1 to R10). A second reading of the miss-handling rules found four
 more (S1 to S4), and the two protocol models found four faults in the rules
-as then written (M1 to M4). The fixes below are part of the specification,
-and no requirement was eased.
+as then written (M1 to M4). The clock-gating change of release 1.2 was
+reviewed in the same way before it was made, from the Liberty tables of the
+kit, and three more faults were found (R11 to R13). The fixes below are part
+of the specification, and no requirement or goal was eased.
 
 Bench runs are named by the plusargs with which the regression starts them.
 The models are the message model and the pipeline model of the
@@ -229,9 +231,55 @@ M1 to M4.
        four 64 B write misses, each followed by a read of its own sector,
        with 150-cycle fills and a fifth miss behind them.
 
+   * - R11
+     - A gate that takes the place of a macro's leaf buffer drives the 64x256
+       clock pin (25 fF and about 3 fF of wire) alone. An ICGx1 at SS then
+       rises in about 190 ps with a 360 to 400 ps transition, beyond the
+       macro's 227 ps limit, and the enable must settle about 270 ps ahead of
+       the macro's edge, where ``ce_in`` needs 50 ps.
+     - high
+     - The macro's own clock buffer stays and drives the pin, and the gate
+       sits in front of it. The enable is budgeted about 170 ps ahead of the
+       macro's edge.
+     - Sign-off slew and gating checks of the slice. The SRAM enable paths'
+       gating slack at SS and the macro clock pins' transition in the
+       release 1.2 run record.
+   * - R12
+     - One gate for a 300-bit skid entry along 117 um of the spine edge sees
+       135 fF of clock pins against the 46 to 92 fF that a gate can drive.
+       The tree adds one or two buffer levels below it, so the gate leads its
+       flops by 150 to 250 ps, and enables that follow the tag decision (W
+       load, entry allocation) miss their gating check.
+     - medium
+     - Each bank's gate is repeated for every group of about 32 flops and
+       placed among them, with one enable net for all copies. Gating checks
+       are timed against each gate's own lead.
+     - Gating setup and hold at both corners in both levels' sign-off. Gate
+       count, group sizes and lead by bank in the release 1.2 run record.
+   * - R13
+     - A read of sub-array 3 is clocked at edge 2 and the sub-array is idle
+       at edge 3. Without the gate, the model saw edge 3 with chip enable low
+       and drove X, so a capture a cycle late failed the bench. With the gate
+       closed there is no edge 3, the model holds its data and the same late
+       capture passes.
+     - medium
+     - The SRAM models also drive X one and a quarter periods after the read
+       edge, whether or not another edge comes. At one period exactly the X
+       would race the capture that is on time.
+     - The bench on the RTL and on both netlists with the gated models. The
+       slice's sign-off fault that takes the data SRAM output a cycle late
+       (tests/cases/sram_late_capture.patch) fails every bench run.
+
 Cases that the first review worked without finding a fault include a
 line-size change with misses outstanding, 4-bit entry ids for 16 entries, the
 reset shared with the NoC and the DRAM controller, the ready held low during
 the tag sweep, the slice outline at 46%, the slice's spine-edge pin density,
 the three buses over macro column A, the T and D stage budgets, the longest
 spine path, the 6-cycle hit and 2-cycle stream latency, and the IR-drop share.
+
+The review of the clock-gating change worked read and write hits, latency
+and throughput, misses, fills and writebacks with their ordering rules, skid
+entries that load without ``in_valid``, config packets, codec streams,
+power-up, reset in mid-traffic, the tag sweep, scan shift and the return to
+functional mode, hold at the gate enables, the drop and the power estimate
+without finding a fault.
