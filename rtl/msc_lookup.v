@@ -154,40 +154,40 @@ module msc_lookup #(
   wire [255:0] q_data = q_word[255:0];
 
   // T STAGE REGISTERS
-  reg         t_lookup;    // tag compare, may allocate
-  reg         t_case2;     // write into an owned group, always written
-  reg         t_replay;    // read replayed from a miss entry list
-  reg         t_error;     // error response, no SRAM access
-  reg [1:0]   t_op;
-  reg [7:0]   t_id;
-  reg [17:0]  t_tag;
-  reg [5:0]   t_row;
-  reg [7:0]   t_sub_mask;
-  reg [7:0]   t_group;
-  reg [1:0]   t_size;
-  reg         t_overlap;   // group meets the group of the lookup ahead
-  reg         t_data_read;
-  reg [255:0] t_write_data_q;
-  reg         alloc_q;     // lookup in T allocated last cycle
+  reg          t_lookup;    // tag compare, may allocate
+  reg          t_case2;     // write into an owned group, always written
+  reg          t_replay;    // read replayed from a miss entry list
+  reg          t_error;     // error response, no SRAM access
+  reg  [1:0]   t_op;
+  reg  [7:0]   t_id;
+  reg  [17:0]  t_tag;
+  reg  [5:0]   t_row;
+  reg  [7:0]   t_sub_mask;
+  reg  [7:0]   t_group;
+  reg  [1:0]   t_size;
+  reg          t_overlap;   // group meets the group of the lookup ahead
+  reg          t_data_read;
+  wire [255:0] t_write_data_q;
+  reg          alloc_q;     // lookup in T allocated last cycle
 
   wire t_valid = t_lookup | t_case2 | t_replay | t_error;
   wire t_write = (t_op == 2'd1);
   wire cancel  = t_lookup & t_overlap & alloc_q;
 
   // REDO REGISTER FOR A CANCELLED LOOKUP
-  reg        redo_valid;
-  reg [1:0]  redo_op;
-  reg [7:0]  redo_id;
-  reg [17:0] redo_tag;
-  reg [5:0]  redo_row;
-  reg [2:0]  redo_sub;
+  reg         redo_valid;
+  wire [1:0]  redo_op;
+  wire [7:0]  redo_id;
+  wire [17:0] redo_tag;
+  wire [5:0]  redo_row;
+  wire [2:0]  redo_sub;
 
   // W STAGE REGISTERS
-  reg         w_valid_q;
-  reg [7:0]   w_mask_q;
-  reg [5:0]   w_row_q;
-  reg [17:0]  w_tag_q;
-  reg [255:0] w_data_q;
+  reg          w_valid_q;
+  wire [7:0]   w_mask_q;
+  wire [5:0]   w_row_q;
+  wire [17:0]  w_tag_q;
+  wire [255:0] w_data_q;
 
   // D: HEAD OF THE REQUEST ORDER
   wire        head_valid = redo_valid | q_valid;
@@ -321,10 +321,15 @@ module msc_lookup #(
 
   // Write data is taken from Q only. A cancelled write keeps its data here
   // while it waits in the redo register, because nothing else loads it.
-  always @(posedge clk) begin
-    if ((go_lookup | go_case2) & ~redo_valid)
-      t_write_data_q <= q_data;
-  end
+  msc_gated_bank #(
+    .WIDTH (256)
+  ) u_write_data (
+    .clk     (clk),
+    .enable  ((go_lookup | go_case2) & ~redo_valid),
+    .scan_en (scan_en),
+    .d       (q_data),
+    .q       (t_write_data_q)
+  );
 
   // T: TAG COMPARE AND HIT
   reg [20:0] tag_word;
@@ -392,15 +397,15 @@ module msc_lookup #(
       redo_valid <= 1'b0;
   end
 
-  always @(posedge clk) begin
-    if (cancel) begin
-      redo_op  <= t_op;
-      redo_id  <= t_id;
-      redo_tag <= t_tag;
-      redo_row <= t_row;
-      redo_sub <= t_sub;
-    end
-  end
+  msc_gated_bank #(
+    .WIDTH (37)
+  ) u_redo (
+    .clk     (clk),
+    .enable  (cancel),
+    .scan_en (scan_en),
+    .d       ({t_op, t_id, t_tag, t_row, t_sub}),
+    .q       ({redo_op, redo_id, redo_tag, redo_row, redo_sub})
+  );
 
   // W STAGE
   always @(posedge clk) begin
@@ -410,14 +415,17 @@ module msc_lookup #(
       w_valid_q <= w_load;
   end
 
-  always @(posedge clk) begin
-    if (w_load) begin
-      w_mask_q <= t_sub_mask;
-      w_row_q  <= t_row;
-      w_tag_q  <= t_tag;
-      w_data_q <= t_write_data_q;
-    end
-  end
+  // The enable comes after the tag compare, so it reaches these gates late
+  // in the cycle.
+  msc_gated_bank #(
+    .WIDTH (288)
+  ) u_w_stage (
+    .clk     (clk),
+    .enable  (w_load),
+    .scan_en (scan_en),
+    .d       ({t_sub_mask, t_row, t_tag, t_write_data_q}),
+    .q       ({w_mask_q, w_row_q, w_tag_q, w_data_q})
+  );
 
   assign w_valid = w_valid_q;
   assign w_mask  = w_mask_q;
