@@ -161,13 +161,13 @@ module msc_miss #(
   wire               cmd_take;
 
   // SORT STAGE
-  reg               sort_valid;
-  reg [ENTRIES-1:0] sort_entry;
-  reg [17:0]        sort_tag;
-  reg [7:0]         sort_mask;
-  reg [7:0]         sort_own;
-  reg               sort_write;
-  reg [1:0]         sort_size;
+  reg                sort_valid;
+  wire [ENTRIES-1:0] sort_entry;
+  wire [17:0]        sort_tag;
+  wire [7:0]         sort_mask;
+  wire [7:0]         sort_own;
+  wire               sort_write;
+  wire [1:0]         sort_size;
 
   reg [7:0] sort_keep;
   reg [7:0] sort_victim;
@@ -199,17 +199,17 @@ module msc_miss #(
   assign sort_parity_count = bad_count;
 
   // VICTIM READ IN FLIGHT
-  reg               victim_valid_q;
-  reg [ENTRIES-1:0] victim_entry_q;
-  reg [7:0]         victim_mask_q;
-  reg [5:0]         victim_row_q;
+  reg                victim_valid_q;
+  wire [ENTRIES-1:0] victim_entry_q;
+  wire [7:0]         victim_mask_q;
+  wire [5:0]         victim_row_q;
 
   // STAGED REPLAY
-  reg               replay_valid_q;
-  reg [ENTRIES-1:0] replay_entry_q;
-  reg [7:0]         replay_id_q;
-  reg [2:0]         replay_sub_q;
-  reg [5:0]         replay_row_q;
+  reg                replay_valid_q;
+  wire [ENTRIES-1:0] replay_entry_q;
+  wire [7:0]         replay_id_q;
+  wire [2:0]         replay_sub_q;
+  wire [5:0]         replay_row_q;
 
   // COMMAND QUEUE LEVEL
   reg [1:0] cmd_level;
@@ -234,33 +234,33 @@ module msc_miss #(
   generate
     for (g = 0; g < ENTRIES; g = g + 1) begin : gen_entry
 
-      reg         valid;
-      reg         write;
-      reg         err;
-      reg [7:0]   id;
-      reg [17:0]  tag;
-      reg [5:0]   row;
-      reg [2:0]   sub;
-      reg [7:0]   mask;
-      reg [1:0]   size;
-      reg [255:0] buffer;
+      reg          valid;
+      wire         write;
+      wire         err;
+      wire [7:0]   id;
+      wire [17:0]  tag;
+      wire [5:0]   row;
+      wire [2:0]   sub;
+      wire [7:0]   mask;
+      wire [1:0]   size;
+      wire [255:0] buffer;
 
-      reg         tag_pending;     // group tag read not yet issued
-      reg         sorted;
-      reg [7:0]   victim;          // victims not yet read
-      reg [7:0]   drop;            // fill beats to drop
-      reg [7:0]   ready;           // sectors holding the block
-      reg         sector_pending;  // write miss sector not yet staged
-      reg         sector_done;
-      reg         cmd_pending;
-      reg [3:0]   beats_left;
-      reg [2:0]   next_sector;
-      reg         rsp_pending;
-      reg         caught;
+      reg          tag_pending;     // group tag read not yet issued
+      reg          sorted;
+      reg  [7:0]   victim;          // victims not yet read
+      reg  [7:0]   drop;            // fill beats to drop
+      reg  [7:0]   ready;           // sectors holding the block
+      reg          sector_pending;  // write miss sector not yet staged
+      reg          sector_done;
+      reg          cmd_pending;
+      reg  [3:0]   beats_left;
+      reg  [2:0]   next_sector;
+      reg          rsp_pending;
+      reg          caught;
 
-      reg [LIST-1:0]   slot_valid;
-      reg [LIST*8-1:0] slot_id;
-      reg [LIST*3-1:0] slot_sub;
+      reg  [LIST-1:0]   slot_valid;
+      wire [LIST*8-1:0] slot_id;
+      wire [LIST*3-1:0] slot_sub;
 
       wire [3:0] index = g;
       wire [7:0] own_bit = 8'b0000_0001 << sub;
@@ -378,31 +378,37 @@ module msc_miss #(
       // DATAPATH REGISTERS
       // The fields of the next free entry load whenever T holds a lookup, so
       // that only the valid bits wait for the hit.
-      always @(posedge clk) begin
-        if (t_lookup_busy & alloc_pick[g]) begin
-          write <= alloc_write;
-          err   <= alloc_err;
-          id    <= alloc_id;
-          tag   <= alloc_tag;
-          row   <= alloc_row;
-          sub   <= alloc_sub;
-          mask  <= alloc_mask;
-          size  <= alloc_size;
-        end
-      end
+      msc_gated_bank #(
+        .WIDTH (47)
+      ) u_fields (
+        .clk     (clk),
+        .enable  (t_lookup_busy & alloc_pick[g]),
+        .scan_en (scan_en),
+        .d       ({alloc_write, alloc_err, alloc_id, alloc_tag, alloc_row, alloc_sub, alloc_mask, alloc_size}),
+        .q       ({write, err, id, tag, row, sub, mask, size})
+      );
 
-      always @(posedge clk) begin
-        if ((t_write_lookup & alloc_pick[g]) | (bus_here & bus_catch))
-          buffer <= buffer_in;
-      end
+      msc_gated_bank #(
+        .WIDTH (256)
+      ) u_buffer (
+        .clk     (clk),
+        .enable  ((t_write_lookup & alloc_pick[g]) | (bus_here & bus_catch)),
+        .scan_en (scan_en),
+        .d       (buffer_in),
+        .q       (buffer)
+      );
 
+      // WAITING READ LIST
       for (j = 0; j < LIST; j = j + 1) begin : gen_slot
-        always @(posedge clk) begin
-          if (join_here & push_slot[j]) begin
-            slot_id[j*8 +: 8]  <= join_id;
-            slot_sub[j*3 +: 3] <= join_sub;
-          end
-        end
+        msc_gated_bank #(
+          .WIDTH (11)
+        ) u_slot (
+          .clk     (clk),
+          .enable  (join_here & push_slot[j]),
+          .scan_en (scan_en),
+          .d       ({join_id, join_sub}),
+          .q       ({slot_id[j*8 +: 8], slot_sub[j*3 +: 3]})
+        );
       end
 
       // REPLAY CANDIDATE
@@ -536,24 +542,25 @@ module msc_miss #(
     end
   end
 
-  always @(posedge clk) begin
-    if (tag_grant) begin
-      sort_entry <= tag_pick;
-      sort_tag   <= tag_value_sel;
-      sort_mask  <= tag_mask_sel;
-      sort_own   <= tag_own_sel;
-      sort_write <= tag_write_sel;
-      sort_size  <= tag_size_sel;
-    end
-  end
+  msc_gated_bank #(
+    .WIDTH (ENTRIES + 37)
+  ) u_sort (
+    .clk     (clk),
+    .enable  (tag_grant),
+    .scan_en (scan_en),
+    .d       ({tag_pick, tag_value_sel, tag_mask_sel, tag_own_sel, tag_write_sel, tag_size_sel}),
+    .q       ({sort_entry, sort_tag, sort_mask, sort_own, sort_write, sort_size})
+  );
 
-  always @(posedge clk) begin
-    if (victim_grant) begin
-      victim_entry_q <= victim_pick;
-      victim_mask_q  <= victim_mask_sel;
-      victim_row_q   <= victim_row_sel;
-    end
-  end
+  msc_gated_bank #(
+    .WIDTH (ENTRIES + 14)
+  ) u_victim (
+    .clk     (clk),
+    .enable  (victim_grant),
+    .scan_en (scan_en),
+    .d       ({victim_pick, victim_mask_sel, victim_row_sel}),
+    .q       ({victim_entry_q, victim_mask_q, victim_row_q})
+  );
 
   assign victim_valid = victim_valid_q;
   assign victim_mask  = victim_mask_q;
@@ -668,14 +675,15 @@ module msc_miss #(
       replay_valid_q <= 1'b0;
   end
 
-  always @(posedge clk) begin
-    if (replay_load) begin
-      replay_entry_q <= replay_pick;
-      replay_id_q    <= replay_id_sel;
-      replay_sub_q   <= replay_sub_sel;
-      replay_row_q   <= replay_row_sel;
-    end
-  end
+  msc_gated_bank #(
+    .WIDTH (ENTRIES + 17)
+  ) u_replay (
+    .clk     (clk),
+    .enable  (replay_load),
+    .scan_en (scan_en),
+    .d       ({replay_pick, replay_id_sel, replay_sub_sel, replay_row_sel}),
+    .q       ({replay_entry_q, replay_id_q, replay_sub_q, replay_row_q})
+  );
 
   assign replay_valid = replay_valid_q;
   assign replay_id    = replay_id_q;
