@@ -65,14 +65,18 @@ module msc_cfg (
   wire local_write  = local_access & in_write & ~access_err;
 
   // LINE_SIZE
-  reg [1:0] line_size_q;
+  wire [1:0] line_size_q;
 
-  always @(posedge clk) begin
-    if (!rst_n)
-      line_size_q <= 2'd0;
-    else if (global_write)
-      line_size_q <= in_data[1:0];
-  end
+  // The gate opens in reset as well, so the reset value is loaded.
+  msc_gated_bank #(
+    .WIDTH (2)
+  ) u_line_size (
+    .clk     (clk),
+    .enable  (global_write | ~rst_n),
+    .scan_en (scan_en),
+    .d       (rst_n ? in_data[1:0] : 2'd0),
+    .q       (line_size_q)
+  );
 
   assign line_size = line_size_q;
 
@@ -127,11 +131,11 @@ module msc_cfg (
     endcase
   end
 
-  reg       rsp_valid_q;
-  reg [1:0] rsp_op_q;
-  reg       rsp_err_q;
-  reg [7:0] rsp_id_q;
-  reg [7:0] rsp_data_q;
+  reg        rsp_valid_q;
+  wire [1:0] rsp_op_q;
+  wire       rsp_err_q;
+  wire [7:0] rsp_id_q;
+  wire [7:0] rsp_data_q;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -142,14 +146,15 @@ module msc_cfg (
       rsp_valid_q <= 1'b0;
   end
 
-  always @(posedge clk) begin
-    if (local_access) begin
-      rsp_op_q   <= {1'b1, in_write};
-      rsp_err_q  <= access_err;
-      rsp_id_q   <= in_id;
-      rsp_data_q <= access_err ? 8'd0 : value;
-    end
-  end
+  msc_gated_bank #(
+    .WIDTH (19)
+  ) u_response (
+    .clk     (clk),
+    .enable  (local_access),
+    .scan_en (scan_en),
+    .d       ({1'b1, in_write, access_err, in_id, access_err ? 8'd0 : value}),
+    .q       ({rsp_op_q, rsp_err_q, rsp_id_q, rsp_data_q})
+  );
 
   assign rsp_valid = rsp_valid_q;
   assign rsp_op    = rsp_op_q;

@@ -77,15 +77,15 @@ module msc_fill (
   assign beat_id = beat_word[259:256];
 
   // PENDING WRITE
-  reg         pending_valid;
-  reg         pending_sector;  // write miss sector from an entry buffer
-  reg [3:0]   pending_entry;
-  reg [2:0]   pending_sub;
-  reg [5:0]   pending_row;
-  reg [17:0]  pending_tag;
-  reg         pending_catch;
-  reg [255:0] pending_data;
-  reg         favor_sector;
+  reg          pending_valid;
+  wire         pending_sector;  // write miss sector from an entry buffer
+  wire [3:0]   pending_entry;
+  wire [2:0]   pending_sub;
+  wire [5:0]   pending_row;
+  wire [17:0]  pending_tag;
+  wire         pending_catch;
+  wire [255:0] pending_data;
+  reg          favor_sector;
 
   wire [7:0] pending_mask = 8'b0000_0001 << pending_sub;
 
@@ -115,25 +115,18 @@ module msc_fill (
     end
   end
 
-  always @(posedge clk) begin
-    if (load_beat) begin
-      pending_sector <= 1'b0;
-      pending_entry  <= beat_id;
-      pending_sub    <= beat_sub;
-      pending_row    <= beat_row;
-      pending_tag    <= beat_tag;
-      pending_catch  <= beat_catch;
-      pending_data   <= beat_word[255:0];
-    end else if (load_sector) begin
-      pending_sector <= 1'b1;
-      pending_entry  <= sector_entry;
-      pending_sub    <= sector_sub;
-      pending_row    <= sector_row;
-      pending_tag    <= sector_tag;
-      pending_catch  <= 1'b0;
-      pending_data   <= sector_data;
-    end
-  end
+  wire [288:0] beat_pending   = {1'b0, beat_id, beat_sub, beat_row, beat_tag, beat_catch, beat_word[255:0]};
+  wire [288:0] sector_pending = {1'b1, sector_entry, sector_sub, sector_row, sector_tag, 1'b0, sector_data};
+
+  msc_gated_bank #(
+    .WIDTH (289)
+  ) u_pending (
+    .clk     (clk),
+    .enable  (load_beat | load_sector),
+    .scan_en (scan_en),
+    .d       (load_beat ? beat_pending : sector_pending),
+    .q       ({pending_sector, pending_entry, pending_sub, pending_row, pending_tag, pending_catch, pending_data})
+  );
 
   assign stage_entry = pending_entry;
   assign stage_sub   = pending_sub;

@@ -57,17 +57,33 @@ module msc_rdsel #(
   // T RESULT BUFFER
   // The free slot is written whenever T is busy, and the slot only counts
   // once the result is pushed, so the data path does not wait for the hit.
-  reg [266:0] slot [0:1];
-  reg         head;
-  reg         tail;
-  reg [1:0]   count;
+  wire [266:0] slot0;
+  wire [266:0] slot1;
+  reg          head;
+  reg          tail;
+  reg  [1:0]   count;
 
   wire [266:0] result_word = {result_op, result_err, result_id, t_read_data ? hit_data : 256'd0};
 
-  always @(posedge clk) begin
-    if (t_busy)
-      slot[tail] <= result_word;
-  end
+  msc_gated_bank #(
+    .WIDTH (267)
+  ) u_slot0 (
+    .clk     (clk),
+    .enable  (t_busy & ~tail),
+    .scan_en (scan_en),
+    .d       (result_word),
+    .q       (slot0)
+  );
+
+  msc_gated_bank #(
+    .WIDTH (267)
+  ) u_slot1 (
+    .clk     (clk),
+    .enable  (t_busy & tail),
+    .scan_en (scan_en),
+    .d       (result_word),
+    .q       (slot1)
+  );
 
   wire       skid_ready;
   wire [2:0] class_grant;
@@ -130,7 +146,9 @@ module msc_rdsel #(
 
   wire [266:0] cfg_word = {cfg_op, cfg_err, cfg_id, 248'd0, cfg_data};
 
-  wire [266:0] response = (class_grant[0] ? slot[head] : 267'd0)
+  wire [266:0] slot_head = head ? slot1 : slot0;
+
+  wire [266:0] response = (class_grant[0] ? slot_head : 267'd0)
                         | (class_grant[1] ? entry_word : 267'd0)
                         | (class_grant[2] ? cfg_word : 267'd0);
 
