@@ -18,11 +18,11 @@ module msc_spine_cfg (
 
   // BROADCAST
   output reg        cfg_valid,
-  output reg        cfg_write,
-  output reg [3:0]  cfg_addr,
-  output reg [7:0]  cfg_data,
-  output reg [1:0]  cfg_src,
-  output reg [7:0]  cfg_id
+  output            cfg_write,
+  output     [3:0]  cfg_addr,
+  output     [7:0]  cfg_data,
+  output     [1:0]  cfg_src,
+  output     [7:0]  cfg_id
 );
 
   reg  [3:0] pending;
@@ -75,14 +75,14 @@ module msc_spine_cfg (
       cfg_valid <= grant_any;
   end
 
-  always @(posedge clk) begin
-    if (grant_any) begin
-      cfg_write <= req_write[winner];
-      cfg_addr  <= req_addr[4*winner +: 4];
-      cfg_data  <= req_data[8*winner +: 8];
-      cfg_src   <= winner;
-      cfg_id    <= req_id[8*winner +: 8];
-    end
-  end
+  msc_gated_bank #(
+    .WIDTH (23)
+  ) u_broadcast (
+    .clk     (clk),
+    .enable  (grant_any),
+    .scan_en (scan_en),
+    .d       ({req_write[winner], req_addr[4*winner +: 4], req_data[8*winner +: 8], winner, req_id[8*winner +: 8]}),
+    .q       ({cfg_write, cfg_addr, cfg_data, cfg_src, cfg_id})
+  );
 
 endmodule
