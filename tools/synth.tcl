@@ -7,9 +7,12 @@ file mkdir $out
 read_liberty {*}$::env(SYNTH_LIBERTY)
 
 # DFFHQx4 and the other flops without a scan twin are barred so that every
-# register can be swapped for SDFH after the floorplan. Scan flops and clock
-# gates are left to the flow.
+# register can be swapped for SDFH after the floorplan. Scan flops are left
+# to the flow. The RTL instantiates ICGx2_ASAP7_75t_L for its own gates, so
+# that cell alone is freed, and no gates are inferred.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*}
+unset_dont_use ICGx2_ASAP7_75t_L
+set_clock_gating -off
 
 set_thread_count $::env(SYNTH_THREADS)
 
