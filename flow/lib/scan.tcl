@@ -30,7 +30,7 @@ proc scan_swap_flops {scan_enable} {
   set swapped 0
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[regexp {^(DFFASR|DHL|DLL|ICG)} $master_name]} {
+    if {[regexp {^(DFFASR|DHL|DLL)} $master_name]} {
       error "[$inst getName] ($master_name) has no scan equivalent"
     }
     if {![regexp {^DFF([HL])Q(N?)x(\d)_ASAP7_75t_(\w+)$} $master_name - edge inverted drive vt]} {

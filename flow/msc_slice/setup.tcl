@@ -54,7 +54,9 @@ source $platform/setRC.tcl
 
 # CELL CHOICE
 # SLVT cells are left to synthesis, which keeps their share under the limit.
+# Of the clock gates only the RTL's own cell may be used.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
+unset_dont_use ICGx2_ASAP7_75t_L
 
 # SLACK BY CORNER
 proc report_corner_slacks {corners} {
