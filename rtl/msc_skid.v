@@ -34,13 +34,17 @@ module msc_skid #(
       main_valid <= spare_valid | in_fire;
   end
 
-  // The data registers load without in_valid, which reaches them from a pin
-  // with little of the period left. The valid flags say whether it is new.
+  // The data registers are clocked only when a word can arrive. An entry
+  // that would load while nothing is offered keeps its old word, which its
+  // valid flag already marks as stale.
+  wire main_enable  = main_load & (spare_valid | in_valid);
+  wire spare_enable = ready_q & in_valid;
+
   msc_gated_bank #(
     .WIDTH (WIDTH)
   ) u_main (
     .clk     (clk),
-    .enable  (main_load),
+    .enable  (main_enable),
     .scan_en (scan_en),
     .d       (spare_valid ? spare_data : in_data),
     .q       (main_data)
@@ -58,7 +62,7 @@ module msc_skid #(
     .WIDTH (WIDTH)
   ) u_spare (
     .clk     (clk),
-    .enable  (ready_q),
+    .enable  (spare_enable),
     .scan_en (scan_en),
     .d       (in_data),
     .q       (spare_data)
