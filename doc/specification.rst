@@ -707,8 +707,8 @@ from the north edge through the top's tree and each slice's tree to every
 scan flop's enable, with the budgets under Port budgets, so the tester may
 switch it at the shift clock.
 
-The RTL holds no clock gates, only plain enables. Every flop becomes a scan
-flop in the flow. ASAP7's scan flops have no asynchronous reset, which is one
+In shift every clock gate is open, since ``scan_en`` is the test enable of
+each gate (Clock gating below). Every flop becomes a scan flop in the flow. ASAP7's scan flops have no asynchronous reset, which is one
 reason that every reset is synchronous. The scan ports exist in the RTL with
 ``scan_out`` tied to 0, and the flow inserts and stitches the chains.
 
@@ -770,6 +770,141 @@ SS. That leaves 909 - 27 - 240 = 642 ps for the compare, parity, hit decision,
 8:1 select and the buffer's setup. The SRAM inputs need 50 ps of setup and
 50 ps of hold. These SRAM figures rest on an abstract, typical-only model and
 are estimates.
+
+Clock gating
+============
+
+Release 1.2 gates the clock to cut the workload's power, with function,
+latency, throughput, ports, outline and timing targets unchanged. Every gate
+is the kit's latch-based integrated clock gate ICGx2_ASAP7_75t_L behind one
+wrapper, ``msc_clock_gate`` (``clk``, ``enable``, ``test_enable``,
+``gated_clk``). Its test enable is ``scan_en``, so in shift every flop and
+every SRAM is clocked. Synthesis keeps the gates that the RTL instantiates and
+infers none of its own, and ICGx2_ASAP7_75t_L is the only gate taken off the
+dont-use lists of synthesis and of both levels' layout.
+
+SRAMs
+-----
+
+Each of the 16 SRAMs of a slice has its own gate in its wrapper, enabled by
+its own chip enable (``data_enable[g]`` or ``tag_enable[g]``), which also
+stays on ``ce_in``. The gate sits in front of the macro's own clock buffer,
+which the slice's tree places beside the clock pin and which still drives the
+pin. A gate alone would drive the 64x256 pin's 25 fF with a transition of 360
+to 400 ps at SS, beyond the macro's 227 ps limit. The enable must settle
+before the gate's clock edge, about 170 ps ahead of the macro's edge, where
+``ce_in`` needs 50 ps of setup. In the workload one sub-array is read a cycle,
+so 2 of the 16 macros are clocked.
+
+Our SRAM models drive X after an edge with chip enable low, so that a read
+taken a cycle late fails the bench. A closed gate removes that edge, so the
+models also drive X one and a quarter periods after the read edge, whether or
+not another edge comes. At one period exactly the X would race the capture
+that is on time.
+
+Register banks
+--------------
+
+A bank whose load condition is already separate from its data is clocked
+through ``msc_gated_bank``, with the condition as its enable and without its
+feedback mux. The bank repeats the gate once for every group of about 32
+flops (``WIDTH`` split evenly over ``ceil(WIDTH / 32)`` groups), and all
+copies take one enable net. One gate for a 300-bit skid entry along the spine
+edge would see about 135 fF of clock pins, more than the 46 to 92 fF that it
+can drive, and the buffers below it would make it lead its flops by 150 to
+250 ps. The layout places each copy among its own group's flops, and the tree
+reaches every gate's clock pin, so each gating check is timed against the
+gate's own lead. A bank with a synchronous reset has the reset in its enable,
+so that it is clocked while reset is asserted. Where an enable could not meet
+its check, the bank would keep a later or wider enable, never an extra
+pipeline stage.
+
+The gated banks of a slice are listed below, with the flop and gate counts
+of one slice.
+
+=================================================  =====  =====  =============================================
+bank                                               flops  gates  enable
+=================================================  =====  =====  =============================================
+``u_lookup.u_request`` main and spare entries      600    20     the skid enables below
+``u_lookup.u_write_data`` (T write data)           256    8      ``(go_lookup | go_case2) & ~redo_valid``
+``u_lookup.u_redo``                                37     2      ``cancel``
+``u_lookup.u_w_stage`` (W mask, row, tag, data)    288    9      ``w_load``
+``u_miss.gen_entry[e].u_fields``, 4 entries        188    8      ``t_lookup_busy & alloc_pick[e]``
+``u_miss.gen_entry[e].u_buffer``, 4 entries        1,024  32     ``(t_write_lookup & alloc_pick[e]) |``
+                                                                 ``(bus_here & bus_catch)``
+``u_miss.gen_entry[e].gen_slot[j].u_slot``, 28     308    28     ``join_here & push_slot[j]``
+``u_miss.u_sort``                                  45     2      ``tag_grant``
+``u_miss.u_victim``                                22     1      ``victim_grant``
+``u_miss.u_replay``                                25     1      ``replay_load``
+``u_miss.u_cmd_skid`` main and spare entries       68     4      the skid enables below
+``u_fill.u_fill`` main and spare entries           520    18     the skid enables below
+``u_fill.u_pending``                               289    10     ``load_beat | load_sector``
+``u_wbgather.u_wb`` main and spare entries         512    16     the skid enables below
+``u_rdsel.u_slot0``, ``u_rdsel.u_slot1``           534    18     ``t_busy & ~tail``, ``t_busy & tail``
+``u_rdsel.u_response`` main and spare entries      534    18     the skid enables below
+``u_cfg.u_line_size``                              2      1      ``global_write | ~rst_n``
+``u_cfg.u_response``                               19     1      ``local_access``
+``u_feedthrough.u_skid`` main and spare entries    576    18     the skid enables below
+total                                              5,847  215
+=================================================  =====  =====  =============================================
+
+A skid's main entry is enabled by ``(out_fire | ~main_valid) & (spare_valid |
+in_valid)`` and its spare entry by ``ready_q & in_valid``, so an idle stage
+is not clocked. The data registers themselves still load without
+``in_valid``, which comes from a pin with little of the period left, but the
+gate's enable has room for it. At the slice's placement with ideal clocks the
+worst skid enable check was +137.7 ps (``ft_in_valid`` into the feedthrough's
+main entry), against a gate lead of about 70 ps once the tree is built.
+
+At the top the gated banks are the skid data entries of the port and channel
+stages and the config broadcast register:
+
+==============================================  =====  =====  ==================================
+bank                                            flops  gates  enable
+==============================================  =====  =====  ==================================
+``u_req0`` to ``u_req3``, main and spare        2,400  80     the skid enables below
+``u_rsp0`` to ``u_rsp3``, main and spare        2,136  72     the skid enables below
+``u_cmd0`` to ``u_cmd3``, main and spare        272    16     the skid enables below
+``u_wb0`` to ``u_wb3``, main and spare          2,048  64     the skid enables below
+``u_fill0`` to ``u_fill3``, main and spare      2,080  72     the skid enables below
+``u_cfg.u_broadcast``                           23     1      ``grant_any``
+total                                           8,959  305
+==============================================  =====  =====  ==================================
+
+Banks left ungated
+------------------
+
+The other registers are not gated, since their next value is not a plain load
+under a separate condition, or since they load in every cycle:
+
+========================================================  ==================================================
+registers                                                 reason
+========================================================  ==================================================
+skid ``main_valid``, ``spare_valid``, ``ready_q``         valid and ready flags, loaded every cycle
+lookup T stage (``t_op``, ``t_id``, ``t_row``,            load every cycle, from the replay or the head
+``t_sub_mask``, ``t_tag``, ``t_group``, ``t_size``)
+lookup ``sweep_active``, ``sweep_row``, ``redo_valid``    reset state and counter, a set and cleared flag
+miss entry ``valid``, ``tag_pending``,                    state flags
+``sector_pending``, ``sector_done``, ``cmd_pending``,
+``rsp_pending``, ``caught``, ``slot_valid``, ``sorted``
+miss entry ``victim``, ``drop``, ``ready``,               loaded by the sort, then cleared, OR-ed or
+``beats_left``, ``next_sector``                           counted in place
+miss ``sort_valid``, ``victim_valid_q``,                  valid flags and a counter
+``replay_valid_q``, ``cmd_level``
+round-robin pointers (``msc_rr_arbiter``), rdsel          pointers and counters
+``head``, ``tail``, ``count``, spine ``last``
+fill ``pending_valid``, ``favor_sector``                  a valid flag and a priority bit
+writeback ``level``                                       a counter
+slice config input registers, ``strap``, ``count_q``      load every cycle
+slice config ``errors_q``, ``inject_q``                   a saturating count, bits cleared in place
+spine ``pending``, ``cfg_valid``, ``init_done``,          set and cleared state, or loaded every cycle
+``spine_reset_n``, ``cfg_rsp_done``
+the reset registers                                       load every cycle
+========================================================  ==================================================
+
+The saving rests on the SRAM models, which count the clock pin's energy on
+every edge, chip enable high or low. A real SRAM spends less on an edge with
+chip enable low and would save less, so the power figures are estimates.
 
 Floorplan
 =========
