@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib clock_gates.tcl]
 set block [ord::get_db_block]
 set out $::env(FLOW_DIR)
 file mkdir $out/cts
@@ -10,42 +11,73 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# SRAM CLOCK PINS
+# SRAM GATES
 # Left on the net, the SRAMs would get a macro tree of their own, clocked
-# apart from the registers. Their clock pins come off the net here and are
-# hung on the register tree below.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[string match fakeram7_* [[$inst getMaster] getName]]} {
-    set iterm [$inst findITerm clk]
-    lappend sram_clock_pins $iterm
-    $iterm disconnect
+# apart from the registers. Their gates come off the net here, macro and
+# all, and are hung on the register tree below.
+set sram_gates {}
+foreach gate [clock_gates] {
+  if {[drives_macro $gate]} {
+    lappend sram_gates [list $gate [lindex [gated_sinks $gate] 0]]
+    [$gate findITerm CLK] disconnect
   }
 }
-puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+puts "cts: [llength $sram_gates] SRAM gates taken off the tree"
 
 # TREE
 # Skew is bounded at 25 ps, under the 30 ps by which the port registers may
-# stray from the mean arrival.
+# stray from the mean arrival. The bank gates are sinks of the tree, and the
+# branches behind them are balanced against the free flops.
 clock_tree_synthesis -max_skew 25 -max_slew 50
 
-# Each SRAM gets a clock buffer of its own beside its clock pin, a copy of
-# the leaf buffer nearest to the pin and fed from the same net. A leaf net
-# would take the SRAM's 25 fF and a wire of up to 55 um, which put the top
-# SRAMs 70 to 100 ps behind the registers.
+# FREE LEAF BUFFERS
+# A leaf buffer of the free tree drives register clock pins and reaches the
+# clock port through buffers alone. Those behind the bank gates are left out.
+set clock_net [[$block findBTerm clk] getNet]
+set free_nets [dict create $clock_net 1]
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ![dict exists $free_nets $output]} {
+        dict set free_nets $output 1
+        lappend pending $output
+      }
+    }
+  }
+}
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $free_nets $net]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       dict set leaf_buffers [$iterm getInst] 1
     }
   }
 }
+
+# SRAM CLOCKS
+# Each SRAM's gate is fed beside the leaf buffer nearest to the macro's
+# clock pin, from the same net, and drives a buffer of its own next to the
+# pin. The gate alone cannot drive the macro's 25 fF within its 227 ps
+# transition limit, and a leaf net would take the SRAM's load and a wire of
+# up to 55 um, which put the top SRAMs 70 to 100 ps behind the registers.
+# The buffer is a BUFx8: copies of the nearest leaf buffer were as small as
+# BUFx3, which left 100 ps of slew at the macro at the slow corner.
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set count 0
-foreach iterm $sram_clock_pins {
+foreach pair $sram_gates {
+  lassign $pair gate iterm
   lassign [$iterm getAvgXY] - pin_x pin_y
   set best ""
   set best_distance 0
@@ -62,20 +94,23 @@ foreach iterm $sram_clock_pins {
   set box [$sram getBBox]
   set gap [ord::microns_to_dbu 2.0]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-    set x [expr {[$box xMin] - $gap - [[$best getMaster] getWidth]}]
+    set x [expr {[$box xMin] - $gap - [$sram_buffer getWidth]}]
   } else {
     set x [expr {[$box xMax] + $gap}]
   }
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$count]
+  [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$count]
   set net [odb::dbNet_create $block clknet_sram_$count]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation $x $pin_y
+  $buffer setLocation $x [expr {$pin_y - [$sram_buffer getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked by %s (%s), leaf buffer %s %.1f um away" [$sram getName] \
-    [$buffer getName] [[$best getMaster] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  puts [format "cts: %s clocked by %s and %s, beside leaf buffer %s %.1f um away" [$sram getName] \
+    [$gate getName] [$buffer getName] [$best getName] [ord::dbu_to_microns $best_distance]]
   incr count
 }
 global_connect

@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
+source [file join [file dirname [info script]] .. lib clock_gates.tcl]
+set block [ord::get_db_block]
 set out $::env(FLOW_DIR)
 file mkdir $out/place
 
@@ -65,9 +67,55 @@ global_placement -skip_io -density $density
 # SCAN CHAINS
 scan_stitch_by_location 4 scan_in scan_out $out/place/scan_chains.txt
 
+# GATING LEAD
+# Routed, a bank gate leads its flops by 65 to 80 ps at the slow corner, the
+# gate and one buffer, and by up to 160 ps where the placer spreads a group
+# over the slice and the tree needs more levels behind the gate. The
+# enables are timed against 70 ps of it from here on.
+set gates [clock_gates]
+set_gating_lead $gates 70
+
 # GLOBAL PLACEMENT
 buffer_ports
+
+# The read data of both columns' middle rows meets in the channel between
+# them. With the gated banks, synthesis builds its selection from wide AO332
+# cells (1,111 of them, against 631 before), and the placer packed them there
+# with a third more pins than before: detailed routing stopped with 1,221
+# shorts and spacing faults in the channel. A blockage that lets cells fill 35% of the channel during
+# global placement spreads them, and the route then closes. It goes again
+# before legalization, which would count the taps under it as faults.
+set channel [odb::dbBlockage_create $block [ord::microns_to_dbu 73] [ord::microns_to_dbu 60] \
+  [ord::microns_to_dbu 97] [ord::microns_to_dbu 175]]
+$channel setMaxDensity 35
 global_placement -timing_driven -density $density
+odb::dbBlockage_destroy $channel
+
+# CLOCK GATES
+place_bank_gates $gates
+
+# An SRAM's gate sits beside the macro's clock pin, 4 um out, which leaves
+# room for the buffer that the tree stage puts between the gate and the pin.
+set count 0
+foreach gate $gates {
+  if {![drives_macro $gate]} {
+    continue
+  }
+  set pin [lindex [gated_sinks $gate] 0]
+  lassign [$pin getAvgXY] - pin_x pin_y
+  set box [[$pin getInst] getBBox]
+  set master [$gate getMaster]
+  set gap [ord::microns_to_dbu 4.0]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $gap - [$master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  $gate setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  incr count
+}
+puts "gates: $count SRAM gates beside their clock pins"
 
 # REPAIR
 # Functional constraints hold scan_en at 0, and a port under case analysis
