@@ -128,6 +128,23 @@ endef
 $(eval $(call flow_level,msc_slice))
 $(eval $(call flow_level,msc_top))
 
+# CLOCK GATING REPORT
+# For a routed level: insertion delay and skew at the registers, gated and
+# free apart, the gating checks of every bank and the SRAM gates' enables,
+# in build/LEVEL/gating.rpt.
+.PHONY: gating-report-msc_slice gating-report-msc_top
+gating-report-msc_slice: $(SLICE_LAST).done flow/lib/gating_report.tcl
+	GATING_LEVEL=msc_slice GATING_REPORT=build/msc_slice/gating.rpt GATING_SPEF=build/msc_slice/final.spef \
+	  FLOW_DIR=build/msc_slice FLOW_PREVIOUS=$(notdir $(SLICE_LAST)) \
+	  $(call run_pnr,flow/lib/gating_report.tcl,build/msc_slice/gating.log)
+	cat build/msc_slice/gating.rpt
+
+gating-report-msc_top: $(TOP_FINAL_RC)/SS.spef flow/lib/gating_report.tcl
+	GATING_LEVEL=msc_top GATING_REPORT=build/msc_top/gating.rpt TOP_SPEF_DIR=$(TOP_FINAL_RC) \
+	  FLOW_DIR=build/msc_top FLOW_PREVIOUS=eco \
+	  $(call run_pnr,flow/lib/gating_report.tcl,build/msc_top/gating.log)
+	cat build/msc_top/gating.rpt
+
 # HAND-OFF VIEWS
 # Each level's GDS, abstract LEF, Liberty, netlist, parasitics and
 # constraints go to build/handoff/LEVEL/. The top's views, like the slice's,
