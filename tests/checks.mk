@@ -144,13 +144,14 @@ check-bench-fails: $(addprefix check-bench-fails-,$(foreach case,$(BENCH_BAD_CAS
 $(foreach case,$(BENCH_BAD_CASES),\
   $(eval check-bench-fails-$(word 1,$(subst :, ,$(case))): BENCH_BAD_FILE := $(word 2,$(subst :, ,$(case))))\
   $(eval check-bench-fails-$(word 1,$(subst :, ,$(case))): BENCH_BAD_TEST := $(word 3,$(subst :, ,$(case)))))
-check-bench-fails-%:
+check-bench-fails-%: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/bad/bench-$*
 	@sed -f tests/cases/$*.sed $(BENCH_BAD_FILE) > $(CHECKS_DIR)/bad/bench-$*/$(notdir $(BENCH_BAD_FILE))
 	@! cmp -s $(BENCH_BAD_FILE) $(CHECKS_DIR)/bad/bench-$*/$(notdir $(BENCH_BAD_FILE)) \
 	  || { echo "BENCH FAIL: tests/cases/$*.sed changes nothing in $(BENCH_BAD_FILE)"; exit 1; }
 	@sed 's#^$(BENCH_BAD_FILE)$$#$(CHECKS_DIR)/bad/bench-$*/$(notdir $(BENCH_BAD_FILE))#' tb/msc_tb.f > $(CHECKS_DIR)/bad/bench-$*/msc_tb.f
-	@printf '%s\n' -f $(CHECKS_DIR)/bad/bench-$*/msc_tb.f +test=$(BENCH_BAD_TEST) > $(CHECKS_DIR)/bad/bench-$*/run.f
+	@printf '%s\n' -f $(CHECKS_DIR)/bad/bench-$*/msc_tb.f $(CHECKS_DIR)/cells/asap7_L.v +test=$(BENCH_BAD_TEST) \
+	  > $(CHECKS_DIR)/bad/bench-$*/run.f
 	@$(CHECK_LIMIT) $(call check_sim,$(CHECKS_DIR)/bad/bench-$*/run.f,msc_tb,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/bad/bench-$*/bench.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/bench-$*/bench.log,BENCH)
 
