@@ -71,6 +71,8 @@ proc place_bank_gates {gates} {
     set region none
     if {[$gate getGroup] ne "NULL"} {
       set region [[$gate getGroup] getName]
+    } elseif {[$gate getRegion] ne "NULL"} {
+      set region [[$gate getRegion] getName]
     } elseif {[dict size $votes]} {
       lassign [lsort -stride 2 -index 1 -integer -decreasing $votes] group count
       if {2 * $count > [llength $sinks]} {

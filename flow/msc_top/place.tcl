@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir .. lib scan.tcl]
+source [file join $flow_dir .. lib clock_gates.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $out/place
 file delete -force $reports
@@ -84,7 +85,12 @@ global_connect
 # The top's own chains take scan_in[3:0] and scan_out[3:0]; the other bits pass to the slices.
 global_placement -density $place_density
 scan_stitch_by_location $top_chains scan_in scan_out $reports/scan_chains.txt
+set gates [clock_gates]
+set_gating_lead $gates $gate_lead
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# CLOCK GATES
+place_bank_gates $gates
 
 # REPAIR
 estimate_parasitics -placement

@@ -34,6 +34,7 @@ set clock_layers      M4-M7
 set top_chains        4
 set port_stage_depth  60.0  ;# spine end bands for the port registers
 set region_vote_fanout 16   ;# wider nets (clock, reset, enables) cast no vote
+set gate_lead        70.0   ;# ps, a bank gate before its flops until the tree is built
 
 # CLOCK TREE
 set clock_skew       25.0   ;# ps, the tree builder's own bound
