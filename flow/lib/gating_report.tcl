@@ -139,6 +139,12 @@ foreach inst [$block getInsts] {
     set net $next
   }
 }
+if {![llength $gates]} {
+  puts $report ""
+  puts $report "$level: no clock gates"
+  close $report
+  return
+}
 set enables [get_pins [lmap gate $gates {string cat [$gate getName] /ENA}]]
 
 puts $report ""
@@ -200,17 +206,19 @@ foreach bank [lsort [dict keys $bank_size]] {
 # The enable must settle that long before the macro's edge: its clock
 # arrival and the period, less the required time at the gate.
 set period [expr {[get_property [get_clocks clk] period]}]
-puts $report ""
-puts $report "$level: SRAM enables at the slow corner, ps"
-puts $report [format "  %-32s %9s %12s %12s %11s %11s" SRAM slack "due before" "macro clock" "gate lead" "clock slew"]
-foreach pair $sram_gates {
-  lassign $pair gate iterm
-  set path [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins [$gate getName]/ENA]] 0]
-  set clock_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set macro_arrival [late_arrival $clock_pin slow]
-  set due [expr {$macro_arrival + $period - [$path required] * 1e12}]
-  set lead [expr {$macro_arrival - [late_arrival [get_pins [$gate getName]/CLK] slow]}]
-  puts $report [format "  %-32s %9.1f %12.1f %12.1f %11.1f %11.1f" [[$iterm getInst] getName] [expr {[$path slack] * 1e12}] \
-    $due $macro_arrival $lead [get_property $clock_pin slew_max]]
+if {[llength $sram_gates]} {
+  puts $report ""
+  puts $report "$level: SRAM enables at the slow corner, ps"
+  puts $report [format "  %-32s %9s %12s %12s %11s %11s" SRAM slack "due before" "macro clock" "gate lead" "clock slew"]
+  foreach pair $sram_gates {
+    lassign $pair gate iterm
+    set path [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins [$gate getName]/ENA]] 0]
+    set clock_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set macro_arrival [late_arrival $clock_pin slow]
+    set due [expr {$macro_arrival + $period - [$path required] * 1e12}]
+    set lead [expr {$macro_arrival - [late_arrival [get_pins [$gate getName]/CLK] slow]}]
+    puts $report [format "  %-32s %9.1f %12.1f %12.1f %11.1f %11.1f" [[$iterm getInst] getName] [expr {[$path slack] * 1e12}] \
+      $due $macro_arrival $lead [get_property $clock_pin slew_max]]
+  }
 }
 close $report
