@@ -415,13 +415,16 @@ module msc_lookup #(
       w_valid_q <= w_load;
   end
 
-  // The enable comes after the tag compare, so it reaches these gates late
-  // in the cycle.
+  // The W registers load for every write in T, hit or not. The hit comes
+  // after the tag compare, too late for the gates' enable, and w_valid_q
+  // marks the words that count.
+  wire w_enable = t_case2 | (t_lookup & t_write);
+
   msc_gated_bank #(
     .WIDTH (288)
   ) u_w_stage (
     .clk     (clk),
-    .enable  (w_load),
+    .enable  (w_enable),
     .scan_en (scan_en),
     .d       ({t_sub_mask, t_row, t_tag, t_write_data_q}),
     .q       ({w_mask_q, w_row_q, w_tag_q, w_data_q})
