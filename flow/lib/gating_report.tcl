@@ -36,8 +36,22 @@ proc clock_kind {net} {
   return $kind
 }
 
+# The tree builder names its copies of a gate clone_N_ and the gate's name
+# with every dot and bracket turned into an underscore.
+set gate_copies {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match clone_* [$inst getName]]} {
+    dict set gate_copies [regsub -all {\\?[].[]} [$inst getName] _] [$inst getName]
+  }
+}
+
 proc gate_of {inst} {
-  return [regsub {\.gen_group\\?\[\d+\\?\]\.u_gate\.u_icg$} [$inst getName] {}]
+  global gate_copies
+  set name [$inst getName]
+  if {[regexp {^clone_\d+_(.*)$} $name - copied] && [dict exists $gate_copies $copied]} {
+    set name [dict get $gate_copies $copied]
+  }
+  return [regsub {\.gen_group\\?\[\d+\\?\]\.u_gate\.u_icg$} $name {}]
 }
 
 proc late_arrival {pin corner} {

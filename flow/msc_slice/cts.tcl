@@ -11,107 +11,68 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# SRAM GATES
-# Left on the net, the SRAMs would get a macro tree of their own, clocked
-# apart from the registers. Their gates come off the net here, macro and
-# all, and are hung on the register tree below.
-set sram_gates {}
+# SRAM CLOCKS
+# Each SRAM's gate drives a buffer of its own beside the macro's clock pin.
+# The gate alone cannot drive the macro's 25 fF within its 227 ps transition
+# limit. The buffer is a BUFx8: copies of the nearest leaf buffer were as
+# small as BUFx3, which left 100 ps of slew at the macro at the slow corner.
+# The gates stay on the clock net as sinks of the register tree, like the
+# bank gates, so the tree balances each macro's branch against the flops.
+# Fed after the tree from its leaf nets, the gates loaded those nets and put
+# the macros and the registers beside them 100 ps behind the rest.
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set sram_pins {}
 foreach gate [clock_gates] {
   if {[drives_macro $gate]} {
-    lappend sram_gates [list $gate [lindex [gated_sinks $gate] 0]]
-    [$gate findITerm CLK] disconnect
-  }
-}
-puts "cts: [llength $sram_gates] SRAM gates taken off the tree"
-
-# TREE
-# Skew is bounded at 25 ps, under the 30 ps by which the port registers may
-# stray from the mean arrival. The bank gates are sinks of the tree, and the
-# branches behind them are balanced against the free flops.
-clock_tree_synthesis -max_skew 25 -max_slew 50
-
-# FREE LEAF BUFFERS
-# A leaf buffer of the free tree drives register clock pins and reaches the
-# clock port through buffers alone. Those behind the bank gates are left out.
-set clock_net [[$block findBTerm clk] getNet]
-set free_nets [dict create $clock_net 1]
-set pending [list $clock_net]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && ![dict exists $free_nets $output]} {
-        dict set free_nets $output 1
-        lappend pending $output
-      }
-    }
-  }
-}
-set leaf_buffers {}
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  if {![dict exists $free_nets $net]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      dict set leaf_buffers [$iterm getInst] 1
-    }
+    lappend sram_pins [lindex [gated_sinks $gate] 0]
   }
 }
 
-# SRAM CLOCKS
-# Each SRAM's gate is fed beside the leaf buffer nearest to the macro's
-# clock pin, from the same net, and drives a buffer of its own next to the
-# pin. The gate alone cannot drive the macro's 25 fF within its 227 ps
-# transition limit, and a leaf net would take the SRAM's load and a wire of
-# up to 55 um, which put the top SRAMs 70 to 100 ps behind the registers.
-# The buffer is a BUFx8: copies of the nearest leaf buffer were as small as
-# BUFx3, which left 100 ps of slew at the macro at the slow corner.
-set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
-set count 0
-foreach pair $sram_gates {
-  lassign $pair gate iterm
+proc buffer_sram_clock {iterm master name} {
+  set block [ord::get_db_block]
+  set driver [[$iterm getNet] getFirstOutput]
   lassign [$iterm getAvgXY] - pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach buffer [dict keys $leaf_buffers] {
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
-    }
-  }
-
-  set sram [$iterm getInst]
-  set box [$sram getBBox]
+  set box [[$iterm getInst] getBBox]
   set gap [ord::microns_to_dbu 2.0]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-    set x [expr {[$box xMin] - $gap - [$sram_buffer getWidth]}]
+    set x [expr {[$box xMin] - $gap - [$master getWidth]}]
   } else {
     set x [expr {[$box xMax] + $gap}]
   }
-  [$gate findITerm CLK] connect [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$count]
-  set net [odb::dbNet_create $block clknet_sram_$count]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
-  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  [$iterm getNet] setSigType CLOCK
+  set gated [$iterm getNet]
   $iterm disconnect
-  [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation $x [expr {$pin_y - [$sram_buffer getHeight] / 2}]
+  $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked by %s and %s, beside leaf buffer %s %.1f um away" [$sram getName] \
-    [$gate getName] [$buffer getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  puts [format "cts: %s clocked by %s through %s" [[$iterm getInst] getName] [[$driver getInst] getName] $name]
+}
+
+set count 0
+foreach iterm $sram_pins {
+  buffer_sram_clock $iterm $sram_buffer clkbuf_sram_$count
   incr count
+}
+
+# TREE
+# Skew is bounded at 25 ps, under the 30 ps by which the port registers may
+# stray from the mean arrival. The gates are sinks of the tree, and the
+# branches behind them are balanced against the free flops. The tree builder
+# copies a gate whose flops lie far apart, so that each copy drives a
+# cluster of its own.
+clock_tree_synthesis -max_skew 25 -max_slew 50 -clone_clock_gates
+
+# Where the tree builder took a macro's buffer out, the macro gets it back.
+foreach iterm $sram_pins {
+  if {[string match ICG* [[[[[$iterm getNet] getFirstOutput] getInst] getMaster] getName]]} {
+    buffer_sram_clock $iterm $sram_buffer clkbuf_sram_$count
+    incr count
+  }
 }
 global_connect
 detailed_placement
