@@ -11,7 +11,9 @@ middle and the buffers of the two codec streams. The chip integrates
 ``msc_top`` alone. The slice's views are delivered as well, because the top's
 flat timing and any later ECO need them.
 
-Figures marked "release 1.1 layout" were read from the layout that the
+Figures marked "release 1.2 layout" were read from the layouts of the
+release 1.2 record run (``runs/release_1.2.rst``), which gates the clock at
+both levels. Figures marked "release 1.1 layout" were read from the layout that the
 release 1.1 runs rebuilt from a clean checkout (``runs/release_1.1.rst``): its
 routed DEFs, its extraction, its timing views, its hand-off and the project's
 checks run on it. Its slice is the same as release 1.0's, which commit
@@ -279,7 +281,13 @@ Scan enable in shift
 
 ``scan_en`` is timed as data in shift, from the top's pin with the NoC's
 450 ps through the top's tree and each slice's tree to every scan flop's SE
-pin. The flat timing of the release 1.1 layout (``make check-flat``, shift)
+pin and every clock gate's test enable. On the release 1.2 layout the latest
+scan flop is a feedthrough skid flop of ``u_slice0`` at 3723.6 ps, +1716.6 ps
+at the slow corner, the worst SE slew is 258.0 ps (179.9 ps at the fast
+corner), and the top's tree uses 1265.2 to 1562.2 ps of the slice's 2775 ps
+(``make check-flat``, shift). Sign-off's shift timing, which reaches the
+gates' SE pins, passed at both levels. The rest of this section gives the
+release 1.1 layout. The flat timing of the release 1.1 layout (``make check-flat``, shift)
 reads at each level the latest arrival at an SE pin, the worst slack against
 the 5 ns period, and the worst slew at the SE pins:
 
@@ -304,7 +312,11 @@ top's tree uses 961.1 to 1372.0 ps.
 Clock
 =====
 
-There is one clock, with no clock gates, generated clocks or other domains.
+There is one clock, with no generated clocks or other domains. Inside each
+level it runs through latch-based clock gates, whose test enable is
+``scan_en`` (*Riverbank-MSC specification*, Clock gating): 1,033 in a slice,
+its 16 SRAM gates, 215 bank gates and 802 copies that the tree builder made,
+and 305 in the top.
 Shift uses the same pin at 5 ns. ``clk`` enters on M3 at x = 224.622 um on
 the north edge.
 
@@ -316,22 +328,23 @@ edge. In the top that pin lies at x = 162.0 um in the west column and
 287.28 um in the east column, at y = 368.988 um in the north row and
 127.068 um in the south row. The slice's timing views give the pin a
 min_clock_tree_path, its earliest register, and a max_clock_tree_path, its
-latest sink, which is a data SRAM's clock pin (``gen_sub[4].u_data.u_ram``).
-The figures below are for a rising clock at 20 ps of pin slew, without
-derates, from ``build/msc_slice/abstract/msc_slice.{slow,typical,fast}.lib``
-(layout of f74006a):
+latest sink. The figures below are for a rising clock at 20 ps of pin slew,
+without derates, from ``build/msc_slice/abstract/msc_slice.{slow,typical,fast}.lib``
+(release 1.2 layout; release 1.1's were 217.3 and 271.3 ps at the slow
+corner):
 
 =======  ========  ========  ========
 corner   min (ps)  max (ps)  midpoint
 =======  ========  ========  ========
-slow     217.3     271.3     244.3
-typical  155.4     197.1     176.3
-fast     118.7     154.5     136.6
+slow     276.7     327.6     302.2
+typical  199.7     233.8     216.8
+fast     152.7     181.6     167.2
 =======  ========  ========  ========
 
-Each SRAM has a clock buffer of its own beside its clock pin (*Riverbank-MSC
-specification*, Clocking), and the SRAMs stand 30 to 70 ps behind the
-registers (``runs/msc_slice_route.rst``), so the max path is an SRAM's. The
+Each SRAM is clocked through its own gate and a buffer beside its clock pin
+(*Riverbank-MSC specification*, Clocking), at 337 to 354 ps at the slow
+corner, against a mean of 316.0 ps at the registers (release 1.2 layout,
+``make gating-report-msc_slice``). The
 top balances its tree against the midpoint at the slew that the pin sees.
 Because the SRAM models have a typical corner only, the slow and fast figures
 through an SRAM are estimates.
@@ -380,6 +393,10 @@ fast     306.9 (302.8 to 314.2)    307.7 to 309.2
 =======  ========================  ====================
 
 Each slice's registers sit within 2.3 ps of the top's mean at both corners.
+On the release 1.2 layout the top's registers average 542.5 ps at the slow
+corner and 331.6 ps at the fast corner, with 28.2 and 36.8 ps of skew
+(``make gating-report-msc_top``), and the flat timing puts each slice's
+registers at 563 to 601 ps at the slow corner.
 
 Port registers
 --------------
@@ -389,37 +406,37 @@ link pin of each instance, the rising clock arrival at the registers that
 launch into it and capture from it, on both sides of the boundary, from the
 flat timing session at the slow corner. Skew is the latest capture less the
 earliest launch, and it must stay within 45.45 ps, sign-off's port skew bar.
-On the release 1.1 layout the late, derated arrivals and the worst skew of
+On the release 1.2 layout the late, derated arrivals and the worst skew of
 each instance read:
 
-========  ================  =============================================
-instance  arrival (ps)      worst skew, capture less launch
-========  ================  =============================================
-u_slice0  525 to 554         +20.4 ps at ``rst_n``
-u_slice1  524 to 554         +19.6 ps at ``rst_n``
-u_slice2  525 to 554         +19.5 ps at ``rst_n``
-u_slice3  524 to 553         +18.9 ps at ``rst_n``
-========  ================  =============================================
+========  ============  ===============================
+instance  arrival (ps)  worst skew, capture less launch
+========  ============  ===============================
+u_slice0  564 to 601    +34.1 ps at ``noc_rsp_ready``
+u_slice1  564 to 601    +33.5 ps at ``noc_rsp_ready``
+u_slice2  563 to 599    +31.7 ps at ``noc_rsp_ready``
+u_slice3  566 to 599    +28.8 ps at ``rst_n``
+========  ============  ===============================
 
-The worst pin of each slice is now ``rst_n``, launched by the reset register
-at the north end of the spine. Sign-off's clocks check on the top's 6,773
-port registers reads, on the release 1.1 layout, 7.2 ps of port skew at its
-worst corner against 45.45 ps, and 25.3 ps of clock slew at the typical
-corner against 60 ps.
+In release 1.1 the worst skew was 18.9 to 20.4 ps, at ``rst_n``. Sign-off's
+clocks check on the top's port registers reads, on the release 1.2 layout,
+19.9 ps of port skew at its worst corner against 45.45 ps, and 35.1 ps of
+clock slew at the typical corner against 60 ps.
 
 For the chip
 ------------
 
 The chip balances its clock tree against the insertion in the top's timing
 views, the min and max clock tree paths of ``clk``. At 20 ps of slew at the
-port the views give (release 1.1 layout):
+port the views give (release 1.2 layout; release 1.1's were 454.7 and
+515.4 ps at the slow corner):
 
 =======  ========  ========
 corner   min (ps)  max (ps)
 =======  ========  ========
-slow     454.7     515.4
-typical  348.9     396.6
-fast     285.5     326.9
+slow     504.6     575.2
+typical  379.0     435.9
+fast     303.1     356.2
 =======  ========  ========
 
 The views carry setup and hold arcs on ``scan_en`` for shift, where it is
@@ -476,36 +493,38 @@ top and 1.0% to the slice, at the typical corner (0.70 V):
 ================  =========  =========  =====  =========================================
 level             VDD        VSS        limit  run
 ================  =========  =========  =====  =========================================
-msc_slice         0.80%      0.82%      1.0%   slice sign-off, release 1.1 run
-msc_top           0.71%      0.75%      2.0%   top sign-off, release 1.1 run
-sum               1.51%      1.57%      3.0%   ``make check-ir``, release 1.1 run
+msc_slice         0.45%      0.46%      1.0%   slice sign-off, release 1.2 run
+msc_top           0.92%      0.84%      2.0%   top sign-off, release 1.2 run
+sum               1.37%      1.30%      3.0%   ``make check-ir``, release 1.2 run
 ================  =========  =========  =====  =========================================
 
 The records are ``runs/msc_slice_route.rst``, ``runs/msc_top_ir.rst`` and
-``runs/release_1.1.rst``. All three rows are estimates, since they rest on
+``runs/release_1.2.rst``. All three rows are estimates, since they rest on
 the SRAMs' stated power.
 
 Power at the workload
 ---------------------
 
-==================================  =======================  ===========================================
-figure                              value                    source
-==================================  =======================  ===========================================
-subsystem, workload, typical        417.2 mW (estimate)      top sign-off, release 1.1 run
-one slice, workload, typical        97.1 mW (estimate)       slice sign-off, release 1.1 run
-SRAMs of one slice                  78.2 mW (estimate)       slice sign-off, the SRAMs' part
-SRAMs' stated power                 28 mW a slice            3.0 mW per 64x256, 0.5 mW per 64x21
-SRAM models' own power              50.2 mW a slice          slice sign-off, at the workload's activity
-current                             0.60 A a rail            the subsystem's power at 0.70 V
-current per bump                    6.6 mA on average,       *Riverbank-MSC specification*, Bumps
-                                    9.5 mA over a slice
-==================================  =======================  ===========================================
+============================  ===================  ==========================================
+figure                        value                source
+============================  ===================  ==========================================
+subsystem, workload, typical  209.0 mW (estimate)  top sign-off, release 1.2 run
+one slice, workload, typical  48.0 mW (estimate)   slice sign-off, release 1.2 run
+SRAMs of one slice            35.0 mW (estimate)   slice sign-off, the SRAMs' part
+SRAMs' stated power           28 mW a slice        3.0 mW per 64x256, 0.5 mW per 64x21
+SRAM models' own power        7.0 mW a slice       slice sign-off, at the workload's activity
+current                       0.30 A a rail        the subsystem's power at 0.70 V
+============================  ===================  ==========================================
 
 Sign-off counts each SRAM with its model's own power at the workload's
-activity and the stated figure added on top, so the drop, the bump plan and
-the subsystem's total are taken at the larger of the two SRAM figures and
-are conservative against the stated one by 50.2 mW a slice. All power
-figures are estimates, because the SRAMs' power rests on abstract,
+activity and the stated figure added on top, so the drop and the
+subsystem's total are taken at the larger of the two SRAM figures. Release
+1.1 counted 417.2 mW for the subsystem and 50.2 mW of SRAM model power a
+slice, and the bump plan and the current per bump of the specification
+(6.6 mA on average, 9.5 mA over a slice) were sized at that power. Most of
+the saving is the SRAM models' clock-pin energy, which the models count on
+every edge with chip enable low as well, so a real SRAM saves less. All
+power figures are estimates, because the SRAMs' power rests on abstract,
 typical-only models and the logic's comes from the activity of the
 testbench's workload run.
 

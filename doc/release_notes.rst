@@ -2,6 +2,137 @@
 Riverbank-MSC release notes
 =============================
 
+Release 1.2
+===========
+
+Release 1.2 gates the clock to bring the workload's power under the new
+goals of at most 60 mW for the slice and 270 mW for the whole subsystem,
+against 97.1 and 417.2 mW in release 1.1. Function, ports, latency (6 cycles
+a hit, 2 a stream), throughput, outline, die area, port budgets and every
+release 1.1 timing target are unchanged. This is an RTL change after the
+freeze, made for power alone. It was signed off at both levels by a ``make
+signoff`` run from a clean checkout of ``37816c4``, which wrote the record of
+its figures, and by the release run from a clean checkout of the commit that adds that record (``runs/release_1.2.rst``). Both checkouts stood
+where the sign-off command finds the locked limits, with the power goals in
+them, and its lock check passed in both runs.
+
+Changes
+-------
+
+1. Clock gate wrapper. ``rtl/msc_clock_gate.v`` wraps the kit's latch-based
+   gate ICGx2_ASAP7_75t_L (``clk``, ``enable``, ``test_enable``,
+   ``gated_clk``), with ``scan_en`` on the test enable. Only that cell left
+   the dont-use lists of synthesis and of both levels' layout, and synthesis
+   infers no gates (``set_clock_gating -off``). The synthesized and placed
+   netlists are proved equal to the RTL with the gates in (``make lec-slice
+   lec-top lec-slice-place``, exit 0), and sign-off's ``equiv`` and ``rtl``
+   checks passed at both levels.
+2. SRAM gates (R11). Each of the 16 SRAMs of a slice has its own gate,
+   enabled by its chip enable, which also stays on ``ce_in``. The gate sits
+   in front of a BUFx8 beside the macro's clock pin, which drives the pin.
+   Each SRAM enable meets its gating check at SS with +38.9 to +89.4 ps.
+   The enables are due 183 to 203 ps ahead of the macro's edge, against the
+   plan's 170 ps, and the macro clock pins see 30.3 to 37.4 ps of transition
+   at SS against 227 ps (``runs/release_1.2.rst``).
+3. Register-bank gates (R12). ``rtl/msc_gated_bank.v`` gates a bank through
+   one gate per group of about 32 flops, with the load condition as the
+   enable and without the feedback mux. 5,847 of a slice's 6,193 flops are
+   gated by 215 gates of the RTL, and 8,959 of the top's 9,035 by 305. The
+   layout places each gate among its flops, and the slice's tree builder
+   copies a gate whose group is spread, 802 copies in all, so that the slice holds 1,033 gates with
+   the SRAMs' 16. Every gating check is
+   timed against the gate's own lead at both corners: the worst gating setup at SS is +25.3 ps in the slice and
+   +62.8 ps in the top, and the worst gating hold at the fast corner +29.5 and
+   +35.4 ps. ``in_valid``
+   joins the skid data enables, since the timing report showed room
+   (+137.7 ps at the slice's placement with ideal clocks, before a gate lead
+   of about 70 ps). The W stage's enable was widened to every write in T,
+   hit or not, after its gating check missed by 16 ps at SS behind the tag
+   compare. No pipeline stage was added. The specification lists every gated
+   bank with its flops, gates and enable, and every bank left ungated with
+   the reason (*Riverbank-MSC specification*, Clock gating).
+4. SRAM models (R13). The models also drive X one and a quarter periods after
+   the read edge, whether or not another edge comes. The slice's sign-off
+   plants a copy that takes the data SRAM output a cycle late
+   (``tests/cases/sram_late_capture.patch``, a ``[[fault]]``), and every
+   bench run fails on it. The copy also fails with release 1.1's models, since its later stage
+   changes the result buffer's credits too, so it shows that the bench
+   catches a late capture rather than that only the new X does.
+5. Clock trees through the gates. The insertion delay and skew at the registers, gated and free
+   apart, before and after, are in the run record. At SS the slice's mean
+   insertion rose from 239.1 to 316.0 ps with 37.8 ps of skew (29.4 ps
+   before), and the top's from 501.0 to 542.5 ps with 28.2 ps (9.9 ps). The
+   port registers stay within 11.6 and 17.9 ps of the mean, and sign-off's
+   clocks check passed at both levels. Scan shift through all 20 chains
+   and the four-state check pass with the gates in, and in shift ``scan_en``
+   reaches every scan flop and test enable as data, with the gates' SE pins, within the slice's 2,775 ps: it
+   uses 1265.2 to 1562.2 ps outside the slices (flat timing, shift, slow
+   corner), and sign-off's shift timing passed at both levels.
+6. Power and area. Sign-off counts 47.99 mW a slice (97.13 mW in release 1.1) and
+   208.95 mW for the subsystem (417.18 mW), under both goals, and its goals
+   check passed. The slice synthesizes to 19,561 cells (25,421) and routes to
+   31,057 (34,442), with 4,877.1 um2 of cell area (5,163.4); the top to
+   23,171 and 48,922 cells and 6,610.5 um2 (31,940, 48,842 and 6,870.1). ``doc/power_by_group.rst`` gives release 1.1's
+   figures and this release's side by side. The SRAM saving rests on the
+   fakeram model, which counts clock-pin energy with chip enable low, so the
+   figures are estimates and a real SRAM saves less.
+7. Review table. R11 to R13 are in ``doc/design_review.rst``, each with the
+   test or run that covers it.
+8. Both levels were rebuilt from the RTL in the record run with
+   ``SIGNOFF PASS`` at both levels, both power goals met, every project check
+   passing and ``signoff/pending`` empty. The flat table
+   (``runs/flat_ports_1.2.rst``), the power table and the pictures come from
+   that run's build. The release run is recorded in ``runs/release_1.2.rst``.
+
+Figures
+-------
+
+From the record run, on the release 1.2 layout. Drops and power rest on the
+SRAMs' stated power and typical-only models, so they are estimates.
+
+===========================  =================  ===================
+figure                       msc_slice          msc_top
+===========================  =================  ===================
+verdict                      SIGNOFF PASS       SIGNOFF PASS
+setup slack, slow corner     +13.9 ps           +32.9 ps
+hold slack, fast corner      +5.2 ps            +4.5 ps
+static IR drop, VDD and VSS  0.45% and 0.46%    0.92% and 0.84%
+power at the workload        48.0 mW (goal 60)  209.0 mW (goal 270)
+die area                     36,465 um2         222,838 um2
+cells, routed                31,057             48,922
+clock gates                  1,033              305
+whole sign-off run           8.1 min            19.8 min
+===========================  =================  ===================
+
+The drop summed over both levels is 1.37% on VDD and 1.30% on VSS, against
+3%. Flat timing of both levels in all four contexts gives +17.5 ps of setup
+at the slice pins (+27.8 ps on paths that are not scan paths) and +7.5 ps of
+hold. The bench reads 1,000 read hits per 1,000 cycles in each slice, a
+read-hit latency of 6 cycles and a codec stream latency of 2 cycles.
+
+Known limits
+------------
+
+The limits of release 1.1 below still hold, and these come with release 1.2:
+
+- The power saving rests on the fakeram models, which count clock-pin energy
+  with chip enable low. A real SRAM saves less, and every power figure is an
+  estimate.
+- Five port groups use more than their outside budget in one context, each
+  with positive flat setup slack: ``scan_out`` of ``u_slice2`` 721.4 ps of
+  715 and of ``u_slice3`` 717.2 ps, ``scan_in`` of ``u_slice3`` 683.4 ps of
+  680, ``dram_cmd_addr`` of ``u_slice0`` 608.2 ps of 600 and ``dram_wb_data``
+  of ``u_slice1`` 631.6 ps of 630 (``runs/flat_ports_1.2.rst``). The budgets
+  stand, since the rebudget is made once.
+- The top's hold slack at the fast corner is +4.5 ps, against +9.3 ps in
+  release 1.1.
+- The bench is locked, so the new mutant survivors got no test; they are
+  answered in the verification notes, and top mutant 3 is listed as a gap.
+- The slice's tree builder copies 802 bank gates. The placed netlist's
+  equivalence proof does not see the copies, which only sign-off's ``equiv``
+  and ``rtl`` checks of the final netlist cover.
+
+
 Release 1.1
 ===========
 

@@ -736,10 +736,15 @@ Timing is closed at SS, 0.63 V, 100 C with 27 ps setup and 8 ps hold
 uncertainty, and setup and hold are checked at the slow and the fast corner.
 
 There is one tree at each level. The slice's clock pin sits at the middle of
-its spine edge. The SRAM clock pins are taken off the clock net while the
-slice's tree is built, and each SRAM then gets a buffer of its own beside its
-clock pin, fed from the nearest leaf net. Hung directly on a leaf net, the top
-data SRAMs came out 70 to 100 ps behind the registers.
+its spine edge. Each SRAM is clocked through its own gate and a BUFx8 beside
+its clock pin, which is placed before the tree is built. The gates, those of
+the SRAMs and of the register banks alike, are sinks of the tree, which
+balances the branches behind them against the free flops and copies a bank
+gate whose flops lie far apart, so that each copy drives one cluster (Clock
+gating). In release 1.1 the SRAM clock pins were taken off the net while the
+tree was built and fed from the nearest leaf net afterwards. With the gates
+in, that loaded the few leaf nets of free flops and put the macros and the
+registers beside them up to 100 ps late.
 
 The top's tree drives the four slice clock pins and the top's registers,
 balanced against the insertion delay in the slice's timing view, so that the
@@ -814,7 +819,16 @@ edge would see about 135 fF of clock pins, more than the 46 to 92 fF that it
 can drive, and the buffers below it would make it lead its flops by 150 to
 250 ps. The layout places each copy among its own group's flops, and the tree
 reaches every gate's clock pin, so each gating check is timed against the
-gate's own lead. A bank with a synchronous reset has the reset in its enable,
+gate's own lead.
+
+The RTL splits a bank by bit number, and the placer puts each bit near its
+own data, so a group of the wide data banks (the miss entries' line buffers,
+the result slots, the response skid's spare entry) can span 170 um of the
+slice. The slice's tree builder then copies the group's gate, once for each
+cluster of its flops, and every copy takes the gate's enable; the routed
+slice holds 231 gates of the RTL and about 800 copies. Dealing a bank's
+flops out among its gates by place instead would keep the gate count, but
+the equivalence check of the placed netlist found no answer for it. A bank with a synchronous reset has the reset in its enable,
 so that it is clocked while reset is asserted. Where an enable could not meet
 its check, the bank would keep a later or wider enable, never an extra
 pipeline stage.

@@ -56,7 +56,21 @@ run                    what it covers
 Results
 =======
 
-All runs pass on the release 1.1 RTL, which adds the config response stage of
+Release 1.2 gates the clock in the RTL and changes the SRAM models, which now
+also drive X one and a quarter periods after a read (R13). The bench is locked
+for this release and is the bench of release 1.1. In the record run of release
+1.2 (``runs/release_1.2.rst``) every run passes on the RTL and, at both
+levels, on the synthesized and the final netlist from three random starts and
+from all ones (24 of 24 at each level). The top's runs cover 457 of 457 lines
+and 223 of 223 branches (the slice's runs 409 and 196), and its mutants are
+caught 28 of 30 and 18 of 20 (survivors 3, 4, 108 and 109), the slice's 29 of
+30 and 20 of 20 (survivor 13). The mutant draw comes from each expression's
+text, so the changed RTL drew other mutants than release 1.1, and the numbers
+below name the release 1.2 draw. A copy of the slice that takes the data SRAM
+output a cycle late fails every bench run (sign-off's ``faults`` check,
+``tests/cases/sram_late_capture.patch``).
+
+The rest of this section gives the release 1.1 results. All runs pass on the release 1.1 RTL, which adds the config response stage of
 ``9a3c0ee`` and the north reset register of ``834491e`` to the RTL of
 ``3193d07``, with the bench of ``fc88bec`` and its reset checks moved to the
 registered reset (``970d86f``), in the record run of release 1.1
@@ -283,7 +297,31 @@ at port p+1 and ending at p itself. Every slice is idle and every response is
 taken at once, so the answer order at the ports is the grant order. The mutant
 failed that check after a lone read on each of the four ports.
 
-The other four survivors stay, because none of them changes anything at the
+In release 1.2 the survivors are answered as follows. The bench is locked
+for this release, so none of them got a new test.
+
+- Top mutant 4 inverts bit 2 of the victim arbiter's mask in slice 0, the
+  same change as top mutant 3 of release 1.1 below, and changes only the
+  order of victim reads between entries.
+- Top mutant 108 inverts ``advance`` of slice 0's sector arbiter, so its
+  round-robin pointer moves when it should stay and stays when it should
+  move. The arbiter still grants only an entry that requests, so only the
+  order in which the entries' sector writes take the write bus changes. The
+  interface fixes no order between entries, and each entry's own rules still
+  hold.
+- Top mutant 3 holds bit 27 of channel 2's DRAM command skid at 0 where the
+  main entry loads (an address bit of the command). No run of the locked
+  bench shows the change, so a command address with that bit set on that
+  channel is a gap of the bench (Known gaps).
+- Top mutant 109 holds ``spare_valid_next`` at 0 where slice 0's writeback
+  skid forms its ready, so the skid would take a third word. The writeback
+  gather pushes a victim word only while its own count of the skid's words
+  leaves room (``victim_room``), so the skid's ready never holds it back and
+  no output changes. This is our reading of the RTL, not a proof.
+- Slice mutant 13, ``head_op[1]`` stuck at 0 in D's read decode, is slice
+  mutant 14 of release 1.1 below.
+
+In release 1.1 the other four survivors stay, because none of them changes anything at the
 ports that the specification fixes:
 
 - Top mutant 3, bit 2 of the victim arbiter's mask inverted in slice 0. The
@@ -313,6 +351,10 @@ ports that the specification fixes:
 
 Known gaps
 ==========
+
+- Top mutant 3 of release 1.2 survives: no run checks a channel 2 DRAM
+  command whose address has the bit that it holds at 0. The bench is locked
+  for release 1.2.
 
 - The general write-back check accepts any version of a sector newer than the
   DRAM's; exact pairing is checked in the directed cases of ``linesize``.

@@ -44,6 +44,9 @@ slice, record run of 1.0        561da51    eco_hold  +14.0     0.0       +7.0   
 top, record run of 1.0          561da51    eco       +25.8     0.0       +2.7       0      0       50,332       6,970
 slice, record run of 1.1        0a0270c    eco_hold  +14.0     0.0       +7.0       0      0       34,442       18,267
 top, record run of 1.1          0a0270c    eco       +33.7     0.0       +9.3       0      0       48,842       6,870
+slice, gated, leaf-fed SRAMs    4f281cb    eco_hold  -16.1     -0.1      n/a        0      n/a     n/a          n/a
+slice, record run of 1.2        37816c4    eco_hold  +13.9     0.0       +5.2       0      0       31,057       17,980
+top, record run of 1.2          37816c4    eco       +32.9     0.0       +4.5       0      0       48,922       6,610
 ==============================  =========  ========  ========  ========  =========  =====  ======  ===========  ==========
 
 Records:
@@ -74,3 +77,9 @@ Records:
 - ``release_1.1.rst``: the record and release runs of release 1.1, the failing
   run of ``make signoff`` on a bad configuration, and excerpts of both
   sign-off reports.
+- ``release_1.2.rst``: the record and release runs of release 1.2 with clock
+  gating, the gates' checks and clock trees before and after, and the runs
+  that decided the W stage's enable, the SRAM gates' place in the tree and
+  the gate copies. ``flat_ports_1.2.rst`` is the flat table of its layout.
+  ``power_1.1.csv`` holds release 1.1's power by group, which the power table
+  sets beside the run's own.

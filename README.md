@@ -21,25 +21,23 @@ design review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.1 is declared at this commit. It corrects release 1.0 after a
-release review: `make signoff` now fails when a level fails, `scan_en` is
-timed in shift, `rst_n` is registered once at the north end of the spine and
-takes the NoC's 450 ps, the worst paths that are not scan paths are reported,
-and the SRAM power is stated in both of its parts (`doc/release_notes.rst`).
+Release 1.2 gates the clock to bring the workload's power under the goals of
+at most 60 mW for a slice and 270 mW for the subsystem
+(`doc/release_notes.rst`). Every SRAM has its own gate on its chip enable,
+and every register bank whose load condition is separate from its data is
+gated by that condition, one gate per group of about 32 flops. The power
+figures rest on the SRAM models, which count clock-pin energy with chip
+enable low, so they are estimates and a real SRAM saves less.
 
-Two `make signoff` runs from clean checkouts, each placed where the sign-off
-command finds the locked limits so that its lock check applies, built both
-levels from the RTL and gave `SIGNOFF PASS msc_slice` and `SIGNOFF PASS
-msc_top` with the lock check passing and every project check passing on the
-same layouts: the record run, `SIGNOFF_FLAGS="--record -j 12"` on commit
-`0a0270c`, which wrote `runs/signoff.csv`, and the release run,
-`SIGNOFF_FLAGS="--release -j 12"` on commit `2b96206`, which found all 27
-recorded figures of each level as recorded, left nothing not run and took
-55.5 minutes (`runs/release_1.1.rst`). CI (`.ci/run`) on a clean clone of
-`2b96206` with an empty `HOME` ended `13 passed, 0 failed` in 12.0 minutes.
-Between `0a0270c` and this commit only documents, pictures and run records
-changed; both runs rebuilt the same routed DEFs. `signoff/pending` is empty.
-Release 1.0's figures stay in `runs/release_1.0.rst`.
+The record run, `make signoff SIGNOFF_FLAGS="--record -j 12"` from a clean
+checkout of commit `37816c4` placed where the sign-off command finds the
+locked limits, built both levels from the RTL and gave `SIGNOFF PASS
+msc_slice` and `SIGNOFF PASS msc_top` with the lock check and both power
+goals passing, and every project check passing on the same layouts, in 35
+minutes; it wrote `runs/signoff.csv` (`runs/release_1.2.rst`). The release
+run on the commit that adds that record is to follow and will be recorded
+there. `signoff/pending` is empty. The figures of releases 1.0 and 1.1 stay
+in `runs/release_1.0.rst` and `runs/release_1.1.rst`.
 
 The RTL was frozen at commit `3193d07`. Two changes came after it. The config
 unit takes a response's acceptance from a register at each response port
@@ -49,6 +47,8 @@ The top registers `rst_n` once at the north end of the spine and resets its
 port stages, its config unit and the four slices from that register
 (`834491e`, release 1.1, for the release review): the pin had been required
 250 ps after the clock, which the SoC's other reset loads could not meet.
+Release 1.2 gates the clock for power alone, with function, ports, latency
+and throughput unchanged (`48bf719` to `1a5deaf`).
 
 ## Targets and results
 
@@ -56,7 +56,7 @@ Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
 corner for hold, with 27 ps setup and 8 ps hold uncertainty and 5% OCV, on
 extracted parasitics. The SRAMs have only a typical timing view and a stated
 power, so figures through them, the drop and the power are estimates. Every
-figure below is from the release 1.1 record run on `0a0270c` unless its row
+figure below is from the release 1.2 record run on `37816c4` unless its row
 says otherwise.
 
 | target | limit | measured | run |
@@ -64,30 +64,32 @@ says otherwise.
 | read hits per 1,000 cycles, each slice | at least 1,000 | 1,000 | top sign-off, bench `+test=workload` |
 | read-hit latency | at most 9 cycles | 6 | top sign-off, bench `+test=workload` |
 | codec stream latency | at most 5 cycles | 2 | top sign-off, bench `+test=workload` |
-| slice setup / hold | at least 0 | +14.0 / +7.0 ps | slice sign-off |
-| slice setup, worst path that is not a scan path | at least 0 | +21.9 ps (`u_miss` entry valid to request data) | slice sign-off, `setup.rpt` |
-| top setup / hold | at least 0 | +33.7 / +9.3 ps | top sign-off |
-| top setup, worst path that is not a scan path | at least 0 | +33.7 ps, the worst path itself (`dram0_wb_ready` to `u_wb0`) | top sign-off |
-| top clock slew, typical corner | at most 60 ps | 25.3 ps | top sign-off |
-| top port register skew | at most 45.45 ps | 7.2 ps | top sign-off |
-| slice static IR drop | at most 1.0% | 0.80% VDD, 0.82% VSS (estimate) | slice sign-off |
-| top static IR drop | at most 2.0% | 0.71% VDD, 0.75% VSS (estimate) | top sign-off |
-| IR drop summed over both levels | at most 3% | 1.51% VDD, 1.57% VSS (estimate) | `make check-ir` |
-| slice power, workload | none | 97.1 mW (estimate) | slice sign-off |
-| power, workload, whole subsystem | none | 417.2 mW (estimate), by group in `doc/power_by_group.rst` | top sign-off |
-| flat timing, four contexts, both modes | at least 0 | setup +26.3 ps at the slice pins, +15.0 ps over all paths (not a scan path); hold +9.4 ps | `make check-flat` |
-| `scan_en` in shift, farthest scan flop | at least 0 | +2588.2 ps, worst slew 215.8 ps at a scan flop | `make check-flat`, shift |
-| skew across the slice pins, flat | at most 45.45 ps | 18.9 to 20.4 ps, worst of each slice | `make check-port-clocks` |
-| slice cells, placed | 26,000 planned, corrected to 31,400 | 31,418 (34,442 routed) | record run's layout |
-| top cells, placed | 16,000 planned, corrected to 46,500 | 45,824 (48,842 routed, 2,973 of them hold buffers) | record run's layout, `make top-hold-classes` |
+| slice power, workload | at most 60 mW | 48.0 mW (estimate; 97.1 in release 1.1) | slice sign-off, goal |
+| power, workload, whole subsystem | at most 270 mW | 209.0 mW (estimate; 417.2 in release 1.1), by group in `doc/power_by_group.rst` | top sign-off, goal |
+| slice setup / hold | at least 0 | +13.9 / +5.2 ps | slice sign-off |
+| slice setup, worst path that is not a scan path | at least 0 | +13.9 ps, the worst path itself (`ft_in_data[266]` into the feedthrough skid) | slice sign-off, `setup.rpt` |
+| top setup, worst path that is not a scan path | at least 0 | +50.4 ps (`u_cfg.pending` to the config broadcast register); the worst, +32.9 ps, is the scan path `scan_in[13]` to `u_slice2` | top sign-off, `setup.rpt` |
+| top setup / hold | at least 0 | +32.9 / +4.5 ps | top sign-off |
+| gating checks, setup at SS / hold at FF | at least 0 | slice +25.3 / +29.5 ps, top +62.8 / +35.4 ps | `make gating-report-LEVEL`; sign-off slack |
+| SRAM enables, gating slack at SS | at least 0 | +38.9 to +89.4 ps, due 183 to 203 ps before the macro's edge | `make gating-report-msc_slice` |
+| slice clock skew / port skew / slew at typical | 45.45 / 45.45 / 60 ps | 35.6 / 21.7 / 35.0 ps | slice sign-off |
+| top clock skew / port skew / slew at typical | 45.45 / 45.45 / 60 ps | 36.8 / 19.9 / 35.1 ps | top sign-off |
+| slice static IR drop | at most 1.0% | 0.45% VDD, 0.46% VSS (estimate) | slice sign-off |
+| top static IR drop | at most 2.0% | 0.92% VDD, 0.84% VSS (estimate) | top sign-off |
+| IR drop summed over both levels | at most 3% | 1.37% VDD, 1.30% VSS (estimate) | `make check-ir` |
+| flat timing, four contexts, both modes | at least 0 | setup +17.5 ps at the slice pins, +27.8 ps on paths that are not scan paths; hold +7.5 ps | `make check-flat` |
+| `scan_en` in shift, farthest scan flop | at least 0 | +1716.6 ps, worst slew 258.0 ps at a scan flop | `make check-flat`, shift |
+| skew across the slice pins, flat | at most 45.45 ps | 28.8 to 34.1 ps, worst of each slice | `make check-port-clocks` |
+| slice cells | 26,000 planned, corrected to 31,400 | 19,561 synthesized, 31,057 routed, 1,033 of them clock gates | record run's layout |
+| top cells | 16,000 planned, corrected to 46,500 | 23,171 synthesized, 48,922 routed, 305 of them clock gates | record run's layout |
 | slice die area | at most 36,500 um2 | 36,465 um2 | slice sign-off, goal |
 | top die area | at most 223,000 um2 | 222,838 um2 | top sign-off, goal |
-| slice outline | about 1:1.5, 46% starting utilization | 155.952 x 233.82 um, 46.7% | `make check-outline` |
+| slice outline | about 1:1.5, 46% starting utilization | 155.952 x 233.82 um, 44.8% | `make check-outline` |
 | channel between stacked slices | at most 12 um | 8.1 um | `make check-floorplan` |
 | SLVT share | at most 25% of cells | 0% | `make check-slvt` |
-| line and branch coverage | at least 90% | 100% of 550 lines and 259 branches (top), 100% of 495 and 230 (slice) | sign-off of each level |
-| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 | sign-off of each level |
-| whole sign-off run time | none | slice 13.1 min, top 29.0 min, whole `make signoff` 50.3 min; release run on `2b96206`: 17.4, 28.6 and 55.5 min | record and release runs, 12 cores |
+| line and branch coverage | at least 90% | 100% of 457 lines and 223 branches (top), 100% of 409 and 196 (slice) | sign-off of each level |
+| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20, slice 29 of 30 and 20 of 20 | sign-off of each level |
+| whole sign-off run time | none | slice 8.1 min, top 19.8 min, whole `make signoff` 35 min | record run, 12 cores |
 
 ## Closed and open
 
@@ -103,10 +105,14 @@ Closed:
 - constraints by mode and level, with the one rebudget of the slice port
   budgets and the slice's own shift budget for `scan_en`
   (`constraints/msc_slice.func.sdc`, `constraints/msc_slice.shift.sdc`,
-  `runs/flat_ports_before.rst`, `runs/flat_ports_after.rst` and
-  `runs/flat_ports_1.1.rst`)
+  `runs/flat_ports_before.rst`, `runs/flat_ports_after.rst`,
+  `runs/flat_ports_1.1.rst` and `runs/flat_ports_1.2.rst`)
+- clock gating of the SRAMs and register banks at both levels, with the
+  gating checks timed against each gate's own lead at both corners, and the
+  SRAM models' X one and a quarter periods after a read, shown to catch a
+  late capture (`doc/specification.rst`, Clock gating)
 - synthesis of both levels and equivalence of the synthesized and placed
-  netlists to the RTL
+  netlists to the RTL, with the gates in
 - both levels from floorplan to GDS, signed off at both levels by one
   `make signoff` run from a clean checkout, and by the release run
 - the project's own checks: the floorplan, pin sides and stream pin
@@ -124,15 +130,27 @@ Open, and known limits:
   layout, and their timing view is typical only.
 - Sign-off's DRC ran on the windows that the command drew, 77 of the
   slice's 384 and 450 of the top's 2,250, and left out markers in rules that
-  stock blocks break too (`runs/release_1.1.rst`).
-- On the release 1.1 layout, `scan_out[0]` of `u_slice2` uses 725.0 ps
-  outside the slice, 10.0 ps over its budget, on a scan path; its flat setup
-  slack is +26.3 ps (`runs/flat_ports_1.1.rst`). In release 1.0 it was
-  `scan_in[0]` of `u_slice3`, 2.7 ps over. The budgets stand, since the
-  rebudget is made once.
-- The SRAMs' power counts twice in sign-off, the model's 50.2 mW a slice and
-  the stated 28 mW, so the drop, the bump plan and the subsystem's power are
-  conservative against the stated figure.
+  stock blocks break too (`runs/release_1.1.rst`); release 1.2 ran the
+  same way.
+- Five port groups use more than their outside budget in one context of the
+  release 1.2 layout, each with positive flat setup slack: `scan_out` of
+  `u_slice2` 721.4 ps of 715 (+17.5 ps), of `u_slice3` 717.2 ps, `scan_in`
+  of `u_slice3` 683.4 ps of 680, `dram_cmd_addr` of `u_slice0` 608.2 ps of
+  600 and `dram_wb_data` of `u_slice1` 631.6 ps of 630
+  (`runs/flat_ports_1.2.rst`). The gates put the slice's registers later,
+  which moves the mean arrival that the budgets count from. The budgets
+  stand, since the rebudget is made once.
+- The power saving rests on the fakeram models, which count clock-pin energy
+  with chip enable low; a real SRAM saves less. The SRAMs' power still
+  counts twice in sign-off, the models' 7.0 mW a slice and the stated 28 mW,
+  so the drop and the power are conservative against the stated figure.
+- The slice's tree builder copies 802 bank gates whose flops the placer
+  spread. The placed netlist's equivalence proof comes before the copies;
+  sign-off's `equiv` and `rtl` checks of the final netlist passed with them.
+- The top's fast-corner hold slack is +4.5 ps (+9.3 ps in release 1.1).
+- The bench is locked for release 1.2, so the new mutant survivors got no
+  test; top mutant 3 (an address bit of channel 2's DRAM commands) is a gap
+  of the bench (`doc/verification.rst`).
 - When no sign-off run of the slice is in place, the top's drop check gives
   the slices no power and still passes, without a note. `make signoff` runs
   the slice first, so its figures stand. This is noted in
@@ -145,7 +163,7 @@ Open, and known limits:
   session reads the top's worst path 3.4 ps worse than sign-off on the same
   parasitics, so its figures are a cross-check.
 - The `scan_en` trees are built for slew and fanout, not for delay: from the
-  top's pin with its 450 ps, `scan_en` reaches the slice pins 961 to 1372 ps
+  top's pin with its 450 ps, `scan_en` reaches the slice pins 1265 to 1562 ps
   after the slices' mean clock, within the slice's 2775 ps shift budget.
 
 ## Building
@@ -155,6 +173,7 @@ Open, and known limits:
     make abstract-msc_slice # the slice's LEF and Liberty views
     make flow-msc_top       # the top, from the slice's views
     make handoff            # GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff
+    make gating-report-msc_slice  # a routed level's insertion delay, skew and gating checks (also msc_top)
     make signoff            # both levels to GDS, sign-off of each, then the project's own checks
     make model              # the protocol models (needs the rumur package)
 
