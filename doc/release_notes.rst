@@ -12,7 +12,8 @@ a hit, 2 a stream), throughput, outline, die area, port budgets and every
 release 1.1 timing target are unchanged. This is an RTL change after the
 freeze, made for power alone. It was signed off at both levels by a ``make
 signoff`` run from a clean checkout of ``37816c4``, which wrote the record of
-its figures, and by the release run from a clean checkout of the commit that adds that record (``runs/release_1.2.rst``). Both checkouts stood
+its figures, and by the release run from a clean checkout of ``2726139``, the
+commit that adds that record (``runs/release_1.2.rst``). Both checkouts stood
 where the sign-off command finds the locked limits, with the power goals in
 them, and its lock check passed in both runs.
 
@@ -82,7 +83,12 @@ Changes
    ``SIGNOFF PASS`` at both levels, both power goals met, every project check
    passing and ``signoff/pending`` empty. The flat table
    (``runs/flat_ports_1.2.rst``), the power table and the pictures come from
-   that run's build. The release run is recorded in ``runs/release_1.2.rst``.
+   that run's build. The release run on ``2726139`` gave ``SIGNOFF PASS`` at
+   both levels with every recorded figure as recorded and every project
+   check passing in 34 minutes, and CI on the same commit passed (``13
+   passed, 0 failed``, 6 minutes) (``runs/release_1.2.rst``). Between
+   ``37816c4`` and the release commit only documents, run records and the
+   tools notes changed.
 
 Figures
 -------

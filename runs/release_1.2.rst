@@ -13,8 +13,14 @@ for the slice's stages, 6 for the top's):
   the top, wrote both levels' figures to ``runs/signoff.csv`` and ran the
   project's checks on the same layouts. It ended with exit 0 after 35
   minutes.
-- The release run, ``make signoff SIGNOFF_FLAGS="--release -j 12"`` on the
-  commit that adds that record (see Release run).
+- The release run, ``make signoff SIGNOFF_FLAGS="--release -j 12"`` on
+  ``2726139``, the commit that adds that record, did the same with the
+  release bars, which compare every figure with that record and allow no
+  open item. It ended with exit 0 after 34 minutes.
+
+Between ``37816c4`` and ``2726139`` only documents, run records and the tools
+notes changed. Both runs rebuilt the same routed DEFs, the slice's (sha256
+``82590f22...``) and the top's (``6cfdb9b7...``).
 
 Record run
 ----------
@@ -150,17 +156,73 @@ buffers); the top's gates lead by 64.4 to 98.3 ps. Sign-off's ``slack`` check,
 which times the gating checks of every gate at both corners in both modes,
 passed at both levels.
 
-SRAM enables at the slow corner (R11). "Due before" is the time by which the
+By bank, with the copies counted among the gates: flops a gate is the
+bank's flops over its gates, setup and hold are the worst gating checks, and
+the lead is the gate's clock ahead of its flops at the slow corner. The tree
+builder copied most where a bank's flops lie along the data that they hold
+(the W stage and the line buffers, three to four flops a gate); the skid
+entries along the spine edge and the top's port stages kept about 30 a gate.
+
+==========================================  =====  =====  ============  ========  =======  ==============
+slice bank                                  flops  gates  flops a gate  setup SS  hold FF  lead SS
+==========================================  =====  =====  ============  ========  =======  ==============
+``u_cfg.u_line_size``                       2      2      1             +446.6    +74.2    21.3 to 21.3
+``u_cfg.u_response``                        19     5      4             +359.8    +107.9   29.4 to 29.4
+``u_feedthrough.u_skid``                    576    100    6             +30.3     +46.0    31.9 to 36.0
+``u_fill.u_fill``                           520    18     29            +27.8     +42.8    91.1 to 99.4
+``u_fill.u_pending``                        289    80     4             +89.6     +127.8   141.8 to 141.8
+``u_lookup.u_redo``                         37     10     4             +374.9    +109.8   30.6 to 30.6
+``u_lookup.u_request``                      600    20     30            +25.3     +43.3    133.4 to 133.9
+``u_lookup.u_w_stage``                      288    84     3             +151.1    +99.8    133.8 to 133.8
+``u_lookup.u_write_data``                   256    47     5             +74.8     +92.6    129.6 to 129.6
+``u_miss.gen_entry[*].gen_slot[*].u_slot``  308    109    3             +80.6     +56.3    23.8 to 31.9
+``u_miss.gen_entry[*].u_buffer``            1024   248    4             +65.5     +103.2   129.0 to 156.1
+``u_miss.gen_entry[*].u_fields``            188    35     5             +390.9    +86.1    29.0 to 129.6
+``u_miss.u_cmd_skid``                       68     11     6             +109.2    +29.5    28.6 to 57.4
+``u_miss.u_replay``                         25     7      4             +90.3     +102.9   26.6 to 26.6
+``u_miss.u_sort``                           45     10     4             +139.1    +113.0   34.8 to 34.8
+``u_miss.u_victim``                         22     8      3             +119.1    +95.4    25.0 to 25.0
+``u_rdsel.u_response``                      534    54     10            +57.3     +55.5    92.6 to 139.1
+``u_rdsel.u_slot*``                         534    114    5             +97.4     +77.1    136.1 to 141.5
+``u_wbgather.u_wb``                         512    55     9             +41.7     +59.8    67.0 to 88.6
+==========================================  =====  =====  ============  ========  =======  ==============
+
+=====================  =====  =====  ============  ========  =======  ============
+top bank               flops  gates  flops a gate  setup SS  hold FF  lead SS
+=====================  =====  =====  ============  ========  =======  ============
+``u_cfg.u_broadcast``  23     1      23            +356.7    +117.1   64.4 to 64.4
+``u_cmd*``             272    16     17            +143.5    +35.4    65.7 to 67.0
+``u_fill*``            2080   72     29            +137.8    +39.5    69.5 to 73.4
+``u_req*``             2400   80     30            +62.8     +43.6    72.7 to 98.3
+``u_rsp*``             2136   72     30            +72.5     +43.0    68.6 to 72.4
+``u_wb*``              2048   64     32            +169.8    +35.8    68.2 to 72.8
+=====================  =====  =====  ============  ========  =======  ============
+
+Each SRAM enable path at the slow corner (R11). "Due before" is the time by which the
 enable must settle ahead of the macro's clock edge (the gate's lead, its
 setup and the 27 ps uncertainty), against the plan's estimate of about
 170 ps. The clock slew is at the macro's pin, against its 227 ps limit.
 
-=======  ==============  ===============  ================  ==============  ===============
-SRAMs    slack (ps)      due before (ps)  macro clock (ps)  gate lead (ps)  clock slew (ps)
-=======  ==============  ===============  ================  ==============  ===============
-data, 8  +38.9 to +57.6  193.9 to 202.7   337.2 to 354.4    91.0 to 99.4    30.3 to 36.7
-tag, 8   +55.3 to +89.4  183.4 to 199.7   340.1 to 352.0    91.4 to 100.1   30.4 to 37.4
-=======  ==============  ===============  ================  ==============  ===============
+=====================  ==========  ===============  ================  ==============  ===============
+SRAM                   slack (ps)  due before (ps)  macro clock (ps)  gate lead (ps)  clock slew (ps)
+=====================  ==========  ===============  ================  ==============  ===============
+``gen_sub[0].u_data``  +57.6       201.3            340.4             99.4            36.4
+``gen_sub[0].u_tag``   +58.3       198.6            349.4             98.6            36.0
+``gen_sub[1].u_data``  +52.5       202.7            354.4             92.1            31.0
+``gen_sub[1].u_tag``   +67.7       190.5            350.3             100.1           37.4
+``gen_sub[2].u_data``  +40.3       197.8            352.0             98.1            36.7
+``gen_sub[2].u_tag``   +69.1       183.4            340.1             97.0            36.0
+``gen_sub[3].u_data``  +51.6       200.8            348.0             98.9            36.7
+``gen_sub[3].u_tag``   +79.8       199.7            352.0             98.9            36.1
+``gen_sub[4].u_data``  +43.4       199.0            339.9             98.5            36.0
+``gen_sub[4].u_tag``   +89.4       190.1            347.5             91.4            30.4
+``gen_sub[5].u_data``  +55.6       196.9            337.2             91.0            30.1
+``gen_sub[5].u_tag``   +71.5       192.2            344.0             96.3            36.1
+``gen_sub[6].u_data``  +41.3       200.1            351.9             91.2            30.5
+``gen_sub[6].u_tag``   +70.2       194.2            347.0             97.5            36.7
+``gen_sub[7].u_data``  +38.9       193.9            346.2             91.1            30.3
+``gen_sub[7].u_tag``   +55.3       192.4            341.3             96.6            36.0
+=====================  ==========  ===============  ================  ==============  ===============
 
 The enables are due 183 to 203 ps ahead of the macro's edge, 13 to 33 ps
 more than the plan's estimate, mostly the gate's setup when the enable's
@@ -235,3 +297,29 @@ Each ran in a working tree, on the layouts of the commits named.
   in mode settled. The flow keeps the RTL's groups and lets the tree builder
   copy gates, which the placed netlist's proof does not see and sign-off's
   ``equiv`` and ``rtl`` checks passed on.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS="--release -j 12"`` from a clean checkout of
+``2726139``, in a new build folder placed where the lock check applies,
+built both levels from the RTL, signed off the slice and then the top, and
+ran the project's checks. It ended with exit 0 after 34 minutes (the slice's
+sign-off 8.4 minutes and the top's 19.2, by their last checks' times):
+
+::
+
+   SIGNOFF PASS msc_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS msc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  lock         3 of 3 items passed, 0 s      (each level)
+   PASS  goals        2 of 2 items passed, 0 s      (slice; the top's 5 of 5)
+   PASS  record       27 of 27 items passed, 0 s    (each level)
+   make signoff: both sign-off runs and the project checks ended without a failure
+
+Against the record run, ``record`` is judged at both levels and passes, and
+no check was left not run. Every project check printed the same lines as in
+the record run, and the power figures were the same, 47.985 mW for the
+slice and 208.954 mW for the subsystem.
+
+CI, ``.ci/run`` on a clean clone of ``2726139`` with an empty ``HOME``, ended
+``13 passed, 0 failed`` in 6 minutes.

@@ -35,8 +35,14 @@ locked limits, built both levels from the RTL and gave `SIGNOFF PASS
 msc_slice` and `SIGNOFF PASS msc_top` with the lock check and both power
 goals passing, and every project check passing on the same layouts, in 35
 minutes; it wrote `runs/signoff.csv` (`runs/release_1.2.rst`). The release
-run on the commit that adds that record is to follow and will be recorded
-there. `signoff/pending` is empty. The figures of releases 1.0 and 1.1 stay
+run, `SIGNOFF_FLAGS="--release -j 12"` from a clean checkout of `2726139`,
+the commit that adds that record, gave `SIGNOFF PASS` at both levels with all
+27 recorded figures of each level as recorded, nothing left not run and
+every project check passing, in 34 minutes. CI (`.ci/run`) on a clean clone
+of `2726139` with an empty `HOME` ended `13 passed, 0 failed` in 6 minutes.
+Between `37816c4` and this commit only documents, run records and the tools
+notes changed; both runs rebuilt the same routed DEFs. Release 1.2 is
+declared at this commit. `signoff/pending` is empty. The figures of releases 1.0 and 1.1 stay
 in `runs/release_1.0.rst` and `runs/release_1.1.rst`.
 
 The RTL was frozen at commit `3193d07`. Two changes came after it. The config
@@ -89,7 +95,7 @@ says otherwise.
 | SLVT share | at most 25% of cells | 0% | `make check-slvt` |
 | line and branch coverage | at least 90% | 100% of 457 lines and 223 branches (top), 100% of 409 and 196 (slice) | sign-off of each level |
 | mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20, slice 29 of 30 and 20 of 20 | sign-off of each level |
-| whole sign-off run time | none | slice 8.1 min, top 19.8 min, whole `make signoff` 35 min | record run, 12 cores |
+| whole sign-off run time | none | slice 8.1 min, top 19.8 min, whole `make signoff` 35 min; release run on `2726139`: 8.4, 19.2 and 34 min | record and release runs, 12 cores |
 
 ## Closed and open
 
