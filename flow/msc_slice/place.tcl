@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] .. lib clock_gates.tcl]
+source [file join [file dirname [info script]] .. lib spares.tcl]
 set block [ord::get_db_block]
 set out $::env(FLOW_DIR)
 file mkdir $out/place
@@ -117,6 +118,12 @@ foreach gate $gates {
 }
 puts "gates: $count SRAM gates beside their clock pins"
 
+# SPARE CELLS
+# A 24 um grid leaves no cell more than about 17 um from a group. The halo is
+# the macro placement's 2 um.
+place_spares 24 2
+global_connect
+
 # REPAIR
 # Functional constraints hold scan_en at 0, and a port under case analysis
 # keeps all its loads. The enable is freed while the design is repaired, so
@@ -134,6 +141,7 @@ repair_timing -setup -setup_margin $setup_margin
 # DETAILED PLACEMENT
 # Legal places lengthen some wires, so setup is repaired once more on them.
 detailed_placement
+fix_spares
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

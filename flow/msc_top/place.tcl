@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir .. lib scan.tcl]
 source [file join $flow_dir .. lib clock_gates.tcl]
+source [file join $flow_dir .. lib spares.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $out/place
 file delete -force $reports
@@ -92,10 +93,18 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 # CLOCK GATES
 place_bank_gates $gates
 
+# SPARE CELLS
+# The grid covers the spine, the channels between the stacked slices and the
+# port margins. A 28 um pitch leaves no cell more than about 20 um from a
+# group.
+place_spares 28 [expr {$slice_halo + 1}]
+global_connect
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
 detailed_placement
+fix_spares
 repair_timing -setup
 detailed_placement
 

@@ -22,7 +22,7 @@ FLOW_msc_top_INPUTS := constraints/msc_common.sdc $(TOP_SDC) flow/msc_top/setup.
   flow/lib/scan.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB)
 
 # Files that a stage sources besides setup.tcl
-FLOW_msc_top_place_INPUTS := flow/lib/clock_gates.tcl
+FLOW_msc_top_place_INPUTS := flow/lib/clock_gates.tcl flow/lib/spares.tcl
 FLOW_msc_top_route_INPUTS := flow/lib/routed.tcl
 FLOW_msc_top_eco_INPUTS := flow/lib/routed.tcl flow/lib/eco.tcl
 
