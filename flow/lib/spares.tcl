@@ -164,7 +164,7 @@ proc place_spares {pitch_um halo_um} {
           set inst [odb::dbInst_create $block [dict get $masters $kind] ${name}_${kind}$k]
           foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
-            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
               $iterm connect $tie_net
             }
           }

@@ -54,8 +54,10 @@ source $platform/setRC.tcl
 
 # CELL CHOICE
 # SLVT cells are left to synthesis, which keeps their share under the limit.
-# Of the clock gates only the RTL's own cell may be used.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
+# Of the clock gates only the RTL's own cell may be used. The spare flops
+# are the only plain DFFHQN cells and stay LVT, so that repair's Vt swap
+# does not give them the RVT twin.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL DFFHQN*_ASAP7_75t_R}
 unset_dont_use ICGx2_ASAP7_75t_L
 
 # SLACK BY CORNER

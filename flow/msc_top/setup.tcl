@@ -64,8 +64,10 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # CELLS
-# Of the clock gates only the RTL's own cell may be used.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+# Of the clock gates only the RTL's own cell may be used. The spare flops
+# are the only plain DFFHQN cells and stay LVT, so that repair's Vt swap
+# does not give them the RVT twin.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* DFFHQN*_ASAP7_75t_R}
 unset_dont_use ICGx2_ASAP7_75t_L
 
 set block [ord::get_db_block]
