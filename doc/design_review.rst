@@ -8,8 +8,10 @@ could show (R1 to R10). A second reading of the miss-handling rules found four
 more (S1 to S4), and the two protocol models found four faults in the rules
 as then written (M1 to M4). The clock-gating change of release 1.2 was
 reviewed in the same way before it was made, from the Liberty tables of the
-kit, and three more faults were found (R11 to R13). The fixes below are part
-of the specification, and no requirement or goal was eased.
+kit, and three more faults were found (R11 to R13). The spare cells and the
+first functional ECO of release 1.3 were reviewed the same way, and four more
+faults were found (R14 to R17). The fixes below are part of the
+specification, and no requirement or goal was eased.
 
 Bench runs are named by the plusargs with which the regression starts them.
 The models are the message model and the pipeline model of the
@@ -269,6 +271,68 @@ M1 to M4.
      - The bench on the RTL and on both netlists with the gated models. The
        slice's sign-off fault that takes the data SRAM output a cycle late
        (tests/cases/sram_late_capture.patch) fails every bench run.
+   * - R14
+     - The first plan had a write of ``PARITY_ERRORS`` load the written value
+       plus the detections waiting in the increment register. Software's
+       clearing write reaches slice 2 at least eight cycles after its read.
+       A read returns 5 at cycle t, three detections reach the counter at
+       t+4, the write of 0 arrives at t+8 with nothing waiting, and the
+       three are lost as before. At the ports the change showed only as one
+       more cycle of detection latency, which the specification does not
+       state, so no bench written from it could tell the two apart.
+     - high
+     - A read of ``PARITY_ERRORS`` clears it. The read is answered with the
+       count, and in the same cycle the counter loads only the detections
+       waiting in the increment register, so between writes every detection
+       is returned by exactly one read, below saturation. The reference
+       model's counter rule changes with it.
+     - The ECO bench test ``+test=clearonread``, which fails on the base RTL
+       and passes on the patched RTL and on the ECO netlists (release 1.3
+       run record).
+   * - R15
+     - The slice's clock pin is on M4 beside the ``cfg_addr`` and
+       ``cfg_data`` pins, next to the config unit whose nets the ECO
+       rewires, and its tree runs on M2 to M6. Routed on the routed database
+       with only M5, V4, V5 and M6 held, the router moves clock wires and
+       neighbours around the config unit, or stops at old guides. The frozen
+       clock-tree comparison looks at cells, places and sinks, so it still
+       passes while insertion delay moves against +5.2 ps of slice and
+       +4.5 ps of top hold, which neither level may repair.
+     - medium
+     - The changed nets are routed in a session read from the base DEF in
+       which every other net, the clock first, is held on every layer, and
+       only their wiring is spliced back. The target is that no net but the
+       changed ones is rerouted.
+     - The frozen ``nets_rerouted`` figure equal to the changed-net count in
+       the slice ECO's sign-off, and slice and top hold and insertion delay
+       against the base in the release 1.3 run record.
+   * - R16
+     - The floorplan check fails on any flop that is on no scan chain. About
+       41 spare groups in the slice and 65 at the top bring about 82 and 130
+       spare flops with their clocks tied, so the base fails CI and ``make
+       signoff``, and the rule that every flop is a scan flop is broken.
+     - medium
+     - Spares carry the prefix ``spare_``. The scan rule gains one exception,
+       a spare flop whose clock pin is on a tie. The floorplan check skips
+       and counts those flops, and still fails on any other flop off the
+       chains.
+     - The floorplan check on the base of both levels, and its failure on a
+       copy with a spare flop whose clock is not tied.
+   * - R17
+     - The ECO rewires the counter flops' QN nets, and each QN is also the
+       next flop's scan input. A script that moves every load of such a net
+       inside the config unit onto the new gate puts the AO22 output on the
+       chain. Function does not change, so every sign-off check passes in
+       func, but shift then carries the wrong bit. ``make signoff`` ran the
+       project's checks only on the base's views, so nothing would see it,
+       nor run flat timing again on the ECO slice.
+     - medium
+     - The ECO script moves only the loads that the patch names. ``make
+       signoff`` runs the project's checks (scan shift, four-state, flat
+       timing, drop sum, floorplan, layers, SLVT) on the ECO levels' final
+       views as well, and the release needs both sets to pass.
+     - Scan shift through every chain and flat timing on the ECO slice and
+       top in the release run.
 
 Cases that the first review worked without finding a fault include a
 line-size change with misses outstanding, 4-bit entry ids for 16 entries, the
@@ -283,3 +347,11 @@ entries that load without ``in_valid``, config packets, codec streams,
 power-up, reset in mid-traffic, the tag sweep, scan shift and the return to
 functional mode, hold at the gate enables, the drop and the power estimate
 without finding a fault.
+
+The review of the spare cells and the ECO worked the spare area (about
+1.65 um2 a group, about 0.2 points of utilization), the spares' reach from
+the config unit, the counter at reset, at saturation and in scan shift, the
+ECO's net count, setup and hold of the changed counter path, the frozen base
+layers, pins and pin order, and sign-off's lock, levels and constrained
+checks on the ECO configurations and its view of spare flops with tied
+clocks, without finding a fault.
