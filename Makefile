@@ -203,26 +203,33 @@ handoff: build/msc_slice/final.gds build/msc_top/final.gds abstract-msc_slice \
 	  | while read -r file; do printf '%s  %12d  %s\n' "$$(sha256sum "$$file" | cut -d' ' -f1)" "$$(stat -c %s "$$file")" "$$file"; done > MANIFEST
 	cat $(HANDOFF)/MANIFEST
 
+# ECO 1
+# A metal-only change on the routed base: the slice's stage rewires spare
+# cells, and the top takes the ECO slice into its GDS and views.
+include flow/msc_top_eco1/stages.mk
+$(TOP_ECO1)/abstract/%: PNR_THREADS := 6
+
 # SIGN-OFF
-# signoff rebuilds both levels to GDS, judges the slice before the top, then
-# runs the project's own checks, which read both levels' results. Each level's
-# run and the checks go on past a failure so that every check is seen, and
-# the target fails at the end if any of them failed.
+# signoff rebuilds the base levels to GDS and the ECO levels on them, judges
+# each slice before its top, then runs the project's own checks on the base
+# levels' results and again on the ECO levels'. Each run and the checks go on
+# past a failure so that every check is seen, and the target fails at the end
+# if any of them failed.
 include tests/checks.mk
 
-# SIGNOFF_FLAGS passes options to both runs, such as --release or --record.
-# SIGNOFF_SLICE and SIGNOFF_TOP name the two configurations.
+# SIGNOFF_FLAGS passes options to every run, such as --release or --record.
 SIGNOFF_FLAGS ?=
-SIGNOFF_SLICE ?= signoff/msc_slice.toml
-SIGNOFF_TOP ?= signoff/msc_top.toml
+SIGNOFF_LEVELS ?= msc_slice msc_top msc_slice_eco1 msc_top_eco1
 
-signoff: flow-msc_slice abstract-msc_slice flow-msc_top check-power-sources
+signoff: flow-msc_slice abstract-msc_slice flow-msc_top check-power-sources flow-msc_slice_eco1 flow-msc_top_eco1
 	@failed=""; \
-	signoff run $(SIGNOFF_SLICE) $(SIGNOFF_FLAGS) || failed="$$failed msc_slice(exit $$?)"; \
-	signoff run $(SIGNOFF_TOP) $(SIGNOFF_FLAGS) || failed="$$failed msc_top(exit $$?)"; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level(exit $$?)"; \
+	done; \
 	$(MAKE) --no-print-directory -k checks $(ROUTED_CHECK_VARS) || failed="$$failed checks(exit $$?)"; \
+	$(MAKE) --no-print-directory -k checks-eco1 || failed="$$failed checks-eco1(exit $$?)"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: both sign-off runs and the project checks ended without a failure"
+	echo "make signoff: all four sign-off runs and the project checks on the base and ECO levels ended without a failure"
 
 # The project's own checks on the routed levels, with extracted parasitics.
 ROUTED_CHECK_VARS := SLICE_STAGE=final TOP_STAGE=final \
