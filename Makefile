@@ -209,6 +209,7 @@ handoff: build/msc_slice/final.gds build/msc_top/final.gds abstract-msc_slice \
 # run and the checks go on past a failure so that every check is seen, and
 # the target fails at the end if any of them failed.
 include tests/checks.mk
+include eco/eco1.mk
 
 # SIGNOFF_FLAGS passes options to both runs, such as --release or --record.
 # SIGNOFF_SLICE and SIGNOFF_TOP name the two configurations.
