@@ -232,7 +232,7 @@ ROUTED_CHECK_VARS := SLICE_STAGE=final TOP_STAGE=final \
 # CI
 # Each check is a target of its own. test runs them all, goes on past a
 # failure and ends with the count of passed and failed checks.
-CI_CHECKS := ci-synth ci-lec-synth ci-validate ci-bench-slice ci-bench-top ci-place ci-lec-place \
+CI_CHECKS := ci-synth ci-lec-synth ci-validate ci-bench-slice ci-bench-top ci-bench-eco1 ci-place ci-lec-place \
   ci-early-slice ci-early-top ci-floorplan ci-floorplan-bad ci-fourstate ci-outline
 CI_OUT := build/ci
 # The slice's abstract is written from its placement, so nothing is routed.

@@ -60,3 +60,9 @@ eco1-bench-base-fails: $(ECO1_BENCH)/base/msc_tb.f $(CELL_MODELS)
 	  > $(ECO1_BENCH)/base/clearonread.log 2>&1; $(call rejected,$(ECO1_BENCH)/base/clearonread.log,BENCH)
 	@grep -m1 '^ERROR' $(ECO1_BENCH)/base/clearonread.log | grep PARITY_ERRORS \
 	  || { echo "BENCH FAIL: the base's first error is not a PARITY_ERRORS read"; exit 1; }
+
+# CI
+# The ECO top's coverage and mutants, about six minutes more, are run by hand.
+ci-bench-eco1: $(ECO1_SOURCES) eco1-bench-base-fails
+	signoff run signoff/msc_top_eco1.toml $(SIGNOFF_FLAGS) --only lock,design,bench --out $(CI_OUT)/bench-top-eco1
+	signoff run signoff/msc_slice_eco1.toml $(SIGNOFF_FLAGS) --only lock,design,bench --out $(CI_OUT)/bench-slice-eco1
