@@ -216,6 +216,7 @@ $(TOP_ECO1)/abstract/%: PNR_THREADS := 6
 # past a failure so that every check is seen, and the target fails at the end
 # if any of them failed.
 include tests/checks.mk
+include eco/eco1.mk
 
 # SIGNOFF_FLAGS passes options to every run, such as --release or --record.
 SIGNOFF_FLAGS ?=
@@ -238,7 +239,7 @@ ROUTED_CHECK_VARS := SLICE_STAGE=final TOP_STAGE=final \
 # CI
 # Each check is a target of its own. test runs them all, goes on past a
 # failure and ends with the count of passed and failed checks.
-CI_CHECKS := ci-synth ci-lec-synth ci-validate ci-bench-slice ci-bench-top ci-place ci-lec-place \
+CI_CHECKS := ci-synth ci-lec-synth ci-validate ci-bench-slice ci-bench-top ci-bench-eco1 ci-place ci-lec-place \
   ci-early-slice ci-early-top ci-floorplan ci-floorplan-bad ci-fourstate ci-outline
 CI_OUT := build/ci
 # The slice's abstract is written from its placement, so nothing is routed.
