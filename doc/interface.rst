@@ -182,7 +182,8 @@ idx    name               scope   access  reset  meaning
                                                  2 for 128 B, 3 for 256 B). [7:2] read 0, and
                                                  written bits there are ignored.
 1      ``PARITY_ERRORS``  local   rw      0      8-bit count of tag parity errors, saturating
-                                                 at 255. A write loads the written value.
+                                                 at 255. A write loads the written value. In
+                                                 ECO 1 a read clears it (below).
 2      ``PARITY_INJECT``  local   rw      0      while bit s is set, the next tag word written
                                                  into sub-array s stores its parity inverted,
                                                  and bit s then clears itself
@@ -199,6 +200,24 @@ idx    name               scope   access  reset  meaning
   replay finds and a later sort discards is therefore counted twice.
 - ``PARITY_INJECT`` acts on all tag writes (write hit, fill, an entry's
   sector write, a write into an owned group) except the reset sweep.
+
+``PARITY_ERRORS`` reads differently in the base and in the ECO 1 revision:
+
+===========  ============================================  ==========================
+revision     read                                          write
+===========  ============================================  ==========================
+base         returns the count and leaves it               loads the written value
+ECO 1        returns the count and clears it in the same   loads the written value
+             cycle
+===========  ============================================  ==========================
+
+In the base, software reads the count and later writes 0 to clear it, so
+every detection counted between the read and the write is lost. In ECO 1 the
+counter registers its increment first, so a detection found in the cycle
+before the read is not in the value returned. It stays in the count and is
+returned by the next read. Between writes every detection is therefore
+returned by exactly one read, unless the count reaches 255 between two reads.
+A read of a saturated count returns 255 and clears it.
 
 Configuration path
 ==================

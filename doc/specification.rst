@@ -129,6 +129,10 @@ A lookup that finds bad parity in T is not counted by itself, since its
 entry's sort counts the word. A word that a replay finds and a later sort
 discards is counted twice.
 
+In the base design a read of ``PARITY_ERRORS`` leaves the count as it is,
+and software clears it by writing 0. In the ECO 1 revision a read clears it
+(ECO 1 below).
+
 Units
 -----
 
@@ -708,7 +712,9 @@ scan flop's enable, with the budgets under Port budgets, so the tester may
 switch it at the shift clock.
 
 In shift every clock gate is open, since ``scan_en`` is the test enable of
-each gate (Clock gating below). Every flop becomes a scan flop in the flow. ASAP7's scan flops have no asynchronous reset, which is one
+each gate (Clock gating below). Every flop becomes a scan flop in the flow, with
+one exception: a spare flop (Spare cells below) has its clock pin on a tie
+cell and is on no chain. ASAP7's scan flops have no asynchronous reset, which is one
 reason that every reset is synchronous. The scan ports exist in the RTL with
 ``scan_out`` tied to 0, and the flow inserts and stitches the chains.
 
@@ -919,6 +925,85 @@ the reset registers                                       load every cycle
 The saving rests on the SRAM models, which count the clock pin's energy on
 every edge, chip enable high or low. A real SRAM spends less on an edge with
 chip enable low and would save less, so the power figures are estimates.
+
+Spare cells
+===========
+
+Release 1.3 puts spare cells into both levels, so that a later fix of the
+logic changes metal and vias only. A spare group holds the gate mix of a
+small fix and two flops, all LVT, with every input and both flop clocks on
+one tie-low cell of the group:
+
+====================  =====  =============================================
+cell                  count  instance names
+====================  =====  =============================================
+INVx2_ASAP7_75t_L     2      ``spare_g<n>_inv0``, ``_inv1``
+NAND2xp5_ASAP7_75t_L  2      ``spare_g<n>_nand20``, ``_nand21``
+NOR2xp33_ASAP7_75t_L  2      ``spare_g<n>_nor20``, ``_nor21``
+AO22x1_ASAP7_75t_L    2      ``spare_g<n>_ao220``, ``_ao221``
+AOI22xp5_ASAP7_75t_L  1      ``spare_g<n>_aoi220``
+OAI22xp5_ASAP7_75t_L  1      ``spare_g<n>_oai220``
+XOR2xp5_ASAP7_75t_L   1      ``spare_g<n>_xor20``
+BUFx4_ASAP7_75t_L     1      ``spare_g<n>_buf0``
+DFFHQNx1_ASAP7_75t_L  2      ``spare_g<n>_dff0``, ``_dff1``
+TIELOx1_ASAP7_75t_L   1      ``spare_g<n>_tie``, net ``spare_g<n>_tie_lo``
+====================  =====  =============================================
+
+The groups stand on a regular grid over each level's standard-cell area,
+outside the macros and their halos. Each grid cell takes one group at the
+clear place nearest its middle, and none where a macro covers it. The pitch
+is chosen so that a group lies within about 20 um of every standard cell.
+
+=========  =====  ======  =====  ==============================================
+level      pitch  groups  cells  area covered
+=========  =====  ======  =====  ==============================================
+msc_slice  24 um  46      690    interface band, tag column, macro channel,
+                                 feedthrough lane
+msc_top    28 um  95      1,425  the spine from the NoC port stages to the
+                                 DRAM port stages, the channels between the
+                                 stacked slices and the port margins
+=========  =====  ======  =====  ==============================================
+
+The spares are about 2% of the slice's cells and 3% of the top's. They are
+placed after global placement, legalized with the other cells and then
+fixed. Every spare but the flops is dont_touch, so that repair, the tree and
+hold repair leave them alone. A dont_touch flop would stop the tree builder,
+and the spare flops, whose clocks are tied, have no path that repair would
+change. Their RVT twin is kept from repair so that they stay LVT.
+
+Spares are read by nothing and never switch, so function, equivalence, power
+and drop are those of release 1.2. They are on no scan chain, which is the
+one exception to the scan rule (Modes and scan). A later ECO that takes a
+spare flop joins its clock pin to the nearest leaf net of its bank's gate.
+
+ECO 1
+=====
+
+ECO 1 is the first functional change after release 1.2, made in metal only
+on the base of release 1.3. The base's RTL, model, bench and layout scripts
+stay frozen. The RTL change, the model's counter rule and the bench's new
+test are patches in ``eco/eco1/`` that make applies to copies.
+
+In the base, software reads ``PARITY_ERRORS`` and then writes 0 to clear it.
+The write reaches the slice at least eight cycles after the read, and often
+hundreds, so every detection counted in between is lost. In ECO 1 a read of
+``PARITY_ERRORS`` clears it:
+
+- The read is answered with the count.
+- In the same cycle the counter loads only the detections still waiting in
+  its increment register (``count_q``, the detections of the cycle before).
+- A write still loads the written value, and nothing else changes.
+
+Between writes every detection is therefore returned by exactly one read,
+unless the count saturates at 255 between reads. A detection that arrives in
+the same cycle as a write can still be lost, as in the base.
+
+In the slice's netlist the counter's adder takes each bit of ``errors_q``
+through an AO22 spare that ORs the flop's inverted output with the read
+select, so that the adder sees 0 on a read. The read select is built from
+spares as well, and only the adder's input pins move to the new nets. The
+flops' inverted outputs also feed the response select and the next scan
+flop's scan input, and those loads stay where they are.
 
 Floorplan
 =========

@@ -285,6 +285,65 @@ The stall check at a+1 needs an output that is held off at a. Three of the
 five resets in traffic of the ``reset`` run have one, and no other run has a
 stalled output when it resets.
 
+Clear on read (ECO 1)
+=====================
+
+The ECO 1 bench and model are patches (``eco/eco1/msc_tb.patch``,
+``eco/eco1/msc_model.patch``) that make applies to copies of the locked files
+in ``build/eco1/src/`` (``make eco1-src``). The model's counter rule changes
+with the RTL: a read of ``PARITY_ERRORS`` returns the count and clears it,
+and a write loads its value, both in response order.
+
+The ``clearonread`` run works on all four slices at once, 32 rounds a slice.
+Each round writes ``PARITY_INJECT`` and fills a 256 B group with bad tag
+words, and a miss to another block of that group then discards them, one
+detection a word and 1 to 8 a round. The round's reads of ``PARITY_ERRORS``
+are placed in one of four ways:
+
+- right ahead of the miss
+- 0 to 40 cycles after the miss's handshake
+- as two reads back to back after it
+- not at all, with a read of another register instead
+
+We check that the reads of each slice add up to the 104 detections injected,
+that a second read on a quiet slice returns 0, and that 8 detections on a
+written 250 read 255 and then 0. The model works at transaction level and
+cannot know on which side of a read a detection of a request still in flight
+lands. A read accepted while earlier detections are in flight is judged
+against a range, from the detections of requests already answered up to all
+detections so far, and what it does not return stays counted for the next
+read. Every other read is compared exactly, which is every read of the other
+runs. The sum over a slice's reads is exact in every case.
+
+The ECO levels run the test after ``errors`` in the run
+``errors,clearonread``, so that they keep twelve runs. On the base RTL the
+test fails (``make eco1-bench-base-fails``, which itself fails if the bench
+passes there):
+
+::
+
+  ERROR cycle 212: port 1 id 08 op 2 addr 000000001 accepted at cycle 206: PARITY_ERRORS read err 0 data 02, expected 0
+  BENCH FAIL: 10 errors in test clearonread seed 1
+
+It passes on the patched RTL, as do all twelve runs of both ECO levels. Three
+wrong ECOs were also tried by hand on copies and each failed the run: a
+clear that does not keep the increment register, a clear on another slice's
+read, and a clear on any local read.
+
+=========================  ============================  =========
+figure                     ``msc_top_eco1``              bar
+=========================  ============================  =========
+line coverage              458 of 458                    90%
+branch coverage            225 of 225                    90%
+mutants, all modules       28 of 30                      26
+mutants, control logic     18 of 20                      14
+survivors                  3, 4, 108, 109 (release 1.2)
+=========================  ============================  =========
+
+These figures come from ``signoff run signoff/msc_top_eco1.toml --only
+lock,design,bench,coverage,mutants`` on the patched copies. The draw has no
+mutant in the ECO logic, and the one ``msc_cfg`` mutant drawn was caught.
+
 Surviving mutants
 =================
 
@@ -360,6 +419,9 @@ Known gaps
   DRAM's; exact pairing is checked in the directed cases of ``linesize``.
 - Parity injection is tested only on an idle slice, the one case in which the
   interface fixes which tag write takes the error.
+- In the ECO 1 bench, a ``PARITY_ERRORS`` read with detections of earlier
+  requests still in flight is checked against a range, not an exact value.
+  The sum over the reads is checked exactly.
 - The fill port has no access in the first cycle after reset, since no read
   is outstanding then.
 - The end-of-run read-back covers only the last directed case's writes,
