@@ -162,9 +162,10 @@ proc place_spares {pitch_um halo_um} {
       foreach {kind cell count} $spare_mix {
         for {set k 0} {$k < $count} {incr k} {
           set inst [odb::dbInst_create $block [dict get $masters $kind] ${name}_${kind}$k]
+          # The kit's LEF gives a flop's CLK pin the use CLOCK, not SIGNAL.
           foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
-            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
               $iterm connect $tie_net
             }
           }
