@@ -133,6 +133,26 @@ proc is_flop {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
 
+# A spare flop has its clock pin on a tie cell, so it is neither a clock sink
+# nor a scan flop.
+proc clock_tied {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return 0
+    }
+    set drivers {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers [$other getInst]
+      }
+    }
+    return [expr {[llength $drivers] == 1 && [string match TIE* [[[lindex $drivers 0] getMaster] getName]]}]
+  }
+  return 0
+}
+
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
@@ -234,14 +254,20 @@ proc trace_chains {count} {
     puts "  chain $chain: $length flops"
   }
   set missing 0
+  set spares 0
   foreach inst $::cells {
-    if {[is_flop $inst] && ![dict exists $on_chain [$inst getName]]} {
-      incr missing
-      if {$missing <= 5} {
-        puts "  [$inst getName] is on no chain"
-      }
+    if {![is_flop $inst] || [dict exists $on_chain [$inst getName]]} continue
+    set spare [string match spare_* [$inst getName]]
+    if {$spare && [clock_tied $inst]} {
+      incr spares
+      continue
+    }
+    incr missing
+    if {$missing <= 5} {
+      puts "  [$inst getName] is on no chain[expr {$spare ? ", and its clock is not on a tie" : ""}]"
     }
   }
+  puts "  $spares spare flops with tied clocks left off the chains"
   check [expr {$missing == 0}] "$missing flops are on no chain"
 }
 
@@ -361,9 +387,11 @@ if {$level eq "slice"} {
 
   # TOP UTILIZATION
   # The top's own cells fill the spine and margins, so utilization is counted over the core less the slices.
+  # Fill, which a routed top has, is left out as in the slice.
   set used 0.0
   foreach inst $cells {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   }
   set free [expr {double([$core dx]) * [$core dy]}]

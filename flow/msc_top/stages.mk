@@ -116,19 +116,33 @@ define check_floorplan
 	  grep -e '^FAIL' -e 'passed,' $(3) | head -40; exit $$status )
 endef
 
-.PHONY: check-floorplan check-floorplan-fails
+.PHONY: check-floorplan check-floorplan-fails check-floorplan-fails-mirrored check-floorplan-fails-spare-clock
 check-floorplan: $(CHECK_SLICE_DONE) build/msc_top/place.done
 	$(call check_floorplan,slice,$(CHECK_SLICE_DEF),build/msc_top/check_slice.log)
 	$(call check_floorplan,top,build/msc_top/place.def,build/msc_top/check_top.log)
 
-# The bad case mirrors u_slice1 in the placed top, and the check must reject it.
-check-floorplan-fails: build/msc_top/place.done
+# The bad cases mirror u_slice1 in the placed top, and clock one spare flop of
+# the placed slice from clk, off its tie. The check must reject both.
+check-floorplan-fails: check-floorplan-fails-mirrored check-floorplan-fails-spare-clock
+
+check-floorplan-fails-mirrored: build/msc_top/place.done
 	sed -f tests/cases/top_slice1_mirrored.sed build/msc_top/place.def > build/msc_top/check_bad.def
 	CHECK_LEVEL=top CHECK_DEF=$(abspath build/msc_top/check_bad.def) \
 	  openroad -exit -no_init tests/check_floorplan.tcl > build/msc_top/check_bad.log 2>&1 \
 	  && { echo "check-floorplan-fails: a mirrored u_slice1 passed"; exit 1; } || true
 	grep -e '^FAIL' -e 'passed,' build/msc_top/check_bad.log | head -20
 	grep -q '^FAIL top: u_slice1 is MY, not R0' build/msc_top/check_bad.log
+
+check-floorplan-fails-spare-clock: $(CHECK_SLICE_DONE)
+	sed -f tests/cases/slice_spare_flop_clocked.sed $(CHECK_SLICE_DEF) > build/msc_top/check_bad_spare.def
+	! cmp -s $(CHECK_SLICE_DEF) build/msc_top/check_bad_spare.def \
+	  || { echo "check-floorplan-fails: tests/cases/slice_spare_flop_clocked.sed changes nothing"; exit 1; }
+	CHECK_LEVEL=slice CHECK_DEF=$(abspath build/msc_top/check_bad_spare.def) \
+	  openroad -exit -no_init tests/check_floorplan.tcl > build/msc_top/check_bad_spare.log 2>&1 \
+	  && { echo "check-floorplan-fails: a spare flop on clk passed"; exit 1; } || true
+	grep -e '^FAIL' -e 'passed,' -e '^  spare' -e ' spare flops' build/msc_top/check_bad_spare.log | head -20
+	grep -q '^FAIL slice: 1 flops are on no chain' build/msc_top/check_bad_spare.log
+	grep -q '^  spare_g5_dff0 is on no chain, and its clock is not on a tie' build/msc_top/check_bad_spare.log
 
 # SUPPLY BUMPS
 # signoff/msc_top.power.toml is generated here from the top's grid.
