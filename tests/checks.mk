@@ -36,7 +36,7 @@ checks: check-floorplan check-scan check-fourstate check-flat check-paths check-
 # Each of these feeds a bad input from tests/cases and passes only when the
 # check rejects it.
 checks-fail: check-scan-fails check-fourstate-fails check-flat-fails check-paths-fails check-outline-fails check-slvt-fails \
-  check-layers-fails check-ir-fails check-port-clocks-fails check-bench-fails
+  check-layers-fails check-ir-fails check-port-clocks-fails check-bench-fails spare-report-fails
 
 # RESULT LINES
 # $(call result,log,word): prints the log's result line and passes only on
@@ -338,3 +338,32 @@ check-ir-fails:
 	@python3 tests/check_ir_sum.py msc_slice=tests/cases/ir_over_limit/msc_slice.json \
 	  msc_top=tests/cases/ir_over_limit/msc_top.json > $(CHECKS_DIR)/bad/ir.log 2>&1; \
 	  $(call rejected,$(CHECKS_DIR)/bad/ir.log,IR)
+
+# SPARE CELLS
+# Each routed level's spares by type and by group, each unit's distance to its
+# nearest groups and the worst distance from a standard cell to a group, in
+# build/LEVEL/spares.rpt.
+SPARE_DEF_msc_slice ?= build/msc_slice/final.def
+SPARE_DEF_msc_top ?= build/msc_top/final.def
+
+.PHONY: spare-report spare-report-msc_slice spare-report-msc_top spare-report-fails
+
+spare-report: spare-report-msc_slice spare-report-msc_top
+
+spare-report-msc_slice: $(SPARE_DEF_msc_slice)
+spare-report-msc_top: $(SPARE_DEF_msc_top)
+spare-report-msc_slice spare-report-msc_top: spare-report-%:
+	@SPARE_LEVEL=$* SPARE_DEF=$(SPARE_DEF_$*) SPARE_REPORT=build/$*/spares.rpt SPARE_SLICE_LEF=$(SLICE_ABSTRACT_LEF) \
+	  $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/spare_report.tcl,$(CHECK_THREADS)) > build/$*/spares.log 2>&1; \
+	  status=$$?; cat build/$*/spares.rpt 2>/dev/null; test $$status -eq 0; \
+	  $(call result,build/$*/spares.log,SPARES)
+
+# The routed slice without the group spare_g24.
+spare-report-fails:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@sed -f tests/cases/slice_spare_group_removed.sed $(SPARE_DEF_msc_slice) > $(CHECKS_DIR)/bad/spares.def
+	@SPARE_LEVEL=msc_slice SPARE_DEF=$(CHECKS_DIR)/bad/spares.def SPARE_REPORT=$(CHECKS_DIR)/bad/spares.rpt $(CHECK_ENV) \
+	  $(CHECK_LIMIT) $(call check_pnr,tests/spare_report.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/bad/spares.log 2>&1; \
+	  $(call rejected,$(CHECKS_DIR)/bad/spares.log,SPARES)
+	@grep -q '^  spare_g24 is missing$$' $(CHECKS_DIR)/bad/spares.rpt \
+	  || { echo "SPARES check case: the report does not find spare_g24 missing"; exit 1; }
