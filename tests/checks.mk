@@ -9,10 +9,13 @@ CHECK_ENV := PLATFORM_DIR=$(CHECK_PLATFORM)
 # A run that hangs is stopped after 30 minutes and fails for want of a result.
 CHECK_LIMIT := timeout 1800
 
-# Inputs: the placed levels now, the routed ones once they exist.
+# Inputs: the placed levels now, the routed ones once they exist. An ECO
+# level has its own folder.
+SLICE_DIR ?= build/msc_slice
+TOP_DIR ?= build/msc_top
 SLICE_STAGE ?= place
 TOP_STAGE ?= place
-SLICE_NETLIST ?= build/msc_slice/$(SLICE_STAGE).v
+SLICE_NETLIST ?= $(SLICE_DIR)/$(SLICE_STAGE).v
 SLICE_CHAINS ?= build/msc_slice/place/scan_chains.txt
 TOP_CHAINS ?= build/msc_top/place/scan_chains.txt
 SLICE_SPEF ?=
@@ -20,10 +23,12 @@ TOP_SPEF ?=
 SLICE_ABSTRACT_LEF ?= build/msc_slice/abstract/msc_slice.lef
 SLICE_ABSTRACT_LIB ?= build/msc_slice/abstract/msc_slice.slow.lib
 SIGNOFF_REPORTS ?= build/signoff
+SLICE_SIGNOFF_REPORT ?= $(SIGNOFF_REPORTS)/msc_slice/report.json
+TOP_SIGNOFF_REPORT ?= $(SIGNOFF_REPORTS)/msc_top/report.json
 
 # The top writes no Verilog of its own placement, so the flat timing step
 # writes it from the database.
-TOP_NETLIST ?= $(firstword $(wildcard build/msc_top/$(TOP_STAGE).v) $(CHECKS_DIR)/flat/msc_top.v)
+TOP_NETLIST ?= $(firstword $(wildcard $(TOP_DIR)/$(TOP_STAGE).v) $(CHECKS_DIR)/flat/msc_top.v)
 
 .PHONY: checks checks-fail check-paths check-paths-fails check-scan check-scan-slice check-scan-top check-fourstate check-flat \
   check-outline check-slvt check-layers check-port-clocks check-ir \
@@ -82,7 +87,7 @@ check-scan-slice: $(CELL_MODELS)
 	@$(CHECK_LIMIT) $(call check_sim,$(CHECKS_DIR)/scan_slice.f,scan_shift_tb,$(CHECK_THREADS),netlist) \
 	  > $(CHECKS_DIR)/scan_slice.log 2>&1; $(call result,$(CHECKS_DIR)/scan_slice.log,SCAN)
 
-check-scan-top: $(CELL_MODELS) $(if $(wildcard build/msc_top/$(TOP_STAGE).v),,$(CHECKS_DIR)/flat/contexts.csv)
+check-scan-top: $(CELL_MODELS) $(if $(wildcard $(TOP_DIR)/$(TOP_STAGE).v),,$(CHECKS_DIR)/flat/contexts.csv)
 	@$(call scan_list,$(CHECKS_DIR)/scan_top.f,$(SLICE_NETLIST) $(TOP_NETLIST),\
 	  +define+SCAN_TOP +slice_chains=$(SLICE_CHAINS) +top_chains=$(TOP_CHAINS))
 	@$(CHECK_LIMIT) $(call check_sim,$(CHECKS_DIR)/scan_top.f,scan_shift_tb,$(CHECK_THREADS),netlist) \
@@ -162,20 +167,20 @@ FLAT_DIR := $(CHECKS_DIR)/flat
 
 $(FLAT_DIR)/budgets.func.csv: FORCE
 	@mkdir -p $(@D)
-	@FLAT_LEVEL=msc_slice FLAT_DB=build/msc_slice/$(SLICE_STAGE).odb FLAT_OUT=$(@D) FLAT_SPEF=$(SLICE_SPEF) \
+	@FLAT_LEVEL=msc_slice FLAT_DB=$(SLICE_DIR)/$(SLICE_STAGE).odb FLAT_OUT=$(@D) FLAT_SPEF=$(SLICE_SPEF) \
 	  FLAT_SDC=constraints/msc_slice.func.sdc $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/flat_level.tcl,$(CHECK_THREADS)) \
 	  > $(@D)/msc_slice.log 2>&1 || { echo "FLAT FAIL: the slice's netlist and parasitics were not written"; tail -3 $(@D)/msc_slice.log; exit 1; }
 
 # Each mode has its own slice budgets, so shift's are recorded in a second
 # session on the same netlist and parasitics.
 $(FLAT_DIR)/budgets.shift.csv: $(FLAT_DIR)/budgets.func.csv
-	@FLAT_LEVEL=msc_slice FLAT_DB=build/msc_slice/$(SLICE_STAGE).odb FLAT_OUT=$(@D) FLAT_BUDGETS_ONLY=1 \
+	@FLAT_LEVEL=msc_slice FLAT_DB=$(SLICE_DIR)/$(SLICE_STAGE).odb FLAT_OUT=$(@D) FLAT_BUDGETS_ONLY=1 \
 	  FLAT_SDC=constraints/msc_slice.shift.sdc $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/flat_level.tcl,$(CHECK_THREADS)) \
 	  > $(@D)/msc_slice.shift.log 2>&1 || { echo "FLAT FAIL: the slice's shift budgets were not written"; tail -3 $(@D)/msc_slice.shift.log; exit 1; }
 
 $(FLAT_DIR)/contexts.csv: FORCE
 	@mkdir -p $(@D)
-	@FLAT_LEVEL=msc_top FLAT_DB=build/msc_top/$(TOP_STAGE).odb FLAT_OUT=$(@D) FLAT_SPEF=$(TOP_SPEF) \
+	@FLAT_LEVEL=msc_top FLAT_DB=$(TOP_DIR)/$(TOP_STAGE).odb FLAT_OUT=$(@D) FLAT_SPEF=$(TOP_SPEF) \
 	  FLAT_SDC=constraints/msc_top.func.sdc FLAT_SLICE_LIB=$(SLICE_ABSTRACT_LIB) $(CHECK_ENV) \
 	  $(CHECK_LIMIT) $(call check_pnr,tests/flat_level.tcl,$(CHECK_THREADS)) \
 	  > $(@D)/msc_top.log 2>&1 || { echo "FLAT FAIL: the top's netlist and parasitics were not written"; tail -3 $(@D)/msc_top.log; exit 1; }
@@ -220,8 +225,8 @@ check-flat-fails: $(FLAT_DIR)/budgets.func.csv $(FLAT_DIR)/budgets.shift.csv $(F
 PATHS_DIR := $(CHECKS_DIR)/paths
 PATHS_msc_slice := PATHS_SDC=constraints/msc_slice.func.sdc
 PATHS_msc_top := PATHS_SDC=constraints/msc_top.func.sdc PATHS_SLICE_LIB=$(SLICE_ABSTRACT_LIB)
-PATHS_DB_msc_slice = build/msc_slice/$(SLICE_STAGE).odb
-PATHS_DB_msc_top = build/msc_top/$(TOP_STAGE).odb
+PATHS_DB_msc_slice = $(SLICE_DIR)/$(SLICE_STAGE).odb
+PATHS_DB_msc_top = $(TOP_DIR)/$(TOP_STAGE).odb
 
 check-paths: check-paths-msc_slice check-paths-msc_top
 
@@ -296,22 +301,22 @@ check-outline-fails:
 # SLVT SHARE
 check-slvt:
 	@mkdir -p $(CHECKS_DIR)
-	@CHECK_DEFS="msc_slice build/msc_slice/$(SLICE_STAGE).def msc_top build/msc_top/$(TOP_STAGE).def" \
+	@CHECK_DEFS="msc_slice $(SLICE_DIR)/$(SLICE_STAGE).def msc_top $(TOP_DIR)/$(TOP_STAGE).def" \
 	  CHECK_SLICE_LEF=$(SLICE_ABSTRACT_LEF) $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/check_vt_share.tcl,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/slvt.log 2>&1; $(call result,$(CHECKS_DIR)/slvt.log,SLVT)
 
 # Every RVT and LVT cell of the slice turned into its SLVT twin.
 check-slvt-fails:
 	@mkdir -p $(CHECKS_DIR)/bad
-	@sed -f tests/cases/slice_all_slvt.sed build/msc_slice/$(SLICE_STAGE).def > $(CHECKS_DIR)/bad/slvt.def
+	@sed -f tests/cases/slice_all_slvt.sed $(SLICE_DIR)/$(SLICE_STAGE).def > $(CHECKS_DIR)/bad/slvt.def
 	@CHECK_DEFS="msc_slice $(CHECKS_DIR)/bad/slvt.def" CHECK_SLICE_LEF=$(SLICE_ABSTRACT_LEF) $(CHECK_ENV) \
 	  $(CHECK_LIMIT) $(call check_pnr,tests/check_vt_share.tcl,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/bad/slvt.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/slvt.log,SLVT)
 
 # ROUTING LAYERS
 # Judged on the routed DEFs only; a placed one has no signal wires to judge.
-ROUTED_SLICE_DEF ?= build/msc_slice/final.def
-ROUTED_TOP_DEF ?= build/msc_top/final.def
+ROUTED_SLICE_DEF ?= $(SLICE_DIR)/final.def
+ROUTED_TOP_DEF ?= $(TOP_DIR)/final.def
 
 check-layers:
 	@mkdir -p $(CHECKS_DIR)
@@ -328,8 +333,8 @@ check-layers-fails:
 # IR DROP OVER BOTH LEVELS
 check-ir:
 	@mkdir -p $(CHECKS_DIR)
-	@python3 tests/check_ir_sum.py msc_slice=$(SIGNOFF_REPORTS)/msc_slice/report.json \
-	  msc_top=$(SIGNOFF_REPORTS)/msc_top/report.json > $(CHECKS_DIR)/ir.log 2>&1; \
+	@python3 tests/check_ir_sum.py msc_slice=$(SLICE_SIGNOFF_REPORT) \
+	  msc_top=$(TOP_SIGNOFF_REPORT) > $(CHECKS_DIR)/ir.log 2>&1; \
 	  $(call result,$(CHECKS_DIR)/ir.log,IR)
 
 # Drops of 1.2 % in the slice and 1.9 % in the top.
