@@ -41,7 +41,7 @@ checks: check-floorplan check-scan check-fourstate check-flat check-paths check-
 # Each of these feeds a bad input from tests/cases and passes only when the
 # check rejects it.
 checks-fail: check-scan-fails check-fourstate-fails check-flat-fails check-paths-fails check-outline-fails check-slvt-fails \
-  check-layers-fails check-ir-fails check-port-clocks-fails check-bench-fails spare-report-fails
+  check-layers-fails check-ir-fails check-port-clocks-fails check-bench-fails check-gating-fails spare-report-fails
 
 # RESULT LINES
 # $(call result,log,word): prints the log's result line and passes only on
@@ -343,6 +343,44 @@ check-ir-fails:
 	@python3 tests/check_ir_sum.py msc_slice=tests/cases/ir_over_limit/msc_slice.json \
 	  msc_top=tests/cases/ir_over_limit/msc_top.json > $(CHECKS_DIR)/bad/ir.log 2>&1; \
 	  $(call rejected,$(CHECKS_DIR)/bad/ir.log,IR)
+
+# CLOCK GATING
+# The gating report of each routed level passes when every bank's enable is
+# timed at both corners with no negative setup or hold slack and, in the
+# slice, every SRAM enable is met.
+GATING_DIR := $(CHECKS_DIR)/gating
+SLICE_ABSTRACT_VIEWS = TOP_SLICE_LEF=$(SLICE_ABSTRACT_LEF) TOP_SLICE_LIB=$(SLICE_ABSTRACT_LIB) \
+  TOP_SLICE_FAST_LIB=$(SLICE_ABSTRACT_LIB:.slow.lib=.fast.lib) TOP_SLICE_TYPICAL_LIB=$(SLICE_ABSTRACT_LIB:.slow.lib=.typical.lib)
+
+# The top's setup script takes the clock tree as built only for the stages
+# cts, route and eco, so a final top is read from eco.odb, the same database.
+GATING_msc_slice = FLOW_DIR=$(SLICE_DIR) FLOW_PREVIOUS=$(SLICE_STAGE) $(if $(SLICE_SPEF),GATING_SPEF=$(SLICE_SPEF))
+GATING_msc_top = FLOW_DIR=$(TOP_DIR) FLOW_PREVIOUS=$(if $(filter final,$(TOP_STAGE)),eco,$(TOP_STAGE)) \
+  $(if $(TOP_SPEF),TOP_SPEF_DIR=$(patsubst %/,%,$(dir $(TOP_SPEF)))) $(SLICE_ABSTRACT_VIEWS)
+
+.PHONY: check-gating check-gating-msc_slice check-gating-msc_top check-gating-fails
+
+check-gating: check-gating-msc_slice check-gating-msc_top
+
+check-gating-msc_slice check-gating-msc_top: check-gating-%:
+	@mkdir -p $(GATING_DIR)
+	@GATING_LEVEL=$* GATING_REPORT=$(GATING_DIR)/$*.rpt $(GATING_$*) $(CHECK_ENV) \
+	  $(CHECK_LIMIT) $(call check_pnr,flow/lib/gating_report.tcl,$(CHECK_THREADS)) > $(GATING_DIR)/$*.log 2>&1 \
+	  || { echo "GATING FAIL: $*: the gating report did not finish"; tail -3 $(GATING_DIR)/$*.log; exit 1; }
+	@python3 tests/check_gating.py $* $(GATING_DIR)/$*.rpt > $(GATING_DIR)/$*.check 2>&1; \
+	  $(call result,$(GATING_DIR)/$*.check,GATING)
+
+# The slice against a 700 ps clock.
+check-gating-fails:
+	@mkdir -p $(CHECKS_DIR)/bad/gating
+	@cp constraints/msc_common.sdc $(CHECKS_DIR)/bad/gating/
+	@sed -f tests/cases/top_short_period.sed constraints/msc_slice.func.sdc > $(CHECKS_DIR)/bad/gating/msc_slice.func.sdc
+	@GATING_LEVEL=msc_slice GATING_REPORT=$(CHECKS_DIR)/bad/gating/msc_slice.rpt $(GATING_msc_slice) \
+	  SLICE_SDC=$(CHECKS_DIR)/bad/gating/msc_slice.func.sdc $(CHECK_ENV) \
+	  $(CHECK_LIMIT) $(call check_pnr,flow/lib/gating_report.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/bad/gating/msc_slice.log 2>&1 \
+	  || { echo "GATING check case: the gating report did not finish"; tail -3 $(CHECKS_DIR)/bad/gating/msc_slice.log; exit 1; }
+	@python3 tests/check_gating.py msc_slice $(CHECKS_DIR)/bad/gating/msc_slice.rpt > $(CHECKS_DIR)/bad/gating/check.log 2>&1; \
+	  $(call rejected,$(CHECKS_DIR)/bad/gating/check.log,GATING)
 
 # SPARE CELLS
 # Each routed level's spares by type and by group, each unit's distance to its

@@ -67,8 +67,9 @@ proc midpoint_arrival {pin corner} {
 }
 
 # REGISTERS
+# Spare flops have their clock pins on a tie, so only registers on clk count.
 set registers {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
   set slash [string last / $name]
   set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
