@@ -104,11 +104,25 @@ check-scan-fails: $(CELL_MODELS)
 # FOUR-STATE RESET
 # The testbench's reset test, watched by a monitor of the top's control outputs.
 # The clock gates are kit cells, whose LVT models come with the cell models.
-check-fourstate: $(CELL_MODELS)
+# CHECK_SOURCES names a patched copy of rtl/, tb/ and models/ to run instead.
+CHECK_SOURCES ?=
+FOURSTATE_BENCH := $(if $(CHECK_SOURCES),$(CHECKS_DIR)/sources/fourstate.f,tb/fourstate.f)
+
+check-fourstate: $(CELL_MODELS) $(if $(CHECK_SOURCES),$(FOURSTATE_BENCH))
 	@mkdir -p $(CHECKS_DIR)
-	@printf '%s\n' -f tb/fourstate.f $(CHECKS_DIR)/cells/asap7_L.v tests/fourstate_check.sv > $(CHECKS_DIR)/fourstate.f
+	@printf '%s\n' -f $(FOURSTATE_BENCH) $(CHECKS_DIR)/cells/asap7_L.v tests/fourstate_check.sv > $(CHECKS_DIR)/fourstate.f
 	@$(CHECK_LIMIT) $(call check_sim,$(CHECKS_DIR)/fourstate.f,fourstate_check,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/fourstate.log 2>&1; $(call result,$(CHECKS_DIR)/fourstate.log,FOURSTATE)
+
+# The copy's file lists name their files from the repository's root, so each
+# entry gets the copy's folder in front.
+$(CHECKS_DIR)/sources/fourstate.f: FORCE
+	@mkdir -p $(@D)
+	@for list in fourstate msc_tb; do test -f $(CHECK_SOURCES)/tb/$$list.f \
+	  || { echo "FOURSTATE FAIL: $(CHECK_SOURCES)/tb/$$list.f is missing"; exit 1; }; done
+	@sed -E 's#^(rtl|tb|models)/#$(CHECK_SOURCES)/\1/#' $(CHECK_SOURCES)/tb/msc_tb.f > $(@D)/msc_tb.f
+	@sed -E -e 's#^-f tb/msc_tb\.f$$#-f $(@D)/msc_tb.f#' -e 's#^(rtl|tb|models)/#$(CHECK_SOURCES)/\1/#' \
+	  $(CHECK_SOURCES)/tb/fourstate.f > $@
 
 # The skid register's main valid loses its reset, or the top registers rst_n
 # twice, so that its outputs are first known one edge late.
@@ -344,6 +358,16 @@ check-ir-fails:
 	  msc_top=tests/cases/ir_over_limit/msc_top.json > $(CHECKS_DIR)/bad/ir.log 2>&1; \
 	  $(call rejected,$(CHECKS_DIR)/bad/ir.log,IR)
 
+# FLOORPLAN OF FINAL VIEWS
+# The floorplan check of the placed levels, on final DEFs, for levels that are
+# not placed here, such as an ECO's.
+.PHONY: check-floorplan-final
+check-floorplan-final:
+	@mkdir -p $(CHECKS_DIR)
+	@for def in $(ROUTED_SLICE_DEF) $(ROUTED_TOP_DEF); do test -f $$def || { echo "FAIL: $$def is missing"; exit 1; }; done
+	@$(call check_floorplan,slice,$(ROUTED_SLICE_DEF),$(CHECKS_DIR)/floorplan_slice.log)
+	@export TOP_SLICE_LEF=$(SLICE_ABSTRACT_LEF); $(call check_floorplan,top,$(ROUTED_TOP_DEF),$(CHECKS_DIR)/floorplan_top.log)
+
 # CLOCK GATING
 # The gating report of each routed level passes when every bank's enable is
 # timed at both corners with no negative setup or hold slack and, in the
@@ -410,3 +434,24 @@ spare-report-fails:
 	  $(call rejected,$(CHECKS_DIR)/bad/spares.log,SPARES)
 	@grep -q '^  spare_g24 is missing$$' $(CHECKS_DIR)/bad/spares.rpt \
 	  || { echo "SPARES check case: the report does not find spare_g24 missing"; exit 1; }
+
+# ECO 1
+# The checks of the routed base, on the final views of the ECO levels and in
+# a folder of their own. The ECO slice keeps the base's scan chains, and the
+# four-state run reads the patched sources.
+ECO1_SLICE_DIR ?= build/msc_slice_eco1
+ECO1_TOP_DIR ?= build/msc_top_eco1
+ECO1_SOURCES ?= build/eco1/src
+ECO1_SIGNOFF_REPORTS ?= $(SIGNOFF_REPORTS)
+ECO1_CHECKS_DIR ?= build/own_checks_eco1
+ECO1_CHECK_VARS = CHECKS_DIR=$(ECO1_CHECKS_DIR) SLICE_DIR=$(ECO1_SLICE_DIR) TOP_DIR=$(ECO1_TOP_DIR) \
+  SLICE_STAGE=final TOP_STAGE=final SLICE_SPEF=$(ECO1_SLICE_DIR)/final.spef TOP_SPEF=$(ECO1_TOP_DIR)/final_rc/SS.spef \
+  SLICE_ABSTRACT_LEF=$(ECO1_SLICE_DIR)/abstract/msc_slice.lef SLICE_ABSTRACT_LIB=$(ECO1_SLICE_DIR)/abstract/msc_slice.slow.lib \
+  SLICE_SIGNOFF_REPORT=$(ECO1_SIGNOFF_REPORTS)/msc_slice_eco1/report.json \
+  TOP_SIGNOFF_REPORT=$(ECO1_SIGNOFF_REPORTS)/msc_top_eco1/report.json CHECK_SOURCES=$(ECO1_SOURCES)
+ECO1_CHECKS := check-floorplan-final check-scan check-fourstate check-flat check-port-clocks check-layers check-slvt \
+  check-ir check-gating
+
+.PHONY: checks-eco1
+checks-eco1:
+	@$(MAKE) --no-print-directory -k $(ECO1_CHECKS) $(ECO1_CHECK_VARS)
