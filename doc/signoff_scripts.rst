@@ -17,6 +17,16 @@ routing layer check reads ``build/msc_slice/final.def`` and
 ``build/own_checks/``. Each run uses at most 4 threads and is stopped after
 30 minutes.
 
+``make checks-eco1`` runs the same scripts on the final views of the ECO 1
+levels (``build/msc_slice_eco1/`` and ``build/msc_top_eco1/``), with results
+in ``build/own_checks_eco1/``: floorplan on the final DEFs, scan shift, four
+state, flat timing, port clocks, layers, SLVT, the drop sum from the ECO
+levels' own sign-off reports and the clock gating check. The ECO keeps the
+base's cells, so the scan shift reads the base's chain lists, and the four
+state run reads the patched sources in ``build/eco1/src/``. Each of these
+folders can be moved with ``ECO1_SLICE_DIR``, ``ECO1_TOP_DIR``,
+``ECO1_SOURCES``, ``ECO1_SIGNOFF_REPORTS`` and ``ECO1_CHECKS_DIR``.
+
 Scripts
 -------
 
@@ -94,7 +104,34 @@ Floorplan (``make check-floorplan``)
   channels between slices (at most 12 um), keep-outs and the placed
   utilization, on each level's placed DEF. ``make signoff`` runs it on the
   placement of the same build, since none of these change after placement.
-  Its bad input mirrors ``u_slice1`` (``make check-floorplan-fails``).
+  Every flop must be on a chain, except a spare flop (``spare_`` name) whose
+  clock pin is on a tie cell's output. Those are counted and left out, and
+  a spare flop on any other clock net, or on none, fails like any flop off
+  the chains. ``make check-floorplan-final`` runs the same script on the
+  final DEFs. Its bad inputs mirror ``u_slice1`` and put one spare flop of
+  the slice on ``clk`` (``make check-floorplan-fails``).
+
+Clock gating (``make check-gating``)
+  ``flow/lib/gating_report.tcl`` writes the gating report of a routed level
+  (insertion delay by corner, every bank's worst gating setup and hold slack
+  at both corners, each SRAM enable's slack), and ``tests/check_gating.py``
+  judges it. A negative or untimed gating slack, a negative SRAM enable
+  slack, a missing section or a line that cannot be read fails. The slice
+  must report its SRAM enables.
+
+Spare cells (``make spare-report``)
+  ``tests/spare_report.tcl`` reads each routed level's DEF and writes
+  ``build/LEVEL/spares.rpt``: the spares by master and by group, every unit
+  with its cell count, centroid, the four groups nearest the centroid and
+  the worst distance of its cells to their nearest group, and the worst
+  distance from any standard cell (not fill, decap or tap) to a group.
+  Distances run from cell centre to group centre. A unit's cells are its
+  named registers and clock gates and the unnamed logic that joins them
+  first through the netlist. The report fails on a group whose count of a
+  type differs from the mix, whose inputs are not all on its tie net, whose
+  cells spread over more than 10 um, or whose spares are read by other
+  cells, on a missing group number and on any standard cell more than
+  20 um from every group.
 
 Bad inputs
 ----------
@@ -116,6 +153,9 @@ Case                           Bad input                                    Resu
 ``ir_over_limit/``             drops of 1.2% (slice) and 1.9% (top)         IR FAIL: every rail 3.10 %
 ``port_clocks_skewed.csv``     one link pin with 60 ps of skew              CLOCKS FAIL: 1 link pins with more than
                                                                             45.45 ps of skew
+``top_short_period.sed``       slice gating report at a 700 ps clock        GATING FAIL: ... setup SS slack -143.8 ps
+``slice_spare_group_removed``  routed slice without ``spare_g24``           SPARES FAIL: ... spare_g24 is missing
+``slice_spare_flop_clocked``   ``spare_g5_dff0`` clocked from ``clk``       FAIL slice: 1 flops are on no chain
 =============================  ===========================================  ===========================================
 
 Until the port register clock check read the rising edge and had its bar,

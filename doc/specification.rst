@@ -708,8 +708,11 @@ scan flop's enable, with the budgets under Port budgets, so the tester may
 switch it at the shift clock.
 
 In shift every clock gate is open, since ``scan_en`` is the test enable of
-each gate (Clock gating below). Every flop becomes a scan flop in the flow. ASAP7's scan flops have no asynchronous reset, which is one
-reason that every reset is synchronous. The scan ports exist in the RTL with
+each gate (Clock gating below). Every flop becomes a scan flop in the flow,
+except the spare flops (``spare_`` names), whose clock pins are on a tie cell
+of their group, so they are neither clock sinks nor on a chain. ASAP7's scan
+flops have no asynchronous reset, which is one reason that every reset is
+synchronous. The scan ports exist in the RTL with
 ``scan_out`` tied to 0, and the flow inserts and stitches the chains.
 
 =========  ======  ==========================  ==================================
