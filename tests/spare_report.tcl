@@ -285,6 +285,10 @@ foreach master [lsort [dict keys $masters]] {
   incr total [dict get $masters $master]
 }
 say [format "  %-24s %7d in %d groups" total $total [llength $places]]
+set other_vt [lsearch -all -inline -not [lsort [dict keys $masters]] *_ASAP7_75t_L]
+if {[llength $other_vt]} {
+  say "  The groups are planned in LVT, and these masters of the layout are not: [join $other_vt {, }]"
+}
 say ""
 say "By group (place is the centre of the group's cells, um)"
 say [format "  %-12s %9s %9s %6s %12s" group x y cells "width x height"]
