@@ -140,23 +140,23 @@ Bad inputs
 passes only when every check rejects its input with a FAIL line and a
 non-zero exit.
 
-=============================  ===========================================  ===========================================
-Case                           Bad input                                    Result line
-=============================  ===========================================  ===========================================
-``slice_scan_enable_cut.sed``  first scan flop of the slice with SE tied 0  SCAN FAIL: 1 of 4 chains do not shift
-``skid_valid_no_reset.sed``    ``msc_skid`` main valid without reset        FOURSTATE FAIL: control outputs unknown
-``top_short_period.sed``       top constraints at a 700 ps clock            FLAT FAIL: 798 pins with negative setup slack
-``hold_uncertainty.sed``       60 ps hold uncertainty, fast corner          FLAT FAIL: ... 779 with negative hold slack
-``slice_square_outline.sed``   slice die made square                        OUTLINE FAIL: ratio 1:1.000
-``slice_all_slvt.sed``         every slice cell swapped to SLVT             SLVT FAIL: 100.0 %
-``slice_net_on_m8.sed``        one slice net given a wire on M8             LAYERS FAIL: 1 nets above their layers
-``ir_over_limit/``             drops of 1.2% (slice) and 1.9% (top)         IR FAIL: every rail 3.10 %
-``port_clocks_skewed.csv``     one link pin with 60 ps of skew              CLOCKS FAIL: 1 link pins with more than
-                                                                            45.45 ps of skew
-``top_short_period.sed``       slice gating report at a 700 ps clock        GATING FAIL: ... setup SS slack -143.8 ps
-``slice_spare_group_removed``  routed slice without ``spare_g24``           SPARES FAIL: ... spare_g24 is missing
-``slice_spare_flop_clocked``   ``spare_g5_dff0`` clocked from ``clk``       FAIL slice: 1 flops are on no chain
-=============================  ===========================================  ===========================================
+===================================  ===========================================  ===========================================
+Case                                 Bad input                                    Result line
+===================================  ===========================================  ===========================================
+``slice_scan_enable_cut.sed``        first scan flop of the slice with SE tied 0  SCAN FAIL: 1 of 4 chains do not shift
+``skid_valid_no_reset.sed``          ``msc_skid`` main valid without reset        FOURSTATE FAIL: control outputs unknown
+``top_short_period.sed``             top constraints at a 700 ps clock            FLAT FAIL: 798 pins with negative setup slack
+``hold_uncertainty.sed``             60 ps hold uncertainty, fast corner          FLAT FAIL: ... 779 with negative hold slack
+``slice_square_outline.sed``         slice die made square                        OUTLINE FAIL: ratio 1:1.000
+``slice_all_slvt.sed``               every slice cell swapped to SLVT             SLVT FAIL: 100.0 %
+``slice_net_on_m8.sed``              one slice net given a wire on M8             LAYERS FAIL: 1 nets above their layers
+``ir_over_limit/``                   drops of 1.2% (slice) and 1.9% (top)         IR FAIL: every rail 3.10 %
+``port_clocks_skewed.csv``           one link pin with 60 ps of skew              CLOCKS FAIL: 1 link pins with more than
+                                                                                  45.45 ps of skew
+``top_short_period.sed``             slice gating report at a 700 ps clock        GATING FAIL: msc_slice: 74 faults
+``slice_spare_group_removed.sed``    routed slice without ``spare_g24``           SPARES FAIL: ... spare_g24 is missing
+``slice_spare_flop_clocked.sed``     ``spare_g5_dff0`` clocked from ``clk``       FAIL slice: 1 flops are on no chain
+===================================  ===========================================  ===========================================
 
 Until the port register clock check read the rising edge and had its bar,
 it took the falling edge's arrival (1,002 to 1,034 ps) and passed on any
