@@ -9,10 +9,13 @@ CHECK_ENV := PLATFORM_DIR=$(CHECK_PLATFORM)
 # A run that hangs is stopped after 30 minutes and fails for want of a result.
 CHECK_LIMIT := timeout 1800
 
-# Inputs: the placed levels now, the routed ones once they exist.
+# Inputs: the placed levels now, the routed ones once they exist. An ECO
+# level has its own folder.
+SLICE_DIR ?= build/msc_slice
+TOP_DIR ?= build/msc_top
 SLICE_STAGE ?= place
 TOP_STAGE ?= place
-SLICE_NETLIST ?= build/msc_slice/$(SLICE_STAGE).v
+SLICE_NETLIST ?= $(SLICE_DIR)/$(SLICE_STAGE).v
 SLICE_CHAINS ?= build/msc_slice/place/scan_chains.txt
 TOP_CHAINS ?= build/msc_top/place/scan_chains.txt
 SLICE_SPEF ?=
@@ -20,10 +23,12 @@ TOP_SPEF ?=
 SLICE_ABSTRACT_LEF ?= build/msc_slice/abstract/msc_slice.lef
 SLICE_ABSTRACT_LIB ?= build/msc_slice/abstract/msc_slice.slow.lib
 SIGNOFF_REPORTS ?= build/signoff
+SLICE_SIGNOFF_REPORT ?= $(SIGNOFF_REPORTS)/msc_slice/report.json
+TOP_SIGNOFF_REPORT ?= $(SIGNOFF_REPORTS)/msc_top/report.json
 
 # The top writes no Verilog of its own placement, so the flat timing step
 # writes it from the database.
-TOP_NETLIST ?= $(firstword $(wildcard build/msc_top/$(TOP_STAGE).v) $(CHECKS_DIR)/flat/msc_top.v)
+TOP_NETLIST ?= $(firstword $(wildcard $(TOP_DIR)/$(TOP_STAGE).v) $(CHECKS_DIR)/flat/msc_top.v)
 
 .PHONY: checks checks-fail check-paths check-paths-fails check-scan check-scan-slice check-scan-top check-fourstate check-flat \
   check-outline check-slvt check-layers check-port-clocks check-ir \
@@ -36,7 +41,7 @@ checks: check-floorplan check-scan check-fourstate check-flat check-paths check-
 # Each of these feeds a bad input from tests/cases and passes only when the
 # check rejects it.
 checks-fail: check-scan-fails check-fourstate-fails check-flat-fails check-paths-fails check-outline-fails check-slvt-fails \
-  check-layers-fails check-ir-fails check-port-clocks-fails check-bench-fails
+  check-layers-fails check-ir-fails check-port-clocks-fails check-bench-fails check-gating-fails spare-report-fails
 
 # RESULT LINES
 # $(call result,log,word): prints the log's result line and passes only on
@@ -82,7 +87,7 @@ check-scan-slice: $(CELL_MODELS)
 	@$(CHECK_LIMIT) $(call check_sim,$(CHECKS_DIR)/scan_slice.f,scan_shift_tb,$(CHECK_THREADS),netlist) \
 	  > $(CHECKS_DIR)/scan_slice.log 2>&1; $(call result,$(CHECKS_DIR)/scan_slice.log,SCAN)
 
-check-scan-top: $(CELL_MODELS) $(if $(wildcard build/msc_top/$(TOP_STAGE).v),,$(CHECKS_DIR)/flat/contexts.csv)
+check-scan-top: $(CELL_MODELS) $(if $(wildcard $(TOP_DIR)/$(TOP_STAGE).v),,$(CHECKS_DIR)/flat/contexts.csv)
 	@$(call scan_list,$(CHECKS_DIR)/scan_top.f,$(SLICE_NETLIST) $(TOP_NETLIST),\
 	  +define+SCAN_TOP +slice_chains=$(SLICE_CHAINS) +top_chains=$(TOP_CHAINS))
 	@$(CHECK_LIMIT) $(call check_sim,$(CHECKS_DIR)/scan_top.f,scan_shift_tb,$(CHECK_THREADS),netlist) \
@@ -99,11 +104,25 @@ check-scan-fails: $(CELL_MODELS)
 # FOUR-STATE RESET
 # The testbench's reset test, watched by a monitor of the top's control outputs.
 # The clock gates are kit cells, whose LVT models come with the cell models.
-check-fourstate: $(CELL_MODELS)
+# CHECK_SOURCES names a patched copy of rtl/, tb/ and models/ to run instead.
+CHECK_SOURCES ?=
+FOURSTATE_BENCH := $(if $(CHECK_SOURCES),$(CHECKS_DIR)/sources/fourstate.f,tb/fourstate.f)
+
+check-fourstate: $(CELL_MODELS) $(if $(CHECK_SOURCES),$(FOURSTATE_BENCH))
 	@mkdir -p $(CHECKS_DIR)
-	@printf '%s\n' -f tb/fourstate.f $(CHECKS_DIR)/cells/asap7_L.v tests/fourstate_check.sv > $(CHECKS_DIR)/fourstate.f
+	@printf '%s\n' -f $(FOURSTATE_BENCH) $(CHECKS_DIR)/cells/asap7_L.v tests/fourstate_check.sv > $(CHECKS_DIR)/fourstate.f
 	@$(CHECK_LIMIT) $(call check_sim,$(CHECKS_DIR)/fourstate.f,fourstate_check,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/fourstate.log 2>&1; $(call result,$(CHECKS_DIR)/fourstate.log,FOURSTATE)
+
+# The copy's file lists name their files from the repository's root, so each
+# entry gets the copy's folder in front.
+$(CHECKS_DIR)/sources/fourstate.f: FORCE
+	@mkdir -p $(@D)
+	@for list in fourstate msc_tb; do test -f $(CHECK_SOURCES)/tb/$$list.f \
+	  || { echo "FOURSTATE FAIL: $(CHECK_SOURCES)/tb/$$list.f is missing"; exit 1; }; done
+	@sed -E 's#^(rtl|tb|models)/#$(CHECK_SOURCES)/\1/#' $(CHECK_SOURCES)/tb/msc_tb.f > $(@D)/msc_tb.f
+	@sed -E -e 's#^-f tb/msc_tb\.f$$#-f $(@D)/msc_tb.f#' -e 's#^(rtl|tb|models)/#$(CHECK_SOURCES)/\1/#' \
+	  $(CHECK_SOURCES)/tb/fourstate.f > $@
 
 # The skid register's main valid loses its reset, or the top registers rst_n
 # twice, so that its outputs are first known one edge late.
@@ -162,20 +181,20 @@ FLAT_DIR := $(CHECKS_DIR)/flat
 
 $(FLAT_DIR)/budgets.func.csv: FORCE
 	@mkdir -p $(@D)
-	@FLAT_LEVEL=msc_slice FLAT_DB=build/msc_slice/$(SLICE_STAGE).odb FLAT_OUT=$(@D) FLAT_SPEF=$(SLICE_SPEF) \
+	@FLAT_LEVEL=msc_slice FLAT_DB=$(SLICE_DIR)/$(SLICE_STAGE).odb FLAT_OUT=$(@D) FLAT_SPEF=$(SLICE_SPEF) \
 	  FLAT_SDC=constraints/msc_slice.func.sdc $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/flat_level.tcl,$(CHECK_THREADS)) \
 	  > $(@D)/msc_slice.log 2>&1 || { echo "FLAT FAIL: the slice's netlist and parasitics were not written"; tail -3 $(@D)/msc_slice.log; exit 1; }
 
 # Each mode has its own slice budgets, so shift's are recorded in a second
 # session on the same netlist and parasitics.
 $(FLAT_DIR)/budgets.shift.csv: $(FLAT_DIR)/budgets.func.csv
-	@FLAT_LEVEL=msc_slice FLAT_DB=build/msc_slice/$(SLICE_STAGE).odb FLAT_OUT=$(@D) FLAT_BUDGETS_ONLY=1 \
+	@FLAT_LEVEL=msc_slice FLAT_DB=$(SLICE_DIR)/$(SLICE_STAGE).odb FLAT_OUT=$(@D) FLAT_BUDGETS_ONLY=1 \
 	  FLAT_SDC=constraints/msc_slice.shift.sdc $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/flat_level.tcl,$(CHECK_THREADS)) \
 	  > $(@D)/msc_slice.shift.log 2>&1 || { echo "FLAT FAIL: the slice's shift budgets were not written"; tail -3 $(@D)/msc_slice.shift.log; exit 1; }
 
 $(FLAT_DIR)/contexts.csv: FORCE
 	@mkdir -p $(@D)
-	@FLAT_LEVEL=msc_top FLAT_DB=build/msc_top/$(TOP_STAGE).odb FLAT_OUT=$(@D) FLAT_SPEF=$(TOP_SPEF) \
+	@FLAT_LEVEL=msc_top FLAT_DB=$(TOP_DIR)/$(TOP_STAGE).odb FLAT_OUT=$(@D) FLAT_SPEF=$(TOP_SPEF) \
 	  FLAT_SDC=constraints/msc_top.func.sdc FLAT_SLICE_LIB=$(SLICE_ABSTRACT_LIB) $(CHECK_ENV) \
 	  $(CHECK_LIMIT) $(call check_pnr,tests/flat_level.tcl,$(CHECK_THREADS)) \
 	  > $(@D)/msc_top.log 2>&1 || { echo "FLAT FAIL: the top's netlist and parasitics were not written"; tail -3 $(@D)/msc_top.log; exit 1; }
@@ -220,8 +239,8 @@ check-flat-fails: $(FLAT_DIR)/budgets.func.csv $(FLAT_DIR)/budgets.shift.csv $(F
 PATHS_DIR := $(CHECKS_DIR)/paths
 PATHS_msc_slice := PATHS_SDC=constraints/msc_slice.func.sdc
 PATHS_msc_top := PATHS_SDC=constraints/msc_top.func.sdc PATHS_SLICE_LIB=$(SLICE_ABSTRACT_LIB)
-PATHS_DB_msc_slice = build/msc_slice/$(SLICE_STAGE).odb
-PATHS_DB_msc_top = build/msc_top/$(TOP_STAGE).odb
+PATHS_DB_msc_slice = $(SLICE_DIR)/$(SLICE_STAGE).odb
+PATHS_DB_msc_top = $(TOP_DIR)/$(TOP_STAGE).odb
 
 check-paths: check-paths-msc_slice check-paths-msc_top
 
@@ -296,22 +315,22 @@ check-outline-fails:
 # SLVT SHARE
 check-slvt:
 	@mkdir -p $(CHECKS_DIR)
-	@CHECK_DEFS="msc_slice build/msc_slice/$(SLICE_STAGE).def msc_top build/msc_top/$(TOP_STAGE).def" \
+	@CHECK_DEFS="msc_slice $(SLICE_DIR)/$(SLICE_STAGE).def msc_top $(TOP_DIR)/$(TOP_STAGE).def" \
 	  CHECK_SLICE_LEF=$(SLICE_ABSTRACT_LEF) $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/check_vt_share.tcl,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/slvt.log 2>&1; $(call result,$(CHECKS_DIR)/slvt.log,SLVT)
 
 # Every RVT and LVT cell of the slice turned into its SLVT twin.
 check-slvt-fails:
 	@mkdir -p $(CHECKS_DIR)/bad
-	@sed -f tests/cases/slice_all_slvt.sed build/msc_slice/$(SLICE_STAGE).def > $(CHECKS_DIR)/bad/slvt.def
+	@sed -f tests/cases/slice_all_slvt.sed $(SLICE_DIR)/$(SLICE_STAGE).def > $(CHECKS_DIR)/bad/slvt.def
 	@CHECK_DEFS="msc_slice $(CHECKS_DIR)/bad/slvt.def" CHECK_SLICE_LEF=$(SLICE_ABSTRACT_LEF) $(CHECK_ENV) \
 	  $(CHECK_LIMIT) $(call check_pnr,tests/check_vt_share.tcl,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/bad/slvt.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/slvt.log,SLVT)
 
 # ROUTING LAYERS
 # Judged on the routed DEFs only; a placed one has no signal wires to judge.
-ROUTED_SLICE_DEF ?= build/msc_slice/final.def
-ROUTED_TOP_DEF ?= build/msc_top/final.def
+ROUTED_SLICE_DEF ?= $(SLICE_DIR)/final.def
+ROUTED_TOP_DEF ?= $(TOP_DIR)/final.def
 
 check-layers:
 	@mkdir -p $(CHECKS_DIR)
@@ -328,8 +347,8 @@ check-layers-fails:
 # IR DROP OVER BOTH LEVELS
 check-ir:
 	@mkdir -p $(CHECKS_DIR)
-	@python3 tests/check_ir_sum.py msc_slice=$(SIGNOFF_REPORTS)/msc_slice/report.json \
-	  msc_top=$(SIGNOFF_REPORTS)/msc_top/report.json > $(CHECKS_DIR)/ir.log 2>&1; \
+	@python3 tests/check_ir_sum.py msc_slice=$(SLICE_SIGNOFF_REPORT) \
+	  msc_top=$(TOP_SIGNOFF_REPORT) > $(CHECKS_DIR)/ir.log 2>&1; \
 	  $(call result,$(CHECKS_DIR)/ir.log,IR)
 
 # Drops of 1.2 % in the slice and 1.9 % in the top.
@@ -338,3 +357,101 @@ check-ir-fails:
 	@python3 tests/check_ir_sum.py msc_slice=tests/cases/ir_over_limit/msc_slice.json \
 	  msc_top=tests/cases/ir_over_limit/msc_top.json > $(CHECKS_DIR)/bad/ir.log 2>&1; \
 	  $(call rejected,$(CHECKS_DIR)/bad/ir.log,IR)
+
+# FLOORPLAN OF FINAL VIEWS
+# The floorplan check of the placed levels, on final DEFs, for levels that are
+# not placed here, such as an ECO's.
+.PHONY: check-floorplan-final
+check-floorplan-final:
+	@mkdir -p $(CHECKS_DIR)
+	@for def in $(ROUTED_SLICE_DEF) $(ROUTED_TOP_DEF); do test -f $$def || { echo "FAIL: $$def is missing"; exit 1; }; done
+	@$(call check_floorplan,slice,$(ROUTED_SLICE_DEF),$(CHECKS_DIR)/floorplan_slice.log)
+	@export TOP_SLICE_LEF=$(SLICE_ABSTRACT_LEF); $(call check_floorplan,top,$(ROUTED_TOP_DEF),$(CHECKS_DIR)/floorplan_top.log)
+
+# CLOCK GATING
+# The gating report of each routed level passes when every bank's enable is
+# timed at both corners with no negative setup or hold slack and, in the
+# slice, every SRAM enable is met.
+GATING_DIR := $(CHECKS_DIR)/gating
+SLICE_ABSTRACT_VIEWS = TOP_SLICE_LEF=$(SLICE_ABSTRACT_LEF) TOP_SLICE_LIB=$(SLICE_ABSTRACT_LIB) \
+  TOP_SLICE_FAST_LIB=$(SLICE_ABSTRACT_LIB:.slow.lib=.fast.lib) TOP_SLICE_TYPICAL_LIB=$(SLICE_ABSTRACT_LIB:.slow.lib=.typical.lib)
+
+# The top's setup script takes the clock tree as built only for the stages
+# cts, route and eco, so a final top is read from eco.odb, the same database.
+GATING_msc_slice = FLOW_DIR=$(SLICE_DIR) FLOW_PREVIOUS=$(SLICE_STAGE) $(if $(SLICE_SPEF),GATING_SPEF=$(SLICE_SPEF))
+GATING_msc_top = FLOW_DIR=$(TOP_DIR) FLOW_PREVIOUS=$(if $(filter final,$(TOP_STAGE)),eco,$(TOP_STAGE)) \
+  $(if $(TOP_SPEF),TOP_SPEF_DIR=$(patsubst %/,%,$(dir $(TOP_SPEF)))) $(SLICE_ABSTRACT_VIEWS)
+
+.PHONY: check-gating check-gating-msc_slice check-gating-msc_top check-gating-fails
+
+check-gating: check-gating-msc_slice check-gating-msc_top
+
+check-gating-msc_slice check-gating-msc_top: check-gating-%:
+	@mkdir -p $(GATING_DIR)
+	@GATING_LEVEL=$* GATING_REPORT=$(GATING_DIR)/$*.rpt $(GATING_$*) $(CHECK_ENV) \
+	  $(CHECK_LIMIT) $(call check_pnr,flow/lib/gating_report.tcl,$(CHECK_THREADS)) > $(GATING_DIR)/$*.log 2>&1 \
+	  || { echo "GATING FAIL: $*: the gating report did not finish"; tail -3 $(GATING_DIR)/$*.log; exit 1; }
+	@python3 tests/check_gating.py $* $(GATING_DIR)/$*.rpt > $(GATING_DIR)/$*.check 2>&1; \
+	  $(call result,$(GATING_DIR)/$*.check,GATING)
+
+# The slice against a 700 ps clock.
+check-gating-fails:
+	@mkdir -p $(CHECKS_DIR)/bad/gating
+	@cp constraints/msc_common.sdc $(CHECKS_DIR)/bad/gating/
+	@sed -f tests/cases/top_short_period.sed constraints/msc_slice.func.sdc > $(CHECKS_DIR)/bad/gating/msc_slice.func.sdc
+	@GATING_LEVEL=msc_slice GATING_REPORT=$(CHECKS_DIR)/bad/gating/msc_slice.rpt $(GATING_msc_slice) \
+	  SLICE_SDC=$(CHECKS_DIR)/bad/gating/msc_slice.func.sdc $(CHECK_ENV) \
+	  $(CHECK_LIMIT) $(call check_pnr,flow/lib/gating_report.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/bad/gating/msc_slice.log 2>&1 \
+	  || { echo "GATING check case: the gating report did not finish"; tail -3 $(CHECKS_DIR)/bad/gating/msc_slice.log; exit 1; }
+	@python3 tests/check_gating.py msc_slice $(CHECKS_DIR)/bad/gating/msc_slice.rpt > $(CHECKS_DIR)/bad/gating/check.log 2>&1; \
+	  $(call rejected,$(CHECKS_DIR)/bad/gating/check.log,GATING)
+
+# SPARE CELLS
+# Each routed level's spares by type and by group, each unit's distance to its
+# nearest groups and the worst distance from a standard cell to a group, in
+# build/LEVEL/spares.rpt.
+SPARE_DEF_msc_slice ?= build/msc_slice/final.def
+SPARE_DEF_msc_top ?= build/msc_top/final.def
+
+.PHONY: spare-report spare-report-msc_slice spare-report-msc_top spare-report-fails
+
+spare-report: spare-report-msc_slice spare-report-msc_top
+
+spare-report-msc_slice: $(SPARE_DEF_msc_slice)
+spare-report-msc_top: $(SPARE_DEF_msc_top)
+spare-report-msc_slice spare-report-msc_top: spare-report-%:
+	@SPARE_LEVEL=$* SPARE_DEF=$(SPARE_DEF_$*) SPARE_REPORT=build/$*/spares.rpt SPARE_SLICE_LEF=$(SLICE_ABSTRACT_LEF) \
+	  $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/spare_report.tcl,$(CHECK_THREADS)) > build/$*/spares.log 2>&1; \
+	  status=$$?; cat build/$*/spares.rpt 2>/dev/null; test $$status -eq 0; \
+	  $(call result,build/$*/spares.log,SPARES)
+
+# The routed slice without the group spare_g24.
+spare-report-fails:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@sed -f tests/cases/slice_spare_group_removed.sed $(SPARE_DEF_msc_slice) > $(CHECKS_DIR)/bad/spares.def
+	@SPARE_LEVEL=msc_slice SPARE_DEF=$(CHECKS_DIR)/bad/spares.def SPARE_REPORT=$(CHECKS_DIR)/bad/spares.rpt $(CHECK_ENV) \
+	  $(CHECK_LIMIT) $(call check_pnr,tests/spare_report.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/bad/spares.log 2>&1; \
+	  $(call rejected,$(CHECKS_DIR)/bad/spares.log,SPARES)
+	@grep -q '^  spare_g24 is missing$$' $(CHECKS_DIR)/bad/spares.rpt \
+	  || { echo "SPARES check case: the report does not find spare_g24 missing"; exit 1; }
+
+# ECO 1
+# The checks of the routed base, on the final views of the ECO levels and in
+# a folder of their own. The ECO slice keeps the base's scan chains, and the
+# four-state run reads the patched sources.
+ECO1_SLICE_DIR ?= build/msc_slice_eco1
+ECO1_TOP_DIR ?= build/msc_top_eco1
+ECO1_SOURCES ?= build/eco1/src
+ECO1_SIGNOFF_REPORTS ?= $(SIGNOFF_REPORTS)
+ECO1_CHECKS_DIR ?= build/own_checks_eco1
+ECO1_CHECK_VARS = CHECKS_DIR=$(ECO1_CHECKS_DIR) SLICE_DIR=$(ECO1_SLICE_DIR) TOP_DIR=$(ECO1_TOP_DIR) \
+  SLICE_STAGE=final TOP_STAGE=final SLICE_SPEF=$(ECO1_SLICE_DIR)/final.spef TOP_SPEF=$(ECO1_TOP_DIR)/final_rc/SS.spef \
+  SLICE_ABSTRACT_LEF=$(ECO1_SLICE_DIR)/abstract/msc_slice.lef SLICE_ABSTRACT_LIB=$(ECO1_SLICE_DIR)/abstract/msc_slice.slow.lib \
+  SLICE_SIGNOFF_REPORT=$(ECO1_SIGNOFF_REPORTS)/msc_slice_eco1/report.json \
+  TOP_SIGNOFF_REPORT=$(ECO1_SIGNOFF_REPORTS)/msc_top_eco1/report.json CHECK_SOURCES=$(ECO1_SOURCES)
+ECO1_CHECKS := check-floorplan-final check-scan check-fourstate check-flat check-port-clocks check-layers check-slvt \
+  check-ir check-gating
+
+.PHONY: checks-eco1
+checks-eco1:
+	@$(MAKE) --no-print-directory -k $(ECO1_CHECKS) $(ECO1_CHECK_VARS)
