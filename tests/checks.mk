@@ -37,7 +37,8 @@ TOP_NETLIST ?= $(firstword $(wildcard $(TOP_DIR)/$(TOP_STAGE).v) $(CHECKS_DIR)/f
 
 # check-floorplan reads the placed levels of the same build, since outline,
 # pins, channels and keep-outs no longer change after placement.
-checks: check-floorplan check-scan check-fourstate check-flat check-paths check-outline check-slvt check-layers check-port-clocks check-ir
+checks: check-floorplan check-scan check-fourstate check-flat check-paths check-outline check-slvt check-layers check-port-clocks check-ir \
+  check-gating spare-report
 # Each of these feeds a bad input from tests/cases and passes only when the
 # check rejects it.
 checks-fail: check-scan-fails check-fourstate-fails check-flat-fails check-paths-fails check-outline-fails check-slvt-fails \

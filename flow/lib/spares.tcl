@@ -109,6 +109,28 @@ proc spare_spot {rows x y reach half_span keepouts} {
   return ""
 }
 
+# The placement region whose box holds the point x y, or an empty string.
+proc spare_region {x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return $region
+      }
+    }
+  }
+  return ""
+}
+
+# A region's members are held in its group where it has one.
+proc spare_join {region inst} {
+  set groups [$region getGroups]
+  if {[llength $groups] > 0} {
+    [lindex $groups 0] addInst $inst
+  } else {
+    $region addInst $inst
+  }
+}
+
 # place_spares pitch_um halo_um
 # Each cell of a regular grid over the core takes one group at the clear place
 # nearest to its middle, and none where macros cover it. The cells stand side
@@ -135,8 +157,10 @@ proc place_spares {pitch_um halo_um} {
 
   set groups 0
   set cells 0
-  set x_count [expr {([$core xMax] - [$core xMin]) / $pitch}]
-  set y_count [expr {([$core yMax] - [$core yMin]) / $pitch}]
+  # The counts are rounded up, so that no band along the core's edge is wider
+  # than half a pitch.
+  set x_count [expr {int(ceil(double([$core xMax] - [$core xMin]) / $pitch))}]
+  set y_count [expr {int(ceil(double([$core yMax] - [$core yMin]) / $pitch))}]
   set x_start [expr {[$core xMin] + (([$core xMax] - [$core xMin]) - ($x_count - 1) * $pitch) / 2}]
   set y_start [expr {[$core yMin] + (([$core yMax] - [$core yMin]) - ($y_count - 1) * $pitch) / 2}]
   for {set j 0} {$j < $y_count} {incr j} {
@@ -177,6 +201,16 @@ proc place_spares {pitch_um halo_um} {
       }
       $tie setDoNotTouch 1
       $tie_net setDoNotTouch 1
+
+      # A group inside a placement region joins it, since the legalizer
+      # would otherwise push the group out of the region and away from the
+      # registers that it serves.
+      set region [spare_region $x [expr {$y0 + $height}]]
+      if {$region ne ""} {
+        foreach inst $insts {
+          spare_join $region $inst
+        }
+      }
 
       set site [[$row getSite] getWidth]
       set cursor [expr {$x - $half_span}]

@@ -119,9 +119,9 @@ foreach gate $gates {
 puts "gates: $count SRAM gates beside their clock pins"
 
 # SPARE CELLS
-# A 24 um grid leaves no cell more than about 17 um from a group. The halo is
+# A 26 um grid leaves no cell more than about 19 um from a group. The halo is
 # the macro placement's 2 um.
-place_spares 24 2
+place_spares 26 2
 global_connect
 
 # REPAIR
