@@ -958,14 +958,21 @@ is chosen so that a group lies within about 20 um of every standard cell.
 =========  =====  ======  =====  ==============================================
 level      pitch  groups  cells  area covered
 =========  =====  ======  =====  ==============================================
-msc_slice  24 um  46      690    interface band, tag column, macro channel,
+msc_slice  26 um  49      735    interface band, tag column, macro channel,
                                  feedthrough lane
-msc_top    28 um  95      1,425  the spine from the NoC port stages to the
+msc_top    28 um  148     2,220  the spine from the NoC port stages to the
                                  DRAM port stages, the channels between the
                                  stacked slices and the port margins
 =========  =====  ======  =====  ==============================================
 
-The spares are about 2% of the slice's cells and 3% of the top's. They are
+The grid's counts are rounded up, so that no band along the core's edge is
+wider than half a pitch, and a group that falls inside a placement region
+joins it, so that legalization keeps it among the registers that it serves.
+The top needs more groups than its share of cells suggests, because its
+port margins and the channels between the stacked slices are long, narrow
+strips that each need their own row of groups.
+
+The spares are 2.3% of the slice's routed cells and 4.7% of the top's. They are
 placed after global placement, legalized with the other cells and then
 fixed. Every spare but the flops is dont_touch, so that repair, the tree and
 hold repair leave them alone. A dont_touch flop would stop the tree builder,
