@@ -89,6 +89,9 @@ TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 include flow/msc_slice/stages.mk
 include flow/msc_top/stages.mk
 
+# ECO 1, on the routed base slice
+include eco/eco1.mk
+
 # A stage's results are the files STAGE.* and the folder STAGE/ in its level's
 # folder. Their sums go into STAGE.done, rewritten only when they change; an
 # unchanged STAGE.done is touched, so that it stays newer than its stamp.
