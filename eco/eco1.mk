@@ -31,3 +31,12 @@ $(ECO1)/synth/msc_slice.hash: $(ECO1_SRC)/patched FORCE
 
 $(ECO1)/synth/msc_slice/msc_slice.v: $(ECO1)/synth/msc_slice.hash
 	$(call run_synth,msc_slice,$(ECO1_SLICE_RTL),,constraints/msc_slice.func.sdc,$(@D))
+
+# PATCH
+# The patch is checked against the base's routed netlist.
+ECO1_PATCH := eco/eco1/msc_slice_patch.v
+ECO1_BASE_NETLIST := build/msc_slice/final.v
+
+$(ECO1)/patch.tsv: $(ECO1_PATCH) eco/patch.py $(SLICE_LAST).done
+	mkdir -p $(@D)
+	python3 eco/patch.py check $(ECO1_PATCH) $(ECO1_BASE_NETLIST) $@
