@@ -91,6 +91,7 @@ include flow/msc_top/stages.mk
 
 # ECO 1, on the routed base slice
 include eco/eco1.mk
+include flow/msc_slice_eco1/stages.mk
 
 # A stage's results are the files STAGE.* and the folder STAGE/ in its level's
 # folder. Their sums go into STAGE.done, rewritten only when they change; an

@@ -5,6 +5,8 @@ ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_SLICE_RTL = $(addprefix $(ECO1_SRC)/,$(SLICE_RTL))
+ECO1_LAYOUT := build/msc_slice_eco1
+ECO1_SPARES := $(ECO1_LAYOUT)/spares.tsv
 
 # PATCHED SOURCES
 $(ECO1)/src.hash: FORCE
@@ -33,10 +35,19 @@ $(ECO1)/synth/msc_slice/msc_slice.v: $(ECO1)/synth/msc_slice.hash
 	$(call run_synth,msc_slice,$(ECO1_SLICE_RTL),,constraints/msc_slice.func.sdc,$(@D))
 
 # PATCH
-# The patch is checked against the base's routed netlist.
+# The patch is checked against the base's routed netlist, and the layout's
+# spare choice then places each gate. The patched netlist is a copy of the
+# base's with those spares connected and the named loads moved.
 ECO1_PATCH := eco/eco1/msc_slice_patch.v
 ECO1_BASE_NETLIST := build/msc_slice/final.v
 
 $(ECO1)/patch.tsv: $(ECO1_PATCH) eco/patch.py $(SLICE_LAST).done
 	mkdir -p $(@D)
 	python3 eco/patch.py check $(ECO1_PATCH) $(ECO1_BASE_NETLIST) $@
+
+$(ECO1)/msc_slice.v: $(ECO1_PATCH) eco/patch.py $(ECO1_SPARES)
+	python3 eco/patch.py apply $(ECO1_PATCH) $(ECO1_BASE_NETLIST) $(ECO1_SPARES) $@ $(ECO1)/edits.tsv \
+	  > $(ECO1)/apply.log || { cat $(ECO1)/apply.log; exit 1; }
+	cat $(ECO1)/apply.log
+
+$(ECO1)/edits.tsv: $(ECO1)/msc_slice.v
