@@ -10,6 +10,7 @@ SLOW_LIBS := $(foreach vt,LVT RVT,\
              $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeram7_64x21.lib
 
 include tools/tools.mk
+include tools/eco.mk
 
 # MODELS
 ifneq ($(wildcard proto/model.mk),)

@@ -51,3 +51,28 @@ $(ECO1)/msc_slice.v: $(ECO1_PATCH) eco/patch.py $(ECO1_SPARES)
 	cat $(ECO1)/apply.log
 
 $(ECO1)/edits.tsv: $(ECO1)/msc_slice.v
+
+# EQUIVALENCE
+# The tree builder's copies of clock gates take flops of a bank apart, which
+# leaves the equivalence checker without an answer, so a copy of each
+# netlist has them folded back into their gates first. The fold proves each
+# copy's enable equal to its gate's. The patched netlist is then proved
+# against the patched RTL, with the stages of the patched synthesis as hints,
+# and the base's netlist must fail the same check, which shows that the
+# proof sees the change.
+$(ECO1)/%.folded.v: $(ECO1)/%.v eco/fold_gate_copies.py eco/patch.py
+	python3 eco/fold_gate_copies.py $< $@ $(addprefix --lib ,$(SLOW_LIBS))
+
+$(ECO1)/base.v: $(ECO1_BASE_NETLIST) $(SLICE_LAST).done
+	mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: lec-slice-eco1 lec-slice-eco1-base
+lec-slice-eco1: $(ECO1)/msc_slice.folded.v $(ECO1)/synth/msc_slice/msc_slice.v
+	tail -n +2 $(ECO1)/synth/msc_slice.hash | sha256sum --quiet -c || { echo "lec-slice-eco1: sources changed after synthesis"; exit 1; }
+	$(call run_lec,msc_slice,$(ECO1_SLICE_RTL),,$<,$(ECO1)/lec-slice-eco1,$(ECO1)/synth/msc_slice/stages)
+
+lec-slice-eco1-base: private LEC = $(LEC_EXPECT_DIFFERENCE)
+lec-slice-eco1-base: $(ECO1)/base.folded.v $(ECO1)/synth/msc_slice/msc_slice.v
+	tail -n +2 $(ECO1)/synth/msc_slice.hash | sha256sum --quiet -c || { echo "lec-slice-eco1-base: sources changed after synthesis"; exit 1; }
+	$(call run_lec,msc_slice,$(ECO1_SLICE_RTL),,$<,$(ECO1)/lec-slice-eco1-base,$(ECO1)/synth/msc_slice/stages)
