@@ -91,7 +91,8 @@ include flow/msc_slice/stages.mk
 include flow/msc_top/stages.mk
 
 # ECO 1, on the routed base slice
-include eco/eco1.mk
+include eco/eco1_sources.mk
+include eco/eco1_netlist.mk
 include flow/msc_slice_eco1/stages.mk
 
 # A stage's results are the files STAGE.* and the folder STAGE/ in its level's

@@ -1,34 +1,17 @@
-# ECO 1
-# The patches of eco/eco1/ apply to copies of the RTL, bench and models in
-# build/eco1/src/, and the frozen base keeps its own sources.
-ECO1 := build/eco1
-ECO1_SRC := $(ECO1)/src
-ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+# ECO 1 NETLIST
+# Synthesis of the patched slice, the patch netlist on the base's routed
+# slice and its proof. The patched sources come from $(ECO1_SOURCES).
+ECO1 := $(ECO1_DIR)
 ECO1_SLICE_RTL = $(addprefix $(ECO1_SRC)/,$(SLICE_RTL))
 ECO1_LAYOUT := build/msc_slice_eco1
 ECO1_SPARES := $(ECO1_LAYOUT)/spares.tsv
-
-# PATCHED SOURCES
-$(ECO1)/src.hash: FORCE
-	$(call stamp,$(sort $(wildcard rtl/*.v tb/* models/*)) $(ECO1_PATCHES),eco1 sources)
-
-$(ECO1_SRC)/patched: $(ECO1)/src.hash
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cp -r rtl tb models $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do \
-	  patch -p1 --forward --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; \
-	done
-	touch $@
-
-.PHONY: eco1-src synth-slice-eco1
-eco1-src: $(ECO1_SRC)/patched
 
 # SYNTHESIS
 # The patched slice is synthesized exactly as the base, for the equivalence
 # check and sign-off's comparison with the patched layout.
 synth-slice-eco1: $(ECO1)/synth/msc_slice/msc_slice.v
 
-$(ECO1)/synth/msc_slice.hash: $(ECO1_SRC)/patched FORCE
+$(ECO1)/synth/msc_slice.hash: $(ECO1_SOURCES) FORCE
 	$(call stamp,$(ECO1_SLICE_RTL) constraints/msc_common.sdc constraints/msc_slice.func.sdc $(SIGNOFF_SDC) $(TOOL_SCRIPTS),$(SLOW_LIBS))
 
 $(ECO1)/synth/msc_slice/msc_slice.v: $(ECO1)/synth/msc_slice.hash
