@@ -108,3 +108,12 @@ abstract-msc_slice_eco1: $(ECO1_VIEWS)/msc_slice.lef $(foreach corner,$(SLICE_VI
 
 flow-msc_slice_eco1: $(ECO1_LAYOUT)/final.gds abstract-msc_slice_eco1
 
+# PICTURE
+# doc/images/eco1_cfg.png is generated here: the config unit's area with the
+# changed nets' wires alone.
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_LAYOUT)/finish.done flow/msc_slice_eco1/picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_LAYOUT)/final.def PICTURE_NETS=$(ECO1_LAYOUT)/connect/changed_nets.txt \
+	  PICTURE_PNG=doc/images/eco1_cfg.png openroad -exit -no_init flow/msc_slice_eco1/picture.tcl \
+	  > $(ECO1_LAYOUT)/picture.log 2>&1 || { tail -5 $(ECO1_LAYOUT)/picture.log; exit 1; }
