@@ -10,6 +10,7 @@ SLOW_LIBS := $(foreach vt,LVT RVT,\
              $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeram7_64x21.lib
 
 include tools/tools.mk
+include tools/eco.mk
 
 # MODELS
 ifneq ($(wildcard proto/model.mk),)
@@ -88,6 +89,11 @@ TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 
 include flow/msc_slice/stages.mk
 include flow/msc_top/stages.mk
+
+# ECO 1, on the routed base slice
+include eco/eco1_sources.mk
+include eco/eco1_netlist.mk
+include flow/msc_slice_eco1/stages.mk
 
 # A stage's results are the files STAGE.* and the folder STAGE/ in its level's
 # folder. Their sums go into STAGE.done, rewritten only when they change; an
