@@ -1,9 +1,10 @@
 // Metal-only patch of the routed slice for ECO 1, in the base netlist's names.
 module msc_slice_patch (
-  input _13522_,   // in_write | in_addr != 1, the response mux's select of register 1, low active
+  input _13512_,   // the two inputs of the OR2 that gives _13522_, the response
+  input _11593_,   // mux's select of register 1 (in_write | in_addr != 1)
   input _11571_,   // ~local_access
-  input _15254_,   // write of register 1 & rst_n
-  input net4264,   // rst_n, buffered
+  input _15255_,   // rst_n & ~(write of register 1), the counter mux's select of the sum
+  input _06130_,   // QN of the slice's reset register, ~rst_n
   input _03142_,   // QN of u_cfg.count_q[0]
   input _03144_,   // QN of u_cfg.count_q[2]
   input _10455_,   // count_q[1]
@@ -13,8 +14,10 @@ module msc_slice_patch (
   input _15270_,
   input _15273_,   // next errors_q[3]
 
+  output eco1_select,
   output eco1_sum_off,
   output eco1_errors_read,
+  output eco1_reset_n,
   output eco1_load_count_n,
   output eco1_load_count,
   output eco1_count0,
@@ -34,17 +37,27 @@ module msc_slice_patch (
   output eco1_errors_next3
 );
 
+  // READ SELECT
+  // The response mux's own select of register 1 (_13522_, in_write |
+  // in_addr != 1) runs on M5 in the base, which the ECO must leave as it is,
+  // so a spare ORs the select's two inputs again.
+  AO22x1_ASAP7_75t_L eco1_select_copy (.A1(_13512_), .A2(_13512_), .B1(_11593_), .B2(_11593_), .Y(eco1_select));
+  NOR2xp33_ASAP7_75t_L eco1_read (.A(eco1_select), .B(_11571_), .Y(eco1_errors_read));
+
   // HIGH BITS
   // _15255_ = rst_n & ~write is the counter mux's select of the saturated
   // sum. Bits 4 to 7 take it from a copy that a read also holds low, so that
-  // they load 0 in a read. errors_read = local_access & ~in_write &
-  // (in_addr == 4'd1), and the copy is ~(~rst_n | errors_read | write).
-  OAI22xp5_ASAP7_75t_L eco1_sum (.A1(_13522_), .A2(_11571_), .B1(net4264), .B2(net4264), .Y(eco1_sum_off));
-  NOR2xp33_ASAP7_75t_L eco1_keep (.A(eco1_sum_off), .B(_15254_), .Y(eco1_keep_sum));
+  // they load 0 in a read: ~(~errors_read & _15255_), inverted.
+  OAI22xp5_ASAP7_75t_L eco1_sum (.A1(eco1_select), .A2(_11571_), .B1(_15255_), .B2(_15255_), .Y(eco1_sum_off));
+  INVx2_ASAP7_75t_L eco1_keep (.A(eco1_sum_off), .Y(eco1_keep_sum));
 
   // LOAD SELECT
-  NOR2xp33_ASAP7_75t_L eco1_read (.A(_13522_), .B(_11571_), .Y(eco1_errors_read));
-  NAND2xp5_ASAP7_75t_L eco1_load_n (.A(eco1_errors_read), .B(net4264), .Y(eco1_load_count_n));
+  // Every buffered copy of rst_n runs on M5 or M6 in the base, which the ECO
+  // must leave as it is, so a spare inverts the reset register's own output,
+  // which runs on M1 and M2. The write decode in _15255_ comes too late for
+  // the low bits' select.
+  INVx2_ASAP7_75t_L eco1_reset (.A(_06130_), .Y(eco1_reset_n));
+  NAND2xp5_ASAP7_75t_L eco1_load_n (.A(eco1_errors_read), .B(eco1_reset_n), .Y(eco1_load_count_n));
   INVx2_ASAP7_75t_L eco1_load (.A(eco1_load_count_n), .Y(eco1_load_count));
 
   // LOW BITS
