@@ -272,3 +272,22 @@ start = "build/msc_slice/final.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
 layers = ["M5", "V4", "V5", "M6"]
 reason = "ECO 1 changes metal only, on the base's spare cells, and keeps the wires that the feedthrough lanes and the top's straps share with the slice"
+
+# The ECO's own targets: a metal-only change on spare cells, with no net
+# rerouted but the 30 that the patch changes (eco/eco1/msc_slice_patch.v).
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 30
+max = 30

@@ -81,3 +81,20 @@ start = "build/msc_top/final.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "ECO 1 changes only the slices' metal; the top's cells and wires stay as the base's"
+
+# The ECO's own targets at the top: nothing of the top's own layout changes.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0

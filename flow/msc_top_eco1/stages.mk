@@ -36,7 +36,7 @@ $(TOP_ECO1)/final.gds: $(TOP_ECO1)/gds.hash
 	  > $(TOP_ECO1)/gds.log 2>&1 || { tail -5 $(TOP_ECO1)/gds.log; exit 1; }
 
 # TIMING VIEWS
-$(TOP_ECO1)/views.hash: FORCE $(TOP_ECO1)/copy.done $(TOP_ECO1_SLICE_LEF)
+$(TOP_ECO1)/views.hash: FORCE $(TOP_ECO1)/copy.done $(TOP_ECO1_SLICE_LEF) $(TOP_VIEWS)/msc_top.func.sdc $(TOP_VIEWS)/msc_common.sdc
 	$(call stamp,$(TOP_ECO1)/final.odb $(wildcard $(SLICE_ECO1_VIEWS)/msc_slice.*) \
 	  $(TOP_VIEWS)/msc_top.func.sdc $(TOP_VIEWS)/msc_common.sdc flow/msc_top/abstract.tcl flow/msc_top/setup.tcl \
 	  flow/msc_top/settings.tcl,msc_top_eco1 views)
