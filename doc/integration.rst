@@ -651,6 +651,58 @@ which reads the clock trunk and the spine's long wires as sign-off does
 (*Top timing correlation with sign-off*, ``runs/msc_top_correlation.rst``).
 On the release layout the hand-off holds 22 files and the MANIFEST.
 
+Spare cells and ECOs
+====================
+
+Both levels hold spare groups on a regular grid (*Riverbank-MSC
+specification*, Spare cells), so that a later fix of the logic changes metal
+and vias only. ECO 1, the clear-on-read ``PARITY_ERRORS``, was made that way
+on the base of release 1.3, and a later ECO is applied the same way:
+
+1. The base stays frozen. Its RTL, bench, model and layout scripts do not
+   change, and ``make`` rebuilds its routed database exactly at the pinned
+   thread counts. If the base must change, every ECO is made again on the
+   new base.
+2. The RTL change, the model's and the bench's are patches in
+   ``eco/ecoN/``, which ``make ecoN-src`` applies to copies in
+   ``build/ecoN/src/``. A patch that needs an offset or fuzz fails, since it
+   no longer says exactly what changes. The bench patch adds a test that
+   fails on the base RTL.
+3. The patched RTL is synthesized with the base's recipe. The patch netlist
+   (``eco/eco1/msc_slice_patch.v`` for ECO 1) is written by hand in the base
+   netlist's names: its gates of the spare mix, the nets they read, and for
+   each new net the load pins that move to it from an old net. Only the
+   named loads move. A counter flop's inverted output is also the next scan
+   flop's scan input, so moving every load of such a net would put the new
+   gate on the scan chain. The patched netlist is proved equal to the
+   synthesized patched RTL, and the base's netlist must fail the same proof.
+4. The ECO's layout stages (``flow/msc_slice_eco1/``) read the base's routed
+   database. Each patch gate takes the nearest free spare of its type, the
+   patch is connected, and the changed nets alone are routed, in a scratch
+   design read from the base DEF in which every other net, the clock first,
+   is held as special wiring on every layer. Only the new wires are put
+   back. The final DEF is compared with the base's, and the stage fails on
+   any cell added, removed or moved, on any other net changed and on any
+   wire changed on M5 and M6.
+5. The ECO level has its own sign-off configuration
+   (``signoff/msc_slice_eco1.toml``, ``signoff/msc_top_eco1.toml``) with the
+   base's locked limits, a ``[frozen]`` table that starts from the base's
+   routed DEF, and its own goals (no cell added, removed or moved, and the
+   count of rerouted nets). The top's ECO level keeps the base top's cells
+   and wires and takes the ECO slice's GDS and views.
+6. ``make signoff`` builds and signs off the base levels, then the ECO
+   levels, and runs the project's checks on both sets of views.
+
+A net that the patch only reads gains a load, so it is routed again whole.
+Such a net must not run on the held layers: in ECO 1 the response mux's
+select of register 1 and every buffered copy of ``rst_n`` run on M5, so the
+patch ORs the select's inputs again in a spare and takes ``rst_n`` from the
+reset register's own output, which runs on M1 and M2.
+
+The ECO levels' views stand where the base's do, under
+``build/msc_slice_eco1/`` and ``build/msc_top_eco1/``. The hand-off of
+``make handoff`` holds the base's views.
+
 Assumptions at the ports
 ========================
 
