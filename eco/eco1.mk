@@ -34,3 +34,13 @@ eco1-bench-base-fails: $(ECO1_BENCH)/base/msc_tb.f $(CELL_MODELS)
 ci-bench-eco1: $(ECO1_SOURCES) eco1-bench-base-fails
 	signoff run signoff/msc_top_eco1.toml $(SIGNOFF_FLAGS) --only lock,design,bench --out $(CI_OUT)/bench-top-eco1
 	signoff run signoff/msc_slice_eco1.toml $(SIGNOFF_FLAGS) --only lock,design,bench --out $(CI_OUT)/bench-slice-eco1
+
+# MASKS
+# Which masks ECO 1 changed, from a layer by layer comparison of the base's
+# and the ECO's slice GDS, in build/msc_slice_eco1/gds_layers.txt.
+.PHONY: eco1-gds-layers
+eco1-gds-layers: build/msc_slice/final.gds $(ECO1_LAYOUT)/final.gds eco/gds_layers.py
+	klayout -zz -rd base=build/msc_slice/final.gds -rd eco=$(ECO1_LAYOUT)/final.gds \
+	  -rd report=$(ECO1_LAYOUT)/gds_layers.txt -r eco/gds_layers.py > $(ECO1_LAYOUT)/gds_layers.log 2>&1 \
+	  || { tail -5 $(ECO1_LAYOUT)/gds_layers.log; exit 1; }
+	tail -1 $(ECO1_LAYOUT)/gds_layers.txt
