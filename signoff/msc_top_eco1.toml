@@ -82,19 +82,7 @@ keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "ECO 1 changes only the slices' metal; the top's cells and wires stay as the base's"
 
-# The ECO's own targets at the top: nothing of the top's own layout changes.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+# The top's own layout is the base's, byte for byte, so sign-off's frozen
+# check refuses the start as the final layout itself and measures no figure
+# (signoff/pending). make check-top-eco1-unchanged stands in: it fails unless
+# the top's final DEF and netlist of ECO 1 equal the base's.

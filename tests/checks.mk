@@ -42,7 +42,8 @@ checks: check-floorplan check-scan check-fourstate check-flat check-paths check-
 # Each of these feeds a bad input from tests/cases and passes only when the
 # check rejects it.
 checks-fail: check-scan-fails check-fourstate-fails check-flat-fails check-paths-fails check-outline-fails check-slvt-fails \
-  check-layers-fails check-ir-fails check-port-clocks-fails check-bench-fails check-gating-fails spare-report-fails
+  check-layers-fails check-ir-fails check-port-clocks-fails check-bench-fails check-gating-fails spare-report-fails \
+  check-top-eco1-unchanged-fails
 
 # RESULT LINES
 # $(call result,log,word): prints the log's result line and passes only on
@@ -451,8 +452,33 @@ ECO1_CHECK_VARS = CHECKS_DIR=$(ECO1_CHECKS_DIR) SLICE_DIR=$(ECO1_SLICE_DIR) TOP_
   SLICE_SIGNOFF_REPORT=$(ECO1_SIGNOFF_REPORTS)/msc_slice_eco1/report.json \
   TOP_SIGNOFF_REPORT=$(ECO1_SIGNOFF_REPORTS)/msc_top_eco1/report.json CHECK_SOURCES=$(ECO1_SOURCES)
 ECO1_CHECKS := check-floorplan-final check-scan check-fourstate check-flat check-port-clocks check-layers check-slvt \
-  check-ir check-gating
+  check-ir check-gating lec-slice-eco1 lec-slice-eco1-base eco1-bench-base-fails eco1-gds-layers \
+  check-top-eco1-unchanged
 
 .PHONY: checks-eco1
 checks-eco1:
 	@$(MAKE) --no-print-directory -k $(ECO1_CHECKS) $(ECO1_CHECK_VARS)
+
+# TOP OF ECO 1 UNCHANGED
+# Sign-off's frozen check refuses a start equal to the final layout, so this
+# check stands in at the top of ECO 1: its final DEF and netlist must equal
+# the base top's.
+TOP_ECO1_SAME := final.def final.v
+
+.PHONY: check-top-eco1-unchanged check-top-eco1-unchanged-fails
+check-top-eco1-unchanged:
+	@mkdir -p $(CHECKS_DIR)
+	@{ for file in $(TOP_ECO1_SAME); do \
+	    if cmp -s build/msc_top/$$file $(ECO1_TOP_DIR)/$$file; then echo "same: $$file"; \
+	    else echo "FROZEN FAIL: $(ECO1_TOP_DIR)/$$file differs from build/msc_top/$$file"; exit 1; fi; \
+	  done; echo "FROZEN PASS: the top of ECO 1 keeps the base top's $(TOP_ECO1_SAME)"; } > $(CHECKS_DIR)/top_eco1_unchanged.log 2>&1; \
+	  $(call result,$(CHECKS_DIR)/top_eco1_unchanged.log,FROZEN)
+
+# A copy of the ECO top's DEF with one routed segment of the clock net moved.
+check-top-eco1-unchanged-fails:
+	@mkdir -p $(CHECKS_DIR)/bad/top_eco1
+	@sed -f tests/cases/top_clock_wire_moved.sed $(ECO1_TOP_DIR)/final.def > $(CHECKS_DIR)/bad/top_eco1/final.def
+	@cp $(ECO1_TOP_DIR)/final.v $(CHECKS_DIR)/bad/top_eco1/
+	@$(MAKE) --no-print-directory check-top-eco1-unchanged ECO1_TOP_DIR=$(CHECKS_DIR)/bad/top_eco1 \
+	  CHECKS_DIR=$(CHECKS_DIR)/bad/top_eco1 > $(CHECKS_DIR)/bad/top_eco1.log 2>&1; \
+	  $(call rejected,$(CHECKS_DIR)/bad/top_eco1/top_eco1_unchanged.log,FROZEN)
