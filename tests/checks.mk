@@ -440,23 +440,22 @@ spare-report-fails:
 # ECO 1
 # The checks of the routed base, on the final views of the ECO levels and in
 # a folder of their own. The ECO slice keeps the base's scan chains, and the
-# four-state run reads the patched sources.
+# four-state run reads the patched sources in $(ECO1_SRC).
 ECO1_SLICE_DIR ?= build/msc_slice_eco1
 ECO1_TOP_DIR ?= build/msc_top_eco1
-ECO1_SOURCES ?= build/eco1/src
 ECO1_SIGNOFF_REPORTS ?= $(SIGNOFF_REPORTS)
 ECO1_CHECKS_DIR ?= build/own_checks_eco1
 ECO1_CHECK_VARS = CHECKS_DIR=$(ECO1_CHECKS_DIR) SLICE_DIR=$(ECO1_SLICE_DIR) TOP_DIR=$(ECO1_TOP_DIR) \
   SLICE_STAGE=final TOP_STAGE=final SLICE_SPEF=$(ECO1_SLICE_DIR)/final.spef TOP_SPEF=$(ECO1_TOP_DIR)/final_rc/SS.spef \
   SLICE_ABSTRACT_LEF=$(ECO1_SLICE_DIR)/abstract/msc_slice.lef SLICE_ABSTRACT_LIB=$(ECO1_SLICE_DIR)/abstract/msc_slice.slow.lib \
   SLICE_SIGNOFF_REPORT=$(ECO1_SIGNOFF_REPORTS)/msc_slice_eco1/report.json \
-  TOP_SIGNOFF_REPORT=$(ECO1_SIGNOFF_REPORTS)/msc_top_eco1/report.json CHECK_SOURCES=$(ECO1_SOURCES)
+  TOP_SIGNOFF_REPORT=$(ECO1_SIGNOFF_REPORTS)/msc_top_eco1/report.json CHECK_SOURCES=$(ECO1_SRC)
 ECO1_CHECKS := check-floorplan-final check-scan check-fourstate check-flat check-port-clocks check-layers check-slvt \
   check-ir check-gating lec-slice-eco1 lec-slice-eco1-base eco1-bench-base-fails eco1-gds-layers \
   check-top-eco1-unchanged
 
 .PHONY: checks-eco1
-checks-eco1:
+checks-eco1: $(ECO1_SOURCES)
 	@$(MAKE) --no-print-directory -k $(ECO1_CHECKS) $(ECO1_CHECK_VARS)
 
 # TOP OF ECO 1 UNCHANGED
