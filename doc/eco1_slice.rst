@@ -3,14 +3,14 @@ ECO 1 on the routed slice
 ==============================
 
 ECO 1 makes a read of PARITY_ERRORS clear the count (``eco/eco1/msc_cfg.patch``).
-We apply it to the routed base slice as a metal-only change: eleven spare
+We apply it to the routed base slice as a metal-only change: thirteen spare
 cells of the base take the new logic, every cell keeps its place, and only
-the 26 nets that the patch touches get new wires, on M2 to M4. The base's
+the 30 nets that the patch touches get new wires, on M2 to M4. The base's
 RTL, scripts and layout stay as they are.
 
-The figures below come from the ECO stage run on the base build with spare
-groups (46 groups on a 24 um grid). A clean rebuild of the ECO level from
-that base gave the same final DEF, GDS and netlist to the byte.
+The figures below come from the ECO stage on the release 1.3 base (49 spare
+groups on a 26 um grid). The release 1.3 record run rebuilt the base and the
+ECO level from a clean checkout and gave the same final DEFs to the byte.
 
 The change in the netlist
 =========================
@@ -27,10 +27,17 @@ net           function                              loads
 ``_15255_``   ``rst_n`` and no write (``_28395_``)  the saturated sum's side of each bit
 ``_13522_``   ``in_write`` or ``in_addr != 1``      response mux, select of register 1
 ``_11571_``   not ``local_access``                  access decode
+``_06130_``   not ``rst_n`` (the reset register)    the first inverter of the reset tree
 ============  ====================================  ====================================
 
-The read select is therefore ``errors_read = NOR(_13522_, _11571_)``, from
-nets that the base already has.
+The read select is therefore ``errors_read = NOR(_13522_, _11571_)``.
+``_13522_`` is an OR2 of ``_13512_`` and ``_11593_``, and in the release 1.3
+base it has one wire on M5, as has every buffered copy of ``rst_n``. A net
+that the patch reads gains a pin and is routed again, so the patch reads
+neither: a spare AO22 with both inputs of each pair tied together ORs
+``_13512_`` and ``_11593_`` again (``eco1_select``), and a spare inverter
+takes ``rst_n`` from the reset register's own output ``_06130_``, which runs
+on M1 and M2 (``eco1_reset_n``).
 
 A mask on the adder's inputs, one AO22 per bit with ``QN | errors_read``,
 is the direct form of the RTL. We built it first and it missed the slow
@@ -42,16 +49,19 @@ counter mux. A read sets ``errors_kept`` to 0, and then the sum is
 to 7 load 0, and the reset and the write keep their priority.
 
 * Bits 4 to 7 take the sum only through ``_15255_``. Their mux pins of
-  ``_15255_`` move to a copy, ``eco1_keep_sum = NOR(~rst_n | errors_read,
-  _15254_)``, which a read holds low, so the mux gives 0.
+  ``_15255_`` move to a copy, ``eco1_keep_sum = ~errors_read & _15255_``
+  (an OAI22 and an inverter), which a read holds low, so the mux gives 0.
 * Bits 0 to 3 get an AO22 in front of the flop's D,
   ``load ? count_q : next``, with ``load = errors_read & rst_n``. The counter
   keeps QN alone, so bits 0 and 2 need an inverter for ``count_q``.
 
 Nets with wires on M5 or M6 may not change, because the feedthrough lanes and
-the top's straps share those layers. The reset copies ``net4263`` and
-``net4268``, which an earlier form of the patch used, route on M5, so the
-patch takes ``rst_n`` from ``net4264``, which stays below M5.
+the top's straps share those layers. On the first base with spares the
+patch read ``_13522_`` and the buffered reset ``net4264``, which had no wire
+on M5 there. On the release 1.3 base both had, and the finish stage failed
+on them. ``_15255_`` in place of the reset holds the write decode, which
+arrives at 895 ps at SS, and the low bits then missed setup by 54.8 ps, so
+the reset comes from the reset register.
 
 The patch
 =========
@@ -70,22 +80,26 @@ tied. The scan inputs and the response mux never move.
 ========================  =====================  =======================================  ==================
 patch gate                master                 function                                 spare
 ========================  =====================  =======================================  ==================
-``eco1_sum``              OAI22xp5_ASAP7_75t_L   ``~rst_n | errors_read``                 spare_g20_oai220
-``eco1_keep``             NOR2xp33_ASAP7_75t_L   ``eco1_keep_sum``                        spare_g20_nor20
-``eco1_read``             NOR2xp33_ASAP7_75t_L   ``errors_read``                          spare_g20_nor21
-``eco1_load_n``           NAND2xp5_ASAP7_75t_L   ``~(errors_read & rst_n)``               spare_g20_nand20
-``eco1_load``             INVx2_ASAP7_75t_L      ``errors_read & rst_n``                  spare_g20_inv0
-``eco1_count_bit0``       INVx2_ASAP7_75t_L      ``count_q[0]``                           spare_g20_inv1
-``eco1_count_bit2``       INVx2_ASAP7_75t_L      ``count_q[2]``                           spare_g26_inv0
-``eco1_next_bit0``        AO22x1_ASAP7_75t_L     next ``errors_q[0]``                     spare_g20_ao221
-``eco1_next_bit1``        AO22x1_ASAP7_75t_L     next ``errors_q[1]``                     spare_g20_ao220
-``eco1_next_bit2``        AO22x1_ASAP7_75t_L     next ``errors_q[2]``                     spare_g26_ao221
-``eco1_next_bit3``        AO22x1_ASAP7_75t_L     next ``errors_q[3]``                     spare_g26_ao220
+``eco1_select_copy``      AO22x1_ASAP7_75t_L     ``_13512_ | _11593_``                    spare_g28_ao220
+``eco1_read``             NOR2xp33_ASAP7_75t_L   ``errors_read``                          spare_g28_nor21
+``eco1_sum``              OAI22xp5_ASAP7_75t_L   ``errors_read | ~_15255_``               spare_g22_oai220
+``eco1_keep``             INVx2_ASAP7_75t_L      ``eco1_keep_sum``                        spare_g22_inv0
+``eco1_reset``            INVx2_ASAP7_75t_L      ``rst_n``                                spare_g17_inv0
+``eco1_load_n``           NAND2xp5_ASAP7_75t_L   ``~(errors_read & rst_n)``               spare_g29_nand20
+``eco1_load``             INVx2_ASAP7_75t_L      ``errors_read & rst_n``                  spare_g29_inv0
+``eco1_count_bit0``       INVx2_ASAP7_75t_L      ``count_q[0]``                           spare_g22_inv1
+``eco1_count_bit2``       INVx2_ASAP7_75t_L      ``count_q[2]``                           spare_g29_inv1
+``eco1_next_bit0``        AO22x1_ASAP7_75t_L     next ``errors_q[0]``                     spare_g22_ao221
+``eco1_next_bit1``        AO22x1_ASAP7_75t_L     next ``errors_q[1]``                     spare_g22_ao220
+``eco1_next_bit2``        AO22x1_ASAP7_75t_L     next ``errors_q[2]``                     spare_g29_ao220
+``eco1_next_bit3``        AO22x1_ASAP7_75t_L     next ``errors_q[3]``                     spare_g29_ao221
 ========================  =====================  =======================================  ==================
 
-By type the patch takes 4 AO22, 3 INV, 2 NOR2, 1 NAND2 and 1 OAI22, nine
-from group 20 at (17.2, 116.8) um and two from group 26 at (17.4, 140.8) um.
-``build/msc_slice_eco1/spares.tsv`` gives each spare's place.
+By type the patch takes 5 AO22, 5 INV, 1 NOR2, 1 NAND2 and 1 OAI22: five
+from group 22 at (10.9, 116.9) um, five from group 29 at (25.9, 142.8) um,
+two from group 28 at (10.8, 142.8) um and one from group 17 at
+(11.2, 90.5) um. ``build/msc_slice_eco1/spares.tsv`` gives each spare's
+place.
 
 Nine loads move:
 
@@ -102,17 +116,19 @@ load                                 old net       new net
 ``_28428_/A1``, ``_28428_/B1`` (7)   ``_15255_``   ``eco1_keep_sum``
 ===================================  ============  ======================
 
-The 26 changed nets are the 11 new nets, the 4 old D nets and ``_15255_``,
-which lose loads, the 8 base nets that gain a pin (``_13522_``, ``_11571_``,
-``_15254_``, ``net4264``, ``_03142_``, ``_03144_``, ``_10455_`` and
-``_15259_``) and the tie nets of groups 20 and 26, whose spares left them.
-The list is ``build/msc_slice_eco1/connect/changed_nets.txt``:
+The 30 changed nets are the 13 new nets, the 4 old D nets and ``_15255_``,
+which lose loads (``_15255_`` also gains two pins), the 8 base nets that
+gain a pin (``_03142_``, ``_03144_``, ``_06130_``, ``_10455_``, ``_11571_``,
+``_11593_``, ``_13512_`` and ``_15259_``) and the tie nets of groups 17, 22,
+28 and 29, whose spares left them. The list is
+``build/msc_slice_eco1/connect/changed_nets.txt``:
 
-``_03142_ _03144_ _10455_ _11571_ _13522_ _15254_ _15255_ _15259_ _15267_
-_15268_ _15270_ _15273_ eco1_count0 eco1_count2 eco1_errors_next0
+``_03142_ _03144_ _06130_ _10455_ _11571_ _11593_ _13512_ _15255_ _15259_
+_15267_ _15268_ _15270_ _15273_ eco1_count0 eco1_count2 eco1_errors_next0
 eco1_errors_next1 eco1_errors_next2 eco1_errors_next3 eco1_errors_read
-eco1_keep_sum eco1_load_count eco1_load_count_n eco1_sum_off net4264
-spare_g20_tie_lo spare_g26_tie_lo``
+eco1_keep_sum eco1_load_count eco1_load_count_n eco1_reset_n eco1_select
+eco1_sum_off spare_g17_tie_lo spare_g22_tie_lo spare_g28_tie_lo
+spare_g29_tie_lo``
 
 No cell is left unread, so no input needed a tie.
 
@@ -163,11 +179,13 @@ first. Special wiring is only an obstacle to the router. A clock net loses
 its non-default rule with its wire, so its boxes grow by the rule's extra
 spacing (18 nm on M2 and M3, 24 nm on M4), and the new wires keep the clock's
 spacing. Those grown boxes overlap the spacing of their old neighbours, and
-the router reports 1,175 such violations, none of them at a changed net.
+the router reports about 1,200 such violations in the scratch design, none
+of them at a changed net.
 The stage fails on any violation at a changed net.
 
 A net that only gained pins keeps its wire into the scratch route, and the
-router adds the branches. ``_13522_`` kept 52 of its 53 wire paths. The
+router adds the branches, but it may also route some of the old wire again,
+which is why a net that the patch reads must not run on M5 or M6. The
 scratch session writes each changed net's wire path by path, and the splice
 stage encodes exactly those wires into the connected database, which keeps
 every other wire and attribute of the base. The spliced layout then must
@@ -184,83 +202,49 @@ netlist that the equivalence check proves.
 ::
 
    cells added 0, removed 0, moved 0
-   nets rerouted 26, reconnected 26, allowed to change 26
+   nets rerouted 30, reconnected 30, allowed to change 30
    special net statements changed 0
    nets changed outside the list 0
    changed nets left without wires 0
    nets with other wires on M5 M6 0
-   def_compare: the 26 changed nets alone differ
-   compare: 0 instances differ, 226168 in build/eco1/msc_slice.v, 226168 in build/msc_slice_eco1/final.v
 
 Fill cells are base-layer cells and none moved. The new wires needed no fill
 change.
 
 .. figure:: images/eco1_cfg.png
 
-   The config unit's area in the ECO slice with the 26 changed nets' wires
-   alone (M2 red, M3 green, M4 yellow). Groups 20 and 26 are at the lower
-   and upper ends of the bundle, at y = 117 and 141 um. ``make eco1-picture`` draws it.
+   The config unit's area in the ECO slice with the 30 changed nets' wires
+   alone (M2 red, M3 green, M4 yellow). Groups 22 and 28/29 are at the lower
+   and upper ends of the bundle, at y = 117 and 143 um, and the reset's wire
+   runs down to group 17 and the reset register at y = 50 to 90 um.
+   ``make eco1-picture`` draws it.
 
 Results
 =======
 
-Sign-off checks
----------------
-
-``signoff run signoff/msc_slice_eco1.toml --only frozen,equiv,rtl,routing,antenna,slack``
-passed every check that it ran, with antenna not applicable (the kit has no
-antenna rules). The design file for the run pointed at the patched RTL copy.
-
-=======================  ======================================  =========
-check                    result                                  time
-=======================  ======================================  =========
-frozen                   10 of 10, 0 changes each                64 s
-equiv                    6 of 6                                  41 s
-rtl                      6 of 6                                  54 s
-routing                  6 of 6, 0 router violations             127 s
-slack                    36 of 36                                68 s
-=======================  ======================================  =========
-
-Its frozen figures are ``cells_added`` 0, ``cells_removed`` 0,
-``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 26.
-
-===========================  ========  ========
-figure                       base      ECO 1
-===========================  ========  ========
-setup, func, SS (ps)         +2.4      +1.7
-hold, func, SS (ps)          +6.6      +5.9
-setup, func, FF (ps)         +99.9     +99.9
-hold, func, FF (ps)          +6.3      +6.2
-wire length (um)             660,650   660,984
-vias                         424,838   425,113
-wire on M5 and M6 (um)       341,308   341,308
-===========================  ========  ========
-
-The worst paths are the same in both layouts, ``scan_in[2]`` into
-``u_cfg.in_data[6]`` for setup and ``ft_in_data[8]`` into the feedthrough
-for hold, with the same data delays. Their 0.7 ps comes from the port
-budgets' reference register, which counts from the mean clock arrival and
-moved from ``u_miss.gen_entry[2].u_buffer.gen_group[5].data[12]`` to
-``u_rdsel.u_slot0.gen_group[5].data[8]``, 0.7 ps later.
-
-Changed paths
--------------
+The sign-off figures of both ECO levels, set against the base's, are in the
+release 1.3 run record (``runs/release_1.3.rst``). The frozen figures of the
+slice are ``cells_added`` 0, ``cells_removed`` 0, ``cells_resized`` 0,
+``cells_moved`` 0 and ``nets_rerouted`` 30, and a layer by layer comparison
+of the base's and the ECO's GDS (``make eco1-gds-layers``) finds M2, M3, M4,
+V1, V2 and V3 changed and M1, M5, M6, V0, V4, V5 and every base layer as
+they were.
 
 The flow's timer with the ECO's extraction gives the whole slice the base's
-figures (setup +6.3 ps at SS and +79.6 ps at FF, hold +4.9 ps). At the
-counter's eight D pins:
+figures (setup +9.9 ps at SS, hold +3.3 ps at FF). At the counter's D pins
+and through each new net (``build/msc_slice_eco1/finish/changed_nets.rpt``):
 
-========  =================  =================  ================  ================
-corner    setup, base (ps)   setup, ECO (ps)    hold, base (ps)   hold, ECO (ps)
-========  =================  =================  ================  ================
-slow      +152.0             +71.7              +97.3             +97.3
-fast      +534.4             +490.7             +47.3             +49.5
-========  =================  =================  ================  ================
+========  ===============  ===============
+corner    setup (ps)       hold (ps)
+========  ===============  ===============
+slow      +77.7            +138.0
+fast      +478.7           +64.0
+========  ===============  ===============
 
-The worst setup path is the read select into bit 2 through
-``eco1_load_count``, +71.7 ps. ``build/msc_slice_eco1/finish/changed_nets.rpt``
-gives the worst setup and hold slack through each new net at both corners,
-and the reports beside it give the paths.
+The worst setup path runs from ``u_cfg.in_write`` through the read select
+and ``eco1_load_count`` into bit 3, +77.7 ps. The reset's new wires are long
+(about 95 um from the reset register to group 29), but the register's output is early, and its path has
++309.4 ps at SS.
 
 Equivalence
 ===========
@@ -292,7 +276,7 @@ bad input                                result
 patch naming ``_28416_/B2`` for ``B1``   ``patch.py check`` exit 1, load not on its net and
                                          a load neither moved nor kept
 netlist with one spare input moved       ``patch.py compare`` exit 1, 1 instance differs
-changed list without ``net4264``         ``def_compare.py`` exit 1, 1 net changed outside
+changed list without one changed net      ``def_compare.py`` exit 1, 1 net changed outside
 one wire shifted by one M3 track         splice stage error, 35 wiring faults and 40 rule
                                          violations
 a copy's enable on another net           ``fold_gate_copies.py`` exit 1, enable differs
@@ -302,16 +286,17 @@ base netlist against the patched RTL     not equal (exit 1), which the check exp
 Run times
 =========
 
-From a build without ECO results, the patched sources, synthesis (6 s), the
-five stages, GDS and the three views took 40 s together, and the picture and
-both equivalence checks 44 s more. The sign-off run above took 2 min 9 s.
+On the first base with spares, the patched sources, synthesis, the five
+stages, GDS and the three views took 40 s together, and the picture and both
+equivalence checks 44 s more.
 
 Left open
 =========
 
-* The bench and the simulator were not run on the ECO netlist here.
-* The ECO top and the project's checks on the ECO views were not run here.
-* The base build that this ECO was made on has the spare grid of 24 um.
-  A base rebuilt on another grid or with other spare clocks needs the stage
-  run again, and the patch's net names checked again (``patch.py check``
-  does that).
+* The patch names the base's nets, so a base rebuilt with any change needs
+  the patch checked again (``patch.py check`` does that) and the stage run
+  again, and a net that the patch reads must not have gained wire on M5 or
+  M6.
+* The checker's proof reads a copy of the netlists with the tree builder's
+  gate copies folded into their gates, since the copies left it without an
+  answer.
