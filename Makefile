@@ -228,7 +228,8 @@ include eco/eco1.mk
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS ?= msc_slice msc_top msc_slice_eco1 msc_top_eco1
 
-signoff: flow-msc_slice abstract-msc_slice flow-msc_top check-power-sources flow-msc_slice_eco1 flow-msc_top_eco1
+signoff: flow-msc_slice abstract-msc_slice flow-msc_top check-power-sources flow-msc_slice_eco1 flow-msc_top_eco1 \
+  $(ECO1_SOURCES) synth-slice-eco1
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level(exit $$?)"; \
