@@ -2,6 +2,122 @@
 Riverbank-MSC release notes
 =============================
 
+Release 1.3
+===========
+
+Release 1.3 makes the block ready for metal-only changes and makes the first
+one. Both levels carry spare cells in their base layouts, and ECO 1 changes
+``PARITY_ERRORS`` so that a read clears it, on spare cells and in metal
+only. The RTL, model and bench of release 1.2 are unchanged in the base; the
+ECO's RTL, model and bench changes are patches in ``eco/eco1/`` that make
+applies to copies. The four levels, ``msc_slice`` and ``msc_top`` (the base)
+and ``msc_slice_eco1`` and ``msc_top_eco1`` (the ECO), were signed off by
+one ``make signoff`` run from a clean checkout of ``@REC@``, which wrote the
+record of their figures, and by the release run from a clean checkout of
+``@REL@``, the commit that adds that record (``runs/release_1.3.rst``).
+
+Changes
+-------
+
+1. Spare cells in the base. A group is 2 INVx2, 2 NAND2xp5, 2 NOR2xp33,
+   2 AO22x1, AOI22xp5, OAI22xp5, XOR2xp5, BUFx4 and 2 DFFHQNx1, all LVT, with
+   every input and both flop clocks on one TIELOx1 of the group, and every
+   instance is named ``spare_``. ``flow/lib/spares.tcl`` places the groups
+   after global placement on a regular grid over the rows, each at the clear
+   place nearest its grid point and outside the macros and their halos; a
+   group inside a placement region joins it. The groups are legalized with
+   the other cells and then fixed, and the logic spares and tie nets are
+   dont_touch. The slice has 49 groups on a 26 um grid (735 cells, 2.3% of
+   its routed cells) and the top 148 on a 28 um grid (2,220 cells, 4.7%),
+   since the top's port margins and the channels between the stacked slices
+   need their own rows of groups. The spare flops' RVT twin is kept from
+   repair so that they stay LVT.
+2. Floorplan check and specification (R16). The scan rule's one exception
+   is a spare flop whose clock pin is on a tie. The floorplan check skips
+   and counts those flops (98 in the slice, 296 at the top) and still fails
+   on any other flop off the chains; a placed slice with one spare flop
+   moved from its tie to ``clk`` is rejected. The specification has the
+   spares, the exception and the ECO revision's counter.
+3. Spare report. ``make spare-report`` lists each level's spares by type
+   and by group, each unit's distance to its nearest groups and the worst
+   distance from any standard cell to a group, against 20 um: 17.5 um in the
+   slice and 19.7 um at the top. It fails on a group that is incomplete,
+   spread, read or missing, and on a cell beyond 20 um; the routed slice
+   without one group is rejected.
+4. The functional change (R14). A read of ``PARITY_ERRORS`` returns the
+   count and, in the same cycle, the counter loads only the detections
+   waiting in its increment register. The bench's new test ``clearonread``
+   injects parity errors between reads on all four slices and checks that
+   the reads add up to the detections. It fails on the base RTL (``make
+   eco1-bench-base-fails``) and passes on the patched RTL and, in sign-off's
+   gate-level runs, on the ECO netlists. The patches remove no check. On the
+   patched copy the top's coverage is 458 of 458 lines and 225 of 225
+   branches, and 28 of 30 and 18 of 20 mutants are caught.
+5. The patch netlist (``eco/eco1/msc_slice_patch.v``) is 13 spares of the
+   mix (5 AO22, 5 INV, NOR2, NAND2, OAI22) after the counter mux: on a read
+   the low four bits load ``count_q`` and the high four load 0. The mask on
+   the adder's inputs, the RTL's direct form, missed the slow corner by
+   481 ps. The patched netlist is proved equal to the synthesized patched
+   RTL (``make lec-slice-eco1``, exit 0), and the base's netlist is found
+   not equal (``make lec-slice-eco1-base``). ``files.synth`` of the ECO
+   configurations is the synthesized patched RTL.
+6. The ECO stage (``make flow-msc_slice_eco1``) reads the base's routed
+   database, gives each patch gate the nearest free spare of its type,
+   moves only the loads that the patch names (R17), and routes only the 30
+   changed nets, on M2 to M4, in a scratch design read from the base DEF in
+   which every other net, the clock first, is held; only their wires are
+   spliced back (R15). It writes the ECO slice's database, DEF, GDS,
+   netlist, SPEF and views, and the top of ECO 1 takes the ECO slice's GDS
+   and views with the base top's own cells and wires.
+7. ECO sign-off. Each ECO configuration includes the base's locked limits
+   and has a ``[frozen]`` table from the base's routed DEF that keeps base
+   layers, clock tree, pins, pin order, outline and ports, with M5, V4, V5
+   and M6 held in the slice and every routing layer at the top. In the
+   slice the frozen figures are 0 cells added, removed or moved and 30 nets
+   rerouted, the changed-net count, as its goals ask. At the top sign-off
+   refuses a start equal to the final layout, which the unchanged top is,
+   so that item stands in ``signoff/pending`` as a tool row and ``make
+   check-top-eco1-unchanged`` holds the top's DEF and netlist to the base's.
+8. Project checks on both sets of views. ``make signoff`` builds and signs
+   off the base levels, then the ECO levels, and runs the project's checks
+   on the base's views and again on the ECO's: scan shift through all 20
+   chains, four-state, flat timing in both modes at both corners, the drop
+   sum, floorplan, layers, SLVT, skew across the slice pins, the gating
+   check, and for the ECO the proofs, the base-RTL failure and the mask
+   comparison. CI also applies the patches and runs the ECO levels' bench.
+9. Run record and pictures. ``runs/release_1.3.rst`` has the base against
+   release 1.2, the ECO's spares, changed nets, masks, changed paths, frozen
+   figures, and hold and insertion before and after, and
+   ``doc/images/eco1_cfg.png`` shows the config unit's area with the changed
+   nets (``make eco1-picture``). ``runs/signoff.csv`` holds all four levels.
+10. Documents: specification, interface, integration and verification notes,
+    the design review's R14 to R17 and the ECO notes (``doc/eco1_slice.rst``).
+
+Figures
+-------
+
+From the record run. Drops and power rest on the SRAMs' stated power and
+typical-only models, so they are estimates.
+
+@FIGURES@
+
+Known limits
+------------
+
+The limits of release 1.2 still hold, and these come with release 1.3:
+
+- The slice's setup slack is +3.1 ps (+13.9 ps in release 1.2) on the scan
+  path ``scan_in[2]`` into ``u_cfg.in_data[6]``, which carries three hold
+  buffers, and its hold slack +2.8 ps (+5.2 ps) on ``ft_in_data[21]`` into
+  the feedthrough skid. Both moved with the placement that the spares
+  changed; flat timing of both levels improved (+27.7 ps setup, +11.0 ps
+  hold).
+- The summed drop rose to 1.59% and 1.58% (1.37% and 1.30%), against 3%.
+- Sign-off's frozen check cannot judge the top of ECO 1, whose layout is the
+  base top's byte for byte (``signoff/pending``); an own check stands in.
+- The patch names the base's nets, so any change of the base needs the
+  patch checked and the ECO made again.
+
 Release 1.2
 ===========
 
