@@ -12,9 +12,9 @@ only. The RTL, model and bench of release 1.2 are unchanged in the base; the
 ECO's RTL, model and bench changes are patches in ``eco/eco1/`` that make
 applies to copies. The four levels, ``msc_slice`` and ``msc_top`` (the base)
 and ``msc_slice_eco1`` and ``msc_top_eco1`` (the ECO), were signed off by
-one ``make signoff`` run from a clean checkout of ``@REC@``, which wrote the
+one ``make signoff`` run from a clean checkout of ``c1f26ff``, which wrote the
 record of their figures, and by the release run from a clean checkout of
-``@REL@``, the commit that adds that record (``runs/release_1.3.rst``).
+the commit that adds that record, the commit that adds that record (``runs/release_1.3.rst``).
 
 Changes
 -------
@@ -99,7 +99,26 @@ Figures
 From the record run. Drops and power rest on the SRAMs' stated power and
 typical-only models, so they are estimates.
 
-@FIGURES@
+===========================  =================  ===============  ==================  =======================
+figure                       msc_slice          msc_top          msc_slice_eco1      msc_top_eco1
+===========================  =================  ===============  ==================  =======================
+verdict                      SIGNOFF PASS       SIGNOFF PASS     SIGNOFF PASS        SIGNOFF OPEN (tool row)
+setup slack, slow corner     +3.1 ps            +33.1 ps         +3.9 ps             +33.2 ps
+hold slack, fast corner      +2.8 ps            +5.3 ps          +3.7 ps             +5.3 ps
+static IR drop, VDD and VSS  0.53% and 0.59%    1.07% and 0.99%  0.53% and 0.59%     1.07% and 0.99%
+power at the workload        48.2 mW (goal 60)  209.5 mW (270)   48.2 mW             209.5 mW
+cells placed                 31,945             47,395           31,945              47,395
+spare groups                 49                 148              49, 13 spares used  148
+frozen: added/removed/moved  n/a                n/a              0 / 0 / 0           not judged
+nets rerouted                n/a                n/a              30                  not judged
+===========================  =================  ===============  ==================  =======================
+
+The drop summed over both levels is 1.59% on VDD and 1.58% on VSS, against
+3%. Flat timing of both levels in all four contexts gives +27.7 ps of setup
+at the slice pins and +11.0 ps of hold on the base, and +26.1 and +11.0 ps on
+the ECO. The bench reads 1,000 read hits per 1,000 cycles in each slice, a
+read-hit latency of 6 cycles and a codec stream latency of 2 cycles, on the
+base and on the ECO.
 
 Known limits
 ------------

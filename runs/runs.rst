@@ -47,6 +47,10 @@ top, record run of 1.1          0a0270c    eco       +33.7     0.0       +9.3   
 slice, gated, leaf-fed SRAMs    4f281cb    eco_hold  -16.1     -0.1      n/a        0      n/a     n/a          n/a
 slice, record run of 1.2        37816c4    eco_hold  +13.9     0.0       +5.2       0      0       31,057       17,980
 top, record run of 1.2          37816c4    eco       +32.9     0.0       +4.5       0      0       48,922       6,610
+slice, spares, record 1.3       c1f26ff    eco_hold  +3.1      0.0       +2.8       0      0       31,945       17,937
+top, spares, record 1.3         c1f26ff    eco       +33.1     0.0       +5.3       0      0       47,395       6,600
+slice ECO 1, record 1.3         c1f26ff    finish    +3.9      0.0       +3.7       0      0       31,945       17,937
+top ECO 1, record 1.3           c1f26ff    copy      +33.2     0.0       +5.3       0      0       47,395       6,600
 ==============================  =========  ========  ========  ========  =========  =====  ======  ===========  ==========
 
 Records:
@@ -83,3 +87,7 @@ Records:
   the gate copies. ``flat_ports_1.2.rst`` is the flat table of its layout.
   ``power_1.1.csv`` holds release 1.1's power by group, which the power table
   sets beside the run's own.
+- ``release_1.3.rst``: the record and release runs of release 1.3, the base
+  with spare cells against release 1.2, and ECO 1 on it: spares used, changed
+  nets, masks, changed paths, frozen figures, and hold and insertion before
+  and after. ``flat_ports_1.3.rst`` is the flat table of its base layout.

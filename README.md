@@ -21,29 +21,30 @@ design review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.2 gates the clock to bring the workload's power under the goals of
-at most 60 mW for a slice and 270 mW for the subsystem
-(`doc/release_notes.rst`). Every SRAM has its own gate on its chip enable,
-and every register bank whose load condition is separate from its data is
-gated by that condition, one gate per group of about 32 flops. The power
-figures rest on the SRAM models, which count clock-pin energy with chip
-enable low, so they are estimates and a real SRAM saves less.
+Release 1.3 makes the block ready for metal-only changes and makes the first
+one (`doc/release_notes.rst`). Both levels carry spare cells in their base
+layouts, 49 groups in the slice and 148 at the top, each group within 20 um
+of every standard cell. ECO 1 then makes a read of `PARITY_ERRORS` clear the
+count, on 13 of the slice's spares and in the masks of M2 to M4 and V1 to V3
+alone. The base's RTL, model, bench and scripts are those of release 1.2
+with the spares added to the layout scripts, and stay frozen; the ECO's RTL,
+model and bench changes are patches in `eco/eco1/` that make applies to
+copies.
 
 The record run, `make signoff SIGNOFF_FLAGS="--record -j 12"` from a clean
-checkout of commit `37816c4` placed where the sign-off command finds the
-locked limits, built both levels from the RTL and gave `SIGNOFF PASS
-msc_slice` and `SIGNOFF PASS msc_top` with the lock check and both power
-goals passing, and every project check passing on the same layouts, in 35
-minutes; it wrote `runs/signoff.csv` (`runs/release_1.2.rst`). The release
-run, `SIGNOFF_FLAGS="--release -j 12"` from a clean checkout of `2726139`,
-the commit that adds that record, gave `SIGNOFF PASS` at both levels with all
-27 recorded figures of each level as recorded, nothing left not run and
-every project check passing, in 34 minutes. CI (`.ci/run`) on a clean clone
-of `2726139` with an empty `HOME` ended `13 passed, 0 failed` in 6 minutes.
-Between `37816c4` and this commit only documents, run records and the tools
-notes changed; both runs rebuilt the same routed DEFs. Release 1.2 is
-declared at this commit. `signoff/pending` is empty. The figures of releases 1.0 and 1.1 stay
-in `runs/release_1.0.rst` and `runs/release_1.1.rst`.
+checkout of commit `c1f26ff` placed where the sign-off command finds the
+locked limits, built the base levels from the RTL and the ECO levels on
+them, and gave `SIGNOFF PASS` at `msc_slice`, `msc_top` and
+`msc_slice_eco1`, and `SIGNOFF OPEN` at `msc_top_eco1`, whose only open item
+is the frozen check that the command cannot run on a top whose layout is
+the base's byte for byte (a `tool:` row in `signoff/pending`, with an own
+check in its place). Every project check passed on the base's views and on
+the ECO's, and the run ended with exit 0 in 68 minutes; it wrote
+`runs/signoff.csv` (`runs/release_1.3.rst`). The release run, `SIGNOFF_FLAGS="--release -j 12"`, is made from a clean
+checkout of the commit that adds this record, and its outcome is added to
+the run record. Release 1.2's
+figures stay in `runs/release_1.2.rst`, and those of releases 1.0 and 1.1 in
+their own records.
 
 The RTL was frozen at commit `3193d07`. Two changes came after it. The config
 unit takes a response's acceptance from a register at each response port
@@ -62,40 +63,45 @@ Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
 corner for hold, with 27 ps setup and 8 ps hold uncertainty and 5% OCV, on
 extracted parasitics. The SRAMs have only a typical timing view and a stated
 power, so figures through them, the drop and the power are estimates. Every
-figure below is from the release 1.2 record run on `37816c4` unless its row
-says otherwise.
+figure below is from the release 1.3 record run on `c1f26ff`, for the base
+levels, unless its row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | read hits per 1,000 cycles, each slice | at least 1,000 | 1,000 | top sign-off, bench `+test=workload` |
 | read-hit latency | at most 9 cycles | 6 | top sign-off, bench `+test=workload` |
 | codec stream latency | at most 5 cycles | 2 | top sign-off, bench `+test=workload` |
-| slice power, workload | at most 60 mW | 48.0 mW (estimate; 97.1 in release 1.1) | slice sign-off, goal |
-| power, workload, whole subsystem | at most 270 mW | 209.0 mW (estimate; 417.2 in release 1.1), by group in `doc/power_by_group.rst` | top sign-off, goal |
-| slice setup / hold | at least 0 | +13.9 / +5.2 ps | slice sign-off |
-| slice setup, worst path that is not a scan path | at least 0 | +13.9 ps, the worst path itself (`ft_in_data[266]` into the feedthrough skid) | slice sign-off, `setup.rpt` |
-| top setup, worst path that is not a scan path | at least 0 | +50.4 ps (`u_cfg.pending` to the config broadcast register); the worst, +32.9 ps, is the scan path `scan_in[13]` to `u_slice2` | top sign-off, `setup.rpt` |
-| top setup / hold | at least 0 | +32.9 / +4.5 ps | top sign-off |
-| gating checks, setup at SS / hold at FF | at least 0 | slice +25.3 / +29.5 ps, top +62.8 / +35.4 ps | `make gating-report-LEVEL`; sign-off slack |
-| SRAM enables, gating slack at SS | at least 0 | +38.9 to +89.4 ps, due 183 to 203 ps before the macro's edge | `make gating-report-msc_slice` |
-| slice clock skew / port skew / slew at typical | 45.45 / 45.45 / 60 ps | 35.6 / 21.7 / 35.0 ps | slice sign-off |
-| top clock skew / port skew / slew at typical | 45.45 / 45.45 / 60 ps | 36.8 / 19.9 / 35.1 ps | top sign-off |
-| slice static IR drop | at most 1.0% | 0.45% VDD, 0.46% VSS (estimate) | slice sign-off |
-| top static IR drop | at most 2.0% | 0.92% VDD, 0.84% VSS (estimate) | top sign-off |
-| IR drop summed over both levels | at most 3% | 1.37% VDD, 1.30% VSS (estimate) | `make check-ir` |
-| flat timing, four contexts, both modes | at least 0 | setup +17.5 ps at the slice pins, +27.8 ps on paths that are not scan paths; hold +7.5 ps | `make check-flat` |
-| `scan_en` in shift, farthest scan flop | at least 0 | +1716.6 ps, worst slew 258.0 ps at a scan flop | `make check-flat`, shift |
-| skew across the slice pins, flat | at most 45.45 ps | 28.8 to 34.1 ps, worst of each slice | `make check-port-clocks` |
-| slice cells | 26,000 planned, corrected to 31,400 | 19,561 synthesized, 31,057 routed, 1,033 of them clock gates | record run's layout |
-| top cells | 16,000 planned, corrected to 46,500 | 23,171 synthesized, 48,922 routed, 305 of them clock gates | record run's layout |
+| slice power, workload | at most 60 mW | 48.2 mW (estimate; 48.0 in release 1.2) | slice sign-off, goal |
+| power, workload, whole subsystem | at most 270 mW | 209.5 mW (estimate; 209.0 in release 1.2), by group in `doc/power_by_group.rst` (release 1.2) | top sign-off, goal |
+| slice setup / hold | at least 0 | +3.1 / +2.8 ps (ECO 1: +3.9 / +3.7 ps) | slice sign-off |
+| slice setup, worst path that is not a scan path | at least 0 | +5.6 ps (`noc_req_addr[21]` into the lookup's request skid); the worst, +3.1 ps, is the scan path `scan_in[2]` into `u_cfg.in_data[6]` | slice sign-off, `setup.rpt` |
+| top setup, worst path that is not a scan path | at least 0 | +64.2 ps (`noc3_rsp_ready` to `cfg_rsp_done[3]`) in the project's own session; sign-off's worst paths, from +33.1 ps, are the scan paths `scan_in[13..19]` into the slices | `make check-paths`; top sign-off, `setup.rpt` |
+| top setup / hold | at least 0 | +33.1 / +5.3 ps (the same at the top of ECO 1) | top sign-off |
+| gating checks, setup at SS / hold at FF | at least 0 | slice +20.6 / +29.8 ps, top +84.5 / +39.8 ps | `make check-gating`; sign-off slack |
+| SRAM enables, gating slack at SS | at least 0 | worst +43.6 ps (+42.7 ps in ECO 1) | `make check-gating` |
+| slice clock skew / port skew / slew at typical | 45.45 / 45.45 / 60 ps | 33.9 / 19.8 / 36.5 ps | slice sign-off |
+| top clock skew / port skew / slew at typical | 45.45 / 45.45 / 60 ps | 18.9 / 12.6 / 30.2 ps | top sign-off |
+| slice static IR drop | at most 1.0% | 0.53% VDD, 0.59% VSS (estimate) | slice sign-off |
+| top static IR drop | at most 2.0% | 1.07% VDD, 0.99% VSS (estimate) | top sign-off |
+| IR drop summed over both levels | at most 3% | 1.59% VDD, 1.58% VSS (estimate) | `make check-ir` |
+| flat timing, four contexts, both modes | at least 0 | setup +27.7 ps at the slice pins, +30.5 ps on paths that are not scan paths; hold +11.0 ps (ECO 1: +26.1, +30.4 and +11.0 ps) | `make check-flat` |
+| `scan_en` in shift, farthest scan flop | at least 0 | +1745.6 ps | `make check-flat`, shift |
+| skew across the slice pins, flat | at most 45.45 ps | at most 28.2 ps | `make check-port-clocks` |
+| slice cells | 26,000 planned, corrected to 31,400 | 19,561 synthesized, 31,945 placed at sign-off, 735 of them spares | record run's layout |
+| top cells | 16,000 planned, corrected to 46,500 | 23,171 synthesized, 47,395 placed at sign-off, 2,220 of them spares | record run's layout |
 | slice die area | at most 36,500 um2 | 36,465 um2 | slice sign-off, goal |
 | top die area | at most 223,000 um2 | 222,838 um2 | top sign-off, goal |
 | slice outline | about 1:1.5, 46% starting utilization | 155.952 x 233.82 um, 44.8% | `make check-outline` |
 | channel between stacked slices | at most 12 um | 8.1 um | `make check-floorplan` |
 | SLVT share | at most 25% of cells | 0% | `make check-slvt` |
-| line and branch coverage | at least 90% | 100% of 457 lines and 223 branches (top), 100% of 409 and 196 (slice) | sign-off of each level |
-| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20, slice 29 of 30 and 20 of 20 | sign-off of each level |
-| whole sign-off run time | none | slice 8.1 min, top 19.8 min, whole `make signoff` 35 min; release run on `2726139`: 8.4, 19.2 and 34 min | record and release runs, 12 cores |
+| spare reach, worst standard cell to a group | about 20 um | slice 17.5 um (49 groups), top 19.7 um (148 groups) | `make spare-report` |
+| ECO 1 cells added, removed, moved | none | 0, 0, 0 | ECO slice sign-off, frozen |
+| ECO 1 nets rerouted | the changed nets alone | 30 of 30 | ECO slice sign-off, frozen; `eco/def_compare.py` |
+| ECO 1 masks changed | metal only | M2, M3, M4, V1, V2, V3 | `make eco1-gds-layers` |
+| ECO 1 changed paths, setup SS / hold FF | at least 0 | +77.7 / +64.0 ps | ECO stage, flow timer |
+| line and branch coverage | at least 90% | 100% of 457 lines and 223 branches (top), 100% of 409 and 196 (slice); ECO 1 top 458 and 225 | sign-off of each level |
+| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20, slice 29 of 30 and 20 of 20; the same on the ECO copies | sign-off of each level |
+| whole sign-off run time | none | whole `make signoff` of four levels and both sets of checks, from a clean checkout, 68 min | record run, 12 cores |
 
 ## Closed and open
 
@@ -130,22 +136,44 @@ Closed:
 - `make signoff` ends non-zero when either level or a project check fails,
   seen on an unreadable configuration (`runs/release_1.1.rst`)
 - the hand-off views (`make handoff`)
+- spare cells in both base layouts on a grid that leaves no standard cell
+  more than 20 um from a group, with the floorplan check's exception for
+  spare flops on their ties and the spare report, each seen to fail on a
+  bad input (`make spare-report`)
+- ECO 1, the clear-on-read `PARITY_ERRORS`: the patches of RTL, model and
+  bench in `eco/eco1/`, the new test that fails on the base RTL, the
+  hand-written patch netlist proved equal to the patched RTL, the ECO stage
+  that routes only the changed nets on the routed base, both ECO levels
+  signed off, and the project's checks on the ECO levels' views
+  (`doc/eco1_slice.rst`, `doc/integration.rst`, Spare cells and ECOs)
 
 Open, and known limits:
+- Sign-off's frozen check cannot judge the top of ECO 1: the top's own
+  layout is the base's byte for byte, and the command refuses a start equal
+  to the final layout. The item stands in `signoff/pending` as a tool row,
+  and `make check-top-eco1-unchanged` holds the ECO top's DEF and netlist to
+  the base top's in its place.
+- The spares moved the base's placement: the slice's setup slack is +3.1 ps
+  (+13.9 ps in release 1.2), on the scan path `scan_in[2]` into
+  `u_cfg.in_data[6]`, and its hold slack +2.8 ps (+5.2 ps); flat timing over
+  both levels improved to +27.7 ps of setup and +11.0 ps of hold. The drop
+  summed over both levels rose to 1.59% and 1.58% of 3%.
+- The top's spares are 4.7% of its cells, more than the plan's 2%, because
+  its port margins and the channels between the stacked slices each need a
+  row of groups to keep the 20 um reach.
+- ECO 1's patch names the base's nets; any change of the base needs the
+  patch checked and the ECO made again. The equivalence checker proves the
+  slice's netlists with the tree builder's gate copies folded into their
+  gates.
 - The SRAMs are empty cells in both GDS files, because the kit has no SRAM
   layout, and their timing view is typical only.
 - Sign-off's DRC ran on the windows that the command drew, 77 of the
   slice's 384 and 450 of the top's 2,250, and left out markers in rules that
   stock blocks break too (`runs/release_1.1.rst`); release 1.2 ran the
   same way.
-- Five port groups use more than their outside budget in one context of the
-  release 1.2 layout, each with positive flat setup slack: `scan_out` of
-  `u_slice2` 721.4 ps of 715 (+17.5 ps), of `u_slice3` 717.2 ps, `scan_in`
-  of `u_slice3` 683.4 ps of 680, `dram_cmd_addr` of `u_slice0` 608.2 ps of
-  600 and `dram_wb_data` of `u_slice1` 631.6 ps of 630
-  (`runs/flat_ports_1.2.rst`). The gates put the slice's registers later,
-  which moves the mean arrival that the budgets count from. The budgets
-  stand, since the rebudget is made once.
+- The rebudget of release 1.0 stands. On the release 1.3 base no port group
+  uses more than its outside budget in any context (`runs/flat_ports_1.3.rst`);
+  release 1.2 had five over by up to 8.2 ps, each with positive flat slack.
 - The power saving rests on the fakeram models, which count clock-pin energy
   with chip enable low; a real SRAM saves less. The SRAMs' power still
   counts twice in sign-off, the models' 7.0 mW a slice and the stated 28 mW,
@@ -180,10 +208,13 @@ Open, and known limits:
     make flow-msc_top       # the top, from the slice's views
     make handoff            # GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff
     make gating-report-msc_slice  # a routed level's insertion delay, skew and gating checks (also msc_top)
-    make signoff            # both levels to GDS, sign-off of each, then the project's own checks
+    make flow-msc_slice_eco1 flow-msc_top_eco1  # ECO 1 on the routed base (the patches in eco/eco1/)
+    make lec-slice-eco1     # the ECO slice's netlist against the patched RTL
+    make spare-report       # each level's spares by type and group, and their reach
+    make signoff            # base and ECO levels to GDS, sign-off of each, then the project's own checks on both
     make model              # the protocol models (needs the rumur package)
 
-`SIGNOFF_FLAGS` passes options to both sign-off runs: `--record` writes the
+`SIGNOFF_FLAGS` passes options to all four sign-off runs: `--record` writes the
 figures to `runs/signoff.csv`, and `--release`, in a run of its own, applies
 the release bars, which compare the figures with that record.
 
@@ -194,8 +225,9 @@ The test command, which CI runs through `.ci/run`, is:
 It synthesizes both levels and proves them equal to the RTL, runs the bench
 with coverage and mutants, places both levels, proves the placed slice equal
 to the RTL, runs the early sign-off on each placed level and holds the
-placement to the floorplan, scan, outline and SLVT targets. It ends with a
-line `N passed, N failed`.
+placement to the floorplan, scan, outline and SLVT targets. It also applies
+the ECO 1 patches, checks that the new test fails on the base RTL, and runs
+the ECO levels' bench. It ends with a line `N passed, N failed`.
 
 A stage is redone when the content of its inputs changes. `build/` holds every
 result and can be a link to a cache folder.
