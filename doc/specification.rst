@@ -1006,12 +1006,16 @@ Between writes every detection is therefore returned by exactly one read,
 unless the count saturates at 255 between reads. A detection that arrives in
 the same cycle as a write can still be lost, as in the base.
 
-In the slice's netlist the counter's adder takes each bit of ``errors_q``
-through an AO22 spare that ORs the flop's inverted output with the read
-select, so that the adder sees 0 on a read. The read select is built from
-spares as well, and only the adder's input pins move to the new nets. The
-flops' inverted outputs also feed the response select and the next scan
-flop's scan input, and those loads stay where they are.
+In the slice's netlist the change is made after the counter mux, on 13 of
+the base's spares. A read loads ``count_q`` into bits 0 to 3 and 0 into
+bits 4 to 7, which is what the RTL's masked sum gives, since ``count_q``
+alone never saturates. A reset and a write keep their priority. A mask on
+the adder's inputs, the RTL's direct form, would put the read select in
+front of the carry chain and missed the slow corner by 481 ps. Only the
+four low flops' D pins and the high bits' mux selects move to the new nets.
+The counter flops' inverted outputs also feed the response select and the
+next scan flop's scan input, and those loads stay where they are. The patch
+netlist, its spares and nets are described in *ECO 1 on the routed slice*.
 
 Floorplan
 =========
