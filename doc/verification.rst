@@ -325,7 +325,10 @@ passes there):
   ERROR cycle 212: port 1 id 08 op 2 addr 000000001 accepted at cycle 206: PARITY_ERRORS read err 0 data 02, expected 0
   BENCH FAIL: 10 errors in test clearonread seed 1
 
-It passes on the patched RTL, as do all twelve runs of both ECO levels. Three
+It passes on the patched RTL, as do all twelve runs of both ECO levels. In
+the release 1.3 record run, sign-off's gate-level runs of the ECO slice
+(``gatesim``, 24 of 24) ran every run, ``clearonread`` among them, on the
+synthesized patched netlist and on the ECO slice's final netlist, and passed. Three
 wrong ECOs were also tried by hand on copies and each failed the run: a
 clear that does not keep the increment register, a clear on another slice's
 read, and a clear on any local read.
