@@ -11,10 +11,15 @@ one. Both levels carry spare cells in their base layouts, and ECO 1 changes
 only. The RTL, model and bench of release 1.2 are unchanged in the base; the
 ECO's RTL, model and bench changes are patches in ``eco/eco1/`` that make
 applies to copies. The four levels, ``msc_slice`` and ``msc_top`` (the base)
-and ``msc_slice_eco1`` and ``msc_top_eco1`` (the ECO), were signed off by
-one ``make signoff`` run from a clean checkout of ``c1f26ff``, which wrote the
+and ``msc_slice_eco1`` and ``msc_top_eco1`` (the ECO), were judged by one
+``make signoff`` run from a clean checkout of ``c1f26ff``, which wrote the
 record of their figures, and by the release run from a clean checkout of
-the commit that adds that record, the commit that adds that record (``runs/release_1.3.rst``).
+``48af504``, the commit that adds that record (``runs/release_1.3.rst``).
+Three levels are signed off (``SIGNOFF PASS`` in both runs). The ECO top
+passed every check but the frozen check, which the sign-off command cannot
+run on a top whose layout is the base's byte for byte; that item stands in
+``signoff/pending`` as a tool row, with an own check in its place, so the
+ECO top is ``SIGNOFF OPEN`` in the record run and fails the release bars.
 
 Changes
 -------

@@ -19,7 +19,8 @@ top's):
   OPEN`` at ``msc_top_eco1`` with only its frozen check open (a tool row,
   below), and every project check passing on both sets of views.
 - The release run, ``make signoff SIGNOFF_FLAGS="--release -j 12"`` on
-  ``the release commit``, the commit that adds that record. Its result is given under Release run below.
+  ``48af504``, the commit that adds that record. Its result is given under
+  Release run below.
 
 A first record run on ``93470fc`` stopped short in the ECO levels: ``make
 signoff`` did not write the patched sources or synthesize the patched
@@ -288,8 +289,33 @@ run); release 1.2 had five over by up to 8.2 ps.
 Release run
 -----------
 
-The release run is made from a clean checkout of the commit that adds this
-record, and its outcome is added here.
+``make signoff SIGNOFF_FLAGS="--release -j 12"`` from a clean checkout of
+``48af504`` rebuilt the same routed DEFs as the record run (slice sha256
+``3713d5cf...``, top ``e5e7dbdb...``, ECO slice ``6193cd65...``) and gave:
+
+::
+
+   SIGNOFF PASS msc_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS msc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS msc_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL msc_top_eco1 (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+   ERROR frozen       0 of 1 items passed, 8 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   make signoff: failed: msc_top_eco1(exit 1)
+
+Every recorded figure of the four levels was as recorded (``record`` passed
+at each level), and every project check passed on both sets of views, in 69
+minutes. The release bars allow no open item, so the frozen tool row of the
+ECO top, which the record run showed as ``SIGNOFF OPEN``, is a failure
+there, and ``make signoff`` ended with exit 2. That row is the one item of
+release 1.3 that is not signed off; ``make check-top-eco1-unchanged``
+passed in its place.
+
+A first release run on the same commit, started with a CI run beside it,
+stopped when the machine's disk filled; old build folders were removed and
+both were run again. CI (``.ci/run`` on a clean clone of ``4fe2c47`` with an
+empty ``HOME``, documents only after ``48af504``) ended ``14 passed, 0
+failed`` in 10 minutes.
 
 Not checked
 -----------

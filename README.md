@@ -40,9 +40,17 @@ is the frozen check that the command cannot run on a top whose layout is
 the base's byte for byte (a `tool:` row in `signoff/pending`, with an own
 check in its place). Every project check passed on the base's views and on
 the ECO's, and the run ended with exit 0 in 68 minutes; it wrote
-`runs/signoff.csv` (`runs/release_1.3.rst`). The release run, `SIGNOFF_FLAGS="--release -j 12"`, is made from a clean
-checkout of the commit that adds this record, and its outcome is added to
-the run record. Release 1.2's
+`runs/signoff.csv` (`runs/release_1.3.rst`). The release run,
+`SIGNOFF_FLAGS="--release -j 12"` from a clean checkout of `48af504`, the
+commit that adds that record, rebuilt the same routed DEFs and gave `SIGNOFF
+PASS` at `msc_slice`, `msc_top` and `msc_slice_eco1` with every recorded
+figure as recorded, and every project check passing, in 69 minutes. Under
+the release bars the ECO top's open tool row is a failure (`SIGNOFF FAIL
+msc_top_eco1`, frozen alone), so that run ended non-zero; that item is the
+one part of release 1.3 that is not signed off. CI (`.ci/run`) on a clean
+clone of `4fe2c47` with an empty `HOME` ended `14 passed, 0 failed` in 10
+minutes. Release 1.3 is declared at this commit with that item open;
+`signoff/pending` holds its row. Release 1.2's
 figures stay in `runs/release_1.2.rst`, and those of releases 1.0 and 1.1 in
 their own records.
 
