@@ -74,15 +74,8 @@ synth = "build/synth/msc_top/msc_top.v"
 def = "build/msc_top_eco1/final.def"
 gds = "build/msc_top_eco1/final.gds"
 
-# The top's own layout does not change in ECO 1: only the slices inside it
-# are the ECO's, so every routing layer of the top is held.
-[frozen]
-start = "build/msc_top/final.def"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "ECO 1 changes only the slices' metal; the top's cells and wires stay as the base's"
-
-# The top's own layout is the base's, byte for byte, so sign-off's frozen
-# check refuses the start as the final layout itself and measures no figure
-# (signoff/pending). make check-top-eco1-unchanged stands in: it fails unless
-# the top's final DEF and netlist of ECO 1 equal the base's.
+# No [frozen] table: the top's own layout in ECO 1 is the base top's byte for
+# byte, since only the slices inside it change, and sign-off's frozen check
+# refuses a start equal to the final layout. The ECO's frozen figures are
+# judged at msc_slice_eco1, and make check-top-eco1-unchanged holds the top's
+# final DEF and netlist to the base's.
