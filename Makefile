@@ -106,14 +106,20 @@ define seal_stage
 	cd $(1) && if cmp -s $(2).done.new $(2).done; then rm $(2).done.new; touch $(2).done; else mv $(2).done.new $(2).done; fi
 endef
 
+# A speed grade runs the scripts of its base level (LEVEL_SCRIPTS) on a
+# netlist of its own (LEVEL_NETLIST), with its settings passed in the
+# environment by its stages.mk.
+level_scripts = flow/$(or $($(1)_SCRIPTS),$(1))
+level_netlist = $(or $($(1)_NETLIST),$(SYNTH_DIR)/$(1)/$(1).v)
+
 # $(call flow_stage,level,stage,previous stage)
 define flow_stage
-build/$(1)/$(2).hash: FORCE $(if $(3),build/$(1)/$(3).done,$(SYNTH_DIR)/$(1)/$(1).v)
-	$$(call stamp,flow/$(1)/$(2).tcl $$(FLOW_$(1)_INPUTS) $$(FLOW_$(1)_$(2)_INPUTS) $(if $(3),build/$(1)/$(3).done,$(SYNTH_DIR)/$(1)/$(1).v),$(1) $(2))
+build/$(1)/$(2).hash: FORCE $(if $(3),build/$(1)/$(3).done,$(call level_netlist,$(1)))
+	$$(call stamp,$(call level_scripts,$(1))/$(2).tcl $$(FLOW_$(1)_INPUTS) $$(FLOW_$(1)_$(2)_INPUTS) $(if $(3),build/$(1)/$(3).done,$(call level_netlist,$(1))),$(1) $(2))
 
 build/$(1)/$(2).done: build/$(1)/$(2).hash
-	FLOW_LEVEL=$(1) FLOW_DIR=build/$(1) FLOW_NETLIST=$(SYNTH_DIR)/$(1)/$(1).v FLOW_PREVIOUS=$(3) \
-	  $$(call run_pnr,flow/$(1)/$(2).tcl,build/$(1)/$(2).log)
+	FLOW_LEVEL=$(1) FLOW_DIR=build/$(1) FLOW_NETLIST=$(call level_netlist,$(1)) FLOW_PREVIOUS=$(3) \
+	  $$(call run_pnr,$(call level_scripts,$(1))/$(2).tcl,build/$(1)/$(2).log)
 	$$(call seal_stage,build/$(1),$(2))
 
 .PHONY: flow-$(1)-$(2)
@@ -133,6 +139,14 @@ endef
 
 $(eval $(call flow_level,msc_slice))
 $(eval $(call flow_level,msc_top))
+
+# 1.2 GHZ GRADE
+# The same block on the RTL as ECO 1 left it, closed at 833 ps in the same
+# outline and pins.
+include flow/msc_slice_1200/stages.mk
+include flow/msc_top_1200/stages.mk
+$(eval $(call flow_level,msc_slice_1200))
+$(eval $(call flow_level,msc_top_1200))
 
 # CLOCK GATING REPORT
 # For a routed level: insertion delay and skew at the registers, gated and

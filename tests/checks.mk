@@ -26,6 +26,14 @@ SIGNOFF_REPORTS ?= build/signoff
 SLICE_SIGNOFF_REPORT ?= $(SIGNOFF_REPORTS)/msc_slice/report.json
 TOP_SIGNOFF_REPORT ?= $(SIGNOFF_REPORTS)/msc_top/report.json
 
+# Constraints, period and port skew bar of the levels under check. A grade
+# passes its own; the base's are the defaults.
+SLICE_FUNC_SDC ?= constraints/msc_slice.func.sdc
+SLICE_SHIFT_SDC ?= constraints/msc_slice.shift.sdc
+TOP_FUNC_SDC ?= constraints/msc_top.func.sdc
+TOP_SHIFT_SDC ?= constraints/msc_top.shift.sdc
+CLOCK_PERIOD_PS ?= 909
+
 # The top writes no Verilog of its own placement, so the flat timing step
 # writes it from the database.
 TOP_NETLIST ?= $(firstword $(wildcard $(TOP_DIR)/$(TOP_STAGE).v) $(CHECKS_DIR)/flat/msc_top.v)
@@ -184,20 +192,20 @@ FLAT_DIR := $(CHECKS_DIR)/flat
 $(FLAT_DIR)/budgets.func.csv: FORCE
 	@mkdir -p $(@D)
 	@FLAT_LEVEL=msc_slice FLAT_DB=$(SLICE_DIR)/$(SLICE_STAGE).odb FLAT_OUT=$(@D) FLAT_SPEF=$(SLICE_SPEF) \
-	  FLAT_SDC=constraints/msc_slice.func.sdc $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/flat_level.tcl,$(CHECK_THREADS)) \
+	  FLAT_SDC=$(SLICE_FUNC_SDC) $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/flat_level.tcl,$(CHECK_THREADS)) \
 	  > $(@D)/msc_slice.log 2>&1 || { echo "FLAT FAIL: the slice's netlist and parasitics were not written"; tail -3 $(@D)/msc_slice.log; exit 1; }
 
 # Each mode has its own slice budgets, so shift's are recorded in a second
 # session on the same netlist and parasitics.
 $(FLAT_DIR)/budgets.shift.csv: $(FLAT_DIR)/budgets.func.csv
 	@FLAT_LEVEL=msc_slice FLAT_DB=$(SLICE_DIR)/$(SLICE_STAGE).odb FLAT_OUT=$(@D) FLAT_BUDGETS_ONLY=1 \
-	  FLAT_SDC=constraints/msc_slice.shift.sdc $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/flat_level.tcl,$(CHECK_THREADS)) \
+	  FLAT_SDC=$(SLICE_SHIFT_SDC) $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/flat_level.tcl,$(CHECK_THREADS)) \
 	  > $(@D)/msc_slice.shift.log 2>&1 || { echo "FLAT FAIL: the slice's shift budgets were not written"; tail -3 $(@D)/msc_slice.shift.log; exit 1; }
 
 $(FLAT_DIR)/contexts.csv: FORCE
 	@mkdir -p $(@D)
 	@FLAT_LEVEL=msc_top FLAT_DB=$(TOP_DIR)/$(TOP_STAGE).odb FLAT_OUT=$(@D) FLAT_SPEF=$(TOP_SPEF) \
-	  FLAT_SDC=constraints/msc_top.func.sdc FLAT_SLICE_LIB=$(SLICE_ABSTRACT_LIB) $(CHECK_ENV) \
+	  FLAT_SDC=$(TOP_FUNC_SDC) FLAT_SLICE_LIB=$(SLICE_ABSTRACT_LIB) $(CHECK_ENV) \
 	  $(CHECK_LIMIT) $(call check_pnr,tests/flat_level.tcl,$(CHECK_THREADS)) \
 	  > $(@D)/msc_top.log 2>&1 || { echo "FLAT FAIL: the top's netlist and parasitics were not written"; tail -3 $(@D)/msc_top.log; exit 1; }
 
@@ -210,7 +218,7 @@ check-flat: $(addprefix check-flat-,$(FLAT_RUNS))
 $(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%: $(FLAT_DIR)/budgets.func.csv $(FLAT_DIR)/budgets.shift.csv $(FLAT_DIR)/contexts.csv
 	@mkdir -p $(FLAT_DIR)/$*
 	@FLAT_IN=$(FLAT_DIR) FLAT_OUT=$(FLAT_DIR)/$* FLAT_CORNER=$(lastword $(subst -, ,$*)) \
-	  FLAT_SDC=constraints/msc_top.$(firstword $(subst -, ,$*)).sdc $(CHECK_ENV) \
+	  FLAT_SDC=$(TOP_$(if $(filter func,$(firstword $(subst -, ,$*))),FUNC,SHIFT)_SDC) $(CHECK_ENV) \
 	  $(CHECK_LIMIT) $(call check_pnr,tests/flat_timing.tcl,$(CHECK_THREADS)) > $(FLAT_DIR)/$*/flat.log 2>&1; \
 	  $(call result,$(FLAT_DIR)/$*/flat.log,FLAT)
 
@@ -239,8 +247,8 @@ check-flat-fails: $(FLAT_DIR)/budgets.func.csv $(FLAT_DIR)/budgets.shift.csv $(F
 # Sign-off's own database is of a schema that the layout tool cannot read, so
 # the flow's database of the same layout stands in for it.
 PATHS_DIR := $(CHECKS_DIR)/paths
-PATHS_msc_slice := PATHS_SDC=constraints/msc_slice.func.sdc
-PATHS_msc_top := PATHS_SDC=constraints/msc_top.func.sdc PATHS_SLICE_LIB=$(SLICE_ABSTRACT_LIB)
+PATHS_msc_slice = PATHS_SDC=$(SLICE_FUNC_SDC)
+PATHS_msc_top = PATHS_SDC=$(TOP_FUNC_SDC) PATHS_SLICE_LIB=$(SLICE_ABSTRACT_LIB)
 PATHS_DB_msc_slice = $(SLICE_DIR)/$(SLICE_STAGE).odb
 PATHS_DB_msc_top = $(TOP_DIR)/$(TOP_STAGE).odb
 

@@ -97,7 +97,7 @@ keep_port_buffers
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 10
+repair_setup -setup_margin 10
 
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
@@ -106,7 +106,7 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
+repair_setup -setup_margin 10
 detailed_placement
 check_placement
 

@@ -65,7 +65,7 @@ if {$setup_fails || $hold_fails || $electrical} {
     set_case_analysis 0 [get_ports scan_en]
   }
   if {$setup_fails} {
-    repair_timing -setup -setup_margin $setup_margin
+    repair_setup -setup_margin $setup_margin
   }
   if {$hold_fails} {
     unset_case_analysis [get_ports scan_en]

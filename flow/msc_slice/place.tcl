@@ -136,14 +136,14 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 
 # DETAILED PLACEMENT
 # Legal places lengthen some wires, so setup is repaired once more on them.
 detailed_placement
 fix_spares
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement

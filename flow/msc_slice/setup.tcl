@@ -1,5 +1,12 @@
 set_thread_count 8
 
+# SETTINGS
+# A speed grade reads its own settings after these defaults.
+set slvt_setup_repair 0             ;# SLVT for setup repair of failing paths
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corners {slow fast}
 if {[info exists ::env(SLICE_CORNERS)]} {
@@ -57,8 +64,11 @@ source $platform/setRC.tcl
 # Of the clock gates only the RTL's own cell may be used. The spare flops
 # are the only plain DFFHQN cells and stay LVT, so that repair's Vt swap
 # does not give them the RVT twin.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL DFFHQN*_ASAP7_75t_R}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL DFFHQN*_ASAP7_75t_R}
+set_dont_use $dont_use_cells
 unset_dont_use ICGx2_ASAP7_75t_L
+
+source [file join [file dirname [info script]] .. lib repair.tcl]
 
 # SLACK BY CORNER
 proc report_corner_slacks {corners} {

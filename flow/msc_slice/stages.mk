@@ -20,7 +20,7 @@
 # final.gds is streamed from final.def with the kit's cell layouts.
 msc_slice_STAGES := floorplan pdn place cts route eco eco_hold
 FLOW_msc_slice_INPUTS := constraints/msc_common.sdc constraints/msc_slice.func.sdc \
-  flow/msc_slice/setup.tcl flow/lib/scan.tcl flow/msc_slice/stages.mk
+  flow/msc_slice/setup.tcl flow/lib/scan.tcl flow/lib/repair.tcl flow/msc_slice/stages.mk
 SLICE_LAST := build/msc_slice/$(lastword $(msc_slice_STAGES))
 
 # Files that a stage sources besides setup.tcl. The hold pass is eco.tcl run

@@ -199,7 +199,7 @@ report_checks -path_delay min -corner fast -group_path_count 20 -format end > $r
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+repair_setup
 
 # Hold is repaired here up to the stock cap on buffers only, and the route
 # stage repairs the rest on global routes.
@@ -210,7 +210,7 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup
 detailed_placement
 check_placement
 global_connect

@@ -153,7 +153,7 @@ if {$setup_fails || $hold_fails || $electrical || [llength $surplus]} {
     set_case_analysis 0 [get_ports scan_en]
   }
   if {$setup_fails} {
-    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_setup -setup_margin $eco_setup_margin
   }
   if {$hold_fails} {
     unset_case_analysis [get_ports scan_en]

@@ -105,7 +105,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 fix_spares
-repair_timing -setup
+repair_setup
 detailed_placement
 
 # The spine's long links run on M5 and M7, far below the average wire of the
@@ -115,7 +115,7 @@ detailed_placement
 # spine ends fit.
 global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_setup
 
 # OUTPUT BUFFERS
 # Sign-off wants a buffer or pad between each output port that switches and

@@ -28,7 +28,7 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [
 # the padding slowed.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+repair_setup
 detailed_placement
 check_placement
 global_route -end_incremental

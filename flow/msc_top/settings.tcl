@@ -1,3 +1,7 @@
+# CELLS
+set cell_vts          {R L}         ;# threshold flavours read, by LEF suffix
+set slvt_setup_repair 0             ;# SLVT for setup repair of failing paths
+
 # FLOORPLAN
 set spine_width     125.0   ;# from the pins at its two ends
 set margin_x          6.0   ;# outside the columns, east and west

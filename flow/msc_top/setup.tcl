@@ -1,11 +1,14 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}
 set platform $::env(PLATFORM_DIR)
 set out $::env(FLOW_DIR)
 
 # LIBRARIES
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} {
+foreach vt $cell_vts {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $::env(TOP_SLICE_LEF)
@@ -21,7 +24,7 @@ set slice_view {slow TOP_SLICE_LIB fast TOP_SLICE_FAST_LIB typical TOP_SLICE_TYP
 define_corners {*}$corners
 foreach corner $corners {
   set tag [dict get $corner_tag $corner]
-  foreach vt {RVT LVT} {
+  foreach vt [lmap flavour $cell_vts {string cat $flavour VT}] {
     foreach group {AO OA SIMPLE} {
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
     }
@@ -67,8 +70,13 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Of the clock gates only the RTL's own cell may be used. The spare flops
 # are the only plain DFFHQN cells and stay LVT, so that repair's Vt swap
 # does not give them the RVT twin.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* DFFHQN*_ASAP7_75t_R}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* DFFHQN*_ASAP7_75t_R}
+if {"SL" in $cell_vts} {
+  lappend dont_use_cells *_ASAP7_75t_SL
+}
+set_dont_use $dont_use_cells
 unset_dont_use ICGx2_ASAP7_75t_L
+source $flow_dir/../lib/repair.tcl
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

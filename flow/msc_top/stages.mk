@@ -19,7 +19,7 @@ TOP_SLICE_VIEWS ?= $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 TOP_SDC := constraints/msc_top.func.sdc
 
 FLOW_msc_top_INPUTS := constraints/msc_common.sdc $(TOP_SDC) flow/msc_top/setup.tcl flow/msc_top/settings.tcl \
-  flow/lib/scan.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB)
+  flow/lib/scan.tcl flow/lib/repair.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB)
 
 # Files that a stage sources besides setup.tcl
 FLOW_msc_top_place_INPUTS := flow/lib/clock_gates.tcl flow/lib/spares.tcl

@@ -1,0 +1,15 @@
+# SETUP REPAIR
+# Where a grade allows it, SLVT is freed for setup repair alone, which
+# changes only cells on paths that miss, and barred again for the rest.
+# The level's setup names its other unusable cells in dont_use_cells.
+proc repair_setup {args} {
+  if {$::slvt_setup_repair} {
+    unset_dont_use *_ASAP7_75t_SL
+    set_dont_use [lsearch -all -inline -not $::dont_use_cells *_ASAP7_75t_SL]
+    unset_dont_use ICGx2_ASAP7_75t_L
+  }
+  repair_timing -setup {*}$args
+  if {$::slvt_setup_repair} {
+    set_dont_use *_ASAP7_75t_SL
+  }
+}

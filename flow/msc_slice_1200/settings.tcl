@@ -1,0 +1,2 @@
+# 1.2 GHz GRADE
+set slvt_setup_repair 1
