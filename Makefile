@@ -107,18 +107,18 @@ define seal_stage
 endef
 
 # A speed grade runs the scripts of its base level (LEVEL_SCRIPTS) on a
-# netlist of its own (LEVEL_NETLIST), with its settings passed in the
-# environment by its stages.mk.
+# netlist of its own (LEVEL_NETLIST), with its settings in the environment
+# (LEVEL_ENV).
 level_scripts = flow/$(or $($(1)_SCRIPTS),$(1))
 level_netlist = $(or $($(1)_NETLIST),$(SYNTH_DIR)/$(1)/$(1).v)
 
 # $(call flow_stage,level,stage,previous stage)
 define flow_stage
 build/$(1)/$(2).hash: FORCE $(if $(3),build/$(1)/$(3).done,$(call level_netlist,$(1)))
-	$$(call stamp,$(call level_scripts,$(1))/$(2).tcl $$(FLOW_$(1)_INPUTS) $$(FLOW_$(1)_$(2)_INPUTS) $(if $(3),build/$(1)/$(3).done,$(call level_netlist,$(1))),$(1) $(2))
+	$$(call stamp,$(call level_scripts,$(1))/$(2).tcl $$(FLOW_$(1)_INPUTS) $$(FLOW_$(1)_$(2)_INPUTS) $(if $(3),build/$(1)/$(3).done,$(call level_netlist,$(1))),$(1) $(2) $$($(1)_ENV))
 
 build/$(1)/$(2).done: build/$(1)/$(2).hash
-	FLOW_LEVEL=$(1) FLOW_DIR=build/$(1) FLOW_NETLIST=$(call level_netlist,$(1)) FLOW_PREVIOUS=$(3) \
+	FLOW_LEVEL=$(1) FLOW_DIR=build/$(1) FLOW_NETLIST=$(call level_netlist,$(1)) FLOW_PREVIOUS=$(3) $$($(1)_ENV) \
 	  $$(call run_pnr,$(call level_scripts,$(1))/$(2).tcl,build/$(1)/$(2).log)
 	$$(call seal_stage,build/$(1),$(2))
 

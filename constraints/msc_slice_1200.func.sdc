@@ -12,10 +12,11 @@ set_case_analysis 0 [get_ports scan_en]
 # grade) on the flat timing of the release 1.3 layouts at 833 ps with the
 # grade's top budgets. scan_in has no positive slack for any split, so its
 # wire is built for delay at the top and the slice keeps what its path needs.
-# scan_en and slice_id are untimed in func and keep the first cut.
+# scan_en and slice_id are untimed in func at the top and keep the first
+# cut, 70% of the period.
 set outside_budget {
-  scan_en          637
-  slice_id         637
+  scan_en          583
+  slice_id         583
   cfg_addr         500
   cfg_data         510
   cfg_id           550

@@ -42,12 +42,12 @@ load_ff = 10
 [[timing.port]]
 name = "scan_en*"
 modes = ["func"]
-input_ns = [0, 0.637]
+input_ns = [0, 0.583]
 
 [[timing.port]]
 name = "slice_id*"
 modes = ["func"]
-input_ns = [0, 0.637]
+input_ns = [0, 0.583]
 
 [[timing.port]]
 name = "cfg_addr*"

@@ -16,8 +16,7 @@ FLOW_msc_slice_1200_INPUTS := $(filter-out constraints/msc_slice.func.sdc,$(FLOW
 $(foreach stage,$(msc_slice_STAGES),$(eval FLOW_msc_slice_1200_$(stage)_INPUTS := $(FLOW_msc_slice_$(stage)_INPUTS)))
 
 $(GRADE_SLICE)/%.done $(GRADE_SLICE)/abstract/%: PNR_THREADS := 8
-$(GRADE_SLICE)/%.done: private export SLICE_SDC := $(GRADE_SLICE_SDC)
-$(GRADE_SLICE)/%.done: private export FLOW_SETTINGS := $(GRADE_SLICE_SETTINGS)
+msc_slice_1200_ENV := SLICE_SDC=$(GRADE_SLICE_SDC) FLOW_SETTINGS=$(GRADE_SLICE_SETTINGS)
 $(GRADE_SLICE)/eco.done: private export SLICE_CORNERS := slow
 
 # SYNTHESIS
