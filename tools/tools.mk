@@ -10,6 +10,9 @@ LEC_THREADS ?= 4
 
 TOOL_SCRIPTS := tools/tools.mk tools/synth.tcl tools/drop_ports.py
 
+# Procedures that the layout scripts call where OpenROAD has no command.
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 # SYNTHESIS
 # Reset gates at every top register, and in the slice only where needed.
 RESET_GATES_msc_top :=
