@@ -1,5 +1,6 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
+keep_scan_wire_layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $out/cts
 file delete -force $reports

@@ -100,6 +100,88 @@ place_bank_gates $gates
 place_spares 28 [expr {$slice_halo + 1}]
 global_connect
 
+# SCAN WIRES
+# Where the settings ask for it, each scan wire between a north pin and a far
+# slice gets a chain of strong buffers at an even pitch along its Manhattan
+# path, down the spine edge first. Repair may size the chain's buffers but
+# not take them out or add others, since its nets are kept. Left to repair,
+# the wire to u_slice3 took 223 ps through five small buffers.
+proc scan_wire_chain {net from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set bend [list $x0 $y1]
+  set first [expr {abs($y1 - $y0)}]
+  set length [expr {$first + abs($x1 - $x0)}]
+  set count [expr {int($length / [ord::microns_to_dbu $::scan_wire_pitch])}]
+  set added {}
+  for {set step 1} {$step <= $count} {incr step} {
+    set along [expr {$length * $step / ($count + 1.0)}]
+    if {$along <= $first} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? $along - $first : $first - $along)}]
+      set y $y1
+    }
+    set buffer [insert_buffer -buffer_cell $::scan_wire_buffer -net [get_nets $net] \
+      -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+      -buffer_name scan_wire -net_name scan_wire]
+    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+    lappend added $inst
+    set net [[[$inst findITerm Y] getNet] getName]
+  }
+  foreach inst $added {
+    [[$inst findITerm A] getNet] setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+  return $added
+}
+
+# The buffers that placement put between a scan pin of a slice and its port,
+# walked from the slice's pin.
+proc scan_wire_buffers {iterm direction} {
+  set buffers {}
+  set term $iterm
+  while {1} {
+    set net [$term getNet]
+    if {[llength [$net getBTerms]]} {
+      return $buffers
+    }
+    set others [lsearch -all -inline -not -exact [$net getITerms] $term]
+    set inst [[lindex $others 0] getInst]
+    if {[llength $others] != 1 || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      error "scan wires: [$net getName] is not a buffered wire to a port"
+    }
+    lappend buffers [$inst getName]
+    set term [$inst findITerm [expr {$direction eq "in" ? "A" : "Y"}]]
+  }
+}
+
+if {$scan_wire_pitch > 0} {
+  set chained 0
+  foreach slice_name $scan_wire_slices {
+    foreach iterm [[$block findInst $slice_name] getITerms] {
+      if {![regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName] - direction]} continue
+      set buffers [scan_wire_buffers $iterm $direction]
+      if {[llength $buffers]} {
+        remove_buffers {*}$buffers
+      }
+      set net [$iterm getNet]
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      set port_xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set slice_xy [lrange [$iterm getAvgXY] 1 2]
+      if {$direction eq "in"} {
+        set chain [scan_wire_chain [$net getName] $port_xy $slice_xy]
+      } else {
+        set chain [scan_wire_chain [$net getName] $slice_xy $port_xy]
+      }
+      incr chained [llength $chain]
+    }
+  }
+  puts "scan wires: $chained buffers at a $scan_wire_pitch um pitch"
+  keep_scan_wire_layers
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -40,6 +40,14 @@ set port_stage_depth  60.0  ;# spine end bands for the port registers
 set region_vote_fanout 16   ;# wider nets (clock, reset, enables) cast no vote
 set gate_lead        70.0   ;# ps, a bank gate before its flops until the tree is built
 
+# SCAN WIRES
+# Off in the base. A pitch above 0 builds the scan wires between the north
+# pins and the named slices for delay, from buffers of the given cell.
+set scan_wire_pitch   0.0   ;# um between buffers
+set scan_wire_slices  {u_slice2 u_slice3}
+set scan_wire_buffer  BUFx12f_ASAP7_75t_L
+set scan_wire_layers  {}     ;# routing layers of the chains' nets, none given in the base
+
 # CLOCK TREE
 set clock_skew       25.0   ;# ps, the tree builder's own bound
 set hold_margin       5.0   ;# ps

@@ -126,3 +126,26 @@ proc pin_shapes {inst pattern} {
   }
   return $shapes
 }
+
+# SCAN WIRE LAYERS
+# Where the settings name layers, the nets of the scan wire chains are kept
+# on them, through a procedure in the layout hooks (FLOW_HOOKS).
+proc keep_scan_wire_layers {} {
+  if {$::scan_wire_layers eq ""} {
+    return
+  }
+  if {![info exists ::env(FLOW_HOOKS)]} {
+    error "scan wire layers: no layout hooks are given (FLOW_HOOKS)"
+  }
+  source $::env(FLOW_HOOKS)
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_wire* [$inst getName]]} {
+      foreach pin {A Y} {
+        dict set nets [[[$inst findITerm $pin] getNet] getName] 1
+      }
+    }
+  }
+  keep_on_layers [dict keys $nets] $::scan_wire_layers
+  puts "scan wires: [dict size $nets] nets kept on $::scan_wire_layers"
+}

@@ -15,12 +15,12 @@ GRADE_TOP_SLICE_FAST_LIB := $(GRADE_SLICE_VIEWS)/msc_slice.fast.lib
 GRADE_TOP_SLICE_TYPICAL_LIB := $(GRADE_SLICE_VIEWS)/msc_slice.typical.lib
 
 FLOW_msc_top_1200_INPUTS := constraints/msc_common.sdc $(GRADE_TOP_SDC) flow/msc_top/setup.tcl flow/msc_top/settings.tcl \
-  $(GRADE_TOP_SETTINGS) flow/lib/scan.tcl flow/lib/repair.tcl $(GRADE_TOP_SLICE_LEF) $(GRADE_TOP_SLICE_LIB) \
+  $(GRADE_TOP_SETTINGS) $(PNR_HOOKS) flow/lib/scan.tcl flow/lib/repair.tcl $(GRADE_TOP_SLICE_LEF) $(GRADE_TOP_SLICE_LIB) \
   $(GRADE_TOP_SLICE_FAST_LIB) flow/msc_top_1200/stages.mk
 $(foreach stage,$(msc_top_STAGES),$(eval FLOW_msc_top_1200_$(stage)_INPUTS := $(FLOW_msc_top_$(stage)_INPUTS)))
 
 # Every stage and view of the grade's top reads the grade's slice views.
-GRADE_TOP_ENV := TOP_SDC=$(GRADE_TOP_SDC) FLOW_SETTINGS=$(GRADE_TOP_SETTINGS) TOP_SLICE_LEF=$(GRADE_TOP_SLICE_LEF) \
+GRADE_TOP_ENV := TOP_SDC=$(GRADE_TOP_SDC) FLOW_SETTINGS=$(GRADE_TOP_SETTINGS) FLOW_HOOKS=$(PNR_HOOKS) TOP_SLICE_LEF=$(GRADE_TOP_SLICE_LEF) \
   TOP_SLICE_LIB=$(GRADE_TOP_SLICE_LIB) TOP_SLICE_FAST_LIB=$(GRADE_TOP_SLICE_FAST_LIB) \
   TOP_SLICE_TYPICAL_LIB=$(GRADE_TOP_SLICE_TYPICAL_LIB)
 $(GRADE_TOP)/%.done $(GRADE_TOP)/abstract/%: PNR_THREADS := 6
