@@ -264,8 +264,8 @@ def = "build/msc_slice_1200/final.def"
 gds = "build/msc_slice_1200/final.gds"
 
 # A slice that takes the data SRAMs' output a cycle after the read cycle must
-# fail the bench, now that a gated macro sees no idle edge that would turn its
-# output X.
+# fail the bench. The grade is built from the patched copies of the sources,
+# so the case patches the copy of the slice.
 [[fault]]
-patch = "tests/cases/sram_late_capture.patch"
+patch = "tests/cases/sram_late_capture_eco1.patch"
 fails = "bench"
