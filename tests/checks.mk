@@ -23,16 +23,41 @@ TOP_SPEF ?=
 SLICE_ABSTRACT_LEF ?= build/msc_slice/abstract/msc_slice.lef
 SLICE_ABSTRACT_LIB ?= build/msc_slice/abstract/msc_slice.slow.lib
 SIGNOFF_REPORTS ?= build/signoff
-SLICE_SIGNOFF_REPORT ?= $(SIGNOFF_REPORTS)/msc_slice/report.json
-TOP_SIGNOFF_REPORT ?= $(SIGNOFF_REPORTS)/msc_top/report.json
+SLICE_SIGNOFF_DIR ?= $(SIGNOFF_REPORTS)/msc_slice
+TOP_SIGNOFF_DIR ?= $(SIGNOFF_REPORTS)/msc_top
+SLICE_SIGNOFF_REPORT ?= $(SLICE_SIGNOFF_DIR)/report.json
+TOP_SIGNOFF_REPORT ?= $(TOP_SIGNOFF_DIR)/report.json
 
-# Constraints, period and port skew bar of the levels under check. A grade
-# passes its own; the base's are the defaults.
+# Constraints and settings of the levels under check. A grade passes its
+# own; the base's are the defaults. Shift is the same in every grade.
 SLICE_FUNC_SDC ?= constraints/msc_slice.func.sdc
 SLICE_SHIFT_SDC ?= constraints/msc_slice.shift.sdc
 TOP_FUNC_SDC ?= constraints/msc_top.func.sdc
 TOP_SHIFT_SDC ?= constraints/msc_top.shift.sdc
-CLOCK_PERIOD_PS ?= 909
+SLICE_FLOW_SETTINGS ?=
+TOP_FLOW_SETTINGS ?=
+
+# CLOCK PERIOD
+# The func period is read from the top's constraints unless it is given.
+# Flat timing, worst paths and the gating check fail when the constraints
+# that they read set another, and the port skew bar is 5% of it.
+# $(call sdc_period,constraints): the value of their set clock_period line
+sdc_period = $(shell awk '$$1 == "set" && $$2 == "clock_period" {print $$3; exit}' $(1) 2>/dev/null)
+CLOCK_PERIOD_PS ?= $(call sdc_period,$(TOP_FUNC_SDC))
+
+# $(call check_period,word,constraints,period in ps)
+define check_period
+	awk -v given="$(call sdc_period,$(2))" -v expected="$(3)" \
+	  'BEGIN {exit !(given ~ /^[0-9.]+$$/ && expected != "" && given + 0 == expected + 0)}' \
+	  || { echo "$(1) FAIL: $(2) does not set clock_period $(or $(3),'') ($$(grep -m1 '^set clock_period' $(2)))"; exit 1; }
+endef
+
+# $(call cut_period,constraints,copy): the copy with a shorter clock. A case
+# that changes nothing fails, since the copy would then pass for a cut one.
+define cut_period
+	sed -f tests/cases/top_short_period.sed $(1) > $(2); \
+	  ! cmp -s $(1) $(2) || { echo "tests/cases/top_short_period.sed changes nothing in $(1)"; exit 1; }
+endef
 
 # The top writes no Verilog of its own placement, so the flat timing step
 # writes it from the database.
@@ -51,7 +76,7 @@ checks: check-floorplan check-scan check-fourstate check-flat check-paths check-
 # check rejects it.
 checks-fail: check-scan-fails check-fourstate-fails check-flat-fails check-paths-fails check-outline-fails check-slvt-fails \
   check-layers-fails check-ir-fails check-port-clocks-fails check-bench-fails check-gating-fails spare-report-fails \
-  check-top-eco1-unchanged-fails
+  check-top-eco1-unchanged-fails check-period-fails
 
 # RESULT LINES
 # $(call result,log,word): prints the log's result line and passes only on
@@ -215,29 +240,37 @@ FLAT_RUNS := func-SS func-FF shift-SS shift-FF
 
 check-flat: $(addprefix check-flat-,$(FLAT_RUNS))
 
+# The slice's budgets and the top's clock come from the two levels'
+# constraints, which must set the same period in each mode.
+flat_mode = $(if $(filter func,$(firstword $(subst -, ,$*))),FUNC,SHIFT)
+flat_period = $(if $(filter FUNC,$(flat_mode)),$(CLOCK_PERIOD_PS),$(call sdc_period,$(TOP_SHIFT_SDC)))
+
 $(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%: $(FLAT_DIR)/budgets.func.csv $(FLAT_DIR)/budgets.shift.csv $(FLAT_DIR)/contexts.csv
+	@$(call check_period,FLAT,$(SLICE_$(flat_mode)_SDC),$(flat_period))
+	@$(call check_period,FLAT,$(TOP_$(flat_mode)_SDC),$(flat_period))
 	@mkdir -p $(FLAT_DIR)/$*
 	@FLAT_IN=$(FLAT_DIR) FLAT_OUT=$(FLAT_DIR)/$* FLAT_CORNER=$(lastword $(subst -, ,$*)) \
-	  FLAT_SDC=$(TOP_$(if $(filter func,$(firstword $(subst -, ,$*))),FUNC,SHIFT)_SDC) $(CHECK_ENV) \
+	  FLAT_SDC=$(TOP_$(flat_mode)_SDC) $(CHECK_ENV) \
 	  $(CHECK_LIMIT) $(call check_pnr,tests/flat_timing.tcl,$(CHECK_THREADS)) > $(FLAT_DIR)/$*/flat.log 2>&1; \
 	  $(call result,$(FLAT_DIR)/$*/flat.log,FLAT)
 
-# The same netlists and parasitics against a 700 ps clock at the slow corner,
-# and with 60 ps of hold uncertainty in place of 8 at the fast corner.
+# The same netlists and parasitics against a clock 209 ps shorter at the slow
+# corner (700 ps in the base), and with 60 ps of hold uncertainty in place of
+# 8 at the fast corner.
 check-flat-fails: $(FLAT_DIR)/budgets.func.csv $(FLAT_DIR)/budgets.shift.csv $(FLAT_DIR)/contexts.csv
 	@mkdir -p $(CHECKS_DIR)/bad/flat $(CHECKS_DIR)/bad/flat-hold
 	@cp $(FLAT_DIR)/*.csv $(FLAT_DIR)/*.v $(FLAT_DIR)/*.spef $(CHECKS_DIR)/bad/flat/
 	@cp constraints/msc_common.sdc $(CHECKS_DIR)/bad/flat/
-	@sed -f tests/cases/top_short_period.sed constraints/msc_top.func.sdc > $(CHECKS_DIR)/bad/flat/msc_top.func.sdc
-	@FLAT_OUT=$(CHECKS_DIR)/bad/flat FLAT_SDC=$(CHECKS_DIR)/bad/flat/msc_top.func.sdc $(CHECK_ENV) \
+	@$(call cut_period,$(TOP_FUNC_SDC),$(CHECKS_DIR)/bad/flat/$(notdir $(TOP_FUNC_SDC)))
+	@FLAT_OUT=$(CHECKS_DIR)/bad/flat FLAT_SDC=$(CHECKS_DIR)/bad/flat/$(notdir $(TOP_FUNC_SDC)) $(CHECK_ENV) \
 	  $(CHECK_LIMIT) $(call check_pnr,tests/flat_timing.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/bad/flat/flat.log 2>&1; \
 	  $(call rejected,$(CHECKS_DIR)/bad/flat/flat.log,FLAT)
 	@sed -f tests/cases/hold_uncertainty.sed constraints/msc_common.sdc > $(CHECKS_DIR)/bad/flat-hold/msc_common.sdc
 	@cmp -s constraints/msc_common.sdc $(CHECKS_DIR)/bad/flat-hold/msc_common.sdc \
 	  && { echo "FLAT check case: tests/cases/hold_uncertainty.sed changed nothing"; exit 1; } || true
-	@cp constraints/msc_top.func.sdc $(CHECKS_DIR)/bad/flat-hold/
+	@cp $(TOP_FUNC_SDC) $(CHECKS_DIR)/bad/flat-hold/
 	@FLAT_IN=$(FLAT_DIR) FLAT_OUT=$(CHECKS_DIR)/bad/flat-hold FLAT_CORNER=FF \
-	  FLAT_SDC=$(CHECKS_DIR)/bad/flat-hold/msc_top.func.sdc $(CHECK_ENV) \
+	  FLAT_SDC=$(CHECKS_DIR)/bad/flat-hold/$(notdir $(TOP_FUNC_SDC)) $(CHECK_ENV) \
 	  $(CHECK_LIMIT) $(call check_pnr,tests/flat_timing.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/bad/flat-hold/flat.log 2>&1; \
 	  $(call rejected,$(CHECKS_DIR)/bad/flat-hold/flat.log,FLAT)
 
@@ -247,27 +280,31 @@ check-flat-fails: $(FLAT_DIR)/budgets.func.csv $(FLAT_DIR)/budgets.shift.csv $(F
 # Sign-off's own database is of a schema that the layout tool cannot read, so
 # the flow's database of the same layout stands in for it.
 PATHS_DIR := $(CHECKS_DIR)/paths
-PATHS_msc_slice = PATHS_SDC=$(SLICE_FUNC_SDC)
-PATHS_msc_top = PATHS_SDC=$(TOP_FUNC_SDC) PATHS_SLICE_LIB=$(SLICE_ABSTRACT_LIB)
+PATHS_SDC_msc_slice = $(SLICE_FUNC_SDC)
+PATHS_SDC_msc_top = $(TOP_FUNC_SDC)
+PATHS_msc_top = PATHS_SLICE_LIB=$(SLICE_ABSTRACT_LIB)
 PATHS_DB_msc_slice = $(SLICE_DIR)/$(SLICE_STAGE).odb
 PATHS_DB_msc_top = $(TOP_DIR)/$(TOP_STAGE).odb
+PATHS_SPEF_msc_slice = $(SLICE_SIGNOFF_DIR)/parasitics/SS.spef
+PATHS_SPEF_msc_top = $(TOP_SIGNOFF_DIR)/parasitics/SS.spef
 
 check-paths: check-paths-msc_slice check-paths-msc_top
 
 check-paths-msc_slice check-paths-msc_top: check-paths-%:
+	@$(call check_period,PATHS,$(PATHS_SDC_$*),$(CLOCK_PERIOD_PS))
 	@mkdir -p $(PATHS_DIR)
-	@PATHS_LEVEL=$* PATHS_DB=$(PATHS_DB_$*) PATHS_SPEF=$(SIGNOFF_REPORTS)/$*/parasitics/SS.spef \
+	@PATHS_LEVEL=$* PATHS_DB=$(PATHS_DB_$*) PATHS_SPEF=$(PATHS_SPEF_$*) PATHS_SDC=$(PATHS_SDC_$*) \
 	  PATHS_REPORT=$(PATHS_DIR)/$*.rpt $(PATHS_$*) $(CHECK_ENV) \
 	  $(CHECK_LIMIT) $(call check_pnr,tests/level_paths.tcl,$(CHECK_THREADS)) > $(PATHS_DIR)/$*.log 2>&1; \
 	  $(call result,$(PATHS_DIR)/$*.log,PATHS)
 
-# The slice against a 700 ps clock.
+# The slice against a clock 209 ps shorter.
 check-paths-fails:
 	@mkdir -p $(CHECKS_DIR)/bad/paths
 	@cp constraints/msc_common.sdc $(CHECKS_DIR)/bad/paths/
-	@sed -f tests/cases/top_short_period.sed constraints/msc_slice.func.sdc > $(CHECKS_DIR)/bad/paths/msc_slice.func.sdc
+	@$(call cut_period,$(SLICE_FUNC_SDC),$(CHECKS_DIR)/bad/paths/$(notdir $(SLICE_FUNC_SDC)))
 	@PATHS_LEVEL=msc_slice PATHS_DB=$(PATHS_DB_msc_slice) \
-	  PATHS_SPEF=$(SIGNOFF_REPORTS)/msc_slice/parasitics/SS.spef PATHS_SDC=$(CHECKS_DIR)/bad/paths/msc_slice.func.sdc \
+	  PATHS_SPEF=$(PATHS_SPEF_msc_slice) PATHS_SDC=$(CHECKS_DIR)/bad/paths/$(notdir $(SLICE_FUNC_SDC)) \
 	  $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/level_paths.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/bad/paths/paths.log 2>&1; \
 	  $(call rejected,$(CHECKS_DIR)/bad/paths/paths.log,PATHS)
 
@@ -297,28 +334,32 @@ power-table:
 # Written by the flat timing run once the levels have clock trees.
 # Skew is the capturing registers' latest rising clock arrival less the
 # launching registers' earliest, across each slice pin. Its bar is sign-off's
-# port skew bar, 5% of the 909 ps period, here taken across both levels.
-PORT_SKEW_MAX_PS := 45.45
+# port skew bar, 5% of the func period, here taken across both levels.
+PORT_SKEW_MAX_PS = $(shell awk -v period="$(CLOCK_PERIOD_PS)" 'BEGIN {if (period + 0 > 0) print 0.05 * period}')
 
 check-port-clocks: check-flat-func-SS
+	@test -n "$(PORT_SKEW_MAX_PS)" || { echo "CLOCKS FAIL: no func period in $(TOP_FUNC_SDC)"; exit 1; }
 	@python3 tests/report_port_clocks.py $(FLAT_DIR)/func-SS/port_clocks.csv $(PORT_SKEW_MAX_PS) > $(CHECKS_DIR)/port_clocks.log 2>&1; \
 	  $(call result,$(CHECKS_DIR)/port_clocks.log,CLOCKS)
 
 # One link pin with 60 ps of skew.
 check-port-clocks-fails:
 	@mkdir -p $(CHECKS_DIR)/bad
+	@test -n "$(PORT_SKEW_MAX_PS)" || { echo "CLOCKS FAIL: no func period in $(TOP_FUNC_SDC)"; exit 1; }
 	@python3 tests/report_port_clocks.py tests/cases/port_clocks_skewed.csv $(PORT_SKEW_MAX_PS) > $(CHECKS_DIR)/bad/port_clocks.log 2>&1; \
 	  $(call rejected,$(CHECKS_DIR)/bad/port_clocks.log,CLOCKS)
 
 # SLICE OUTLINE AND STARTING UTILIZATION
+SLICE_FLOORPLAN_DEF ?= build/msc_slice/floorplan.def
+
 check-outline:
 	@mkdir -p $(CHECKS_DIR)
-	@CHECK_DEF=build/msc_slice/floorplan.def $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/check_slice_outline.tcl,$(CHECK_THREADS)) \
+	@CHECK_DEF=$(SLICE_FLOORPLAN_DEF) $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/check_slice_outline.tcl,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/outline.log 2>&1; $(call result,$(CHECKS_DIR)/outline.log,OUTLINE)
 
 check-outline-fails:
 	@mkdir -p $(CHECKS_DIR)/bad
-	@sed -f tests/cases/slice_square_outline.sed build/msc_slice/floorplan.def > $(CHECKS_DIR)/bad/outline.def
+	@sed -f tests/cases/slice_square_outline.sed $(SLICE_FLOORPLAN_DEF) > $(CHECKS_DIR)/bad/outline.def
 	@CHECK_DEF=$(CHECKS_DIR)/bad/outline.def $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/check_slice_outline.tcl,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/bad/outline.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/outline.log,OUTLINE)
 
@@ -350,7 +391,7 @@ check-layers:
 # One signal net of the placed slice given a wire on M8.
 check-layers-fails:
 	@mkdir -p $(CHECKS_DIR)/bad
-	@sed -f tests/cases/slice_net_on_m8.sed build/msc_slice/place.def > $(CHECKS_DIR)/bad/layers.def
+	@sed -f tests/cases/slice_net_on_m8.sed $(SLICE_DIR)/place.def > $(CHECKS_DIR)/bad/layers.def
 	@python3 tests/check_layers.py msc_slice=$(CHECKS_DIR)/bad/layers.def > $(CHECKS_DIR)/bad/layers.log 2>&1; \
 	  $(call rejected,$(CHECKS_DIR)/bad/layers.log,LAYERS)
 
@@ -388,8 +429,12 @@ SLICE_ABSTRACT_VIEWS = TOP_SLICE_LEF=$(SLICE_ABSTRACT_LEF) TOP_SLICE_LIB=$(SLICE
 
 # The top's setup script takes the clock tree as built only for the stages
 # cts, route and eco, so a final top is read from eco.odb, the same database.
-GATING_msc_slice = FLOW_DIR=$(SLICE_DIR) FLOW_PREVIOUS=$(SLICE_STAGE) $(if $(SLICE_SPEF),GATING_SPEF=$(SLICE_SPEF))
-GATING_msc_top = FLOW_DIR=$(TOP_DIR) FLOW_PREVIOUS=$(if $(filter final,$(TOP_STAGE)),eco,$(TOP_STAGE)) \
+GATING_SDC_msc_slice = $(SLICE_FUNC_SDC)
+GATING_SDC_msc_top = $(TOP_FUNC_SDC)
+GATING_msc_slice = FLOW_DIR=$(SLICE_DIR) FLOW_PREVIOUS=$(SLICE_STAGE) SLICE_SDC=$(SLICE_FUNC_SDC) \
+  $(if $(SLICE_FLOW_SETTINGS),FLOW_SETTINGS=$(SLICE_FLOW_SETTINGS)) $(if $(SLICE_SPEF),GATING_SPEF=$(SLICE_SPEF))
+GATING_msc_top = FLOW_DIR=$(TOP_DIR) FLOW_PREVIOUS=$(if $(filter final,$(TOP_STAGE)),eco,$(TOP_STAGE)) TOP_SDC=$(TOP_FUNC_SDC) \
+  $(if $(TOP_FLOW_SETTINGS),FLOW_SETTINGS=$(TOP_FLOW_SETTINGS)) \
   $(if $(TOP_SPEF),TOP_SPEF_DIR=$(patsubst %/,%,$(dir $(TOP_SPEF)))) $(SLICE_ABSTRACT_VIEWS)
 
 .PHONY: check-gating check-gating-msc_slice check-gating-msc_top check-gating-fails
@@ -397,6 +442,7 @@ GATING_msc_top = FLOW_DIR=$(TOP_DIR) FLOW_PREVIOUS=$(if $(filter final,$(TOP_STA
 check-gating: check-gating-msc_slice check-gating-msc_top
 
 check-gating-msc_slice check-gating-msc_top: check-gating-%:
+	@$(call check_period,GATING,$(GATING_SDC_$*),$(CLOCK_PERIOD_PS))
 	@mkdir -p $(GATING_DIR)
 	@GATING_LEVEL=$* GATING_REPORT=$(GATING_DIR)/$*.rpt $(GATING_$*) $(CHECK_ENV) \
 	  $(CHECK_LIMIT) $(call check_pnr,flow/lib/gating_report.tcl,$(CHECK_THREADS)) > $(GATING_DIR)/$*.log 2>&1 \
@@ -404,13 +450,13 @@ check-gating-msc_slice check-gating-msc_top: check-gating-%:
 	@python3 tests/check_gating.py $* $(GATING_DIR)/$*.rpt > $(GATING_DIR)/$*.check 2>&1; \
 	  $(call result,$(GATING_DIR)/$*.check,GATING)
 
-# The slice against a 700 ps clock.
+# The slice against a clock 209 ps shorter.
 check-gating-fails:
 	@mkdir -p $(CHECKS_DIR)/bad/gating
 	@cp constraints/msc_common.sdc $(CHECKS_DIR)/bad/gating/
-	@sed -f tests/cases/top_short_period.sed constraints/msc_slice.func.sdc > $(CHECKS_DIR)/bad/gating/msc_slice.func.sdc
+	@$(call cut_period,$(SLICE_FUNC_SDC),$(CHECKS_DIR)/bad/gating/$(notdir $(SLICE_FUNC_SDC)))
 	@GATING_LEVEL=msc_slice GATING_REPORT=$(CHECKS_DIR)/bad/gating/msc_slice.rpt $(GATING_msc_slice) \
-	  SLICE_SDC=$(CHECKS_DIR)/bad/gating/msc_slice.func.sdc $(CHECK_ENV) \
+	  SLICE_SDC=$(CHECKS_DIR)/bad/gating/$(notdir $(SLICE_FUNC_SDC)) $(CHECK_ENV) \
 	  $(CHECK_LIMIT) $(call check_pnr,flow/lib/gating_report.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/bad/gating/msc_slice.log 2>&1 \
 	  || { echo "GATING check case: the gating report did not finish"; tail -3 $(CHECKS_DIR)/bad/gating/msc_slice.log; exit 1; }
 	@python3 tests/check_gating.py msc_slice $(CHECKS_DIR)/bad/gating/msc_slice.rpt > $(CHECKS_DIR)/bad/gating/check.log 2>&1; \
@@ -422,6 +468,8 @@ check-gating-fails:
 # build/LEVEL/spares.rpt.
 SPARE_DEF_msc_slice ?= build/msc_slice/final.def
 SPARE_DEF_msc_top ?= build/msc_top/final.def
+SPARE_DIR_msc_slice ?= build/msc_slice
+SPARE_DIR_msc_top ?= build/msc_top
 
 .PHONY: spare-report spare-report-msc_slice spare-report-msc_top spare-report-fails
 
@@ -430,10 +478,11 @@ spare-report: spare-report-msc_slice spare-report-msc_top
 spare-report-msc_slice: $(SPARE_DEF_msc_slice)
 spare-report-msc_top: $(SPARE_DEF_msc_top)
 spare-report-msc_slice spare-report-msc_top: spare-report-%:
-	@SPARE_LEVEL=$* SPARE_DEF=$(SPARE_DEF_$*) SPARE_REPORT=build/$*/spares.rpt SPARE_SLICE_LEF=$(SLICE_ABSTRACT_LEF) \
-	  $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/spare_report.tcl,$(CHECK_THREADS)) > build/$*/spares.log 2>&1; \
-	  status=$$?; cat build/$*/spares.rpt 2>/dev/null; test $$status -eq 0; \
-	  $(call result,build/$*/spares.log,SPARES)
+	@mkdir -p $(SPARE_DIR_$*)
+	@SPARE_LEVEL=$* SPARE_DEF=$(SPARE_DEF_$*) SPARE_REPORT=$(SPARE_DIR_$*)/spares.rpt SPARE_SLICE_LEF=$(SLICE_ABSTRACT_LEF) \
+	  $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/spare_report.tcl,$(CHECK_THREADS)) > $(SPARE_DIR_$*)/spares.log 2>&1; \
+	  status=$$?; cat $(SPARE_DIR_$*)/spares.rpt 2>/dev/null; test $$status -eq 0; \
+	  $(call result,$(SPARE_DIR_$*)/spares.log,SPARES)
 
 # The routed slice without the group spare_g24.
 spare-report-fails:
@@ -489,3 +538,16 @@ check-top-eco1-unchanged-fails:
 	@$(MAKE) --no-print-directory check-top-eco1-unchanged ECO1_TOP_DIR=$(CHECKS_DIR)/bad/top_eco1 \
 	  CHECKS_DIR=$(CHECKS_DIR)/bad/top_eco1 > $(CHECKS_DIR)/bad/top_eco1.log 2>&1; \
 	  $(call rejected,$(CHECKS_DIR)/bad/top_eco1/top_eco1_unchanged.log,FROZEN)
+
+# The slice's func constraints with a shorter clock than the top's. The
+# worst paths must stop at the period before any timing is run.
+.PHONY: check-period-fails
+check-period-fails:
+	@mkdir -p $(CHECKS_DIR)/bad/period
+	@cp constraints/msc_common.sdc $(CHECKS_DIR)/bad/period/
+	@$(call cut_period,$(SLICE_FUNC_SDC),$(CHECKS_DIR)/bad/period/$(notdir $(SLICE_FUNC_SDC)))
+	@$(MAKE) --no-print-directory check-paths-msc_slice SLICE_FUNC_SDC=$(CHECKS_DIR)/bad/period/$(notdir $(SLICE_FUNC_SDC)) \
+	  CHECKS_DIR=$(CHECKS_DIR)/bad/period > $(CHECKS_DIR)/bad/period/paths.log 2>&1; \
+	  $(call rejected,$(CHECKS_DIR)/bad/period/paths.log,PATHS)
+	@grep -q '^PATHS FAIL: .* does not set clock_period' $(CHECKS_DIR)/bad/period/paths.log \
+	  || { echo "PATHS check case: the worst paths did not stop at the period"; exit 1; }

@@ -11,7 +11,6 @@ import sys
 import textwrap
 
 MODES = ("func", "shift")
-PERIOD = 909.0
 
 
 def fail(text):
@@ -57,6 +56,7 @@ table = {}
 direction = {}
 budget = {}
 pins = {}
+periods = {}
 for mode in MODES:
     table[mode] = {}
     for corner in ("SS", "FF"):
@@ -68,6 +68,9 @@ for mode in MODES:
                 fail(f"{path}: unknown instance {inst}")
             direction[group] = row["direction"]
             budget.setdefault(mode, {}).setdefault(group, set()).add(number(row["budget_outside_ps"], path))
+            # The flat run gives each pin the rest of its mode's period inside the slice.
+            periods.setdefault(mode, set()).add(round(number(row["budget_outside_ps"], path)
+                                                      + number(row["budget_inside_ps"], path), 1))
             cell = table[mode].setdefault(group, {}).setdefault(inst, [None, None, None])
             if corner == "SS" and row["flat_slack_ps"] != "untimed":
                 used = number(row["outside_used_ps"], path)
@@ -84,6 +87,9 @@ for mode in MODES:
     for group, values in budget[mode].items():
         if len(values) != 1:
             fail(f"{mode}: group {group} has pins with different budgets {sorted(values)}")
+    if len(periods[mode]) != 1:
+        fail(f"{mode}: the flat runs time pins against periods of {sorted(periods[mode])} ps")
+period = next(iter(periods["func"]))
 
 
 def text(value):
@@ -130,12 +136,12 @@ for group in sorted(pins) if os.environ.get("FLAT_REBUDGET") == "1" else []:
     inst, port, used, slack = max(pins[group], key=lambda pin: pin[2] + pin[3] / 2)
     outside = 5 * math.floor((used + slack / 2) / 5 + 0.5)
     rows.append([f"``{group}``", f"{inst}/{port}", f"{used:.1f}", f"{slack:.1f}", f"{slack / 2:.1f}",
-                 str(outside), f"{PERIOD - outside:.0f}"])
+                 str(outside), f"{period - outside:.0f}"])
 if rows:
     lines += ["Rebudget", "--------", "",
           "For each group in func, the pin whose time used outside plus half of its flat",
           "setup slack is largest, and the outside budget that this gives, rounded to 5 ps.",
-          "The slice keeps the rest of the 909 ps period.", ""]
+          f"The slice keeps the rest of the {period:g} ps period.", ""]
     lines += rst_table(["group", "binding pin", "used", "slack", "margin", "outside", "inside"], rows) + [""]
 
 with open(output, "w") as handle:
