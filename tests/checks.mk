@@ -76,7 +76,7 @@ checks: check-floorplan check-scan check-fourstate check-flat check-paths check-
 # check rejects it.
 checks-fail: check-scan-fails check-fourstate-fails check-flat-fails check-paths-fails check-outline-fails check-slvt-fails \
   check-layers-fails check-ir-fails check-port-clocks-fails check-bench-fails check-gating-fails spare-report-fails \
-  check-top-eco1-unchanged-fails check-period-fails
+  check-top-eco1-unchanged-fails check-period-fails check-flat-fails-1200
 
 # RESULT LINES
 # $(call result,log,word): prints the log's result line and passes only on
@@ -551,3 +551,32 @@ check-period-fails:
 	  $(call rejected,$(CHECKS_DIR)/bad/period/paths.log,PATHS)
 	@grep -q '^PATHS FAIL: .* does not set clock_period' $(CHECKS_DIR)/bad/period/paths.log \
 	  || { echo "PATHS check case: the worst paths did not stop at the period"; exit 1; }
+
+# 1.2 GHZ GRADE
+# The base's checks on the final views of the grade's levels, with the
+# grade's func constraints and settings, in a folder of their own. The grade
+# is built from the RTL as ECO 1 left it, so the four-state run reads the
+# patched sources. Its spare reports go to the grade levels' own folders.
+GRADE_SLICE_DIR ?= $(GRADE_SLICE)
+GRADE_TOP_DIR ?= $(GRADE_TOP)
+GRADE_SIGNOFF_REPORTS ?= $(SIGNOFF_REPORTS)
+GRADE_CHECKS_DIR ?= build/own_checks_1200
+GRADE_CHECK_VARS = CHECKS_DIR=$(GRADE_CHECKS_DIR) SLICE_DIR=$(GRADE_SLICE_DIR) TOP_DIR=$(GRADE_TOP_DIR) \
+  SLICE_STAGE=final TOP_STAGE=final SLICE_SPEF=$(GRADE_SLICE_DIR)/final.spef TOP_SPEF=$(GRADE_TOP_DIR)/final_rc/SS.spef \
+  SLICE_CHAINS=$(GRADE_SLICE_DIR)/place/scan_chains.txt TOP_CHAINS=$(GRADE_TOP_DIR)/place/scan_chains.txt \
+  SLICE_ABSTRACT_LEF=$(GRADE_SLICE_DIR)/abstract/msc_slice.lef SLICE_ABSTRACT_LIB=$(GRADE_SLICE_DIR)/abstract/msc_slice.slow.lib \
+  SLICE_FLOORPLAN_DEF=$(GRADE_SLICE_DIR)/floorplan.def \
+  SLICE_SIGNOFF_DIR=$(GRADE_SIGNOFF_REPORTS)/msc_slice_1200 TOP_SIGNOFF_DIR=$(GRADE_SIGNOFF_REPORTS)/msc_top_1200 \
+  SLICE_FUNC_SDC=$(GRADE_SLICE_SDC) TOP_FUNC_SDC=$(GRADE_TOP_SDC) \
+  SLICE_FLOW_SETTINGS=$(GRADE_SLICE_SETTINGS) TOP_FLOW_SETTINGS=$(GRADE_TOP_SETTINGS) \
+  SPARE_DEF_msc_slice=$(GRADE_SLICE_DIR)/final.def SPARE_DEF_msc_top=$(GRADE_TOP_DIR)/final.def \
+  SPARE_DIR_msc_slice=$(GRADE_SLICE) SPARE_DIR_msc_top=$(GRADE_TOP) CHECK_SOURCES=$(ECO1_SRC)
+GRADE_CHECKS := check-floorplan-final check-scan check-fourstate check-flat check-paths check-port-clocks check-ir \
+  check-outline check-layers check-slvt check-gating spare-report
+
+.PHONY: checks-1200 check-flat-fails-1200
+checks-1200: $(ECO1_SOURCES)
+	@$(MAKE) --no-print-directory -k $(GRADE_CHECKS) $(GRADE_CHECK_VARS)
+
+check-flat-fails-1200:
+	@$(MAKE) --no-print-directory check-flat-fails $(GRADE_CHECK_VARS)
