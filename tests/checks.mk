@@ -76,7 +76,7 @@ checks: check-floorplan check-scan check-fourstate check-flat check-paths check-
 # check rejects it.
 checks-fail: check-scan-fails check-fourstate-fails check-flat-fails check-paths-fails check-outline-fails check-slvt-fails \
   check-layers-fails check-ir-fails check-port-clocks-fails check-bench-fails check-gating-fails spare-report-fails \
-  check-top-eco1-unchanged-fails check-period-fails check-flat-fails-1200
+  check-top-eco1-unchanged-fails check-period-fails check-flat-fails-1200 check-pin-compat-fails
 
 # RESULT LINES
 # $(call result,log,word): prints the log's result line and passes only on
@@ -572,7 +572,7 @@ GRADE_CHECK_VARS = CHECKS_DIR=$(GRADE_CHECKS_DIR) SLICE_DIR=$(GRADE_SLICE_DIR) T
   SPARE_DEF_msc_slice=$(GRADE_SLICE_DIR)/final.def SPARE_DEF_msc_top=$(GRADE_TOP_DIR)/final.def \
   SPARE_DIR_msc_slice=$(GRADE_SLICE) SPARE_DIR_msc_top=$(GRADE_TOP) CHECK_SOURCES=$(ECO1_SRC)
 GRADE_CHECKS := check-floorplan-final check-scan check-fourstate check-flat check-paths check-port-clocks check-ir \
-  check-outline check-layers check-slvt check-gating spare-report
+  check-outline check-layers check-slvt check-gating spare-report check-pin-compat
 
 .PHONY: checks-1200 check-flat-fails-1200
 checks-1200: $(ECO1_SOURCES)
@@ -580,3 +580,37 @@ checks-1200: $(ECO1_SOURCES)
 
 check-flat-fails-1200:
 	@$(MAKE) --no-print-directory check-flat-fails $(GRADE_CHECK_VARS)
+
+# PIN COMPATIBILITY
+# The grade drops into the base's place in the SoC, so its slice abstract
+# must keep the base's macro, pins and obstructed layers, and its timing
+# views the base's pins. Antenna figures and timing may differ.
+PIN_COMPAT_BASE_VIEWS ?= build/msc_slice/abstract
+PIN_COMPAT_VIEWS ?= $(GRADE_SLICE_DIR)/abstract
+PIN_COMPAT_CORNERS := slow typical fast
+
+# $(call pin_compat,views,log)
+define pin_compat
+	python3 tests/check_pin_compat.py --tech $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach corner,$(PIN_COMPAT_CORNERS),--lib $(PIN_COMPAT_BASE_VIEWS)/msc_slice.$(corner).lib $(1)/msc_slice.$(corner).lib) \
+	  $(PIN_COMPAT_BASE_VIEWS)/msc_slice.lef $(1)/msc_slice.lef > $(2) 2>&1
+endef
+
+.PHONY: check-pin-compat check-pin-compat-fails
+check-pin-compat:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call pin_compat,$(PIN_COMPAT_VIEWS),$(CHECKS_DIR)/pin_compat.log); \
+	  $(call result,$(CHECKS_DIR)/pin_compat.log,PINS)
+
+# cfg_addr[0] moved down the spine edge in a copy of the abstract.
+check-pin-compat-fails:
+	@mkdir -p $(CHECKS_DIR)/bad/pins
+	@sed -f tests/cases/slice_pin_moved.sed $(PIN_COMPAT_VIEWS)/msc_slice.lef > $(CHECKS_DIR)/bad/pins/msc_slice.lef
+	@! cmp -s $(PIN_COMPAT_VIEWS)/msc_slice.lef $(CHECKS_DIR)/bad/pins/msc_slice.lef \
+	  || { echo "PINS FAIL: tests/cases/slice_pin_moved.sed changes nothing in $(PIN_COMPAT_VIEWS)/msc_slice.lef"; exit 1; }
+	@for corner in $(PIN_COMPAT_CORNERS); do \
+	  ln -sf $(abspath $(PIN_COMPAT_VIEWS))/msc_slice.$$corner.lib $(CHECKS_DIR)/bad/pins/msc_slice.$$corner.lib; done
+	@$(call pin_compat,$(CHECKS_DIR)/bad/pins,$(CHECKS_DIR)/bad/pins/pin_compat.log); \
+	  $(call rejected,$(CHECKS_DIR)/bad/pins/pin_compat.log,PINS)
+	@grep -q '^  LEF: pin cfg_addr\[0\] ' $(CHECKS_DIR)/bad/pins/pin_compat.log \
+	  || { echo "PINS check case: the check does not name cfg_addr[0]"; exit 1; }
