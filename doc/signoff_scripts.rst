@@ -27,6 +27,27 @@ state run reads the patched sources in ``build/eco1/src/``. Each of these
 folders can be moved with ``ECO1_SLICE_DIR``, ``ECO1_TOP_DIR``,
 ``ECO1_SOURCES``, ``ECO1_SIGNOFF_REPORTS`` and ``ECO1_CHECKS_DIR``.
 
+Each check reads the constraints and settings of the levels that it judges
+(``SLICE_FUNC_SDC``, ``TOP_FUNC_SDC``, ``SLICE_SHIFT_SDC``,
+``TOP_SHIFT_SDC``, ``SLICE_FLOW_SETTINGS`` and ``TOP_FLOW_SETTINGS``), with
+the base's as defaults. The func period (``CLOCK_PERIOD_PS``) is read from
+the ``set clock_period`` line of ``TOP_FUNC_SDC`` unless it is given. Flat
+timing, the worst paths and the gating check fail when the constraints that
+they read set another period, or when the slice's and the top's constraints
+of a mode disagree, and the port skew bar is 5% of the func period. The
+sign-off reports are read from ``SLICE_SIGNOFF_DIR`` and ``TOP_SIGNOFF_DIR``.
+
+``make checks-1200`` runs the checks on the final views of the 1.2 GHz
+grade (``build/msc_slice_1200/`` and ``build/msc_top_1200/``) at 833 ps,
+with results in ``build/own_checks_1200/``: floorplan on the final DEFs,
+scan shift through the grade's own chain lists, four state on the ECO 1
+sources, flat timing, worst paths, port clocks at 41.65 ps, the drop sum
+from the grade's sign-off reports, slice outline, layers, SLVT, clock
+gating with the grade's settings, the spare reports (written beside each
+grade level's layout) and pin compatibility. It goes on past a failure and
+fails if any check fails. ``GRADE_SLICE_DIR``, ``GRADE_TOP_DIR``,
+``GRADE_SIGNOFF_REPORTS`` and ``GRADE_CHECKS_DIR`` move its folders.
+
 Scripts
 -------
 
@@ -72,9 +93,10 @@ Port register clocks (``make check-port-clocks``)
   From the functional slow-corner flat run, the rising clock arrival at the
   registers on each side of every slice pin, the insertion delay and the skew
   across the boundary, per instance. Skew is the capturing registers' latest
-  arrival less the launching registers' earliest. More than 45.45 ps at any
-  pin fails, which is sign-off's port skew bar (5% of the period) taken
-  across both levels. It also fails until both levels have a clock tree.
+  arrival less the launching registers' earliest. More than 5% of the func
+  period at any pin fails (45.45 ps in the base, 41.65 ps in the 1.2 GHz
+  grade), which is sign-off's port skew bar taken across both levels. It
+  also fails until both levels have a clock tree.
 
 Slice outline (``make check-outline``)
   ``tests/check_slice_outline.tcl`` reads the slice floorplan DEF. The
@@ -133,12 +155,35 @@ Spare cells (``make spare-report``)
   cells, on a missing group number and on any standard cell more than
   20 um from every group.
 
+Pin compatibility (``make check-pin-compat``)
+  ``tests/check_pin_compat.py`` compares a slice abstract
+  (``PIN_COMPAT_VIEWS``, by default the grade's) with the base's
+  (``PIN_COMPAT_BASE_VIEWS``, ``build/msc_slice/abstract/``). In the LEF,
+  the macro's ``CLASS``, ``FOREIGN``, ``ORIGIN``, ``SIZE``, ``SYMMETRY``
+  and ``SITE`` must be the same, and so must every pin's name, direction,
+  use and shapes (layer and coordinates). In the slow, typical and fast
+  Liberty views, every pin, bus and supply pin must keep its name and
+  direction, bus width or supply type. Each difference is listed, and any
+  one fails. Antenna figures and timing are not compared.
+
+  The abstract obstructs the whole outline on every layer that the layout
+  uses, the implant layers of each threshold flavour among them. The
+  grade's slice uses SLVT cells, so its abstract obstructs SLVTN and SLVTP
+  as well, which the base's does not. The top never places or routes on
+  implant layers, so the obstruction outline is compared on the routing
+  and cut layers alone (M1 to M6 and their vias in the slice), and implant
+  or well layers that differ are printed as notes.
+
 Bad inputs
 ----------
 
 ``make checks-fail`` feeds each check a bad input from ``tests/cases/`` and
 passes only when every check rejects its input with a FAIL line and a
-non-zero exit.
+non-zero exit. The cut period subtracts 209 ps from the ``set
+clock_period`` line of whichever constraints it copies, and the case fails
+when it changes nothing. ``make check-flat-fails-1200`` runs the flat case
+on the 1.2 GHz grade's views and constraints, and ``checks-fail`` includes
+it.
 
 ===================================  ===========================================  ===========================================
 Case                                 Bad input                                    Result line
@@ -146,6 +191,8 @@ Case                                 Bad input                                  
 ``slice_scan_enable_cut.sed``        first scan flop of the slice with SE tied 0  SCAN FAIL: 1 of 4 chains do not shift
 ``skid_valid_no_reset.sed``          ``msc_skid`` main valid without reset        FOURSTATE FAIL: control outputs unknown
 ``top_short_period.sed``             top constraints at a 700 ps clock            FLAT FAIL: 798 pins with negative setup slack
+``top_short_period.sed``             grade top constraints at a 624 ps clock      FLAT FAIL: 1290 pins with negative setup
+                                                                                  slack
 ``hold_uncertainty.sed``             60 ps hold uncertainty, fast corner          FLAT FAIL: ... 779 with negative hold slack
 ``slice_square_outline.sed``         slice die made square                        OUTLINE FAIL: ratio 1:1.000
 ``slice_all_slvt.sed``               every slice cell swapped to SLVT             SLVT FAIL: 100.0 %
@@ -154,8 +201,12 @@ Case                                 Bad input                                  
 ``port_clocks_skewed.csv``           one link pin with 60 ps of skew              CLOCKS FAIL: 1 link pins with more than
                                                                                   45.45 ps of skew
 ``top_short_period.sed``             slice gating report at a 700 ps clock        GATING FAIL: msc_slice: 74 faults
+``top_short_period.sed``             slice constraints cut, the top's kept        PATHS FAIL: ... does not set
+                                                                                  clock_period 909
 ``slice_spare_group_removed.sed``    routed slice without ``spare_g24``           SPARES FAIL: ... spare_g24 is missing
 ``slice_spare_flop_clocked.sed``     ``spare_g5_dff0`` clocked from ``clk``       FAIL slice: 1 flops are on no chain
+``slice_pin_moved.sed``              grade slice LEF with ``cfg_addr[0]`` moved   PINS FAIL: 1 differences ..., first LEF:
+                                     17.64 um down the spine edge                 pin cfg_addr[0] is M4 RECT 0 100.008 ...
 ===================================  ===========================================  ===========================================
 
 Until the port register clock check read the rising edge and had its bar,

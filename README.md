@@ -219,6 +219,7 @@ Open, and known limits:
     make flow-msc_slice_eco1 flow-msc_top_eco1  # ECO 1 on the routed base (the patches in eco/eco1/)
     make lec-slice-eco1     # the ECO slice's netlist against the patched RTL
     make spare-report       # each level's spares by type and group, and their reach
+    make checks-1200        # the project's checks on the 1.2 GHz grade's final views, in build/own_checks_1200
     make signoff            # base and ECO levels to GDS, sign-off of each, then the project's own checks on both
     make model              # the protocol models (needs the rumur package)
 
