@@ -230,9 +230,9 @@ include flow/msc_top_eco1/stages.mk
 $(TOP_ECO1)/abstract/%: PNR_THREADS := 6
 
 # SIGN-OFF
-# signoff rebuilds the base levels to GDS and the ECO levels on them, judges
-# each slice before its top, then runs the project's own checks on the base
-# levels' results and again on the ECO levels'. Each run and the checks go on
+# signoff rebuilds the base levels to GDS, the ECO levels on them and the
+# 1.2 GHz grade's levels, judges each slice before its top, then runs the
+# project's own checks on each set of views. Each run and the checks go on
 # past a failure so that every check is seen, and the target fails at the end
 # if any of them failed.
 include tests/checks.mk
@@ -240,28 +240,43 @@ include eco/eco1.mk
 
 # SIGNOFF_FLAGS passes options to every run, such as --release or --record.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS ?= msc_slice msc_top msc_slice_eco1 msc_top_eco1
+SIGNOFF_LEVELS ?= msc_slice msc_top msc_slice_eco1 msc_top_eco1 msc_slice_1200 msc_top_1200
+GRADE_LEVELS := msc_slice_1200 msc_top_1200
 
-signoff: flow-msc_slice abstract-msc_slice flow-msc_top check-power-sources flow-msc_slice_eco1 flow-msc_top_eco1 \
-  $(ECO1_SOURCES) synth-slice-eco1
-	@failed=""; \
-	for level in $(SIGNOFF_LEVELS); do \
+# $(call signoff_levels,levels,check targets,what)
+define signoff_levels
+	@failed=""; started=$$(date +%s); \
+	for level in $(1); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level(exit $$?)"; \
 	done; \
-	$(MAKE) --no-print-directory -k checks $(ROUTED_CHECK_VARS) || failed="$$failed checks(exit $$?)"; \
-	$(MAKE) --no-print-directory -k checks-eco1 || failed="$$failed checks-eco1(exit $$?)"; \
+	$(foreach checks,$(2),$(MAKE) --no-print-directory -k $(checks) $(CHECK_VARS_$(checks)) || failed="$$failed $(checks)(exit $$?)"; \)
+	echo "make signoff: sign-off runs and checks took $$(( ($$(date +%s) - started) / 60 )) minutes"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: all four sign-off runs and the project checks on the base and ECO levels ended without a failure"
+	echo "make signoff: $(3) ended without a failure"
+endef
+
+SIGNOFF_BUILD := flow-msc_slice abstract-msc_slice flow-msc_top check-power-sources flow-msc_slice_eco1 flow-msc_top_eco1 \
+  $(ECO1_SOURCES) synth-slice-eco1
+GRADE_BUILD := flow-msc_slice_1200 abstract-msc_slice_1200 flow-msc_top_1200 check-power-sources-1200
+
+signoff: $(SIGNOFF_BUILD) $(GRADE_BUILD)
+	$(call signoff_levels,$(SIGNOFF_LEVELS),checks checks-eco1 checks-1200,the six sign-off runs and the project checks on the base$(comma) ECO and grade levels)
+
+# The 1.2 GHz grade alone.
+.PHONY: signoff-1200
+signoff-1200: $(GRADE_BUILD)
+	$(call signoff_levels,$(GRADE_LEVELS),checks-1200,the grade's sign-off runs and its project checks)
 
 # The project's own checks on the routed levels, with extracted parasitics.
 ROUTED_CHECK_VARS := SLICE_STAGE=final TOP_STAGE=final \
   SLICE_SPEF=build/msc_slice/final.spef TOP_SPEF=build/msc_top/final_rc/SS.spef
+CHECK_VARS_checks := $(ROUTED_CHECK_VARS)
 
 # CI
 # Each check is a target of its own. test runs them all, goes on past a
 # failure and ends with the count of passed and failed checks.
-CI_CHECKS := ci-synth ci-lec-synth ci-validate ci-bench-slice ci-bench-top ci-bench-eco1 ci-place ci-lec-place \
-  ci-early-slice ci-early-top ci-floorplan ci-floorplan-bad ci-fourstate ci-outline
+CI_CHECKS := ci-synth ci-lec-synth ci-validate ci-bench-slice ci-bench-top ci-bench-eco1 ci-bench-1200 ci-place ci-lec-place \
+  ci-early-slice ci-early-top ci-early-slice-1200 ci-floorplan ci-floorplan-bad ci-fourstate ci-outline
 CI_OUT := build/ci
 # The slice's abstract is written from its placement, so nothing is routed.
 CI_VARS := SLICE_LAST=build/msc_slice/place
@@ -282,8 +297,7 @@ ci-synth: synth
 ci-lec-synth: lec-slice lec-top
 
 ci-validate:
-	signoff validate signoff/msc_slice.toml
-	signoff validate signoff/msc_top.toml
+	for level in $(SIGNOFF_LEVELS); do signoff validate signoff/$$level.toml || exit 1; done
 	signoff lock
 
 # Coverage and mutants are taken over every module from the top's bench, so
@@ -305,6 +319,14 @@ ci-early-slice: flow-msc_slice-place
 	signoff run signoff/msc_slice.toml --early build/msc_slice/place.def --out $(CI_OUT)/early-slice
 ci-early-top: flow-msc_top-place
 	signoff run signoff/msc_top.toml --early build/msc_top/place.def --out $(CI_OUT)/early-top
+
+# The 1.2 GHz grade: both levels' lock, design and bench, and the slice placed
+# with its early sign-off.
+ci-bench-1200: $(ECO1_SOURCES)
+	signoff run signoff/msc_slice_1200.toml --only lock,design,bench --out $(CI_OUT)/bench-slice-1200
+	signoff run signoff/msc_top_1200.toml --only lock,design,bench --out $(CI_OUT)/bench-top-1200
+ci-early-slice-1200: flow-msc_slice_1200-place
+	signoff run signoff/msc_slice_1200.toml --early $(GRADE_SLICE)/place.def --out $(CI_OUT)/early-slice-1200
 
 ci-floorplan: check-floorplan
 ci-floorplan-bad: check-floorplan-fails

@@ -103,3 +103,11 @@ top-1200-pictures: $(GRADE_TOP)/place.done $(GRADE_TOP)/$(lastword $(msc_top_120
 	    openroad -exit -no_init flow/msc_top/picture.tcl > $(GRADE_TOP)/picture.log 2>&1 \
 	    || { tail -5 $(GRADE_TOP)/picture.log; exit 1; }; \
 	done
+
+# SUPPLY BUMPS
+# The grade has the base's die and grid, so its bumps are the base's
+# signoff/msc_top.power.toml, which this check holds to the grade's grid.
+.PHONY: check-power-sources-1200
+check-power-sources-1200: $(GRADE_TOP)/pdn.done
+	{ echo "$(TOP_POWER_HEADER)"; cat $(GRADE_TOP)/pdn/power_sources.toml; } | cmp -s - signoff/msc_top.power.toml \
+	  || { echo "check-power-sources-1200: the grade top's grid no longer matches signoff/msc_top.power.toml"; exit 1; }
