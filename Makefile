@@ -204,12 +204,32 @@ $(HANDOFF_SDC_DIR)/msc_top.%.sdc: build/msc_top/eco.done $(TOP_FINAL_RC)/SS.spef
 	FLOW_DIR=build/msc_top FLOW_PREVIOUS=eco TOP_SDC=constraints/msc_top.$*.sdc TOP_SPEF_DIR=$(TOP_FINAL_RC) \
 	  HANDOFF_SDC=$@ $(call run_pnr,flow/msc_top/handoff_sdc.tcl,$(HANDOFF_SDC_DIR)/msc_top.$*.log)
 
+# The grade's func constraints are its own; shift is the base's, resolved on
+# the grade's layouts.
+GRADE_MODE_SDC = $(if $(filter func,$(1)),$(2),constraints/$(3).shift.sdc)
+
+$(HANDOFF_SDC_DIR)/msc_slice_1200.%.sdc: $(GRADE_SLICE_LAST).done flow/msc_slice/handoff_sdc.tcl flow/msc_slice/setup.tcl \
+  $(GRADE_SLICE_SDC) constraints/msc_slice.shift.sdc constraints/msc_common.sdc
+	mkdir -p $(@D)
+	FLOW_DIR=$(GRADE_SLICE) FLOW_PREVIOUS=$(notdir $(GRADE_SLICE_LAST)) SLICE_CORNERS=slow FLOW_SETTINGS=$(GRADE_SLICE_SETTINGS) \
+	  SLICE_SDC=$(call GRADE_MODE_SDC,$*,$(GRADE_SLICE_SDC),msc_slice) \
+	  HANDOFF_SDC=$@ $(call run_pnr,flow/msc_slice/handoff_sdc.tcl,$(HANDOFF_SDC_DIR)/msc_slice_1200.$*.log)
+
+$(HANDOFF_SDC_DIR)/msc_top_1200.%.sdc: $(GRADE_TOP)/eco.done $(GRADE_TOP_FINAL_RC)/SS.spef flow/msc_top/handoff_sdc.tcl \
+  flow/msc_top/setup.tcl $(GRADE_TOP_SDC) constraints/msc_top.shift.sdc constraints/msc_common.sdc
+	mkdir -p $(@D)
+	FLOW_DIR=$(GRADE_TOP) FLOW_PREVIOUS=eco $(GRADE_TOP_ENV) TOP_SDC=$(call GRADE_MODE_SDC,$*,$(GRADE_TOP_SDC),msc_top) \
+	  TOP_SPEF_DIR=$(GRADE_TOP_FINAL_RC) HANDOFF_SDC=$@ $(call run_pnr,flow/msc_top/handoff_sdc.tcl,$(HANDOFF_SDC_DIR)/msc_top_1200.$*.log)
+
 # The kit has one set of extraction rules, so each corner's SPEF is the same
 # extraction under the corner's name.
 .PHONY: handoff
 handoff: build/msc_slice/final.gds build/msc_top/final.gds abstract-msc_slice \
   $(TOP_VIEWS)/msc_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/msc_top.$(corner).lib) \
-  $(foreach level,msc_slice msc_top,$(foreach mode,$(MODES),$(HANDOFF_SDC_DIR)/$(level).$(mode).sdc))
+  $(foreach level,msc_slice msc_top,$(foreach mode,$(MODES),$(HANDOFF_SDC_DIR)/$(level).$(mode).sdc)) \
+  $(GRADE_SLICE)/final.gds $(GRADE_TOP)/final.gds abstract-msc_slice_1200 \
+  $(GRADE_TOP_VIEWS)/msc_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(GRADE_TOP_VIEWS)/msc_top.$(corner).lib) \
+  $(foreach level,msc_slice_1200 msc_top_1200,$(foreach mode,$(MODES),$(HANDOFF_SDC_DIR)/$(level).$(mode).sdc))
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/msc_slice $(HANDOFF)/msc_top
 	cp build/msc_slice/final.gds $(HANDOFF)/msc_slice/msc_slice.gds
 	cp build/msc_slice/final.v $(HANDOFF)/msc_slice/msc_slice.v
@@ -219,6 +239,17 @@ handoff: build/msc_slice/final.gds build/msc_top/final.gds abstract-msc_slice \
 	cp build/msc_top/final.v $(HANDOFF)/msc_top/msc_top.v
 	for corner in SS TT FF; do cp $(TOP_FINAL_RC)/$$corner.spef $(HANDOFF)/msc_top/msc_top.$$corner.spef; done
 	cp $(TOP_VIEWS)/msc_top.lef $(TOP_VIEWS)/msc_top.*.lib $(HANDOFF_SDC_DIR)/msc_top.*.sdc $(HANDOFF)/msc_top/
+	mkdir -p $(HANDOFF)/msc_slice_1200 $(HANDOFF)/msc_top_1200
+	cp $(GRADE_SLICE)/final.gds $(HANDOFF)/msc_slice_1200/msc_slice.gds
+	cp $(GRADE_SLICE)/final.v $(HANDOFF)/msc_slice_1200/msc_slice.v
+	for corner in SS TT FF; do cp $(GRADE_SLICE)/final.spef $(HANDOFF)/msc_slice_1200/msc_slice.$$corner.spef; done
+	cp $(GRADE_SLICE_VIEWS)/msc_slice.lef $(GRADE_SLICE_VIEWS)/msc_slice.*.lib $(HANDOFF)/msc_slice_1200/
+	for mode in $(MODES); do cp $(HANDOFF_SDC_DIR)/msc_slice_1200.$$mode.sdc $(HANDOFF)/msc_slice_1200/msc_slice.$$mode.sdc; done
+	cp $(GRADE_TOP)/final.gds $(HANDOFF)/msc_top_1200/msc_top.gds
+	cp $(GRADE_TOP)/final.v $(HANDOFF)/msc_top_1200/msc_top.v
+	for corner in SS TT FF; do cp $(GRADE_TOP_FINAL_RC)/$$corner.spef $(HANDOFF)/msc_top_1200/msc_top.$$corner.spef; done
+	cp $(GRADE_TOP_VIEWS)/msc_top.lef $(GRADE_TOP_VIEWS)/msc_top.*.lib $(HANDOFF)/msc_top_1200/
+	for mode in $(MODES); do cp $(HANDOFF_SDC_DIR)/msc_top_1200.$$mode.sdc $(HANDOFF)/msc_top_1200/msc_top.$$mode.sdc; done
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | sed 's#^\./##' \
 	  | while read -r file; do printf '%s  %12d  %s\n' "$$(sha256sum "$$file" | cut -d' ' -f1)" "$$(stat -c %s "$$file")" "$$file"; done > MANIFEST
 	cat $(HANDOFF)/MANIFEST
