@@ -111,3 +111,15 @@ top-1200-pictures: $(GRADE_TOP)/place.done $(GRADE_TOP)/$(lastword $(msc_top_120
 check-power-sources-1200: $(GRADE_TOP)/pdn.done
 	{ echo "$(TOP_POWER_HEADER)"; cat $(GRADE_TOP)/pdn/power_sources.toml; } | cmp -s - signoff/msc_top.power.toml \
 	  || { echo "check-power-sources-1200: the grade top's grid no longer matches signoff/msc_top.power.toml"; exit 1; }
+
+# SLVT REPORT
+# SLVT cells of each grade level by unit and by the class of the worst setup
+# path through them, in build/LEVEL/vt.rpt.
+.PHONY: vt-report-1200
+vt-report-1200: $(GRADE_SLICE_LAST).done $(GRADE_TOP)/eco.done $(GRADE_TOP_FINAL_RC)/SS.spef flow/lib/vt_report.tcl
+	VT_LEVEL=msc_slice VT_REPORT=$(GRADE_SLICE)/vt.rpt VT_SPEF=$(GRADE_SLICE)/final.spef FLOW_DIR=$(GRADE_SLICE) \
+	  FLOW_PREVIOUS=$(notdir $(GRADE_SLICE_LAST)) SLICE_SDC=$(GRADE_SLICE_SDC) FLOW_SETTINGS=$(GRADE_SLICE_SETTINGS) \
+	  $(call run_pnr,flow/lib/vt_report.tcl,$(GRADE_SLICE)/vt.log)
+	VT_LEVEL=msc_top VT_REPORT=$(GRADE_TOP)/vt.rpt FLOW_DIR=$(GRADE_TOP) FLOW_PREVIOUS=eco $(GRADE_TOP_ENV) \
+	  TOP_SPEF_DIR=$(GRADE_TOP_FINAL_RC) $(call run_pnr,flow/lib/vt_report.tcl,$(GRADE_TOP)/vt.log)
+	cat $(GRADE_SLICE)/vt.rpt $(GRADE_TOP)/vt.rpt
