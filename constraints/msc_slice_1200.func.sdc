@@ -38,7 +38,7 @@ set outside_budget {
   dram_wb_valid    560
   ft_in_data       590
   ft_in_ready      540
-  ft_in_valid      510
+  ft_in_valid      515
   ft_out_data      560
   ft_out_ready     515
   ft_out_valid     530

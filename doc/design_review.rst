@@ -10,7 +10,8 @@ as then written (M1 to M4). The clock-gating change of release 1.2 was
 reviewed in the same way before it was made, from the Liberty tables of the
 kit, and three more faults were found (R11 to R13). The spare cells and the
 first functional ECO of release 1.3 were reviewed the same way, and four more
-faults were found (R14 to R17). The fixes below are part of the
+faults were found (R14 to R17), and the 1.2 GHz grade of release 1.4 two
+more (R18 and R19). The fixes below are part of the
 specification, and no requirement or goal was eased.
 
 Bench runs are named by the plusargs with which the regression starts them.
@@ -333,6 +334,35 @@ M1 to M4.
        views as well, and the release needs both sets to pass.
      - Scan shift through every chain and flat timing on the ECO slice and
        top in the release run.
+   * - R18
+     - The project's flat timing and worst-path checks read the base's
+       constraint files, with a 909 ps clock and the 1.1 GHz budgets, the port
+       skew bar is 45.45 ps (5% of 909) and the budget tables take a 909 ps
+       period. On the grade's views the ``scan_in[2]`` path of ``u_slice3``
+       would read about +27.7 ps and pass although it fails at 833 ps, and a
+       skew of 43 ps across the slice pins would pass against 41.65 ps.
+       Sign-off judges neither.
+     - high
+     - Every project check takes its constraint files, its period and its
+       skew bar (5% of the period) from the level that it judges, with the
+       base's as defaults. The grade's flat check is seen to fail on a copy
+       with the period cut.
+     - ``make checks-1200`` on the grade's views in the release run;
+       ``make check-flat-fails-1200`` (624 ps) and ``check-period-fails``.
+   * - R19
+     - The worst class at both levels is the func path from ``scan_in`` into
+       the first flop of a slice chain. The slice keeps 909 - 680 - 3.1 =
+       225.9 ps of it, with three hold buffers that the near contexts need,
+       and the top's wire to ``u_slice3`` takes 223.5 ps beyond its 450 ps
+       pin budget. At 833 ps with the scan pins at 450 ps, flat setup is
+       -48.3 ps and the top's own path check -58.9 ps, and at the NoC share
+       of 412 ps still -10.3 ps.
+     - high
+     - In func the scan and reset pins take the NoC share (412 ps). The class
+       is closed at the top: the scan wires from the north pins to slices 2
+       and 3 are built for delay, within about 195 ps of the pin.
+     - Top sign-off and flat timing of the grade in func at SS; the top's
+       scan wire delays in the release 1.4 run record.
 
 Cases that the first review worked without finding a fault include a
 line-size change with misses outstanding, 4-bit entry ids for 16 entries, the
@@ -355,3 +385,12 @@ ECO's net count, setup and hold of the changed counter path, the frozen base
 layers, pins and pin order, and sign-off's lock, levels and constrained
 checks on the ECO configurations and its view of spare flops with tied
 clocks, without finding a fault.
+
+The review of the 1.2 GHz grade worked the grade's limit files (period, port
+shares, power goals), its power (about 50 mW a slice and 218 mW for the
+subsystem) and SLVT leakage, static drop (about 0.64% slice, 1.17% top), the
+NoC, DRAM and stream port paths after the rebudget at 833 ps, skew across the
+slice pins, scan shift and ``scan_en`` at 5 ns, the SRAM models' late-read X,
+cell counts and the SLVT share, the gating checks, SRAM enables and T-stage
+paths, CI time, and function with the locked ECO 1 bench, without finding a
+fault.

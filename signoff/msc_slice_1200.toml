@@ -152,7 +152,7 @@ output_ns = [0, 0.540]
 [[timing.port]]
 name = "ft_in_valid*"
 modes = ["func"]
-input_ns = [0, 0.510]
+input_ns = [0, 0.515]
 
 [[timing.port]]
 name = "ft_out_data*"

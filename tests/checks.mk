@@ -320,6 +320,27 @@ FLAT_TABLE_NOTE ?= Layouts as built in build/.
 flat-table:
 	python3 tests/flat_table.py $(FLAT_DIR) $(FLAT_TABLE) "$(FLAT_TABLE_TITLE)" "$(FLAT_TABLE_NOTE)"
 
+# GRADE REBUDGET
+# runs/flat_ports_1200_before.rst, from which the grade's slice budgets are
+# made: the base's routed levels timed flat at 833 ps, with the grade top's
+# budgets and, as the first cut, the base's slice budgets. The runs that miss
+# are part of the table, so their results are printed and not judged here.
+GRADE_BEFORE_DIR := build/own_checks_1200_before
+GRADE_BEFORE_VARS = CHECKS_DIR=$(GRADE_BEFORE_DIR) SLICE_STAGE=final TOP_STAGE=final \
+  SLICE_SPEF=build/msc_slice/final.spef TOP_SPEF=build/msc_top/final_rc/SS.spef \
+  SLICE_FUNC_SDC=$(GRADE_BEFORE_DIR)/sdc/msc_slice.func.sdc TOP_FUNC_SDC=$(GRADE_BEFORE_DIR)/sdc/msc_top.func.sdc
+
+.PHONY: flat-table-1200-before
+flat-table-1200-before: $(SLICE_LAST).done build/msc_top/eco.done $(TOP_FINAL_RC)/SS.spef abstract-msc_slice
+	rm -rf $(GRADE_BEFORE_DIR) && mkdir -p $(GRADE_BEFORE_DIR)/sdc
+	sed 's/^set clock_period 909$$/set clock_period 833/' constraints/msc_slice.func.sdc > $(GRADE_BEFORE_DIR)/sdc/msc_slice.func.sdc
+	cp $(GRADE_TOP_SDC) $(GRADE_BEFORE_DIR)/sdc/msc_top.func.sdc
+	cp constraints/msc_common.sdc $(GRADE_BEFORE_DIR)/sdc/
+	-$(MAKE) --no-print-directory -k check-flat $(GRADE_BEFORE_VARS)
+	FLAT_REBUDGET=1 $(MAKE) --no-print-directory flat-table FLAT_DIR=$(GRADE_BEFORE_DIR)/flat FLAT_TABLE=runs/flat_ports_1200_before.rst \
+	  FLAT_TABLE_TITLE="Flat timing by port group at 833 ps, before the grade's rebudget" \
+	  FLAT_TABLE_NOTE="The base's routed levels timed at 833 ps with the grade top's budgets and the base's slice budgets as the first cut."
+
 # POWER TABLE
 # doc/power_by_group.rst is generated here from a whole sign-off run of both
 # levels.
