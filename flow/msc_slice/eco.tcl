@@ -21,6 +21,13 @@ if {[info exists ::env(SLICE_ECO_SPEF_DIR)]} {
 } else {
   extract_routed $out/$eco_stage/routed.spef
 }
+# The port budgets count from a reference register that the constraints pick
+# from the arrivals at hand. Where the settings ask for it they are read again
+# on the routed wires, as sign-off reads them.
+if {$eco_constraints_on_wires} {
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
 puts "routed, before the ECO"
 report_corner_slacks $corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/$eco_stage/electrical_before.rpt
@@ -43,7 +50,7 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
   + [sta::max_fanout_violation_count]}]
 set setup_fails [expr {$eco_stage eq "eco" && [worst_slack -max] < $setup_margin}]
 unset_case_analysis [get_ports scan_en]
-set hold_fails [expr {$eco_stage eq "eco_hold" && [worst_slack -min] < 0}]
+set hold_fails [expr {$eco_stage eq "eco_hold" && [worst_slack -min] < $eco_hold_margin}]
 set_case_analysis 0 [get_ports scan_en]
 puts "$eco_stage: corners $corners, setup [expr {$setup_fails ? "under $setup_margin ps" : "met"}],\
  hold [expr {$hold_fails ? "fails" : "met"}], $electrical slew, load and fanout violations"
@@ -69,7 +76,7 @@ if {$setup_fails || $hold_fails || $electrical} {
   }
   if {$hold_fails} {
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -setup_margin $setup_margin
+    repair_timing -hold -setup_margin $setup_margin {*}[expr {$eco_hold_margin > 0 ? [list -hold_margin $eco_hold_margin] : {}}]
     set_case_analysis 0 [get_ports scan_en]
   }
 

@@ -3,6 +3,8 @@ set_thread_count 8
 # SETTINGS
 # A speed grade reads its own settings after these defaults.
 set slvt_setup_repair 0             ;# SLVT for setup repair of failing paths
+set eco_hold_margin 0               ;# ps, hold that the last repair keeps in hand
+set eco_constraints_on_wires 0      ;# read the constraints again on the routed wires
 if {[info exists ::env(FLOW_SETTINGS)]} {
   source $::env(FLOW_SETTINGS)
 }
