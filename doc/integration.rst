@@ -689,7 +689,12 @@ on the base of release 1.3, and a later ECO is applied the same way:
    base's locked limits, a ``[frozen]`` table that starts from the base's
    routed DEF, and its own goals (no cell added, removed or moved, and the
    count of rerouted nets). The top's ECO level keeps the base top's cells
-   and wires and takes the ECO slice's GDS and views.
+   and wires and takes the ECO slice's GDS and views. Its configuration has
+   no ``[frozen]`` table: the top's own layout is the base top's byte for
+   byte, and sign-off refuses a frozen start that equals the final layout.
+   The ECO's frozen figures are judged at the slice, and ``make
+   check-top-eco1-unchanged`` holds the top's final DEF and netlist to the
+   base top's.
 6. ``make signoff`` builds and signs off the base levels, then the ECO
    levels, and runs the project's checks on both sets of views.
 
@@ -701,7 +706,55 @@ reset register's own output, which runs on M1 and M2.
 
 The ECO levels' views stand where the base's do, under
 ``build/msc_slice_eco1/`` and ``build/msc_top_eco1/``. The hand-off of
-``make handoff`` holds the base's views.
+``make handoff`` holds the base's views and the 1.2 GHz grade's.
+
+Speed grades
+============
+
+The block comes in two grades with the same function, ports and pins. The
+1.1 GHz grade (``msc_slice``, ``msc_top``, and ECO 1 on them) is the base of
+release 1.3. The 1.2 GHz grade (``msc_slice_1200``, ``msc_top_1200``) is
+built from the RTL as ECO 1 left it, so both have the clear-on-read
+``PARITY_ERRORS``. A SoC takes one grade, and its logic on the block's
+links runs on the block's clock.
+
+What the SoC must meet
+----------------------
+
+======================================  ==============  ==============
+ports, func                             1.1 GHz (ps)    1.2 GHz (ps)
+======================================  ==============  ==============
+period                                  909             833
+``noc{i}_*``                            450             412.3
+``dram{i}_*``                           360             329.9
+``codec_*_in_*``, ``codec_*_out_*``     410             375.7
+``rst_n``                               450             412.3
+``scan_in``, ``scan_out``               450             412.3
+======================================  ==============  ==============
+
+Each budget of the 1.2 GHz grade is the 1.1 GHz budget's share of the period
+(49.5%, 39.6% and 45.1%). Shift is the same in both grades: 5 ns, the
+1.1 GHz budgets on every port, and ``scan_en`` as data to every scan flop.
+Minimum delays, drivers, loads, uncertainty, derates and the reference
+register are as under Timing. The grade's own constraints are
+``constraints/msc_top_1200.func.sdc``; ``make handoff`` writes them resolved
+on the grade's routed top as ``build/handoff/msc_top_1200/msc_top.func.sdc``.
+
+Pin compatibility
+-----------------
+
+The grades' slices have the same abstract: every pin's name, direction,
+use, layer, shape and place, the macro's size, origin, class and symmetry,
+and the outline of each routing and cut layer's obstructions, and their
+Liberty views the same pins and directions. ``make check-pin-compat``
+compares the grade's slice abstract with the base's and fails on any
+difference (it rejects a copy with one pin moved). The grade's LEF also
+obstructs the SLVT implant layers, which the top neither places nor routes
+on. The tops share the die, pins and pin order, since the grade's top is
+built with the base's floorplan and pin scripts, so the two tops' LEFs are
+interchangeable in the SoC floorplan. The grade's views stand under
+``build/msc_slice_1200/`` and ``build/msc_top_1200/``, and in
+``build/handoff/msc_slice_1200/`` and ``build/handoff/msc_top_1200/``.
 
 Assumptions at the ports
 ========================

@@ -6,6 +6,18 @@ This is what the subsystem shows at the ports of ``msc_top`` and of
 ``msc_slice``. The rules inside the slice that lead to it, numbered 1 to 7,
 are in *Riverbank-MSC specification*, section Ordering rules.
 
+Speed grades
+============
+
+Everything below holds for both grades of the block. The 1.1 GHz grade
+(909 ps) and the 1.2 GHz grade (833 ps) have the same ports, pins, cycle
+behaviour and registers, and the same latency in cycles. The 1.2 GHz grade
+and the 1.1 GHz grade with ECO 1 read ``PARITY_ERRORS`` as ECO 1 revised it,
+and the 1.1 GHz base levels without ECO 1 as before (see Registers). The two
+grades' abstracts are
+pin-compatible, and what each asks of the SoC's timing is in
+*Riverbank-MSC integration notes*, Speed grades.
+
 Links
 =====
 
