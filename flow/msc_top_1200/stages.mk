@@ -123,3 +123,12 @@ vt-report-1200: $(GRADE_SLICE_LAST).done $(GRADE_TOP)/eco.done $(GRADE_TOP_FINAL
 	VT_LEVEL=msc_top VT_REPORT=$(GRADE_TOP)/vt.rpt FLOW_DIR=$(GRADE_TOP) FLOW_PREVIOUS=eco $(GRADE_TOP_ENV) \
 	  TOP_SPEF_DIR=$(GRADE_TOP_FINAL_RC) $(call run_pnr,flow/lib/vt_report.tcl,$(GRADE_TOP)/vt.log)
 	cat $(GRADE_SLICE)/vt.rpt $(GRADE_TOP)/vt.rpt
+
+# SCAN WIRE DELAYS
+# Each scan wire between a north pin and slices 2 and 3, pin to pin, in
+# build/msc_top_1200/scan_wires.rpt.
+.PHONY: scan-wires-1200
+scan-wires-1200: $(GRADE_TOP)/eco.done $(GRADE_TOP_FINAL_RC)/SS.spef flow/msc_top/scan_wires.tcl
+	FLOW_DIR=$(GRADE_TOP) FLOW_PREVIOUS=eco $(GRADE_TOP_ENV) TOP_SPEF_DIR=$(GRADE_TOP_FINAL_RC) \
+	  SCAN_WIRE_REPORT=$(GRADE_TOP)/scan_wires.rpt $(call run_pnr,flow/msc_top/scan_wires.tcl,$(GRADE_TOP)/scan_wires.log)
+	cat $(GRADE_TOP)/scan_wires.rpt
