@@ -347,9 +347,14 @@ flat-table-1200-before: $(SLICE_LAST).done build/msc_top/eco.done $(TOP_FINAL_RC
 POWER_TABLE ?= doc/power_by_group.rst
 POWER_TABLE_NOTE ?= Sign-off run of the layouts as built in build/.
 
-.PHONY: power-table
+.PHONY: power-table power-table-1200
 power-table:
 	python3 tests/power_table.py $(SIGNOFF_REPORTS) runs/power_1.1.csv $(POWER_TABLE) "$(POWER_TABLE_NOTE)"
+
+# doc/power_by_group_1200.rst: the 1.2 GHz grade beside the 1.1 GHz levels of
+# the same sign-off run.
+power-table-1200:
+	POWER_GRADE=1200 python3 tests/power_table.py $(SIGNOFF_REPORTS) runs/power_1.1.csv doc/power_by_group_1200.rst "$(POWER_TABLE_NOTE)"
 
 # PORT REGISTER CLOCKS
 # Written by the flat timing run once the levels have clock trees.
