@@ -280,7 +280,7 @@ define signoff_levels
 	for level in $(1); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level(exit $$?)"; \
 	done; \
-	$(foreach checks,$(2),$(MAKE) --no-print-directory -k $(checks) $(CHECK_VARS_$(checks)) || failed="$$failed $(checks)(exit $$?)"; \)
+	$(foreach checks,$(2),$(MAKE) --no-print-directory -k $(checks) $(CHECK_VARS_$(checks)) || failed="$$failed $(checks)(exit $$?)";) \
 	echo "make signoff: sign-off runs and checks took $$(( ($$(date +%s) - started) / 60 )) minutes"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: $(3) ended without a failure"

@@ -24,6 +24,31 @@ msc_slice,setup_slack_ns,0.003096
 msc_slice,synth_cells,19561
 msc_slice,timed_endpoints,40548
 msc_slice,wire_length_um,659647
+msc_slice_1200,bench_fill_wait_max_cycles,3
+msc_slice_1200,bench_hit_latency_cycles,6
+msc_slice_1200,bench_miss_entries_in_flight,4
+msc_slice_1200,bench_read_hits_per_kcycle,1000
+msc_slice_1200,bench_seq_read_sectors_per_kcycle_128B,171
+msc_slice_1200,bench_seq_read_sectors_per_kcycle_256B,329
+msc_slice_1200,bench_seq_read_sectors_per_kcycle_32B,75
+msc_slice_1200,bench_seq_read_sectors_per_kcycle_64B,137
+msc_slice_1200,bench_seq_write_sectors_per_kcycle_128B,296
+msc_slice_1200,bench_seq_write_sectors_per_kcycle_256B,393
+msc_slice_1200,bench_seq_write_sectors_per_kcycle_32B,284
+msc_slice_1200,bench_seq_write_sectors_per_kcycle_64B,154
+msc_slice_1200,bench_stream_latency_cycles,2
+msc_slice_1200,cell_area_um2,4840.01
+msc_slice_1200,core_area_um2,36044.9
+msc_slice_1200,die_area_um2,36464.7
+msc_slice_1200,excepted_endpoints,0
+msc_slice_1200,exceptions,1
+msc_slice_1200,hold_slack_ns,0.003477
+msc_slice_1200,period_ns,0.833
+msc_slice_1200,power_mw,48.9912
+msc_slice_1200,setup_slack_ns,0.008867
+msc_slice_1200,synth_cells,19648
+msc_slice_1200,timed_endpoints,39807
+msc_slice_1200,wire_length_um,674186
 msc_slice_eco1,bench_fill_wait_max_cycles,3
 msc_slice_eco1,bench_hit_latency_cycles,6
 msc_slice_eco1,bench_miss_entries_in_flight,4
@@ -74,6 +99,31 @@ msc_top,setup_slack_ns,0.0331
 msc_top,synth_cells,23171
 msc_top,timed_endpoints,58862
 msc_top,wire_length_um,1.22865e+06
+msc_top_1200,bench_fill_wait_max_cycles,3
+msc_top_1200,bench_hit_latency_cycles,6
+msc_top_1200,bench_miss_entries_in_flight,4
+msc_top_1200,bench_read_hits_per_kcycle,1000
+msc_top_1200,bench_seq_read_sectors_per_kcycle_128B,171
+msc_top_1200,bench_seq_read_sectors_per_kcycle_256B,329
+msc_top_1200,bench_seq_read_sectors_per_kcycle_32B,75
+msc_top_1200,bench_seq_read_sectors_per_kcycle_64B,137
+msc_top_1200,bench_seq_write_sectors_per_kcycle_128B,296
+msc_top_1200,bench_seq_write_sectors_per_kcycle_256B,393
+msc_top_1200,bench_seq_write_sectors_per_kcycle_32B,284
+msc_top_1200,bench_seq_write_sectors_per_kcycle_64B,154
+msc_top_1200,bench_stream_latency_cycles,2
+msc_top_1200,cell_area_um2,6326.22
+msc_top_1200,core_area_um2,220801
+msc_top_1200,die_area_um2,222838
+msc_top_1200,excepted_endpoints,0
+msc_top_1200,exceptions,1
+msc_top_1200,hold_slack_ns,0.007017
+msc_top_1200,period_ns,0.833
+msc_top_1200,power_mw,213.539
+msc_top_1200,setup_slack_ns,0.016742
+msc_top_1200,synth_cells,23168
+msc_top_1200,timed_endpoints,58862
+msc_top_1200,wire_length_um,1.23542e+06
 msc_top_eco1,bench_fill_wait_max_cycles,3
 msc_top_eco1,bench_hit_latency_cycles,6
 msc_top_eco1,bench_miss_entries_in_flight,4
