@@ -10,8 +10,8 @@ if {[info exists ::env(VT_SPEF)]} {
 
 # UNIT OF A NAME
 # The first level of the hierarchy, with array indices dropped; a copy of a
-# clock gate takes its gate's. Cells that repair added at the top of a level
-# take the unit of their path's end.
+# clock gate takes its gate's. Cells whose names carry no unit, as most of a
+# flat netlist's and repair's do, take the unit of their path's end.
 proc unit_of {name} {
   if {[regexp {^clone_[0-9]+_(u_[a-z]+|gen_sub)} $name - unit]} {
     return $unit
@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
   }
   set unit [unit_of [$inst getName]]
   if {![string match u_* $unit] && ![string match gen_sub* $unit] && $end_unit ne ""} {
-    set unit "$end_unit (repair)"
+    set unit "$end_unit (path end)"
   }
   dict incr by_unit $unit
   dict incr by_class $class
