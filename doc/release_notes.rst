@@ -2,6 +2,114 @@
 Riverbank-MSC release notes
 =============================
 
+Release 1.4
+===========
+
+Release 1.4 adds a second speed grade of the same block, for a SoC whose
+network-on-chip and DRAM controller close at 1.2 GHz, and corrects the top of
+ECO 1. The 1.2 GHz grade (``msc_slice_1200``, ``msc_top_1200``) is built from
+the RTL as ECO 1 left it, synthesized anew for 833 ps, in the same outline,
+pins and pin order; it changes no RTL. The 1.1 GHz base and ECO 1 stay as
+released and rebuild the same routed DEFs. All six levels were judged by one
+``make signoff`` run from a clean checkout of ``9cfc58b``, which wrote the
+record of their figures, and by the release run from a clean checkout of
+``e3ecadf``, the commit that adds that record (``runs/release_1.4.rst``).
+
+Changes
+-------
+
+1. The top of ECO 1 has no ``[frozen]`` table. Its own layout is the base
+   top's byte for byte, so sign-off's frozen check refused it, and the level
+   was ``SIGNOFF OPEN`` in release 1.3. The ECO's frozen figures stay judged
+   at ``msc_slice_eco1``, and ``make check-top-eco1-unchanged`` holds the
+   top's DEF and netlist to the base's. ``signoff/pending`` is empty, and
+   ``msc_top_eco1`` now passes with the release bars.
+2. Grade levels, configurations (``signoff/msc_slice_1200.toml``,
+   ``signoff/msc_top_1200.toml``) on the locked limits of the same names,
+   designs, flow folders and build folders. The grade's top reads the grade
+   slice's LEF, Liberty views, GDS and sign-off report. The bench, model and
+   plusargs are ECO 1's, ``+test=clearonread`` among them.
+3. The flow's new settings are parameters with the base's values as
+   defaults (the specification, Flow settings of the grade): SLVT for setup
+   repair, the SLVT library at the top, the scan wire chains and their
+   layers, and for the slice's routed repairs the constraints read again on
+   the extracted wires and 6 ps of hold in hand. The base and ECO levels
+   rebuilt the release 1.3 routed DEFs (``3713d5cf...``, ``e5e7dbdb...``,
+   ``6193cd65...``), compared file by file.
+4. Constraints: ``clk`` 833 ps in func and 5 ns in shift, the top's budgets
+   at their shares of the period (NoC and the north pins 412.3 ps, DRAM
+   329.9 ps, codec 375.7 ps), and the slice's budgets made again by the one
+   rebudget's method on the flat timing of the release 1.3 layouts at
+   833 ps (``make flat-table-1200-before``), with ``scan_in`` at 605 ps since
+   its wire is built for delay at the top (R19).
+5. The project's checks take their constraint files, period and skew bar
+   from the level that they judge (R18); ``make checks-1200`` runs them on
+   the grade's views, and the grade's flat check fails on a copy with the
+   period cut to 624 ps.
+6. SLVT only on failing paths: setup repair alone may use it, on the cells
+   of paths that miss. 238 slice cells (0.8%) and 59 top cells (0.1%);
+   ``make vt-report-1200`` lists them by unit and path class.
+7. The scan wires from the north pins to slices 2 and 3 are chains of
+   BUFx12f at a 110 um pitch held on M5 to M7, 142.6 to 167.4 ps from pin to
+   pin (223.5 ps in the base).
+8. A pin compatibility check (``make check-pin-compat``) holds the grade's
+   slice abstract and Liberty pins to the base's, and rejects a copy with
+   one pin moved.
+9. ``make signoff`` builds and signs off all six levels and runs the checks
+   on each set of views (``make signoff-1200`` for the grade alone); CI also
+   runs the grade's lock, design and bench and places the grade slice with
+   its early sign-off. ``make handoff`` writes the grade's views beside the
+   base's.
+10. Documents: specification (the 1.2 GHz grade), interface and integration
+    notes (speed grades, what the SoC must meet, pin compatibility), design
+    review R18 and R19, run record, pictures of the grade
+    (``doc/images/*_1200_*.png``) and power by group of the grade.
+
+Figures
+-------
+
+From the record run. Drops and power rest on the SRAMs' stated power and
+typical-only models, so they are estimates.
+
+===========================  ==============  ==============  ==============  ==============
+figure                       msc_slice       msc_top         msc_slice_1200  msc_top_1200
+===========================  ==============  ==============  ==============  ==============
+verdict                      SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS
+period                       909 ps          909 ps          833 ps          833 ps
+setup slack, slow corner     +3.1 ps         +33.1 ps        +8.9 ps         +16.7 ps
+hold slack, fast corner      +2.8 ps         +5.3 ps         +3.5 ps         +7.0 ps
+static IR drop, VDD and VSS  0.53, 0.59%     1.07, 0.99%     0.60, 0.59%     0.98, 0.86%
+power at the workload        48.2 mW (60)    209.5 mW (270)  49.0 mW (65)    213.5 mW (294)
+cells placed                 31,945          47,395          30,859          44,499
+SLVT                         0%              0%              0.8%            0.1%
+===========================  ==============  ==============  ==============  ==============
+
+ECO 1's levels passed with their release 1.3 figures. In the grade the drop
+summed over both levels is 1.58% on VDD and 1.44% on VSS, flat timing of both
+levels in all four contexts gives +8.5 ps of setup and +11.5 ps of hold, and
+skew across the slice pins is at most 22.9 ps against 41.65 ps. The bench
+reads 1,000 read hits per 1,000 cycles, a hit latency of 6 and a stream
+latency of 2 cycles in both grades.
+
+Known limits
+------------
+
+The limits of release 1.3 still hold, but for the ECO top's frozen row, and
+these come with release 1.4:
+
+- In the grade four port groups use more than their outside budget in one
+  context each, all with positive flat slack: ``scan_in`` of ``u_slice0``,
+  ``u_slice1`` and ``u_slice2`` (up to 16.7 ps over), ``dram_fill_ready``
+  and ``dram_wb_valid`` of ``u_slice1``. The budgets stand, since the
+  rebudget is made once.
+- The scan wire chains rest on the layout tool's own net layer command,
+  since OpenROAD has none (``tools/README.rst``).
+- The grade's tree uses the base's settings. Its shorter insertion (222 ps
+  in the slice, 458 ps at the top) came from the grade's placement, not
+  from a redesigned tree.
+- The grade slice's worst SRAM enable keeps 17.1 ps of gating slack
+  (43.6 ps in the base).
+
 Release 1.3
 ===========
 
