@@ -8,7 +8,9 @@ Cells are placed standard cells without taps, end caps and SRAMs, or routed
 ones without fill for the routed rows. Routed rows give sign-off's setup at
 the slow corner and hold at the fast corner, except the two trial rows of the
 merged top, which give the ECO's own figure at its end; no sign-off run was
-made on those.
+made on those. The 1.2 GHz trial rows give sign-off's slack check alone, on
+layouts of a working build at the named commit's scripts with the change of
+the row; ``release_1.4.rst`` tells what each decided.
 
 ==============================  =========  ========  ========  ========  =========  =====  ======  ===========  ==========
 run                             commit     stage     WNS (ps)  TNS (ns)  hold (ps)  ovfl   DRC     cells        area (um2)
@@ -51,6 +53,19 @@ slice, spares, record 1.3       c1f26ff    eco_hold  +3.1      0.0       +2.8   
 top, spares, record 1.3         c1f26ff    eco       +33.1     0.0       +5.3       0      0       47,395       6,600
 slice ECO 1, record 1.3         c1f26ff    finish    +3.9      0.0       +3.7       0      0       31,945       17,937
 top ECO 1, record 1.3           c1f26ff    copy      +33.2     0.0       +5.3       0      0       47,395       6,600
+slice 1.2 GHz, SLVT freed       35012d3    eco_hold  +12.0     0.0       +2.1       n/a    n/a     n/a          n/a
+slice 1.2 GHz, SLVT few cells   35012d3    eco_hold  +3.6      0.0       +1.1       n/a    n/a     n/a          n/a
+top 1.2 GHz, repair's scan      3ab72bf    eco       +5.9      0.0       +9.8       n/a    n/a     n/a          n/a
+top 1.2 GHz, chains M2-M4       b5284bf    eco       -1.2      0.0       +6.3       n/a    n/a     n/a          n/a
+top 1.2 GHz, chains M5-M7       b5284bf    eco       +11.6     0.0       +8.4       n/a    n/a     n/a          n/a
+slice 1.2 GHz, ft_in_valid 515  d8a5c94    eco_hold  +6.6      0.0       -1.1       n/a    n/a     n/a          n/a
+slice 1.2 GHz, hold 6 ps kept   9cfc58b    eco_hold  +8.9      0.0       +3.5       n/a    n/a     n/a          n/a
+slice, record 1.4               9cfc58b    eco_hold  +3.1      0.0       +2.8       0      0       31,945       17,937
+top, record 1.4                 9cfc58b    eco       +33.1     0.0       +5.3       0      0       47,395       6,600
+slice ECO 1, record 1.4         9cfc58b    finish    +3.9      0.0       +3.7       0      0       31,945       17,937
+top ECO 1, record 1.4           9cfc58b    copy      +33.2     0.0       +5.3       0      0       47,395       6,600
+slice 1.2 GHz, record 1.4       9cfc58b    eco_hold  +8.9      0.0       +3.5       0      0       30,859       17,783
+top 1.2 GHz, record 1.4         9cfc58b    eco       +16.7     0.0       +7.0       0      0       44,499       6,326
 ==============================  =========  ========  ========  ========  =========  =====  ======  ===========  ==========
 
 Records:
@@ -91,3 +106,9 @@ Records:
   with spare cells against release 1.2, and ECO 1 on it: spares used, changed
   nets, masks, changed paths, frozen figures, and hold and insertion before
   and after. ``flat_ports_1.3.rst`` is the flat table of its base layout.
+- ``release_1.4.rst``: the record and release runs of release 1.4, the
+  1.2 GHz grade against the 1.1 GHz base, SLVT by class, the scan wires of
+  the grade, and the closure of the grade by class with the attempts that
+  missed. ``flat_ports_1200_before.rst`` is the flat timing at 833 ps from
+  which the grade's slice budgets were made, and ``flat_ports_1200_after.rst``
+  the grade's own after the rebudget.
