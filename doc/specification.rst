@@ -1435,7 +1435,7 @@ shapes and order, both outlines, the spine, the slices' places and
 orientations, the SRAMs, the latency in cycles, the corners, the OCV and
 uncertainty, scan shift at 5 ns, the layers, the drop shares, the spare grid
 and the stated SRAM power are the 1.1 GHz grade's. The two grades' abstracts
-are pin-compatible, which a project check holds (see Verification figures).
+are pin-compatible, which a project check holds (``make check-pin-compat``).
 
 Grade clock and top budgets
 ---------------------------

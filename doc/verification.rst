@@ -347,6 +347,21 @@ These figures come from ``signoff run signoff/msc_top_eco1.toml --only
 lock,design,bench,coverage,mutants`` on the patched copies. The draw has no
 mutant in the ECO logic, and the one ``msc_cfg`` mutant drawn was caught.
 
+The 1.2 GHz grade
+=================
+
+The grade changes no RTL: it is built from the same patched copies as
+ECO 1, and its sign-off configurations name ECO 1's bench, model and
+plusargs, ``+test=clearonread`` among them. The lock holds the two patches
+beside ``tb/``, so neither may change. In the release 1.4 record run both
+grade levels passed the bench on the RTL and in the gate-level runs of their
+own netlists, with 100% of lines and branches, 29 of 30 and 20 of 20 mutants
+in the slice and 28 of 30 and 18 of 20 at the top. The slice's late-capture
+fault patches the copy of the slice that the grade is built from
+(``tests/cases/sram_late_capture_eco1.patch``) and fails the bench, as at
+the base. Scan shift through all 20 chains and the four-state run passed on
+the grade's views (``make checks-1200``).
+
 Surviving mutants
 =================
 
