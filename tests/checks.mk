@@ -598,7 +598,7 @@ GRADE_CHECK_VARS = CHECKS_DIR=$(GRADE_CHECKS_DIR) SLICE_DIR=$(GRADE_SLICE_DIR) T
   SPARE_DEF_msc_slice=$(GRADE_SLICE_DIR)/final.def SPARE_DEF_msc_top=$(GRADE_TOP_DIR)/final.def \
   SPARE_DIR_msc_slice=$(GRADE_SLICE) SPARE_DIR_msc_top=$(GRADE_TOP) CHECK_SOURCES=$(ECO1_SRC)
 GRADE_CHECKS := check-floorplan-final check-scan check-fourstate check-flat check-paths check-port-clocks check-ir \
-  check-outline check-layers check-slvt check-gating spare-report check-pin-compat
+  check-outline check-layers check-slvt check-gating spare-report check-pin-compat check-pin-compat-top
 
 .PHONY: checks-1200 check-flat-fails-1200
 checks-1200: $(ECO1_SOURCES)
@@ -621,6 +621,19 @@ define pin_compat
 	  $(foreach corner,$(PIN_COMPAT_CORNERS),--lib $(PIN_COMPAT_BASE_VIEWS)/msc_slice.$(corner).lib $(1)/msc_slice.$(corner).lib) \
 	  $(PIN_COMPAT_BASE_VIEWS)/msc_slice.lef $(1)/msc_slice.lef > $(2) 2>&1
 endef
+
+# The tops of the two grades, which the SoC floorplan takes in turn: the
+# grade top's abstract and slow view against the base top's.
+PIN_COMPAT_TOP_BASE_VIEWS ?= build/msc_top/abstract
+PIN_COMPAT_TOP_VIEWS ?= $(GRADE_TOP_DIR)/abstract
+
+.PHONY: check-pin-compat-top
+check-pin-compat-top:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 tests/check_pin_compat.py --tech $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  --lib $(PIN_COMPAT_TOP_BASE_VIEWS)/msc_top.slow.lib $(PIN_COMPAT_TOP_VIEWS)/msc_top.slow.lib \
+	  $(PIN_COMPAT_TOP_BASE_VIEWS)/msc_top.lef $(PIN_COMPAT_TOP_VIEWS)/msc_top.lef > $(CHECKS_DIR)/pin_compat_top.log 2>&1; \
+	  $(call result,$(CHECKS_DIR)/pin_compat_top.log,PINS)
 
 .PHONY: check-pin-compat check-pin-compat-fails
 check-pin-compat:
