@@ -174,7 +174,13 @@ record run's views, see above), all passing. Grade excerpts:
 The grade's flat check at a cut period of 624 ps (``make
 check-flat-fails-1200``) rejects the copy with 1,290 pins of negative setup
 slack, and the pin check rejects a copy of the grade LEF with ``cfg_addr[0]``
-moved. The flat tables after the rebudget are in
+moved. The two grades' tops were compared the same way after the record run
+(``make check-pin-compat-top``, added after ``e3ecadf``, so the release run
+does not run it; the script is the one that rejected the moved pin):
+``PINS PASS: build/msc_top_1200/abstract/msc_top.lef matches
+build/msc_top/abstract/msc_top.lef: 5713 pins, SIZE 449.28 BY 495.99``.
+``make handoff`` on the record run's build wrote both grades' views (44
+files, ``build/handoff/MANIFEST``). The flat tables after the rebudget are in
 ``runs/flat_ports_1200_after.rst`` (before: ``runs/flat_ports_1200_before.rst``).
 Four groups use more than their outside budget in a context, each with
 positive flat setup slack: ``scan_in`` of ``u_slice0``, ``u_slice1`` and
