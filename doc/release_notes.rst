@@ -13,7 +13,9 @@ pins and pin order; it changes no RTL. The 1.1 GHz base and ECO 1 stay as
 released and rebuild the same routed DEFs. All six levels were judged by one
 ``make signoff`` run from a clean checkout of ``9cfc58b``, which wrote the
 record of their figures, and by the release run from a clean checkout of
-``e3ecadf``, the commit that adds that record (``runs/release_1.4.rst``).
+``e3ecadf``, the commit that adds that record (``runs/release_1.4.rst``),
+which gave ``SIGNOFF PASS`` at all six levels with every project check
+passing and ended with exit 0. Release 1.4 is signed off.
 
 Changes
 -------

@@ -43,6 +43,29 @@ release run: the sha256 of ``build/msc_slice/final.def`` is
 and every base and ECO figure of ``runs/signoff.csv`` is the release 1.3
 figure (``record`` at the release run compares them).
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS="--release -j 12"`` on ``e3ecadf``, the commit
+that adds the record, from a clean checkout in a new build folder, ended
+with exit 0 after 112 minutes:
+
+::
+
+   SIGNOFF PASS msc_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS msc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS msc_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS msc_top_eco1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS msc_slice_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS msc_top_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   make signoff: sign-off runs and checks took 93 minutes
+   make signoff: the six sign-off runs and the project checks on the base, ECO and grade levels ended without a failure
+
+``record`` passed at every level (27 of 27 items), and the three sets of
+project checks ran inside ``make signoff`` and passed. The routed DEFs are
+those of the record run (sha256 ``3713d5cf``, ``e5e7dbdb``, ``6193cd65``,
+and for the grade ``249336ba`` slice and ``0f22a559`` top).
+
 The grade against the 1.1 GHz base
 ----------------------------------
 

@@ -39,9 +39,13 @@ and `msc_top_1200` in 86 minutes, and wrote `runs/signoff.csv`
 (`runs/release_1.4.rst`). The project's checks passed on the base's views in
 that run; a fault in the recipe kept the ECO's and the grade's check sets
 from starting, and both passed when run on the same views (the recipe is
-mended). The release run, `--release -j 12` from a clean checkout of
-`e3ecadf`, the commit that adds that record, is reported in the run record.
-`signoff/pending` is empty. Earlier
+mended). The release run, `SIGNOFF_FLAGS="--release -j 12"` from a clean
+checkout of `e3ecadf`, the commit that adds that record, rebuilt the same
+routed DEFs at all five layout levels and gave `SIGNOFF PASS` at all six
+levels (30 passed each, every recorded figure as recorded), with every
+project check passing on the base's, the ECO's and the grade's views, and
+ended with exit 0 in 112 minutes (93 of them sign-off and checks). Release
+1.4 is signed off. `signoff/pending` is empty. Earlier
 releases' figures stay in their own records in `runs/`.
 
 The RTL was frozen at commit `3193d07`. Two changes came after it. The config
