@@ -16,16 +16,21 @@ $(ECO1_DIR)/src.hash: FORCE
 
 # A hunk that needs an offset or fuzz, or that is already applied, fails the
 # copy, because such a patch no longer says exactly what changes.
+# $(call exact_patches,folder,patches,log,what)
+define exact_patches
+	@for file in $(2); do \
+	  echo "patch -p1 < $$file"; \
+	  patch -p1 -d $(1) --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$file \
+	    > $(3) 2>&1; status=$$?; cat $(3); \
+	  if [ $$status -ne 0 ] || grep -q -i -e offset -e fuzz -e reject -e 'already applied' $(3); then \
+	    echo "$(4): $$file does not apply cleanly"; exit 1; \
+	  fi; \
+	done
+endef
+
 $(ECO1_SOURCES): $(ECO1_DIR)/src.hash
 	rm -rf $(ECO1_SRC) $(ECO1_SRC).new && mkdir -p $(ECO1_SRC).new
 	cp -r rtl tb models $(ECO1_SRC).new/
-	@for file in $(ECO1_PATCHES); do \
-	  echo "patch -p1 < $$file"; \
-	  patch -p1 -d $(ECO1_SRC).new --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$file \
-	    > $(ECO1_DIR)/patch.log 2>&1; status=$$?; cat $(ECO1_DIR)/patch.log; \
-	  if [ $$status -ne 0 ] || grep -q -i -e offset -e fuzz -e reject -e 'already applied' $(ECO1_DIR)/patch.log; then \
-	    echo "eco1-src: $$file does not apply cleanly to the base"; exit 1; \
-	  fi; \
-	done
+	$(call exact_patches,$(ECO1_SRC).new,$(ECO1_PATCHES),$(ECO1_DIR)/patch.log,eco1-src)
 	mv $(ECO1_SRC).new $(ECO1_SRC)
 	touch $@
