@@ -17,6 +17,8 @@ PNR_HOOKS := tools/pnr_hooks.tcl
 # Reset gates at every top register, and in the slice only where needed.
 RESET_GATES_msc_top :=
 RESET_GATES_msc_slice := -where_needed
+RESET_GATES_msc_top_x4 :=
+RESET_GATES_msc_slice_x4 := -where_needed
 
 # $(call run_synth,top,files,black boxes,sdc,folder)
 define run_synth
