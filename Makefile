@@ -109,18 +109,20 @@ endef
 
 # A speed grade runs the scripts of its base level (LEVEL_SCRIPTS) on a
 # netlist of its own (LEVEL_NETLIST), with its settings in the environment
-# (LEVEL_ENV).
+# (LEVEL_ENV). A derivative may also have a stage script of its own in
+# flow/LEVEL/, which then replaces the base level's.
 level_scripts = flow/$(or $($(1)_SCRIPTS),$(1))
+level_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) $(call level_scripts,$(1))/$(2).tcl)
 level_netlist = $(or $($(1)_NETLIST),$(SYNTH_DIR)/$(1)/$(1).v)
 
 # $(call flow_stage,level,stage,previous stage)
 define flow_stage
 build/$(1)/$(2).hash: FORCE $(if $(3),build/$(1)/$(3).done,$(call level_netlist,$(1)))
-	$$(call stamp,$(call level_scripts,$(1))/$(2).tcl $$(FLOW_$(1)_INPUTS) $$(FLOW_$(1)_$(2)_INPUTS) $(if $(3),build/$(1)/$(3).done,$(call level_netlist,$(1))),$(1) $(2) $$($(1)_ENV))
+	$$(call stamp,$(call level_script,$(1),$(2)) $$(FLOW_$(1)_INPUTS) $$(FLOW_$(1)_$(2)_INPUTS) $(if $(3),build/$(1)/$(3).done,$(call level_netlist,$(1))),$(1) $(2) $$($(1)_ENV))
 
 build/$(1)/$(2).done: build/$(1)/$(2).hash
 	FLOW_LEVEL=$(1) FLOW_DIR=build/$(1) FLOW_NETLIST=$(call level_netlist,$(1)) FLOW_PREVIOUS=$(3) $$($(1)_ENV) \
-	  $$(call run_pnr,$(call level_scripts,$(1))/$(2).tcl,build/$(1)/$(2).log)
+	  $$(call run_pnr,$(call level_script,$(1),$(2)),build/$(1)/$(2).log)
 	$$(call seal_stage,build/$(1),$(2))
 
 .PHONY: flow-$(1)-$(2)
@@ -148,6 +150,14 @@ include flow/msc_slice_1200/stages.mk
 include flow/msc_top_1200/stages.mk
 $(eval $(call flow_level,msc_slice_1200))
 $(eval $(call flow_level,msc_top_1200))
+
+# 256-ROW DERIVATIVE
+# Four times the capacity in its own outline, on the RTL as ECO 1 left it,
+# at 1.1 GHz.
+include flow/msc_slice_x4/stages.mk
+include flow/msc_top_x4/stages.mk
+$(eval $(call flow_level,msc_slice_x4))
+$(eval $(call flow_level,msc_top_x4))
 
 # CLOCK GATING REPORT
 # For a routed level: insertion delay and skew at the registers, gated and

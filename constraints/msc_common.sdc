@@ -8,7 +8,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The SRAM macros have only a typical view, so they carry twice the derate.
-foreach macro {fakeram7_64x256 fakeram7_64x21} {
+foreach macro {fakeram7_64x256 fakeram7_64x21 fakeram7_256x256 fakeram7_256x32} {
   set views [get_lib_cells -quiet */$macro]
   if {[llength $views]} {
     set_timing_derate -cell_delay -early 0.90 $views

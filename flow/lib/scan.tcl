@@ -68,14 +68,38 @@ proc scan_swap_flops {scan_enable} {
 # CHAIN STITCHING
 # Flops are split by y into balanced chains, north first. Each chain runs in
 # an even number of stripes, east then west, so it starts and ends near the
-# west edge where its scan pins are.
-proc scan_stitch_by_location {chain_count scan_in scan_out list_file} {
+# west edge where its scan pins are. With pin_ends set, the scan pins stand
+# together, and each chain first takes the free flop nearest its scan_in pin
+# and ends on the free flop nearest its scan_out pin.
+proc scan_stitch_by_location {chain_count scan_in scan_out list_file {pin_ends 0}} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
       set box [$inst getBBox]
       lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    }
+  }
+  set heads {}
+  set tails {}
+  if {$pin_ends} {
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+      foreach {port ends} [list $scan_in\[$chain\] heads $scan_out\[$chain\] tails] {
+        set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest 0
+        set index 0
+        foreach flop $flops {
+          if {abs([lindex $flop 0] - $pin_x) + abs([lindex $flop 1] - $pin_y) <
+              abs([lindex $flops $nearest 0] - $pin_x) + abs([lindex $flops $nearest 1] - $pin_y)} {
+            set nearest $index
+          }
+          incr index
+        }
+        lappend $ends [lindex $flops $nearest]
+        set flops [lreplace $flops $nearest $nearest]
+      }
     }
   }
   set flops [lsort -integer -decreasing -index 1 $flops]
@@ -103,6 +127,10 @@ proc scan_stitch_by_location {chain_count scan_in scan_out list_file} {
       } else {
         lappend order {*}[lsort -integer -decreasing -index 0 $part]
       }
+    }
+
+    if {$pin_ends} {
+      set order [concat [list [lindex $heads $chain]] $order [list [lindex $tails $chain]]]
     }
 
     # connect scan_in, flop to flop, scan_out

@@ -18,10 +18,10 @@ report_clock_latency
 # scan_en is held at 0 in func but timed as data in shift, so the view is
 # written with it free and carries its setup and hold arcs for the top.
 unset_case_analysis [get_ports scan_en]
-write_timing_model -corner $corner -library_name msc_slice_$corner $views/msc_slice.$corner.lib
+write_timing_model -corner $corner -library_name ${design_name}_$corner $views/$design_name.$corner.lib
 
 # LEF
 # Every layer of the slice, M1 to M6, is closed to the top but for the pins.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/msc_slice.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design_name.lef
 }

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib floorplan.tcl]
 set block [ord::get_db_block]
 
 # OUTLINE
@@ -18,39 +19,9 @@ initialize_floorplan -site asap7sc7p5t \
 # TRACKS
 # M3 and M5 start half a pitch in from the edge, which makes them symmetric
 # about the middle of the slice.
-make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
-foreach y_offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
-  make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $y_offset -y_pitch 0.270
-}
-set track {
-  M3 {0.018 0.036 0.009 0.036}
-  M4 {0.018 0.036 0.012 0.048}
-  M5 {0.024 0.048 0.012 0.048}
-  M6 {0.024 0.048 0.016 0.064}
-}
-dict for {layer grid} $track {
-  lassign $grid x_offset x_pitch y_offset y_pitch
-  make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
-}
+make_slice_tracks
 
 # MACROS
-proc macros_by_index {master_name count} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      set index [lindex [regexp -all -inline {\d+} [$inst getName]] end]
-      lappend found [list $index $inst]
-    }
-  }
-  set found [lsort -integer -index 0 $found]
-  for {set index 0} {$index < $count} {incr index} {
-    if {[lindex $found $index 0] ne $index} {
-      error "expected $master_name instances 0 to [expr {$count - 1}], found [lmap pair $found {lindex $pair 0}]"
-    }
-  }
-  return [lmap pair $found {lindex $pair 1}]
-}
-
 # Bands from the spine: interface to 30.5 um, tag stack and column A from
 # 32.5 um, channel from 71.3 um, column B from 99.3 um, lane from 132.5 um.
 # Macro y values sit on the 2.16 um grid where rows (0.27) and the M4 pin
@@ -95,36 +66,6 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x 1.5 -halo_width_y 2 -row_min_width 14
 
 # PINS
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
-  }
-  return $names
-}
-
-# A link's valid and ready sit in the middle of its data pins, because each
-# of them switches the enables of the whole register bank behind the pins.
-proc link_pins {data controls} {
-  set bits [port_names $data]
-  set half [expr {[llength $bits] / 2}]
-  return [concat [lrange $bits 0 [expr {$half - 1}]] [port_names $controls] [lrange $bits $half end]]
-}
-
-proc place_west_pins {names first_y step} {
-  global track pin_size
-  set y $first_y
-  set count 0
-  foreach name $names {
-    set layer [lindex {M4 M6} [expr {$count % 2}]]
-    lassign [dict get $track $layer] - - offset pitch
-    set snapped [expr {$offset + round(($y - $offset) / $pitch) * $pitch}]
-    place_pin -pin_name $name -layer $layer -location [list 0.1 $snapped] -pin_size [dict get $pin_size $layer]
-    set y [expr {$y - $step}]
-    incr count
-  }
-}
-
 # Pins reach 0.2 um into the die, well short of the core.
 set pin_size {M3 {0.018 0.2} M4 {0.2 0.024} M5 {0.024 0.2} M6 {0.2 0.032}}
 set pin_step 0.192

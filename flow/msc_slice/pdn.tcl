@@ -7,25 +7,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# The M6 straps are the slice's supply pins. The regular M5 straps end over
-# column B, and one more pair at 134.12 um feeds the west side of the lane.
-# Offsets count from the core edge at 0.54 um.
+# The M6 straps are the slice's supply pins. The M5 straps come in pairs of
+# 0.12 um, and single-track pairs stand between the stream pins
+# (pdn_m5_straps and pdn_lane_straps). Offsets count from the core edge at
+# 0.54 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -number_of_straps 25
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 133.58 -number_of_straps 1
-
-# Two more pairs cross the tag stack. With the one regular pair over each
-# tag SRAM the stack showed 1.5 to 1.6% of static drop at sign-off.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.4 -offset 32.56 -number_of_straps 2
-
-# The stream pin span (134.50 to 155.39 um) may carry no M5 strap over a pin
-# column, so single-track straps stand on the free M5 tracks between the
-# columns, VDD and VSS one pin pair apart, every 36 pairs. Without them the
-# lane's rails ran 21 um from the pair at 134.12 um, and the stream stage
-# showed 4.2% of drop at its east end.
-add_pdn_stripe -grid core -layer M5 -width 0.024 -spacing 0.120 -pitch 5.184 -offset 136.956 -number_of_straps 4
+foreach {offset pitch count} [concat {*}$pdn_m5_straps] {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset $offset -number_of_straps $count
+}
+lassign $pdn_lane_straps offset spacing pitch count
+add_pdn_stripe -grid core -layer M5 -width 0.024 -spacing $spacing -pitch $pitch -offset $offset -number_of_straps $count
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -33,7 +26,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRIDS
 # The core M5 straps run over the SRAMs and drop onto their M4 supply pins.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_64x21} -halo {1.5 2}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {1.5 2}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
@@ -44,7 +37,7 @@ pdngen
 # the vias of every other M6 strap it crosses.
 set block [ord::get_db_block]
 set top_via_y [expr {[[$block getCoreArea] yMax] - [ord::microns_to_dbu 1.0]}]
-set lane_x [ord::microns_to_dbu 136.0]
+set lane_x [ord::microns_to_dbu [expr {[lindex $pdn_lane_straps 0] - 0.956}]]  ;# 1.5 um west of the first strap
 set removed 0
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {

@@ -66,7 +66,7 @@ set density 0.6
 global_placement -skip_io -density $density
 
 # SCAN CHAINS
-scan_stitch_by_location 4 scan_in scan_out $out/place/scan_chains.txt
+scan_stitch_by_location 4 scan_in scan_out $out/place/scan_chains.txt $scan_pin_ends
 
 # GATING LEAD
 # Routed, a bank gate leads its flops by 65 to 80 ps at the slow corner, the
@@ -86,11 +86,16 @@ buffer_ports
 # shorts and spacing faults in the channel. A blockage that lets cells fill 35% of the channel during
 # global placement spreads them, and the route then closes. It goes again
 # before legalization, which would count the taps under it as faults.
-set channel [odb::dbBlockage_create $block [ord::microns_to_dbu 73] [ord::microns_to_dbu 60] \
-  [ord::microns_to_dbu 97] [ord::microns_to_dbu 175]]
-$channel setMaxDensity 35
+set channels {}
+foreach box $channel_blockages {
+  set channel [odb::dbBlockage_create $block {*}[lmap value $box {ord::microns_to_dbu $value}]]
+  $channel setMaxDensity 35
+  lappend channels $channel
+}
 global_placement -timing_driven -density $density
-odb::dbBlockage_destroy $channel
+foreach channel $channels {
+  odb::dbBlockage_destroy $channel
+}
 
 # CLOCK GATES
 place_bank_gates $gates

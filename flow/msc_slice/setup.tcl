@@ -1,8 +1,23 @@
 set_thread_count 8
 
 # SETTINGS
-# A speed grade reads its own settings after these defaults.
+# A speed grade or a derivative reads its own settings after these defaults.
+set design_name msc_slice
+set sram_masters {fakeram7_64x256 fakeram7_64x21}
+set channel_blockages {{73 60 97 175}} ;# um, held to 35% of cells in global placement
+set scan_pin_ends 0                 ;# chains start and end on the flops nearest their pins
 set slvt_setup_repair 0             ;# SLVT for setup repair of failing paths
+
+# Supply straps on M5, offsets from the core edge. The regular pairs end over
+# column B, one more pair at 134.12 um feeds the west side of the lane, and
+# two more cross the tag stack, where one pair over each tag SRAM showed 1.5
+# to 1.6% of static drop at sign-off. The stream pin span (134.50 to 155.39
+# um) may carry no M5 strap over a pin column, so single-track straps stand on
+# the free M5 tracks between the columns, VDD and VSS one pin pair apart,
+# every 36 pairs. Without them the lane's rails ran 21 um from the pair at
+# 134.12 um, and the stream stage showed 4.2% of drop at its east end.
+set pdn_m5_straps {{0.3 5.4 25} {133.58 5.4 1} {32.56 1.4 2}}  ;# offset, pitch, count of 0.12 um pairs
+set pdn_lane_straps {136.956 0.120 5.184 4}    ;# offset, spacing, pitch, count of single-track pairs
 set eco_hold_margin 0               ;# ps, hold that the last repair keeps in hand
 set eco_constraints_on_wires 0      ;# read the constraints again on the routed wires
 if {[info exists ::env(FLOW_SETTINGS)]} {
@@ -29,8 +44,9 @@ foreach corner $corners {
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x21.lib
+  foreach master $sram_masters {
+    read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+  }
 }
 
 # DESIGN
@@ -41,10 +57,11 @@ if {[info exists ::env(FLOW_PREVIOUS)] && $::env(FLOW_PREVIOUS) ne ""} {
   foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  read_lef $platform/lef/fakeram7_64x256.lef
-  read_lef $platform/lef/fakeram7_64x21.lef
+  foreach master $sram_masters {
+    read_lef $platform/lef/$master.lef
+  }
   read_verilog $::env(FLOW_NETLIST)
-  link_design msc_slice
+  link_design $design_name
 }
 
 set sdc constraints/msc_slice.func.sdc

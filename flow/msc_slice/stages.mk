@@ -26,6 +26,7 @@ SLICE_LAST := build/msc_slice/$(lastword $(msc_slice_STAGES))
 # Files that a stage sources besides setup.tcl. The hold pass is eco.tcl run
 # again, so an edit that changes only that pass must redo it even when the
 # setup pass comes out the same.
+FLOW_msc_slice_floorplan_INPUTS := flow/lib/floorplan.tcl
 FLOW_msc_slice_place_INPUTS := flow/lib/clock_gates.tcl flow/lib/spares.tcl
 FLOW_msc_slice_cts_INPUTS := flow/lib/clock_gates.tcl
 FLOW_msc_slice_route_INPUTS := flow/lib/routed.tcl

@@ -12,9 +12,9 @@ set corner [lindex $corners 0]
 # scan_en is held at 0 in func but timed as data in shift, so the view is
 # written with it free and carries its setup and hold arcs.
 unset_case_analysis [get_ports scan_en]
-write_timing_model -corner $corner -library_name msc_top_$corner $views/msc_top.$corner.lib
+write_timing_model -corner $corner -library_name ${design_name}_$corner $views/$design_name.$corner.lib
 
 # LEF
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/msc_top.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design_name.lef
 }

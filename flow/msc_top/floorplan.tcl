@@ -16,6 +16,7 @@ set slice_w [$master getWidth]
 set slice_h [$master getHeight]
 
 # Pins of one layer must share one phase, or no shift puts them all on tracks.
+# A layer without pins takes phase 0.
 proc pin_phase {master layer axis pitch} {
   set phases {}
   foreach mterm [$master getMTerms] {
@@ -31,6 +32,9 @@ proc pin_phase {master layer axis pitch} {
         dict set phases [expr {$centre % $pitch}] 1
       }
     }
+  }
+  if {[dict size $phases] == 0} {
+    return 0
   }
   if {[dict size $phases] != 1} {
     error "$layer pins of [$master getName] lie on [dict size $phases] grids"

@@ -59,6 +59,7 @@ dict for {centre inst} $slice_columns {
   set m3_pins [lsort -integer -unique $m3_pins]
   set m5_pins [lsort -integer -unique $m5_pins]
   set step [um 0.048]
+  set pair_step [expr {[lindex $m5_pins 1] - [lindex $m5_pins 0]}]
   set first [lindex $m5_pins 0]
   set side 1
   foreach m3 $m3_pins {
@@ -66,22 +67,22 @@ dict for {centre inst} $slice_columns {
       set side -1
     }
   }
-  set x0 [expr {[lindex $m3_pins 0] < $first ? [lindex $m3_pins 0] : $first}]
-  set x1 [expr {max([lindex $m3_pins end], [lindex $m5_pins end])}]
+  set x0 [expr {min([lindex [concat $m3_pins $m5_pins] 0], $first)}]
+  set x1 [expr {max([lindex [concat $m5_pins $m3_pins] end], [lindex $m5_pins end])}]
   set edge [expr {$x0 - [um 1.0]}]
   set pairs {}
   for {set index [expr {$lane_strap_every / 2}]} {$index + 1 < [llength $m5_pins]} {incr index $lane_strap_every} {
     set left [expr {[lindex $m5_pins $index] + $side * $step}]
     lappend pairs $left
     set window_left [expr {$left - [um [expr {$lane_strap_width / 2 + 0.05}]]}]
-    set window_right [expr {$left + [um 0.144] + [um [expr {$lane_strap_width / 2 + 0.05}]]}]
+    set window_right [expr {$left + $pair_step + [um [expr {$lane_strap_width / 2 + 0.05}]]}]
     lappend lane_blockages [odb::dbObstruction_create $block [$tech findLayer M5] \
       $edge 0 $window_left [$die_box yMax]]
     set edge $window_right
   }
   lappend lane_blockages [odb::dbObstruction_create $block [$tech findLayer M5] \
     $edge 0 [expr {$x1 + [um 1.0]}] [$die_box yMax]]
-  lappend lane_straps [microns [lindex $pairs 0]] [llength $pairs]
+  lappend lane_straps [microns [lindex $pairs 0]] [llength $pairs] [microns $pair_step]
 }
 
 # SPINE GRID
@@ -89,9 +90,9 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-foreach {left count} $lane_straps {
-  add_pdn_stripe -grid top -layer M5 -width $lane_strap_width -spacing [expr {0.144 - $lane_strap_width}] \
-    -pitch [expr {0.144 * $lane_strap_every}] -offset [expr {$left - $core_x0}] -number_of_straps $count \
+foreach {left count pair_step} $lane_straps {
+  add_pdn_stripe -grid top -layer M5 -width $lane_strap_width -spacing [expr {$pair_step - $lane_strap_width}] \
+    -pitch [expr {$pair_step * $lane_strap_every}] -offset [expr {$left - $core_x0}] -number_of_straps $count \
     -starts_with POWER
 }
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
@@ -148,7 +149,7 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
-define_pdn_grid -macro -name slices -cells msc_slice -voltage_domains CORE -halo $slice_halo
+define_pdn_grid -macro -name slices -cells $slice_master -voltage_domains CORE -halo $slice_halo
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

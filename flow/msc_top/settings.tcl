@@ -1,3 +1,7 @@
+# DESIGN
+set design_name       msc_top
+set slice_master      msc_slice
+
 # CELLS
 set cell_vts          {R L}         ;# threshold flavours read, by LEF suffix
 set slvt_setup_repair 0             ;# SLVT for setup repair of failing paths

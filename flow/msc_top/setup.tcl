@@ -39,7 +39,7 @@ if {$::env(FLOW_PREVIOUS) ne ""} {
   read_db $out/$::env(FLOW_PREVIOUS).odb
 } else {
   read_verilog $::env(FLOW_NETLIST)
-  link_design msc_top
+  link_design $design_name
 }
 
 # Behind the tree the port budgets count from the mean clock arrival at the
