@@ -1,0 +1,18 @@
+# 256-ROW DERIVATIVE
+set design_name msc_slice_x4
+set sram_masters {fakeram7_256x256 fakeram7_256x32}
+
+# SUPPLY GRID
+# Regular pairs up to column C, where the stream pins begin at 171.24 um.
+# Over the pins, single-track pairs stand on the free tracks every 56 pins,
+# VDD and VSS one pin apart, from pin 28 on.
+set pdn_m5_straps {{0.3 5.4 32}}
+set pdn_lane_straps {173.436 0.072 5.376 5}
+
+# PLACEMENT
+# Channel 1 takes the read data of six SRAMs and channel 2 that of column C.
+set channel_blockages {{91.5 4 113 300} {149 4 167 300}}
+
+# SCAN
+# The scan pins stand together at the north end of the spine edge.
+set scan_pin_ends 1
