@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] .. lib floorplan.tcl]
 set block [ord::get_db_block]
 
 # OUTLINE
-# 25,153 um2 of SRAM and 3,221 um2 of synthesized cells at 46% give 61,683
-# um2, or 202.8 x 304.2 um at 1:1.5. The width is 469 steps of 0.432 um, so a
+# 25,153 um2 of SRAM and 3,210 um2 of synthesized cells at 46% give 61,659
+# um2, or 202.7 x 304.1 um at 1:1.5. The width is 469 steps of 0.432 um, so a
 # copy placed MY keeps its vertical tracks on the grid, and the height is
 # 1,126 rows.
 set die_width 202.608

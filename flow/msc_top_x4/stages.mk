@@ -117,3 +117,21 @@ top-x4-power-sources: $(X4_TOP)/pdn.done
 check-power-sources-x4: $(X4_TOP)/pdn.done
 	{ echo "$(X4_TOP_POWER_HEADER)"; cat $(X4_TOP)/pdn/power_sources.toml; } | cmp -s - signoff/msc_top_x4.power.toml \
 	  || { echo "check-power-sources-x4: signoff/msc_top_x4.power.toml is stale, run make top-x4-power-sources"; exit 1; }
+
+# PATH CLASSES
+# The worst setup path of each class that the larger outline lengthens, on
+# the placed and the routed levels, in build/LEVEL/classes_STAGE.rpt.
+.PHONY: classes-x4-place classes-x4-final
+classes-x4-place: $(X4_SLICE)/place.done $(X4_TOP)/place.done flow/lib/class_report.tcl
+	CLASS_LEVEL=msc_slice CLASS_REPORT=$(X4_SLICE)/classes_place.rpt FLOW_DIR=$(X4_SLICE) FLOW_PREVIOUS=place \
+	  $(msc_slice_x4_ENV) $(call run_pnr,flow/lib/class_report.tcl,$(X4_SLICE)/classes_place.log)
+	CLASS_LEVEL=msc_top CLASS_REPORT=$(X4_TOP)/classes_place.rpt FLOW_DIR=$(X4_TOP) FLOW_PREVIOUS=place \
+	  $(X4_TOP_ENV) $(call run_pnr,flow/lib/class_report.tcl,$(X4_TOP)/classes_place.log)
+	cat $(X4_SLICE)/classes_place.rpt $(X4_TOP)/classes_place.rpt
+
+classes-x4-final: $(X4_SLICE_LAST).done $(X4_TOP)/eco.done $(X4_TOP_FINAL_RC)/SS.spef flow/lib/class_report.tcl
+	CLASS_LEVEL=msc_slice CLASS_REPORT=$(X4_SLICE)/classes_final.rpt CLASS_SPEF=$(X4_SLICE)/final.spef FLOW_DIR=$(X4_SLICE) \
+	  FLOW_PREVIOUS=$(notdir $(X4_SLICE_LAST)) $(msc_slice_x4_ENV) $(call run_pnr,flow/lib/class_report.tcl,$(X4_SLICE)/classes_final.log)
+	CLASS_LEVEL=msc_top CLASS_REPORT=$(X4_TOP)/classes_final.rpt FLOW_DIR=$(X4_TOP) FLOW_PREVIOUS=eco TOP_SPEF_DIR=$(X4_TOP_FINAL_RC) \
+	  $(X4_TOP_ENV) $(call run_pnr,flow/lib/class_report.tcl,$(X4_TOP)/classes_final.log)
+	cat $(X4_SLICE)/classes_final.rpt $(X4_TOP)/classes_final.rpt
