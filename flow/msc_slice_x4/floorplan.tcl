@@ -41,10 +41,11 @@ foreach inst [macros_by_index fakeram7_256x256 8] {column row orientation} $data
 # face the compare logic between them: 0 to 3 north to south with pins east,
 # 4 to 7 with pins west. The stacks stand 17.8 um apart, so that the rows
 # between them keep 14 um outside the macros' halos and get their taps. The
-# 42.048 um step keeps the pins on the M4 tracks and leaves the macros' M4
-# obstructions 0.048 um apart.
+# 42.096 um step keeps the pins on the M4 tracks and leaves the macros' M4
+# obstructions 0.096 um apart, since wide M4 needs 0.072 um: at 0.048 um the
+# router left six spacing faults between them.
 set tag_x {20.52 46.656}
-set tag_step 42.048
+set tag_step 42.096
 set tag_bottom_y [expr {round(($die_height - 3 * $tag_step - 42.0) / 2 / 0.048) * 0.048}]
 foreach inst [macros_by_index fakeram7_256x32 8] index {0 1 2 3 4 5 6 7} {
   set stack [expr {$index / 4}]

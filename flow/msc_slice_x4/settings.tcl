@@ -2,6 +2,12 @@
 set design_name msc_slice_x4
 set sram_masters {fakeram7_256x256 fakeram7_256x32}
 
+# CELLS
+# SLVT only on failing paths, in setup repair, as in the 1.2 GHz grade. The
+# first placed run without it left the group tag read and the SRAM enables
+# 49.5 and 48.4 ps short once the clock tree was in.
+set slvt_setup_repair 1
+
 # SUPPLY GRID
 # Regular pairs up to column C, where the stream pins begin at 171.24 um.
 # Over the pins, single-track pairs stand on the free tracks every 56 pins,
