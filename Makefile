@@ -93,6 +93,7 @@ include flow/msc_top/stages.mk
 # ECO 1, on the routed base slice
 include eco/eco1_sources.mk
 include x4/sources.mk
+include x4/bench.mk
 include eco/eco1_netlist.mk
 include flow/msc_slice_eco1/stages.mk
 
