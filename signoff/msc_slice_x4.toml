@@ -1,0 +1,278 @@
+include = "signoff/msc_slice_x4.limits.toml"
+design = "designs/msc_slice_x4.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/msc_slice_x4.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/msc_slice.shift.sdc"]
+
+# PORT BUDGETS
+# The base's budgets at 909 ps stand in until the derivative's rebudget sets
+# its own, which replace the entries from here to the macros. In func each
+# interface group has its own budget outside the slice, as the SDC sets it.
+# In shift the top's wire takes 70% of the period on every port but scan_en.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0, 0.530]
+output_ns = [0, 0.530]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# scan_en is timed in shift with a budget of its own (the specification, The
+# rebudget). It stands ahead of the shift entry for every port, because an
+# entry after that one could only raise the budget.
+[[timing.port]]
+name = "scan_en*"
+modes = ["shift"]
+input_ns = [0, 2.775]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en*"
+modes = ["func"]
+input_ns = [0, 0.637]
+
+[[timing.port]]
+name = "slice_id*"
+modes = ["func"]
+input_ns = [0, 0.637]
+
+[[timing.port]]
+name = "cfg_addr*"
+modes = ["func"]
+input_ns = [0, 0.600]
+
+[[timing.port]]
+name = "cfg_data*"
+modes = ["func"]
+input_ns = [0, 0.555]
+
+[[timing.port]]
+name = "cfg_id*"
+modes = ["func"]
+input_ns = [0, 0.590]
+
+[[timing.port]]
+name = "cfg_src*"
+modes = ["func"]
+input_ns = [0, 0.570]
+
+[[timing.port]]
+name = "cfg_write*"
+modes = ["func"]
+input_ns = [0, 0.545]
+
+[[timing.port]]
+name = "dram_cmd_addr*"
+modes = ["func"]
+output_ns = [0, 0.600]
+
+[[timing.port]]
+name = "dram_cmd_id*"
+modes = ["func"]
+output_ns = [0, 0.620]
+
+[[timing.port]]
+name = "dram_cmd_ready*"
+modes = ["func"]
+input_ns = [0, 0.560]
+
+[[timing.port]]
+name = "dram_cmd_size*"
+modes = ["func"]
+output_ns = [0, 0.605]
+
+[[timing.port]]
+name = "dram_cmd_valid*"
+modes = ["func"]
+output_ns = [0, 0.600]
+
+[[timing.port]]
+name = "dram_cmd_write*"
+modes = ["func"]
+output_ns = [0, 0.590]
+
+[[timing.port]]
+name = "dram_fill_data*"
+modes = ["func"]
+input_ns = [0, 0.620]
+
+[[timing.port]]
+name = "dram_fill_id*"
+modes = ["func"]
+input_ns = [0, 0.590]
+
+[[timing.port]]
+name = "dram_fill_ready*"
+modes = ["func"]
+output_ns = [0, 0.670]
+
+[[timing.port]]
+name = "dram_fill_valid*"
+modes = ["func"]
+input_ns = [0, 0.605]
+
+[[timing.port]]
+name = "dram_wb_data*"
+modes = ["func"]
+output_ns = [0, 0.630]
+
+[[timing.port]]
+name = "dram_wb_ready*"
+modes = ["func"]
+input_ns = [0, 0.570]
+
+[[timing.port]]
+name = "dram_wb_valid*"
+modes = ["func"]
+output_ns = [0, 0.580]
+
+[[timing.port]]
+name = "ft_in_data*"
+modes = ["func"]
+input_ns = [0, 0.620]
+
+[[timing.port]]
+name = "ft_in_ready*"
+modes = ["func"]
+output_ns = [0, 0.660]
+
+[[timing.port]]
+name = "ft_in_valid*"
+modes = ["func"]
+input_ns = [0, 0.580]
+
+[[timing.port]]
+name = "ft_out_data*"
+modes = ["func"]
+output_ns = [0, 0.625]
+
+[[timing.port]]
+name = "ft_out_ready*"
+modes = ["func"]
+input_ns = [0, 0.585]
+
+[[timing.port]]
+name = "ft_out_valid*"
+modes = ["func"]
+output_ns = [0, 0.580]
+
+[[timing.port]]
+name = "noc_req_addr*"
+modes = ["func"]
+input_ns = [0, 0.620]
+
+[[timing.port]]
+name = "noc_req_data*"
+modes = ["func"]
+input_ns = [0, 0.600]
+
+[[timing.port]]
+name = "noc_req_id*"
+modes = ["func"]
+input_ns = [0, 0.580]
+
+[[timing.port]]
+name = "noc_req_op*"
+modes = ["func"]
+input_ns = [0, 0.570]
+
+[[timing.port]]
+name = "noc_req_ready*"
+modes = ["func"]
+output_ns = [0, 0.660]
+
+[[timing.port]]
+name = "noc_req_valid*"
+modes = ["func"]
+input_ns = [0, 0.590]
+
+[[timing.port]]
+name = "noc_rsp_data*"
+modes = ["func"]
+output_ns = [0, 0.610]
+
+[[timing.port]]
+name = "noc_rsp_err*"
+modes = ["func"]
+output_ns = [0, 0.560]
+
+[[timing.port]]
+name = "noc_rsp_id*"
+modes = ["func"]
+output_ns = [0, 0.585]
+
+[[timing.port]]
+name = "noc_rsp_op*"
+modes = ["func"]
+output_ns = [0, 0.570]
+
+[[timing.port]]
+name = "noc_rsp_ready*"
+modes = ["func"]
+input_ns = [0, 0.575]
+
+[[timing.port]]
+name = "noc_rsp_valid*"
+modes = ["func"]
+output_ns = [0, 0.570]
+
+[[timing.port]]
+name = "rst_n*"
+modes = ["func"]
+input_ns = [0, 0.610]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0, 0.680]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0, 0.715]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["x4/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["x4/models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the four chains after placement"
+
+[files]
+synth = "build/synth/msc_slice_x4/msc_slice_x4.v"
+def = "build/msc_slice_x4/final.def"
+gds = "build/msc_slice_x4/final.gds"
+
+# A slice that takes the data SRAMs' output a cycle after the read cycle must
+# fail the bench. The derivative is built from patched copies of the sources,
+# so each case patches the copy.
+[[fault]]
+patch = "tests/cases/sram_late_capture_x4.patch"
+fails = "bench"
+
+# Row bit 7 held at 0 on the data SRAMs' address folds the upper 128 rows of
+# data onto the lower ones while the tags stay apart.
+[[fault]]
+patch = "tests/cases/x4_row_bit.patch"
+fails = "bench"
