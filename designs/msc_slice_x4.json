@@ -52,7 +52,7 @@
       "+test=misstable +seed=1",
       "+test=missbw +seed=1",
       "+test=fillstarve,rowbits +seed=1",
-      "+test=streams +seed=1",
+      "+test=streams,tagbits +seed=1",
       "+test=reset,allrows +seed=1"
     ]
   },

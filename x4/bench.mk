@@ -3,7 +3,7 @@
 # ROW_BITS 6. That copy is still a working cache, of 64 rows with an 18-bit
 # tag, so a test that only compares data passes there. Each of these tests
 # sees where a sector is held and must fail on it.
-X4_TESTS := rowbits allrows
+X4_TESTS := rowbits allrows tagbits
 X4_BENCH := $(X4_DIR)/bench
 X4_ROWS6 := $(X4_BENCH)/rows6
 X4_CELLS = $(CHECKS_DIR)/cells/asap7_L.v
@@ -45,9 +45,10 @@ $(X4_ROWS6)/src.done: $(X4_SOURCES) $(X4_ROWS6_SED) tests/cases/x4_bench_64_row_
 	touch $@
 
 # Each case names the copy, the test and what its first error must say.
-X4_ROWS6_CASES := rowbits:sweep64:rowbits allrows:sweep64:allrows sweep:src:allrows
+X4_ROWS6_CASES := rowbits:sweep64:rowbits allrows:sweep64:allrows tagbits:sweep64:tagbits sweep:src:allrows
 X4_FIRST_ERROR_rowbits := differ only in bits [17:16]
 X4_FIRST_ERROR_allrows := of every sector of 256 filled rows
+X4_FIRST_ERROR_tagbits := written with every tag bit set and clear
 X4_FIRST_ERROR_sweep := of the tag sweep
 
 x4-bench-6rows-fails: $(addprefix x4-bench-6rows-fails-,$(foreach case,$(X4_ROWS6_CASES),$(firstword $(subst :, ,$(case)))))
