@@ -302,7 +302,7 @@ SIGNOFF_BUILD := flow-msc_slice abstract-msc_slice flow-msc_top check-power-sour
 GRADE_BUILD := flow-msc_slice_1200 abstract-msc_slice_1200 flow-msc_top_1200 check-power-sources-1200
 
 signoff: $(SIGNOFF_BUILD) $(GRADE_BUILD)
-	$(call signoff_levels,$(SIGNOFF_LEVELS),checks checks-eco1 checks-1200,the six sign-off runs and the project checks on the base$(comma) ECO and grade levels)
+	$(call signoff_levels,$(SIGNOFF_LEVELS),checks checks-eco1 checks-1200 check-release-1.4,the six sign-off runs and the project checks on the base$(comma) ECO and grade levels)
 
 # The 1.2 GHz grade alone.
 .PHONY: signoff-1200

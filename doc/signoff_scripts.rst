@@ -48,6 +48,17 @@ grade level's layout) and pin compatibility. It goes on past a failure and
 fails if any check fails. ``GRADE_SLICE_DIR``, ``GRADE_TOP_DIR``,
 ``GRADE_SIGNOFF_REPORTS`` and ``GRADE_CHECKS_DIR`` move its folders.
 
+``make check-release-1.4`` holds the levels of release 1.4 to the sha256
+sums of its record build in ``tests/release_1.4.sha256``: the five
+synthesized netlists of the base, ECO 1 and the grade
+(``check-release-1.4-netlists``, which synthesizes any that are missing)
+and their six routed DEFs (``check-release-1.4-defs``, which builds
+nothing). The 256-row derivative is built from patched copies of the
+sources, and this guard shows that nothing that the released levels are
+made of has moved. A missing or changed file fails. ``make signoff`` runs
+both once the layouts are built, and ``RELEASE_DIR`` points them at another
+build folder.
+
 Scripts
 -------
 
@@ -207,6 +218,8 @@ Case                                 Bad input                                  
 ``slice_spare_flop_clocked.sed``     ``spare_g5_dff0`` clocked from ``clk``       FAIL slice: 1 flops are on no chain
 ``slice_pin_moved.sed``              grade slice LEF with ``cfg_addr[0]`` moved   PINS FAIL: 1 differences ..., first LEF:
                                      17.64 um down the spine edge                 pin cfg_addr[0] is M4 RECT 0 100.008 ...
+``top_cell_vt_changed.sed``          copy of the five netlists with one LVT cell  RELEASE FAIL: ... synth/msc_top/msc_top.v
+                                     of the top made RVT, one byte                differs
 ===================================  ===========================================  ===========================================
 
 Until the port register clock check read the rising edge and had its bar,

@@ -76,7 +76,7 @@ checks: check-floorplan check-scan check-fourstate check-flat check-paths check-
 # check rejects it.
 checks-fail: check-scan-fails check-fourstate-fails check-flat-fails check-paths-fails check-outline-fails check-slvt-fails \
   check-layers-fails check-ir-fails check-port-clocks-fails check-bench-fails check-gating-fails spare-report-fails \
-  check-top-eco1-unchanged-fails check-period-fails check-flat-fails-1200 check-pin-compat-fails
+  check-top-eco1-unchanged-fails check-period-fails check-flat-fails-1200 check-pin-compat-fails check-release-1.4-fails
 
 # RESULT LINES
 # $(call result,log,word): prints the log's result line and passes only on
@@ -653,3 +653,54 @@ check-pin-compat-fails:
 	  $(call rejected,$(CHECKS_DIR)/bad/pins/pin_compat.log,PINS)
 	@grep -q '^  LEF: pin cfg_addr\[0\] ' $(CHECKS_DIR)/bad/pins/pin_compat.log \
 	  || { echo "PINS check case: the check does not name cfg_addr[0]"; exit 1; }
+
+# RELEASE 1.4 UNCHANGED
+# The derivative is built from patched copies of the sources, so the base's,
+# ECO 1's and the grade's netlists and routed DEFs must stay as release 1.4
+# built them. RELEASE_DIR names the build folder whose files are compared;
+# in this build the netlists are made first if they are missing.
+RELEASE_SUMS := tests/release_1.4.sha256
+RELEASE_DIR ?= build
+RELEASE_NETLISTS := $(shell awk '$$2 ~ /(^|\/)synth\// {print $$2}' $(RELEASE_SUMS))
+RELEASE_DEFS := $(shell awk '$$2 ~ /\/final\.def$$/ {print $$2}' $(RELEASE_SUMS))
+
+# $(call release_check,what,files)
+define release_check
+	@mkdir -p $(CHECKS_DIR)
+	@printf '%s\n' $(2) | awk 'FNR == NR {wanted[$$1]; next} $$2 in wanted' - $(RELEASE_SUMS) > $(CHECKS_DIR)/release_1.4_$(1).sha256
+	@log=$(abspath $(CHECKS_DIR))/release_1.4_$(1).log; \
+	  ( cd $(RELEASE_DIR) && sha256sum -c $(abspath $(CHECKS_DIR))/release_1.4_$(1).sha256 ) > $$log 2>&1; \
+	  same=$$(grep -c ': OK$$' $$log); \
+	  faults=$$(sed -n -e 's/: FAILED open or read$$/ is missing/p' -e 's/: FAILED$$/ differs/p' $$log | paste -sd, - | sed 's/,/, /g'); \
+	  if [ -z "$$faults" ] && [ $$same -eq $(words $(2)) ]; then \
+	    echo "RELEASE PASS: the $$same $(1) of release 1.4 are unchanged in $(RELEASE_DIR)" >> $$log; \
+	  else \
+	    echo "RELEASE FAIL: $(1) in $(RELEASE_DIR) against release 1.4: $${faults:-$$same of $(words $(2)) listed}" >> $$log; false; \
+	  fi; \
+	  $(call result,$$log,RELEASE)
+endef
+
+.PHONY: check-release-1.4 check-release-1.4-netlists check-release-1.4-defs check-release-1.4-fails
+check-release-1.4: check-release-1.4-netlists check-release-1.4-defs
+
+check-release-1.4-netlists: $(if $(filter build,$(RELEASE_DIR)),$(addprefix build/,$(RELEASE_NETLISTS)))
+	$(call release_check,netlists,$(RELEASE_NETLISTS))
+
+# The routed DEFs are never built here: a missing one fails.
+check-release-1.4-defs:
+	$(call release_check,DEFs,$(RELEASE_DEFS))
+
+# A copy of the five netlists in which one cell of the top is RVT for LVT,
+# one byte.
+RELEASE_BAD_DIR := $(CHECKS_DIR)/bad/release_1.4
+
+check-release-1.4-fails: $(if $(filter build,$(RELEASE_DIR)),$(addprefix build/,$(RELEASE_NETLISTS)))
+	@rm -rf $(RELEASE_BAD_DIR) && mkdir -p $(RELEASE_BAD_DIR)/build
+	@cd $(RELEASE_DIR) && cp --parents $(RELEASE_NETLISTS) $(abspath $(RELEASE_BAD_DIR))/build/
+	@sed -f tests/cases/top_cell_vt_changed.sed $(RELEASE_DIR)/synth/msc_top/msc_top.v > $(RELEASE_BAD_DIR)/build/synth/msc_top/msc_top.v
+	@test "$$(cmp -l $(RELEASE_DIR)/synth/msc_top/msc_top.v $(RELEASE_BAD_DIR)/build/synth/msc_top/msc_top.v | wc -l)" -eq 1 \
+	  || { echo "RELEASE check case: tests/cases/top_cell_vt_changed.sed does not change exactly one byte"; exit 1; }
+	@$(MAKE) --no-print-directory check-release-1.4-netlists RELEASE_DIR=$(RELEASE_BAD_DIR)/build CHECKS_DIR=$(RELEASE_BAD_DIR) \
+	  > $(RELEASE_BAD_DIR)/make.log 2>&1; $(call rejected,$(RELEASE_BAD_DIR)/release_1.4_netlists.log,RELEASE)
+	@grep -q '^RELEASE FAIL: .*synth/msc_top/msc_top.v differs' $(RELEASE_BAD_DIR)/release_1.4_netlists.log \
+	  || { echo "RELEASE check case: the check does not name synth/msc_top/msc_top.v"; exit 1; }
