@@ -185,6 +185,16 @@ Pin compatibility (``make check-pin-compat``)
   and cut layers alone (M1 to M6 and their vias in the slice), and implant
   or well layers that differ are printed as notes.
 
+Derivative ports (``make check-ports-x4``)
+  ``tests/check_ports.py`` reads the port declarations of the base top's
+  and the 256-row derivative top's synthesized netlists (``msc_top`` and
+  ``msc_top_x4``) and compares every port's name, direction and range. A
+  port that is missing or added, or that has another direction or width,
+  fails, and each difference is listed. The netlists are compared rather
+  than the RTL because they are what the layouts and the hand-off are made
+  from, and their widths are written out as numbers, so no elaboration is
+  needed and a port that synthesis changed is seen too.
+
 Bad inputs
 ----------
 
@@ -220,6 +230,8 @@ Case                                 Bad input                                  
                                      17.64 um down the spine edge                 pin cfg_addr[0] is M4 RECT 0 100.008 ...
 ``top_cell_vt_changed.sed``          copy of the five netlists with one LVT cell  RELEASE FAIL: ... synth/msc_top/msc_top.v
                                      of the top made RVT, one byte                differs
+``top_port_renamed.sed``             derivative top netlist with                  PORTS FAIL: ... first noc2_rsp_err
+                                     ``noc2_rsp_err`` renamed throughout          (output) is missing
 ===================================  ===========================================  ===========================================
 
 Until the port register clock check read the rising edge and had its bar,

@@ -76,7 +76,8 @@ checks: check-floorplan check-scan check-fourstate check-flat check-paths check-
 # check rejects it.
 checks-fail: check-scan-fails check-fourstate-fails check-flat-fails check-paths-fails check-outline-fails check-slvt-fails \
   check-layers-fails check-ir-fails check-port-clocks-fails check-bench-fails check-gating-fails spare-report-fails \
-  check-top-eco1-unchanged-fails check-period-fails check-flat-fails-1200 check-pin-compat-fails check-release-1.4-fails
+  check-top-eco1-unchanged-fails check-period-fails check-flat-fails-1200 check-pin-compat-fails check-release-1.4-fails \
+  check-ports-x4-fails
 
 # RESULT LINES
 # $(call result,log,word): prints the log's result line and passes only on
@@ -704,3 +705,28 @@ check-release-1.4-fails: $(if $(filter build,$(RELEASE_DIR)),$(addprefix build/,
 	  > $(RELEASE_BAD_DIR)/make.log 2>&1; $(call rejected,$(RELEASE_BAD_DIR)/release_1.4_netlists.log,RELEASE)
 	@grep -q '^RELEASE FAIL: .*synth/msc_top/msc_top.v differs' $(RELEASE_BAD_DIR)/release_1.4_netlists.log \
 	  || { echo "RELEASE check case: the check does not name synth/msc_top/msc_top.v"; exit 1; }
+
+# DERIVATIVE PORTS
+# The 256-row derivative takes the base's place in the SoC, so its top must
+# keep the base top's ports. The two synthesized netlists are compared: they
+# are what the layouts are built from, and their port widths are plain
+# numbers, where the RTL's follow from parameters.
+PORTS_BASE_NETLIST ?= $(SYNTH_DIR)/msc_top/msc_top.v
+PORTS_X4_NETLIST ?= $(SYNTH_DIR)/msc_top_x4/msc_top_x4.v
+
+.PHONY: check-ports-x4 check-ports-x4-fails
+check-ports-x4: $(PORTS_BASE_NETLIST) $(PORTS_X4_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	@python3 tests/check_ports.py $(PORTS_BASE_NETLIST) msc_top $(PORTS_X4_NETLIST) msc_top_x4 \
+	  > $(CHECKS_DIR)/ports_x4.log 2>&1; $(call result,$(CHECKS_DIR)/ports_x4.log,PORTS)
+
+# noc2_rsp_err renamed throughout a copy of the derivative's netlist.
+check-ports-x4-fails: $(PORTS_BASE_NETLIST) $(PORTS_X4_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/bad/ports_x4
+	@sed -f tests/cases/top_port_renamed.sed $(PORTS_X4_NETLIST) > $(CHECKS_DIR)/bad/ports_x4/msc_top_x4.v
+	@! cmp -s $(PORTS_X4_NETLIST) $(CHECKS_DIR)/bad/ports_x4/msc_top_x4.v \
+	  || { echo "PORTS FAIL: tests/cases/top_port_renamed.sed changes nothing in $(PORTS_X4_NETLIST)"; exit 1; }
+	@python3 tests/check_ports.py $(PORTS_BASE_NETLIST) msc_top $(CHECKS_DIR)/bad/ports_x4/msc_top_x4.v msc_top_x4 \
+	  > $(CHECKS_DIR)/bad/ports_x4/ports.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/ports_x4/ports.log,PORTS)
+	@grep -q '^  noc2_rsp_err (output) is missing$$' $(CHECKS_DIR)/bad/ports_x4/ports.log \
+	  || { echo "PORTS check case: the check does not name noc2_rsp_err"; exit 1; }

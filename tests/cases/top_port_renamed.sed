@@ -1,0 +1,1 @@
+s/\<noc2_rsp_err\>/noc2_rsp_error/g
