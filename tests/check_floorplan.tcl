@@ -1,6 +1,10 @@
 set level $::env(CHECK_LEVEL)
 set platform $::env(PLATFORM_DIR)
 set root [file normalize [file join [file dirname [info script]] ..]]
+set srams {fakeram7_64x256 fakeram7_64x21}   ;# data, then tag
+if {[info exists ::env(CHECK_SRAMS)]} {
+  set srams $::env(CHECK_SRAMS)
+}
 set passed 0
 set failed 0
 
@@ -14,9 +18,14 @@ proc check {ok message} {
 }
 
 # PLANNED FIGURES
-# The slice flow keeps its settings in its stage scripts, so they are read from there.
+# The slice flow keeps its settings in its stage scripts, so they are read
+# from there. A derivative's own scripts and settings come first.
+set slice_flows [list [file join $root flow msc_slice]]
+if {[info exists ::env(CHECK_SLICE_FLOW)]} {
+  set slice_flows [concat [lmap folder $::env(CHECK_SLICE_FLOW) {file normalize $folder}] $slice_flows]
+}
 proc slice_setting {pattern} {
-  foreach file [lsort [glob [file join $::root flow msc_slice *.tcl]]] {
+  foreach file [concat {*}[lmap folder $::slice_flows {lsort [glob -nocomplain [file join $folder *.tcl]]}]] {
     set channel [open $file]
     set text [read $channel]
     close $channel
@@ -36,6 +45,9 @@ set plan [dict create \
   top_top_layer M7 \
   channel_max 12.0]
 source [file join $root flow msc_top settings.tcl]
+if {[info exists ::env(CHECK_TOP_SETTINGS)] && $::env(CHECK_TOP_SETTINGS) ne ""} {
+  source $::env(CHECK_TOP_SETTINGS)
+}
 set slice_halo_setting [slice_setting {-halo_width_x\s+([0-9.]+)}]
 set slice_layers_setting [slice_setting {set_routing_layers -signal\s+(\S+)}]
 
@@ -45,8 +57,9 @@ foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 if {$level eq "slice"} {
-  read_lef $platform/lef/fakeram7_64x256.lef
-  read_lef $platform/lef/fakeram7_64x21.lef
+  foreach macro $srams {
+    read_lef $platform/lef/$macro.lef
+  }
 } else {
   read_lef $::env(TOP_SLICE_LEF)
 }
@@ -301,7 +314,7 @@ if {$level eq "slice"} {
   # SLICE MACRO ORIENTATION
   set data {}
   foreach macro $macros {
-    if {[[$macro getMaster] getName] eq "fakeram7_64x256"} {
+    if {[[$macro getMaster] getName] eq [lindex $srams 0]} {
       lappend data [list [[$macro getBBox] xMin] $macro]
     }
   }

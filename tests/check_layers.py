@@ -6,6 +6,8 @@ import sys
 LAYERS = {
     "msc_slice": (6, 6),
     "msc_top": (7, 9),
+    "msc_slice_x4": (6, 6),
+    "msc_top_x4": (7, 9),
 }
 
 WIRE = re.compile(r"\b(?:ROUTED|FIXED|COVER|NEW|RECT|POLYGON)\s+M(\d+)\b")

@@ -1,12 +1,17 @@
 set platform $::env(PLATFORM_DIR)
 set slvt_limit 0.25
+set srams {fakeram7_64x256 fakeram7_64x21}   ;# data, then tag
+if {[info exists ::env(CHECK_SRAMS)]} {
+  set srams $::env(CHECK_SRAMS)
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_64x256.lef
-read_lef $platform/lef/fakeram7_64x21.lef
+foreach macro $srams {
+  read_lef $platform/lef/$macro.lef
+}
 read_lef $::env(CHECK_SLICE_LEF)
 
 # SLVT SHARE

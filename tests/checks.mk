@@ -4,7 +4,15 @@ include tools/checks.mk
 CHECKS_DIR := build/own_checks
 CHECK_THREADS := 4
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
-CHECK_ENV := PLATFORM_DIR=$(CHECK_PLATFORM)
+
+# Module names and SRAM macros of the levels under check, data SRAM first.
+# A derivative passes its own; the base's are the defaults.
+SLICE_MODULE ?= msc_slice
+TOP_MODULE ?= msc_top
+SLICE_SRAMS ?= fakeram7_64x256 fakeram7_64x21
+SRAM_MODEL_DIR ?= models
+CHECK_ENV = PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_SRAMS="$(SLICE_SRAMS)" CHECK_SLICE_MODULE=$(SLICE_MODULE) \
+  CHECK_TOP_MODULE=$(TOP_MODULE)
 
 # A run that hangs is stopped after 30 minutes and fails for want of a result.
 CHECK_LIMIT := timeout 1800
@@ -113,7 +121,8 @@ $(CHECKS_DIR)/cells/asap7_%.v:
 # $(call scan_list,file,netlists,defines and plusargs)
 define scan_list
 	mkdir -p $(CHECKS_DIR)
-	printf '%s\n' $(3) $(CELL_MODELS) models/fakeram7_64x256.v models/fakeram7_64x21.v $(2) tests/scan_shift_tb.sv > $(1)
+	printf '%s\n' +define+SCAN_SLICE_MODULE=$(SLICE_MODULE) +define+SCAN_TOP_MODULE=$(TOP_MODULE) $(3) $(CELL_MODELS) \
+	  $(addprefix $(SRAM_MODEL_DIR)/,$(addsuffix .v,$(SLICE_SRAMS))) $(2) tests/scan_shift_tb.sv > $(1)
 endef
 
 check-scan: check-scan-slice check-scan-top
@@ -377,18 +386,26 @@ check-port-clocks-fails:
 	  $(call rejected,$(CHECKS_DIR)/bad/port_clocks.log,CLOCKS)
 
 # SLICE OUTLINE AND STARTING UTILIZATION
+# The slice's height over its width, its starting utilization and its size
+# in um, each against the plan of the level under check.
 SLICE_FLOORPLAN_DEF ?= build/msc_slice/floorplan.def
+OUTLINE_RATIO ?= 1.5
+OUTLINE_UTILIZATION ?= 0.46
+OUTLINE_SIZE ?= 156.2 234.3
+OUTLINE_ENV = OUTLINE_RATIO=$(OUTLINE_RATIO) OUTLINE_UTILIZATION=$(OUTLINE_UTILIZATION) OUTLINE_SIZE="$(OUTLINE_SIZE)"
 
 check-outline:
 	@mkdir -p $(CHECKS_DIR)
-	@CHECK_DEF=$(SLICE_FLOORPLAN_DEF) $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/check_slice_outline.tcl,$(CHECK_THREADS)) \
-	  > $(CHECKS_DIR)/outline.log 2>&1; $(call result,$(CHECKS_DIR)/outline.log,OUTLINE)
+	@CHECK_DEF=$(SLICE_FLOORPLAN_DEF) $(OUTLINE_ENV) $(CHECK_ENV) $(CHECK_LIMIT) \
+	  $(call check_pnr,tests/check_slice_outline.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/outline.log 2>&1; \
+	  $(call result,$(CHECKS_DIR)/outline.log,OUTLINE)
 
 check-outline-fails:
 	@mkdir -p $(CHECKS_DIR)/bad
 	@sed -f tests/cases/slice_square_outline.sed $(SLICE_FLOORPLAN_DEF) > $(CHECKS_DIR)/bad/outline.def
-	@CHECK_DEF=$(CHECKS_DIR)/bad/outline.def $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/check_slice_outline.tcl,$(CHECK_THREADS)) \
-	  > $(CHECKS_DIR)/bad/outline.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/outline.log,OUTLINE)
+	@CHECK_DEF=$(CHECKS_DIR)/bad/outline.def $(OUTLINE_ENV) $(CHECK_ENV) $(CHECK_LIMIT) \
+	  $(call check_pnr,tests/check_slice_outline.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/bad/outline.log 2>&1; \
+	  $(call rejected,$(CHECKS_DIR)/bad/outline.log,OUTLINE)
 
 # SLVT SHARE
 check-slvt:
@@ -412,7 +429,7 @@ ROUTED_TOP_DEF ?= $(TOP_DIR)/final.def
 
 check-layers:
 	@mkdir -p $(CHECKS_DIR)
-	@python3 tests/check_layers.py msc_slice=$(ROUTED_SLICE_DEF) msc_top=$(ROUTED_TOP_DEF) > $(CHECKS_DIR)/layers.log 2>&1; \
+	@python3 tests/check_layers.py $(SLICE_MODULE)=$(ROUTED_SLICE_DEF) $(TOP_MODULE)=$(ROUTED_TOP_DEF) > $(CHECKS_DIR)/layers.log 2>&1; \
 	  $(call result,$(CHECKS_DIR)/layers.log,LAYERS)
 
 # One signal net of the placed slice given a wire on M8.
@@ -425,8 +442,8 @@ check-layers-fails:
 # IR DROP OVER BOTH LEVELS
 check-ir:
 	@mkdir -p $(CHECKS_DIR)
-	@python3 tests/check_ir_sum.py msc_slice=$(SLICE_SIGNOFF_REPORT) \
-	  msc_top=$(TOP_SIGNOFF_REPORT) > $(CHECKS_DIR)/ir.log 2>&1; \
+	@python3 tests/check_ir_sum.py $(SLICE_MODULE)=$(SLICE_SIGNOFF_REPORT) \
+	  $(TOP_MODULE)=$(TOP_SIGNOFF_REPORT) > $(CHECKS_DIR)/ir.log 2>&1; \
 	  $(call result,$(CHECKS_DIR)/ir.log,IR)
 
 # Drops of 1.2 % in the slice and 1.9 % in the top.
@@ -438,13 +455,19 @@ check-ir-fails:
 
 # FLOORPLAN OF FINAL VIEWS
 # The floorplan check of the placed levels, on final DEFs, for levels that are
-# not placed here, such as an ECO's.
+# not placed here, such as an ECO's. A derivative names the folder of its
+# own slice scripts, which the check searches for the slice's settings before
+# the base's, and its top settings.
+SLICE_FLOW_DIR ?=
+FLOORPLAN_ENV = CHECK_SRAMS="$(SLICE_SRAMS)" $(if $(SLICE_FLOW_DIR),CHECK_SLICE_FLOW=$(SLICE_FLOW_DIR)) \
+  $(if $(TOP_FLOW_SETTINGS),CHECK_TOP_SETTINGS=$(TOP_FLOW_SETTINGS))
 .PHONY: check-floorplan-final
 check-floorplan-final:
 	@mkdir -p $(CHECKS_DIR)
 	@for def in $(ROUTED_SLICE_DEF) $(ROUTED_TOP_DEF); do test -f $$def || { echo "FAIL: $$def is missing"; exit 1; }; done
-	@$(call check_floorplan,slice,$(ROUTED_SLICE_DEF),$(CHECKS_DIR)/floorplan_slice.log)
-	@export TOP_SLICE_LEF=$(SLICE_ABSTRACT_LEF); $(call check_floorplan,top,$(ROUTED_TOP_DEF),$(CHECKS_DIR)/floorplan_top.log)
+	@export $(FLOORPLAN_ENV); $(call check_floorplan,slice,$(ROUTED_SLICE_DEF),$(CHECKS_DIR)/floorplan_slice.log)
+	@export $(FLOORPLAN_ENV) TOP_SLICE_LEF=$(SLICE_ABSTRACT_LEF); \
+	  $(call check_floorplan,top,$(ROUTED_TOP_DEF),$(CHECKS_DIR)/floorplan_top.log)
 
 # CLOCK GATING
 # The gating report of each routed level passes when every bank's enable is
@@ -547,13 +570,14 @@ checks-eco1: $(ECO1_SOURCES)
 # check stands in at the top of ECO 1: its final DEF and netlist must equal
 # the base top's.
 TOP_ECO1_SAME := final.def final.v
+ECO1_BASE_TOP_DIR ?= build/msc_top
 
 .PHONY: check-top-eco1-unchanged check-top-eco1-unchanged-fails
 check-top-eco1-unchanged:
 	@mkdir -p $(CHECKS_DIR)
 	@{ for file in $(TOP_ECO1_SAME); do \
-	    if cmp -s build/msc_top/$$file $(ECO1_TOP_DIR)/$$file; then echo "same: $$file"; \
-	    else echo "FROZEN FAIL: $(ECO1_TOP_DIR)/$$file differs from build/msc_top/$$file"; exit 1; fi; \
+	    if cmp -s $(ECO1_BASE_TOP_DIR)/$$file $(ECO1_TOP_DIR)/$$file; then echo "same: $$file"; \
+	    else echo "FROZEN FAIL: $(ECO1_TOP_DIR)/$$file differs from $(ECO1_BASE_TOP_DIR)/$$file"; exit 1; fi; \
 	  done; echo "FROZEN PASS: the top of ECO 1 keeps the base top's $(TOP_ECO1_SAME)"; } > $(CHECKS_DIR)/top_eco1_unchanged.log 2>&1; \
 	  $(call result,$(CHECKS_DIR)/top_eco1_unchanged.log,FROZEN)
 
@@ -730,3 +754,4 @@ check-ports-x4-fails: $(PORTS_BASE_NETLIST) $(PORTS_X4_NETLIST)
 	  > $(CHECKS_DIR)/bad/ports_x4/ports.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/ports_x4/ports.log,PORTS)
 	@grep -q '^  noc2_rsp_err (output) is missing$$' $(CHECKS_DIR)/bad/ports_x4/ports.log \
 	  || { echo "PORTS check case: the check does not name noc2_rsp_err"; exit 1; }
+

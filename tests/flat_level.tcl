@@ -3,6 +3,11 @@ set database $::env(FLAT_DB)
 set out $::env(FLAT_OUT)
 set platform $::env(PLATFORM_DIR)
 file mkdir $out
+set srams {fakeram7_64x256 fakeram7_64x21}   ;# data, then tag
+if {[info exists ::env(CHECK_SRAMS)]} {
+  set srams $::env(CHECK_SRAMS)
+}
+set slice_module [expr {[info exists ::env(CHECK_SLICE_MODULE)] ? $::env(CHECK_SLICE_MODULE) : "msc_slice"}]
 if {![regexp {\.(\w+)\.sdc$} [file tail $::env(FLAT_SDC)] - mode]} {
   error "flat timing: no mode in the name of $::env(FLAT_SDC)"
 }
@@ -25,8 +30,9 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
-read_liberty $platform/lib/NLDM/fakeram7_64x21.lib
+foreach macro $srams {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
 if {$level eq "msc_top"} {
   read_liberty $::env(FLAT_SLICE_LIB)
 }
@@ -139,7 +145,7 @@ if {$level eq "msc_top"} {
   set channel [open $out/contexts.csv w]
   puts $channel "instance,orientation,x_um,y_um"
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "msc_slice"} {
+    if {[[$inst getMaster] getName] eq $slice_module} {
       set box [$inst getBBox]
       puts $channel [format "%s,%s,%.2f,%.2f" [$inst getName] [$inst getOrient] \
         [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]

@@ -11,6 +11,11 @@ if {![regexp {\.(\w+)\.sdc$} [file tail $::env(FLAT_SDC)] - mode]} {
 }
 file mkdir $out
 set platform $::env(PLATFORM_DIR)
+set srams {fakeram7_64x256 fakeram7_64x21}   ;# data, then tag
+if {[info exists ::env(CHECK_SRAMS)]} {
+  set srams $::env(CHECK_SRAMS)
+}
+set top_module [expr {[info exists ::env(CHECK_TOP_MODULE)] ? $::env(CHECK_TOP_MODULE) : "msc_top"}]
 
 # Slice ports without a timed path: the top ties slice_id to the instance
 # number, and func holds scan_en at 0 by case analysis.
@@ -40,11 +45,12 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
-read_liberty $platform/lib/NLDM/fakeram7_64x21.lib
+foreach macro $srams {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
 read_verilog $in/msc_slice.v
 read_verilog $in/msc_top.v
-if {![link_design -no_black_boxes msc_top]} {
+if {![link_design -no_black_boxes $top_module]} {
   error "flat timing: the two netlists do not link"
 }
 

@@ -5,6 +5,10 @@ set level $::env(PATHS_LEVEL)
 set database $::env(PATHS_DB)
 set spef $::env(PATHS_SPEF)
 set platform $::env(PLATFORM_DIR)
+set srams {fakeram7_64x256 fakeram7_64x21}   ;# data, then tag
+if {[info exists ::env(CHECK_SRAMS)]} {
+  set srams $::env(CHECK_SRAMS)
+}
 foreach name [list $database $spef $::env(PATHS_SDC)] {
   if {![file exists $name]} {
     puts "PATHS FAIL: $level: $name is missing"
@@ -21,8 +25,9 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
-read_liberty $platform/lib/NLDM/fakeram7_64x21.lib
+foreach macro $srams {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
 if {[info exists ::env(PATHS_SLICE_LIB)]} {
   read_liberty $::env(PATHS_SLICE_LIB)
 }

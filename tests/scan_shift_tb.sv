@@ -2,6 +2,13 @@
 // Shifts a pattern through every scan chain of a placed netlist and checks it at scan_out.
 module scan_shift_tb;
 
+`ifndef SCAN_SLICE_MODULE
+  `define SCAN_SLICE_MODULE msc_slice
+`endif
+`ifndef SCAN_TOP_MODULE
+  `define SCAN_TOP_MODULE msc_top
+`endif
+
 `ifdef SCAN_TOP
   localparam int CHAINS = 20;
 `else
@@ -18,14 +25,14 @@ module scan_shift_tb;
   // Every other input is left open. With scan_en high each flop loads SI only,
   // so the functional inputs and the reset cannot reach a chain.
 `ifdef SCAN_TOP
-  msc_top dut (
+  `SCAN_TOP_MODULE dut (
     .clk      (clk),
     .scan_en  (scan_en),
     .scan_in  (scan_in),
     .scan_out (scan_out)
   );
 `else
-  msc_slice dut (
+  `SCAN_SLICE_MODULE dut (
     .clk      (clk),
     .scan_en  (scan_en),
     .scan_in  (scan_in),

@@ -1,6 +1,10 @@
 set level $::env(SPARE_LEVEL)
 set platform $::env(PLATFORM_DIR)
 set report [open $::env(SPARE_REPORT) w]
+set srams {fakeram7_64x256 fakeram7_64x21}   ;# data, then tag
+if {[info exists ::env(CHECK_SRAMS)]} {
+  set srams $::env(CHECK_SRAMS)
+}
 set faults {}
 
 proc fault {message} {
@@ -42,8 +46,9 @@ foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 if {$level eq "msc_slice"} {
-  read_lef $platform/lef/fakeram7_64x256.lef
-  read_lef $platform/lef/fakeram7_64x21.lef
+  foreach macro $srams {
+    read_lef $platform/lef/$macro.lef
+  }
 } else {
   read_lef $::env(SPARE_SLICE_LEF)
 }

@@ -108,6 +108,8 @@ top-routed-picture: build/msc_top/$(lastword $(msc_top_STAGES)).done
 # FLOORPLAN CHECK
 CHECK_SLICE_DEF ?= build/msc_slice/place.def
 CHECK_SLICE_DONE ?= build/msc_slice/place.done
+CHECK_TOP_DEF ?= build/msc_top/place.def
+CHECK_TOP_DONE ?= build/msc_top/place.done
 
 # $(call check_floorplan,level,def,log)
 define check_floorplan
@@ -117,9 +119,9 @@ define check_floorplan
 endef
 
 .PHONY: check-floorplan check-floorplan-fails check-floorplan-fails-mirrored check-floorplan-fails-spare-clock
-check-floorplan: $(CHECK_SLICE_DONE) build/msc_top/place.done
+check-floorplan: $(CHECK_SLICE_DONE) $(CHECK_TOP_DONE)
 	$(call check_floorplan,slice,$(CHECK_SLICE_DEF),build/msc_top/check_slice.log)
-	$(call check_floorplan,top,build/msc_top/place.def,build/msc_top/check_top.log)
+	$(call check_floorplan,top,$(CHECK_TOP_DEF),build/msc_top/check_top.log)
 
 # The bad cases mirror u_slice1 in the placed top, and clock one spare flop of
 # the placed slice from clk, off its tie. The check must reject both.
