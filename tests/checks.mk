@@ -4,7 +4,15 @@ include tools/checks.mk
 CHECKS_DIR := build/own_checks
 CHECK_THREADS := 4
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
-CHECK_ENV := PLATFORM_DIR=$(CHECK_PLATFORM)
+
+# Module names and SRAM macros of the levels under check, data SRAM first.
+# A derivative passes its own; the base's are the defaults.
+SLICE_MODULE ?= msc_slice
+TOP_MODULE ?= msc_top
+SLICE_SRAMS ?= fakeram7_64x256 fakeram7_64x21
+SRAM_MODEL_DIR ?= models
+CHECK_ENV = PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_SRAMS="$(SLICE_SRAMS)" CHECK_SLICE_MODULE=$(SLICE_MODULE) \
+  CHECK_TOP_MODULE=$(TOP_MODULE)
 
 # A run that hangs is stopped after 30 minutes and fails for want of a result.
 CHECK_LIMIT := timeout 1800
@@ -76,7 +84,8 @@ checks: check-floorplan check-scan check-fourstate check-flat check-paths check-
 # check rejects it.
 checks-fail: check-scan-fails check-fourstate-fails check-flat-fails check-paths-fails check-outline-fails check-slvt-fails \
   check-layers-fails check-ir-fails check-port-clocks-fails check-bench-fails check-gating-fails spare-report-fails \
-  check-top-eco1-unchanged-fails check-period-fails check-flat-fails-1200 check-pin-compat-fails
+  check-top-eco1-unchanged-fails check-period-fails check-flat-fails-1200 check-pin-compat-fails check-release-1.4-fails \
+  check-ports-x4-fails
 
 # RESULT LINES
 # $(call result,log,word): prints the log's result line and passes only on
@@ -112,7 +121,8 @@ $(CHECKS_DIR)/cells/asap7_%.v:
 # $(call scan_list,file,netlists,defines and plusargs)
 define scan_list
 	mkdir -p $(CHECKS_DIR)
-	printf '%s\n' $(3) $(CELL_MODELS) models/fakeram7_64x256.v models/fakeram7_64x21.v $(2) tests/scan_shift_tb.sv > $(1)
+	printf '%s\n' +define+SCAN_SLICE_MODULE=$(SLICE_MODULE) +define+SCAN_TOP_MODULE=$(TOP_MODULE) $(3) $(CELL_MODELS) \
+	  $(addprefix $(SRAM_MODEL_DIR)/,$(addsuffix .v,$(SLICE_SRAMS))) $(2) tests/scan_shift_tb.sv > $(1)
 endef
 
 check-scan: check-scan-slice check-scan-top
@@ -376,18 +386,26 @@ check-port-clocks-fails:
 	  $(call rejected,$(CHECKS_DIR)/bad/port_clocks.log,CLOCKS)
 
 # SLICE OUTLINE AND STARTING UTILIZATION
+# The slice's height over its width, its starting utilization and its size
+# in um, each against the plan of the level under check.
 SLICE_FLOORPLAN_DEF ?= build/msc_slice/floorplan.def
+OUTLINE_RATIO ?= 1.5
+OUTLINE_UTILIZATION ?= 0.46
+OUTLINE_SIZE ?= 156.2 234.3
+OUTLINE_ENV = OUTLINE_RATIO=$(OUTLINE_RATIO) OUTLINE_UTILIZATION=$(OUTLINE_UTILIZATION) OUTLINE_SIZE="$(OUTLINE_SIZE)"
 
 check-outline:
 	@mkdir -p $(CHECKS_DIR)
-	@CHECK_DEF=$(SLICE_FLOORPLAN_DEF) $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/check_slice_outline.tcl,$(CHECK_THREADS)) \
-	  > $(CHECKS_DIR)/outline.log 2>&1; $(call result,$(CHECKS_DIR)/outline.log,OUTLINE)
+	@CHECK_DEF=$(SLICE_FLOORPLAN_DEF) $(OUTLINE_ENV) $(CHECK_ENV) $(CHECK_LIMIT) \
+	  $(call check_pnr,tests/check_slice_outline.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/outline.log 2>&1; \
+	  $(call result,$(CHECKS_DIR)/outline.log,OUTLINE)
 
 check-outline-fails:
 	@mkdir -p $(CHECKS_DIR)/bad
 	@sed -f tests/cases/slice_square_outline.sed $(SLICE_FLOORPLAN_DEF) > $(CHECKS_DIR)/bad/outline.def
-	@CHECK_DEF=$(CHECKS_DIR)/bad/outline.def $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/check_slice_outline.tcl,$(CHECK_THREADS)) \
-	  > $(CHECKS_DIR)/bad/outline.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/outline.log,OUTLINE)
+	@CHECK_DEF=$(CHECKS_DIR)/bad/outline.def $(OUTLINE_ENV) $(CHECK_ENV) $(CHECK_LIMIT) \
+	  $(call check_pnr,tests/check_slice_outline.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/bad/outline.log 2>&1; \
+	  $(call rejected,$(CHECKS_DIR)/bad/outline.log,OUTLINE)
 
 # SLVT SHARE
 check-slvt:
@@ -411,7 +429,7 @@ ROUTED_TOP_DEF ?= $(TOP_DIR)/final.def
 
 check-layers:
 	@mkdir -p $(CHECKS_DIR)
-	@python3 tests/check_layers.py msc_slice=$(ROUTED_SLICE_DEF) msc_top=$(ROUTED_TOP_DEF) > $(CHECKS_DIR)/layers.log 2>&1; \
+	@python3 tests/check_layers.py $(SLICE_MODULE)=$(ROUTED_SLICE_DEF) $(TOP_MODULE)=$(ROUTED_TOP_DEF) > $(CHECKS_DIR)/layers.log 2>&1; \
 	  $(call result,$(CHECKS_DIR)/layers.log,LAYERS)
 
 # One signal net of the placed slice given a wire on M8.
@@ -424,8 +442,8 @@ check-layers-fails:
 # IR DROP OVER BOTH LEVELS
 check-ir:
 	@mkdir -p $(CHECKS_DIR)
-	@python3 tests/check_ir_sum.py msc_slice=$(SLICE_SIGNOFF_REPORT) \
-	  msc_top=$(TOP_SIGNOFF_REPORT) > $(CHECKS_DIR)/ir.log 2>&1; \
+	@python3 tests/check_ir_sum.py $(SLICE_MODULE)=$(SLICE_SIGNOFF_REPORT) \
+	  $(TOP_MODULE)=$(TOP_SIGNOFF_REPORT) > $(CHECKS_DIR)/ir.log 2>&1; \
 	  $(call result,$(CHECKS_DIR)/ir.log,IR)
 
 # Drops of 1.2 % in the slice and 1.9 % in the top.
@@ -437,13 +455,19 @@ check-ir-fails:
 
 # FLOORPLAN OF FINAL VIEWS
 # The floorplan check of the placed levels, on final DEFs, for levels that are
-# not placed here, such as an ECO's.
+# not placed here, such as an ECO's. A derivative names the folder of its
+# own slice scripts, which the check searches for the slice's settings before
+# the base's, and its top settings.
+SLICE_FLOW_DIR ?=
+FLOORPLAN_ENV = CHECK_SRAMS="$(SLICE_SRAMS)" $(if $(SLICE_FLOW_DIR),CHECK_SLICE_FLOW=$(SLICE_FLOW_DIR)) \
+  $(if $(TOP_FLOW_SETTINGS),CHECK_TOP_SETTINGS=$(TOP_FLOW_SETTINGS))
 .PHONY: check-floorplan-final
 check-floorplan-final:
 	@mkdir -p $(CHECKS_DIR)
 	@for def in $(ROUTED_SLICE_DEF) $(ROUTED_TOP_DEF); do test -f $$def || { echo "FAIL: $$def is missing"; exit 1; }; done
-	@$(call check_floorplan,slice,$(ROUTED_SLICE_DEF),$(CHECKS_DIR)/floorplan_slice.log)
-	@export TOP_SLICE_LEF=$(SLICE_ABSTRACT_LEF); $(call check_floorplan,top,$(ROUTED_TOP_DEF),$(CHECKS_DIR)/floorplan_top.log)
+	@export $(FLOORPLAN_ENV); $(call check_floorplan,slice,$(ROUTED_SLICE_DEF),$(CHECKS_DIR)/floorplan_slice.log)
+	@export $(FLOORPLAN_ENV) TOP_SLICE_LEF=$(SLICE_ABSTRACT_LEF); \
+	  $(call check_floorplan,top,$(ROUTED_TOP_DEF),$(CHECKS_DIR)/floorplan_top.log)
 
 # CLOCK GATING
 # The gating report of each routed level passes when every bank's enable is
@@ -546,13 +570,14 @@ checks-eco1: $(ECO1_SOURCES)
 # check stands in at the top of ECO 1: its final DEF and netlist must equal
 # the base top's.
 TOP_ECO1_SAME := final.def final.v
+ECO1_BASE_TOP_DIR ?= build/msc_top
 
 .PHONY: check-top-eco1-unchanged check-top-eco1-unchanged-fails
 check-top-eco1-unchanged:
 	@mkdir -p $(CHECKS_DIR)
 	@{ for file in $(TOP_ECO1_SAME); do \
-	    if cmp -s build/msc_top/$$file $(ECO1_TOP_DIR)/$$file; then echo "same: $$file"; \
-	    else echo "FROZEN FAIL: $(ECO1_TOP_DIR)/$$file differs from build/msc_top/$$file"; exit 1; fi; \
+	    if cmp -s $(ECO1_BASE_TOP_DIR)/$$file $(ECO1_TOP_DIR)/$$file; then echo "same: $$file"; \
+	    else echo "FROZEN FAIL: $(ECO1_TOP_DIR)/$$file differs from $(ECO1_BASE_TOP_DIR)/$$file"; exit 1; fi; \
 	  done; echo "FROZEN PASS: the top of ECO 1 keeps the base top's $(TOP_ECO1_SAME)"; } > $(CHECKS_DIR)/top_eco1_unchanged.log 2>&1; \
 	  $(call result,$(CHECKS_DIR)/top_eco1_unchanged.log,FROZEN)
 
@@ -653,3 +678,80 @@ check-pin-compat-fails:
 	  $(call rejected,$(CHECKS_DIR)/bad/pins/pin_compat.log,PINS)
 	@grep -q '^  LEF: pin cfg_addr\[0\] ' $(CHECKS_DIR)/bad/pins/pin_compat.log \
 	  || { echo "PINS check case: the check does not name cfg_addr[0]"; exit 1; }
+
+# RELEASE 1.4 UNCHANGED
+# The derivative is built from patched copies of the sources, so the base's,
+# ECO 1's and the grade's netlists and routed DEFs must stay as release 1.4
+# built them. RELEASE_DIR names the build folder whose files are compared;
+# in this build the netlists are made first if they are missing.
+RELEASE_SUMS := tests/release_1.4.sha256
+RELEASE_DIR ?= build
+RELEASE_NETLISTS := $(shell awk '$$2 ~ /(^|\/)synth\// {print $$2}' $(RELEASE_SUMS))
+RELEASE_DEFS := $(shell awk '$$2 ~ /\/final\.def$$/ {print $$2}' $(RELEASE_SUMS))
+
+# $(call release_check,what,files)
+define release_check
+	@mkdir -p $(CHECKS_DIR)
+	@printf '%s\n' $(2) | awk 'FNR == NR {wanted[$$1]; next} $$2 in wanted' - $(RELEASE_SUMS) > $(CHECKS_DIR)/release_1.4_$(1).sha256
+	@log=$(abspath $(CHECKS_DIR))/release_1.4_$(1).log; \
+	  ( cd $(RELEASE_DIR) && sha256sum -c $(abspath $(CHECKS_DIR))/release_1.4_$(1).sha256 ) > $$log 2>&1; \
+	  same=$$(grep -c ': OK$$' $$log); \
+	  faults=$$(sed -n -e 's/: FAILED open or read$$/ is missing/p' -e 's/: FAILED$$/ differs/p' $$log | paste -sd, - | sed 's/,/, /g'); \
+	  if [ -z "$$faults" ] && [ $$same -eq $(words $(2)) ]; then \
+	    echo "RELEASE PASS: the $$same $(1) of release 1.4 are unchanged in $(RELEASE_DIR)" >> $$log; \
+	  else \
+	    echo "RELEASE FAIL: $(1) in $(RELEASE_DIR) against release 1.4: $${faults:-$$same of $(words $(2)) listed}" >> $$log; false; \
+	  fi; \
+	  $(call result,$$log,RELEASE)
+endef
+
+.PHONY: check-release-1.4 check-release-1.4-netlists check-release-1.4-defs check-release-1.4-fails
+check-release-1.4: check-release-1.4-netlists check-release-1.4-defs
+
+check-release-1.4-netlists: $(if $(filter build,$(RELEASE_DIR)),$(addprefix build/,$(RELEASE_NETLISTS)))
+	$(call release_check,netlists,$(RELEASE_NETLISTS))
+
+# The routed DEFs are never built here: a missing one fails.
+check-release-1.4-defs:
+	$(call release_check,DEFs,$(RELEASE_DEFS))
+
+# A copy of the five netlists in which one cell of the top is RVT for LVT,
+# one byte.
+RELEASE_BAD_DIR := $(CHECKS_DIR)/bad/release_1.4
+
+check-release-1.4-fails: $(if $(filter build,$(RELEASE_DIR)),$(addprefix build/,$(RELEASE_NETLISTS)))
+	@rm -rf $(RELEASE_BAD_DIR) && mkdir -p $(RELEASE_BAD_DIR)/build
+	@cd $(RELEASE_DIR) && cp --parents $(RELEASE_NETLISTS) $(abspath $(RELEASE_BAD_DIR))/build/
+	@sed -f tests/cases/top_cell_vt_changed.sed $(RELEASE_DIR)/synth/msc_top/msc_top.v > $(RELEASE_BAD_DIR)/build/synth/msc_top/msc_top.v
+	@test "$$(cmp -l $(RELEASE_DIR)/synth/msc_top/msc_top.v $(RELEASE_BAD_DIR)/build/synth/msc_top/msc_top.v | wc -l)" -eq 1 \
+	  || { echo "RELEASE check case: tests/cases/top_cell_vt_changed.sed does not change exactly one byte"; exit 1; }
+	@$(MAKE) --no-print-directory check-release-1.4-netlists RELEASE_DIR=$(RELEASE_BAD_DIR)/build CHECKS_DIR=$(RELEASE_BAD_DIR) \
+	  > $(RELEASE_BAD_DIR)/make.log 2>&1; $(call rejected,$(RELEASE_BAD_DIR)/release_1.4_netlists.log,RELEASE)
+	@grep -q '^RELEASE FAIL: .*synth/msc_top/msc_top.v differs' $(RELEASE_BAD_DIR)/release_1.4_netlists.log \
+	  || { echo "RELEASE check case: the check does not name synth/msc_top/msc_top.v"; exit 1; }
+
+# DERIVATIVE PORTS
+# The 256-row derivative takes the base's place in the SoC, so its top must
+# keep the base top's ports. The two synthesized netlists are compared: they
+# are what the layouts are built from, and their port widths are plain
+# numbers, where the RTL's follow from parameters.
+PORTS_BASE_NETLIST ?= $(SYNTH_DIR)/msc_top/msc_top.v
+PORTS_X4_NETLIST ?= $(SYNTH_DIR)/msc_top_x4/msc_top_x4.v
+
+.PHONY: check-ports-x4 check-ports-x4-fails
+check-ports-x4: $(PORTS_BASE_NETLIST) $(PORTS_X4_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	@python3 tests/check_ports.py $(PORTS_BASE_NETLIST) msc_top $(PORTS_X4_NETLIST) msc_top_x4 \
+	  > $(CHECKS_DIR)/ports_x4.log 2>&1; $(call result,$(CHECKS_DIR)/ports_x4.log,PORTS)
+
+# noc2_rsp_err renamed throughout a copy of the derivative's netlist.
+check-ports-x4-fails: $(PORTS_BASE_NETLIST) $(PORTS_X4_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/bad/ports_x4
+	@sed -f tests/cases/top_port_renamed.sed $(PORTS_X4_NETLIST) > $(CHECKS_DIR)/bad/ports_x4/msc_top_x4.v
+	@! cmp -s $(PORTS_X4_NETLIST) $(CHECKS_DIR)/bad/ports_x4/msc_top_x4.v \
+	  || { echo "PORTS FAIL: tests/cases/top_port_renamed.sed changes nothing in $(PORTS_X4_NETLIST)"; exit 1; }
+	@python3 tests/check_ports.py $(PORTS_BASE_NETLIST) msc_top $(CHECKS_DIR)/bad/ports_x4/msc_top_x4.v msc_top_x4 \
+	  > $(CHECKS_DIR)/bad/ports_x4/ports.log 2>&1; $(call rejected,$(CHECKS_DIR)/bad/ports_x4/ports.log,PORTS)
+	@grep -q '^  noc2_rsp_err (output) is missing$$' $(CHECKS_DIR)/bad/ports_x4/ports.log \
+	  || { echo "PORTS check case: the check does not name noc2_rsp_err"; exit 1; }
+
