@@ -362,6 +362,194 @@ fault patches the copy of the slice that the grade is built from
 the base. Scan shift through all 20 chains and the four-state run passed on
 the grade's views (``make checks-1200``).
 
+The 256-row derivative
+======================
+
+The derivative (``msc_slice_x4``, ``msc_top_x4``) has 256 rows a sub-array,
+so the row is address bits [17:10] and the tag bits [33:18]. Its bench and
+model are patches of their own, ``x4/tb.patch`` and ``x4/model.patch``,
+which ``make x4-src`` applies to ECO 1's copies in ``build/x4/src/`` after
+the RTL patch, with no offset or fuzz. The locked bench and model, and ECO 1's
+patches of them, are unchanged.
+
+Model and bench
+---------------
+
+The model takes its sizes from three constants, ``ROW_BITS`` (8), ``ROWS``
+and ``TAG_BITS`` (16), and finds the row and tag of an address through
+``row_of`` and ``tag_of``. Its tag state has 256 rows a sub-array and a
+16-bit tag. The bench changes as follows:
+
+- It instantiates ``msc_top_x4`` and lists the models of
+  ``fakeram7_256x256`` and ``fakeram7_256x32`` in its file list.
+- Every tag is 16 bits wide. The tags that the base's tests use are below
+  0x800, so each fits as it is.
+- The tag sweep after reset takes 256 cycles (``INIT_CYCLES``), and request
+  ready must be up 272 edges after the release edge (``INIT_LIMIT``).
+- Random traffic over the widest row range, the workload's warm-up sweep, its
+  hit-latency samples and its all-hit stream span all 256 rows.
+- The miss table case that reads the row of an entry from a DRAM command
+  takes it from command address bits [10:3].
+
+One base check was wrong and is corrected in the patch. The request readys
+were required low from the release edge on, but what the outputs show at
+that edge is the subsystem before its last reset edge. After a reset of one
+edge, as in the first round of ``reset``, the subsystem is not reset yet, and
+a port stage that had drained in the cycle before may show ready. The base
+passed only because no port did so at that moment. At the derivative's
+timing port 1 did (cycle 317 of ``reset``), so the sweep window now starts
+one edge after the release edge. After a reset longer than one edge, the
+release edge is still covered by the check that every valid and ready is low
+two edges after each edge with ``rst_n`` low.
+
+New tests
+---------
+
+The bench may run at most twelve times, so each new test follows a test of
+the base bench in an existing run.
+
+=============  =========================  ===================================================
+test           run                        what it checks
+=============  =========================  ===================================================
+``rowbits``    ``fillstarve,rowbits``     On every slice, the four sectors whose addresses
+                                          differ only in bits [17:16] are written at 32 B
+                                          (no DRAM read) for four low rows and all eight
+                                          sub-arrays, and then read. A refill would return
+                                          the same data, so every read must also hit, with no
+                                          DRAM command on the channel and at most 9 cycles.
+``allrows``    ``reset,allrows``          Every sector of every row is written dirty, and a
+                                          reset then sweeps the tags. Request ready must first
+                                          be up exactly 261 edges after the release edge on
+                                          every port (the base's 69, with 192 more sweep
+                                          cycles). At 256 B one read of each row must then
+                                          miss with nothing written back (256 DRAM reads a
+                                          channel), and every sector must then hit. A row
+                                          that the sweep skipped would hit on its old tag and
+                                          return the lost data, and one that it never reached
+                                          would read X. ``PARITY_ERRORS`` must read 0.
+``tagbits``    ``streams,tagbits``        Every sub-array of every slice takes, for each tag
+                                          bit, a tag with that bit alone set (rows 0 to 15)
+                                          and one with that bit alone clear (rows 128 to
+                                          143). All are written and read back as hits with no
+                                          DRAM command, and each sector is then read with the
+                                          other tag, which writes it back and fills it from
+                                          DRAM at addresses with the bit set and clear.
+=============  =========================  ===================================================
+
+``tagbits`` answers a survivor of the first mutant run (see below). Together
+the three tests add about 19,000 cycles to the runs they join.
+
+Six row bits
+------------
+
+A copy of the derivative whose slice has ``ROW_BITS`` 6 is still a working
+cache, of 64 rows with an 18-bit tag and the same wide macros, so a test that
+only compares data passes on it. ``make x4-bench-6rows-fails`` builds that
+copy (``tests/cases/x4_slice_six_row_bits.sed``) and passes only when every
+new test fails on it with its own check first. On the bench as it is, every
+run stops at the first reset, where the copy's 64-cycle sweep raises request
+ready early. So the target also gives the copy a second bench whose reset
+checks take 64 cycles (``tests/cases/x4_bench_64_row_sweep.sed``), on which
+each test reaches its own checks. The first error of each case:
+
+::
+
+  rowbits:  ERROR cycle 6307: port 0: reads of 128 written sectors that differ only in bits [17:16] made 128 DRAM reads and 32 writes, slowest 267 cycles; all should hit
+  allrows:  ERROR cycle 15527: channel 0: reads of every sector of 256 filled rows made 256 DRAM reads and 0 writes; all should hit
+  tagbits:  ERROR cycle 4349: channel 0: reads of 256 sectors written with every tag bit set and clear made 256 DRAM reads and 128 writes; all should hit
+  allrows, bench as it is:  ERROR cycle 74: request ready 1111 at cycle 69 of the tag sweep
+
+The data of every read was right in the first three cases, which is why each
+test checks that the sectors stay resident. With the sed script swapped for
+one that changes only the slice's first comment, so that the copy keeps 8
+rows, the target failed: the bench as it is passed (``BENCH check did not
+reject a bad input``) and the other cases stopped on the 64-cycle reset check
+instead of their own. ``make x4-bench`` runs the three tests on the
+derivative itself.
+
+Results
+-------
+
+All twelve runs pass on the derivative's RTL under the simulator and in the
+sign-off command's bench group, at both levels, and take 7.9 s of simulation
+together. The figures are the base's: 1000 read hits per 1,000 cycles, a hit
+latency of 6 cycles, a stream latency of 2 cycles and a fill wait of at most 3.
+The four-state check passes on the derivative's copies (``make
+check-fourstate CHECK_SOURCES=build/x4/src``, 4,417 edges).
+
+=========================  ===================  ===================
+figure                     ``msc_top_x4``       ``msc_slice_x4``
+=========================  ===================  ===================
+line coverage              460 of 460           412 of 412
+branch coverage            225 of 225           198 of 198
+mutants, all modules       29 of 30             29 of 30
+mutants, control logic     19 of 20             20 of 20
+survivors                  4, 109               13
+=========================  ===================  ===================
+
+The top's figures come from ``signoff run signoff/msc_top_x4.toml -j 4
+--only lock,design,bench,coverage,mutants``, and the slice's from ``--only
+lock,design,bench`` and then ``--only coverage,mutants`` on
+``signoff/msc_slice_x4.toml``. In the slice's draw one mutant was proved
+equivalent (a clock gate enable stuck at 1) and one set aside (a tag SRAM
+enable stuck at 1, which only clocks the macro when idle).
+
+The first run of the top, before ``tagbits``, caught 28 of 30 and 19 of 20.
+Its survivor 8 held bit 15 of the tag SRAM's write data at 0 in sub-array 4
+of slice 2. That is address bit 33, which no test of the base bench sets, so
+no tag with it was ever written. On a copy with that bit held at 0 in every
+tag SRAM, ``tagbits`` fails at its first read of a tag with bit 15 set (``err
+1, expected 0``), while ``workload`` and ``mixed`` pass.
+
+The other survivors change orders that the specification leaves open, so no
+test can be written for them:
+
+- Top mutant 4 inverts bit 2 of the victim arbiter's mask in slice 0, as top
+  mutant 4 of release 1.2 does. Only the order of victim reads between
+  entries changes.
+- Top mutant 109 inverts ``advance`` of slice 0's sector arbiter, as top
+  mutant 108 of release 1.2 does. Only the order in which the entries'
+  sector writes take the write bus changes.
+- Slice mutant 13, ``head_op[1]`` stuck at 0 in D's read decode, is slice
+  mutant 13 of release 1.2. Op 2 never reaches D from the top.
+
+Faults
+------
+
+The slice's configuration names two faults, each a patch of the copy in
+``build/x4/src``. We applied each to a copy and ran all twelve runs under the
+simulator. The sign-off command's ``faults`` check was not run.
+
+=====================================  ==========================  ======================================
+fault                                  runs that fail              first error
+=====================================  ==========================  ======================================
+``sram_late_capture_x4.patch``, the    12 of 12                    response with unknown bits
+data SRAM output taken a cycle late
+``x4_row_bit.patch``, row bit 7 of     7 of 12: ``workload``,      wrong read data, in ``rowbits``,
+the data SRAMs' address held at 0      ``mixed`` (three seeds),    ``tagbits`` and ``allrows`` and in
+                                       and the runs with           the runs that now span 256 rows
+                                       ``rowbits``, ``tagbits``
+                                       and ``allrows``
+=====================================  ==========================  ======================================
+
+What was not run
+----------------
+
+We ran no gate-level run, no ``faults`` check and no whole sign-off of
+either derivative level, since neither has a netlist or layout yet. The
+derivative's own constraints were not written when these runs were made, so
+the design check read copies of the base's func constraints under the
+derivative's names, which are not part of the project. The port budgets in
+both sign-off configurations are still the base's.
+
+Gaps that stay:
+
+- The derivative's tests use four low rows for ``rowbits`` and rows 0 to 15
+  and 128 to 143 for ``tagbits``. Only ``allrows`` and the random traffic
+  reach the other rows.
+- The base bench keeps its gap on the upper tag bits, which ``tagbits``
+  closes only for the derivative.
+
 Surviving mutants
 =================
 
