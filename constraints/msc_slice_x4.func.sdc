@@ -9,51 +9,54 @@ set_case_analysis 0 [get_ports scan_en]
 # PORT BUDGETS
 # Every slice port is registered near its pin, and each interface group has
 # one budget outside the slice, in ps, that holds in all four contexts. The
-# derivative's top keeps the base's ports and I/O budgets, so its first cut
-# takes the base slice's budgets.
+# budgets come from the derivative's rebudget (the specification, Port
+# budgets of the derivative), made by the method of the one rebudget on the
+# flat timing of the derivative's first routed slice and top with the base's
+# slice budgets as the first cut (runs/flat_ports_x4_before.rst). The untimed
+# scan_en and slice_id keep the base's 637 ps.
 set outside_budget {
   scan_en          637
   slice_id         637
-  cfg_addr         600
+  cfg_addr         545
   cfg_data         555
-  cfg_id           590
-  cfg_src          570
-  cfg_valid        530
-  cfg_write        545
-  dram_cmd_addr    600
-  dram_cmd_id      620
-  dram_cmd_ready   560
-  dram_cmd_size    605
-  dram_cmd_valid   600
-  dram_cmd_write   590
-  dram_fill_data   620
-  dram_fill_id     590
-  dram_fill_ready  670
-  dram_fill_valid  605
-  dram_wb_data     630
-  dram_wb_ready    570
-  dram_wb_valid    580
-  ft_in_data       620
-  ft_in_ready      660
-  ft_in_valid      580
-  ft_out_data      625
-  ft_out_ready     585
-  ft_out_valid     580
+  cfg_id           560
+  cfg_src          490
+  cfg_valid        515
+  cfg_write        525
+  dram_cmd_addr    670
+  dram_cmd_id      670
+  dram_cmd_ready   520
+  dram_cmd_size    630
+  dram_cmd_valid   665
+  dram_cmd_write   640
+  dram_fill_data   635
+  dram_fill_id     580
+  dram_fill_ready  660
+  dram_fill_valid  595
+  dram_wb_data     690
+  dram_wb_ready    550
+  dram_wb_valid    630
+  ft_in_data       645
+  ft_in_ready      610
+  ft_in_valid      540
+  ft_out_data      655
+  ft_out_ready     535
+  ft_out_valid     530
   noc_req_addr     620
-  noc_req_data     600
-  noc_req_id       580
-  noc_req_op       570
-  noc_req_ready    660
-  noc_req_valid    590
-  noc_rsp_data     610
-  noc_rsp_err      560
-  noc_rsp_id       585
-  noc_rsp_op       570
-  noc_rsp_ready    575
-  noc_rsp_valid    570
-  rst_n            610
-  scan_in          680
-  scan_out         715
+  noc_req_data     620
+  noc_req_id       620
+  noc_req_op       615
+  noc_req_ready    680
+  noc_req_valid    560
+  noc_rsp_data     645
+  noc_rsp_err      590
+  noc_rsp_id       605
+  noc_rsp_op       595
+  noc_rsp_ready    580
+  noc_rsp_valid    610
+  rst_n            590
+  scan_in          670
+  scan_out         680
 }
 
 source /opt/signoff/sdc.tcl

@@ -66,7 +66,7 @@
   "flow": {
     "config": "flow/msc_top/settings.tcl",
     "sdc": [
-      "constraints/msc_top_x4.func.sdc"
+      "constraints/msc_top.func.sdc"
     ]
   },
   "goal": {

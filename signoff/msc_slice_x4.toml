@@ -10,15 +10,15 @@ name = "shift"
 sdc = ["constraints/msc_slice.shift.sdc"]
 
 # PORT BUDGETS
-# The base's budgets at 909 ps stand in until the derivative's rebudget sets
-# its own, which replace the entries from here to the macros. In func each
-# interface group has its own budget outside the slice, as the SDC sets it.
-# In shift the top's wire takes 70% of the period on every port but scan_en.
+# The derivative's slice budgets (the specification, Port budgets of the
+# derivative): in func each interface group has its own budget outside the
+# slice, as the SDC sets it, and none is below 490 ps. In shift the top's wire
+# takes 70% of the period on every port but scan_en.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0, 0.530]
-output_ns = [0, 0.530]
+input_ns = [0, 0.490]
+output_ns = [0, 0.490]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
@@ -53,7 +53,7 @@ input_ns = [0, 0.637]
 [[timing.port]]
 name = "cfg_addr*"
 modes = ["func"]
-input_ns = [0, 0.600]
+input_ns = [0, 0.545]
 
 [[timing.port]]
 name = "cfg_data*"
@@ -63,112 +63,112 @@ input_ns = [0, 0.555]
 [[timing.port]]
 name = "cfg_id*"
 modes = ["func"]
-input_ns = [0, 0.590]
+input_ns = [0, 0.560]
 
 [[timing.port]]
 name = "cfg_src*"
 modes = ["func"]
-input_ns = [0, 0.570]
+input_ns = [0, 0.490]
 
 [[timing.port]]
 name = "cfg_write*"
 modes = ["func"]
-input_ns = [0, 0.545]
+input_ns = [0, 0.525]
 
 [[timing.port]]
 name = "dram_cmd_addr*"
 modes = ["func"]
-output_ns = [0, 0.600]
+output_ns = [0, 0.670]
 
 [[timing.port]]
 name = "dram_cmd_id*"
 modes = ["func"]
-output_ns = [0, 0.620]
+output_ns = [0, 0.670]
 
 [[timing.port]]
 name = "dram_cmd_ready*"
 modes = ["func"]
-input_ns = [0, 0.560]
+input_ns = [0, 0.520]
 
 [[timing.port]]
 name = "dram_cmd_size*"
 modes = ["func"]
-output_ns = [0, 0.605]
+output_ns = [0, 0.630]
 
 [[timing.port]]
 name = "dram_cmd_valid*"
 modes = ["func"]
-output_ns = [0, 0.600]
+output_ns = [0, 0.665]
 
 [[timing.port]]
 name = "dram_cmd_write*"
 modes = ["func"]
-output_ns = [0, 0.590]
+output_ns = [0, 0.640]
 
 [[timing.port]]
 name = "dram_fill_data*"
 modes = ["func"]
-input_ns = [0, 0.620]
+input_ns = [0, 0.635]
 
 [[timing.port]]
 name = "dram_fill_id*"
 modes = ["func"]
-input_ns = [0, 0.590]
+input_ns = [0, 0.580]
 
 [[timing.port]]
 name = "dram_fill_ready*"
 modes = ["func"]
-output_ns = [0, 0.670]
+output_ns = [0, 0.660]
 
 [[timing.port]]
 name = "dram_fill_valid*"
 modes = ["func"]
-input_ns = [0, 0.605]
+input_ns = [0, 0.595]
 
 [[timing.port]]
 name = "dram_wb_data*"
 modes = ["func"]
-output_ns = [0, 0.630]
+output_ns = [0, 0.690]
 
 [[timing.port]]
 name = "dram_wb_ready*"
 modes = ["func"]
-input_ns = [0, 0.570]
+input_ns = [0, 0.550]
 
 [[timing.port]]
 name = "dram_wb_valid*"
 modes = ["func"]
-output_ns = [0, 0.580]
+output_ns = [0, 0.630]
 
 [[timing.port]]
 name = "ft_in_data*"
 modes = ["func"]
-input_ns = [0, 0.620]
+input_ns = [0, 0.645]
 
 [[timing.port]]
 name = "ft_in_ready*"
 modes = ["func"]
-output_ns = [0, 0.660]
+output_ns = [0, 0.610]
 
 [[timing.port]]
 name = "ft_in_valid*"
 modes = ["func"]
-input_ns = [0, 0.580]
+input_ns = [0, 0.540]
 
 [[timing.port]]
 name = "ft_out_data*"
 modes = ["func"]
-output_ns = [0, 0.625]
+output_ns = [0, 0.655]
 
 [[timing.port]]
 name = "ft_out_ready*"
 modes = ["func"]
-input_ns = [0, 0.585]
+input_ns = [0, 0.535]
 
 [[timing.port]]
 name = "ft_out_valid*"
 modes = ["func"]
-output_ns = [0, 0.580]
+output_ns = [0, 0.530]
 
 [[timing.port]]
 name = "noc_req_addr*"
@@ -178,72 +178,72 @@ input_ns = [0, 0.620]
 [[timing.port]]
 name = "noc_req_data*"
 modes = ["func"]
-input_ns = [0, 0.600]
+input_ns = [0, 0.620]
 
 [[timing.port]]
 name = "noc_req_id*"
 modes = ["func"]
-input_ns = [0, 0.580]
+input_ns = [0, 0.620]
 
 [[timing.port]]
 name = "noc_req_op*"
 modes = ["func"]
-input_ns = [0, 0.570]
+input_ns = [0, 0.615]
 
 [[timing.port]]
 name = "noc_req_ready*"
 modes = ["func"]
-output_ns = [0, 0.660]
+output_ns = [0, 0.680]
 
 [[timing.port]]
 name = "noc_req_valid*"
 modes = ["func"]
-input_ns = [0, 0.590]
+input_ns = [0, 0.560]
 
 [[timing.port]]
 name = "noc_rsp_data*"
 modes = ["func"]
-output_ns = [0, 0.610]
+output_ns = [0, 0.645]
 
 [[timing.port]]
 name = "noc_rsp_err*"
 modes = ["func"]
-output_ns = [0, 0.560]
+output_ns = [0, 0.590]
 
 [[timing.port]]
 name = "noc_rsp_id*"
 modes = ["func"]
-output_ns = [0, 0.585]
+output_ns = [0, 0.605]
 
 [[timing.port]]
 name = "noc_rsp_op*"
 modes = ["func"]
-output_ns = [0, 0.570]
+output_ns = [0, 0.595]
 
 [[timing.port]]
 name = "noc_rsp_ready*"
 modes = ["func"]
-input_ns = [0, 0.575]
+input_ns = [0, 0.580]
 
 [[timing.port]]
 name = "noc_rsp_valid*"
 modes = ["func"]
-output_ns = [0, 0.570]
+output_ns = [0, 0.610]
 
 [[timing.port]]
 name = "rst_n*"
 modes = ["func"]
-input_ns = [0, 0.610]
+input_ns = [0, 0.590]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0, 0.680]
+input_ns = [0, 0.670]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0, 0.715]
+output_ns = [0, 0.680]
 
 [[macro]]
 name = "fakeram7_256x256"

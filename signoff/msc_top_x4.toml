@@ -1,10 +1,10 @@
-include = ["signoff/msc_top_x4.limits.toml", "signoff/msc_top.power.toml"]
+include = ["signoff/msc_top_x4.limits.toml", "signoff/msc_top_x4.power.toml"]
 design = "designs/msc_top_x4.json"
 patience = 4   # the top reads 2 million fill cells; its clocks check alone ran past 27 minutes
 
 [[mode]]
 name = "func"
-sdc = ["constraints/msc_top_x4.func.sdc"]
+sdc = ["constraints/msc_top.func.sdc"]
 
 [[mode]]
 name = "shift"
