@@ -283,7 +283,7 @@ include eco/eco1.mk
 
 # SIGNOFF_FLAGS passes options to every run, such as --release or --record.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS ?= msc_slice msc_top msc_slice_eco1 msc_top_eco1 msc_slice_1200 msc_top_1200
+SIGNOFF_LEVELS ?= msc_slice msc_top msc_slice_eco1 msc_top_eco1 msc_slice_1200 msc_top_1200 msc_slice_x4 msc_top_x4
 GRADE_LEVELS := msc_slice_1200 msc_top_1200
 
 # $(call signoff_levels,levels,check targets,what)
@@ -302,8 +302,16 @@ SIGNOFF_BUILD := flow-msc_slice abstract-msc_slice flow-msc_top check-power-sour
   $(ECO1_SOURCES) synth-slice-eco1
 GRADE_BUILD := flow-msc_slice_1200 abstract-msc_slice_1200 flow-msc_top_1200 check-power-sources-1200
 
-signoff: $(SIGNOFF_BUILD) $(GRADE_BUILD)
-	$(call signoff_levels,$(SIGNOFF_LEVELS),checks checks-eco1 checks-1200 check-release-1.4,the six sign-off runs and the project checks on the base$(comma) ECO and grade levels)
+X4_LEVELS := msc_slice_x4 msc_top_x4
+X4_BUILD := $(X4_SOURCES) flow-msc_slice_x4 abstract-msc_slice_x4 flow-msc_top_x4 check-power-sources-x4
+
+signoff: $(SIGNOFF_BUILD) $(GRADE_BUILD) $(X4_BUILD)
+	$(call signoff_levels,$(SIGNOFF_LEVELS),checks checks-eco1 checks-1200 checks-x4 check-release-1.4,the eight sign-off runs and the project checks on the base$(comma) ECO$(comma) grade and derivative levels)
+
+# The 256-row derivative alone.
+.PHONY: signoff-x4
+signoff-x4: $(X4_BUILD)
+	$(call signoff_levels,$(X4_LEVELS),checks-x4,the derivative's sign-off runs and its project checks)
 
 # The 1.2 GHz grade alone.
 .PHONY: signoff-1200
@@ -319,7 +327,7 @@ CHECK_VARS_checks := $(ROUTED_CHECK_VARS)
 # Each check is a target of its own. test runs them all, goes on past a
 # failure and ends with the count of passed and failed checks.
 CI_CHECKS := ci-synth ci-lec-synth ci-validate ci-bench-slice ci-bench-top ci-bench-eco1 ci-bench-1200 ci-place ci-lec-place \
-  ci-early-slice ci-early-top ci-early-slice-1200 ci-floorplan ci-floorplan-bad ci-fourstate ci-outline
+  ci-early-slice ci-early-top ci-early-slice-1200 ci-floorplan ci-floorplan-bad ci-fourstate ci-outline ci-x4-src ci-bench-x4
 CI_OUT := build/ci
 # The slice's abstract is written from its placement, so nothing is routed.
 CI_VARS := SLICE_LAST=build/msc_slice/place
@@ -370,6 +378,14 @@ ci-bench-1200: $(ECO1_SOURCES)
 	signoff run signoff/msc_top_1200.toml --only lock,design,bench --out $(CI_OUT)/bench-top-1200
 ci-early-slice-1200: flow-msc_slice_1200-place
 	signoff run signoff/msc_slice_1200.toml --early $(GRADE_SLICE)/place.def --out $(CI_OUT)/early-slice-1200
+
+# The derivative: its sources from the base and ECO 1 by the exact-patch
+# rule, both levels' lock, design and bench, and its new tests failing on a
+# 6-row copy.
+ci-x4-src: $(X4_SOURCES)
+ci-bench-x4: $(X4_SOURCES) x4-bench-6rows-fails
+	signoff run signoff/msc_slice_x4.toml --only lock,design,bench --out $(CI_OUT)/bench-slice-x4
+	signoff run signoff/msc_top_x4.toml --only lock,design,bench --out $(CI_OUT)/bench-top-x4
 
 ci-floorplan: check-floorplan
 ci-floorplan-bad: check-floorplan-fails

@@ -59,6 +59,23 @@ foreach link {noc_rsp noc_req dram_cmd dram_fill dram_wb} {
   link_region $link [get_ports ${link}_*]
 }
 
+# Units held in a box of their own (unit_regions), such as the derivative's
+# stream stage in the free third of column C.
+foreach {name prefix box} $unit_regions {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $prefix* [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "region $name: $count cells of $prefix"
+}
+
 # FIRST PLACEMENT
 # A quick placement by wire length gives the flops the places that the chains
 # are ordered by.

@@ -6,6 +6,7 @@ set design_name msc_slice
 set sram_masters {fakeram7_64x256 fakeram7_64x21}
 set channel_blockages {{73 60 97 175}} ;# um, held to 35% of cells in global placement
 set scan_pin_ends 0                 ;# chains start and end on the flops nearest their pins
+set unit_regions {}                 ;# name, instance prefix and box in um of units held in place
 set slvt_setup_repair 0             ;# SLVT for setup repair of failing paths
 
 # Supply straps on M5, offsets from the core edge. The regular pairs end over

@@ -19,6 +19,12 @@ set pdn_lane_straps {173.436 0.072 5.376 5}
 # Channel 1 takes the read data of six SRAMs and channel 2 that of column C.
 set channel_blockages {{91.5 4 113 300} {149 4 167 300}}
 
+# The stream stage stands in the free third of column C, between its two
+# macros and their halos. Left to the placer, it spread its registers up to
+# the north edge of channel 2, and the worst ft_out_data path crossed the
+# whole slice (-225.9 ps at placement).
+set unit_regions {stream u_feedthrough {170.0 88.2 202.0 216.1}}
+
 # SCAN
 # The scan pins stand together at the north end of the spine edge.
 set scan_pin_ends 1
