@@ -48,6 +48,37 @@ grade level's layout) and pin compatibility. It goes on past a failure and
 fails if any check fails. ``GRADE_SLICE_DIR``, ``GRADE_TOP_DIR``,
 ``GRADE_SIGNOFF_REPORTS`` and ``GRADE_CHECKS_DIR`` move its folders.
 
+``make checks-x4`` runs the checks on the final views of the 256-row
+derivative (``build/msc_slice_x4/`` and ``build/msc_top_x4/``), with
+results in ``build/own_checks_x4/``: floorplan on the final DEFs with the
+derivative's own rules, scan shift through its 20 chains with its SRAM
+models, four state on ``build/x4/src/``, flat timing, worst paths, port
+clocks at 45.45 ps, the drop sum from its sign-off reports, the slice
+outline, layers, SLVT, clock gating with its settings, the spare reports
+and the port check below. The derivative's slice has its own func
+constraints, and its top is laid out with the base top's, since it keeps
+the base's ports and budgets. Shift is the base's at both levels.
+``X4_SLICE_DIR``, ``X4_TOP_DIR``, ``X4_SIGNOFF_REPORTS`` and
+``X4_CHECKS_DIR`` move its folders, and ``make checks-x4-fail`` runs its bad
+inputs.
+
+The derivative differs from the base in names, macros and outline, and the
+checks take each from a make variable whose default is the base's:
+
+=======================  ==================================  ====================================
+Variable                 Base                                Derivative
+=======================  ==================================  ====================================
+``SLICE_MODULE``         ``msc_slice``                       ``msc_slice_x4``
+``TOP_MODULE``           ``msc_top``                         ``msc_top_x4``
+``SLICE_SRAMS``          ``fakeram7_64x256 fakeram7_64x21``  ``fakeram7_256x256 fakeram7_256x32``
+``SRAM_MODEL_DIR``       ``models``                          ``build/x4/src/models``
+``OUTLINE_RATIO``        1.5                                 1.5
+``OUTLINE_UTILIZATION``  0.46                                0.46
+``OUTLINE_SIZE``         156.2 x 234.3 um                    208 x 312 um
+``SLICE_FLOW_DIR``       none                                ``flow/msc_slice_x4``
+``FLOORPLAN_PLAN``       none                                ``tests/floorplan_x4.tcl``
+=======================  ==================================  ====================================
+
 ``make check-release-1.4`` holds the levels of release 1.4 to the sha256
 sums of its record build in ``tests/release_1.4.sha256``: the five
 synthesized netlists of the base, ECO 1 and the grade
@@ -111,9 +142,10 @@ Port register clocks (``make check-port-clocks``)
 
 Slice outline (``make check-outline``)
   ``tests/check_slice_outline.tcl`` reads the slice floorplan DEF. The
-  height over the width must be within 5% of 1.5, and the cells of the
-  netlist with the macros must fill 46% of the core, within 2 points. Taps
-  are left out of the count.
+  height over the width must be within 5% of 1.5, the cells of the netlist
+  with the macros must fill 46% of the core, within 2 points, and the width
+  and the height must each be within 5% of the planned size. Taps are left
+  out of the count.
 
 SLVT share (``make check-slvt``)
   ``tests/check_vt_share.tcl`` counts the logic cells of each level's DEF.
@@ -143,6 +175,17 @@ Floorplan (``make check-floorplan``)
   the chains. ``make check-floorplan-final`` runs the same script on the
   final DEFs. Its bad inputs mirror ``u_slice1`` and put one spare flop of
   the slice on ``clk`` (``make check-floorplan-fails``).
+
+  The data SRAMs that share an x form a column, and the columns must have
+  their planned count and orientation from west to east (four MY, then four
+  R0 in the base). A derivative's plan file sets its own rules. In
+  ``tests/floorplan_x4.tcl`` the data SRAMs stand three, three and two to a
+  column (MY, R0, R0), the tags in two stacks of four, MY and R0, at most
+  170 um high, centred on the middle of the spine edge within 2 um and west
+  of column A, every stream pin over column C, every scan pin north of all
+  other spine pins, and the top within 5% of 554 x 653 um. The check reads
+  the halo from the derivative's own slice scripts first and the top
+  settings from ``TOP_FLOW_SETTINGS``.
 
 Clock gating (``make check-gating``)
   ``flow/lib/gating_report.tcl`` writes the gating report of a routed level
@@ -232,6 +275,15 @@ Case                                 Bad input                                  
                                      of the top made RVT, one byte                differs
 ``top_port_renamed.sed``             derivative top netlist with                  PORTS FAIL: ... first noc2_rsp_err
                                      ``noc2_rsp_err`` renamed throughout          (output) is missing
+``slice_square_outline.sed``         derivative slice die made square             OUTLINE FAIL: ratio 1:1.000
+``slice_x4_first_plan_outline.sed``  derivative slice at the first plan's         OUTLINE FAIL: ratio 1:1.989
+                                     180 x 358 um
+``slice_x4_tag_turned.sed``          derivative tag SRAM 0 turned to face west    FAIL slice: gen_sub\[0\].u_tag.u_ram
+                                                                                  is R0, column A wants MY
+``slice_x4_stream_moved.sed``        derivative stream bit 0 moved off column C   FAIL slice: 2 stream pins are not
+                                                                                  over data column C
+``slice_x4_scan_moved.sed``          derivative ``scan_en`` in the south half     FAIL slice: scan pins are not at
+                                                                                  the north end of the spine edge
 ===================================  ===========================================  ===========================================
 
 Until the port register clock check read the rising edge and had its bar,

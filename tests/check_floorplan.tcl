@@ -36,6 +36,8 @@ proc slice_setting {pattern} {
   error "no slice flow script matches '$pattern'"
 }
 
+# Data SRAM columns west to east, as count and orientation; the rules left
+# empty here are the derivative's, which its plan file sets.
 set plan [dict create \
   slice_utilization_min 0.46 \
   slice_utilization_max 0.62 \
@@ -43,7 +45,18 @@ set plan [dict create \
   slice_top_layer M6 \
   top_chains 4 \
   top_top_layer M7 \
-  channel_max 12.0]
+  channel_max 12.0 \
+  data_columns {4 MY 4 R0} \
+  tag_stacks {} \
+  tag_block_height_max {} \
+  tag_centre_tolerance {} \
+  stream_column {} \
+  scan_pins_north 0 \
+  top_size {} \
+  top_size_tolerance 0.05]
+if {[info exists ::env(CHECK_PLAN)] && $::env(CHECK_PLAN) ne ""} {
+  source $::env(CHECK_PLAN)
+}
 source [file join $root flow msc_top settings.tcl]
 if {[info exists ::env(CHECK_TOP_SETTINGS)] && $::env(CHECK_TOP_SETTINGS) ne ""} {
   source $::env(CHECK_TOP_SETTINGS)
@@ -311,25 +324,61 @@ if {$level eq "slice"} {
       [expr {100 * [dict get $plan slice_utilization_min]}] [expr {100 * [dict get $plan slice_utilization_max]}]]
   check [expr {[keepout_faults [um $slice_halo_setting]] == 0}] "cells inside the $slice_halo_setting um macro keep-outs"
 
-  # SLICE MACRO ORIENTATION
-  set data {}
-  foreach macro $macros {
-    if {[[$macro getMaster] getName] eq [lindex $srams 0]} {
-      lappend data [list [[$macro getBBox] xMin] $macro]
+  # SLICE MACRO COLUMNS
+  # The macros of one master that share an x form a column. Columns run west
+  # to east, each with its planned count and orientation.
+  proc macro_columns {master} {
+    set found [dict create]
+    foreach macro $::macros {
+      if {[[$macro getMaster] getName] eq $master} {
+        dict lappend found [[$macro getBBox] xMin] $macro
+      }
+    }
+    return [lmap x [lsort -integer [dict keys $found]] {dict get $found $x}]
+  }
+
+  proc check_columns {what columns planned} {
+    set counts [lmap column $columns {llength $column}]
+    set planned_counts [lmap {count orientation} $planned {set count}]
+    check [expr {$counts eq $planned_counts}] "$what stand [join $counts {, }] to a column, not [join $planned_counts {, }]"
+    foreach column $columns {count orientation} $planned name {A B C D E F G H} {
+      foreach macro $column {
+        check [expr {[$macro getOrient] eq $orientation}] \
+          "[$macro getName] is [$macro getOrient], column $name wants [expr {$orientation eq "" ? "no macro" : $orientation}]"
+      }
     }
   }
-  set data [lsort -integer -index 0 $data]
-  check [expr {[llength $data] == 8}] "[llength $data] data SRAMs, not 8"
-  foreach entry $data index {0 1 2 3 4 5 6 7} {
-    set macro [lindex $entry 1]
-    set expected [expr {$index < 4 ? "MY" : "R0"}]
-    check [expr {[$macro getOrient] eq $expected}] "[$macro getName] is [$macro getOrient], column [expr {$index < 4 ? "A" : "B"}] wants $expected"
+
+  set data_columns [macro_columns [lindex $srams 0]]
+  check_columns "data SRAMs" $data_columns [dict get $plan data_columns]
+
+  # TAG BLOCK
+  # The derivative's tags stand in mirrored stacks between the interface band
+  # and column A, centred on the middle of the spine edge.
+  if {[llength [dict get $plan tag_stacks]]} {
+    set tag_columns [macro_columns [lindex $srams 1]]
+    check_columns "tag SRAMs" $tag_columns [dict get $plan tag_stacks]
+    set tags [concat {*}$tag_columns]
+    set y0 [tcl::mathfunc::min {*}[lmap macro $tags {[$macro getBBox] yMin}]]
+    set y1 [tcl::mathfunc::max {*}[lmap macro $tags {[$macro getBBox] yMax}]]
+    set x1 [tcl::mathfunc::max {*}[lmap macro $tags {[$macro getBBox] xMax}]]
+    set block_height [expr {($y1 - $y0) / double($dbu)}]
+    set offset [expr {(($y0 + $y1) / 2.0 - ([$die yMin] + [$die yMax]) / 2.0) / $dbu}]
+    puts [format "slice: tag block %.1f um high, centre %+.1f um from the middle of the spine edge" $block_height $offset]
+    check [expr {$block_height <= [dict get $plan tag_block_height_max]}] \
+      [format "tag block is %.1f um high, more than %.1f um" $block_height [dict get $plan tag_block_height_max]]
+    check [expr {abs($offset) <= [dict get $plan tag_centre_tolerance]}] \
+      [format "tag block centre is %+.1f um from the middle of the spine edge" $offset]
+    set column_a_x [tcl::mathfunc::min {*}[lmap macro [lindex $data_columns 0] {[$macro getBBox] xMin}]]
+    check [expr {$x1 < $column_a_x}] "tag block reaches past the west edge of column A"
   }
 
   # SLICE PINS
   set width [$die dx]
   set height [$die dy]
   set stream_x {}
+  set scan_y {}
+  set other_spine_y {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
@@ -351,6 +400,11 @@ if {$level eq "slice"} {
     } else {
       check [expr {$x0 == [$die xMin]}] "$name is not on the spine (west) edge"
       check [expr {$layer in {M4 M6}}] "$name is on $layer, not M4 or M6"
+      if {[string match scan_* $name]} {
+        lappend scan_y $y
+      } else {
+        lappend other_spine_y $y
+      }
       if {[string match noc_* $name]} {
         check [expr {$y > $height / 2}] "$name is not in the north half"
       } elseif {[string match dram_* $name]} {
@@ -361,6 +415,30 @@ if {$level eq "slice"} {
   }
   dict for {bit xs} $stream_x {
     check [expr {[llength $xs] == 2 && [lindex $xs 0] == [lindex $xs 1]}] "stream bit $bit is not lined up north to south"
+  }
+
+  # DERIVATIVE PINS
+  # The stream crosses the macro field over one data column, and the scan
+  # pins stand north of every other spine pin.
+  set stream_column [dict get $plan stream_column]
+  if {$stream_column ne ""} {
+    set column [lindex $data_columns $stream_column]
+    set x0 [tcl::mathfunc::min {*}[lmap macro $column {[$macro getBBox] xMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap macro $column {[$macro getBBox] xMax}]]
+    set outside 0
+    foreach x [concat {*}[dict values $stream_x]] {
+      if {$x < $x0 || $x > $x1} {
+        incr outside
+      }
+    }
+    check [expr {$outside == 0}] "$outside stream pins are not over data column [string index ABCDEFGH $stream_column]"
+  }
+  if {[dict get $plan scan_pins_north]} {
+    set lowest [tcl::mathfunc::min {*}$scan_y]
+    set highest_other [tcl::mathfunc::max {*}$other_spine_y]
+    puts [format "slice: scan pins from %.1f um up, other spine pins up to %.1f um" \
+      [expr {$lowest / double($dbu)}] [expr {$highest_other / double($dbu)}]]
+    check [expr {$lowest > $highest_other}] "scan pins are not at the north end of the spine edge"
   }
 
   # SLICE LAYERS AND SCAN
@@ -389,6 +467,18 @@ if {$level eq "slice"} {
   }
   check [expr {[[$slice(u_slice0) getBBox] xMax] < [[$slice(u_slice1) getBBox] xMin]}] "u_slice0 is not west of u_slice1"
   check [expr {[[$slice(u_slice2) getBBox] yMax] < [[$slice(u_slice0) getBBox] yMin]}] "u_slice2 is not south of u_slice0"
+
+  # TOP OUTLINE
+  if {[llength [dict get $plan top_size]]} {
+    lassign [dict get $plan top_size] width_target height_target
+    set width [expr {[$die dx] / double($dbu)}]
+    set height [expr {[$die dy] / double($dbu)}]
+    set tolerance [dict get $plan top_size_tolerance]
+    puts [format "top: %.2f x %.2f um" $width $height]
+    check [expr {abs($width / $width_target - 1) <= $tolerance && abs($height / $height_target - 1) <= $tolerance}] \
+      [format "top is %.1f x %.1f um, not within %.0f %% of %.0f x %.0f um" $width $height [expr {100 * $tolerance}] \
+        $width_target $height_target]
+  }
 
   # TOP CHANNELS AND KEEP-OUTS
   foreach {north south} {u_slice0 u_slice2 u_slice1 u_slice3} {

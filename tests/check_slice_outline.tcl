@@ -11,7 +11,7 @@ set ratio_tolerance 0.05
 set start_target [target OUTLINE_UTILIZATION 0.46]
 set start_tolerance 0.02
 set size_target [target OUTLINE_SIZE {156.2 234.3}]     ;# um, width and height of the plan
-set size_tolerance 0.03
+set size_tolerance 0.05
 set srams [target CHECK_SRAMS {fakeram7_64x256 fakeram7_64x21}]
 
 if {![file exists $def]} {

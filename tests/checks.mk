@@ -85,7 +85,7 @@ checks: check-floorplan check-scan check-fourstate check-flat check-paths check-
 checks-fail: check-scan-fails check-fourstate-fails check-flat-fails check-paths-fails check-outline-fails check-slvt-fails \
   check-layers-fails check-ir-fails check-port-clocks-fails check-bench-fails check-gating-fails spare-report-fails \
   check-top-eco1-unchanged-fails check-period-fails check-flat-fails-1200 check-pin-compat-fails check-release-1.4-fails \
-  check-ports-x4-fails
+  check-ports-x4-fails check-outline-x4-fails check-floorplan-x4-fails
 
 # RESULT LINES
 # $(call result,log,word): prints the log's result line and passes only on
@@ -457,10 +457,11 @@ check-ir-fails:
 # The floorplan check of the placed levels, on final DEFs, for levels that are
 # not placed here, such as an ECO's. A derivative names the folder of its
 # own slice scripts, which the check searches for the slice's settings before
-# the base's, and its top settings.
+# the base's, its top settings and the plan file that gives its own rules.
 SLICE_FLOW_DIR ?=
+FLOORPLAN_PLAN ?=
 FLOORPLAN_ENV = CHECK_SRAMS="$(SLICE_SRAMS)" $(if $(SLICE_FLOW_DIR),CHECK_SLICE_FLOW=$(SLICE_FLOW_DIR)) \
-  $(if $(TOP_FLOW_SETTINGS),CHECK_TOP_SETTINGS=$(TOP_FLOW_SETTINGS))
+  $(if $(TOP_FLOW_SETTINGS),CHECK_TOP_SETTINGS=$(TOP_FLOW_SETTINGS)) $(if $(FLOORPLAN_PLAN),CHECK_PLAN=$(FLOORPLAN_PLAN))
 .PHONY: check-floorplan-final
 check-floorplan-final:
 	@mkdir -p $(CHECKS_DIR)
@@ -755,3 +756,77 @@ check-ports-x4-fails: $(PORTS_BASE_NETLIST) $(PORTS_X4_NETLIST)
 	@grep -q '^  noc2_rsp_err (output) is missing$$' $(CHECKS_DIR)/bad/ports_x4/ports.log \
 	  || { echo "PORTS check case: the check does not name noc2_rsp_err"; exit 1; }
 
+# 256-ROW DERIVATIVE
+# The base's checks on the final views of the derivative's levels, with its
+# own modules, SRAMs, outline, slice constraints and settings, in a folder of
+# their own. Its top keeps the base top's ports and budgets, and so its
+# constraints, and shift is the base's at both levels. The derivative is
+# built from the RTL as ECO 1 and its own patches left it, so the four-state
+# run and the scan shift read build/x4/src. Its spare reports go to the
+# levels' own folders.
+X4_SLICE_DIR ?= $(X4_SLICE)
+X4_TOP_DIR ?= $(X4_TOP)
+X4_TOP_SDC ?= $(TOP_SDC)
+X4_SIGNOFF_REPORTS ?= $(SIGNOFF_REPORTS)
+X4_CHECKS_DIR ?= build/own_checks_x4
+X4_CHECK_VARS = CHECKS_DIR=$(X4_CHECKS_DIR) SLICE_DIR=$(X4_SLICE_DIR) TOP_DIR=$(X4_TOP_DIR) \
+  SLICE_MODULE=msc_slice_x4 TOP_MODULE=msc_top_x4 SLICE_SRAMS="$(X4_SRAMS)" SRAM_MODEL_DIR=$(X4_SRC)/models \
+  OUTLINE_SIZE="208 312" \
+  SLICE_STAGE=final TOP_STAGE=final SLICE_SPEF=$(X4_SLICE_DIR)/final.spef TOP_SPEF=$(X4_TOP_DIR)/final_rc/SS.spef \
+  SLICE_CHAINS=$(X4_SLICE_DIR)/place/scan_chains.txt TOP_CHAINS=$(X4_TOP_DIR)/place/scan_chains.txt \
+  SLICE_ABSTRACT_LEF=$(X4_SLICE_DIR)/abstract/msc_slice_x4.lef \
+  SLICE_ABSTRACT_LIB=$(X4_SLICE_DIR)/abstract/msc_slice_x4.slow.lib SLICE_FLOORPLAN_DEF=$(X4_SLICE_DIR)/floorplan.def \
+  SLICE_SIGNOFF_DIR=$(X4_SIGNOFF_REPORTS)/msc_slice_x4 TOP_SIGNOFF_DIR=$(X4_SIGNOFF_REPORTS)/msc_top_x4 \
+  SLICE_FUNC_SDC=$(X4_SLICE_SDC) TOP_FUNC_SDC=$(X4_TOP_SDC) \
+  SLICE_FLOW_SETTINGS=$(X4_SLICE_SETTINGS) TOP_FLOW_SETTINGS=$(X4_TOP_SETTINGS) SLICE_FLOW_DIR=flow/msc_slice_x4 \
+  FLOORPLAN_PLAN=tests/floorplan_x4.tcl \
+  SPARE_DEF_msc_slice=$(X4_SLICE_DIR)/final.def SPARE_DEF_msc_top=$(X4_TOP_DIR)/final.def \
+  SPARE_DIR_msc_slice=$(X4_SLICE) SPARE_DIR_msc_top=$(X4_TOP) CHECK_SOURCES=$(X4_SRC)
+X4_CHECKS := check-floorplan-final check-scan check-fourstate check-flat check-paths check-port-clocks check-ir \
+  check-outline check-layers check-slvt check-gating spare-report check-ports-x4
+
+.PHONY: checks-x4 check-outline-x4-fails checks-x4-fail
+checks-x4: $(X4_SOURCES)
+	@$(MAKE) --no-print-directory -k $(X4_CHECKS) $(X4_CHECK_VARS)
+
+# The derivative's own bad inputs.
+checks-x4-fail: check-outline-x4-fails check-floorplan-x4-fails check-ports-x4-fails
+
+# The derivative's slice made square, and given the first plan's outline
+# of 180 x 358 um (1:2), in copies of its floorplan.
+X4_OUTLINE_BAD_CASES := slice_square_outline slice_x4_first_plan_outline
+
+check-outline-x4-fails:
+	@$(MAKE) --no-print-directory $(addprefix check-outline-x4-fails-,$(X4_OUTLINE_BAD_CASES)) $(X4_CHECK_VARS)
+
+check-outline-x4-fails-%:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@sed -f tests/cases/$*.sed $(SLICE_FLOORPLAN_DEF) > $(CHECKS_DIR)/bad/outline-$*.def
+	@! cmp -s $(SLICE_FLOORPLAN_DEF) $(CHECKS_DIR)/bad/outline-$*.def \
+	  || { echo "OUTLINE FAIL: tests/cases/$*.sed changes nothing in $(SLICE_FLOORPLAN_DEF)"; exit 1; }
+	@CHECK_DEF=$(CHECKS_DIR)/bad/outline-$*.def $(OUTLINE_ENV) $(CHECK_ENV) $(CHECK_LIMIT) \
+	  $(call check_pnr,tests/check_slice_outline.tcl,$(CHECK_THREADS)) > $(CHECKS_DIR)/bad/outline-$*.log 2>&1; \
+	  $(call rejected,$(CHECKS_DIR)/bad/outline-$*.log,OUTLINE)
+
+# Copies of the derivative's final slice DEF with tag SRAM 0 turned to face
+# west, with stream bit 0 moved west off column C, and with scan_en moved into
+# the south half. The floorplan check must name each fault.
+X4_FLOORPLAN_BAD_CASES := slice_x4_tag_turned slice_x4_stream_moved slice_x4_scan_moved
+X4_FLOORPLAN_FAULT_slice_x4_tag_turned := FAIL slice: gen_sub\[0\].u_tag.u_ram is R0, column A wants MY
+X4_FLOORPLAN_FAULT_slice_x4_stream_moved := FAIL slice: 2 stream pins are not over data column C
+X4_FLOORPLAN_FAULT_slice_x4_scan_moved := FAIL slice: scan pins are not at the north end of the spine edge
+
+.PHONY: check-floorplan-x4-fails
+check-floorplan-x4-fails:
+	@$(MAKE) --no-print-directory $(addprefix check-floorplan-x4-fails-,$(X4_FLOORPLAN_BAD_CASES)) $(X4_CHECK_VARS)
+
+check-floorplan-x4-fails-%:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@sed -f tests/cases/$*.sed $(ROUTED_SLICE_DEF) > $(CHECKS_DIR)/bad/floorplan-$*.def
+	@! cmp -s $(ROUTED_SLICE_DEF) $(CHECKS_DIR)/bad/floorplan-$*.def \
+	  || { echo "FAIL: tests/cases/$*.sed changes nothing in $(ROUTED_SLICE_DEF)"; exit 1; }
+	@export $(FLOORPLAN_ENV); $(call check_floorplan,slice,$(CHECKS_DIR)/bad/floorplan-$*.def,$(CHECKS_DIR)/bad/floorplan-$*.log) \
+	  && { echo "check-floorplan-x4-fails: $* passed"; exit 1; } || true
+	@grep -qxF '$(X4_FLOORPLAN_FAULT_$*)' $(CHECKS_DIR)/bad/floorplan-$*.log \
+	  || { echo "check-floorplan-x4-fails: $* is not named by the check"; exit 1; }
+	@echo "rejected as expected: $(X4_FLOORPLAN_FAULT_$*)"

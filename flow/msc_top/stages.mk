@@ -127,8 +127,8 @@ check-floorplan: $(CHECK_SLICE_DONE) $(CHECK_TOP_DONE)
 # the placed slice from clk, off its tie. The check must reject both.
 check-floorplan-fails: check-floorplan-fails-mirrored check-floorplan-fails-spare-clock
 
-check-floorplan-fails-mirrored: build/msc_top/place.done
-	sed -f tests/cases/top_slice1_mirrored.sed build/msc_top/place.def > build/msc_top/check_bad.def
+check-floorplan-fails-mirrored: $(CHECK_TOP_DONE)
+	sed -f tests/cases/top_slice1_mirrored.sed $(CHECK_TOP_DEF) > build/msc_top/check_bad.def
 	CHECK_LEVEL=top CHECK_DEF=$(abspath build/msc_top/check_bad.def) \
 	  openroad -exit -no_init tests/check_floorplan.tcl > build/msc_top/check_bad.log 2>&1 \
 	  && { echo "check-floorplan-fails: a mirrored u_slice1 passed"; exit 1; } || true

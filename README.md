@@ -227,6 +227,9 @@ Open, and known limits:
     make spare-report       # each level's spares by type and group, and their reach
     make flow-msc_slice_1200 abstract-msc_slice_1200 flow-msc_top_1200  # the 1.2 GHz grade
     make checks-1200        # the project's checks on the 1.2 GHz grade's final views, in build/own_checks_1200
+    make checks-x4          # the project's checks on the 256-row derivative's final views, in build/own_checks_x4
+    make check-ports-x4     # the derivative top's ports against the base top's, from the synthesized netlists
+    make check-release-1.4  # the base's, ECO 1's and the grade's netlists and routed DEFs against release 1.4
     make vt-report-1200 scan-wires-1200  # the grade's SLVT cells by class, its scan wire delays
     make signoff            # all six levels to GDS, sign-off of each, then the project's own checks on each set of views
     make signoff-1200       # the same for the 1.2 GHz grade alone
