@@ -410,7 +410,7 @@ check-outline-fails:
 # SLVT SHARE
 check-slvt:
 	@mkdir -p $(CHECKS_DIR)
-	@CHECK_DEFS="msc_slice $(SLICE_DIR)/$(SLICE_STAGE).def msc_top $(TOP_DIR)/$(TOP_STAGE).def" \
+	@CHECK_DEFS="$(SLICE_MODULE) $(SLICE_DIR)/$(SLICE_STAGE).def $(TOP_MODULE) $(TOP_DIR)/$(TOP_STAGE).def" \
 	  CHECK_SLICE_LEF=$(SLICE_ABSTRACT_LEF) $(CHECK_ENV) $(CHECK_LIMIT) $(call check_pnr,tests/check_vt_share.tcl,$(CHECK_THREADS)) \
 	  > $(CHECKS_DIR)/slvt.log 2>&1; $(call result,$(CHECKS_DIR)/slvt.log,SLVT)
 
