@@ -10,7 +10,9 @@ the slow corner and hold at the fast corner, except the two trial rows of the
 merged top, which give the ECO's own figure at its end; no sign-off run was
 made on those. The 1.2 GHz trial rows give sign-off's slack check alone, on
 layouts of a working build at the named commit's scripts with the change of
-the row; ``release_1.4.rst`` tells what each decided.
+the row; ``release_1.4.rst`` tells what each decided. The derivative's
+rows (x4) give sign-off's slack check where ``x4_layouts.rst`` names one,
+and the flow's own last figure otherwise.
 
 ==============================  =========  ========  ========  ========  =========  =====  ======  ===========  ==========
 run                             commit     stage     WNS (ps)  TNS (ns)  hold (ps)  ovfl   DRC     cells        area (um2)
@@ -66,6 +68,17 @@ slice ECO 1, record 1.4         9cfc58b    finish    +3.9      0.0       +3.7   
 top ECO 1, record 1.4           9cfc58b    copy      +33.2     0.0       +5.3       0      0       47,395       6,600
 slice 1.2 GHz, record 1.4       9cfc58b    eco_hold  +8.9      0.0       +3.5       0      0       30,859       17,783
 top 1.2 GHz, record 1.4         9cfc58b    eco       +16.7     0.0       +7.0       0      0       44,499       6,326
+slice x4, first                 2c72873    place     -6.4      -0.027    n/a        0      n/a     n/a          n/a
+slice x4, first                 2c72873    eco_hold  -22.9     -1.487    +0.4       n/a    6       n/a          n/a
+slice x4, tag gap, SLVT         fde4eef    place     -113.7    -8.361    n/a        0      n/a     n/a          n/a
+slice x4, tag gap, SLVT         fde4eef    eco_hold  -29.6     -1.706    +4.0       n/a    n/a     n/a          n/a
+top x4, on the slice above      fde4eef    eco       -26.2     -0.745    +6.6       n/a    n/a     n/a          n/a
+slice x4, rebudget              4c19ff5    place     -225.9    -19.565   n/a        0      n/a     n/a          n/a
+slice x4, rebudget              4c19ff5    eco_hold  -88.5     -5.784    +5.0       n/a    n/a     n/a          n/a
+top x4, on the slice above      4c19ff5    eco       +6.0      0.0       +14.5      n/a    n/a     n/a          n/a
+slice x4, stream region         5fafe83    place     -204.9    -19.200   n/a        0      n/a     n/a          n/a
+slice x4, stream region         5fafe83    eco_hold  -57.2     -19.04    +5.2       n/a    n/a     n/a          n/a
+top x4, on the slice above      5fafe83    eco       -31.7     -2.892    +5.5       n/a    n/a     n/a          n/a
 ==============================  =========  ========  ========  ========  =========  =====  ======  ===========  ==========
 
 Records:
@@ -112,3 +125,7 @@ Records:
   missed. ``flat_ports_1200_before.rst`` is the flat timing at 833 ps from
   which the grade's slice budgets were made, and ``flat_ports_1200_after.rst``
   the grade's own after the rebudget.
+- ``x4_layouts.rst``: the 256-row derivative's first layouts, the class
+  tables of its first placed runs, the rebudget and the attempts so far.
+  ``flat_ports_x4_before.rst`` is the flat timing from which its slice
+  budgets were made.
