@@ -10,8 +10,9 @@ as then written (M1 to M4). The clock-gating change of release 1.2 was
 reviewed in the same way before it was made, from the Liberty tables of the
 kit, and three more faults were found (R11 to R13). The spare cells and the
 first functional ECO of release 1.3 were reviewed the same way, and four more
-faults were found (R14 to R17), and the 1.2 GHz grade of release 1.4 two
-more (R18 and R19). The fixes below are part of the
+faults were found (R14 to R17), the 1.2 GHz grade of release 1.4 two
+more (R18 and R19), and the 256-row derivative of release 1.5 five more
+(R20 to R24). The fixes below are part of the
 specification, and no requirement or goal was eased.
 
 Bench runs are named by the plusargs with which the regression starts them.
@@ -363,6 +364,58 @@ M1 to M4.
        and 3 are built for delay, within about 195 ps of the pin.
      - Top sign-off and flat timing of the grade in func at SS; the top's
        scan wire delays in the release 1.4 run record.
+   * - R20
+     - Making the row width a parameter of the frozen sources in place
+       breaks ECO 1's exact patches, whose context holds the 64 rows and the
+       18-bit tag, and a generate-selected macro renames the base's SRAM
+       instances, so the base's netlist and routed DEF change.
+     - high
+     - The base's sources, bench and models stay frozen. The derivative is
+       built from copies: the base, ECO 1's patches, then the patches of
+       ``x4/`` by the same exact-patch rule, with its SRAM models as new
+       files. The released netlists and routed DEFs are held to release
+       1.4's sums.
+     - ``make x4-src``; ``make check-release-1.4`` (and ``-fails``) in the
+       record and release runs; CI's ``ci-x4-src``.
+   * - R21
+     - Four 256x256 macros a column give a 1:2 slice of about 180 x 358 um,
+       against the slice's 1:1.5 at 46%.
+     - high
+     - The data SRAMs stand three high in three columns (three, three, two)
+       with two channels, in a 1:1.5 outline from the synthesized area at
+       46%, and the stream crosses column C on M5.
+     - ``make checks-x4`` (outline, floorplan) and ``check-outline-x4-fails``
+       (a square and a 1:2 slice rejected); the die-area goals.
+   * - R22
+     - Tag SRAMs beside their data rows put the farthest tag pin about
+       160 um from the compare and the hit decision, about 90 ps more on the
+       T stage, the group tag read and the tag SRAM enables.
+     - high
+     - One tag block of two mirrored stacks of four at the middle of the
+       spine edge, pins facing the compare logic between them; SLVT on
+       failing paths.
+     - The class table of the first placed runs (runs/x4_layouts.rst); slice
+       sign-off setup at SS; the floorplan check's tag-block rules.
+   * - R23
+     - A stage between D and the T result buffer cuts throughput to two hits
+       in three cycles and lets a younger request escape the ordering rules.
+     - high
+     - No stage is added between D and the T result buffer, and tag read,
+       compare and hit decision stay in the SRAM read cycle. Only a skid
+       stage in a spine link or a registered group tag read may be added,
+       the second after the pipeline model has it. None has been added.
+     - The bench's workload at the derivative's top (1000 read hits per
+       1,000 cycles, hit latency 6) and its ordering tests.
+   * - R24
+     - Scan pins beside the clock pin at the middle of the spine edge make
+       the top's scan wires to slices 2 and 3 about 556 um long, about
+       -77 ps on ``scan_in``.
+     - medium
+     - The scan pins stand at the north end of the slice's spine edge, each
+       chain beginning and ending on the flop nearest its pins, and the
+       top's scan wires to slices 2 and 3 are built for delay.
+     - Top sign-off setup at SS on ``scan_in``; the scan wire class in
+       runs/x4_layouts.rst; the floorplan check's scan-pin rule.
 
 Cases that the first review worked without finding a fault include a
 line-size change with misses outstanding, 4-bit entry ids for 16 entries, the

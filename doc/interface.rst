@@ -18,6 +18,14 @@ grades' abstracts are
 pin-compatible, and what each asks of the SoC's timing is in
 *Riverbank-MSC integration notes*, Speed grades.
 
+The 256-row derivative (``msc_top_x4`` with four ``msc_slice_x4``) has the
+same ports, registers and cycle behaviour at 909 ps, with 256 rows a
+sub-array: an address's row is [17:10] and its tag [33:18], and
+``noc_req_ready`` stays low for 256 cycles of tag sweep after reset instead
+of 64. Its SRAMs are ``fakeram7_256x256`` and ``fakeram7_256x32``, and its
+slice is 202.608 x 304.02 um (*Riverbank-MSC specification*, The 256-row
+derivative). It is not signed off yet.
+
 Links
 =====
 

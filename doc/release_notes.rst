@@ -2,6 +2,38 @@
 Riverbank-MSC release notes
 =============================
 
+Release 1.5 (in progress)
+=========================
+
+Release 1.5 adds a 256-row derivative, ``msc_slice_x4`` and ``msc_top_x4``,
+with four times the capacity (one ``fakeram7_256x256`` and one
+``fakeram7_256x32`` a sub-array) in its own 1:1.5 outline. It is not
+released yet.
+
+Done so far:
+
+- The derivative's sources from copies of the base and ECO 1's patches by
+  the exact-patch rule (``make x4-src``), with ``ROW_BITS`` = 8, the new SRAM
+  models, the tops renamed, and the model and bench at 256 rows. The bench's
+  new tests ``rowbits``, ``allrows`` and ``tagbits`` fail on a copy with 6
+  row bits (``make x4-bench-6rows-fails``).
+- Sign-off configurations of both levels with the locked limits, both
+  faults (late data capture, a row address bit held at 0), and the
+  derivative top's own supply bumps.
+- Floorplan of the slice (202.608 x 304.02 um at 46%, three data columns,
+  the compact tag block, stream over column C, scan pins at the north end)
+  and the top (542.592 x 636.39 um) with a class table of the first placed
+  runs and one rebudget of the slice's port budgets.
+- Project checks on the derivative's views (``make checks-x4``), the port
+  check against the base top (``make check-ports-x4``) and the release 1.4
+  guard (``make check-release-1.4``), each seen to fail on a bad input.
+- ``make signoff`` covers eight levels, ``make signoff-x4`` the derivative,
+  and CI the derivative's sources, lock, design and bench.
+
+Open: both derivative levels miss setup (slice -57.2 ps, top -31.7 ps at SS,
+``signoff/pending``, runs/x4_layouts.rst), so no record or release run has
+been made.
+
 Release 1.4
 ===========
 

@@ -1526,6 +1526,101 @@ setting                    base        grade      used by
 
 The base and ECO levels rebuild the same routed DEFs with these defaults.
 
+The 256-row derivative
+======================
+
+Release 1.5 adds a derivative with four times the capacity for a SoC on the
+same network-on-chip and DRAM die. Each sub-array holds one
+``fakeram7_256x256`` data SRAM and one ``fakeram7_256x32`` tag SRAM, 64 KB a
+slice and 256 KB in all. The levels ``msc_slice_x4`` and ``msc_top_x4``
+elaborate tops of those names on the RTL as ECO 1 left it, so that no
+library can mistake them for the base's, and every cell keeps the base's
+instance path. The top's ports, registers, clock, corners, I/O budgets,
+latency in cycles, scan, layers, drop shares, spare grid and gating rules
+are the base's.
+
+Sources of the derivative
+-------------------------
+
+The base's RTL, bench and models stay as released. ``make x4-src`` copies
+the ECO 1 sources (the base with ECO 1's patches) to ``build/x4/src`` and
+applies the patches of ``x4/`` by the same exact-patch rule: ``rtl.patch``
+makes the row width the slice parameter ``ROW_BITS`` (8), from which the tag
+width (24 - ``ROW_BITS``), every row and tag field, the tag word, the victim
+and DRAM addresses and the reset sweep follow, points the SRAM wrappers at
+the new macros and names the tops; ``model.patch`` and ``tb.patch`` carry
+the reference model and the bench to 256 rows. The two SRAM models in
+``x4/models`` behave as the 64-row models do. ``make check-release-1.4``
+holds the base's, ECO 1's and the grade's netlists and routed DEFs to
+release 1.4's sums.
+
+Address and tag word of the derivative
+--------------------------------------
+
+=============  ==============  =================
+field          base            derivative
+=============  ==============  =================
+row            [15:10], 64     [17:10], 256
+tag            [33:16], 18 b   [33:18], 16 b
+tag word       21 b            [18:0] of 32 b
+reset sweep    64 cycles       256 cycles
+=============  ==============  =================
+
+The tag word is {parity, dirty, valid, tag} with even parity over the other
+18 bits. Bits [31:19] are written 0 and never read. ``noc_req_ready`` stays
+low until the sweep over all 256 rows of the eight tag SRAMs ends.
+
+Floorplan of the derivative
+---------------------------
+
+The synthesized slice holds 3,210 um2 of cells, so with 25,153 um2 of SRAM
+at 46% it needs 61,659 um2, 202.7 x 304.1 um at 1:1.5. The slice is 469 x
+0.432 = 202.608 um wide and 1,126 rows (304.02 um) high. In R0 from the
+spine edge:
+
+================  ===============  ==================================================
+band              x (um)           contents
+================  ===============  ==================================================
+interface         0 to 20.5        port registers of the spine links, configuration
+tag block         20.5 to 55.0     two stacks of four tag SRAMs at the middle of the
+                                   edge, pins facing a 17.8 um gap for the compare
+column A          57.0 to 90.3     data SRAMs 0 to 2, pins east
+channel 1         90.3 to 114.5    read select, write-back gather and write bus
+column B          114.5 to 147.7   data SRAMs 3 to 5, pins west
+channel 2         147.7 to 168.5   column C's buses, which join channel 1 on M6
+column C          168.5 to 201.7   data SRAMs 6 (north) and 7 (south), pins west;
+                                   the stream stage in the free middle third
+================  ===============  ==================================================
+
+The stacked tag SRAMs step 42.096 um, which keeps their pins on the M4 tracks
+and their M4 obstructions 0.096 um apart. The stream pins stand on every
+other M5 track over column C at the same x on both edges, since the wires
+cross the macros, whose obstructions reach M4. NoC pins fill the north half
+of the spine edge below the scan pins, which stand at its north end, and
+DRAM pins the south half. Each scan chain begins and ends on the free flop
+nearest its pins. The top keeps the base's scripts and margins on the
+derivative slice's abstract and is 542.592 x 636.39 um.
+
+Port budgets of the derivative
+------------------------------
+
+The first cut took the base slice's budgets. The derivative's budgets were
+then made once by the method of the one rebudget (see The rebudget) on the
+flat timing of its first routed slice and top (runs/flat_ports_x4_before.rst,
+``make flat-table`` with ``FLAT_REBUDGET=1``), and stand in
+``constraints/msc_slice_x4.func.sdc``. ``scan_en`` and ``slice_id`` keep
+637 ps. The stream groups got less time inside than the stream stage in
+column C needs, and the after table is still to be made (see the run record
+runs/x4_layouts.rst).
+
+Status of the derivative
+------------------------
+
+Neither level is signed off. Both stand in signoff/pending with the figures
+of the fourth layout: the slice misses setup by 57.2 ps at SS on the stream
+stage and on the SRAM enables from the D stage, and the top by 31.7 ps on
+the DRAM link to ``u_slice1``. No pipeline stage has been added.
+
 Size targets
 ============
 

@@ -23,6 +23,18 @@ design review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
+Release 1.5 is in progress: a 256-row derivative, `msc_slice_x4` and
+`msc_top_x4`, with four times the capacity in its own 1:1.5 outline
+(`doc/specification.rst`, The 256-row derivative). Its sources are built
+from the base and ECO 1's patches by `make x4-src`; its bench passes all
+12 runs at both levels with 100% line and branch coverage and 29 of 30
+mutants (`doc/verification.rst`); its layouts reach GDS but are not signed
+off. At commit `5fafe83` the slice misses setup by 57.2 ps and the top by
+31.7 ps at sign-off's slack check (`runs/x4_layouts.rst`), and both levels
+stand in `signoff/pending`. The released levels below are unchanged, which
+`make check-release-1.4` holds to release 1.4's netlist and DEF sums; no
+whole sign-off run has been made since release 1.4.
+
 Release 1.4 adds the 1.2 GHz grade of the same block and corrects the top of
 ECO 1 (`doc/release_notes.rst`). The grade is built from the RTL as ECO 1
 left it, synthesized anew for 833 ps, in the 1.1 GHz grade's outline, pins
@@ -157,6 +169,13 @@ Closed:
   the pin compatibility of the two grades' abstracts
 
 Open, and known limits:
+- The 256-row derivative is not signed off. Its slice misses setup at SS by
+  57.2 ps (the stream stage in column C, whose wires cross a macro from
+  both edges, and the SRAM enables from the D stage to the far data SRAMs),
+  its top by 31.7 ps on the DRAM links (`signoff/pending`,
+  `runs/x4_layouts.rst`). Its rebudget's after table, gating, drop, power,
+  skew and insertion figures, hand-off views and release run record are not
+  made yet, and `make signoff` will fail on its two levels until they close.
 - In the 1.2 GHz grade four port groups use more than their outside budget
   in one context each, with positive flat slack: `scan_in` of `u_slice0`,
   `u_slice1` and `u_slice2` (up to 16.7 ps over, flat slack at least
