@@ -250,8 +250,12 @@ Open, and known limits:
     make check-ports-x4     # the derivative top's ports against the base top's, from the synthesized netlists
     make check-release-1.4  # the base's, ECO 1's and the grade's netlists and routed DEFs against release 1.4
     make vt-report-1200 scan-wires-1200  # the grade's SLVT cells by class, its scan wire delays
-    make signoff            # all six levels to GDS, sign-off of each, then the project's own checks on each set of views
+    make x4-src x4-bench x4-bench-6rows-fails  # the derivative's sources (patches in x4/), its new tests, their failure on 6 row bits
+    make flow-msc_slice_x4 abstract-msc_slice_x4 flow-msc_top_x4  # the 256-row derivative
+    make classes-x4-place classes-x4-final  # the derivative's worst path by class, placed and routed
+    make signoff            # all eight levels to GDS, sign-off of each, then the project's own checks on each set of views
     make signoff-1200       # the same for the 1.2 GHz grade alone
+    make signoff-x4         # the same for the 256-row derivative alone
     make model              # the protocol models (needs the rumur package)
 
 `SIGNOFF_FLAGS` passes options to every sign-off run: `--record` writes the
@@ -268,7 +272,8 @@ to the RTL, runs the early sign-off on each placed level and holds the
 placement to the floorplan, scan, outline and SLVT targets. It also applies
 the ECO 1 patches, checks that the new test fails on the base RTL, runs the
 ECO levels' bench and the 1.2 GHz grade's, and places the grade slice with
-its early sign-off. It ends with a line `N passed, N failed`.
+its early sign-off. For the derivative it builds the sources, runs both
+levels' bench and shows its new tests failing on 6 row bits. It ends with a line `N passed, N failed`.
 
 A stage is redone when the content of its inputs changes. `build/` holds every
 result and can be a link to a cache folder.
