@@ -21,6 +21,8 @@ set pdn_m5_straps {{0.3 5.4 25} {133.58 5.4 1} {32.56 1.4 2}}  ;# offset, pitch,
 set pdn_lane_straps {136.956 0.120 5.184 4}    ;# offset, spacing, pitch, count of single-track pairs
 set eco_hold_margin 0               ;# ps, hold that the last repair keeps in hand
 set eco_constraints_on_wires 0      ;# read the constraints again on the routed wires
+set repair_area_per_period {}       ;# % of cell area that repair may spend on 1% of period; empty: the tool's own
+set port_buffer_sizes {}            ;# {um master ...}: a port buffer that drives this far gets at least this master
 if {[info exists ::env(FLOW_SETTINGS)]} {
   source $::env(FLOW_SETTINGS)
 }
@@ -90,6 +92,17 @@ unset_dont_use ICGx2_ASAP7_75t_L
 
 source [file join [file dirname [info script]] .. lib repair.tcl]
 
+# PRICE OF SPEED
+# Where the settings name one, the repairs may spend that much cell area on
+# each percent of the period, through a procedure in the layout hooks.
+if {$repair_area_per_period ne ""} {
+  if {![info exists ::env(FLOW_HOOKS)]} {
+    error "repair price: no layout hooks are given (FLOW_HOOKS)"
+  }
+  source $::env(FLOW_HOOKS)
+  set_repair_price $repair_area_per_period
+}
+
 # SLACK BY CORNER
 proc report_corner_slacks {corners} {
   foreach corner $corners {
@@ -103,7 +116,43 @@ proc report_corner_slacks {corners} {
 # Every port that switches keeps a buffer of its own. Setup repair on global
 # routes once took out the buffers of four ft_in_data ports, so the cell on
 # each port net is left alone from the clock tree on.
+# A buffer left in place can no longer be sized. Where the settings give
+# port_buffer_sizes, a buffer that drives a long wire first gets at least the
+# master given for that length (the span of the pins of the net it drives).
+proc size_port_buffer {inst} {
+  if {![llength $::port_buffer_sizes] || [$inst isDoNotTouch] || [string match INV* [[$inst getMaster] getName]]} {
+    return
+  }
+  set net [[$inst findITerm Y] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  set area [[$inst getMaster] getWidth]
+  foreach {length name} $::port_buffer_sizes {
+    if {$span >= $length} {
+      set master [[ord::get_db] findMaster $name]
+      if {[$master getWidth] > $area} {
+        $inst swapMaster $master
+        incr ::port_buffers_sized
+      }
+      break
+    }
+  }
+}
+
 proc keep_port_buffers {} {
+  set ::port_buffers_sized 0
   set kept 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
@@ -112,11 +161,12 @@ proc keep_port_buffers {} {
     }
     set inst [[lindex [$net getITerms] 0] getInst]
     if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      size_port_buffer $inst
       $inst setDoNotTouch 1
       incr kept
     }
   }
-  puts "port buffers kept: $kept"
+  puts "port buffers kept: $kept[expr {[llength $::port_buffer_sizes] ? ", $::port_buffers_sized sized for their wires" : ""}]"
 }
 
 # FILL

@@ -12,11 +12,11 @@ msc_slice_x4_SCRIPTS := msc_slice
 X4_SLICE_LAST := $(X4_SLICE)/$(lastword $(msc_slice_x4_STAGES))
 
 FLOW_msc_slice_x4_INPUTS := $(filter-out constraints/msc_slice.func.sdc,$(FLOW_msc_slice_INPUTS)) \
-  $(X4_SLICE_SDC) $(X4_SLICE_SETTINGS) flow/msc_slice_x4/stages.mk
+  $(X4_SLICE_SDC) $(X4_SLICE_SETTINGS) $(PNR_HOOKS) flow/msc_slice_x4/stages.mk
 $(foreach stage,$(msc_slice_STAGES),$(eval FLOW_msc_slice_x4_$(stage)_INPUTS := $(FLOW_msc_slice_$(stage)_INPUTS)))
 
 $(X4_SLICE)/%.done $(X4_SLICE)/abstract/%: PNR_THREADS := 8
-msc_slice_x4_ENV := SLICE_SDC=$(X4_SLICE_SDC) FLOW_SETTINGS=$(X4_SLICE_SETTINGS)
+msc_slice_x4_ENV := SLICE_SDC=$(X4_SLICE_SDC) FLOW_SETTINGS=$(X4_SLICE_SETTINGS) FLOW_HOOKS=$(PNR_HOOKS)
 $(X4_SLICE)/eco.done: private export SLICE_CORNERS := slow
 
 # SYNTHESIS

@@ -5,6 +5,7 @@ set slice_master      msc_slice
 # CELLS
 set cell_vts          {R L}         ;# threshold flavours read, by LEF suffix
 set slvt_setup_repair 0             ;# SLVT for setup repair of failing paths
+set repair_area_per_period {}       ;# % of cell area that repair may spend on 1% of period; empty: the tool's own
 
 # FLOORPLAN
 set spine_width     125.0   ;# from the pins at its two ends

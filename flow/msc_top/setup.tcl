@@ -78,6 +78,17 @@ set_dont_use $dont_use_cells
 unset_dont_use ICGx2_ASAP7_75t_L
 source $flow_dir/../lib/repair.tcl
 
+# PRICE OF SPEED
+# Where the settings name one, the repairs may spend that much cell area on
+# each percent of the period, through a procedure in the layout hooks.
+if {$repair_area_per_period ne ""} {
+  if {![info exists ::env(FLOW_HOOKS)]} {
+    error "repair price: no layout hooks are given (FLOW_HOOKS)"
+  }
+  source $::env(FLOW_HOOKS)
+  set_repair_price $repair_area_per_period
+}
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
