@@ -12,6 +12,8 @@ TOOL_SCRIPTS := tools/tools.mk tools/synth.tcl tools/drop_ports.py
 
 # Procedures that the layout scripts call where OpenROAD has no command.
 PNR_HOOKS := tools/pnr_hooks.tcl
+# Every layout session may read them: stages, views, reports and checks.
+export FLOW_HOOKS := $(PNR_HOOKS)
 
 # SYNTHESIS
 # Reset gates at every top register, and in the slice only where needed.
