@@ -97,8 +97,8 @@ top: DRAM links to slices 0 and 1        -32.0  u_fill1 to u_slice1/dram_fill_da
 top: scan wires to slices 2 and 3        -15.8  scan_in[15] to u_slice2/scan_in[3]
 =======================================  =====  ===========================================================
 
-Diagnosis so far
-----------------
+Diagnosis of the fourth layout
+------------------------------
 
 - The stream stage in the middle third of column C is 84 um of macro away
   from both pin edges, and the wire over a macro takes no buffer. Its input
@@ -113,6 +113,78 @@ Diagnosis so far
 - The slice's layouts vary far more between small changes than the base's
   did; a change should be judged on more than one placement.
 
-Not done yet: the rebudget's after table, the gating, drop, power, skew and
-insertion figures, and the whole sign-off of both levels. Both levels stand
-in signoff/pending with the fourth layout's figures.
+Reading the fourth layout's paths
+---------------------------------
+
+The worst paths of the fourth layout were read cell by cell, with places
+from its DEF, in the flow's extraction and in sign-off's reports:
+
+- ``ft_out_data[25]``: the port's buffer was a BUFx2 at (169.5, 174.2) um,
+  driving 174 um of wire to its pin at the south edge (51.5 fF, 448 ps of
+  slew at the pin, 207 ps from the buffer's input to the pin). The flow
+  keeps each port's buffer from the clock tree on (it sets them do-not-touch,
+  since a repair once took out the buffers of four ``ft_in_data`` ports), so
+  no later repair could size it.
+- The routed repair stopped with 1,965 ends failing and 26,264 um2 of the
+  slice free (five times its cell area), and said why: further steps cost
+  more cell area than the tool's price of speed allowed (1.2% of area for 1%
+  of the period). The same stop ended the top's repair with 80,559 um2 free.
+- The stream register of ``ft_in_data[152]`` stood at 93 um, the south end
+  of the stream box, 211 um of wire from its north pin, with the repair's
+  buffers outside the box in channel 2 (the box is a region of the stream
+  stage's own cells, and repair buffers join no region).
+- The tag SRAMs' clock arrives about 80 ps after the registers' (the gate,
+  the BUFx8 beside the macro and a second BUFx8 that the tree builder put on
+  that net), which costs every tag read; but the tag SRAMs' address and
+  write data inputs had only 11.6 ps in hand after the fifth layout, so the
+  clock was left as built.
+
+Attempts 5 and 6 and the effort trial
+-------------------------------------
+
+5. A working build with 880a7f3's settings less the band below: the
+   slice's repair priced at 20% of area for 1% of the
+   period (``repair_area_per_period``, a procedure in the layout hooks), and
+   each port buffer sized for the wire it drives before it is kept
+   (``port_buffer_sizes``: BUFx12f from 60 um of pin span, BUFx6f from 25
+   um; 447 buffers sized at the tree). Slice: flow -37.3 ps at its end
+   (TNS -2.3 ns, against -78.4 ps and -26.8 ns), sign-off -43.6 ps at SS
+   (``ft_in_data`` into the stream stage, 133 ends, 2.0 ns in all), outputs
+   met by 5.1 ps.
+6. 880a7f3: the stream box made a band of 50 um about the middle of column
+   C's free third (127.2 to 177.2 um), so that each side takes about half
+   the way and the repeaters of both sides stand in the free rows above and
+   below it. Slice: flow +2.6 ps setup and +0.5 ps hold at its end; sign-off
+   +4.8 ps setup at SS and +4.3 ps hold at FF (``signoff run --only
+   slack,clocks,electrical``), clock skew 43.95 ps and port skew 22.9 ps
+   against 45.45 ps. Its top (591ca14, repair priced as the slice's): flow
+   +24.6 ps setup at SS, +8.6 ps hold at FF; sign-off's slack check passes.
+
+A trial of the layout tool's higher effort on the fifth layout's settings
+ended the slice at -61.9 ps (flow), worse than the same settings at normal
+effort, and was not kept.
+
+Classes of the sixth layout (flow extraction, slow corner, ``make
+classes-x4-final``):
+
+=======================================  =====  ===========================================================
+class                                    slack  worst path
+=======================================  =====  ===========================================================
+T stage: tag read to compare and hit     +15.9  gen_sub[4].u_tag rd_out[11] to u_rdsel.count[1]
+T stage: data select                     +118.4 gen_sub[6].u_data rd_out[37] to u_rdsel slot 0
+group tag read into the miss entries     +14.1  gen_sub[0].u_tag rd_out[8] to u_miss beats_left
+SRAM enables and addresses from D        +12.1  u_miss.gen_entry[1].victim[1] to gen_sub[0].u_data gate
+input ports                              +5.1   noc_req_data[193] to u_lookup request stage
+output ports                             +5.1   stream stage to ft_out_data[184]
+top: NoC links to slices 2 and 3         +9.5   u_cfg.pending[2] to u_slice2/noc_req_valid
+top: NoC links from slices 2 and 3       +88.9  u_slice3/noc_rsp_data[170] to u_rsp3
+top: DRAM links to slices 0 and 1        +22.2  u_cmd0.ready_q to u_slice0/dram_cmd_ready
+top: DRAM links from slices 0 and 1      +86.4  u_slice1/dram_wb_data[97] to u_wb1
+top: scan wires to slices 2 and 3        +48.7  scan_in[18] to u_slice3/scan_in[2]
+top: scan wires from slices 2 and 3      +40.1  u_slice3/scan_out[3] to scan_out[19]
+=======================================  =====  ===========================================================
+
+Every class closed at its cause: the port buffers' size and the stream
+stage's place (floorplan and placement), and the repair's price (a setting
+of the layout tool), with SLVT on failing paths as before. No pipeline
+stage, skid stage or registered group tag read was added.
