@@ -27,7 +27,7 @@ X4_TOP_ENV := TOP_SDC=$(TOP_SDC) FLOW_SETTINGS=$(X4_TOP_SETTINGS) FLOW_HOOKS=$(P
 $(X4_TOP)/%.done $(X4_TOP)/abstract/%: PNR_THREADS := 6
 msc_top_x4_ENV := $(X4_TOP_ENV)
 
-$(X4_TOP)/floorplan.hash: $(X4_TOP_SLICE_LEF) $(X4_TOP_SLICE_LIB)
+$(X4_TOP)/floorplan.hash: $(X4_TOP_SLICE_LEF) $(X4_TOP_SLICE_LIB) $(X4_TOP_SLICE_FAST_LIB)
 
 # SYNTHESIS
 .PHONY: synth-top-x4
