@@ -58,6 +58,51 @@ foreach net {VDD VSS} {
 }
 puts "pdn: $removed V5 vias taken off the top ends of the single-track straps"
 
+# Where the stream pins cut a single-track strap short, it can start at the
+# very edge of its first V5 via, which then lacks the M5 end enclosure
+# (V5.M5.EN.1, 11 nm on two opposite sides): seen at sign-off 18 times at
+# the south ends of the derivative's straps. Any V5 via that its strap does
+# not enclose by 11 nm at both ends comes out.
+set enclosure [ord::microns_to_dbu 0.011]
+set unenclosed 0
+foreach net {VDD VSS} {
+  set strap_ends {}
+  set vias {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox xMin] <= $lane_x || [$sbox getDX] > [ord::microns_to_dbu 0.05]} {
+        continue
+      }
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M5"} {
+          lappend vias $sbox
+        }
+      } elseif {[[$sbox getTechLayer] getName] eq "M5"} {
+        dict lappend strap_ends [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [list [$sbox yMin] [$sbox yMax]]
+      }
+    }
+  }
+  foreach sbox $vias {
+    set enclosed 0
+    set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+    foreach ends [expr {[dict exists $strap_ends $x] ? [dict get $strap_ends $x] : {}}] {
+      lassign $ends low high
+      if {[$sbox yMin] - $low >= $enclosure && $high - [$sbox yMax] >= $enclosure} {
+        set enclosed 1
+      }
+    }
+    if {!$enclosed} {
+      odb::dbSBox_destroy $sbox
+      incr unenclosed
+    }
+  }
+}
+puts "pdn: $unenclosed V5 vias taken off where their single-track strap does not enclose them"
+
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
