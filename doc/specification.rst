@@ -1589,7 +1589,8 @@ channel 1         90.3 to 114.5    read select, write-back gather and write bus
 column B          114.5 to 147.7   data SRAMs 3 to 5, pins west
 channel 2         147.7 to 168.5   column C's buses, which join channel 1 on M6
 column C          168.5 to 201.7   data SRAMs 6 (north) and 7 (south), pins west;
-                                   the stream stage in the free middle third
+                                   the stream stage in a 50 um band (y 127.2 to
+                                   177.2 um) about the middle of the free third
 ================  ===============  ==================================================
 
 The stacked tag SRAMs step 42.096 um, which keeps their pins on the M4 tracks
@@ -1609,17 +1610,22 @@ then made once by the method of the one rebudget (see The rebudget) on the
 flat timing of its first routed slice and top (runs/flat_ports_x4_before.rst,
 ``make flat-table`` with ``FLAT_REBUDGET=1``), and stand in
 ``constraints/msc_slice_x4.func.sdc``. ``scan_en`` and ``slice_id`` keep
-637 ps. The stream groups got less time inside than the stream stage in
-column C needs, and the after table is still to be made (see the run record
-runs/x4_layouts.rst).
+637 ps. The after table (runs/flat_ports_x4_after.rst, ``make
+flat-table-x4-after``) is the flat timing of the derivative's signed-off
+levels with these budgets. The stream groups were left 254 to 379 ps inside;
+the stream stage meets them once its box is a band about the middle of
+column C's free third and its port buffers are sized for the wires over the
+macros (run record runs/x4_layouts.rst, attempts 5 and 6).
 
 Status of the derivative
 ------------------------
 
-Neither level is signed off. Both stand in signoff/pending with the figures
-of the fourth layout: the slice misses setup by 57.2 ps at SS on the stream
-stage and on the SRAM enables from the D stage, and the top by 31.7 ps on
-the DRAM link to ``u_slice1``. No pipeline stage has been added.
+Both levels meet timing at sign-off from the sixth layout on, and the
+release's record run signs them off (runs/release_1.5.rst). No pipeline
+stage, skid stage or registered group tag read was added: every path class
+closed at its cause (floorplan, placement, port buffer sizes, and the
+repair's price of speed, ``repair_area_per_period`` in the level settings),
+with SLVT on failing paths only.
 
 Size targets
 ============

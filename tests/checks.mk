@@ -351,6 +351,19 @@ flat-table-1200-before: $(SLICE_LAST).done build/msc_top/eco.done $(TOP_FINAL_RC
 	  FLAT_TABLE_TITLE="Flat timing by port group at 833 ps, before the grade's rebudget" \
 	  FLAT_TABLE_NOTE="The base's routed levels timed at 833 ps with the grade top's budgets and the base's slice budgets as the first cut."
 
+# DERIVATIVE, AFTER THE REBUDGET
+# runs/flat_ports_x4_after.rst: the flat timing of the derivative's levels
+# with its own slice budgets, from the flat run of make checks-x4 (which must
+# have run on the same build). X4_FLAT_NOTE names the run.
+X4_FLAT_NOTE ?= Layouts as built in build/.
+
+.PHONY: flat-table-x4-after
+flat-table-x4-after:
+	@test -d $(X4_CHECKS_DIR)/flat || { echo "flat-table-x4-after: no flat run in $(X4_CHECKS_DIR), run make checks-x4 first"; exit 1; }
+	FLAT_REBUDGET=1 $(MAKE) --no-print-directory flat-table FLAT_DIR=$(X4_CHECKS_DIR)/flat FLAT_TABLE=runs/flat_ports_x4_after.rst \
+	  FLAT_TABLE_TITLE="Flat timing of the 256-row derivative by port group, after its rebudget" \
+	  FLAT_TABLE_NOTE="$(X4_FLAT_NOTE)"
+
 # POWER TABLE
 # doc/power_by_group.rst is generated here from a whole sign-off run of both
 # levels.
