@@ -135,3 +135,21 @@ classes-x4-final: $(X4_SLICE_LAST).done $(X4_TOP)/eco.done $(X4_TOP_FINAL_RC)/SS
 	CLASS_LEVEL=msc_top CLASS_REPORT=$(X4_TOP)/classes_final.rpt FLOW_DIR=$(X4_TOP) FLOW_PREVIOUS=eco TOP_SPEF_DIR=$(X4_TOP_FINAL_RC) \
 	  $(X4_TOP_ENV) $(call run_pnr,flow/lib/class_report.tcl,$(X4_TOP)/classes_final.log)
 	cat $(X4_SLICE)/classes_final.rpt $(X4_TOP)/classes_final.rpt
+
+# SLVT REPORT AND SCAN WIRE DELAYS
+# As the grade's: SLVT cells of each derivative level by unit and class, in
+# build/LEVEL/vt.rpt, and each scan wire between a north pin and slices 2
+# and 3, pin to pin, in build/msc_top_x4/scan_wires.rpt.
+.PHONY: vt-report-x4 scan-wires-x4
+vt-report-x4: $(X4_SLICE_LAST).done $(X4_TOP)/eco.done $(X4_TOP_FINAL_RC)/SS.spef flow/lib/vt_report.tcl
+	VT_LEVEL=msc_slice VT_REPORT=$(X4_SLICE)/vt.rpt VT_SPEF=$(X4_SLICE)/final.spef FLOW_DIR=$(X4_SLICE) \
+	  FLOW_PREVIOUS=$(notdir $(X4_SLICE_LAST)) $(msc_slice_x4_ENV) \
+	  $(call run_pnr,flow/lib/vt_report.tcl,$(X4_SLICE)/vt.log)
+	VT_LEVEL=msc_top VT_REPORT=$(X4_TOP)/vt.rpt FLOW_DIR=$(X4_TOP) FLOW_PREVIOUS=eco $(X4_TOP_ENV) \
+	  TOP_SPEF_DIR=$(X4_TOP_FINAL_RC) $(call run_pnr,flow/lib/vt_report.tcl,$(X4_TOP)/vt.log)
+	cat $(X4_SLICE)/vt.rpt $(X4_TOP)/vt.rpt
+
+scan-wires-x4: $(X4_TOP)/eco.done $(X4_TOP_FINAL_RC)/SS.spef flow/msc_top/scan_wires.tcl
+	FLOW_DIR=$(X4_TOP) FLOW_PREVIOUS=eco $(X4_TOP_ENV) TOP_SPEF_DIR=$(X4_TOP_FINAL_RC) \
+	  SCAN_WIRE_REPORT=$(X4_TOP)/scan_wires.rpt $(call run_pnr,flow/msc_top/scan_wires.tcl,$(X4_TOP)/scan_wires.log)
+	cat $(X4_TOP)/scan_wires.rpt
