@@ -2,38 +2,73 @@
 Riverbank-MSC release notes
 =============================
 
-Release 1.5 (in progress)
-=========================
+Release 1.5
+===========
 
 Release 1.5 adds a 256-row derivative, ``msc_slice_x4`` and ``msc_top_x4``,
 with four times the capacity (one ``fakeram7_256x256`` and one
-``fakeram7_256x32`` a sub-array) in its own 1:1.5 outline. It is not
-released yet.
+``fakeram7_256x32`` a sub-array, 256 KB in all) in its own 1:1.5 outline, on
+the base's ports, clock, budgets, latency and ECO 1's function. The base,
+ECO 1 and the 1.2 GHz grade stay as released: their netlists and routed DEFs
+are release 1.4's (``make check-release-1.4``).
 
-Done so far:
+What landed, by item of the release's plan:
 
-- The derivative's sources from copies of the base and ECO 1's patches by
-  the exact-patch rule (``make x4-src``), with ``ROW_BITS`` = 8, the new SRAM
-  models, the tops renamed, and the model and bench at 256 rows. The bench's
-  new tests ``rowbits``, ``allrows`` and ``tagbits`` fail on a copy with 6
-  row bits (``make x4-bench-6rows-fails``).
-- Sign-off configurations of both levels with the locked limits, both
-  faults (late data capture, a row address bit held at 0), and the
-  derivative top's own supply bumps.
-- Floorplan of the slice (202.608 x 304.02 um at 46%, three data columns,
-  the compact tag block, stream over column C, scan pins at the north end)
-  and the top (542.592 x 636.39 um) with a class table of the first placed
-  runs and one rebudget of the slice's port budgets.
-- Project checks on the derivative's views (``make checks-x4``), the port
-  check against the base top (``make check-ports-x4``) and the release 1.4
-  guard (``make check-release-1.4``), each seen to fail on a bad input.
-- ``make signoff`` covers eight levels, ``make signoff-x4`` the derivative,
-  and CI the derivative's sources, lock, design and bench.
+1. Lock: the derivative's locked limits (``signoff/msc_slice_x4.limits.toml``,
+   ``signoff/msc_top_x4.limits.toml``).
+2. Sources (R20): ``make x4-src`` builds the derivative from copies of the
+   base and ECO 1's patches by the exact-patch rule, with the patches of
+   ``x4/`` (``ROW_BITS`` = 8, the new SRAM wrappers and models, the tops
+   ``msc_slice_x4`` and ``msc_top_x4``, model and bench at 256 rows).
+   ``make check-release-1.4`` holds the five released netlists and six routed
+   DEFs to release 1.4's sums and rejects a one-byte change.
+3. Function: row [17:10], tag [33:18], tag word in [18:0] of 32 bits with
+   even parity, a 256-row reset sweep; specification, interface and
+   verification notes brought up to date.
+4. Bench: all 12 runs at both derivative levels; ``rowbits``, ``allrows``
+   and ``tagbits`` fail on a copy with 6 row bits (``make
+   x4-bench-6rows-fails``); coverage 100%, mutants 29 of 30 and 19 or 20 of
+   20, each survivor answered in the verification notes.
+5. Configurations of both levels, with the late-capture and row-bit faults
+   patched into the derivative's copy, and the top's own supply bumps.
+6. Floorplan (R21, R22, R24): slice 202.608 x 304.02 um at 46% with three
+   data columns, the compact tag block, the stream over column C and its
+   register in a band about the middle of column C's free third, scan pins
+   at the north end; top 542.592 x 636.39 um with 8.2 um channels and the
+   scan wires to slices 2 and 3 built for delay on M5 to M7.
+7. Path classes of the first placed runs and of the closing layout in the
+   run record ``runs/x4_layouts.rst``; every class closed at its cause.
+8. Pipeline (R23): no stage added, no skid stage and no registered group tag
+   read.
+9. Constraints and clock: the derivative's slice budgets made once by the
+   rebudget's method (``runs/flat_ports_x4_before.rst``), with the after
+   table ``runs/flat_ports_x4_after.rst`` (``make flat-table-x4-after``).
+10. Project checks: ``make checks-x4`` on the derivative's final views,
+    ``make check-ports-x4`` against the base top, ``make checks-x4-fail``.
+11. Sign-off: see the record run below.
+12. ``make signoff`` builds and signs off eight levels and runs the four
+    sets of project checks and the release 1.4 guard; ``make signoff-x4``
+    does the derivative alone; CI adds the derivative's sources and bench.
+13. Hand-off: ``make handoff`` writes the derivative's views under
+    ``build/handoff/msc_slice_x4/`` and ``build/handoff/msc_top_x4/``;
+    integration notes (The 256-row derivative); pictures of both levels;
+    ``runs/release_1.5.rst``; ``runs/signoff.csv`` with eight levels; design
+    review R20 to R24.
 
-Open: both derivative levels miss setup (slice -57.2 ps, top -31.7 ps at SS,
-``signoff/pending``, runs/x4_layouts.rst), so no record or release run has
-been made.
+Flow changes for the derivative, each a setting whose default keeps the
+base's layouts: the repair's price of speed (``repair_area_per_period``,
+through the layout hooks), port buffers sized for their wires before they
+are kept (``port_buffer_sizes``), a supply grid that takes out V5 vias that
+a cut-short single-track strap does not enclose, and a tops' floorplan stamp
+that waits for the slice's fast view.
 
+Sign-off of the working build (the layouts that the record run rebuilds
+byte for byte): the derivative slice passed 29 of 30 checks of a whole
+sign-off run, all but ``record``, which needs the record run; the top passed
+slack, clocks, electrical, power and ir, and its DRC found 18 V5.M5.EN.1
+faults at the slices' single-track straps, which the supply grid change
+above removes. The record run of this release is described in
+``runs/release_1.5.rst``.
 Release 1.4
 ===========
 
