@@ -23,17 +23,26 @@ design review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.5 is in progress: a 256-row derivative, `msc_slice_x4` and
-`msc_top_x4`, with four times the capacity in its own 1:1.5 outline
-(`doc/specification.rst`, The 256-row derivative). Its sources are built
-from the base and ECO 1's patches by `make x4-src`; its bench passes all
-12 runs at both levels with 100% line and branch coverage and 29 of 30
-mutants (`doc/verification.rst`); its layouts reach GDS but are not signed
-off. At commit `5fafe83` the slice misses setup by 57.2 ps and the top by
-31.7 ps at sign-off's slack check (`runs/x4_layouts.rst`), and both levels
-stand in `signoff/pending`. The released levels below are unchanged, which
-`make check-release-1.4` holds to release 1.4's netlist and DEF sums; no
-whole sign-off run has been made since release 1.4.
+Release 1.5 adds a 256-row derivative, `msc_slice_x4` and `msc_top_x4`,
+with four times the capacity in its own 1:1.5 outline
+(`doc/specification.rst`, The 256-row derivative; `doc/integration.rst`, The
+256-row derivative). Its sources are built from the base and ECO 1's patches
+by `make x4-src`; its bench passes all 12 runs at both levels with 100% line
+and branch coverage. Both levels meet timing at sign-off from the sixth
+layout on (slice +4.8 ps setup at SS and +4.3 ps hold at FF, working build
+of `880a7f3`; `runs/x4_layouts.rst`), and `signoff/pending` is empty. The
+released levels are unchanged, which `make check-release-1.4` holds to
+release 1.4's netlist and DEF sums.
+A record run of all eight levels (`make signoff SIGNOFF_FLAGS="--record
+-j 12"` from a clean checkout of `6eae97e`, placed where the sign-off command
+finds the locked limits, in a new build folder) was started in this stop; its
+results and `runs/signoff.csv` rows for the derivative are not in this
+commit, and no release run of release 1.5 has been made, so release 1.5 is
+not released. The working build's whole sign-off of the derivative slice
+passed every check but `record`; its top passed slack, clocks, electrical,
+power (279.7 mW, an estimate) and ir, and its DRC found 18 V5.M5.EN.1 faults
+at the slices' supply straps, which `c56b53b` removes (checked on the
+slice's DEF, not yet by a sign-off DRC).
 
 Release 1.4 adds the 1.2 GHz grade of the same block and corrects the top of
 ECO 1 (`doc/release_notes.rst`). The grade is built from the RTL as ECO 1
@@ -169,13 +178,16 @@ Closed:
   the pin compatibility of the two grades' abstracts
 
 Open, and known limits:
-- The 256-row derivative is not signed off. Its slice misses setup at SS by
-  57.2 ps (the stream stage in column C, whose wires cross a macro from
-  both edges, and the SRAM enables from the D stage to the far data SRAMs),
-  its top by 31.7 ps on the DRAM links (`signoff/pending`,
-  `runs/x4_layouts.rst`). Its rebudget's after table, gating, drop, power,
-  skew and insertion figures, hand-off views and release run record are not
-  made yet, and `make signoff` will fail on its two levels until they close.
+- The 256-row derivative is not released: its record run had not ended when
+  this commit was made, and no release run was made. Its sign-off figures
+  so far are the working build's (`runs/x4_layouts.rst`, attempt 6);
+  `runs/release_1.5.rst` is not written yet. The derivative slice's clock
+  skew is 43.95 ps against 45.45 ps, and its setup slack +4.8 ps at SS.
+- In the derivative's flat timing, ``noc_req_valid`` of ``u_slice2`` and
+  ``u_slice3`` uses up to 45 ps more than its outside budget, with positive
+  flat slack (+6.7 ps), and other groups of the far and near slices come
+  close (working build, `make flat-table-x4-after`). The rebudget is made
+  once, so the budgets stand.
 - In the 1.2 GHz grade four port groups use more than their outside budget
   in one context each, with positive flat slack: `scan_in` of `u_slice0`,
   `u_slice1` and `u_slice2` (up to 16.7 ps over, flat slack at least
