@@ -183,10 +183,10 @@ Open, and known limits:
   so far are the working build's (`runs/x4_layouts.rst`, attempt 6);
   `runs/release_1.5.rst` is not written yet. The derivative slice's clock
   skew is 43.95 ps against 45.45 ps, and its setup slack +4.8 ps at SS.
-- In the derivative's flat timing, ``noc_req_valid`` of ``u_slice2`` and
-  ``u_slice3`` uses up to 45 ps more than its outside budget, with positive
-  flat slack (+6.7 ps), and other groups of the far and near slices come
-  close (working build, `make flat-table-x4-after`). The rebudget is made
+- In the derivative's flat timing (working build, `make checks-x4` and
+  `make flat-table-x4-after`), `noc_req_valid` of `u_slice2` and `u_slice3`
+  uses 595.6 and 605.0 ps outside against its budget of 560 ps, with
+  positive flat slack (+11.0 and +6.7 ps). The rebudget is made
   once, so the budgets stand.
 - In the 1.2 GHz grade four port groups use more than their outside budget
   in one context each, with positive flat slack: `scan_in` of `u_slice0`,
