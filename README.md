@@ -186,7 +186,8 @@ Open, and known limits:
 - In the derivative's flat timing (working build, `make checks-x4` and
   `make flat-table-x4-after`), `noc_req_valid` of `u_slice2` and `u_slice3`
   uses 595.6 and 605.0 ps outside against its budget of 560 ps, with
-  positive flat slack (+11.0 and +6.7 ps). The rebudget is made
+  positive flat slack (+11.0 and +6.7 ps), and `dram_cmd_ready` of
+  `u_slice0` 557.9 ps against 520 ps (+17.6 ps). The rebudget is made
   once, so the budgets stand.
 - In the 1.2 GHz grade four port groups use more than their outside budget
   in one context each, with positive flat slack: `scan_in` of `u_slice0`,
