@@ -666,8 +666,11 @@ endef
 PIN_COMPAT_TOP_BASE_VIEWS ?= build/msc_top/abstract
 PIN_COMPAT_TOP_VIEWS ?= $(GRADE_TOP_DIR)/abstract
 
+# The tops' views are built here if missing: make signoff builds no view of
+# the base top, and the release 1.5 record run's check stopped on its LEF.
 .PHONY: check-pin-compat-top
-check-pin-compat-top:
+check-pin-compat-top: $(if $(filter build/msc_top/abstract,$(PIN_COMPAT_TOP_BASE_VIEWS)),$(TOP_VIEWS)/msc_top.lef) \
+  $(if $(filter $(GRADE_TOP_DIR)/abstract,$(PIN_COMPAT_TOP_VIEWS)),$(GRADE_TOP_VIEWS)/msc_top.lef)
 	@mkdir -p $(CHECKS_DIR)
 	@python3 tests/check_pin_compat.py --tech $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	  --lib $(PIN_COMPAT_TOP_BASE_VIEWS)/msc_top.slow.lib $(PIN_COMPAT_TOP_VIEWS)/msc_top.slow.lib \
