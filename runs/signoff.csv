@@ -74,6 +74,31 @@ msc_slice_eco1,setup_slack_ns,0.003875
 msc_slice_eco1,synth_cells,19018
 msc_slice_eco1,timed_endpoints,40548
 msc_slice_eco1,wire_length_um,660252
+msc_slice_x4,bench_fill_wait_max_cycles,3
+msc_slice_x4,bench_hit_latency_cycles,6
+msc_slice_x4,bench_miss_entries_in_flight,4
+msc_slice_x4,bench_read_hits_per_kcycle,1000
+msc_slice_x4,bench_seq_read_sectors_per_kcycle_128B,171
+msc_slice_x4,bench_seq_read_sectors_per_kcycle_256B,329
+msc_slice_x4,bench_seq_read_sectors_per_kcycle_32B,75
+msc_slice_x4,bench_seq_read_sectors_per_kcycle_64B,137
+msc_slice_x4,bench_seq_write_sectors_per_kcycle_128B,296
+msc_slice_x4,bench_seq_write_sectors_per_kcycle_256B,393
+msc_slice_x4,bench_seq_write_sectors_per_kcycle_32B,284
+msc_slice_x4,bench_seq_write_sectors_per_kcycle_64B,154
+msc_slice_x4,bench_stream_latency_cycles,2
+msc_slice_x4,cell_area_um2,5178.87
+msc_slice_x4,core_area_um2,61050.9
+msc_slice_x4,die_area_um2,61596.9
+msc_slice_x4,excepted_endpoints,0
+msc_slice_x4,exceptions,1
+msc_slice_x4,hold_slack_ns,0.004316
+msc_slice_x4,period_ns,0.909
+msc_slice_x4,power_mw,64.9115
+msc_slice_x4,setup_slack_ns,0.004783
+msc_slice_x4,synth_cells,19819
+msc_slice_x4,timed_endpoints,40327
+msc_slice_x4,wire_length_um,853591
 msc_top,bench_fill_wait_max_cycles,3
 msc_top,bench_hit_latency_cycles,6
 msc_top,bench_miss_entries_in_flight,4
@@ -149,3 +174,28 @@ msc_top_eco1,setup_slack_ns,0.033172
 msc_top_eco1,synth_cells,23171
 msc_top_eco1,timed_endpoints,58862
 msc_top_eco1,wire_length_um,1.22865e+06
+msc_top_x4,bench_fill_wait_max_cycles,3
+msc_top_x4,bench_hit_latency_cycles,6
+msc_top_x4,bench_miss_entries_in_flight,4
+msc_top_x4,bench_read_hits_per_kcycle,1000
+msc_top_x4,bench_seq_read_sectors_per_kcycle_128B,171
+msc_top_x4,bench_seq_read_sectors_per_kcycle_256B,329
+msc_top_x4,bench_seq_read_sectors_per_kcycle_32B,75
+msc_top_x4,bench_seq_read_sectors_per_kcycle_64B,137
+msc_top_x4,bench_seq_write_sectors_per_kcycle_128B,296
+msc_top_x4,bench_seq_write_sectors_per_kcycle_256B,393
+msc_top_x4,bench_seq_write_sectors_per_kcycle_32B,284
+msc_top_x4,bench_seq_write_sectors_per_kcycle_64B,154
+msc_top_x4,bench_stream_latency_cycles,2
+msc_top_x4,cell_area_um2,6793.74
+msc_top_x4,core_area_um2,342758
+msc_top_x4,die_area_um2,345300
+msc_top_x4,excepted_endpoints,0
+msc_top_x4,exceptions,1
+msc_top_x4,hold_slack_ns,0.005258
+msc_top_x4,period_ns,0.909
+msc_top_x4,power_mw,278.951
+msc_top_x4,setup_slack_ns,0.009562
+msc_top_x4,synth_cells,23171
+msc_top_x4,timed_endpoints,58862
+msc_top_x4,wire_length_um,1.48904e+06
