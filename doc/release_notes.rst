@@ -62,13 +62,14 @@ are kept (``port_buffer_sizes``), a supply grid that takes out V5 vias that
 a cut-short single-track strap does not enclose, and a tops' floorplan stamp
 that waits for the slice's fast view.
 
-Sign-off of the working build (the layouts that the record run rebuilds
-byte for byte): the derivative slice passed 29 of 30 checks of a whole
-sign-off run, all but ``record``, which needs the record run; the top passed
-slack, clocks, electrical, power and ir, and its DRC found 18 V5.M5.EN.1
-faults at the slices' single-track straps, which the supply grid change
-above removes. The record run of this release is described in
-``runs/release_1.5.rst``.
+Record run: ``make signoff SIGNOFF_FLAGS="--record -j 12"`` from a clean
+checkout of ``6eae97e``: SIGNOFF PASS at all eight levels, release 1.4's
+netlists and routed DEFs rebuilt, every project check passing but the top
+pin check, whose recipe lacked the base top's LEF (mended in ``0c52fb4``,
+passed by hand on the same build); figures in ``runs/release_1.5.rst`` and
+``runs/signoff.csv``. No release run has been made yet, so release 1.5 is
+not released.
+
 Release 1.4
 ===========
 

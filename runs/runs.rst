@@ -126,6 +126,9 @@ Records:
   which the grade's slice budgets were made, and ``flat_ports_1200_after.rst``
   the grade's own after the rebudget.
 - ``x4_layouts.rst``: the 256-row derivative's first layouts, the class
-  tables of its first placed runs, the rebudget and the attempts so far.
-  ``flat_ports_x4_before.rst`` is the flat timing from which its slice
-  budgets were made.
+  tables of its first placed runs, the rebudget, the six attempts and the
+  closing class table. ``flat_ports_x4_before.rst`` is the flat timing from
+  which its slice budgets were made, and ``flat_ports_x4_after.rst`` its own
+  after the rebudget (release 1.5 record run).
+- ``release_1.5.rst``: the release 1.5 record run of all eight levels, and
+  the derivative against the 1.1 GHz base.

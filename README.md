@@ -33,16 +33,16 @@ layout on (slice +4.8 ps setup at SS and +4.3 ps hold at FF, working build
 of `880a7f3`; `runs/x4_layouts.rst`), and `signoff/pending` is empty. The
 released levels are unchanged, which `make check-release-1.4` holds to
 release 1.4's netlist and DEF sums.
-A record run of all eight levels (`make signoff SIGNOFF_FLAGS="--record
--j 12"` from a clean checkout of `6eae97e`, placed where the sign-off command
-finds the locked limits, in a new build folder) was started in this stop; its
-results and `runs/signoff.csv` rows for the derivative are not in this
-commit, and no release run of release 1.5 has been made, so release 1.5 is
-not released. The working build's whole sign-off of the derivative slice
-passed every check but `record`; its top passed slack, clocks, electrical,
-power (279.7 mW, an estimate) and ir, and its DRC found 18 V5.M5.EN.1 faults
-at the slices' supply straps, which `c56b53b` removes (checked on the
-slice's DEF, not yet by a sign-off DRC).
+The release 1.5 record run, `make signoff SIGNOFF_FLAGS="--record -j 12"`
+from a clean checkout of `6eae97e` placed where the sign-off command finds
+the locked limits, in a new build folder, built all eight levels from the RTL
+and gave `SIGNOFF PASS` at all eight, the derivative included (slice +4.8 ps
+setup, +4.3 ps hold, 64.9 mW; top +9.6 / +5.3 ps, 279.0 mW, power an
+estimate), rebuilt release 1.4's netlists and DEFs, and wrote
+`runs/signoff.csv` (`runs/release_1.5.rst`, 188 minutes). Every project check
+passed but the top pin check, whose recipe lacked the base top's LEF; mended
+in `0c52fb4` and run by hand on the same build, it passed. No release run of
+release 1.5 has been made, so release 1.5 is not released.
 
 Release 1.4 adds the 1.2 GHz grade of the same block and corrects the top of
 ECO 1 (`doc/release_notes.rst`). The grade is built from the RTL as ECO 1
@@ -178,11 +178,11 @@ Closed:
   the pin compatibility of the two grades' abstracts
 
 Open, and known limits:
-- The 256-row derivative is not released: its record run had not ended when
-  this commit was made, and no release run was made. Its sign-off figures
-  so far are the working build's (`runs/x4_layouts.rst`, attempt 6);
-  `runs/release_1.5.rst` is not written yet. The derivative slice's clock
-  skew is 43.95 ps against 45.45 ps, and its setup slack +4.8 ps at SS.
+- Release 1.5 has no release run yet (`--release` from a clean checkout of
+  the commit that adds its record); the record run's grade check set
+  failed on the top pin check's recipe (mended, passed by hand). The
+  derivative slice's clock skew is 44.0 ps against 45.45 ps, and its setup
+  slack +4.8 ps at SS.
 - In the derivative's flat timing (working build, `make checks-x4` and
   `make flat-table-x4-after`), `noc_req_valid` of `u_slice2` and `u_slice3`
   uses 595.6 and 605.0 ps outside against its budget of 560 ps, with
