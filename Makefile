@@ -233,6 +233,23 @@ $(HANDOFF_SDC_DIR)/msc_top_1200.%.sdc: $(GRADE_TOP)/eco.done $(GRADE_TOP_FINAL_R
 	FLOW_DIR=$(GRADE_TOP) FLOW_PREVIOUS=eco $(GRADE_TOP_ENV) TOP_SDC=$(call GRADE_MODE_SDC,$*,$(GRADE_TOP_SDC),msc_top) \
 	  TOP_SPEF_DIR=$(GRADE_TOP_FINAL_RC) HANDOFF_SDC=$@ $(call run_pnr,flow/msc_top/handoff_sdc.tcl,$(HANDOFF_SDC_DIR)/msc_top_1200.$*.log)
 
+# The derivative's func constraints are its own (the top's are the base's);
+# shift is the base's, resolved on the derivative's layouts.
+X4_MODE_SDC = $(if $(filter func,$(1)),$(2),constraints/$(3).shift.sdc)
+
+$(HANDOFF_SDC_DIR)/msc_slice_x4.%.sdc: $(X4_SLICE_LAST).done flow/msc_slice/handoff_sdc.tcl flow/msc_slice/setup.tcl \
+  $(X4_SLICE_SETTINGS) $(X4_SLICE_SDC) constraints/msc_slice.shift.sdc constraints/msc_common.sdc
+	mkdir -p $(@D)
+	FLOW_DIR=$(X4_SLICE) FLOW_PREVIOUS=$(notdir $(X4_SLICE_LAST)) SLICE_CORNERS=slow FLOW_SETTINGS=$(X4_SLICE_SETTINGS) \
+	  SLICE_SDC=$(call X4_MODE_SDC,$*,$(X4_SLICE_SDC),msc_slice) \
+	  HANDOFF_SDC=$@ $(call run_pnr,flow/msc_slice/handoff_sdc.tcl,$(HANDOFF_SDC_DIR)/msc_slice_x4.$*.log)
+
+$(HANDOFF_SDC_DIR)/msc_top_x4.%.sdc: $(X4_TOP)/eco.done $(X4_TOP_FINAL_RC)/SS.spef flow/msc_top/handoff_sdc.tcl \
+  flow/msc_top/setup.tcl $(X4_TOP_SETTINGS) constraints/msc_top.%.sdc constraints/msc_common.sdc
+	mkdir -p $(@D)
+	FLOW_DIR=$(X4_TOP) FLOW_PREVIOUS=eco $(X4_TOP_ENV) TOP_SDC=constraints/msc_top.$*.sdc \
+	  TOP_SPEF_DIR=$(X4_TOP_FINAL_RC) HANDOFF_SDC=$@ $(call run_pnr,flow/msc_top/handoff_sdc.tcl,$(HANDOFF_SDC_DIR)/msc_top_x4.$*.log)
+
 # The kit has one set of extraction rules, so each corner's SPEF is the same
 # extraction under the corner's name.
 .PHONY: handoff
@@ -241,7 +258,10 @@ handoff: build/msc_slice/final.gds build/msc_top/final.gds abstract-msc_slice \
   $(foreach level,msc_slice msc_top,$(foreach mode,$(MODES),$(HANDOFF_SDC_DIR)/$(level).$(mode).sdc)) \
   $(GRADE_SLICE)/final.gds $(GRADE_TOP)/final.gds abstract-msc_slice_1200 \
   $(GRADE_TOP_VIEWS)/msc_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(GRADE_TOP_VIEWS)/msc_top.$(corner).lib) \
-  $(foreach level,msc_slice_1200 msc_top_1200,$(foreach mode,$(MODES),$(HANDOFF_SDC_DIR)/$(level).$(mode).sdc))
+  $(foreach level,msc_slice_1200 msc_top_1200,$(foreach mode,$(MODES),$(HANDOFF_SDC_DIR)/$(level).$(mode).sdc)) \
+  $(X4_SLICE)/final.gds $(X4_TOP)/final.gds abstract-msc_slice_x4 \
+  $(X4_TOP_VIEWS)/msc_top_x4.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(X4_TOP_VIEWS)/msc_top_x4.$(corner).lib) \
+  $(foreach level,msc_slice_x4 msc_top_x4,$(foreach mode,$(MODES),$(HANDOFF_SDC_DIR)/$(level).$(mode).sdc))
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/msc_slice $(HANDOFF)/msc_top
 	cp build/msc_slice/final.gds $(HANDOFF)/msc_slice/msc_slice.gds
 	cp build/msc_slice/final.v $(HANDOFF)/msc_slice/msc_slice.v
@@ -262,6 +282,15 @@ handoff: build/msc_slice/final.gds build/msc_top/final.gds abstract-msc_slice \
 	for corner in SS TT FF; do cp $(GRADE_TOP_FINAL_RC)/$$corner.spef $(HANDOFF)/msc_top_1200/msc_top.$$corner.spef; done
 	cp $(GRADE_TOP_VIEWS)/msc_top.lef $(GRADE_TOP_VIEWS)/msc_top.*.lib $(HANDOFF)/msc_top_1200/
 	for mode in $(MODES); do cp $(HANDOFF_SDC_DIR)/msc_top_1200.$$mode.sdc $(HANDOFF)/msc_top_1200/msc_top.$$mode.sdc; done
+	mkdir -p $(HANDOFF)/msc_slice_x4 $(HANDOFF)/msc_top_x4
+	cp $(X4_SLICE)/final.gds $(HANDOFF)/msc_slice_x4/msc_slice_x4.gds
+	cp $(X4_SLICE)/final.v $(HANDOFF)/msc_slice_x4/msc_slice_x4.v
+	for corner in SS TT FF; do cp $(X4_SLICE)/final.spef $(HANDOFF)/msc_slice_x4/msc_slice_x4.$$corner.spef; done
+	cp $(X4_SLICE_VIEWS)/msc_slice_x4.lef $(X4_SLICE_VIEWS)/msc_slice_x4.*.lib $(HANDOFF_SDC_DIR)/msc_slice_x4.*.sdc $(HANDOFF)/msc_slice_x4/
+	cp $(X4_TOP)/final.gds $(HANDOFF)/msc_top_x4/msc_top_x4.gds
+	cp $(X4_TOP)/final.v $(HANDOFF)/msc_top_x4/msc_top_x4.v
+	for corner in SS TT FF; do cp $(X4_TOP_FINAL_RC)/$$corner.spef $(HANDOFF)/msc_top_x4/msc_top_x4.$$corner.spef; done
+	cp $(X4_TOP_VIEWS)/msc_top_x4.lef $(X4_TOP_VIEWS)/msc_top_x4.*.lib $(HANDOFF_SDC_DIR)/msc_top_x4.*.sdc $(HANDOFF)/msc_top_x4/
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | sed 's#^\./##' \
 	  | while read -r file; do printf '%s  %12d  %s\n' "$$(sha256sum "$$file" | cut -d' ' -f1)" "$$(stat -c %s "$$file")" "$$file"; done > MANIFEST
 	cat $(HANDOFF)/MANIFEST
