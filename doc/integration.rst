@@ -832,8 +832,8 @@ Reset
 -----
 
 After ``rst_n`` rises each slice sweeps all 256 rows of its eight tag SRAMs,
-so ``noc{i}_req_ready`` stays low for at least 256 cycles (the base: 64), and
-a SoC that waits for it needs no other change. Every other step of Reset and
+so ``noc{i}_req_ready`` rises no earlier than 256 and no later than 272
+cycles after ``rst_n`` rises (the base: 64 and 80), and a SoC that waits for it needs no other change. Every other step of Reset and
 initialisation holds as written.
 
 Assumptions at the ports

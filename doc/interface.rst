@@ -21,8 +21,8 @@ pin-compatible, and what each asks of the SoC's timing is in
 The 256-row derivative (``msc_top_x4`` with four ``msc_slice_x4``) has the
 same ports, registers and cycle behaviour at 909 ps, with 256 rows a
 sub-array: an address's row is [17:10] and its tag [33:18], and
-``noc_req_ready`` stays low for 256 cycles of tag sweep after reset instead
-of 64. Its SRAMs are ``fakeram7_256x256`` and ``fakeram7_256x32``, and its
+``noc{i}_req_ready`` rises no earlier than 256 and no later than 272 cycles
+after ``rst_n`` rises. Its SRAMs are ``fakeram7_256x256`` and ``fakeram7_256x32``, and its
 slice is 202.608 x 304.02 um (*Riverbank-MSC specification*, The 256-row
 derivative). It is not signed off yet.
 
@@ -40,7 +40,7 @@ Every link is valid/ready on the rising edge of ``clk``.
 - The design takes ``rst_n`` through a register and so resets one edge after
   the NoC and the DRAM controller (see Reset and initialisation). Its valids
   and readys are low in every cycle after an edge at which it resets, and its
-  readys in the cycle after that as well.
+  readys rise as given under Reset and initialisation.
 
 Top ports
 =========
@@ -173,7 +173,10 @@ finds bad parity                         replay
 write                               0    0, sent once the sector is written
 write whose own tag had bad parity  1    0, sent once the sector is written
 config access                       0    [7:0] the register's value after the
-                                         access, [255:8] 0
+                                         access, but the count before it is
+                                         cleared for a read of
+                                         ``PARITY_ERRORS`` that clears it;
+                                         [255:8] 0
 address error (below)               1    0
 config error (below)                1    0
 ==================================  ===  ====================================
@@ -248,7 +251,10 @@ cycle. Slice i answers the accesses with ``cfg_src`` equal to i, on
 ``noc_rsp``, with op 3 for a write and 2 for a read and with ``cfg_id`` as id.
 The other slices apply a global write and send nothing. Since port i has at
 most one config access outstanding, slice i never holds more than one config
-response, and ``cfg_*`` needs no ready.
+response, and ``cfg_*`` needs no ready. A slice registers ``cfg_*`` at the
+edge that samples ``cfg_valid`` and applies the access at the next edge,
+where the answering slice also loads its response; a request that D decodes
+after that edge sees the new value.
 
 After the top accepts a config request on port i, it holds port i's next
 request (of any op) until the cycle after the config response has been
@@ -357,6 +363,10 @@ After ``rst_n`` rises:
   80 cycles after ``rst_n`` rises.
 - The registers hold their reset values and every sector is invalid, so the
   first read or write to any sector misses.
+- At the slice's pins, ``dram_fill_ready`` and ``ft_in_ready`` rise after the
+  first edge with the slice's ``rst_n`` high, and ``noc_req_ready`` when the
+  tag sweep ends, 64 to 80 cycles after ``rst_n`` rises (256 to 272 in the
+  derivative).
 
 A request or codec word presented in the first cycle after reset is not taken
 in that cycle or the next. It is taken once the ready rises and then
@@ -430,7 +440,8 @@ two entries ever own overlapping groups.
 
 Around a ``LINE_SIZE`` write on port i, the requests of port i accepted after
 its response use the new size. Requests of port i accepted before it, and
-requests of the other ports, may use either size.
+requests of the other ports accepted before its response, may use either
+size.
 
 Victim and refill of one block
 ------------------------------
@@ -482,6 +493,9 @@ Tag parity error
   the same word a second time.
 - A read that waited in a list for a sector whose tag was bad is answered
   without err when its replay finds the new, good tag word.
+- A write into an owned group (S2) is answered without err and is not
+  counted, whatever its sector's tag word holds, since it replaces the sector
+  and its tag word.
 
 Which tag write takes an injected error is fixed only when the slice is idle
 when ``PARITY_INJECT`` is written. With misses in flight, any tag write into

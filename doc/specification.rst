@@ -110,7 +110,9 @@ back, so a dirty sector with bad parity loses its data and the next read of it
 returns the DRAM contents. The request whose own sector had the bad tag gets
 ``err`` in its response, together with the filled data for a read. A read that
 joined an entry's list is answered without ``err`` even if its sector's tag
-was bad at the sort, because its replay reads the new tag word.
+was bad at the sort, because its replay reads the new tag word. A write into
+an owned group (S2) is answered without ``err`` and is not counted, whatever
+its sector's tag word holds, since it replaces the sector and its tag word.
 
 A replayed read (rule 2) that finds bad parity is answered at once with the
 data read in T and ``err`` set, and leaves the list. Without this it would
@@ -630,8 +632,9 @@ second cycle after the response transfer at the earliest, one cycle later
 than without the register. The round-robin order, the rate of one access per
 cycle and the other ports are not affected.
 
-A miss uses the line size sampled in D. Requests of other ports, and requests
-of port i accepted before a config write on port i, may see either value. The
+A miss uses the line size sampled in D. Requests of other ports accepted
+before the response to a config write on port i, and requests of port i
+accepted before that write, may see either value. The
 line size changes only DRAM traffic, never the data returned.
 
 Reset

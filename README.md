@@ -227,7 +227,7 @@ Open, and known limits:
 - The slice's tree builder copies 802 bank gates whose flops the placer
   spread. The placed netlist's equivalence proof comes before the copies;
   sign-off's `equiv` and `rtl` checks of the final netlist passed with them.
-- The top's fast-corner hold slack is +4.5 ps (+9.3 ps in release 1.1).
+- The top's fast-corner hold slack is +5.3 ps (+9.3 ps in release 1.1).
 - The bench is locked for release 1.2, so the new mutant survivors got no
   test; top mutant 3 (an address bit of channel 2's DRAM commands) is a gap
   of the bench (`doc/verification.rst`).
