@@ -70,6 +70,11 @@ modes = ["func"]
 input_ns = [0, 0.510]
 
 [[timing.port]]
+name = "cfg_valid*"
+modes = ["func"]
+input_ns = [0, 0.485]
+
+[[timing.port]]
 name = "cfg_write*"
 modes = ["func"]
 input_ns = [0, 0.515]

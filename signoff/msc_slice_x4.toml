@@ -71,6 +71,11 @@ modes = ["func"]
 input_ns = [0, 0.490]
 
 [[timing.port]]
+name = "cfg_valid*"
+modes = ["func"]
+input_ns = [0, 0.515]
+
+[[timing.port]]
 name = "cfg_write*"
 modes = ["func"]
 input_ns = [0, 0.525]
