@@ -132,3 +132,5 @@ Records:
   after the rebudget (release 1.5 record run).
 - ``release_1.5.rst``: the release 1.5 record run of all eight levels, and
   the derivative against the 1.1 GHz base.
+- ``slice_cfg_valid.rst``: the grade and derivative slices signed off again
+  with ``cfg_valid`` held to its own budget.

@@ -43,6 +43,10 @@ estimate), rebuilt release 1.4's netlists and DEFs, and wrote
 passed but the top pin check, whose recipe lacked the base top's LEF; mended
 in `0c52fb4` and run by hand on the same build, it passed. No release run of
 release 1.5 has been made, so release 1.5 is not released.
+The grade's and the derivative's slice sign-off hold `cfg_valid` to its own
+budget (485 and 515 ps), and both slices gave `SIGNOFF PASS` again with it on
+their released layouts at `232f2d7`, with the record run's figures
+(`runs/slice_cfg_valid.rst`).
 
 Release 1.4 adds the 1.2 GHz grade of the same block and corrects the top of
 ECO 1 (`doc/release_notes.rst`). The grade is built from the RTL as ECO 1
