@@ -772,13 +772,13 @@ views).
 Outline and pins
 ----------------
 
-=========  =======================  ========  ===========================================
-level      outline (um)             area      orientation in the top
-=========  =======================  ========  ===========================================
+=========  ========================  ========  ===========================================
+level      outline (um)              area      orientation in the top
+=========  ========================  ========  ===========================================
 slice      202.608 x 304.02 (1:1.5)  61,597    u_slice0, u_slice2 MY (west), u_slice1,
                                                u_slice3 R0 (east)
 top        542.592 x 636.39          345,300   as placed by the SoC
-=========  =======================  ========  ===========================================
+=========  ========================  ========  ===========================================
 
 The top has the base top's ports by name, direction and width (``make
 check-ports-x4`` compares the two synthesized tops), on the same edges, in

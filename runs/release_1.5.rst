@@ -82,17 +82,17 @@ against 3% (``make check-ir``).
 From the project's checks in the run (``make checks-x4``; the base's from
 ``make checks``):
 
-=====================================  ===================  ===================  ===================  ===================
-figure                                 msc_slice            msc_slice_x4         msc_top              msc_top_x4
-=====================================  ===================  ===================  ===================  ===================
-clock insertion, mean at SS            301.0 ps             265.0 ps             543.5 ps             514.8 ps
-clock gates (RTL's and copies)         1,063                972                  305                  305
-worst gating setup SS / hold FF        +20.6 / +29.8 ps     +12.1 / +45.5 ps     +84.5 / +39.8 ps     +40.3 / +32.2 ps
-worst SRAM enable, gating setup SS     +43.6 ps             +12.1 ps             n/a                  n/a
-SLVT cells                             0                    378 (1.1%)           0                    104 (0.2%)
+=====================================  ===================  =====================  ===================  ===================
+figure                                 msc_slice            msc_slice_x4           msc_top              msc_top_x4
+=====================================  ===================  =====================  ===================  ===================
+clock insertion, mean at SS            301.0 ps             265.0 ps               543.5 ps             514.8 ps
+clock gates (RTL's and copies)         1,063                972                    305                  305
+worst gating setup SS / hold FF        +20.6 / +29.8 ps     +12.1 / +45.5 ps       +84.5 / +39.8 ps     +40.3 / +32.2 ps
+worst SRAM enable, gating setup SS     +43.6 ps             +12.1 ps               n/a                  n/a
+SLVT cells                             0                    378 (1.1%)             0                    104 (0.2%)
 flat timing, func setup / hold         +27.7 / +11.0 ps     +6.7 / +12.0 ps
 skew across the slice pins, flat       28.2 ps              40.0 ps (limit 45.45)
-=====================================  ===================  ===================  ===================  ===================
+=====================================  ===================  =====================  ===================  ===================
 
 Worst setup path by class, in the flow's own extraction at SS (``make
 classes-x4-final`` and the same script on the base's routed levels):

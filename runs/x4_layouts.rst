@@ -167,22 +167,22 @@ effort, and was not kept.
 Classes of the sixth layout (flow extraction, slow corner, ``make
 classes-x4-final``):
 
-=======================================  =====  ===========================================================
-class                                    slack  worst path
-=======================================  =====  ===========================================================
-T stage: tag read to compare and hit     +15.9  gen_sub[4].u_tag rd_out[11] to u_rdsel.count[1]
-T stage: data select                     +118.4 gen_sub[6].u_data rd_out[37] to u_rdsel slot 0
-group tag read into the miss entries     +14.1  gen_sub[0].u_tag rd_out[8] to u_miss beats_left
-SRAM enables and addresses from D        +12.1  u_miss.gen_entry[1].victim[1] to gen_sub[0].u_data gate
-input ports                              +5.1   noc_req_data[193] to u_lookup request stage
-output ports                             +5.1   stream stage to ft_out_data[184]
-top: NoC links to slices 2 and 3         +9.5   u_cfg.pending[2] to u_slice2/noc_req_valid
-top: NoC links from slices 2 and 3       +88.9  u_slice3/noc_rsp_data[170] to u_rsp3
-top: DRAM links to slices 0 and 1        +22.2  u_cmd0.ready_q to u_slice0/dram_cmd_ready
-top: DRAM links from slices 0 and 1      +86.4  u_slice1/dram_wb_data[97] to u_wb1
-top: scan wires to slices 2 and 3        +48.7  scan_in[18] to u_slice3/scan_in[2]
-top: scan wires from slices 2 and 3      +40.1  u_slice3/scan_out[3] to scan_out[19]
-=======================================  =====  ===========================================================
+=======================================  ======  ===========================================================
+class                                    slack   worst path
+=======================================  ======  ===========================================================
+T stage: tag read to compare and hit     +15.9   gen_sub[4].u_tag rd_out[11] to u_rdsel.count[1]
+T stage: data select                     +118.4  gen_sub[6].u_data rd_out[37] to u_rdsel slot 0
+group tag read into the miss entries     +14.1   gen_sub[0].u_tag rd_out[8] to u_miss beats_left
+SRAM enables and addresses from D        +12.1   u_miss.gen_entry[1].victim[1] to gen_sub[0].u_data gate
+input ports                              +5.1    noc_req_data[193] to u_lookup request stage
+output ports                             +5.1    stream stage to ft_out_data[184]
+top: NoC links to slices 2 and 3         +9.5    u_cfg.pending[2] to u_slice2/noc_req_valid
+top: NoC links from slices 2 and 3       +88.9   u_slice3/noc_rsp_data[170] to u_rsp3
+top: DRAM links to slices 0 and 1        +22.2   u_cmd0.ready_q to u_slice0/dram_cmd_ready
+top: DRAM links from slices 0 and 1      +86.4   u_slice1/dram_wb_data[97] to u_wb1
+top: scan wires to slices 2 and 3        +48.7   scan_in[18] to u_slice3/scan_in[2]
+top: scan wires from slices 2 and 3      +40.1   u_slice3/scan_out[3] to scan_out[19]
+=======================================  ======  ===========================================================
 
 Every class closed at its cause: the port buffers' size and the stream
 stage's place (floorplan and placement), and the repair's price (a setting
