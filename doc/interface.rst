@@ -22,9 +22,10 @@ The 256-row derivative (``msc_top_x4`` with four ``msc_slice_x4``) has the
 same ports, registers and cycle behaviour at 909 ps, with 256 rows a
 sub-array: an address's row is [17:10] and its tag [33:18], and
 ``noc{i}_req_ready`` rises no earlier than 256 and no later than 272 cycles
-after ``rst_n`` rises. Its SRAMs are ``fakeram7_256x256`` and ``fakeram7_256x32``, and its
-slice is 202.608 x 304.02 um (*Riverbank-MSC specification*, The 256-row
-derivative). Its record run signed it off; it has no release run yet.
+after ``rst_n`` rises. Its SRAMs are ``fakeram7_256x256`` and
+``fakeram7_256x32``, and its slice is 202.608 x 304.02 um (*Riverbank-MSC
+specification*, The 256-row derivative). Its record run signed it off; it has
+no release run yet.
 
 Links
 =====
